@@ -1,0 +1,109 @@
+.. ============================================================================
+.. design_review.rst  Wetherby-EQ plan review findings
+.. ============================================================================
+
+==========================
+Wetherby-EQ Design Review
+==========================
+
+1. Findings
+===========
+
+The plan of Wetherby-EQ was reviewed before any design work, from the
+requirements and the plan alone, and each finding below was shown on a
+concrete case. Findings F1 to F3 arose while the bit-exact specification was
+written, and each of them changed the plan. The findings are listed in the
+following table with their fixes and the runs that cover them.
+
+===  ========================================  ========  ==========================================  ======================
+ID   Failing case                              Severity  Fix                                         Covered by
+===  ========================================  ========  ==========================================  ======================
+R1   After three bursts the front end stops,   high      Each slot keeps its own state, and each     bench run ``idle``
+     and with the slots rotating as a group              stage takes the oldest slot in the state
+     the third burst waits in detection for a            it needs (Block Specification, section
+     fourth burst that never comes.                      9.1).
+
+R2   The master starts a write in the first    high      ``hresetn`` is released synchronously to    bench run
+     cycle after ``hresetn`` rises while a               ``hclk`` by the system and resets the       ``ahb_reset``
+     reset synchronizer still holds the                  ``hclk`` half directly (Block
+     slave, and the write ends OKAY with                 Specification, section 11.3).
+     nothing written.
+
+R3   ``core_rst_n`` pulses for three cycles    high      Each bridge half leaves reset in a wait     bench runs
+     while the ``hclk`` half holds a write               state until the other half's handshake      ``core_reset`` and
+     with its request high, and the core half            signal reads low, ``core_rst_n`` sets an    ``ahb_reset``
+     executes the write again or completes               ERROR flag in the ``hclk`` domain, and the
+     the next read with a stale acknowledge.             held address and data take no reset
+                                                         (Interface Specification, section 6.3).
+
+R4   Software rewrites a training-table entry  medium    Detection copies the burst's training       bench run ``tables``
+     between two detection rounds of a burst,            sequences, maps and thresholds when it
+     and the energy compare chooses between              starts (Interface Specification, section
+     mismatched references without a flag.               5).
+
+R5   With one hypothesis per engine, three     medium    Detection runs eight jobs in ``ceil(8 /     cell count of the
+     engines need the same two rounds as two,            ENGINES)`` rounds, and one engine is        synthesis run, burst
+     so the sizing rule could add an idle                accepted only with rounds of at most 95     interval of bench run
+     engine, and one engine misses the                   cycles (Block Specification, sections 5.1   ``workload``
+     800-cycle interval.                                 and 9.4).
+
+R6   The first floorplan put about 19,000      high      The macros stand in a west and an east      density and congestion
+     cells west of the survivor SRAMs at 65%             column, the engines and the trellis fill    maps of the placement
+     local density and left the east column              the free middle, and each region is sized   and global route runs
+     at about 13%.                                       from its cell area (Block Specification,
+                                                         section 12.2).
+
+R7   6,000 scan flops at 63.5 µm² take         medium    The area is estimated as flops at 63.5 µm²  area report of the
+     381,000 µm² of a 500,000 µm² estimate,              and other cells at 10 µm², and the flow     synthesis run
+     which leaves less than the smallest                 recomputes the core from the synthesized
+     inverter for each other cell.                       area (Block Specification, section 12.1).
+
+R8   Two SRAMs on the north edge pushed        medium    The centre of the north edge is free of     insertion delay of the
+     ``core_clk`` off-centre, and with the               macros, ``core_clk`` enters there, and the  trial tree in the
+     farthest sink about 2,000 µm away and               trunk runs on the upper layers with         clock tree run
+     repeaters 100 µm apart the insertion                repeaters at least 150 µm apart (Block
+     delay exceeds 2.7 ns.                               Specification, section 14).
+
+R9   A Metal5 pitch set by the current of the  low       Over each SRAM the Metal5 straps follow     grid and macros checks
+     cell rails misses the ``VDD!`` band of              the macro's own supply shapes, at most 30   of the sign-off run
+     an SRAM near its pin edge, and the macro            µm apart (Block Specification, section
+     supply check fails.                                 13.1).
+
+R10  A 32QAM symbol needs five soft values,    high      The trellis writes two survivor words per   bench runs ``qam`` and
+     but one survivor word per symbol holds              step with the compare margin and the        ``workload``
+     only 3 bits of reliability for each                 slicer margin of each state, and the soft
+     state and nothing for the bits inside a             word of each modulation is defined (Block
+     subset.                                             Specification, sections 6.7 and 7).
+
+R11  After derotation the two GMSK points      high      A GMSK state is its last two symbols, with  bench run
+     fall into one subset, so only one state             two branches per state (Block               ``gmsk2path``
+     is reachable and the equalizer degrades             Specification, section 6.5).
+     to decision feedback.
+
+F1   A backward recursion from the training    high      The left half runs forward from the start   bench runs
+     sequence with a causal channel model                of the burst, where the guard period ahead  ``gmsk2path`` and
+     would weight each symbol only by the                of the burst leaves the channel memory      ``workload``
+     last channel tap.                                   empty (Block Specification, section 6.6).
+
+F2   Derotating every training sample needs a  low       Rotating the 26 reference symbols is        detection results of
+     sample multiplier in each engine.                   equivalent for the residual energy, so the  bench run ``workload``
+                                                         engines rotate the reference (Block
+                                                         Specification, section 4).
+
+F3   A metric forced to its maximum can still  high      GMSK branches that do not exist are         bench run
+     win under modulo comparison, so a GMSK              excluded from the compare instead of being  ``gmsk2path``
+     branch that does not exist could be                 forced to the maximum (Block
+     selected.                                           Specification, section 6.5).
+===  ========================================  ========  ==========================================  ======================
+
+The bench runs are those of the top-level testbench. The flow runs are
+recorded in the project's run table.
+
+2. Corrections without a finding
+================================
+
+Two figures of the plan were corrected without a finding. The SRAM read-path
+slack was restated as about 1.3 ns at 7.5 ns after a scan flop's setup (Block
+Specification, section 10). The state metrics use modulo arithmetic, which
+takes normalization out of the three-cycle loop (Block Specification,
+section 6.5).

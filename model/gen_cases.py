@@ -1,0 +1,572 @@
+# ============================================================================
+# gen_cases.py  Test case generator for Wetherby-EQ
+# ============================================================================
+
+import os
+import sys
+
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+os.environ.setdefault("MKL_NUM_THREADS", "1")
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import weq_model as model
+
+CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+DEFAULT_LOWQ_THRESH = 0xFFFFFFFF
+DEFAULT_MARGIN_THRESH = 0
+
+SCALE = (1.0, 1.0, 1.0 / np.sqrt(10.0), 1.0 / np.sqrt(20.0))
+FULL_SCALE_PEAK = 1900.0
+
+
+# ----------------------------------------------------------------------------
+# Burst synthesis
+# ----------------------------------------------------------------------------
+
+def symbol_value(mod, n):
+    if mod == model.PSK8:
+        return np.exp(1j * np.pi / 4 * n)
+    A = model.point(mod, n)
+    return complex(A[1], A[2])
+
+
+def transmit(mod, tsc, tables, symbols):
+    """Transmitted symbols x[k] of one burst, before the channel."""
+    phi = model.ROTATION_INDEX[mod] * np.pi / 8
+    bits = tables.sequence[tsc][mod]
+    points = tables.maps[mod]
+    x = np.zeros(model.BURST_LENGTH, dtype=complex)
+    for k in range(model.BURST_LENGTH):
+        rotation = np.exp(1j * phi * k)
+        if 61 <= k <= 86:
+            p = points[bits[k - 61]]
+            x[k] = complex(p[0], p[1]) / 64.0 * rotation
+        elif k <= 147:
+            x[k] = SCALE[mod] * symbol_value(mod, symbols[k]) * rotation
+    return x
+
+
+def quantize(y, peak):
+    """Scale to the given peak, round and saturate to 12 bits."""
+    largest = max(np.abs(y.real).max(), np.abs(y.imag).max())
+    scale = peak / largest if largest > 0 else 0.0
+    scaled = y * scale
+    real = np.clip(np.floor(scaled.real + 0.5), -2048, 2047).astype(int)
+    imag = np.clip(np.floor(scaled.imag + 0.5), -2048, 2047).astype(int)
+    return [(int(real[k]), int(imag[k])) for k in range(len(y))]
+
+
+def make_burst(rng, mod, tsc, channels, snr_db, tables, peak=FULL_SCALE_PEAK,
+               timeslot=0, carrier=0):
+    symbols = np.zeros(model.BURST_LENGTH, dtype=int)
+    symbols[model.DATA_SYMBOLS] = rng.integers(0, 1 << model.BITS_PER_SYMBOL[mod], len(model.DATA_SYMBOLS))
+    x = transmit(mod, tsc, tables, symbols)
+
+    antennas = []
+    for taps in channels:
+        y = np.convolve(x, np.asarray(taps, dtype=complex))[:model.BURST_LENGTH]
+        if snr_db is not None:
+            power = np.mean(np.abs(y[:148]) ** 2) / 10.0 ** (snr_db / 10.0)
+            noise = rng.standard_normal(model.BURST_LENGTH) + 1j * rng.standard_normal(model.BURST_LENGTH)
+            y = y + np.sqrt(power / 2.0) * noise
+        antennas.append(quantize(y, peak))
+
+    words = [model.pack_sample(antennas[0][k], antennas[1][k]) for k in range(model.BURST_LENGTH)]
+    return {
+        "words": words,
+        "header": {"carrier": carrier, "tsc": tsc, "timeslot": timeslot},
+        "mod": mod,
+        "symbols": [int(symbols[k]) for k in model.DATA_SYMBOLS],
+        "channels": channels,
+        "snr": snr_db,
+        "peak": peak,
+    }
+
+
+def raw_burst(samples0, samples1, mod, tsc, timeslot=0, carrier=0):
+    words = [model.pack_sample(samples0[k], samples1[k]) for k in range(model.BURST_LENGTH)]
+    return {
+        "words": words,
+        "header": {"carrier": carrier, "tsc": tsc, "timeslot": timeslot},
+        "mod": mod,
+        "symbols": None,
+        "channels": None,
+        "snr": None,
+        "peak": None,
+    }
+
+
+def random_channel(rng, spread):
+    """Up to five taps, decaying power, first tap not much weaker than the peak."""
+    while True:
+        length = int(rng.integers(1, 6))
+        power = np.exp(-np.arange(length) / spread)
+        taps = np.sqrt(power / 2.0) * (rng.standard_normal(length) + 1j * rng.standard_normal(length))
+        if np.abs(taps[0]) ** 2 >= 0.5 * np.max(np.abs(taps) ** 2):
+            return [complex(round(t.real, 3), round(t.imag, 3)) for t in taps]
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+SNR_RANGE = {model.GMSK: (14, 22), model.PSK8: (20, 27), model.QAM16: (25, 31), model.QAM32: (28, 34)}
+
+
+def case_workload(tables):
+    rng = np.random.default_rng(1001)
+    modulations = []
+    for block in range(4):
+        modulations.extend(rng.permutation(4).tolist())
+    bursts = []
+    for index, mod in enumerate(modulations):
+        low, high = SNR_RANGE[mod]
+        snr = round(float(rng.uniform(low, high)), 1)
+        channels = [random_channel(rng, float(rng.uniform(0.4, 1.2))) for a in range(2)]
+        bursts.append(make_burst(rng, mod, int(rng.integers(0, 8)), channels, snr, tables,
+                                 timeslot=index % 8, carrier=int(rng.integers(0, 128))))
+    return bursts
+
+
+def case_gmsk2path(tables):
+    rng = np.random.default_rng(1002)
+    bursts = []
+    paths = ((1, 0.9, 1.0), (2, 0.8, 1.6), (3, 0.7, 3.1), (1, 1.0, 0.0))
+    for index, (delay, gain, phase) in enumerate(paths):
+        channels = []
+        for a in range(2):
+            taps = [0j] * (delay + 1)
+            taps[0] = np.exp(1j * 0.7 * a)
+            taps[delay] = gain * np.exp(1j * (phase + 1.3 * a))
+            channels.append(taps)
+        bursts.append(make_burst(rng, model.GMSK, index, channels, 20.0, tables,
+                                 timeslot=index, carrier=17))
+    return bursts
+
+
+def case_qam(tables):
+    rng = np.random.default_rng(1003)
+    bursts = []
+    for index, mod in enumerate((model.QAM16, model.QAM32, model.QAM16, model.QAM32, model.QAM16, model.QAM32)):
+        channels = [random_channel(rng, 0.6) for a in range(2)]
+        bursts.append(make_burst(rng, mod, (index * 3) % 8, channels, 32.0, tables,
+                                 timeslot=(index + 2) % 8, carrier=100 + index))
+    return bursts
+
+
+def case_fullscale(tables):
+    rng = np.random.default_rng(1004)
+    bursts = []
+
+    # Overdriven bursts: clipped at both rails
+    settings = (
+        (model.PSK8, [[1.0], [0.6 - 0.8j]], 2600.0),
+        (model.QAM16, [[1.0, 0.9j, -0.8, 0.7j, 0.6], [0.8, -0.7, 0.6j, -0.5, 0.4j]], 2700.0),
+        (model.GMSK, [[1.0], [1j]], 2048.0),
+        (model.QAM32, [[1.0, 0.5 - 0.5j, 0.3j], [-1.0j, 0.6, 0.2]], 2500.0),
+    )
+    for index, (mod, channels, peak) in enumerate(settings):
+        bursts.append(make_burst(rng, mod, (index + 4) % 8, channels, 35.0, tables, peak=peak,
+                                 timeslot=index, carrier=127))
+
+    # Rail-to-rail random pattern on every component
+    rails = rng.choice([-2048, 2047], size=(4, model.BURST_LENGTH))
+    samples0 = [(int(rails[0][k]), int(rails[1][k])) for k in range(model.BURST_LENGTH)]
+    samples1 = [(int(rails[2][k]), int(rails[3][k])) for k in range(model.BURST_LENGTH)]
+    bursts.append(raw_burst(samples0, samples1, None, 0, timeslot=7, carrier=127))
+    return bursts
+
+
+def case_tie(tables):
+    zero = [(0, 0)] * model.BURST_LENGTH
+    bursts = [raw_burst(zero, zero, None, 2, timeslot=0, carrier=0)]
+
+    # Small random samples, searched for an exact tie won by a code above 0
+    rng = np.random.default_rng(1005)
+    while True:
+        values = rng.integers(-3, 4, size=(4, model.BURST_LENGTH))
+        samples0 = [(int(values[0][k]), int(values[1][k])) for k in range(model.BURST_LENGTH)]
+        samples1 = [(int(values[2][k]), int(values[3][k])) for k in range(model.BURST_LENGTH)]
+        detection = model.detect([samples0, samples1], 6, tables, DEFAULT_LOWQ_THRESH, DEFAULT_MARGIN_THRESH)
+        totals = detection["totals"]
+        winner = detection["mod"]
+        tied = [m for m in range(4) if totals[m] == totals[winner]]
+        if winner > 0 and len(tied) == 2:
+            break
+    bursts.append(raw_burst(samples0, samples1, None, 6, timeslot=1, carrier=1))
+    return bursts
+
+
+def case_lowq(tables):
+    rng = np.random.default_rng(1006)
+    return [
+        make_burst(rng, model.PSK8, 1, [[1.0, 0.3j], [0.8j, -0.2]], 30.0, tables, timeslot=0, carrier=40),
+        make_burst(rng, model.QAM16, 1, [[1.0, 0.3j], [0.8j, -0.2]], 3.0, tables, timeslot=1, carrier=40),
+        make_burst(rng, model.GMSK, 1, [[1.0, 0.3j], [0.8j, -0.2]], 20.0, tables, peak=40.0,
+                   timeslot=2, carrier=40),
+    ]
+
+
+def case_short4(tables):
+    rng = np.random.default_rng(1007)
+    bursts = []
+    for index, (tsc, mod) in enumerate(((1, model.GMSK), (4, model.PSK8), (6, model.QAM16), (7, model.QAM32))):
+        channels = [[1.0, 0.4 - 0.2j], [0.7j, 0.3]]
+        bursts.append(make_burst(rng, mod, tsc, channels, 30.0, tables, timeslot=index, carrier=3 + index))
+    return bursts
+
+
+TABLEWRITE_TSC = 5
+TABLEWRITE_SEQUENCES = (3, 7, 0, 6)
+TABLEWRITE_MAPS = (
+    ((0, 64), (0, -64)),
+    ((45, 45), (-45, -45)),
+    ((-64, 0), (64, 0)),
+    ((-45, 45), (45, -45)),
+)
+
+
+def tablewrite_tables():
+    tables = model.Tables()
+    for m in range(4):
+        tables.sequence[TABLEWRITE_TSC][m] = model.bits_from_string(model.GSM_TSC[TABLEWRITE_SEQUENCES[m]])
+        tables.maps[m] = TABLEWRITE_MAPS[m]
+    return tables
+
+
+def case_tablewrite(tables):
+    rng = np.random.default_rng(1008)
+    bursts = []
+    for index, mod in enumerate((model.GMSK, model.PSK8, model.QAM16, model.QAM32)):
+        channels = [[1.0, 0.3 + 0.3j], [-0.6j, 0.4]]
+        bursts.append(make_burst(rng, mod, TABLEWRITE_TSC, channels, 30.0, tables, timeslot=index, carrier=55))
+    bursts.append(make_burst(rng, model.PSK8, 2, [[1.0, 0.3 + 0.3j], [-0.6j, 0.4]], 30.0, tables,
+                             timeslot=4, carrier=55))
+    return bursts
+
+
+TAPSAT_MAP = ((127, 127), (-128, -128))
+
+
+def tapsat_tables():
+    tables = model.Tables()
+    tables.maps = [TAPSAT_MAP] * 4
+    return tables
+
+
+def case_tapsat(tables):
+    rng = np.random.default_rng(1009)
+    bursts = [make_burst(rng, model.GMSK, 0, [[1.0], [0.7 + 0.7j]], 40.0, tables,
+                         peak=2047.0, timeslot=6, carrier=99)]
+
+    # Overdriven five-tap burst, searched so that the trellis saturates z
+    channels = [[1.0, 0.9j, -0.8, 0.7j, 0.6], [0.8, -0.7, 0.6j, -0.5, 0.4j]]
+    while True:
+        burst = make_burst(rng, model.QAM32, 0, channels, 40.0, tables, peak=2600.0,
+                           timeslot=7, carrier=99)
+        result = model.process_burst(burst["words"], burst["header"], tables,
+                                     DEFAULT_LOWQ_THRESH, DEFAULT_MARGIN_THRESH)
+        if result["stats"]["z_saturated"]:
+            break
+    bursts.append(burst)
+    return bursts
+
+
+CASES = (
+    ("workload", case_workload, model.Tables),
+    ("gmsk2path", case_gmsk2path, model.Tables),
+    ("qam", case_qam, model.Tables),
+    ("fullscale", case_fullscale, model.Tables),
+    ("tie", case_tie, model.Tables),
+    ("lowq", case_lowq, model.Tables),
+    ("short4", case_short4, model.Tables),
+    ("tablewrite", case_tablewrite, tablewrite_tables),
+    ("tapsat", case_tapsat, tapsat_tables),
+)
+
+
+def lowq_thresholds(bursts, tables):
+    """Energy threshold between the clean and the noisy burst, margin threshold above the weak burst."""
+    totals = []
+    margins = []
+    for burst in bursts:
+        y = model.samples_from_words(burst["words"])
+        detection = model.detect(y, burst["header"]["tsc"], tables, DEFAULT_LOWQ_THRESH, DEFAULT_MARGIN_THRESH)
+        totals.append(detection["totals"][detection["mod"]])
+        margins.append(detection["second"] - detection["totals"][detection["mod"]])
+    assert max(totals[0], totals[2]) < totals[1]
+    assert margins[2] < margins[0]
+    return (max(totals[0], totals[2]) + totals[1]) // 2, (margins[2] + margins[0]) // 2
+
+
+def build_case(name):
+    """Bursts, tables and thresholds of one case, identical on every call."""
+    for case_name, function, table_function in CASES:
+        if case_name == name:
+            tables = table_function()
+            bursts = function(tables)
+            thresholds = (DEFAULT_LOWQ_THRESH, DEFAULT_MARGIN_THRESH)
+            if name == "lowq":
+                thresholds = lowq_thresholds(bursts, tables)
+            return bursts, tables, thresholds
+    raise KeyError(name)
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_case(directory, name, bursts, tables, thresholds):
+    results = [model.process_burst(burst["words"], burst["header"], tables, *thresholds) for burst in bursts]
+
+    write_lines(os.path.join(directory, name + ".smp"),
+                ["%012x" % word for burst in bursts for word in burst["words"]])
+    write_lines(os.path.join(directory, name + ".hdr"),
+                ["%04x" % model.header_word(burst["header"]) for burst in bursts])
+    write_lines(os.path.join(directory, name + ".exp"),
+                ["%012x" % word for result in results for word in result["expected"]])
+    det_lines = []
+    for result in results:
+        detection = result["detection"]
+        energies = [detection["energies"][j >> 1][j & 1] for j in range(8)]
+        det_lines.append(" ".join(["%08x" % detection["mod"]] + ["%08x" % e for e in energies]))
+    write_lines(os.path.join(directory, name + ".det"), det_lines)
+    write_lines(os.path.join(directory, name + ".tap"),
+                ["%065x" % model.taps_word(result["detection"]) for result in results])
+    write_lines(os.path.join(directory, name + ".srv"),
+                ["%08x" % word for result in results for word in result["survivors"]])
+    return results
+
+
+def symbol_errors(burst, result):
+    if burst["symbols"] is None:
+        return None
+    return sum(int(h != t) for h, t in zip(result["hard"], burst["symbols"]))
+
+
+def readme_text(summaries):
+    lines = []
+    lines.append(".. " + "=" * 76)
+    lines.append(".. README.rst  Generated Wetherby-EQ test cases")
+    lines.append(".. " + "=" * 76)
+    lines.append("")
+    lines.append("=================================")
+    lines.append("Wetherby-EQ Generated Test Cases")
+    lines.append("=================================")
+    lines.append("")
+    lines.append("Every file in this folder is generated by ``model/gen_cases.py`` from the")
+    lines.append("reference model ``model/weq_model.py`` and must not be edited. Run")
+    lines.append("``python3 model/gen_cases.py`` to write them again, and")
+    lines.append("``python3 model/check_model.py`` to check them.")
+    lines.append("")
+    lines.append("1. Files")
+    lines.append("========")
+    lines.append("")
+    lines.append("Each case ``NAME`` has the files below. All values are hexadecimal without")
+    lines.append("prefix, readable by ``$readmemh``. Bursts follow one another in every file.")
+    lines.append("")
+    lines.append("=============  ==================  ============================================")
+    lines.append("File           Lines               Content")
+    lines.append("=============  ==================  ============================================")
+    lines.append("``NAME.smp``   156 per burst       sample word, 12 digits, ``smp_data[47:0]``")
+    lines.append("``NAME.hdr``   1 per burst         header, 4 digits, bits [12:0]")
+    lines.append("``NAME.exp``   116 per burst       expected output word, 12 digits, bits [44:0]")
+    lines.append("``NAME.det``   1 per burst         9 words of 8 digits: ``mw``, then ``E[m][a]``")
+    lines.append("``NAME.tap``   1 per burst         ``res_taps[259:0]``, 65 digits")
+    lines.append("``NAME.srv``   244 per burst       survivor word at address 0 to 243, 8 digits")
+    lines.append("=============  ==================  ============================================")
+    lines.append("")
+    lines.append("The header word packs the fields as follows.")
+    lines.append("")
+    lines.append("=======  ================")
+    lines.append("Bits     Field")
+    lines.append("=======  ================")
+    lines.append("[2:0]    ``smp_timeslot``")
+    lines.append("[5:3]    ``smp_tsc``")
+    lines.append("[12:6]   ``smp_carrier``")
+    lines.append("=======  ================")
+    lines.append("")
+    lines.append("The expected output word packs one accepted soft word with its tags. It")
+    lines.append("has 45 bits and is written with 12 digits, bits [47:45] zero.")
+    lines.append("")
+    lines.append("=======  =================")
+    lines.append("Bits     Field")
+    lines.append("=======  =================")
+    lines.append("[31:0]   ``soft_data``")
+    lines.append("[33:32]  ``soft_mod``")
+    lines.append("[36:34]  ``soft_timeslot``")
+    lines.append("[43:37]  ``soft_carrier``")
+    lines.append("[44]     ``soft_lowq``")
+    lines.append("=======  =================")
+    lines.append("")
+    lines.append("``soft_sob`` is set on the first of the 116 words of a burst and ``soft_eob``")
+    lines.append("on the last. A ``.det`` line holds the detected modulation code, then the")
+    lines.append("residual energies in job order ``E[0][0]``, ``E[0][1]``, ``E[1][0]`` to")
+    lines.append("``E[3][1]``. The ``.tap`` and ``.srv`` files are for unit tests of the")
+    lines.append("detector, trellis and traceback.")
+    lines.append("")
+    lines.append("2. Registers")
+    lines.append("============")
+    lines.append("")
+    lines.append("Every case except ``tablewrite`` and ``tapsat`` runs with the default")
+    lines.append("training tables: for each training code and hypothesis the GSM")
+    lines.append("normal-burst training sequence of that code (3GPP TS 45.002, section")
+    lines.append("5.2.3), and for each hypothesis the map p0 = (64, 0), p1 = (-64, 0). The")
+    lines.append("thresholds of each case are listed below and must be written before its")
+    lines.append("first burst unless they equal the reset values.")
+    lines.append("")
+    lines.append("============  ================  =================")
+    lines.append("Case          ``LOWQ_THRESH``   ``MARGIN_THRESH``")
+    lines.append("============  ================  =================")
+    for summary in summaries:
+        lines.append("%-12s  ``%08x``      ``%08x``" % (summary["name"], summary["thresholds"][0],
+                                                     summary["thresholds"][1]))
+    lines.append("============  ================  =================")
+    lines.append("")
+    lines.append("The ``tablewrite`` case needs these table values written before its first")
+    lines.append("burst. A sequence word holds training symbol i in bit i. A map word holds")
+    lines.append("p0 I in [7:0], p0 Q in [15:8], p1 I in [23:16] and p1 Q in [31:24].")
+    lines.append("")
+    lines.append("=====================  ==============")
+    lines.append("Entry                  Value")
+    lines.append("=====================  ==============")
+    tables = tablewrite_tables()
+    for m in range(4):
+        word = model.bits_to_word(tables.sequence[TABLEWRITE_TSC][m])
+        lines.append("sequence tsc %d, m %d    ``%07x``" % (TABLEWRITE_TSC, m, word))
+    for m in range(4):
+        lines.append("map m %d                ``%08x``" % (m, model.map_to_word(tables.maps[m])))
+    lines.append("=====================  ==============")
+    lines.append("")
+    lines.append("The ``tapsat`` case needs the maps of all four hypotheses written to")
+    lines.append("``%08x`` before its first burst, with the sequences at their default." %
+                 model.map_to_word(TAPSAT_MAP))
+    lines.append("")
+    lines.append("3. Cases")
+    lines.append("========")
+    lines.append("")
+    lines.append("The bursts of every case are listed below. ``tx`` is the transmitted")
+    lines.append("modulation, ``mw`` the detected one, ``SNR`` the signal-to-noise ratio per")
+    lines.append("antenna in dB and ``errors`` the hard-decision symbol errors out of 116.")
+    for summary in summaries:
+        lines.append("")
+        lines.append(summary["name"])
+        lines.append("-" * len(summary["name"]))
+        lines.append("")
+        lines.extend(summary["text"])
+        lines.append("")
+        lines.append("=====  ===  =======  ======  =====  =====  ====  ======  ====================")
+        lines.append("Burst  tsc  slot     tx      mw     lowq   SNR   errors  saturation")
+        lines.append("=====  ===  =======  ======  =====  =====  ====  ======  ====================")
+        for row in summary["rows"]:
+            lines.append("%-5d  %-3d  %-7d  %-6s  %-5s  %-5d  %-4s  %-6s  %s" % row)
+        lines.append("=====  ===  =======  ======  =====  =====  ====  ======  ====================")
+    return "\n".join(lines) + "\n"
+
+
+CASE_TEXT = {
+    "workload": [
+        "Sixteen bursts, four of each modulation in mixed order, random training",
+        "codes and carriers. Each antenna has its own channel of one to five taps",
+        "with decaying power and its own noise.",
+    ],
+    "gmsk2path": [
+        "GMSK bursts on two-path channels with the second path 1 to 3 symbols late",
+        "and 0.7 to 1.0 times as strong, different on the two antennas.",
+    ],
+    "qam": [
+        "16QAM and 32QAM bursts on short multipath channels at 32 dB.",
+    ],
+    "fullscale": [
+        "Bursts 0 to 3 are driven past full scale and clipped at -2048 and 2047.",
+        "Burst 4 holds a random pattern of -2048 and 2047 on every component.",
+    ],
+    "tie": [
+        "Burst 0 is all zero: the four energies tie and GMSK is chosen. Burst 1",
+        "holds small random values found by search so that exactly two hypotheses",
+        "tie at the lowest energy and the lower code above 0 wins. The margin is 0",
+        "and is not below ``MARGIN_THRESH`` = 0.",
+    ],
+    "lowq": [
+        "Burst 0 is clean and not flagged. Burst 1 is at 3 dB and is flagged by",
+        "``LOWQ_THRESH``. Burst 2 is weak (peak 40) and is flagged by",
+        "``MARGIN_THRESH`` alone.",
+    ],
+    "short4": [
+        "Four bursts with training codes 1, 4, 6 and 7, one per modulation, for reset",
+        "and table-write tests.",
+    ],
+    "tablewrite": [
+        "Bursts 0 to 3 use training code 5 with the rewritten sequences and maps of",
+        "section 2. Burst 4 uses training code 2, whose sequences keep their default",
+        "but whose maps are the rewritten ones.",
+    ],
+    "tapsat": [
+        "Every map is rewritten to a magnitude of 180 (see section 2). The detector",
+        "scales its estimate for map points of magnitude 64, so these bursts are not",
+        "expected to be detected or decoded correctly. They check saturation",
+        "bit-exactly: burst 0 saturates a channel tap, burst 1 is driven past full",
+        "scale on a five-tap channel and saturates the trellis sample ``z``.",
+    ],
+}
+
+
+def saturation_text(stats):
+    names = []
+    if stats["tap_saturated"]:
+        names.append("taps")
+    if stats["residual_saturated"]:
+        names.append("residual")
+    if stats["z_saturated"]:
+        names.append("z")
+    if stats["branch_clamped_high"]:
+        names.append("BM high")
+    if stats["metric_wrapped"]:
+        names.append("wrap")
+    return ", ".join(names) if names else "-"
+
+
+def main():
+    directory = os.path.normpath(CASE_DIRECTORY)
+    os.makedirs(directory, exist_ok=True)
+    summaries = []
+    for name, _, _ in CASES:
+        bursts, tables, thresholds = build_case(name)
+        results = write_case(directory, name, bursts, tables, thresholds)
+        rows = []
+        for index, (burst, result) in enumerate(zip(bursts, results)):
+            detection = result["detection"]
+            errors = symbol_errors(burst, result)
+            if result["stats"]["feedback_peak"] >= (1 << (model.FEEDBACK_BITS - 1)):
+                print("%s burst %d: feedback term %d exceeds %d bits" %
+                      (name, index, result["stats"]["feedback_peak"], model.FEEDBACK_BITS))
+            rows.append((
+                index,
+                burst["header"]["tsc"],
+                burst["header"]["timeslot"],
+                model.MODULATION_NAMES[burst["mod"]] if burst["mod"] is not None else "-",
+                model.MODULATION_NAMES[detection["mod"]],
+                detection["lowq"],
+                "%g" % burst["snr"] if burst["snr"] is not None else "-",
+                str(errors) if errors is not None else "-",
+                saturation_text(result["stats"]),
+            ))
+        summaries.append({"name": name, "thresholds": thresholds, "rows": rows, "text": CASE_TEXT[name]})
+        print("%-10s %2d bursts  %s" % (name, len(bursts),
+                                        " ".join("%s/%s/%d/%s" % (r[3], r[4], r[5], r[7]) for r in rows)))
+
+    with open(os.path.join(directory, "README.rst"), "w") as handle:
+        handle.write(readme_text(summaries))
+
+
+if __name__ == "__main__":
+    main()

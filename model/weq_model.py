@@ -1,0 +1,659 @@
+# ============================================================================
+# weq_model.py  Bit-exact reference model of Wetherby-EQ
+# ============================================================================
+
+import os
+
+COS = (1024, 946, 724, 392, 0, -392, -724, -946,
+       -1024, -946, -724, -392, 0, 392, 724, 946)
+SIN = (0, 392, 724, 946, 1024, 946, 724, 392,
+       0, -392, -724, -946, -1024, -946, -724, -392)
+
+K_8PSK = 181
+K_16QAM = 81
+K_32QAM = 57
+
+GMSK = 0
+PSK8 = 1
+QAM16 = 2
+QAM32 = 3
+
+MODULATION_NAMES = ("GMSK", "8PSK", "16QAM", "32QAM")
+ROTATION_INDEX = (4, 3, 2, 14)
+BITS_PER_SYMBOL = (1, 3, 4, 5)
+
+BURST_LENGTH = 156
+TRAINING_START = 61
+TRAINING_LENGTH = 26
+DATA_SYMBOLS = list(range(3, 61)) + list(range(87, 145))
+LEFT_SYMBOLS = range(0, 61)
+RIGHT_SYMBOLS = range(87, 148)
+
+METRIC_MASK = (1 << 24) - 1
+METRIC_HALF = 1 << 23
+BRANCH_MAX = (1 << 20) - 1
+FEEDBACK_BITS = 19
+
+# GSM normal-burst training sequences (3GPP TS 45.002, section 5.2.3), bit 0 first
+GSM_TSC = (
+    "00100101110000100010010111",
+    "00101101110111100010110111",
+    "01000011101110100100001110",
+    "01000111101101000100011110",
+    "00011010111001000001101011",
+    "01001110101100000100111010",
+    "10100111110110001010011111",
+    "11101111000100101110111100",
+)
+
+DEFAULT_MAP = ((64, 0), (-64, 0))
+
+# 32QAM excluded corner q of each subset
+CORNER_INDEX = (0, 2, 6, 8)
+
+
+# ----------------------------------------------------------------------------
+# Integer helpers
+# ----------------------------------------------------------------------------
+
+def sat(x, n):
+    low = -(1 << (n - 1))
+    high = (1 << (n - 1)) - 1
+    return min(max(x, low), high)
+
+
+def csat(x, n):
+    return (sat(x[0], n), sat(x[1], n))
+
+
+def cadd(x, y):
+    return (x[0] + y[0], x[1] + y[1])
+
+
+def csub(x, y):
+    return (x[0] - y[0], x[1] - y[1])
+
+
+def conj(x):
+    return (x[0], -x[1])
+
+
+def cmul(x, y):
+    return (x[0] * y[0] - x[1] * y[1], x[0] * y[1] + x[1] * y[0])
+
+
+def cshift(x, n):
+    return (x[0] >> n, x[1] >> n)
+
+
+def rot(x, n):
+    n = n % 16
+    real = (x[0] * COS[n] - x[1] * SIN[n] + 512) >> 10
+    imag = (x[0] * SIN[n] + x[1] * COS[n] + 512) >> 10
+    return (real, imag)
+
+
+def mulc(x, k):
+    return ((x[0] * k + 128) >> 8, (x[1] * k + 128) >> 8)
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+# ----------------------------------------------------------------------------
+# Tables and sample words
+# ----------------------------------------------------------------------------
+
+def bits_from_string(text):
+    return [int(c) for c in text]
+
+
+def bits_to_word(bits):
+    return sum(bit << i for i, bit in enumerate(bits))
+
+
+def map_to_word(points):
+    word = 0
+    for index, value in enumerate((points[0][0], points[0][1], points[1][0], points[1][1])):
+        word |= (value & 0xFF) << (8 * index)
+    return word
+
+
+class Tables:
+    """Training sequences per (tsc, m) and symbol maps per m, as in the registers."""
+
+    def __init__(self):
+        self.sequence = [[bits_from_string(GSM_TSC[tsc]) for m in range(4)] for tsc in range(8)]
+        self.maps = [DEFAULT_MAP for m in range(4)]
+
+
+def unpack_sample(word):
+    y0 = (to_signed(word, 12), to_signed(word >> 12, 12))
+    y1 = (to_signed(word >> 24, 12), to_signed(word >> 36, 12))
+    return y0, y1
+
+
+def pack_sample(y0, y1):
+    word = 0
+    for index, value in enumerate((y0[0], y0[1], y1[0], y1[1])):
+        assert -2048 <= value <= 2047
+        word |= (value & 0xFFF) << (12 * index)
+    return word
+
+
+def samples_from_words(words):
+    """Return y[a][k] for a 156-word burst."""
+    antenna0 = []
+    antenna1 = []
+    for word in words:
+        y0, y1 = unpack_sample(word)
+        antenna0.append(y0)
+        antenna1.append(y1)
+    return [antenna0, antenna1]
+
+
+# ----------------------------------------------------------------------------
+# Constellations
+# ----------------------------------------------------------------------------
+# A point is (diagonal, AI, AQ). For an 8PSK diagonal point AI and AQ hold the
+# signs sI and sQ of (sI*c, sQ*c); otherwise they are the integer coordinates.
+
+PSK8_POINTS = (
+    (False, 1, 0), (True, 1, 1), (False, 0, 1), (True, -1, 1),
+    (False, -1, 0), (True, -1, -1), (False, 0, -1), (True, 1, -1),
+)
+
+
+def point(mod, n):
+    if mod == GMSK:
+        return (False, 1 - 2 * n, 0)
+
+    if mod == PSK8:
+        return PSK8_POINTS[n]
+
+    subset = n & 3
+    index = n >> 2
+    if mod == QAM16:
+        jx = index & 1
+        jy = index >> 1
+        ix = (subset & 1) + 2 * jx
+        iq = (subset >> 1) + 2 * jy
+        return (False, 2 * ix - 3, 2 * iq - 3)
+
+    q = index if index < CORNER_INDEX[subset] else index + 1
+    jx = q % 3
+    jy = q // 3
+    ix = (subset & 1) + 2 * jx
+    iq = (subset >> 1) + 2 * jy
+    return (False, 2 * ix - 5, 2 * iq - 5)
+
+
+def point_energy(mod, A):
+    if mod in (GMSK, PSK8):
+        return 1
+    return A[1] * A[1] + A[2] * A[2]
+
+
+def times_point(x, xc, A):
+    """x * A by selection and addition; xc = mulc(x, K_8PSK) for diagonals."""
+    diagonal, a_i, a_q = A
+    if diagonal:
+        return (xc[0] * a_i - xc[1] * a_q, xc[0] * a_q + xc[1] * a_i)
+    return cmul(x, (a_i, a_q))
+
+
+# ----------------------------------------------------------------------------
+# Detection (section 5)
+# ----------------------------------------------------------------------------
+
+def training_reference(tables, tsc, m):
+    bits = tables.sequence[tsc][m]
+    points = tables.maps[m]
+    return [rot(points[bits[i]], ROTATION_INDEX[m] * i) for i in range(TRAINING_LENGTH)]
+
+
+def detection_job(y_a, reference, stats=None):
+    taps = []
+    for l in range(5):
+        correlation = (0, 0)
+        for k in range(65, 81):
+            correlation = cadd(correlation, cmul(y_a[k], conj(reference[k - 61 - l])))
+        shifted = cshift(correlation, 10)
+        tap = csat(shifted, 13)
+        if stats is not None and tap != shifted:
+            stats["tap_saturated"] += 1
+        taps.append(tap)
+
+    energy = 0
+    for k in range(65, 87):
+        prediction = (0, 0)
+        for l in range(5):
+            prediction = cadd(prediction, cmul(taps[l], reference[k - 61 - l]))
+        prediction = cshift(prediction, 6)
+        difference = csub(y_a[k], prediction)
+        residual = csat(difference, 14)
+        if stats is not None and residual != difference:
+            stats["residual_saturated"] += 1
+        energy += residual[0] * residual[0] + residual[1] * residual[1]
+
+    assert energy < (1 << 32)
+    return taps, energy
+
+
+def detect(y, tsc, tables, lowq_thresh, margin_thresh, stats=None):
+    taps = [[None, None] for m in range(4)]
+    energies = [[0, 0] for m in range(4)]
+    for job in range(8):
+        m = job >> 1
+        a = job & 1
+        reference = training_reference(tables, tsc, m)
+        taps[m][a], energies[m][a] = detection_job(y[a], reference, stats)
+
+    totals = [energies[m][0] + energies[m][1] for m in range(4)]
+    winner = 0
+    for m in range(1, 4):
+        if totals[m] < totals[winner]:
+            winner = m
+    second = min(totals[m] for m in range(4) if m != winner)
+    lowq = int(totals[winner] > lowq_thresh or second - totals[winner] < margin_thresh)
+
+    return {
+        "mod": winner,
+        "lowq": lowq,
+        "energies": energies,
+        "totals": totals,
+        "second": second,
+        "taps": taps,
+    }
+
+
+# ----------------------------------------------------------------------------
+# Trellis (section 6)
+# ----------------------------------------------------------------------------
+
+def less(x, y):
+    return ((x - y) & METRIC_MASK) >= METRIC_HALF
+
+
+def slice_subset(mod, subset, w, G, wc):
+    """Nearest point of a subset: returns (pt, A, Re(conj(A) w), mg)."""
+    if mod == PSK8:
+        A = PSK8_POINTS[subset]
+        if A[0]:
+            R = wc[0] * A[1] + wc[1] * A[2]
+        else:
+            R = w[0] * A[1] + w[1] * A[2]
+        if R >= 0:
+            return 0, A, R, R
+        return 1, PSK8_POINTS[subset + 4], -R, -R
+
+    if mod == QAM16:
+        chosen = []
+        margins = []
+        for axis, parity in ((0, subset & 1), (1, subset >> 1)):
+            low = 2 * parity - 3
+            middle = low + 2
+            threshold = G * middle
+            chosen.append(1 if w[axis] >= threshold else 0)
+            margins.append(abs(w[axis] - threshold))
+        index = chosen[0] + 2 * chosen[1]
+        A = point(QAM16, subset + 4 * index)
+        return index, A, A[1] * w[0] + A[2] * w[1], min(margins)
+
+    chosen = []
+    margins = []
+    for axis, parity in ((0, subset & 1), (1, subset >> 1)):
+        v0 = 2 * parity - 5
+        threshold01 = G * (v0 + 2)
+        threshold12 = G * (v0 + 6)
+        if w[axis] >= threshold12:
+            chosen.append(2)
+        elif w[axis] >= threshold01:
+            chosen.append(1)
+        else:
+            chosen.append(0)
+        margins.append(min(abs(w[axis] - threshold01), abs(w[axis] - threshold12)))
+    q = chosen[0] + 3 * chosen[1]
+    if q == CORNER_INDEX[subset]:
+        if margins[0] <= margins[1]:
+            chosen[0] = 1
+        else:
+            chosen[1] = 1
+        q = chosen[0] + 3 * chosen[1]
+        mg = 0
+    else:
+        mg = min(margins)
+    index = q if q < CORNER_INDEX[subset] else q - 1
+    A = point(QAM32, subset + 4 * index)
+    return index, A, A[1] * w[0] + A[2] * w[1], mg
+
+
+def trellis_setup(y, detection):
+    mod = detection["mod"]
+    P = ROTATION_INDEX[mod]
+    taps = [detection["taps"][mod][a] for a in range(2)]
+
+    g = [[rot(taps[a][l], -P * l) for l in range(5)] for a in range(2)]
+    if mod == QAM16:
+        u = [[mulc(g[a][l], K_16QAM) for l in range(5)] for a in range(2)]
+    elif mod == QAM32:
+        u = [[mulc(g[a][l], K_32QAM) for l in range(5)] for a in range(2)]
+    else:
+        u = [list(g[a]) for a in range(2)]
+
+    G = 0
+    for a in range(2):
+        G += u[a][0][0] * u[a][0][0] + u[a][0][1] * u[a][0][1]
+    G >>= 10
+
+    Q = [None]
+    for j in range(1, 5):
+        total = (0, 0)
+        for a in range(2):
+            total = cadd(total, cmul(conj(u[a][0]), u[a][j]))
+        Q.append(cshift(total, 10))
+
+    v = [[None] + [mulc(u[a][j], K_8PSK) for j in range(1, 5)] for a in range(2)]
+    Qv = [None] + [mulc(Q[j], K_8PSK) for j in range(1, 5)]
+
+    derotated = [[rot(y[a][k], -P * (k - 61)) for k in range(BURST_LENGTH)] for a in range(2)]
+    W = []
+    for k in range(BURST_LENGTH):
+        total = (0, 0)
+        for a in range(2):
+            total = cadd(total, cmul(conj(u[a][0]), derotated[a][k]))
+        W.append(cshift(total, 10))
+
+    return {"mod": mod, "g": g, "u": u, "G": G, "Q": Q, "v": v, "Qv": Qv,
+            "derotated": derotated, "W": W}
+
+
+def right_half_feedback(setup, tables, tsc):
+    mod = setup["mod"]
+    bits = tables.sequence[tsc][mod]
+    points = tables.maps[mod]
+    s = [points[bits[i]] for i in range(TRAINING_LENGTH)]
+    g = setup["g"]
+    u = setup["u"]
+
+    F = [[None] * 4 for a in range(2)]
+    for a in range(2):
+        for j in range(1, 5):
+            total = (0, 0)
+            for l in range(j, 5):
+                total = cadd(total, cmul(g[a][l], s[26 + j - 1 - l]))
+            F[a][j - 1] = cshift(total, 6)
+
+    Fw = [None] * 4
+    for j in range(1, 5):
+        total = (0, 0)
+        for a in range(2):
+            total = cadd(total, cmul(conj(u[a][0]), F[a][j - 1]))
+        Fw[j - 1] = cshift(total, 10)
+    return F, Fw
+
+
+def run_half(setup, symbols, F0, Fw0, stats):
+    """Run one half forward; returns per step the four records and the best state."""
+    mod = setup["mod"]
+    u = setup["u"]
+    v = setup["v"]
+    Q = setup["Q"]
+    Qv = setup["Qv"]
+    G = setup["G"]
+    derotated = setup["derotated"]
+    W = setup["W"]
+
+    metric = [0, 0, 0, 0]
+    F = [[list(F0[a]) for a in range(2)] for s in range(4)]
+    Fw = [list(Fw0) for s in range(4)]
+    steps = []
+
+    for k in symbols:
+        Z = []
+        w = []
+        for s in range(4):
+            energy = 0
+            for a in range(2):
+                difference = csub(derotated[a][k], F[s][a][0])
+                z = csat(difference, 14)
+                if z != difference:
+                    stats["z_saturated"] += 1
+                energy += z[0] * z[0] + z[1] * z[1]
+            Z.append(energy >> 10)
+            w.append(csub(W[k], Fw[s][0]))
+
+        branch = [[None] * 4 for s in range(4)]
+        for s in range(4):
+            wc = mulc(w[s], K_8PSK)
+            for t in range(4):
+                if mod == GMSK:
+                    if (t >> 1) != (s & 1):
+                        continue
+                    A = point(GMSK, t & 1)
+                    index = 0
+                    correlation = A[1] * w[s][0]
+                    mg = 0
+                else:
+                    index, A, correlation, mg = slice_subset(mod, t, w[s], G, wc)
+                raw = Z[s] + G * point_energy(mod, A) - 2 * correlation
+                if raw < 0:
+                    stats["branch_clamped_low"] += 1
+                if raw > BRANCH_MAX:
+                    stats["branch_clamped_high"] += 1
+                metric_branch = min(max(raw, 0), BRANCH_MAX)
+                branch[s][t] = (metric_branch, index, A, mg)
+
+        new_metric = [0] * 4
+        new_F = [None] * 4
+        new_Fw = [None] * 4
+        fields = [None] * 4
+        for t in range(4):
+            predecessors = [s for s in range(4) if branch[s][t] is not None]
+            candidates = {}
+            for s in predecessors:
+                total = metric[s] + branch[s][t][0]
+                if total > METRIC_MASK:
+                    stats["metric_wrapped"] += 1
+                candidates[s] = total & METRIC_MASK
+            winner = predecessors[0]
+            for s in predecessors[1:]:
+                if less(candidates[s], candidates[winner]):
+                    winner = s
+            compare_margin = min((candidates[s] - candidates[winner]) & METRIC_MASK
+                                 for s in predecessors if s != winner)
+            new_metric[t] = candidates[winner]
+
+            _, index, A, mg = branch[winner][t]
+            terms = []
+            for a in range(2):
+                row = []
+                for j in range(1, 4):
+                    row.append(cadd(F[winner][a][j], times_point(u[a][j], v[a][j], A)))
+                row.append(times_point(u[a][4], v[a][4], A))
+                terms.append(row)
+            combined = []
+            for j in range(1, 4):
+                combined.append(cadd(Fw[winner][j], times_point(Q[j], Qv[j], A)))
+            combined.append(times_point(Q[4], Qv[4], A))
+            for value in [x for row in terms for x in row] + combined:
+                stats["feedback_peak"] = max(stats["feedback_peak"], abs(value[0]), abs(value[1]))
+            new_F[t] = terms
+            new_Fw[t] = combined
+
+            pt = index if mod != GMSK else 0
+            fields[t] = (winner, pt, min(compare_margin >> 8, 31), min(mg >> 7, 31))
+
+        best = 0
+        for t in range(1, 4):
+            if less(new_metric[t], new_metric[best]):
+                best = t
+        records = []
+        for t in range(4):
+            winner, pt, cm_field, mg_field = fields[t]
+            record = winner | (pt << 2) | (cm_field << 5) | (mg_field << 10) | (int(t == best) << 15)
+            records.append(record)
+        steps.append({"records": records, "best": best, "k": k})
+
+        metric = new_metric
+        F = new_F
+        Fw = new_Fw
+
+    return steps
+
+
+def new_stats():
+    return {
+        "tap_saturated": 0,
+        "residual_saturated": 0,
+        "z_saturated": 0,
+        "branch_clamped_low": 0,
+        "branch_clamped_high": 0,
+        "metric_wrapped": 0,
+        "feedback_peak": 0,
+    }
+
+
+def trellis(y, detection, tables, tsc, stats):
+    setup = trellis_setup(y, detection)
+    zero_F = [[(0, 0)] * 4 for a in range(2)]
+    zero_Fw = [(0, 0)] * 4
+    left = run_half(setup, LEFT_SYMBOLS, zero_F, zero_Fw, stats)
+    F, Fw = right_half_feedback(setup, tables, tsc)
+    right = run_half(setup, RIGHT_SYMBOLS, F, Fw, stats)
+    return setup, left + right
+
+
+def survivor_words(steps):
+    words = []
+    for step in steps:
+        records = step["records"]
+        words.append(records[0] | (records[1] << 16))
+        words.append(records[2] | (records[3] << 16))
+    return words
+
+
+# ----------------------------------------------------------------------------
+# Traceback and soft words (section 7)
+# ----------------------------------------------------------------------------
+
+def soft_value(bit, magnitude):
+    value = -magnitude if bit else magnitude
+    return value & 0x3F
+
+
+def traceback(steps, mod):
+    """Returns {k: (n, soft_word)} for every symbol of both halves."""
+    result = {}
+    for half, (first, last) in enumerate(((0, 60), (61, 121))):
+        state = steps[last]["best"]
+        for i in range(last, first - 1, -1):
+            record = steps[i]["records"][state]
+            predecessor = record & 3
+            pt = (record >> 2) & 7
+            cm_field = (record >> 5) & 31
+            mg_field = (record >> 10) & 31
+            best_flag = (record >> 15) & 1
+            if mod == GMSK:
+                n = state & 1
+            else:
+                n = state + 4 * pt
+
+            word = 0
+            for bit_index in range(BITS_PER_SYMBOL[mod]):
+                bit = (n >> bit_index) & 1
+                magnitude = cm_field if bit_index < 2 else mg_field
+                word |= soft_value(bit, magnitude) << (6 * bit_index)
+            word |= best_flag << 30
+            word |= half << 31
+            result[steps[i]["k"]] = (n, word)
+            state = predecessor
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Burst
+# ----------------------------------------------------------------------------
+
+def process_burst(words, header, tables, lowq_thresh, margin_thresh):
+    """Model one burst given its 156 sample words and header fields."""
+    y = samples_from_words(words)
+    stats = new_stats()
+    detection = detect(y, header["tsc"], tables, lowq_thresh, margin_thresh, stats)
+    setup, steps = trellis(y, detection, tables, header["tsc"], stats)
+    decisions = traceback(steps, detection["mod"])
+
+    hard = [decisions[k][0] for k in DATA_SYMBOLS]
+    soft = [decisions[k][1] for k in DATA_SYMBOLS]
+    expected = [output_word(detection["lowq"], header, detection["mod"], word) for word in soft]
+    return {
+        "detection": detection,
+        "setup": setup,
+        "steps": steps,
+        "survivors": survivor_words(steps),
+        "hard": hard,
+        "soft": soft,
+        "expected": expected,
+        "stats": stats,
+    }
+
+
+def header_word(header):
+    return (header["carrier"] << 6) | (header["tsc"] << 3) | header["timeslot"]
+
+
+def header_fields(word):
+    return {"carrier": (word >> 6) & 0x7F, "tsc": (word >> 3) & 7, "timeslot": word & 7}
+
+
+def output_word(lowq, header, mod, soft):
+    word = soft & 0xFFFFFFFF
+    word |= mod << 32
+    word |= header["timeslot"] << 34
+    word |= header["carrier"] << 37
+    word |= lowq << 44
+    return word
+
+
+def taps_word(detection):
+    """res_taps bus of the winner: q = a*5 + l, I at q*26, Q at q*26+13."""
+    word = 0
+    taps = detection["taps"][detection["mod"]]
+    for a in range(2):
+        for l in range(5):
+            q = a * 5 + l
+            word |= (taps[a][l][0] & 0x1FFF) << (q * 26)
+            word |= (taps[a][l][1] & 0x1FFF) << (q * 26 + 13)
+    return word
+
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+
+def read_hex(path):
+    values = []
+    with open(path) as handle:
+        for line in handle:
+            values.extend(int(token, 16) for token in line.split())
+    return values
+
+
+def read_case_inputs(directory, name):
+    words = read_hex(os.path.join(directory, name + ".smp"))
+    headers = read_hex(os.path.join(directory, name + ".hdr"))
+    assert len(words) == BURST_LENGTH * len(headers)
+    bursts = []
+    for index, header in enumerate(headers):
+        bursts.append((words[index * BURST_LENGTH:(index + 1) * BURST_LENGTH], header_fields(header)))
+    return bursts
+
+
+def run_case(directory, name, tables, lowq_thresh, margin_thresh):
+    return [process_burst(words, header, tables, lowq_thresh, margin_thresh)
+            for words, header in read_case_inputs(directory, name)]
+
