@@ -250,7 +250,8 @@ and 8PSK.
 Each of the four states ``s`` keeps a 24-bit metric ``M_s``, and its
 decision-feedback terms for the next four symbols: ``F_s,a[1..4]`` per
 antenna and ``Fw_s[1..4]`` in the combined domain. ``F[1]`` applies to the
-symbol being processed. The terms never exceed 19 bits signed.
+symbol being processed. ``F`` fits 18 bits signed, and ``Fw`` and ``w`` fit
+22 bits signed, for any taps that the detector can deliver.
 
 A product ``x * A`` of a term with a point is formed by selection and
 addition only: for integer coordinates the exact complex product; for an

@@ -20,12 +20,10 @@ gds   = "build/flow/results/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/wetherby_eq.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/wetherby_eq.sdc"]
-vars = { MODE = "shift" }
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -44,3 +42,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every beat is handled as a single transfer, so burst type, protection and NONSEQ against SEQ change nothing"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_latch"]
+reason = "lockup latch between the hclk and core_clk parts of scan chain 7"

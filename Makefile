@@ -1,0 +1,102 @@
+# ==============================================================================
+# Makefile  Wetherby-EQ implementation flow
+# ==============================================================================
+
+BUILD_DIR   := $(CURDIR)/build/flow
+NUM_CORES   ?= 4
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+RESULTS     := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/base
+REPORTS     := $(BUILD_DIR)/reports/ihp-sg13g2/wetherby_eq/base
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+       WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(abspath $(RTL_FILES))")
+
+.PHONY: synth floorplan place cts route final ci-flow check-floorplan check-constraints check-insertion clean-flow \
+        ci check-function check-model xprop early signoff cases
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# The core is sized from the synthesized area before the floorplan is made
+synth:
+	$(ORFS) synth
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/floorplan_size.tcl RUN_LOG_NAME_STEM=floorplan_size
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Synthesis through global placement, held to the floorplan and scan targets,
+# with both modes' constraints matched and every endpoint constrained
+ci-flow: synth
+	$(ORFS) floorplan
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory check-floorplan check-constraints CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	        CHECK_ODB=$(or $(CHECK_ODB),$(RESULTS)/3_place.odb)
+
+check-constraints:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_func \
+	        SIGNOFF_MODE=func CHECK_ODB=$(or $(CHECK_ODB),$(RESULTS)/3_place.odb)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_shift \
+	        SIGNOFF_MODE=shift CHECK_ODB=$(or $(CHECK_ODB),$(RESULTS)/3_place.odb)
+
+# core_clk insertion delay and skew on a trial or final tree
+check-insertion:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_insertion.tcl RUN_LOG_NAME_STEM=check_insertion \
+	        CHECK_ODB=$(or $(CHECK_ODB),$(RESULTS)/4_cts.odb)
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/results $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/objects $(BUILD_DIR)/floorplan.mk
+
+# ------------------------------------------------------------------------------
+# Verification and sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/wetherby_eq.toml
+SIGNOFF_CORES  ?= 8
+
+# Test inputs, written again from the reference model
+cases:
+	python3 model/gen_cases.py
+
+check-model:
+	python3 model/check_model.py
+
+# Lock, design, testbench and mutants by the sign-off command
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff-function
+
+xprop:
+	scripts/xprop.sh
+
+# Constraints and taps of the placed database
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff-early
+
+# Continuous integration: function, model, four-state reset check, and the
+# flow through global placement with its own checks and the early sign-off
+ci: check-function check-model xprop ci-flow early
+
+# Full sign-off of the routed block
+signoff: final
+	$(MAKE) --no-print-directory check-insertion CHECK_ODB=$(RESULTS)/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

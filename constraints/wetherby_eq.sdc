@@ -1,0 +1,229 @@
+# ==============================================================================
+# wetherby_eq.sdc  Wetherby-EQ constraints, functional and scan shift
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+if {![info exists SIGNOFF_MODE]} {
+    set SIGNOFF_MODE [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+}
+if {$SIGNOFF_MODE ni {func shift}} {
+    error "SIGNOFF_MODE must be func or shift, not $SIGNOFF_MODE"
+}
+
+# The flow leaves scan_en and test_mode free, so that one run repairs
+# functional paths and scan shift hold together.
+set scan_controls_free [expr {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)}]
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+if {![info exists CORE_PERIOD]} {
+    set CORE_PERIOD [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 7.8125}]
+}
+
+if {$SIGNOFF_MODE eq "func"} {
+    set core_period $CORE_PERIOD
+    set hclk_period 20.0
+} else {
+    set core_period 40.0
+    set hclk_period 40.0
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
+
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup 0.6  [get_clocks hclk]
+set_clock_uncertainty -hold  0.05 [get_clocks hclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Case analysis
+# ------------------------------------------------------------------------------
+
+if {$SIGNOFF_MODE eq "func" && !$scan_controls_free} {
+    # Functional mode: no scan shift
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode: clock gates and reset synchronizer in use
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+if {$SIGNOFF_MODE eq "shift" && !$scan_controls_free} {
+    # Shift mode: every register shifts
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode: clock gates open, reset synchronizer bypassed
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# ------------------------------------------------------------------------------
+# Drivers, loads and derates
+# ------------------------------------------------------------------------------
+
+set port_driver sg13g2_buf_4
+set port_load   0.010
+
+set_driving_cell -lib_cell $port_driver -pin X [all_inputs]
+set_load $port_load [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Sample input (core_clk)
+# ------------------------------------------------------------------------------
+
+set core_outside [at_mean_arrival core_clk]
+
+set sample_inputs  [get_ports {smp_valid smp_data[*] smp_sob smp_timeslot[*] smp_tsc[*] smp_carrier[*]}]
+set sample_outputs [get_ports smp_ready]
+
+set_input_delay  {*}$core_outside -max 2.8 $sample_inputs
+set_input_delay  {*}$core_outside -min 0.0 $sample_inputs
+set_output_delay {*}$core_outside -max 2.8 $sample_outputs
+set_output_delay {*}$core_outside -min 0.0 $sample_outputs
+
+# ------------------------------------------------------------------------------
+# Soft output (core_clk)
+# ------------------------------------------------------------------------------
+
+set soft_inputs  [get_ports soft_ready]
+set soft_outputs [get_ports {soft_valid soft_data[*] soft_mod[*] soft_sob soft_eob soft_timeslot[*] soft_carrier[*] soft_lowq}]
+
+set_input_delay  {*}$core_outside -max 3.0 $soft_inputs
+set_input_delay  {*}$core_outside -min 0.0 $soft_inputs
+set_output_delay {*}$core_outside -max 3.0 $soft_outputs
+set_output_delay {*}$core_outside -min 0.0 $soft_outputs
+
+# ------------------------------------------------------------------------------
+# AHB-Lite (hclk)
+# ------------------------------------------------------------------------------
+
+set hclk_outside [at_mean_arrival hclk]
+
+# hresetn is released synchronously to hclk, so it is timed like a bus input
+set ahb_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready hresetn}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp ahb_irq}]
+
+set_input_delay  {*}$hclk_outside -max 9.0 $ahb_inputs
+set_input_delay  {*}$hclk_outside -min 0.0 $ahb_inputs
+set_output_delay {*}$hclk_outside -max 9.0 $ahb_outputs
+set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+
+# A quarter of the core period each way, from the tester or the chip's scan
+# controller. Chain 7 starts with hclk registers, so its input is on hclk.
+set scan_budget [expr {0.25 * $core_period}]
+
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_hclk_inputs [get_ports {scan_in[7]}]
+set scan_outputs     [get_ports {scan_out[*]}]
+
+set_input_delay  {*}$core_outside -max $scan_budget $scan_core_inputs
+set_input_delay  {*}$core_outside -min 0.0 $scan_core_inputs
+set_input_delay  {*}$hclk_outside -max $scan_budget $scan_hclk_inputs
+set_input_delay  {*}$hclk_outside -min 0.0 $scan_hclk_inputs
+set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+
+# scan_en is timed in shift mode, test_mode only where the flow leaves it free
+if {$SIGNOFF_MODE eq "shift" || $scan_controls_free} {
+    set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+}
+if {$scan_controls_free} {
+    set_input_delay {*}$core_outside -max $scan_budget [get_ports test_mode]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports test_mode]
+}
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+set reset_bound 5.0
+
+# core_rst_n is asserted asynchronously. It reaches the reset synchronizer and
+# the core-reset flag of the hclk half, and in test mode every core register
+# through the synchronizer's bypass. Its arrival is bounded instead of timed
+# against a clock; release is synchronized, so removal is not checked.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports core_rst_n]
+# Asynchronous assertion: no hold or removal relation to either clock
+set_false_path -hold -from [get_ports core_rst_n]
+
+# hresetn also resets the bridge's core half through a core_clk reset
+# synchronizer, so into core_clk it is asynchronous. Its arrival counts from
+# the hclk edge, so the bound adds the AHB input budget to the reset bound.
+set_max_delay [expr {9.0 + $reset_bound}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
+# hresetn into core_clk: asserted asynchronously, released through a synchronizer
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
+
+# ------------------------------------------------------------------------------
+# Crossings between hclk and core_clk
+# ------------------------------------------------------------------------------
+
+# The clocks are asynchronous. Every crossing is a four-phase handshake, a held
+# register read after its handshake has passed a synchronizer, or a
+# synchronized level. Each is bounded by one core period at 7.5 ns, so that
+# held data settles before the request is seen, and has no hold relation.
+set crossing_bound 7.5
+
+# Synchronizers. The first stage of every two-register synchronizer receives
+# a crossing: the bridge request into core_clk, the bridge acknowledge and the
+# interrupt level into hclk.
+set synchronizer_inputs [get_pins {*.first_stage*/D}]
+
+# Request synchronizer input: asynchronous, bounded
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to $synchronizer_inputs
+# Request synchronizer input: no hold relation
+set_false_path -hold -from [get_clocks hclk] -to $synchronizer_inputs
+
+# Acknowledge and interrupt synchronizer inputs: asynchronous, bounded
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $synchronizer_inputs
+# Acknowledge and interrupt synchronizer inputs: no hold relation
+set_false_path -hold -from [get_clocks core_clk] -to $synchronizer_inputs
+
+# Held registers. Address, write data and direction are held by the hclk half
+# and read by the core half only after the request has passed its
+# synchronizer. Read data and response are held by the core half and read by
+# the hclk half only after the acknowledge has. Each is launched by a bridge
+# or AHB slave register of the other domain.
+set hclk_held [get_pins {u_ahb.*/Q* u_bridge.*/Q*}]
+set core_held [get_pins {u_bridge.*/Q*}]
+
+# Held hclk registers: stable while read, bounded
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -through $hclk_held -to [get_clocks core_clk]
+# Held hclk registers: no hold relation
+set_false_path -hold -from [get_clocks hclk] -through $hclk_held -to [get_clocks core_clk]
+
+# Held core registers: stable while read, bounded
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -through $core_held -to [get_clocks hclk]
+# Held core registers: no hold relation
+set_false_path -hold -from [get_clocks core_clk] -through $core_held -to [get_clocks hclk]
+
+# ------------------------------------------------------------------------------
+# Scan lockup
+# ------------------------------------------------------------------------------
+
+# Chain 7 passes from hclk to core_clk registers through a lockup latch that
+# scan stitching adds, so the latch exists only in a stitched netlist.
+if {$SIGNOFF_MODE eq "func" && [llength [get_cells -quiet scan_lockup_latch]]} {
+    # Lockup path: carries data only in shift mode, where both clocks share one
+    # waveform, so in functional mode it is bounded like a crossing
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -through [get_pins scan_lockup_latch/Q] -to [get_clocks core_clk]
+    # Lockup path: scan only, no hold relation in functional mode
+    set_false_path -hold -from [get_clocks hclk] -through [get_pins scan_lockup_latch/Q] -to [get_clocks core_clk]
+}

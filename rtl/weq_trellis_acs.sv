@@ -1,0 +1,543 @@
+// ============================================================================
+// weq_trellis_acs.sv  Trellis state-metric loop, three cycles a symbol
+// ============================================================================
+
+module weq_trellis_acs (
+  input  logic               clk,
+  input  logic               phase_1,
+  input  logic               phase_2,
+  input  logic               phase_3,
+  input  logic               first_step,
+  input  logic               second_step,
+  input  logic               right_half,
+  input  logic [1:0]         modulation,
+  input  logic signed [12:0] derotated_i [2],
+  input  logic signed [12:0] derotated_q [2],
+  input  logic signed [17:0] combined_i,
+  input  logic signed [17:0] combined_q,
+  input  logic signed [13:0] u_i [2][5],
+  input  logic signed [13:0] u_q [2][5],
+  input  logic signed [13:0] v_i [2][4],
+  input  logic signed [13:0] v_q [2][4],
+  input  logic signed [17:0] q_i [4],
+  input  logic signed [17:0] q_q [4],
+  input  logic signed [17:0] qv_i [4],
+  input  logic signed [17:0] qv_q [4],
+  input  logic        [16:0] gain,
+  input  logic signed [17:0] init_i [2][4],
+  input  logic signed [17:0] init_q [2][4],
+  input  logic signed [21:0] init_comb_i [4],
+  input  logic signed [21:0] init_comb_q [4],
+  output logic [15:0]        record [4]
+);
+
+  // Phase 1 steers each state's predecessor terms and subtracts them, adds
+  // the metric of the previous step and updates tap 2 of the feedback.
+  // Phase 2 forms the residual energy Z and the distances of all sixteen
+  // branches, the metric differences and the records of the previous step,
+  // and updates tap 3. Phase 3 clamps the branch metrics, compares and
+  // selects, and updates tap 4.
+  //
+  // Every register in this file is written by the step sequence before it
+  // is read, so none has a reset.
+
+  // --------------------------------------------------------------------------
+  // Helpers
+  // --------------------------------------------------------------------------
+
+  // |a| * x for a in {0, +-1, +-3, +-5}, from the multiples of x
+  function automatic logic signed [21:0] magnitude_multiple(
+    input logic signed [21:0] x,
+    input logic signed [21:0] x_by_3,
+    input logic signed [21:0] x_by_5,
+    input logic signed [3:0]  a
+  );
+    case (a)
+      4'sd1, -4'sd1: magnitude_multiple = x;
+      4'sd3, -4'sd3: magnitude_multiple = x_by_3;
+      4'sd5, -4'sd5: magnitude_multiple = x_by_5;
+      default:       magnitude_multiple = 22'sd0;
+    endcase
+  endfunction
+
+  // One part of x * A as two terms {first, second, carry_first, carry_second}
+  // whose sum with the carries is a1 * x1 + a2 * x2, or a1 * x1 - a2 * x2
+  // with minus set, negated with negate set. A negative term is inverted
+  // and its carry set, so the sign costs no adder of its own.
+  function automatic logic [45:0] product_part(
+    input logic signed [21:0] first_x,
+    input logic signed [21:0] first_by_3,
+    input logic signed [21:0] first_by_5,
+    input logic signed [3:0]  first_a,
+    input logic signed [21:0] second_x,
+    input logic signed [21:0] second_by_3,
+    input logic signed [21:0] second_by_5,
+    input logic signed [3:0]  second_a,
+    input logic               minus,
+    input logic               negate
+  );
+    logic signed [21:0] first;
+    logic signed [21:0] second;
+    logic               first_negative;
+    logic               second_negative;
+    first           = magnitude_multiple(first_x, first_by_3, first_by_5, first_a);
+    second          = magnitude_multiple(second_x, second_by_3, second_by_5, second_a);
+    first_negative  = first_a[3] ^ negate;
+    second_negative = second_a[3] ^ minus ^ negate;
+    product_part    = {first_negative ? ~first : first,
+                       second_negative ? ~second : second,
+                       first_negative,
+                       second_negative};
+  endfunction
+
+  function automatic logic signed [13:0] saturate_14(input logic signed [19:0] x);
+    if (x > 20'sd8191) begin
+      saturate_14 = 14'sd8191;
+    end else if (x < -20'sd8192) begin
+      saturate_14 = -14'sd8192;
+    end else begin
+      saturate_14 = x[13:0];
+    end
+  endfunction
+
+  // modulo 2^24 order of the metrics
+  function automatic logic less(input logic [23:0] x, input logic [23:0] y);
+    less = 24'(x - y) >= 24'h800000;
+  endfunction
+
+  function automatic logic branch_exists(input logic [1:0] mode, input int s, input int t);
+    branch_exists = (mode != 2'd0) || ((t >> 1) == (s & 1));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Burst constants: multiples of the taps, gain multiples
+  // --------------------------------------------------------------------------
+
+  logic signed [21:0] tap_i [3][4];
+  logic signed [21:0] tap_q [3][4];
+  logic signed [21:0] tap_by_3_i [3][4];
+  logic signed [21:0] tap_by_3_q [3][4];
+  logic signed [21:0] tap_by_5_i [3][4];
+  logic signed [21:0] tap_by_5_q [3][4];
+  logic signed [21:0] tap_scaled_i [3][4];
+  logic signed [21:0] tap_scaled_q [3][4];
+
+  // domain 0 and 1 are the antennas, 2 is the combined domain
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int a = 0; a < 2; a++) begin
+        tap_i[a][j]  = 22'(u_i[a][j + 1]);
+        tap_q[a][j]  = 22'(u_q[a][j + 1]);
+        tap_scaled_i[a][j] = 22'(v_i[a][j]);
+        tap_scaled_q[a][j] = 22'(v_q[a][j]);
+      end
+      tap_i[2][j]  = 22'(q_i[j]);
+      tap_q[2][j]  = 22'(q_q[j]);
+      tap_scaled_i[2][j] = 22'(qv_i[j]);
+      tap_scaled_q[2][j] = 22'(qv_q[j]);
+    end
+  end
+
+  // the multiples change only at setup, so they are registered once per cycle
+  logic        [18:0] gain_3;
+  logic        [20:0] gain_9;
+  logic        [21:0] gain_25;
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 3; d++) begin
+      for (int j = 0; j < 4; j++) begin
+        tap_by_3_i[d][j] <= (tap_i[d][j] <<< 1) + tap_i[d][j];
+        tap_by_3_q[d][j] <= (tap_q[d][j] <<< 1) + tap_q[d][j];
+        tap_by_5_i[d][j] <= (tap_i[d][j] <<< 2) + tap_i[d][j];
+        tap_by_5_q[d][j] <= (tap_q[d][j] <<< 2) + tap_q[d][j];
+      end
+    end
+    gain_3  <= 19'(gain) + 19'({gain, 1'b0});
+    gain_9  <= 21'(gain) + 21'({gain, 3'b000});
+    gain_25 <= 22'(gain) + 22'({gain, 3'b000}) + 22'({gain, 4'b0000});
+  end
+
+  // --------------------------------------------------------------------------
+  // State registers
+  // --------------------------------------------------------------------------
+
+  // feedback of taps 2 to 4 per state and domain
+  logic signed [21:0] feedback_i [4][3][3];
+  logic signed [21:0] feedback_q [4][3][3];
+  logic [23:0]        metric [4];
+  logic [1:0]         winner [4];
+
+  // decision of every branch s -> t
+  logic               decision_diagonal [4][4];
+  logic signed [3:0]  decision_i [4][4];
+  logic signed [3:0]  decision_q [4][4];
+  logic [2:0]         decision_index [4][4];
+  logic [4:0]         decision_margin [4][4];
+
+  // point of the surviving branch into each state
+  logic               last_diagonal [4];
+  logic signed [3:0]  last_i [4];
+  logic signed [3:0]  last_q [4];
+
+  logic signed [13:0] residual_i [4][2];
+  logic signed [13:0] residual_q [4][2];
+  logic signed [21:0] error_i [4];
+  logic signed [21:0] error_q [4];
+  logic [18:0]        energy [4];
+  logic signed [26:0] distance [4][4];
+  logic [23:0]        difference [4][4];
+  logic [19:0]        branch [4][4];
+
+  // --------------------------------------------------------------------------
+  // Initial feedback of a half
+  // --------------------------------------------------------------------------
+
+  logic signed [21:0] start_i [3][4];
+  logic signed [21:0] start_q [3][4];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int a = 0; a < 2; a++) begin
+        start_i[a][j] = right_half ? 22'(init_i[a][j]) : 22'sd0;
+        start_q[a][j] = right_half ? 22'(init_q[a][j]) : 22'sd0;
+      end
+      start_i[2][j] = right_half ? init_comb_i[j] : 22'sd0;
+      start_q[2][j] = right_half ? init_comb_q[j] : 22'sd0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Feedback update of tap j + 1: F_t[j + 1] = F_p[j + 2] + u[j + 1] * A
+  // --------------------------------------------------------------------------
+
+  logic               steer_diagonal [4];
+  logic signed [3:0]  steer_i [4];
+  logic signed [3:0]  steer_q [4];
+  logic signed [21:0] update_i [4][3];
+  logic signed [21:0] update_q [4][3];
+
+  always_comb begin
+    int                 j;
+    logic [1:0]         p;
+    logic               diagonal;
+    logic signed [3:0]  a_i;
+    logic signed [3:0]  a_q;
+    logic signed [21:0] base_i;
+    logic signed [21:0] base_q;
+    logic signed [21:0] x_i;
+    logic signed [21:0] x_q;
+    logic [45:0]        real_terms;
+    logic [45:0]        imag_terms;
+
+    for (int t = 0; t < 4; t++) begin
+      p = winner[t];
+      if (first_step) begin
+        steer_diagonal[t] = 1'b0;
+        steer_i[t]        = 4'sd0;
+        steer_q[t]        = 4'sd0;
+      end else begin
+        steer_diagonal[t] = decision_diagonal[p][t];
+        steer_i[t]        = decision_i[p][t];
+        steer_q[t]        = decision_q[p][t];
+      end
+
+      // tap 2 in phase 1, tap 3 in phase 2, tap 4 in phase 3
+      if (phase_1) begin
+        j        = 1;
+        diagonal = steer_diagonal[t];
+        a_i      = steer_i[t];
+        a_q      = steer_q[t];
+      end else begin
+        j        = phase_2 ? 2 : 3;
+        diagonal = last_diagonal[t];
+        a_i      = last_i[t];
+        a_q      = last_q[t];
+      end
+
+      for (int d = 0; d < 3; d++) begin
+        if (first_step) begin
+          base_i = (j == 3) ? 22'sd0 : start_i[d][j];
+          base_q = (j == 3) ? 22'sd0 : start_q[d][j];
+        end else begin
+          base_i = (j == 3) ? 22'sd0 : feedback_i[p][d][j];
+          base_q = (j == 3) ? 22'sd0 : feedback_q[p][d][j];
+        end
+        x_i        = diagonal ? tap_scaled_i[d][j] : tap_i[d][j];
+        x_q        = diagonal ? tap_scaled_q[d][j] : tap_q[d][j];
+        real_terms = product_part(x_i, tap_by_3_i[d][j], tap_by_5_i[d][j], a_i,
+                                  x_q, tap_by_3_q[d][j], tap_by_5_q[d][j], a_q, 1'b1, 1'b0);
+        imag_terms = product_part(x_i, tap_by_3_i[d][j], tap_by_5_i[d][j], a_q,
+                                  x_q, tap_by_3_q[d][j], tap_by_5_q[d][j], a_i, 1'b0, 1'b0);
+        if (first_step && j == 3) begin
+          update_i[t][d] = start_i[d][3];
+          update_q[t][d] = start_q[d][3];
+        end else begin
+          update_i[t][d] = base_i + real_terms[45:24] + real_terms[23:2]
+                           + 22'(real_terms[1]) + 22'(real_terms[0]);
+          update_q[t][d] = base_q + imag_terms[45:24] + imag_terms[23:2]
+                           + 22'(imag_terms[1]) + 22'(imag_terms[0]);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Phase 1: tap 1 of the new states subtracted from the samples
+  // --------------------------------------------------------------------------
+
+  logic signed [13:0] next_residual_i [4][2];
+  logic signed [13:0] next_residual_q [4][2];
+  logic signed [21:0] next_error_i [4];
+  logic signed [21:0] next_error_q [4];
+  logic [23:0]        next_metric [4];
+
+  always_comb begin
+    logic [1:0]         p;
+    logic signed [21:0] base_i;
+    logic signed [21:0] base_q;
+    logic signed [21:0] x_i;
+    logic signed [21:0] x_q;
+    logic [45:0]        real_terms;
+    logic [45:0]        imag_terms;
+    logic signed [19:0] current_i;
+    logic signed [19:0] current_q;
+
+    for (int t = 0; t < 4; t++) begin
+      p = winner[t];
+      for (int d = 0; d < 3; d++) begin
+        base_i     = first_step ? start_i[d][0] : feedback_i[p][d][0];
+        base_q     = first_step ? start_q[d][0] : feedback_q[p][d][0];
+        x_i        = steer_diagonal[t] ? tap_scaled_i[d][0] : tap_i[d][0];
+        x_q        = steer_diagonal[t] ? tap_scaled_q[d][0] : tap_q[d][0];
+        real_terms = product_part(x_i, tap_by_3_i[d][0], tap_by_5_i[d][0], steer_i[t],
+                                  x_q, tap_by_3_q[d][0], tap_by_5_q[d][0], steer_q[t], 1'b1, 1'b1);
+        imag_terms = product_part(x_i, tap_by_3_i[d][0], tap_by_5_i[d][0], steer_q[t],
+                                  x_q, tap_by_3_q[d][0], tap_by_5_q[d][0], steer_i[t], 1'b0, 1'b1);
+        if (d < 2) begin
+          current_i = 20'(derotated_i[d]) - 20'(base_i) + 20'(real_terms[45:24]) + 20'(real_terms[23:2])
+                      + 20'(real_terms[1]) + 20'(real_terms[0]);
+          current_q = 20'(derotated_q[d]) - 20'(base_q) + 20'(imag_terms[45:24]) + 20'(imag_terms[23:2])
+                      + 20'(imag_terms[1]) + 20'(imag_terms[0]);
+          next_residual_i[t][d] = saturate_14(current_i);
+          next_residual_q[t][d] = saturate_14(current_q);
+        end else begin
+          next_error_i[t] = 22'(combined_i) - base_i + real_terms[45:24] + real_terms[23:2]
+                            + 22'(real_terms[1]) + 22'(real_terms[0]);
+          next_error_q[t] = 22'(combined_q) - base_q + imag_terms[45:24] + imag_terms[23:2]
+                            + 22'(imag_terms[1]) + 22'(imag_terms[0]);
+        end
+      end
+
+      // metric of the state entering this step
+      next_metric[t] = (second_step ? 24'd0 : metric[p]) + 24'(branch[p][t]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Phase 2: residual energy, distances, metric differences
+  // --------------------------------------------------------------------------
+
+  logic [18:0]        next_energy [4];
+  logic signed [21:0] scaled_i [4];
+  logic signed [21:0] scaled_q [4];
+
+  always_comb begin
+    logic signed [27:0] square [4];
+    logic [28:0]        sum;
+
+    for (int s = 0; s < 4; s++) begin
+      for (int a = 0; a < 2; a++) begin
+        square[2 * a]     = residual_i[s][a] * residual_i[s][a];
+        square[2 * a + 1] = residual_q[s][a] * residual_q[s][a];
+      end
+      sum = 29'(square[0]) + 29'(square[1]) + 29'(square[2]) + 29'(square[3]);
+      next_energy[s] = 19'(sum >> 10);
+
+      scaled_i[s] = 22'((31'(error_i[s]) * 31'sd181 + 31'sd128) >>> 8);
+      scaled_q[s] = 22'((31'(error_q[s]) * 31'sd181 + 31'sd128) >>> 8);
+    end
+  end
+
+  // slicer outputs of state s, packed by subset
+  logic [3:0]   slice_diagonal [4];
+  logic [15:0]  slice_i [4];
+  logic [15:0]  slice_q [4];
+  logic [11:0]  slice_index [4];
+  logic [107:0] slice_distance [4];
+  logic [19:0]  slice_margin [4];
+
+  for (genvar s = 0; s < 4; s++) begin : g_state
+    weq_trellis_slice u_slice (
+      .modulation   (modulation),
+      .sample_i     (error_i[s]),
+      .sample_q     (error_q[s]),
+      .scaled_i     (scaled_i[s]),
+      .scaled_q     (scaled_q[s]),
+      .gain         (gain),
+      .gain_3       (gain_3),
+      .gain_9       (gain_9),
+      .gain_25      (gain_25),
+      .diagonal     (slice_diagonal[s]),
+      .point_i      (slice_i[s]),
+      .point_q      (slice_q[s]),
+      .point_index  (slice_index[s]),
+      .distance     (slice_distance[s]),
+      .margin_field (slice_margin[s])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Survivor records of the previous step, in phase 2
+  // --------------------------------------------------------------------------
+
+  logic [15:0] next_record [4];
+
+  always_comb begin
+    logic [3:0]  best;
+    logic [1:0]  w;
+    logic [15:0] spread;
+    logic [4:0]  field;
+    logic [4:0]  compare_field;
+
+    // metric holds the metrics after the previous step
+    for (int t = 0; t < 4; t++) begin
+      best[t] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (j < t) begin
+          best[t] = best[t] & less(metric[t], metric[j]);
+        end else if (j > t) begin
+          best[t] = best[t] & !less(metric[j], metric[t]);
+        end
+      end
+    end
+
+    // candidate s minus the winner: M_s - M_w + BM_s - BM_w
+    for (int t = 0; t < 4; t++) begin
+      w = winner[t];
+      compare_field = 5'd31;
+      for (int s = 0; s < 4; s++) begin
+        spread = 16'(24'(difference[s][w] + 24'(branch[s][t]) - 24'(branch[w][t])) >> 8);
+        field  = (spread > 16'd31) ? 5'd31 : spread[4:0];
+        if (s != int'(w) && branch_exists(modulation, s, t) && field < compare_field) begin
+          compare_field = field;
+        end
+      end
+      next_record[t] = {best[t], decision_margin[w][t], compare_field, decision_index[w][t], w};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Phase 3: clamp, add, compare and select
+  // --------------------------------------------------------------------------
+
+  logic [19:0] next_branch [4][4];
+  logic [1:0]  next_winner [4];
+
+  always_comb begin
+    logic signed [27:0] raw;
+    logic [3:0]         wins;
+    logic               lower;
+
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < 4; t++) begin
+        raw = 28'(energy[s]) + 28'(distance[s][t]);
+        if (raw < 0) begin
+          next_branch[s][t] = '0;
+        end else if (raw > 28'sd1048575) begin
+          next_branch[s][t] = 20'hFFFFF;
+        end else begin
+          next_branch[s][t] = raw[19:0];
+        end
+      end
+    end
+
+    // s wins when it is below every earlier branch and not above any later one
+    for (int t = 0; t < 4; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        wins[s] = branch_exists(modulation, s, t);
+        for (int j = 0; j < 4; j++) begin
+          lower = 1'b1;
+          if (j != s && branch_exists(modulation, j, t)) begin
+            if (j < s) begin
+              lower = 24'(difference[s][j] + 24'(next_branch[s][t]) - 24'(next_branch[j][t])) >= 24'h800000;
+            end else begin
+              lower = 24'(difference[j][s] + 24'(next_branch[j][t]) - 24'(next_branch[s][t])) < 24'h800000;
+            end
+          end
+          wins[s] = wins[s] & lower;
+        end
+      end
+
+      next_winner[t] = 2'd0;
+      for (int s = 3; s >= 0; s--) begin
+        if (wins[s]) begin
+          next_winner[t] = 2'(s);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (phase_1) begin
+      for (int t = 0; t < 4; t++) begin
+        for (int a = 0; a < 2; a++) begin
+          residual_i[t][a] <= next_residual_i[t][a];
+          residual_q[t][a] <= next_residual_q[t][a];
+        end
+        error_i[t]       <= next_error_i[t];
+        error_q[t]       <= next_error_q[t];
+        metric[t]        <= next_metric[t];
+        last_diagonal[t] <= steer_diagonal[t];
+        last_i[t]        <= steer_i[t];
+        last_q[t]        <= steer_q[t];
+      end
+    end
+
+    if (phase_2) begin
+      for (int s = 0; s < 4; s++) begin
+        energy[s] <= next_energy[s];
+        for (int t = 0; t < 4; t++) begin
+          distance[s][t]          <= slice_distance[s][27 * t +: 27];
+          decision_diagonal[s][t] <= slice_diagonal[s][t];
+          decision_i[s][t]        <= slice_i[s][4 * t +: 4];
+          decision_q[s][t]        <= slice_q[s][4 * t +: 4];
+          decision_index[s][t]    <= slice_index[s][3 * t +: 3];
+          decision_margin[s][t]   <= slice_margin[s][5 * t +: 5];
+          difference[s][t]        <= first_step ? 24'd0 : metric[s] - metric[t];
+        end
+        record[s] <= next_record[s];
+      end
+    end
+
+    if (phase_3) begin
+      for (int t = 0; t < 4; t++) begin
+        winner[t] <= next_winner[t];
+        for (int s = 0; s < 4; s++) begin
+          branch[s][t] <= next_branch[s][t];
+        end
+      end
+    end
+
+    for (int t = 0; t < 4; t++) begin
+      for (int d = 0; d < 3; d++) begin
+        if (phase_1) begin
+          feedback_i[t][d][0] <= update_i[t][d];
+          feedback_q[t][d][0] <= update_q[t][d];
+        end
+        if (phase_2) begin
+          feedback_i[t][d][1] <= update_i[t][d];
+          feedback_q[t][d][1] <= update_q[t][d];
+        end
+        if (phase_3) begin
+          feedback_i[t][d][2] <= update_i[t][d];
+          feedback_q[t][d][2] <= update_q[t][d];
+        end
+      end
+    end
+  end
+
+endmodule

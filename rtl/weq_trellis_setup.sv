@@ -1,0 +1,442 @@
+// ============================================================================
+// weq_trellis_setup.sv  Trellis per-burst tap and feedback setup
+// ============================================================================
+
+module weq_trellis_setup (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               start,
+  input  logic [1:0]         modulation,
+  input  logic [259:0]       taps,
+  input  logic [25:0]        sequence_bits,
+  input  logic [31:0]        map_word,
+  output logic               done,
+  output logic signed [13:0] u_i [2][5],
+  output logic signed [13:0] u_q [2][5],
+  output logic signed [13:0] v_i [2][4],
+  output logic signed [13:0] v_q [2][4],
+  output logic signed [17:0] q_i [4],
+  output logic signed [17:0] q_q [4],
+  output logic signed [17:0] qv_i [4],
+  output logic signed [17:0] qv_q [4],
+  output logic        [16:0] gain,
+  output logic signed [17:0] init_i [2][4],
+  output logic signed [17:0] init_q [2][4],
+  output logic signed [21:0] init_comb_i [4],
+  output logic signed [21:0] init_comb_q [4]
+);
+
+  // --------------------------------------------------------------------------
+  // Program of complex multiply-accumulate operations
+  // --------------------------------------------------------------------------
+
+  localparam int LAST_OP   = 69;
+  localparam int LATENCY   = 4;
+  localparam int LAST_STEP = LAST_OP + LATENCY;
+
+  localparam logic [1:0] ROUND_ROTATE   = 2'd0;
+  localparam logic [1:0] ROUND_CONSTANT = 2'd1;
+  localparam logic [1:0] SHIFT_10       = 2'd2;
+  localparam logic [1:0] SHIFT_6        = 2'd3;
+
+  localparam logic [2:0] DEST_TAP      = 3'd0;
+  localparam logic [2:0] DEST_INIT     = 3'd1;
+  localparam logic [2:0] DEST_GAIN     = 3'd2;
+  localparam logic [2:0] DEST_CROSS    = 3'd3;
+  localparam logic [2:0] DEST_V        = 3'd4;
+  localparam logic [2:0] DEST_CROSS_V  = 3'd5;
+  localparam logic [2:0] DEST_INIT_W   = 3'd6;
+
+  logic        running;
+  logic [6:0]  step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      step    <= '0;
+      done    <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (start) begin
+        running <= 1'b1;
+        step    <= '0;
+      end else if (running) begin
+        step <= step + 7'd1;
+        if (step == 7'(LAST_STEP)) begin
+          running <= 1'b0;
+          done    <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Rotation table
+  // --------------------------------------------------------------------------
+
+  function automatic logic signed [11:0] cosine(input logic [3:0] n);
+    case (n)
+      4'd0:    cosine = 12'sd1024;
+      4'd1:    cosine = 12'sd946;
+      4'd2:    cosine = 12'sd724;
+      4'd3:    cosine = 12'sd392;
+      4'd4:    cosine = 12'sd0;
+      4'd5:    cosine = -12'sd392;
+      4'd6:    cosine = -12'sd724;
+      4'd7:    cosine = -12'sd946;
+      4'd8:    cosine = -12'sd1024;
+      4'd9:    cosine = -12'sd946;
+      4'd10:   cosine = -12'sd724;
+      4'd11:   cosine = -12'sd392;
+      4'd12:   cosine = 12'sd0;
+      4'd13:   cosine = 12'sd392;
+      4'd14:   cosine = 12'sd724;
+      default: cosine = 12'sd946;
+    endcase
+  endfunction
+
+  function automatic logic signed [11:0] sine(input logic [3:0] n);
+    sine = cosine(n - 4'd4);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Per-burst inputs
+  // --------------------------------------------------------------------------
+
+  logic [3:0] rotation_step;
+  logic [8:0] scale;
+
+  always_comb begin
+    case (modulation)
+      2'd0:    rotation_step = 4'd4;
+      2'd1:    rotation_step = 4'd3;
+      2'd2:    rotation_step = 4'd2;
+      default: rotation_step = 4'd14;
+    endcase
+  end
+
+  // u equals g for GMSK and 8PSK: a product with 256 and the constant rounding is exact
+  always_comb begin
+    case (modulation)
+      2'd2:    scale = 9'd81;
+      2'd3:    scale = 9'd57;
+      default: scale = 9'd256;
+    endcase
+  end
+
+  logic signed [12:0] tap_i [2][5];
+  logic signed [12:0] tap_q [2][5];
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int l = 0; l < 5; l++) begin
+        tap_i[a][l] = taps[(a * 5 + l) * 26 +: 13];
+        tap_q[a][l] = taps[(a * 5 + l) * 26 + 13 +: 13];
+      end
+    end
+  end
+
+  // training symbols 22 to 25, unrotated
+  logic signed [7:0] symbol_i [4];
+  logic signed [7:0] symbol_q [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (sequence_bits[22 + i]) begin
+        symbol_i[i] = map_word[23:16];
+        symbol_q[i] = map_word[31:24];
+      end else begin
+        symbol_i[i] = map_word[7:0];
+        symbol_q[i] = map_word[15:8];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Result registers
+  // --------------------------------------------------------------------------
+
+  // g, then u in place once the right-half feedback has read g
+  logic signed [13:0] tap_reg_i [2][5];
+  logic signed [13:0] tap_reg_q [2][5];
+  logic        [16:0] gain_reg;
+
+  assign u_i  = tap_reg_i;
+  assign u_q  = tap_reg_q;
+  assign gain = gain_reg;
+
+  // --------------------------------------------------------------------------
+  // Operation decode
+  // --------------------------------------------------------------------------
+
+  logic signed [18:0] operand_a_i;
+  logic signed [18:0] operand_a_q;
+  logic signed [13:0] operand_b_i;
+  logic signed [13:0] operand_b_q;
+  logic               op_first;
+  logic               op_last;
+  logic [2:0]         op_dest;
+  logic [1:0]         op_round;
+  logic               op_antenna;
+  logic [2:0]         op_index;
+  logic               op_valid;
+
+  always_comb begin
+    int index;
+    int a;
+    int l;
+    int j;
+    int r;
+
+    operand_a_i = '0;
+    operand_a_q = '0;
+    operand_b_i = '0;
+    operand_b_q = '0;
+    op_first    = 1'b1;
+    op_last     = 1'b1;
+    op_dest     = DEST_TAP;
+    op_round    = ROUND_ROTATE;
+    op_antenna  = 1'b0;
+    op_index    = '0;
+    op_valid    = running && (step <= 7'(LAST_OP));
+    index       = int'(step);
+    a           = 0;
+    l           = 0;
+    j           = 0;
+    r           = 0;
+
+    if (index < 10) begin
+      // derotated taps g
+      a = index / 5;
+      l = index % 5;
+      operand_a_i = 19'(tap_i[a][l]);
+      operand_a_q = 19'(tap_q[a][l]);
+      operand_b_i = 14'(cosine(4'(0 - int'(rotation_step) * l)));
+      operand_b_q = 14'(sine(4'(0 - int'(rotation_step) * l)));
+      op_dest     = DEST_TAP;
+      op_round    = ROUND_ROTATE;
+    end else if (index < 30) begin
+      // right-half feedback per antenna, sum over l = j..4
+      a = (index - 10) / 10;
+      r = (index - 10) % 10;
+      if (r < 4) begin
+        j = 1;
+        l = r + 1;
+      end else if (r < 7) begin
+        j = 2;
+        l = r - 2;
+      end else if (r < 9) begin
+        j = 3;
+        l = r - 4;
+      end else begin
+        j = 4;
+        l = 4;
+      end
+      operand_a_i = 19'(tap_reg_i[a][l]);
+      operand_a_q = 19'(tap_reg_q[a][l]);
+      operand_b_i = 14'(symbol_i[3 + j - l]);
+      operand_b_q = 14'(symbol_q[3 + j - l]);
+      op_first    = (l == j);
+      op_last     = (l == 4);
+      op_dest     = DEST_INIT;
+      op_round    = SHIFT_6;
+    end else if (index < 40) begin
+      // scaled taps u
+      a = (index - 30) / 5;
+      l = (index - 30) % 5;
+      operand_a_i = 19'(tap_reg_i[a][l]);
+      operand_a_q = 19'(tap_reg_q[a][l]);
+      operand_b_i = 14'(scale);
+      op_dest     = DEST_TAP;
+      op_round    = ROUND_CONSTANT;
+    end else if (index < 42) begin
+      // G from conj(u0) * u0
+      a = index - 40;
+      l = 0;
+      operand_a_i = 19'(tap_reg_i[a][0]);
+      operand_a_q = -19'(tap_reg_q[a][0]);
+      operand_b_i = tap_reg_i[a][0];
+      operand_b_q = tap_reg_q[a][0];
+      op_first    = (a == 0);
+      op_last     = (a == 1);
+      op_dest     = DEST_GAIN;
+      op_round    = SHIFT_10;
+    end else if (index < 50) begin
+      // Q[j] from conj(u0) * u[j]
+      j = (index - 42) / 2 + 1;
+      a = (index - 42) % 2;
+      operand_a_i = 19'(tap_reg_i[a][0]);
+      operand_a_q = -19'(tap_reg_q[a][0]);
+      operand_b_i = tap_reg_i[a][j];
+      operand_b_q = tap_reg_q[a][j];
+      op_first    = (a == 0);
+      op_last     = (a == 1);
+      op_dest     = DEST_CROSS;
+      op_round    = SHIFT_10;
+    end else if (index < 58) begin
+      // v = mulc(u, K_8PSK)
+      a = (index - 50) / 4;
+      j = (index - 50) % 4 + 1;
+      operand_a_i = 19'(tap_reg_i[a][j]);
+      operand_a_q = 19'(tap_reg_q[a][j]);
+      operand_b_i = 14'sd181;
+      op_dest     = DEST_V;
+      op_round    = ROUND_CONSTANT;
+    end else if (index < 62) begin
+      // Qv = mulc(Q, K_8PSK)
+      j = index - 57;
+      operand_a_i = 19'(q_i[j - 1]);
+      operand_a_q = 19'(q_q[j - 1]);
+      operand_b_i = 14'sd181;
+      op_dest     = DEST_CROSS_V;
+      op_round    = ROUND_CONSTANT;
+    end else begin
+      // right-half combined feedback from conj(u0) * F[j]
+      j = (index - 62) / 2 + 1;
+      a = (index - 62) % 2;
+      operand_a_i = 19'(init_i[a][j - 1]);
+      operand_a_q = 19'(init_q[a][j - 1]);
+      operand_b_i = tap_reg_i[a][0];
+      operand_b_q = -tap_reg_q[a][0];
+      op_first    = (a == 0);
+      op_last     = (a == 1);
+      op_dest     = DEST_INIT_W;
+      op_round    = SHIFT_10;
+    end
+
+    op_antenna = a[0];
+    op_index   = (op_dest == DEST_TAP) ? 3'(l) : 3'(j - 1);
+  end
+
+  // --------------------------------------------------------------------------
+  // Complex multiplier, two stages, and accumulator
+  // --------------------------------------------------------------------------
+
+  // datapath registers below carry a valid bit and need no reset
+  logic signed [18:0] stage_a_i;
+  logic signed [18:0] stage_a_q;
+  logic signed [13:0] stage_b_i;
+  logic signed [13:0] stage_b_q;
+  logic signed [32:0] product_ii;
+  logic signed [32:0] product_qq;
+  logic signed [32:0] product_iq;
+  logic signed [32:0] product_qi;
+  logic signed [36:0] accumulator_i;
+  logic signed [36:0] accumulator_q;
+
+  logic [6:0] control_0;
+  logic [6:0] control_1;
+  logic [6:0] control_2;
+  logic [2:0] valid_pipe;
+  logic [1:0] first_pipe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_pipe <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[1:0], op_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_a_i  <= operand_a_i;
+    stage_a_q  <= operand_a_q;
+    stage_b_i  <= operand_b_i;
+    stage_b_q  <= operand_b_q;
+    control_0  <= {op_last, op_dest, op_round, op_antenna};
+    first_pipe <= {first_pipe[0], op_first};
+    product_ii <= stage_a_i * stage_b_i;
+    product_qq <= stage_a_q * stage_b_q;
+    product_iq <= stage_a_i * stage_b_q;
+    product_qi <= stage_a_q * stage_b_i;
+    control_1  <= control_0;
+    control_2  <= control_1;
+    if (first_pipe[1]) begin
+      accumulator_i <= 37'(product_ii) - 37'(product_qq);
+      accumulator_q <= 37'(product_iq) + 37'(product_qi);
+    end else begin
+      accumulator_i <= accumulator_i + 37'(product_ii) - 37'(product_qq);
+      accumulator_q <= accumulator_q + 37'(product_iq) + 37'(product_qi);
+    end
+  end
+
+  logic [2:0] index_0;
+  logic [2:0] index_1;
+  logic [2:0] index_2;
+
+  always_ff @(posedge clk) begin
+    index_0 <= op_index;
+    index_1 <= index_0;
+    index_2 <= index_1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Rounding and write-back
+  // --------------------------------------------------------------------------
+
+  logic signed [21:0] result_i;
+  logic signed [21:0] result_q;
+  logic               write_last;
+  logic [2:0]         write_dest;
+  logic [1:0]         write_round;
+  logic               write_antenna;
+
+  assign {write_last, write_dest, write_round, write_antenna} = control_2;
+
+  always_comb begin
+    case (write_round)
+      ROUND_ROTATE: begin
+        result_i = 22'((accumulator_i + 37'sd512) >>> 10);
+        result_q = 22'((accumulator_q + 37'sd512) >>> 10);
+      end
+      ROUND_CONSTANT: begin
+        result_i = 22'((accumulator_i + 37'sd128) >>> 8);
+        result_q = 22'((accumulator_q + 37'sd128) >>> 8);
+      end
+      SHIFT_10: begin
+        result_i = 22'(accumulator_i >>> 10);
+        result_q = 22'(accumulator_q >>> 10);
+      end
+      default: begin
+        result_i = 22'(accumulator_i >>> 6);
+        result_q = 22'(accumulator_q >>> 6);
+      end
+    endcase
+  end
+
+  // result registers are written by the program before any reader uses them
+  always_ff @(posedge clk) begin
+    if (valid_pipe[2] && write_last) begin
+      case (write_dest)
+        DEST_TAP: begin
+          tap_reg_i[write_antenna][index_2] <= result_i[13:0];
+          tap_reg_q[write_antenna][index_2] <= result_q[13:0];
+        end
+        DEST_INIT: begin
+          init_i[write_antenna][index_2[1:0]] <= result_i[17:0];
+          init_q[write_antenna][index_2[1:0]] <= result_q[17:0];
+        end
+        DEST_GAIN: begin
+          gain_reg <= result_i[16:0];
+        end
+        DEST_CROSS: begin
+          q_i[index_2[1:0]] <= result_i[17:0];
+          q_q[index_2[1:0]] <= result_q[17:0];
+        end
+        DEST_V: begin
+          v_i[write_antenna][index_2[1:0]] <= result_i[13:0];
+          v_q[write_antenna][index_2[1:0]] <= result_q[13:0];
+        end
+        DEST_CROSS_V: begin
+          qv_i[index_2[1:0]] <= result_i[17:0];
+          qv_q[index_2[1:0]] <= result_q[17:0];
+        end
+        default: begin
+          init_comb_i[index_2[1:0]] <= result_i;
+          init_comb_q[index_2[1:0]] <= result_q;
+        end
+      endcase
+    end
+  end
+
+endmodule
