@@ -36,7 +36,7 @@ module weq_regs (
 );
 
   localparam logic [31:0] BLOCK_ID  = 32'h5745_5131;
-  localparam logic [31:0] MAP_RESET = 32'hC000_4000;
+  localparam logic [31:0] MAP_RESET = 32'h00C0_0040;
 
   // GSM normal-burst training sequences, code c at [c*26 +: 26], bit i =
   // training symbol i

@@ -10,9 +10,9 @@ patience = 4
 # Built views
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.odb"
-gds   = "build/flow/results/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/wetherby_eq/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/wetherby_eq/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/wetherby_eq/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

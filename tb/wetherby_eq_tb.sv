@@ -56,7 +56,7 @@ module wetherby_eq_tb;
   localparam logic [11:0] REG_TSEQ        = 12'h100;
 
   localparam logic [31:0] ID_VALUE        = 32'h5745_5131;
-  localparam logic [31:0] MAP_DEFAULT     = 32'hC000_4000;
+  localparam logic [31:0] MAP_DEFAULT     = 32'h00C0_0040;
   localparam logic [31:0] CORE_RESET_BIT  = 32'h8000_0000;
 
   // AHB-Lite encodings
