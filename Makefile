@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
        WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(abspath $(RTL_FILES))")
 
 .PHONY: synth floorplan place cts route final ci-flow check-floorplan check-constraints check-insertion clean-flow \
-        ci check-function check-model xprop early signoff cases
+        ci check-function check-model xprop early signoff cases placed-timing
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -58,6 +58,11 @@ check-constraints:
 	        SIGNOFF_MODE=func CHECK_ODB=$(or $(CHECK_ODB),$(RESULTS)/3_place.odb)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_shift \
 	        SIGNOFF_MODE=shift CHECK_ODB=$(or $(CHECK_ODB),$(RESULTS)/3_place.odb)
+
+# Setup and hold of a placed database at both corners
+placed-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
+	        CHECK_ODB=$(or $(CHECK_ODB),$(RESULTS)/3_place.odb)
 
 # core_clk insertion delay and skew on a trial or final tree
 check-insertion:

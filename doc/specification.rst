@@ -770,9 +770,9 @@ as given in the following table. Signals route on Metal1 to Metal5.
 Layer       Direction   Use                              Width     Pitch, each net
 ==========  ==========  ===============================  ========  =================
 Metal1      horizontal  cell rails                       0.44 µm   7.56 µm
-Metal5      horizontal  straps over each SRAM            2.0 µm    at most 30 µm
-TopMetal1   vertical    straps over the whole core       2.2 µm    50.4 µm
-TopMetal2   horizontal  straps, the block's supply pins  4.0 µm    100.8 µm
+Metal5      horizontal  straps over each SRAM            2.2 µm    30 µm
+TopMetal1   vertical    straps over the whole core       4.0 µm    75.6 µm
+TopMetal2   horizontal  straps, the block's supply pins  4.0 µm    75.6 µm
 ==========  ==========  ===============================  ========  =================
 
 The Metal1 rails connect to TopMetal1 by via stacks where they cross. Over
@@ -780,11 +780,14 @@ each SRAM the Metal5 straps are placed from the macro's own ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` shapes on Metal4. The shortest of those bands is
 the 38.8 µm ``VDD!`` band at the pin edge, so a pitch of at most 30 µm crosses
 every band of every macro with a strap of its net. The Metal5 straps connect
-up to TopMetal1, and Metal5 stays free for signals over the logic.
+up to TopMetal1, and Metal5 stays free for signals over the logic. Metal5
+straps over the logic were tried first and left the Metal1 rails beside each
+strap without a via stack to TopMetal1 (PDN-0179), so the plan's Metal5 layer
+is used over the SRAMs only.
 
 The TopMetal1 pitch is set by coverage. The narrowest row segments are the
 80 µm between a macro's halo and the west or east edge, and a pitch of
-50.4 µm crosses each of them with at least one strap of each net.
+75.6 µm crosses each of them with at least one strap of each net.
 
 13.2 Static drop
 ----------------
@@ -799,14 +802,14 @@ resistances.
 ====================================================================  ==========
 Path                                                                  Drop (mV)
 ====================================================================  ==========
-Metal1 rail, 0.44 µm at 0.135 ohm/sq, fed every 50.4 µm                     0.14
-Via stack from Metal1 to TopMetal1, about 24 ohm, 71 µA                     1.7
-TopMetal1 strap, 2.2 µm at 0.021 ohm/sq, fed every 100.8 µm                 0.11
-TopVia2 array, about 0.7 ohm, 0.94 mA                                       0.7
-Total                                                                       2.7
+Metal1 rail, 0.44 µm at 0.135 ohm/sq, fed every 75.6 µm                     0.32
+Via stack from Metal1 to TopMetal1, about 24 ohm, 107 µA                    2.6
+TopMetal1 strap, 4.0 µm at 0.021 ohm/sq, fed every 75.6 µm                  0.09
+TopVia2 array, about 0.7 ohm, 1.06 mA                                       0.74
+Total                                                                       3.8
 ====================================================================  ==========
 
-The estimate is about a twelfth of the budget. The drop grows linearly with
+The estimate is about an eighth of the budget. The drop grows linearly with
 power, so the grid holds up to several times the assumed density before the
 pitch needs to change. The sign-off's static analysis at the measured power
 replaces this estimate.

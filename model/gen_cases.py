@@ -276,6 +276,28 @@ def case_tapsat(tables):
     return bursts
 
 
+# 8PSK map whose rotated training points fall next to a rounding boundary of
+# rot(): I*C - Q*S is 1024*n + 510 at training symbols 1, 9, 17 and 25 of code 7
+ROUNDING_TSC = 7
+ROUNDING_MAP = ((65, -5), (-65, 5))
+
+
+def rounding_tables():
+    tables = model.Tables()
+    tables.maps[model.PSK8] = ROUNDING_MAP
+    return tables
+
+
+def case_rounding(tables):
+    rng = np.random.default_rng(1010)
+    bursts = []
+    for index in range(4):
+        channels = [random_channel(rng, 0.8) for a in range(2)]
+        bursts.append(make_burst(rng, model.PSK8, ROUNDING_TSC, channels, 27.0, tables,
+                                 timeslot=index, carrier=70 + index))
+    return bursts
+
+
 CASES = (
     ("workload", case_workload, model.Tables),
     ("gmsk2path", case_gmsk2path, model.Tables),
@@ -286,6 +308,7 @@ CASES = (
     ("short4", case_short4, model.Tables),
     ("tablewrite", case_tablewrite, tablewrite_tables),
     ("tapsat", case_tapsat, tapsat_tables),
+    ("rounding", case_rounding, rounding_tables),
 )
 
 
@@ -417,9 +440,9 @@ def readme_text(summaries):
     lines.append("2. Registers")
     lines.append("============")
     lines.append("")
-    lines.append("Every case except ``tablewrite`` and ``tapsat`` runs with the default")
-    lines.append("training tables: for each training code and hypothesis the GSM")
-    lines.append("normal-burst training sequence of that code (3GPP TS 45.002, section")
+    lines.append("Every case except ``tablewrite``, ``tapsat`` and ``rounding`` runs with")
+    lines.append("the default training tables: for each training code and hypothesis the")
+    lines.append("GSM normal-burst training sequence of that code (3GPP TS 45.002, section")
     lines.append("5.2.3), and for each hypothesis the map p0 = (64, 0), p1 = (-64, 0). The")
     lines.append("thresholds of each case are listed below and must be written before its")
     lines.append("first burst unless they equal the reset values.")
@@ -450,6 +473,11 @@ def readme_text(summaries):
     lines.append("The ``tapsat`` case needs the maps of all four hypotheses written to")
     lines.append("``%08x`` before its first burst, with the sequences at their default." %
                  model.map_to_word(TAPSAT_MAP))
+    lines.append("")
+    lines.append("The ``rounding`` case needs the map of hypothesis 1 written to")
+    lines.append("``%08x`` before its first burst, with every other map and the sequences" %
+                 model.map_to_word(ROUNDING_MAP))
+    lines.append("at their default.")
     lines.append("")
     lines.append("3. Cases")
     lines.append("========")
@@ -516,6 +544,12 @@ CASE_TEXT = {
         "expected to be detected or decoded correctly. They check saturation",
         "bit-exactly: burst 0 saturates a channel tap, burst 1 is driven past full",
         "scale on a five-tap channel and saturates the trellis sample ``z``.",
+    ],
+    "rounding": [
+        "Four 8PSK bursts with training code 7 and the map of hypothesis 1",
+        "rewritten (see section 2). At training symbols 1, 9, 17 and 25 the real",
+        "part of rot() before the shift is two below a multiple of 1024, so the",
+        "expected words hold only with the rounding constant exact.",
     ],
 }
 

@@ -12,7 +12,7 @@ module wetherby_eq_tb;
 
   localparam int    BURST_BEATS     = 156;
   localparam int    BURST_WORDS     = 116;
-  localparam int    CASES           = 9;
+  localparam int    CASES           = 10;
   localparam int    CASE_BURSTS     = 16;
   localparam int    ALL_BURSTS      = CASES * CASE_BURSTS;
   localparam int    DET_WORDS       = 9;
@@ -26,11 +26,13 @@ module wetherby_eq_tb;
   localparam int    CASE_SHORT4     = 6;
   localparam int    CASE_TABLEWRITE = 7;
   localparam int    CASE_TAPSAT     = 8;
+  localparam int    CASE_ROUNDING   = 9;
 
   // Table contents a case needs
   localparam int    TABLES_DEFAULT  = 0;
   localparam int    TABLES_REWRITE  = 1;
   localparam int    TABLES_TAPSAT   = 2;
+  localparam int    TABLES_ROUNDING = 3;
 
   localparam realtime CORE_DRIVE    = 1.0;
   localparam realtime HCLK_DRIVE    = 2.0;
@@ -258,11 +260,12 @@ module wetherby_eq_tb;
   string       gsm_sequence    [8];
   logic [31:0] tseq_default    [8];
 
-  // Table values of the tablewrite case (its README, section 2)
+  // Table values of the tablewrite, tapsat and rounding cases (their README, section 2)
   localparam logic [31:0] TW_SEQUENCE [4] = '{32'h01e2_2de2, 32'h00f7_48f7, 32'h03a4_43a4, 32'h03e5_1be5};
   localparam logic [31:0] TW_MAP      [4] = '{32'hc000_4000, 32'hd3d3_2d2d, 32'h0040_00c0, 32'hd32d_2dd3};
   localparam int          TW_TSC      = 5;
   localparam logic [31:0] TAPSAT_MAP  = 32'h8080_7f7f;
+  localparam logic [31:0] ROUNDING_MAP = 32'h05bf_fb41;
 
   function automatic int burst_id(input int case_index, input int burst);
     return case_index * CASE_BURSTS + burst;
@@ -311,7 +314,8 @@ module wetherby_eq_tb;
 
   task automatic load_cases();
     string path;
-    case_names = '{"workload", "gmsk2path", "qam", "fullscale", "tie", "lowq", "short4", "tablewrite", "tapsat"};
+    case_names = '{"workload", "gmsk2path", "qam", "fullscale", "tie", "lowq", "short4", "tablewrite", "tapsat",
+                   "rounding"};
     gsm_sequence = '{"00100101110000100010010111", "00101101110111100010110111",
                      "01000011101110100100001110", "01000111101101000100011110",
                      "00011010111001000001101011", "01001110101100000100111010",
@@ -379,6 +383,7 @@ module wetherby_eq_tb;
   function automatic int case_tables(input int id);
     if (id / CASE_BURSTS == CASE_TABLEWRITE) return TABLES_REWRITE;
     if (id / CASE_BURSTS == CASE_TAPSAT) return TABLES_TAPSAT;
+    if (id / CASE_BURSTS == CASE_ROUNDING) return TABLES_ROUNDING;
     return TABLES_DEFAULT;
   endfunction
 
@@ -1566,6 +1571,94 @@ module wetherby_eq_tb;
     reg_write(REG_IRQ_STATUS, 32'h3);
     reg_check(REG_IRQ_STATUS, 32'h0, "framing: IRQ_STATUS cleared");
     check_irq(1'b0, "framing: cleared");
+
+    // Short bursts restarted while every other slot holds a burst: three bursts
+    // fill the slots, the short bursts wait for the first slot to free. The gap
+    // inside the second short burst lets the burst ahead finish its trellis.
+    send_bursts(CASE_WORKLOAD, 13, 3);
+    send_item(ITEM_SHORT, burst_id(CASE_WORKLOAD, 9), 50);
+    send_item(ITEM_SHORT, burst_id(CASE_FULLSCALE, 4), 1);
+    send_item(ITEM_GAP, 0, 2000);
+    send_bursts(CASE_WORKLOAD, 12, 1);
+    wait_drained(12000);
+    reg_check(REG_SHORT, 32'h5, "framing: SHORT_COUNT after restarts with the slots busy");
+    reg_check(REG_BURST_COUNT, 32'hC, "framing: BURST_COUNT after restarts with the slots busy");
+    reg_write(REG_IRQ_STATUS, 32'h3);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Threshold bits: a single bit b in a threshold decides the flag
+  // --------------------------------------------------------------------------
+
+  function automatic logic [32:0] burst_energy(input int id);
+    logic [32:0] total [4];
+    for (int m = 0; m < 4; m++) begin
+      total[m] = {1'b0, energy_memory[id * DET_WORDS + 1 + 2 * m]} + {1'b0, energy_memory[id * DET_WORDS + 2 + 2 * m]};
+    end
+    return total[burst_mod(id)];
+  endfunction
+
+  function automatic logic [32:0] burst_margin(input int id);
+    logic [32:0] total [4];
+    logic [32:0] second;
+    for (int m = 0; m < 4; m++) begin
+      total[m] = {1'b0, energy_memory[id * DET_WORDS + 1 + 2 * m]} + {1'b0, energy_memory[id * DET_WORDS + 2 + 2 * m]};
+    end
+    second = {33{1'b1}};
+    for (int m = 0; m < 4; m++) begin
+      if (m != int'(burst_mod(id)) && total[m] < second) begin
+        second = total[m];
+      end
+    end
+    return second - total[burst_mod(id)];
+  endfunction
+
+  // A workload burst whose energy (kind 0) or margin (kind 1) lies below 2^bit, nearest it
+  function automatic int walk_burst(input int kind, input int bit_index);
+    int          chosen;
+    logic [32:0] value;
+    logic [32:0] best;
+    chosen = -1;
+    best = '0;
+    for (int b = 0; b < case_bursts[CASE_WORKLOAD]; b++) begin
+      value = kind == 0 ? burst_energy(burst_id(CASE_WORKLOAD, b)) : burst_margin(burst_id(CASE_WORKLOAD, b));
+      if (value < (33'd1 << bit_index) && (chosen < 0 || value > best)) begin
+        chosen = burst_id(CASE_WORKLOAD, b);
+        best = value;
+      end
+    end
+    return chosen;
+  endfunction
+
+  // LOWQ_THRESH = 2^b clears a burst of smaller energy, which LOWQ_THRESH = 0
+  // flags; MARGIN_THRESH = 2^b flags a burst of smaller margin. The workload
+  // energies reach down to 2^20 and the margins to 2^25.
+  task automatic threshold_walk();
+    int          id;
+    logic [31:0] lowq_value;
+    logic [31:0] margin_value;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int bit_index = kind == 0 ? 20 : 25; bit_index < 32; bit_index++) begin
+        id = walk_burst(kind, bit_index);
+        if (id < 0) begin
+          fail($sformatf("bench: threshold walk bit %0d: no workload burst below 2^%0d", bit_index, bit_index));
+          continue;
+        end
+        lowq_value = kind == 0 ? 32'd1 << bit_index : 32'hFFFF_FFFF;
+        margin_value = kind == 1 ? 32'd1 << bit_index : 32'h0;
+        if (burst_lowq(id, lowq_value, margin_value) != 1'(kind)) begin
+          fail($sformatf("bench: threshold walk bit %0d: %s does not give flag %0d", bit_index, burst_name(id), kind));
+        end
+        reg_write(REG_LOWQ, lowq_value);
+        reg_write(REG_MARGIN, margin_value);
+        send_bursts(CASE_WORKLOAD, id % CASE_BURSTS, 1);
+        wait_drained(4000);
+        reg_check(REG_LAST_RESULT, burst_last_result(id, 1'(kind)),
+                  $sformatf("threshold walk: LAST_RESULT with %s bit %0d", kind == 0 ? "LOWQ_THRESH" : "MARGIN_THRESH", bit_index));
+      end
+    end
+    reg_write(REG_LOWQ, 32'hFFFF_FFFF);
+    reg_write(REG_MARGIN, 32'h0000_0000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1597,6 +1690,18 @@ module wetherby_eq_tb;
     shadow_tables = TABLES_TAPSAT;
     send_bursts(CASE_TAPSAT, 0, case_bursts[CASE_TAPSAT]);
     wait_drained(10000);
+
+    // 8PSK map whose rotated training points lie next to a rounding boundary
+    for (int m = 0; m < 4; m++) begin
+      reg_write(REG_MAP + 12'(4 * m), m == 1 ? ROUNDING_MAP : MAP_DEFAULT);
+    end
+    shadow_tables = TABLES_ROUNDING;
+    send_bursts(CASE_ROUNDING, 0, case_bursts[CASE_ROUNDING]);
+    wait_drained(10000);
+    reg_write(REG_MAP + 12'h4, MAP_DEFAULT);
+    shadow_tables = TABLES_DEFAULT;
+
+    threshold_walk();
     reg_check(REG_BURST_COUNT, 32'(bursts_out), "cases: BURST_COUNT");
   endtask
 
