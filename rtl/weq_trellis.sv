@@ -225,6 +225,10 @@ module weq_trellis (
   logic signed [17:0] init_q [2][4];
   logic signed [21:0] init_comb_i [4];
   logic signed [21:0] init_comb_q [4];
+  logic signed [21:0] triple_i [3][4];
+  logic signed [21:0] triple_q [3][4];
+  logic signed [21:0] quintuple_i [3][4];
+  logic signed [21:0] quintuple_q [3][4];
 
   weq_trellis_setup u_setup (
     .clk           (gclk),
@@ -247,7 +251,11 @@ module weq_trellis (
     .init_i        (init_i),
     .init_q        (init_q),
     .init_comb_i   (init_comb_i),
-    .init_comb_q   (init_comb_q)
+    .init_comb_q   (init_comb_q),
+    .triple_i      (triple_i),
+    .triple_q      (triple_q),
+    .quintuple_i   (quintuple_i),
+    .quintuple_q   (quintuple_q)
   );
 
   // --------------------------------------------------------------------------
@@ -354,6 +362,10 @@ module weq_trellis (
     .init_q      (init_q),
     .init_comb_i (init_comb_i),
     .init_comb_q (init_comb_q),
+    .triple_i    (triple_i),
+    .triple_q    (triple_q),
+    .quintuple_i (quintuple_i),
+    .quintuple_q (quintuple_q),
     .record      (record)
   );
 

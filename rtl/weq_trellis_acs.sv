@@ -28,6 +28,10 @@ module weq_trellis_acs (
   input  logic signed [17:0] init_q [2][4],
   input  logic signed [21:0] init_comb_i [4],
   input  logic signed [21:0] init_comb_q [4],
+  input  logic signed [21:0] triple_i [3][4],
+  input  logic signed [21:0] triple_q [3][4],
+  input  logic signed [21:0] quintuple_i [3][4],
+  input  logic signed [21:0] quintuple_q [3][4],
   output logic [15:0]        record [4]
 );
 
@@ -36,7 +40,7 @@ module weq_trellis_acs (
   // Phase 2 forms the residual energy Z and the distances of all sixteen
   // branches, the metric differences and the records of the previous step,
   // and updates tap 3. Phase 3 clamps the branch metrics, compares and
-  // selects, and updates tap 4.
+  // selects, keeps the compare spreads for the records and updates tap 4.
   //
   // Every register in this file is written by the step sequence before it
   // is read, so none has a reset.
@@ -100,9 +104,42 @@ module weq_trellis_acs (
     end
   endfunction
 
-  // modulo 2^24 order of the metrics
-  function automatic logic less(input logic [23:0] x, input logic [23:0] y);
-    less = 24'(x - y) >= 24'h800000;
+  // pair p compares states PAIR_LOW[p] < PAIR_HIGH[p]
+  localparam int PAIR_LOW [6]  = '{0, 0, 0, 1, 1, 2};
+  localparam int PAIR_HIGH [6] = '{1, 2, 3, 2, 3, 3};
+
+  function automatic int pair_of(input int x, input int y);
+    int low;
+    int high;
+    low     = (x < y) ? x : y;
+    high    = (x < y) ? y : x;
+    if (low == high) begin
+      pair_of = 0;
+    end else if (low == 0) begin
+      pair_of = high - 1;
+    end else begin
+      pair_of = low + high;
+    end
+  endfunction
+
+  // min(x >> 8, 31) from bits 23:8 of a spread x
+  function automatic logic [4:0] spread_field(input logic [15:0] x);
+    spread_field = (x > 16'd31) ? 5'd31 : x[4:0];
+  endfunction
+
+  // min((-x mod 2^24) >> 8, 31), with -x >> 8 taken as (~x >> 8) plus a carry
+  function automatic logic [4:0] negative_spread_field(input logic [23:0] x);
+    logic [15:0] inverse;
+    logic [16:0] high;
+    inverse = ~x[23:8];
+    high    = 17'(inverse) + 17'(x[7:0] == 8'd0);
+    if (x == 24'd0) begin
+      negative_spread_field = 5'd0;
+    end else if (high > 17'd31) begin
+      negative_spread_field = 5'd31;
+    end else begin
+      negative_spread_field = high[4:0];
+    end
   endfunction
 
   function automatic logic branch_exists(input logic [1:0] mode, input int s, input int t);
@@ -110,15 +147,11 @@ module weq_trellis_acs (
   endfunction
 
   // --------------------------------------------------------------------------
-  // Burst constants: multiples of the taps, gain multiples
+  // Burst constants: tap terms by domain, gain multiples
   // --------------------------------------------------------------------------
 
   logic signed [21:0] tap_i [3][4];
   logic signed [21:0] tap_q [3][4];
-  logic signed [21:0] tap_by_3_i [3][4];
-  logic signed [21:0] tap_by_3_q [3][4];
-  logic signed [21:0] tap_by_5_i [3][4];
-  logic signed [21:0] tap_by_5_q [3][4];
   logic signed [21:0] tap_scaled_i [3][4];
   logic signed [21:0] tap_scaled_q [3][4];
 
@@ -138,20 +171,12 @@ module weq_trellis_acs (
     end
   end
 
-  // the multiples change only at setup, so they are registered once per cycle
+  // the gain multiples change only at setup, so they are registered once per cycle
   logic        [18:0] gain_3;
   logic        [20:0] gain_9;
   logic        [21:0] gain_25;
 
   always_ff @(posedge clk) begin
-    for (int d = 0; d < 3; d++) begin
-      for (int j = 0; j < 4; j++) begin
-        tap_by_3_i[d][j] <= (tap_i[d][j] <<< 1) + tap_i[d][j];
-        tap_by_3_q[d][j] <= (tap_q[d][j] <<< 1) + tap_q[d][j];
-        tap_by_5_i[d][j] <= (tap_i[d][j] <<< 2) + tap_i[d][j];
-        tap_by_5_q[d][j] <= (tap_q[d][j] <<< 2) + tap_q[d][j];
-      end
-    end
     gain_3  <= 19'(gain) + 19'({gain, 1'b0});
     gain_9  <= 21'(gain) + 21'({gain, 3'b000});
     gain_25 <= 22'(gain) + 22'({gain, 3'b000}) + 22'({gain, 4'b0000});
@@ -185,7 +210,8 @@ module weq_trellis_acs (
   logic signed [21:0] error_q [4];
   logic [18:0]        energy [4];
   logic signed [26:0] distance [4][4];
-  logic [23:0]        difference [4][4];
+  // metric differences M_hi - M_lo for the six pairs lo < hi
+  logic [23:0]        difference [6];
   logic [19:0]        branch [4][4];
 
   // --------------------------------------------------------------------------
@@ -264,10 +290,10 @@ module weq_trellis_acs (
         end
         x_i        = diagonal ? tap_scaled_i[d][j] : tap_i[d][j];
         x_q        = diagonal ? tap_scaled_q[d][j] : tap_q[d][j];
-        real_terms = product_part(x_i, tap_by_3_i[d][j], tap_by_5_i[d][j], a_i,
-                                  x_q, tap_by_3_q[d][j], tap_by_5_q[d][j], a_q, 1'b1, 1'b0);
-        imag_terms = product_part(x_i, tap_by_3_i[d][j], tap_by_5_i[d][j], a_q,
-                                  x_q, tap_by_3_q[d][j], tap_by_5_q[d][j], a_i, 1'b0, 1'b0);
+        real_terms = product_part(x_i, triple_i[d][j], quintuple_i[d][j], a_i,
+                                  x_q, triple_q[d][j], quintuple_q[d][j], a_q, 1'b1, 1'b0);
+        imag_terms = product_part(x_i, triple_i[d][j], quintuple_i[d][j], a_q,
+                                  x_q, triple_q[d][j], quintuple_q[d][j], a_i, 1'b0, 1'b0);
         if (first_step && j == 3) begin
           update_i[t][d] = start_i[d][3];
           update_q[t][d] = start_q[d][3];
@@ -309,10 +335,10 @@ module weq_trellis_acs (
         base_q     = first_step ? start_q[d][0] : feedback_q[p][d][0];
         x_i        = steer_diagonal[t] ? tap_scaled_i[d][0] : tap_i[d][0];
         x_q        = steer_diagonal[t] ? tap_scaled_q[d][0] : tap_q[d][0];
-        real_terms = product_part(x_i, tap_by_3_i[d][0], tap_by_5_i[d][0], steer_i[t],
-                                  x_q, tap_by_3_q[d][0], tap_by_5_q[d][0], steer_q[t], 1'b1, 1'b1);
-        imag_terms = product_part(x_i, tap_by_3_i[d][0], tap_by_5_i[d][0], steer_q[t],
-                                  x_q, tap_by_3_q[d][0], tap_by_5_q[d][0], steer_i[t], 1'b0, 1'b1);
+        real_terms = product_part(x_i, triple_i[d][0], quintuple_i[d][0], steer_i[t],
+                                  x_q, triple_q[d][0], quintuple_q[d][0], steer_q[t], 1'b1, 1'b1);
+        imag_terms = product_part(x_i, triple_i[d][0], quintuple_i[d][0], steer_q[t],
+                                  x_q, triple_q[d][0], quintuple_q[d][0], steer_i[t], 1'b0, 1'b1);
         if (d < 2) begin
           current_i = 20'(derotated_i[d]) - 20'(base_i) + 20'(real_terms[45:24]) + 20'(real_terms[23:2])
                       + 20'(real_terms[1]) + 20'(real_terms[0]);
@@ -341,16 +367,29 @@ module weq_trellis_acs (
   logic signed [21:0] scaled_i [4];
   logic signed [21:0] scaled_q [4];
 
+  // squares from the magnitudes, each cross product taken once and doubled
   always_comb begin
-    logic signed [27:0] square [4];
-    logic [28:0]        sum;
+    logic [13:0] magnitude;
+    logic [29:0] row;
+    logic [29:0] sum;
 
     for (int s = 0; s < 4; s++) begin
-      for (int a = 0; a < 2; a++) begin
-        square[2 * a]     = residual_i[s][a] * residual_i[s][a];
-        square[2 * a + 1] = residual_q[s][a] * residual_q[s][a];
+      sum = '0;
+      for (int r = 0; r < 4; r++) begin
+        if (r[0]) begin
+          magnitude = residual_q[s][r >> 1][13] ? 14'(-residual_q[s][r >> 1]) : 14'(residual_q[s][r >> 1]);
+        end else begin
+          magnitude = residual_i[s][r >> 1][13] ? 14'(-residual_i[s][r >> 1]) : 14'(residual_i[s][r >> 1]);
+        end
+        for (int i = 0; i < 14; i++) begin
+          row = '0;
+          for (int j = i + 1; j < 14; j++) begin
+            row[i + j + 1] = magnitude[i] & magnitude[j];
+          end
+          row[2 * i] = magnitude[i];
+          sum        = sum + row;
+        end
       end
-      sum = 29'(square[0]) + 29'(square[1]) + 29'(square[2]) + 29'(square[3]);
       next_energy[s] = 19'(sum >> 10);
 
       scaled_i[s] = 22'((31'(error_i[s]) * 31'sd181 + 31'sd128) >>> 8);
@@ -391,33 +430,45 @@ module weq_trellis_acs (
   // --------------------------------------------------------------------------
 
   logic [15:0] next_record [4];
+  logic [23:0] next_difference [6];
+
+  always_comb begin
+    for (int p = 0; p < 6; p++) begin
+      next_difference[p] = metric[PAIR_HIGH[p]] - metric[PAIR_LOW[p]];
+    end
+  end
+  logic [4:0]  spread_above [4][6];
+  logic [4:0]  spread_below [4][6];
 
   always_comb begin
     logic [3:0]  best;
     logic [1:0]  w;
-    logic [15:0] spread;
     logic [4:0]  field;
     logic [4:0]  compare_field;
 
-    // metric holds the metrics after the previous step
+    // metric holds the metrics after the previous step; pair p of
+    // next_difference is M_hi - M_lo
     for (int t = 0; t < 4; t++) begin
       best[t] = 1'b1;
       for (int j = 0; j < 4; j++) begin
         if (j < t) begin
-          best[t] = best[t] & less(metric[t], metric[j]);
+          best[t] = best[t] & next_difference[pair_of(t, j)][23];
         end else if (j > t) begin
-          best[t] = best[t] & !less(metric[j], metric[t]);
+          best[t] = best[t] & !next_difference[pair_of(t, j)][23];
         end
       end
     end
 
-    // candidate s minus the winner: M_s - M_w + BM_s - BM_w
+    // candidate s minus the winner, from the pair compares of phase 3
     for (int t = 0; t < 4; t++) begin
       w = winner[t];
       compare_field = 5'd31;
       for (int s = 0; s < 4; s++) begin
-        spread = 16'(24'(difference[s][w] + 24'(branch[s][t]) - 24'(branch[w][t])) >> 8);
-        field  = (spread > 16'd31) ? 5'd31 : spread[4:0];
+        if (s > int'(w)) begin
+          field = spread_above[t][pair_of(s, int'(w))];
+        end else begin
+          field = spread_below[t][pair_of(s, int'(w))];
+        end
         if (s != int'(w) && branch_exists(modulation, s, t) && field < compare_field) begin
           compare_field = field;
         end
@@ -432,6 +483,7 @@ module weq_trellis_acs (
 
   logic [19:0] next_branch [4][4];
   logic [1:0]  next_winner [4];
+  logic [23:0] pair_spread [4][6];
 
   always_comb begin
     logic signed [27:0] raw;
@@ -451,17 +503,22 @@ module weq_trellis_acs (
       end
     end
 
-    // s wins when it is below every earlier branch and not above any later one
+    // pair p holds cand_hi - cand_lo; s wins when it is below every
+    // earlier branch and not above any later one
     for (int t = 0; t < 4; t++) begin
+      for (int p = 0; p < 6; p++) begin
+        pair_spread[t][p] = 24'(difference[p] + 24'(next_branch[PAIR_HIGH[p]][t])
+                                - 24'(next_branch[PAIR_LOW[p]][t]));
+      end
       for (int s = 0; s < 4; s++) begin
         wins[s] = branch_exists(modulation, s, t);
         for (int j = 0; j < 4; j++) begin
           lower = 1'b1;
           if (j != s && branch_exists(modulation, j, t)) begin
             if (j < s) begin
-              lower = 24'(difference[s][j] + 24'(next_branch[s][t]) - 24'(next_branch[j][t])) >= 24'h800000;
+              lower = pair_spread[t][pair_of(s, j)][23];
             end else begin
-              lower = 24'(difference[j][s] + 24'(next_branch[j][t]) - 24'(next_branch[s][t])) < 24'h800000;
+              lower = !pair_spread[t][pair_of(s, j)][23];
             end
           end
           wins[s] = wins[s] & lower;
@@ -480,6 +537,25 @@ module weq_trellis_acs (
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
+
+  // antenna feedback fits 18 bits, so its upper bits repeat the sign and
+  // its stored copy and adders narrow to 18 bits
+  logic signed [21:0] stored_i [4][3];
+  logic signed [21:0] stored_q [4][3];
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      for (int d = 0; d < 3; d++) begin
+        if (d < 2) begin
+          stored_i[t][d] = 22'(signed'(update_i[t][d][17:0]));
+          stored_q[t][d] = 22'(signed'(update_q[t][d][17:0]));
+        end else begin
+          stored_i[t][d] = update_i[t][d];
+          stored_q[t][d] = update_q[t][d];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (phase_1) begin
@@ -507,15 +583,21 @@ module weq_trellis_acs (
           decision_q[s][t]        <= slice_q[s][4 * t +: 4];
           decision_index[s][t]    <= slice_index[s][3 * t +: 3];
           decision_margin[s][t]   <= slice_margin[s][5 * t +: 5];
-          difference[s][t]        <= first_step ? 24'd0 : metric[s] - metric[t];
         end
         record[s] <= next_record[s];
+      end
+      for (int p = 0; p < 6; p++) begin
+        difference[p] <= first_step ? 24'd0 : next_difference[p];
       end
     end
 
     if (phase_3) begin
       for (int t = 0; t < 4; t++) begin
         winner[t] <= next_winner[t];
+        for (int p = 0; p < 6; p++) begin
+          spread_above[t][p] <= spread_field(pair_spread[t][p][23:8]);
+          spread_below[t][p] <= negative_spread_field(pair_spread[t][p]);
+        end
         for (int s = 0; s < 4; s++) begin
           branch[s][t] <= next_branch[s][t];
         end
@@ -525,16 +607,16 @@ module weq_trellis_acs (
     for (int t = 0; t < 4; t++) begin
       for (int d = 0; d < 3; d++) begin
         if (phase_1) begin
-          feedback_i[t][d][0] <= update_i[t][d];
-          feedback_q[t][d][0] <= update_q[t][d];
+          feedback_i[t][d][0] <= stored_i[t][d];
+          feedback_q[t][d][0] <= stored_q[t][d];
         end
         if (phase_2) begin
-          feedback_i[t][d][1] <= update_i[t][d];
-          feedback_q[t][d][1] <= update_q[t][d];
+          feedback_i[t][d][1] <= stored_i[t][d];
+          feedback_q[t][d][1] <= stored_q[t][d];
         end
         if (phase_3) begin
-          feedback_i[t][d][2] <= update_i[t][d];
-          feedback_q[t][d][2] <= update_q[t][d];
+          feedback_i[t][d][2] <= stored_i[t][d];
+          feedback_q[t][d][2] <= stored_q[t][d];
         end
       end
     end

@@ -23,21 +23,26 @@ module weq_trellis_setup (
   output logic signed [17:0] init_i [2][4],
   output logic signed [17:0] init_q [2][4],
   output logic signed [21:0] init_comb_i [4],
-  output logic signed [21:0] init_comb_q [4]
+  output logic signed [21:0] init_comb_q [4],
+  output logic signed [21:0] triple_i [3][4],
+  output logic signed [21:0] triple_q [3][4],
+  output logic signed [21:0] quintuple_i [3][4],
+  output logic signed [21:0] quintuple_q [3][4]
 );
 
   // --------------------------------------------------------------------------
   // Program of complex multiply-accumulate operations
   // --------------------------------------------------------------------------
 
-  localparam int LAST_OP   = 69;
-  localparam int LATENCY   = 4;
+  localparam int LAST_OP   = 93;
+  localparam int LATENCY   = 5;
   localparam int LAST_STEP = LAST_OP + LATENCY;
 
-  localparam logic [1:0] ROUND_ROTATE   = 2'd0;
-  localparam logic [1:0] ROUND_CONSTANT = 2'd1;
-  localparam logic [1:0] SHIFT_10       = 2'd2;
-  localparam logic [1:0] SHIFT_6        = 2'd3;
+  localparam logic [2:0] ROUND_ROTATE   = 3'd0;
+  localparam logic [2:0] ROUND_CONSTANT = 3'd1;
+  localparam logic [2:0] SHIFT_10       = 3'd2;
+  localparam logic [2:0] SHIFT_6        = 3'd3;
+  localparam logic [2:0] EXACT          = 3'd4;
 
   localparam logic [2:0] DEST_TAP      = 3'd0;
   localparam logic [2:0] DEST_INIT     = 3'd1;
@@ -46,6 +51,7 @@ module weq_trellis_setup (
   localparam logic [2:0] DEST_V        = 3'd4;
   localparam logic [2:0] DEST_CROSS_V  = 3'd5;
   localparam logic [2:0] DEST_INIT_W   = 3'd6;
+  localparam logic [2:0] DEST_MULTIPLE = 3'd7;
 
   logic        running;
   logic [6:0]  step;
@@ -166,146 +172,241 @@ module weq_trellis_setup (
   assign gain = gain_reg;
 
   // --------------------------------------------------------------------------
-  // Operation decode
+  // Operation program
   // --------------------------------------------------------------------------
 
+  localparam logic [3:0] OP_ROTATE   = 4'd0;
+  localparam logic [3:0] OP_INIT     = 4'd1;
+  localparam logic [3:0] OP_SCALE    = 4'd2;
+  localparam logic [3:0] OP_GAIN     = 4'd3;
+  localparam logic [3:0] OP_CROSS    = 4'd4;
+  localparam logic [3:0] OP_V        = 4'd5;
+  localparam logic [3:0] OP_CROSS_V  = 4'd6;
+  localparam logic [3:0] OP_INIT_W   = 4'd7;
+  localparam logic [3:0] OP_MULTIPLE = 4'd8;
+
+  typedef struct packed {
+    logic [3:0] code;
+    logic       antenna;
+    logic [2:0] tap;
+    logic [2:0] term;
+    logic [1:0] symbol;
+    logic       first;
+    logic       last;
+  } operation_t;
+
+  typedef operation_t [LAST_OP:0] program_t;
+
+  // evaluated at elaboration only
+  function automatic program_t build_program();
+    program_t table_out;
+    for (int index = 0; index <= LAST_OP; index++) begin
+      int a;
+      int l;
+      int j;
+      int r;
+      operation_t op;
+      a        = 0;
+      l        = 0;
+      j        = 1;
+      op       = '0;
+      op.first = 1'b1;
+      op.last  = 1'b1;
+      if (index < 10) begin
+        // derotated taps g
+        a       = index / 5;
+        l       = index % 5;
+        op.code = OP_ROTATE;
+      end else if (index < 30) begin
+        // right-half feedback per antenna, sum over l = j..4
+        a = (index - 10) / 10;
+        r = (index - 10) % 10;
+        if (r < 4) begin
+          j = 1;
+          l = r + 1;
+        end else if (r < 7) begin
+          j = 2;
+          l = r - 2;
+        end else if (r < 9) begin
+          j = 3;
+          l = r - 4;
+        end else begin
+          j = 4;
+          l = 4;
+        end
+        op.code   = OP_INIT;
+        op.symbol = 2'(3 + j - l);
+        op.first  = (l == j);
+        op.last   = (l == 4);
+      end else if (index < 40) begin
+        // scaled taps u
+        a       = (index - 30) / 5;
+        l       = (index - 30) % 5;
+        op.code = OP_SCALE;
+      end else if (index < 42) begin
+        // G from conj(u0) * u0
+        a        = index - 40;
+        op.code  = OP_GAIN;
+        op.first = (a == 0);
+        op.last  = (a == 1);
+      end else if (index < 50) begin
+        // Q[j] from conj(u0) * u[j]
+        j        = (index - 42) / 2 + 1;
+        a        = (index - 42) % 2;
+        op.code  = OP_CROSS;
+        op.first = (a == 0);
+        op.last  = (a == 1);
+      end else if (index < 58) begin
+        // v = mulc(u, K_8PSK)
+        a       = (index - 50) / 4;
+        j       = (index - 50) % 4 + 1;
+        op.code = OP_V;
+      end else if (index < 62) begin
+        // Qv = mulc(Q, K_8PSK)
+        j       = index - 57;
+        op.code = OP_CROSS_V;
+      end else if (index < 70) begin
+        // right-half combined feedback from conj(u0) * F[j]
+        j        = (index - 62) / 2 + 1;
+        a        = (index - 62) % 2;
+        op.code  = OP_INIT_W;
+        op.first = (a == 0);
+        op.last  = (a == 1);
+      end else begin
+        // 3 and 5 times u[j] of each antenna and Q[j]; tap is the domain
+        l         = (index - 70) / 8;
+        j         = (index - 70) % 8 / 2 + 1;
+        op.symbol = 2'((index - 70) % 2);
+        op.code   = OP_MULTIPLE;
+      end
+      op.antenna       = a[0];
+      op.tap           = 3'(l);
+      op.term          = 3'(j - 1);
+      table_out[index] = op;
+    end
+    return table_out;
+  endfunction
+
+  localparam program_t PROGRAM = build_program();
+
+  // --------------------------------------------------------------------------
+  // Operation register and operand selection
+  // --------------------------------------------------------------------------
+
+  operation_t         op;
+  logic               op_valid;
+  logic [2:0]         op_dest;
+  logic [2:0]         op_round;
+  logic [4:0]         op_index;
+  logic [3:0]         rotation_angle;
   logic signed [18:0] operand_a_i;
   logic signed [18:0] operand_a_q;
   logic signed [13:0] operand_b_i;
   logic signed [13:0] operand_b_q;
-  logic               op_first;
-  logic               op_last;
-  logic [2:0]         op_dest;
-  logic [1:0]         op_round;
-  logic               op_antenna;
-  logic [2:0]         op_index;
-  logic               op_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+    end else begin
+      op_valid <= running && (step <= 7'(LAST_OP));
+    end
+  end
+
+  // read only while op_valid is set
+  always_ff @(posedge clk) begin
+    op <= PROGRAM[(step <= 7'(LAST_OP)) ? step : 7'd0];
+  end
+
+  assign rotation_angle = 4'd0 - 4'(rotation_step * op.tap);
 
   always_comb begin
-    int index;
-    int a;
-    int l;
-    int j;
-    int r;
-
     operand_a_i = '0;
     operand_a_q = '0;
     operand_b_i = '0;
     operand_b_q = '0;
-    op_first    = 1'b1;
-    op_last     = 1'b1;
     op_dest     = DEST_TAP;
     op_round    = ROUND_ROTATE;
-    op_antenna  = 1'b0;
-    op_index    = '0;
-    op_valid    = running && (step <= 7'(LAST_OP));
-    index       = int'(step);
-    a           = 0;
-    l           = 0;
-    j           = 0;
-    r           = 0;
 
-    if (index < 10) begin
-      // derotated taps g
-      a = index / 5;
-      l = index % 5;
-      operand_a_i = 19'(tap_i[a][l]);
-      operand_a_q = 19'(tap_q[a][l]);
-      operand_b_i = 14'(cosine(4'(0 - int'(rotation_step) * l)));
-      operand_b_q = 14'(sine(4'(0 - int'(rotation_step) * l)));
-      op_dest     = DEST_TAP;
-      op_round    = ROUND_ROTATE;
-    end else if (index < 30) begin
-      // right-half feedback per antenna, sum over l = j..4
-      a = (index - 10) / 10;
-      r = (index - 10) % 10;
-      if (r < 4) begin
-        j = 1;
-        l = r + 1;
-      end else if (r < 7) begin
-        j = 2;
-        l = r - 2;
-      end else if (r < 9) begin
-        j = 3;
-        l = r - 4;
-      end else begin
-        j = 4;
-        l = 4;
+    case (op.code)
+      OP_ROTATE: begin
+        operand_a_i = 19'(tap_i[op.antenna][op.tap]);
+        operand_a_q = 19'(tap_q[op.antenna][op.tap]);
+        operand_b_i = 14'(cosine(rotation_angle));
+        operand_b_q = 14'(sine(rotation_angle));
       end
-      operand_a_i = 19'(tap_reg_i[a][l]);
-      operand_a_q = 19'(tap_reg_q[a][l]);
-      operand_b_i = 14'(symbol_i[3 + j - l]);
-      operand_b_q = 14'(symbol_q[3 + j - l]);
-      op_first    = (l == j);
-      op_last     = (l == 4);
-      op_dest     = DEST_INIT;
-      op_round    = SHIFT_6;
-    end else if (index < 40) begin
-      // scaled taps u
-      a = (index - 30) / 5;
-      l = (index - 30) % 5;
-      operand_a_i = 19'(tap_reg_i[a][l]);
-      operand_a_q = 19'(tap_reg_q[a][l]);
-      operand_b_i = 14'(scale);
-      op_dest     = DEST_TAP;
-      op_round    = ROUND_CONSTANT;
-    end else if (index < 42) begin
-      // G from conj(u0) * u0
-      a = index - 40;
-      l = 0;
-      operand_a_i = 19'(tap_reg_i[a][0]);
-      operand_a_q = -19'(tap_reg_q[a][0]);
-      operand_b_i = tap_reg_i[a][0];
-      operand_b_q = tap_reg_q[a][0];
-      op_first    = (a == 0);
-      op_last     = (a == 1);
-      op_dest     = DEST_GAIN;
-      op_round    = SHIFT_10;
-    end else if (index < 50) begin
-      // Q[j] from conj(u0) * u[j]
-      j = (index - 42) / 2 + 1;
-      a = (index - 42) % 2;
-      operand_a_i = 19'(tap_reg_i[a][0]);
-      operand_a_q = -19'(tap_reg_q[a][0]);
-      operand_b_i = tap_reg_i[a][j];
-      operand_b_q = tap_reg_q[a][j];
-      op_first    = (a == 0);
-      op_last     = (a == 1);
-      op_dest     = DEST_CROSS;
-      op_round    = SHIFT_10;
-    end else if (index < 58) begin
-      // v = mulc(u, K_8PSK)
-      a = (index - 50) / 4;
-      j = (index - 50) % 4 + 1;
-      operand_a_i = 19'(tap_reg_i[a][j]);
-      operand_a_q = 19'(tap_reg_q[a][j]);
-      operand_b_i = 14'sd181;
-      op_dest     = DEST_V;
-      op_round    = ROUND_CONSTANT;
-    end else if (index < 62) begin
-      // Qv = mulc(Q, K_8PSK)
-      j = index - 57;
-      operand_a_i = 19'(q_i[j - 1]);
-      operand_a_q = 19'(q_q[j - 1]);
-      operand_b_i = 14'sd181;
-      op_dest     = DEST_CROSS_V;
-      op_round    = ROUND_CONSTANT;
-    end else begin
-      // right-half combined feedback from conj(u0) * F[j]
-      j = (index - 62) / 2 + 1;
-      a = (index - 62) % 2;
-      operand_a_i = 19'(init_i[a][j - 1]);
-      operand_a_q = 19'(init_q[a][j - 1]);
-      operand_b_i = tap_reg_i[a][0];
-      operand_b_q = -tap_reg_q[a][0];
-      op_first    = (a == 0);
-      op_last     = (a == 1);
-      op_dest     = DEST_INIT_W;
-      op_round    = SHIFT_10;
-    end
+      OP_INIT: begin
+        operand_a_i = 19'(tap_reg_i[op.antenna][op.tap]);
+        operand_a_q = 19'(tap_reg_q[op.antenna][op.tap]);
+        operand_b_i = 14'(symbol_i[op.symbol]);
+        operand_b_q = 14'(symbol_q[op.symbol]);
+        op_dest     = DEST_INIT;
+        op_round    = SHIFT_6;
+      end
+      OP_SCALE: begin
+        operand_a_i = 19'(tap_reg_i[op.antenna][op.tap]);
+        operand_a_q = 19'(tap_reg_q[op.antenna][op.tap]);
+        operand_b_i = 14'(scale);
+        op_round    = ROUND_CONSTANT;
+      end
+      OP_GAIN: begin
+        operand_a_i = 19'(tap_reg_i[op.antenna][0]);
+        operand_a_q = -19'(tap_reg_q[op.antenna][0]);
+        operand_b_i = tap_reg_i[op.antenna][0];
+        operand_b_q = tap_reg_q[op.antenna][0];
+        op_dest     = DEST_GAIN;
+        op_round    = SHIFT_10;
+      end
+      OP_CROSS: begin
+        operand_a_i = 19'(tap_reg_i[op.antenna][0]);
+        operand_a_q = -19'(tap_reg_q[op.antenna][0]);
+        operand_b_i = tap_reg_i[op.antenna][op.term + 3'd1];
+        operand_b_q = tap_reg_q[op.antenna][op.term + 3'd1];
+        op_dest     = DEST_CROSS;
+        op_round    = SHIFT_10;
+      end
+      OP_V: begin
+        operand_a_i = 19'(tap_reg_i[op.antenna][op.term + 3'd1]);
+        operand_a_q = 19'(tap_reg_q[op.antenna][op.term + 3'd1]);
+        operand_b_i = 14'sd181;
+        op_dest     = DEST_V;
+        op_round    = ROUND_CONSTANT;
+      end
+      OP_CROSS_V: begin
+        operand_a_i = 19'(q_i[op.term[1:0]]);
+        operand_a_q = 19'(q_q[op.term[1:0]]);
+        operand_b_i = 14'sd181;
+        op_dest     = DEST_CROSS_V;
+        op_round    = ROUND_CONSTANT;
+      end
+      OP_INIT_W: begin
+        operand_a_i = 19'(init_i[op.antenna][op.term[1:0]]);
+        operand_a_q = 19'(init_q[op.antenna][op.term[1:0]]);
+        operand_b_i = tap_reg_i[op.antenna][0];
+        operand_b_q = -tap_reg_q[op.antenna][0];
+        op_dest     = DEST_INIT_W;
+        op_round    = SHIFT_10;
+      end
+      default: begin
+        if (op.tap == 3'd2) begin
+          operand_a_i = 19'(q_i[op.term[1:0]]);
+          operand_a_q = 19'(q_q[op.term[1:0]]);
+        end else begin
+          operand_a_i = 19'(tap_reg_i[op.tap[0]][op.term + 3'd1]);
+          operand_a_q = 19'(tap_reg_q[op.tap[0]][op.term + 3'd1]);
+        end
+        operand_b_i = op.symbol[0] ? 14'sd5 : 14'sd3;
+        op_dest     = DEST_MULTIPLE;
+        op_round    = EXACT;
+      end
+    endcase
 
-    op_antenna = a[0];
-    op_index   = (op_dest == DEST_TAP) ? 3'(l) : 3'(j - 1);
+    if (op_dest == DEST_TAP) begin
+      op_index = {2'b00, op.tap};
+    end else if (op_dest == DEST_MULTIPLE) begin
+      op_index = {op.symbol[0], op.tap[1:0], op.term[1:0]};
+    end else begin
+      op_index = {2'b00, op.term};
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -324,9 +425,9 @@ module weq_trellis_setup (
   logic signed [36:0] accumulator_i;
   logic signed [36:0] accumulator_q;
 
-  logic [6:0] control_0;
-  logic [6:0] control_1;
-  logic [6:0] control_2;
+  logic [7:0] control_0;
+  logic [7:0] control_1;
+  logic [7:0] control_2;
   logic [2:0] valid_pipe;
   logic [1:0] first_pipe;
 
@@ -343,8 +444,8 @@ module weq_trellis_setup (
     stage_a_q  <= operand_a_q;
     stage_b_i  <= operand_b_i;
     stage_b_q  <= operand_b_q;
-    control_0  <= {op_last, op_dest, op_round, op_antenna};
-    first_pipe <= {first_pipe[0], op_first};
+    control_0  <= {op.last, op_dest, op_round, op.antenna};
+    first_pipe <= {first_pipe[0], op.first};
     product_ii <= stage_a_i * stage_b_i;
     product_qq <= stage_a_q * stage_b_q;
     product_iq <= stage_a_i * stage_b_q;
@@ -360,9 +461,9 @@ module weq_trellis_setup (
     end
   end
 
-  logic [2:0] index_0;
-  logic [2:0] index_1;
-  logic [2:0] index_2;
+  logic [4:0] index_0;
+  logic [4:0] index_1;
+  logic [4:0] index_2;
 
   always_ff @(posedge clk) begin
     index_0 <= op_index;
@@ -378,7 +479,7 @@ module weq_trellis_setup (
   logic signed [21:0] result_q;
   logic               write_last;
   logic [2:0]         write_dest;
-  logic [1:0]         write_round;
+  logic [2:0]         write_round;
   logic               write_antenna;
 
   assign {write_last, write_dest, write_round, write_antenna} = control_2;
@@ -397,9 +498,13 @@ module weq_trellis_setup (
         result_i = 22'(accumulator_i >>> 10);
         result_q = 22'(accumulator_q >>> 10);
       end
-      default: begin
+      SHIFT_6: begin
         result_i = 22'(accumulator_i >>> 6);
         result_q = 22'(accumulator_q >>> 6);
+      end
+      default: begin
+        result_i = 22'(accumulator_i);
+        result_q = 22'(accumulator_q);
       end
     endcase
   end
@@ -409,8 +514,8 @@ module weq_trellis_setup (
     if (valid_pipe[2] && write_last) begin
       case (write_dest)
         DEST_TAP: begin
-          tap_reg_i[write_antenna][index_2] <= result_i[13:0];
-          tap_reg_q[write_antenna][index_2] <= result_q[13:0];
+          tap_reg_i[write_antenna][index_2[2:0]] <= result_i[13:0];
+          tap_reg_q[write_antenna][index_2[2:0]] <= result_q[13:0];
         end
         DEST_INIT: begin
           init_i[write_antenna][index_2[1:0]] <= result_i[17:0];
@@ -431,9 +536,18 @@ module weq_trellis_setup (
           qv_i[index_2[1:0]] <= result_i[17:0];
           qv_q[index_2[1:0]] <= result_q[17:0];
         end
-        default: begin
+        DEST_INIT_W: begin
           init_comb_i[index_2[1:0]] <= result_i;
           init_comb_q[index_2[1:0]] <= result_q;
+        end
+        default: begin
+          if (index_2[4]) begin
+            quintuple_i[index_2[3:2]][index_2[1:0]] <= result_i;
+            quintuple_q[index_2[3:2]][index_2[1:0]] <= result_q;
+          end else begin
+            triple_i[index_2[3:2]][index_2[1:0]] <= result_i;
+            triple_q[index_2[3:2]][index_2[1:0]] <= result_q;
+          end
         end
       endcase
     end

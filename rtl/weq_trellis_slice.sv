@@ -20,78 +20,94 @@ module weq_trellis_slice (
   output logic [19:0]        margin_field
 );
 
-  // distance is G*|A|^2 - 2*Re(conj(A) * w) of the chosen point of each
-  // subset, packed per subset t at [t * 27 +: 27]. The axis decisions and their terms depend only on the axis
-  // parity, so they are formed once per parity and shared by two subsets.
+  // distance is G*|A|^2 - 2*Re(conj(A) * w) of the chosen point of subset t
+  // at [t * 27 +: 27]. Axis decisions depend only on the axis parity, so
+  // they are formed once per parity and shared by two subsets.
 
-  function automatic logic [22:0] magnitude(input logic signed [23:0] x);
-    magnitude = x[23] ? 23'(-x) : 23'(x);
+  // min(|x| >> 7, 31), with -x >> 7 taken as (~x >> 7) plus a carry
+  function automatic logic [4:0] coarse_magnitude(input logic signed [23:0] x);
+    logic [16:0] high;
+    logic        carry;
+    high  = x[23] ? ~x[23:7] : x[23:7];
+    carry = x[23] && (x[6:0] == 7'd0);
+    if (high > 17'd30) begin
+      coarse_magnitude = 5'd31;
+    end else begin
+      coarse_magnitude = 5'(high) + 5'(carry);
+    end
   endfunction
 
-  function automatic logic [22:0] smaller(input logic [22:0] x, input logic [22:0] y);
+  function automatic logic [4:0] smaller(input logic [4:0] x, input logic [4:0] y);
     smaller = (x <= y) ? x : y;
   endfunction
 
-  function automatic logic [15:0] coarse(input logic [22:0] x);
-    coarse = 16'(x >> 7);
-  endfunction
-
   // --------------------------------------------------------------------------
-  // Axis decisions per parity: index 0 is I, 1 is Q
+  // Distances to the four thresholds per axis: index l is level 2*l - 3
   // --------------------------------------------------------------------------
 
   logic signed [21:0] sample [2];
-  logic signed [24:0] sample_2 [2];
-  logic signed [24:0] sample_6 [2];
-  logic signed [24:0] sample_10 [2];
+  logic signed [23:0] offset [2][4];
+  logic               above [2][4];
+  logic [4:0]         offset_coarse [2][4];
 
   assign sample[0] = sample_i;
   assign sample[1] = sample_q;
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      sample_2[x]  = 25'(sample[x]) <<< 1;
-      sample_6[x]  = (25'(sample[x]) <<< 2) + (25'(sample[x]) <<< 1);
-      sample_10[x] = (25'(sample[x]) <<< 3) + (25'(sample[x]) <<< 1);
+      offset[x][0] = 24'(sample[x]) + 24'(gain_3);
+      offset[x][1] = 24'(sample[x]) + 24'(gain);
+      offset[x][2] = 24'(sample[x]) - 24'(gain);
+      offset[x][3] = 24'(sample[x]) - 24'(gain_3);
+      for (int l = 0; l < 4; l++) begin
+        above[x][l]         = !offset[x][l][23];
+        offset_coarse[x][l] = coarse_magnitude(offset[x][l]);
+      end
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Axis decisions per parity p
+  // --------------------------------------------------------------------------
+
+  logic signed [24:0] sample_2 [2];
+  logic signed [24:0] sample_6 [2];
+  logic signed [24:0] sample_10 [2];
   logic [1:0]         choice [2][2];
   logic signed [3:0]  value [2][2];
-  logic [22:0]        axis_margin [2][2];
+  logic [4:0]         axis_margin [2][2];
   logic signed [26:0] axis_distance [2][2];
 
   always_comb begin
-    logic signed [23:0] low;
-    logic signed [23:0] high;
-    logic signed [23:0] level;
     logic signed [26:0] energy_term;
     logic signed [26:0] sample_term;
 
     for (int x = 0; x < 2; x++) begin
+      sample_2[x]  = 25'(sample[x]) <<< 1;
+      sample_6[x]  = (25'(sample[x]) <<< 2) + (25'(sample[x]) <<< 1);
+      sample_10[x] = (25'(sample[x]) <<< 3) + (25'(sample[x]) <<< 1);
+
       for (int p = 0; p < 2; p++) begin
-        low   = '0;
-        high  = '0;
-        level = '0;
         if (modulation == 2'd2) begin
-          // 16QAM: values 2p - 3 and 2p + 1, threshold G * (2p - 1)
-          level             = (p == 1) ? 24'(gain) : -24'(gain);
-          choice[x][p]      = {1'b0, 24'(sample[x]) >= level};
-          axis_margin[x][p] = magnitude(24'(sample[x]) - level);
-          value[x][p]       = 4'(2 * p - 3) + (choice[x][p][0] ? 4'sd4 : 4'sd0);
+          // 16QAM: values 2p - 3 and 2p + 1, threshold level 2p - 1
+          choice[x][p]      = {1'b0, above[x][p + 1]};
+          axis_margin[x][p] = offset_coarse[x][p + 1];
         end else begin
-          // 32QAM: values 2p - 5, 2p - 1, 2p + 3, thresholds G * (2p - 3) and G * (2p + 1)
-          low  = (p == 1) ? -24'(gain) : -24'(gain_3);
-          high = (p == 1) ? 24'(gain_3) : 24'(gain);
-          if (24'(sample[x]) >= high) begin
+          // 32QAM: values 2p - 5, 2p - 1, 2p + 3, threshold levels 2p - 3 and 2p + 1
+          if (above[x][p + 2]) begin
             choice[x][p] = 2'd2;
-          end else if (24'(sample[x]) >= low) begin
+          end else if (above[x][p]) begin
             choice[x][p] = 2'd1;
           end else begin
             choice[x][p] = 2'd0;
           end
-          axis_margin[x][p] = smaller(magnitude(24'(sample[x]) - low), magnitude(24'(sample[x]) - high));
-          value[x][p]       = 4'(2 * p - 5) + 4'({choice[x][p], 2'b00});
+          axis_margin[x][p] = smaller(offset_coarse[x][p], offset_coarse[x][p + 2]);
+        end
+
+        if (modulation == 2'd2) begin
+          value[x][p] = 4'(2 * p - 3) + (choice[x][p][0] ? 4'sd4 : 4'sd0);
+        end else begin
+          value[x][p] = 4'(2 * p - 5) + 4'({choice[x][p], 2'b00});
         end
 
         // G * a^2 - 2 * a * w for the chosen value a
@@ -115,6 +131,24 @@ module weq_trellis_slice (
   end
 
   // --------------------------------------------------------------------------
+  // 32QAM corner: which axis has the smaller margin
+  // --------------------------------------------------------------------------
+
+  // At the excluded corner both axes lie outside their outer thresholds, so
+  // the margin compare reduces to a compare of w_i with +-w_q.
+  logic signed [22:0] sample_sum;
+  logic signed [22:0] sample_difference;
+  logic               move_i [4];
+
+  assign sample_sum        = 23'(sample_i) + 23'(sample_q);
+  assign sample_difference = 23'(sample_i) - 23'(sample_q);
+
+  assign move_i[0] = !sample_difference[22];
+  assign move_i[1] = sample_sum[22] || (sample_sum == 23'sd0);
+  assign move_i[2] = !sample_sum[22];
+  assign move_i[3] = sample_difference[22] || (sample_difference == 23'sd0);
+
+  // --------------------------------------------------------------------------
   // 8PSK projections Re(conj(A_t) * w)
   // --------------------------------------------------------------------------
 
@@ -129,124 +163,118 @@ module weq_trellis_slice (
   // Chosen point of each subset
   // --------------------------------------------------------------------------
 
-  logic               subset_diagonal [4];
-  logic signed [3:0]  subset_point_i [4];
-  logic signed [3:0]  subset_point_q [4];
-  logic [2:0]         subset_index [4];
-  logic signed [26:0] subset_distance [4];
-  logic [4:0]         subset_margin [4];
-
   always_comb begin
-    int          pi;
-    int          pq;
-    logic        corner;
-    logic [1:0]  final_i;
-    logic [1:0]  final_q;
-    logic [3:0]  position;
-    logic [3:0]  corner_position;
-    logic [22:0] margin;
-    logic [22:0] least;
-    logic [15:0] margin_coarse;
+    int                 pi;
+    int                 pq;
+    logic               corner;
+    logic               move_q;
+    logic [1:0]         final_i;
+    logic [1:0]         final_q;
+    logic [3:0]         position;
+    logic [3:0]         corner_position;
+    logic [4:0]         margin;
+    logic signed [26:0] first_term;
+    logic signed [26:0] second_term;
+    logic signed [26:0] third_term;
+    logic signed [3:0]  subset_i;
+    logic signed [3:0]  subset_q;
+    logic [2:0]         subset_index;
 
     for (int t = 0; t < 4; t++) begin
       pi              = t & 1;
       pq              = t >> 1;
-      subset_diagonal[t]     = 1'b0;
-      subset_point_i[t]      = 4'sd0;
-      subset_point_q[t]      = 4'sd0;
-      subset_index[t]  = 3'd0;
-      subset_distance[t]     = '0;
-      margin          = '0;
+      diagonal[t]     = 1'b0;
+      subset_i        = 4'sd0;
+      subset_q        = 4'sd0;
+      subset_index    = 3'd0;
+      margin          = 5'd0;
       corner          = 1'b0;
+      move_q          = 1'b0;
       final_i         = choice[0][pi];
       final_q         = choice[1][pq];
       corner_position = 4'(2 * pi) + 4'(6 * pq);
-      least           = smaller(axis_margin[0][pi], axis_margin[1][pq]);
       position        = '0;
+      first_term      = 27'(gain);
+      second_term     = '0;
+      third_term      = '0;
 
       case (modulation)
         2'd0: begin
-          // GMSK: A = +1 for an even state, -1 for an odd one
-          subset_point_i[t] = pi[0] ? -4'sd1 : 4'sd1;
-          if (pi[0]) begin
-            subset_distance[t] = 27'(gain) + 27'(sample_2[0]);
-          end else begin
-            subset_distance[t] = 27'(gain) - 27'(sample_2[0]);
-          end
+          // GMSK: A = +1 for an even subset, -1 for an odd one
+          subset_i    = pi[0] ? -4'sd1 : 4'sd1;
+          second_term = pi[0] ? 27'(sample_2[0]) : -27'(sample_2[0]);
         end
 
         2'd1: begin
-          // 8PSK: A_t or its opposite, the sign of the projection
-          subset_diagonal[t] = pi[0];
+          // 8PSK: A_t or its opposite, by the sign of the projection
+          diagonal[t] = pi[0];
           case (t)
             0: begin
-              subset_point_i[t] = 4'sd1;
-              subset_point_q[t] = 4'sd0;
+              subset_i = 4'sd1;
+              subset_q = 4'sd0;
             end
             1: begin
-              subset_point_i[t] = 4'sd1;
-              subset_point_q[t] = 4'sd1;
+              subset_i = 4'sd1;
+              subset_q = 4'sd1;
             end
             2: begin
-              subset_point_i[t] = 4'sd0;
-              subset_point_q[t] = 4'sd1;
+              subset_i = 4'sd0;
+              subset_q = 4'sd1;
             end
             default: begin
-              subset_point_i[t] = -4'sd1;
-              subset_point_q[t] = 4'sd1;
+              subset_i = -4'sd1;
+              subset_q = 4'sd1;
             end
           endcase
           if (projection[t][23]) begin
-            subset_point_i[t]     = -subset_point_i[t];
-            subset_point_q[t]     = -subset_point_q[t];
-            subset_index[t] = 3'd1;
+            subset_i     = -subset_i;
+            subset_q     = -subset_q;
+            subset_index = 3'd1;
+            second_term  = 27'(projection[t]) <<< 1;
+          end else begin
+            second_term  = -(27'(projection[t]) <<< 1);
           end
-          margin      = magnitude(projection[t]);
-          subset_distance[t] = 27'(gain) - (27'(margin) <<< 1);
+          margin = coarse_magnitude(projection[t]);
         end
 
         2'd2: begin
-          subset_point_i[t]     = value[0][pi];
-          subset_point_q[t]     = value[1][pq];
-          subset_index[t] = {1'b0, choice[1][pq][0], choice[0][pi][0]};
-          margin         = least;
-          subset_distance[t]    = axis_distance[0][pi] + axis_distance[1][pq];
+          subset_i     = value[0][pi];
+          subset_q     = value[1][pq];
+          subset_index = {1'b0, choice[1][pq][0], choice[0][pi][0]};
+          margin       = smaller(axis_margin[0][pi], axis_margin[1][pq]);
+          first_term   = axis_distance[0][pi];
+          second_term  = axis_distance[1][pq];
         end
 
         default: begin
           // 32QAM: at the excluded corner the axis with the smaller margin
-          // moves one value inward, which adds 8 times that margin
+          // moves one value inward, which adds eight times its threshold
+          // distance
           corner = (choice[0][pi] == 2'(2 * pi)) && (choice[1][pq] == 2'(2 * pq));
-          if (corner) begin
-            if (axis_margin[0][pi] <= axis_margin[1][pq]) begin
-              final_i = 2'd1;
-            end else begin
-              final_q = 2'd1;
-            end
+          move_q = corner && !move_i[t];
+          if (corner && move_i[t]) begin
+            final_i    = 2'd1;
+            third_term = pi[0] ? (27'(offset[0][3]) <<< 3) : -(27'(offset[0][0]) <<< 3);
           end
-          position       = 4'(final_i) + 4'(3 * int'(final_q));
-          subset_point_i[t]     = 4'(2 * pi - 5) + 4'({final_i, 2'b00});
-          subset_point_q[t]     = 4'(2 * pq - 5) + 4'({final_q, 2'b00});
-          subset_index[t] = (position > corner_position) ? 3'(position - 4'd1) : position[2:0];
-          margin         = corner ? 23'd0 : least;
-          subset_distance[t]    = axis_distance[0][pi] + axis_distance[1][pq]
-                           + (corner ? (27'(least) <<< 3) : 27'sd0);
+          if (move_q) begin
+            final_q    = 2'd1;
+            third_term = pq[0] ? (27'(offset[1][3]) <<< 3) : -(27'(offset[1][0]) <<< 3);
+          end
+          position     = 4'(final_i) + 4'(3 * int'(final_q));
+          subset_i     = 4'(2 * pi - 5) + 4'({final_i, 2'b00});
+          subset_q     = 4'(2 * pq - 5) + 4'({final_q, 2'b00});
+          subset_index = (position > corner_position) ? 3'(position - 4'd1) : position[2:0];
+          margin       = corner ? 5'd0 : smaller(axis_margin[0][pi], axis_margin[1][pq]);
+          first_term   = axis_distance[0][pi];
+          second_term  = axis_distance[1][pq];
         end
       endcase
 
-      margin_coarse   = coarse(margin);
-      subset_margin[t] = (margin_coarse > 16'd31) ? 5'd31 : margin_coarse[4:0];
-    end
-  end
-
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      diagonal[t]              = subset_diagonal[t];
-      point_i[4 * t +: 4]      = subset_point_i[t];
-      point_q[4 * t +: 4]      = subset_point_q[t];
-      point_index[3 * t +: 3]  = subset_index[t];
-      distance[27 * t +: 27]   = subset_distance[t];
-      margin_field[5 * t +: 5] = subset_margin[t];
+      point_i[4 * t +: 4]      = subset_i;
+      point_q[4 * t +: 4]      = subset_q;
+      point_index[3 * t +: 3]  = subset_index;
+      distance[27 * t +: 27]   = first_term + second_term + third_term;
+      margin_field[5 * t +: 5] = margin;
     end
   end
 
