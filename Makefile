@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
        WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(abspath $(RTL_FILES))")
 
 .PHONY: synth floorplan place cts route final ci-flow check-floorplan check-constraints check-insertion clean-flow \
-        ci check-function check-model xprop early signoff cases placed-timing
+        ci check-function check-model xprop early signoff cases placed-timing trial-cts picture
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -63,6 +63,16 @@ check-constraints:
 placed-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
 	        CHECK_ODB=$(or $(CHECK_ODB),$(RESULTS)/3_place.odb)
+
+# Trial clock trees on the placed database, then their insertion delay
+trial-cts:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/trial_cts.tcl RUN_LOG_NAME_STEM=trial_cts
+	$(MAKE) --no-print-directory check-insertion CHECK_ODB=$(RESULTS)/4_trial_cts.odb
+
+# Small picture of the placed database
+picture:
+	PICTURE_ODB=$(or $(PICTURE_ODB),$(RESULTS)/3_place.odb) PICTURE_PNG=$(or $(PICTURE_PNG),$(BUILD_DIR)/placed.png) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture_run.tcl
 
 # core_clk insertion delay and skew on a trial or final tree
 check-insertion:

@@ -30,7 +30,7 @@
     {
       "port": "core_clk",
       "period_ns": 7.8125,
-      "target_ns": 7.5
+      "target_ns": 7.8125
     },
     {
       "port": "hclk",

@@ -61,6 +61,10 @@ if {$SIGNOFF_MODE eq "shift" && !$scan_controls_free} {
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode: clock gates open, reset synchronizer bypassed
     set_case_analysis 1 [get_ports test_mode]
+    # Shift mode: resets held inactive while the chains shift
+    set_case_analysis 1 [get_ports core_rst_n]
+    # Shift mode: resets held inactive while the chains shift
+    set_case_analysis 1 [get_ports hresetn]
 }
 
 # ------------------------------------------------------------------------------
@@ -125,9 +129,11 @@ set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
 # Scan ports
 # ------------------------------------------------------------------------------
 
-# A quarter of the core period each way, from the tester or the chip's scan
-# controller. Chain 7 starts with hclk registers, so its input is on hclk.
-set scan_budget [expr {0.25 * $core_period}]
+# Scan ports get a fixed budget from the tester or the chip's scan
+# controller: 2 ns in functional mode, where only scan_out toggles with its
+# last register, and a quarter of the 40 ns period in shift mode. Chain 7
+# starts with hclk registers, so its input is on hclk.
+set scan_budget [expr {$SIGNOFF_MODE eq "func" ? 2.0 : 10.0}]
 
 set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_hclk_inputs [get_ports {scan_in[7]}]
@@ -196,34 +202,34 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] 
 # Acknowledge and interrupt synchronizer inputs: no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to $synchronizer_inputs
 
-# Held registers. Address, write data and direction are held by the hclk half
-# and read by the core half only after the request has passed its
-# synchronizer. Read data and response are held by the core half and read by
-# the hclk half only after the acknowledge has. Each is launched by a bridge
-# or AHB slave register of the other domain.
-set hclk_held [get_pins {u_ahb.*/Q* u_bridge.*/Q*}]
-set core_held [get_pins {u_bridge.*/Q*}]
+# Held registers. Address, size, direction and write data are held by the
+# hclk half (u_ahb.request_*) and read by the core half only after the
+# request has passed its synchronizer. Read data and error are held by the
+# core half (u_bridge.response_*) and read by the hclk half only after the
+# acknowledge has.
+set hclk_held [get_cells {u_ahb.request_*}]
+set core_held [get_cells {u_bridge.response_*}]
 
 # Held hclk registers: stable while read, bounded
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -through $hclk_held -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $hclk_held -to [get_clocks core_clk]
 # Held hclk registers: no hold relation
-set_false_path -hold -from [get_clocks hclk] -through $hclk_held -to [get_clocks core_clk]
+set_false_path -hold -from $hclk_held -to [get_clocks core_clk]
 
 # Held core registers: stable while read, bounded
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -through $core_held -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_held -to [get_clocks hclk]
 # Held core registers: no hold relation
-set_false_path -hold -from [get_clocks core_clk] -through $core_held -to [get_clocks hclk]
+set_false_path -hold -from $core_held -to [get_clocks hclk]
 
 # ------------------------------------------------------------------------------
 # Scan lockup
 # ------------------------------------------------------------------------------
 
 # Chain 7 passes from hclk to core_clk registers through a lockup latch that
-# scan stitching adds, so the latch exists only in a stitched netlist.
-if {$SIGNOFF_MODE eq "func" && [llength [get_cells -quiet scan_lockup_latch]]} {
-    # Lockup path: carries data only in shift mode, where both clocks share one
-    # waveform, so in functional mode it is bounded like a crossing
+# scan stitching adds. With scan_en held low the path carries no data, so only
+# the flow, which leaves scan_en free, needs a bound on it.
+if {$scan_controls_free && [llength [get_cells -quiet scan_lockup_latch]]} {
+    # Lockup path: scan only, bounded like a crossing while both clocks run apart
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -through [get_pins scan_lockup_latch/Q] -to [get_clocks core_clk]
-    # Lockup path: scan only, no hold relation in functional mode
+    # Lockup path: scan only, no hold relation while both clocks run apart
     set_false_path -hold -from [get_clocks hclk] -through [get_pins scan_lockup_latch/Q] -to [get_clocks core_clk]
 }

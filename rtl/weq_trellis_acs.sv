@@ -104,9 +104,9 @@ module weq_trellis_acs (
     end
   endfunction
 
-  // pair p compares states PAIR_LOW[p] < PAIR_HIGH[p]
-  localparam int PAIR_LOW [6]  = '{0, 0, 0, 1, 1, 2};
-  localparam int PAIR_HIGH [6] = '{1, 2, 3, 2, 3, 3};
+  // pair p compares states PAIR_LOW[p] < PAIR_HIGH[p], packed two bits a pair
+  localparam logic [11:0] PAIR_LOW  = {2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
+  localparam logic [11:0] PAIR_HIGH = {2'd3, 2'd3, 2'd2, 2'd3, 2'd2, 2'd1};
 
   function automatic int pair_of(input int x, input int y);
     int low;
@@ -434,7 +434,7 @@ module weq_trellis_acs (
 
   always_comb begin
     for (int p = 0; p < 6; p++) begin
-      next_difference[p] = metric[PAIR_HIGH[p]] - metric[PAIR_LOW[p]];
+      next_difference[p] = metric[PAIR_HIGH[2 * p +: 2]] - metric[PAIR_LOW[2 * p +: 2]];
     end
   end
   logic [4:0]  spread_above [4][6];
@@ -507,8 +507,8 @@ module weq_trellis_acs (
     // earlier branch and not above any later one
     for (int t = 0; t < 4; t++) begin
       for (int p = 0; p < 6; p++) begin
-        pair_spread[t][p] = 24'(difference[p] + 24'(next_branch[PAIR_HIGH[p]][t])
-                                - 24'(next_branch[PAIR_LOW[p]][t]));
+        pair_spread[t][p] = 24'(difference[p] + 24'(next_branch[PAIR_HIGH[2 * p +: 2]][t])
+                                - 24'(next_branch[PAIR_LOW[2 * p +: 2]][t]));
       end
       for (int s = 0; s < 4; s++) begin
         wins[s] = branch_exists(modulation, s, t);

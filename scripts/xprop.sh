@@ -27,5 +27,8 @@ iverilog -g2012 -DFUNCTIONAL -o "$out/xprop.vvp" -s xprop_tb \
 timeout 600 vvp -n "$out/xprop.vvp" > "$out/run.log" 2>&1 || true
 grep "XPROP" "$out/run.log" | tail -5
 
-# Pass only on the bench's own verdict
-tail -1 "$out/run.log" | grep -q "^XPROP PASS$" || { echo "XPROP FAIL: see $out/run.log"; exit 1; }
+# Pass only on the bench's own verdict, with no failure before it
+if grep -q "XPROP FAIL" "$out/run.log" || ! grep -q "^XPROP PASS$" "$out/run.log"; then
+    echo "XPROP FAIL: see $out/run.log"
+    exit 1
+fi

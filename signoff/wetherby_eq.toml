@@ -26,6 +26,49 @@ name = "shift"
 sdc  = ["constraints/wetherby_eq.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = "soft_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
