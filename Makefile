@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
        WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(abspath $(RTL_FILES))")
 
 .PHONY: synth floorplan place cts route final ci-flow check-floorplan check-constraints check-insertion clean-flow \
-        ci check-function check-model xprop early signoff cases placed-timing trial-cts picture
+        ci check-function check-model xprop early signoff cases placed-timing unit-slack trial-cts picture
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -62,6 +62,11 @@ check-constraints:
 # Setup and hold of a placed database at both corners
 placed-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
+	        CHECK_ODB=$(or $(CHECK_ODB),$(RESULTS)/3_place.odb)
+
+# Worst setup slack into each unit, placed
+unit-slack:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/unit_slack.tcl RUN_LOG_NAME_STEM=unit_slack \
 	        CHECK_ODB=$(or $(CHECK_ODB),$(RESULTS)/3_place.odb)
 
 # Trial clock trees on the placed database, then their insertion delay

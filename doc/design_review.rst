@@ -41,26 +41,26 @@ R4   Software rewrites a training-table entry  medium    Detection copies the bu
      and the energy compare chooses between              starts (Interface Specification, section
      mismatched references without a flag.               5).
 
-R5   With one hypothesis per engine, three     medium    Detection runs eight jobs in ``ceil(8 /     cell count of the
-     engines need the same two rounds as two,            ENGINES)`` rounds, and one engine is        synthesis run, burst
+R5   With one hypothesis per engine, three     medium    Detection runs eight jobs in ``ceil(8 /     cell count of run
+     engines need the same two rounds as two,            ENGINES)`` rounds, and one engine is        r01, burst
      so the sizing rule could add an idle                accepted only with rounds of at most 95     interval of bench run
      engine, and one engine misses the                   cycles (Block Specification, sections 5.1   ``workload``
      800-cycle interval.                                 and 9.4).
 
-R6   The first floorplan put about 19,000      high      The macros stand in a west and an east      density and congestion
-     cells west of the survivor SRAMs at 65%             column, the engines and the trellis fill    maps of the placement
-     local density and left the east column              the free middle, and each region is sized   and global route runs
+R6   The first floorplan put about 19,000      high      The macros stand in a west and an east      placed density and
+     cells west of the survivor SRAMs at 65%             column, the engines and the trellis fill    routability estimate of
+     local density and left the east column              the free middle, and each region is sized   run r03 (placement);
      at about 13%.                                       from its cell area (Block Specification,
                                                          section 12.2).
 
-R7   6,000 scan flops at 63.5 µm² take         medium    The area is estimated as flops at 63.5 µm²  area report of the
-     381,000 µm² of a 500,000 µm² estimate,              and other cells at 10 µm², and the flow     synthesis run
+R7   6,000 scan flops at 63.5 µm² take         medium    The area is estimated as flops at 63.5 µm²  synthesized area of
+     381,000 µm² of a 500,000 µm² estimate,              and other cells at 10 µm², and the flow     runs r02 and r03
      which leaves less than the smallest                 recomputes the core from the synthesized
      inverter for each other cell.                       area (Block Specification, section 12.1).
 
 R8   Two SRAMs on the north edge pushed        medium    The centre of the north edge is free of     insertion delay of the
      ``core_clk`` off-centre, and with the               macros, ``core_clk`` enters there, and the  trial tree in the
-     farthest sink about 2,000 µm away and               trunk runs on the upper layers with         clock tree run
+     farthest sink about 2,000 µm away and               trunk runs on the upper layers with         run r03; still open
      repeaters 100 µm apart the insertion                repeaters at least 150 µm apart (Block
      delay exceeds 2.7 ns.                               Specification, section 14).
 
@@ -69,19 +69,19 @@ R9   A Metal5 pitch set by the current of the  low       Over each SRAM the Meta
      an SRAM near its pin edge, and the macro            µm apart (Block Specification, section
      supply check fails.                                 13.1).
 
-R10  A 32QAM symbol needs five soft values,    high      The trellis writes two survivor words per   bench runs ``qam`` and
-     but one survivor word per symbol holds              step with the compare margin and the        ``workload``
-     only 3 bits of reliability for each                 slicer margin of each state, and the soft
+R10  A 32QAM symbol needs five soft values,    high      The trellis writes two survivor words per   bench runs ``cases``
+     but one survivor word per symbol holds              step with the compare margin and the        (case ``qam``) and
+     only 3 bits of reliability for each                 slicer margin of each state, and the soft   ``workload``
      state and nothing for the bits inside a             word of each modulation is defined (Block
      subset.                                             Specification, sections 6.7 and 7).
 
-R11  After derotation the two GMSK points      high      A GMSK state is its last two symbols, with  bench run
-     fall into one subset, so only one state             two branches per state (Block               ``gmsk2path``
+R11  After derotation the two GMSK points      high      A GMSK state is its last two symbols, with  bench run ``cases``
+     fall into one subset, so only one state             two branches per state (Block               (case ``gmsk2path``)
      is reachable and the equalizer degrades             Specification, section 6.5).
      to decision feedback.
 
-F1   A backward recursion from the training    high      The left half runs forward from the start   bench runs
-     sequence with a causal channel model                of the burst, where the guard period ahead  ``gmsk2path`` and
+F1   A backward recursion from the training    high      The left half runs forward from the start   bench runs ``cases``
+     sequence with a causal channel model                of the burst, where the guard period ahead  (``gmsk2path``) and
      would weight each symbol only by the                of the burst leaves the channel memory      ``workload``
      last channel tap.                                   empty (Block Specification, section 6.6).
 
@@ -90,10 +90,20 @@ F2   Derotating every training sample needs a  low       Rotating the 26 referen
                                                          engines rotate the reference (Block
                                                          Specification, section 4).
 
-F3   A metric forced to its maximum can still  high      GMSK branches that do not exist are         bench run
-     win under modulo comparison, so a GMSK              excluded from the compare instead of being  ``gmsk2path``
+F3   A metric forced to its maximum can still  high      GMSK branches that do not exist are         bench run ``cases``
+     win under modulo comparison, so a GMSK              excluded from the compare instead of being  (``gmsk2path``)
      branch that does not exist could be                 forced to the maximum (Block
      selected.                                           Specification, section 6.5).
+F4   One five-lane engine is 22,555 cells,     high      ``ENGINES`` is 1, which meets the interval  run r01; open for the
+     not 3,800, and the trellis about                    at 492 cycles a burst; the trellis is       trellis (runs r02,
+     108,000, not 10,000, so the block is                being reduced, and the planned size is      r03)
+     about six times its planned size and                corrected (Block Specification, sections
+     its core three times the plan's area.               8 and 9.4).
+
+F5   The trellis loop as first written has a   high      Open. The loop's wide additions need        run r03; open
+     path of about 13 ns in its second                   prefix and carry-save forms and the 8PSK
+     cycle, and the placed block misses                  product must be formed one step early
+     7.8125 ns by 5.4 ns.                                (Block Specification, section 6.5).
 ===  ========================================  ========  ==========================================  ======================
 
 The bench runs are those of the top-level testbench. The flow runs are

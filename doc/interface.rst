@@ -80,7 +80,11 @@ front end may insert gaps (``smp_valid`` low) anywhere.
 ``CTRL.ENABLE`` is set and a burst slot is free. It is low while the core is
 in reset and in the first cycle after the reset is released. Clearing
 ``CTRL.ENABLE`` stops the intake only between bursts, so a burst in progress
-always completes.
+always completes. A short burst that arrives while
+``CTRL.ENABLE`` is clear still restarts in its slot, since the intake is
+filling. Long and headerless beats are discarded only while a slot is free
+and ``CTRL.ENABLE`` is set; otherwise ``smp_ready`` stays low and the front
+end waits.
 
 Framing errors are handled as follows.
 
@@ -92,8 +96,9 @@ short burst                     ``smp_sob`` arrives before beat 156: the partial
                                 a new burst
 long burst                      beats without ``smp_sob`` after a complete burst are accepted
                                 and discarded; ``LONG_COUNT`` increments once for the run
-headerless beats                beats without ``smp_sob`` while idle otherwise are accepted and
-                                discarded; ``HEADERLESS_COUNT`` increments once for the run
+headerless beats                beats without ``smp_sob`` after reset, before the first
+                                ``smp_sob``, are accepted and discarded; ``HEADERLESS_COUNT``
+                                increments once for the run
 ==============================  =============================================================
 
 4. Soft output
@@ -197,7 +202,11 @@ is accepted. A transfer in flight when ``hresetn`` is asserted is abandoned;
 a write that had reached the ``core_clk`` domain has completed there or
 completes there, and one that had not is lost. After release, the slave waits
 until the core half has finished any access in progress before it starts the
-next one, so no access is executed twice.
+next one, so no access is executed twice. ``hresetn`` also resets the
+``core_clk`` half of the bridge, through a reset synchronizer of its own, so
+that a request still inside the core half's synchronizer is dropped rather
+than executed after the ``hclk`` half has abandoned it. At power-up, with both
+resets overlapping, ``STATUS`` reads 0.
 
 ``core_rst_n`` resets the whole ``core_clk`` domain: registers return to their
 reset values, bursts in flight are lost, ``smp_ready`` and ``soft_valid`` go

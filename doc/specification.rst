@@ -428,6 +428,23 @@ The estimates add up to about 28,100 cells at ``ENGINES = 2`` and 31,900 at
 ``ENGINES = 3``. ``ENGINES`` is a parameter of the top module
 ``wetherby_eq`` and the only one that changes the design (section 9.4).
 
+The first syntheses replaced the estimates, as the following table gives in
+mapped cells without the buffers that synthesis inserts. The engine holds
+twenty real 13 x 9 multipliers, which the estimate did not count, so
+``ENGINES`` is set to 1 (section 9.4). The trellis is the largest unit by far
+and is being reduced; until then the block stands at about six times its
+planned size, and the planned size of 31,000 cells is not reached.
+
+=======================================  =================  ==============================
+Unit                                     Cells (measured)   Source
+=======================================  =================  ==============================
+One hypothesis engine                    22,555             unit synthesis, run r01
+Detector at ``ENGINES = 1``              26,477             unit synthesis, run r01
+Trellis                                  about 108,000      unit synthesis of the trellis
+Registers                                3,876              unit synthesis
+Whole block, flat                        184,708            the flow's synthesis, run r03
+=======================================  =================  ==============================
+
 9. Burst flow and schedule
 ==========================
 
@@ -533,6 +550,12 @@ After the first synthesis, ``ENGINES`` is set to the value, among those that
 meet the interval, whose cell count comes nearest 31,000 cells. The design is
 never padded or cut to reach that size. When no value comes near it, the
 planned size in this document is corrected instead.
+
+The engine as built has five complex multiply-accumulate lanes and takes 60
+cycles a round, so one engine runs the eight rounds in 492 cycles a burst,
+inside the interval. ``ENGINES`` is therefore 1, the value nearest the
+planned size (run r01). With one engine the trellis, at up to 500 cycles,
+sets the interval; the workload run measures 494 cycles a burst.
 
 10. Memories
 ============

@@ -14,14 +14,11 @@ source $::env(WEQ_SDC)
 
 estimate_parasitics -placement
 
-foreach corner {slow fast} {
-    puts "corner $corner"
-    report_worst_slack -max -corner $corner -digits 3
-    report_tns -corner $corner -digits 3
-    report_worst_slack -min -corner $corner -digits 3
-}
+# Worst over both corners: setup binds at the slow one, hold at the fast one
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
 
-# Worst paths by endpoint group, to read where the misses are
-report_checks -path_delay max -corner slow -group_path_count 12 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 3 -format end
-report_checks -path_delay max -corner slow -group_path_count 3 -digits 3
+# Worst endpoints, then the worst paths in full, to read where the misses are
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 3 -format end
+report_checks -path_delay max -group_path_count 2 -digits 3 -fields {fanout}
