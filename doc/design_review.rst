@@ -100,10 +100,11 @@ F4   One five-lane engine is 22,555 cells,     high      ``ENGINES`` is 1, which
      about six times its planned size and                corrected (Block Specification, sections
      its core three times the plan's area.               8 and 9.4).
 
-F5   The trellis loop as first written has a   high      Open. The loop's wide additions need        run r03; open
-     path of about 13 ns in its second                   prefix and carry-save forms and the 8PSK
-     cycle, and the placed block misses                  product must be formed one step early
-     7.8125 ns by 5.4 ns.                                (Block Specification, section 6.5).
+F5   The trellis loop as first written has a   high      Partly fixed. The 8PSK product is formed    runs r03 and r05;
+     path of about 13 ns in its second                   one step early and the wide additions use   open
+     cycle, and the placed block misses                  prefix and carry-save forms, which leaves
+     7.8125 ns by 5.4 ns.                                -1.23 ns in a unit estimate (Block
+                                                         Specification, section 6.5).
 ===  ========================================  ========  ==========================================  ======================
 
 The bench runs are those of the top-level testbench. The flow runs are

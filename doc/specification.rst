@@ -433,14 +433,16 @@ mapped cells without the buffers that synthesis inserts. The engine holds
 twenty real 13 x 9 multipliers, which the estimate did not count, so
 ``ENGINES`` is set to 1 (section 9.4). The trellis is the largest unit by far
 and is being reduced; until then the block stands at about six times its
-planned size, and the planned size of 31,000 cells is not reached.
+planned size, and the planned size of 31,000 cells is not reached. The whole
+block's count below comes from the trellis of run r03, before run r05 added
+about 20,000 cells to it for timing.
 
 =======================================  =================  ==============================
 Unit                                     Cells (measured)   Source
 =======================================  =================  ==============================
 One hypothesis engine                    22,555             unit synthesis, run r01
 Detector at ``ENGINES = 1``              26,477             unit synthesis, run r01
-Trellis                                  about 108,000      unit synthesis of the trellis
+Trellis                                  about 128,000      unit synthesis, run r05
 Registers                                3,876              unit synthesis
 Whole block, flat                        184,708            the flow's synthesis, run r03
 =======================================  =================  ==============================

@@ -305,10 +305,10 @@ module weq_trellis (
   logic       right_half;
   logic       record_ready;
 
-  assign phase_1    = symbol_valid || tail;
-  assign first_step  = (step == 7'd0) || (step == 7'(LEFT_STEPS));
-  assign second_step = (step == 7'd1) || (step == 7'(LEFT_STEPS + 1));
-  assign right_half = (step >= 7'(LEFT_STEPS));
+  assign phase_1 = symbol_valid || tail;
+
+  // the step flags are registered with the step, because they select the
+  // feedback source of every state in phase 1
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -316,6 +316,9 @@ module weq_trellis (
       phase_3      <= 1'b0;
       tail         <= 1'b0;
       step         <= '0;
+      first_step   <= 1'b1;
+      second_step  <= 1'b0;
+      right_half   <= 1'b0;
       record_ready <= 1'b0;
     end else begin
       phase_2      <= phase_1;
@@ -323,9 +326,15 @@ module weq_trellis (
       tail         <= phase_3 && (step == 7'(STEPS - 1));
       record_ready <= phase_2 && (step != 7'd0);
       if (state == SETUP) begin
-        step <= '0;
+        step        <= '0;
+        first_step  <= 1'b1;
+        second_step <= 1'b0;
+        right_half  <= 1'b0;
       end else if (phase_3 || tail) begin
-        step <= step + 7'd1;
+        step        <= step + 7'd1;
+        first_step  <= (step == 7'(LEFT_STEPS - 1));
+        second_step <= (step == 7'd0) || (step == 7'(LEFT_STEPS));
+        right_half  <= (step >= 7'(LEFT_STEPS - 1));
       end
     end
   end
@@ -338,6 +347,7 @@ module weq_trellis (
 
   weq_trellis_acs u_acs (
     .clk         (gclk),
+    .rst_n       (rst_n),
     .phase_1     (phase_1),
     .phase_2     (phase_2),
     .phase_3     (phase_3),

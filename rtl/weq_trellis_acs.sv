@@ -4,6 +4,7 @@
 
 module weq_trellis_acs (
   input  logic               clk,
+  input  logic               rst_n,
   input  logic               phase_1,
   input  logic               phase_2,
   input  logic               phase_3,
@@ -35,15 +36,17 @@ module weq_trellis_acs (
   output logic [15:0]        record [4]
 );
 
-  // Phase 1 steers each state's predecessor terms and subtracts them, adds
-  // the metric of the previous step and updates tap 2 of the feedback.
-  // Phase 2 forms the residual energy Z and the distances of all sixteen
-  // branches, the metric differences and the records of the previous step,
-  // and updates tap 3. Phase 3 clamps the branch metrics, compares and
-  // selects, keeps the compare spreads for the records and updates tap 4.
+  // Phase 1 steers each state's predecessor terms and subtracts them, forms
+  // 181 * w for the 8PSK diagonals, adds the metric of the previous step,
+  // updates tap 2 of the feedback and reduces the compare spreads of the
+  // previous step to record fields. Phase 2 forms the residual energy Z and
+  // the distances of all sixteen branches, the metric differences and the
+  // records of the previous step, and updates tap 3. Phase 3 clamps the
+  // branch metrics, compares and selects, keeps the compare spreads and
+  // updates tap 4. Wide sums use carry-save terms and prefix adders.
   //
-  // Every register in this file is written by the step sequence before it
-  // is read, so none has a reset.
+  // Every datapath register in this file is written by the step sequence
+  // before it is read, so only the rotation counter has a reset.
 
   // --------------------------------------------------------------------------
   // Helpers
@@ -94,6 +97,60 @@ module weq_trellis_acs (
                        second_negative};
   endfunction
 
+  // Kogge-Stone sum of two words and a carry, modulo 2^32. ABC maps a plain
+  // + to a ripple carry, which the three-cycle loop cannot afford.
+  function automatic logic [31:0] prefix_add(
+    input logic [31:0] a,
+    input logic [31:0] b,
+    input logic        carry_in
+  );
+    logic [31:0] propagate_bits;
+    logic [31:0] group_generate;
+    logic [31:0] group_propagate;
+    propagate_bits     = a ^ b;
+    group_generate     = a & b;
+    group_generate[0]  = group_generate[0] | (propagate_bits[0] & carry_in);
+    group_propagate    = propagate_bits;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 31; i >= span; i--) begin
+        group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i - span];
+      end
+    end
+    prefix_add = propagate_bits ^ {group_generate[30:0], carry_in};
+  endfunction
+
+  // carry-save sum of three words: {sum, carry}, carry bit 0 left free
+  function automatic logic [63:0] carry_save(
+    input logic [31:0] a,
+    input logic [31:0] b,
+    input logic [31:0] c
+  );
+    logic [30:0] majority;
+    majority   = (a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]);
+    carry_save = {a ^ b ^ c, majority, 1'b0};
+  endfunction
+
+  // x * 181 + offset, 181 = 128 + 32 + 16 + 4 + 1
+  function automatic logic [31:0] times_181(input logic [31:0] x, input logic [31:0] offset);
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] third;
+    first     = carry_save(x << 7, x << 5, x << 4);
+    second    = carry_save(x << 2, x, offset);
+    third     = carry_save(first[63:32], first[31:0], second[63:32]);
+    first     = carry_save(third[63:32], third[31:0], second[31:0]);
+    times_181 = prefix_add(first[63:32], first[31:0], 1'b0);
+  endfunction
+
+  // x * a for a in {0, +-1}, negated with negate set: {term, carry}
+  function automatic logic [32:0] unit_term(input logic [31:0] x, input logic signed [3:0] a,
+                                            input logic negate);
+    logic negative;
+    negative  = a[3] ^ negate;
+    unit_term = {negative ? ~((a == 4'sd0) ? 32'd0 : x) : ((a == 4'sd0) ? 32'd0 : x), negative};
+  endfunction
+
   function automatic logic signed [13:0] saturate_14(input logic signed [19:0] x);
     if (x > 20'sd8191) begin
       saturate_14 = 14'sd8191;
@@ -104,7 +161,7 @@ module weq_trellis_acs (
     end
   endfunction
 
-  // pair p compares states PAIR_LOW[p] < PAIR_HIGH[p], packed two bits a pair
+  // pair p compares states PAIR_LOW[p] < PAIR_HIGH[p]
   localparam logic [11:0] PAIR_LOW  = {2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
   localparam logic [11:0] PAIR_HIGH = {2'd3, 2'd3, 2'd2, 2'd3, 2'd2, 2'd1};
 
@@ -124,21 +181,20 @@ module weq_trellis_acs (
 
   // min(x >> 8, 31) from bits 23:8 of a spread x
   function automatic logic [4:0] spread_field(input logic [15:0] x);
-    spread_field = (x > 16'd31) ? 5'd31 : x[4:0];
+    spread_field = (x[15:5] != 11'd0) ? 5'd31 : x[4:0];
   endfunction
 
-  // min((-x mod 2^24) >> 8, 31), with -x >> 8 taken as (~x >> 8) plus a carry
-  function automatic logic [4:0] negative_spread_field(input logic [23:0] x);
+  // min((-x mod 2^24) >> 8, 31) from bits 23:8 of x and a flag for zero
+  // bits 7:0, with -x >> 8 taken as (~x >> 8) plus a carry
+  function automatic logic [4:0] negative_spread_field(input logic [15:0] x, input logic carry);
     logic [15:0] inverse;
-    logic [16:0] high;
-    inverse = ~x[23:8];
-    high    = 17'(inverse) + 17'(x[7:0] == 8'd0);
-    if (x == 24'd0) begin
+    inverse = ~x;
+    if ((x == 16'd0) && carry) begin
       negative_spread_field = 5'd0;
-    end else if (high > 17'd31) begin
+    end else if ((inverse[15:5] != 11'd0) || ((inverse[4:0] == 5'd31) && carry)) begin
       negative_spread_field = 5'd31;
     end else begin
-      negative_spread_field = high[4:0];
+      negative_spread_field = inverse[4:0] + 5'(carry);
     end
   endfunction
 
@@ -207,6 +263,8 @@ module weq_trellis_acs (
   logic signed [13:0] residual_i [4][2];
   logic signed [13:0] residual_q [4][2];
   logic signed [21:0] error_i [4];
+  logic signed [21:0] scaled_i [4];
+  logic signed [21:0] scaled_q [4];
   logic signed [21:0] error_q [4];
   logic [18:0]        energy [4];
   logic signed [26:0] distance [4][4];
@@ -254,6 +312,8 @@ module weq_trellis_acs (
     logic signed [21:0] x_q;
     logic [45:0]        real_terms;
     logic [45:0]        imag_terms;
+    logic [63:0]        real_save;
+    logic [63:0]        imag_save;
 
     for (int t = 0; t < 4; t++) begin
       p = winner[t];
@@ -294,14 +354,18 @@ module weq_trellis_acs (
                                   x_q, triple_q[d][j], quintuple_q[d][j], a_q, 1'b1, 1'b0);
         imag_terms = product_part(x_i, triple_i[d][j], quintuple_i[d][j], a_q,
                                   x_q, triple_q[d][j], quintuple_q[d][j], a_i, 1'b0, 1'b0);
+        real_save = carry_save(32'(base_i), 32'(signed'(real_terms[45:24])),
+                               32'(signed'(real_terms[23:2])));
+        imag_save = carry_save(32'(base_q), 32'(signed'(imag_terms[45:24])),
+                               32'(signed'(imag_terms[23:2])));
         if (first_step && j == 3) begin
           update_i[t][d] = start_i[d][3];
           update_q[t][d] = start_q[d][3];
         end else begin
-          update_i[t][d] = base_i + real_terms[45:24] + real_terms[23:2]
-                           + 22'(real_terms[1]) + 22'(real_terms[0]);
-          update_q[t][d] = base_q + imag_terms[45:24] + imag_terms[23:2]
-                           + 22'(imag_terms[1]) + 22'(imag_terms[0]);
+          update_i[t][d] = 22'(prefix_add(real_save[63:32], real_save[31:0] | 32'(real_terms[1]),
+                                          real_terms[0]));
+          update_q[t][d] = 22'(prefix_add(imag_save[63:32], imag_save[31:0] | 32'(imag_terms[1]),
+                                          imag_terms[0]));
         end
       end
     end
@@ -325,8 +389,12 @@ module weq_trellis_acs (
     logic signed [21:0] x_q;
     logic [45:0]        real_terms;
     logic [45:0]        imag_terms;
-    logic signed [19:0] current_i;
-    logic signed [19:0] current_q;
+    logic [63:0]        real_first;
+    logic [63:0]        imag_first;
+    logic [63:0]        real_second;
+    logic [63:0]        imag_second;
+    logic [21:0]        real_sum;
+    logic [21:0]        imag_sum;
 
     for (int t = 0; t < 4; t++) begin
       p = winner[t];
@@ -339,23 +407,159 @@ module weq_trellis_acs (
                                   x_q, triple_q[d][0], quintuple_q[d][0], steer_q[t], 1'b1, 1'b1);
         imag_terms = product_part(x_i, triple_i[d][0], quintuple_i[d][0], steer_q[t],
                                   x_q, triple_q[d][0], quintuple_q[d][0], steer_i[t], 1'b0, 1'b1);
+        // sample minus base plus both terms, the base negated as its
+        // inverse and a carry
         if (d < 2) begin
-          current_i = 20'(derotated_i[d]) - 20'(base_i) + 20'(real_terms[45:24]) + 20'(real_terms[23:2])
-                      + 20'(real_terms[1]) + 20'(real_terms[0]);
-          current_q = 20'(derotated_q[d]) - 20'(base_q) + 20'(imag_terms[45:24]) + 20'(imag_terms[23:2])
-                      + 20'(imag_terms[1]) + 20'(imag_terms[0]);
-          next_residual_i[t][d] = saturate_14(current_i);
-          next_residual_q[t][d] = saturate_14(current_q);
+          real_first = carry_save(32'(derotated_i[d]), ~32'(base_i), 32'(signed'(real_terms[45:24])));
+          imag_first = carry_save(32'(derotated_q[d]), ~32'(base_q), 32'(signed'(imag_terms[45:24])));
         end else begin
-          next_error_i[t] = 22'(combined_i) - base_i + real_terms[45:24] + real_terms[23:2]
-                            + 22'(real_terms[1]) + 22'(real_terms[0]);
-          next_error_q[t] = 22'(combined_q) - base_q + imag_terms[45:24] + imag_terms[23:2]
-                            + 22'(imag_terms[1]) + 22'(imag_terms[0]);
+          real_first = carry_save(32'(combined_i), ~32'(base_i), 32'(signed'(real_terms[45:24])));
+          imag_first = carry_save(32'(combined_q), ~32'(base_q), 32'(signed'(imag_terms[45:24])));
+        end
+        real_second = carry_save(real_first[63:32], real_first[31:0] | 32'(real_terms[1]),
+                                 32'(signed'(real_terms[23:2])));
+        imag_second = carry_save(imag_first[63:32], imag_first[31:0] | 32'(imag_terms[1]),
+                                 32'(signed'(imag_terms[23:2])));
+        real_sum    = 22'(prefix_add(real_second[63:32], real_second[31:0] | 32'(real_terms[0]), 1'b1));
+        imag_sum    = 22'(prefix_add(imag_second[63:32], imag_second[31:0] | 32'(imag_terms[0]), 1'b1));
+        if (d < 2) begin
+          next_residual_i[t][d] = saturate_14(20'(real_sum));
+          next_residual_q[t][d] = saturate_14(20'(imag_sum));
+        end else begin
+          next_error_i[t] = real_sum;
+          next_error_q[t] = imag_sum;
         end
       end
 
       // metric of the state entering this step
-      next_metric[t] = (second_step ? 24'd0 : metric[p]) + 24'(branch[p][t]);
+      next_metric[t] = 24'(prefix_add(32'(second_step ? 24'd0 : metric[p]), 32'(branch[p][t]), 1'b0));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Phase 1: 181 * w for the 8PSK diagonals, as 181*W - 181*Fw[1] with
+  // 181*Fw[1] from 181*Fw[2] of the predecessor. The rounding of mulc is
+  // applied once to the exact sum, so the result equals mulc(w, K_8PSK).
+  // --------------------------------------------------------------------------
+
+  logic [31:0]        combined_scaled_i;
+  logic [31:0]        combined_scaled_q;
+  logic [31:0]        cross_scaled_i;
+  logic [31:0]        cross_scaled_q;
+  logic [31:0]        cross_v_scaled_i;
+  logic [31:0]        cross_v_scaled_q;
+  logic [31:0]        start_scaled_i;
+  logic [31:0]        start_scaled_q;
+  logic [31:0]        feedback_scaled_i [4];
+  logic [31:0]        feedback_scaled_q [4];
+
+  // W is held for a cycle before phase 1 reads it
+  always_ff @(posedge clk) begin
+    combined_scaled_i <= times_181(32'(combined_i), 32'd128);
+    combined_scaled_q <= times_181(32'(combined_q), 32'd128);
+  end
+
+  // The feedback of tap 2 is written in phase 1, so states 0 and 1 are
+  // scaled in phase 2 and states 2 and 3 in phase 3
+  logic signed [21:0] feedback_operand_i [2];
+  logic signed [21:0] feedback_operand_q [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      feedback_operand_i[k] = phase_3 ? feedback_i[k + 2][2][0] : feedback_i[k][2][0];
+      feedback_operand_q[k] = phase_3 ? feedback_q[k + 2][2][0] : feedback_q[k][2][0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (phase_2) begin
+        feedback_scaled_i[k] <= times_181(32'(feedback_operand_i[k]), 32'd0);
+        feedback_scaled_q[k] <= times_181(32'(feedback_operand_q[k]), 32'd0);
+      end
+      if (phase_3) begin
+        feedback_scaled_i[k + 2] <= times_181(32'(feedback_operand_i[k]), 32'd0);
+        feedback_scaled_q[k + 2] <= times_181(32'(feedback_operand_q[k]), 32'd0);
+      end
+    end
+  end
+
+  // The burst constants are static from the end of setup, so one product
+  // serves them in rotation
+  logic [2:0]         constant_index;
+  logic signed [21:0] constant_operand;
+  logic [31:0]        constant_product;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      constant_index <= '0;
+    end else begin
+      constant_index <= (constant_index == 3'd5) ? 3'd0 : constant_index + 3'd1;
+    end
+  end
+
+  always_comb begin
+    case (constant_index)
+      3'd0:    constant_operand = 22'(q_i[0]);
+      3'd1:    constant_operand = 22'(q_q[0]);
+      3'd2:    constant_operand = 22'(qv_i[0]);
+      3'd3:    constant_operand = 22'(qv_q[0]);
+      3'd4:    constant_operand = init_comb_i[0];
+      default: constant_operand = init_comb_q[0];
+    endcase
+  end
+
+  assign constant_product = times_181(32'(constant_operand), 32'd0);
+
+  always_ff @(posedge clk) begin
+    case (constant_index)
+      3'd0:    cross_scaled_i   <= constant_product;
+      3'd1:    cross_scaled_q   <= constant_product;
+      3'd2:    cross_v_scaled_i <= constant_product;
+      3'd3:    cross_v_scaled_q <= constant_product;
+      3'd4:    start_scaled_i   <= constant_product;
+      default: start_scaled_q   <= constant_product;
+    endcase
+  end
+
+  logic signed [21:0] next_scaled_i [4];
+  logic signed [21:0] next_scaled_q [4];
+
+  always_comb begin
+    logic [31:0] base_i;
+    logic [31:0] base_q;
+    logic [31:0] x_i;
+    logic [31:0] x_q;
+    logic [32:0] real_first;
+    logic [32:0] real_second;
+    logic [32:0] imag_first;
+    logic [32:0] imag_second;
+    logic [63:0] real_save;
+    logic [63:0] imag_save;
+
+    for (int t = 0; t < 4; t++) begin
+      if (first_step) begin
+        base_i = right_half ? start_scaled_i : 32'd0;
+        base_q = right_half ? start_scaled_q : 32'd0;
+      end else begin
+        base_i = feedback_scaled_i[winner[t]];
+        base_q = feedback_scaled_q[winner[t]];
+      end
+      x_i = steer_diagonal[t] ? cross_v_scaled_i : cross_scaled_i;
+      x_q = steer_diagonal[t] ? cross_v_scaled_q : cross_scaled_q;
+
+      // minus Re and Im of x * A
+      real_first  = unit_term(x_i, steer_i[t], 1'b1);
+      real_second = unit_term(x_q, steer_q[t], 1'b0);
+      imag_first  = unit_term(x_i, steer_q[t], 1'b1);
+      imag_second = unit_term(x_q, steer_i[t], 1'b1);
+
+      real_save = carry_save(combined_scaled_i, ~base_i, real_first[32:1]);
+      imag_save = carry_save(combined_scaled_q, ~base_q, imag_first[32:1]);
+      real_save = carry_save(real_save[63:32], real_save[31:0] | 32'(real_first[0]), real_second[32:1]);
+      imag_save = carry_save(imag_save[63:32], imag_save[31:0] | 32'(imag_first[0]), imag_second[32:1]);
+      next_scaled_i[t] = 22'(prefix_add(real_save[63:32], real_save[31:0] | 32'(real_second[0]), 1'b1) >> 8);
+      next_scaled_q[t] = 22'(prefix_add(imag_save[63:32], imag_save[31:0] | 32'(imag_second[0]), 1'b1) >> 8);
     end
   end
 
@@ -364,36 +568,56 @@ module weq_trellis_acs (
   // --------------------------------------------------------------------------
 
   logic [18:0]        next_energy [4];
-  logic signed [21:0] scaled_i [4];
-  logic signed [21:0] scaled_q [4];
 
-  // squares from the magnitudes, each cross product taken once and doubled
+  // Squares by carry-save rows, each cross product taken once and doubled.
+  // A negative part x is squared as c^2 + 2c + 1 with c = ~x, so no
+  // negation adder is needed.
+  // rows left after each level of 3:2 compression, six bits a level
+  localparam logic [59:0] ROW_COUNTS = {6'd2, 6'd3, 6'd4, 6'd6, 6'd8, 6'd12, 6'd18, 6'd27, 6'd40, 6'd60};
+
   always_comb begin
-    logic [13:0] magnitude;
-    logic [29:0] row;
-    logic [29:0] sum;
+    logic signed [13:0] part;
+    logic        [13:0] folded;
+    logic               negative;
+    logic        [29:0] rows [60];
+    logic        [29:0] next_rows [60];
+    logic        [29:0] first;
+    logic        [29:0] second;
+    logic        [29:0] third;
 
     for (int s = 0; s < 4; s++) begin
-      sum = '0;
       for (int r = 0; r < 4; r++) begin
-        if (r[0]) begin
-          magnitude = residual_q[s][r >> 1][13] ? 14'(-residual_q[s][r >> 1]) : 14'(residual_q[s][r >> 1]);
-        end else begin
-          magnitude = residual_i[s][r >> 1][13] ? 14'(-residual_i[s][r >> 1]) : 14'(residual_i[s][r >> 1]);
-        end
+        part     = r[0] ? residual_q[s][r >> 1] : residual_i[s][r >> 1];
+        negative = part[13];
+        folded   = negative ? ~part : part;
         for (int i = 0; i < 14; i++) begin
-          row = '0;
+          rows[15 * r + i]        = '0;
+          rows[15 * r + i][2 * i] = folded[i];
           for (int j = i + 1; j < 14; j++) begin
-            row[i + j + 1] = magnitude[i] & magnitude[j];
+            rows[15 * r + i][i + j + 1] = folded[i] & folded[j];
           end
-          row[2 * i] = magnitude[i];
-          sum        = sum + row;
+        end
+        rows[15 * r + 14] = {15'd0, folded & {14{negative}}, negative};
+      end
+
+      for (int level = 0; level < 9; level++) begin
+        for (int g = 0; g < int'(ROW_COUNTS[6 * (level) +: 6]) / 3; g++) begin
+          first            = rows[3 * g];
+          second           = rows[3 * g + 1];
+          third            = rows[3 * g + 2];
+          next_rows[2 * g] = first ^ second ^ third;
+          next_rows[2 * g + 1] = {(first[28:0] & second[28:0]) | (first[28:0] & third[28:0])
+                                  | (second[28:0] & third[28:0]), 1'b0};
+        end
+        for (int k = 0; k < int'(ROW_COUNTS[6 * (level) +: 6]) % 3; k++) begin
+          next_rows[2 * (int'(ROW_COUNTS[6 * (level) +: 6]) / 3) + k] = rows[3 * (int'(ROW_COUNTS[6 * (level) +: 6]) / 3) + k];
+        end
+        for (int r = 0; r < int'(ROW_COUNTS[6 * (level + 1) +: 6]); r++) begin
+          rows[r] = next_rows[r];
         end
       end
-      next_energy[s] = 19'(sum >> 10);
 
-      scaled_i[s] = 22'((31'(error_i[s]) * 31'sd181 + 31'sd128) >>> 8);
-      scaled_q[s] = 22'((31'(error_q[s]) * 31'sd181 + 31'sd128) >>> 8);
+      next_energy[s] = 19'(prefix_add(32'(rows[0]), 32'(rows[1]), 1'b0) >> 10);
     end
   end
 
@@ -439,6 +663,8 @@ module weq_trellis_acs (
   end
   logic [4:0]  spread_above [4][6];
   logic [4:0]  spread_below [4][6];
+  logic [15:0] spread_high [4][6];
+  logic        spread_low_zero [4][6];
 
   always_comb begin
     logic [3:0]  best;
@@ -489,10 +715,11 @@ module weq_trellis_acs (
     logic signed [27:0] raw;
     logic [3:0]         wins;
     logic               lower;
+    logic [63:0]        spread_save;
 
     for (int s = 0; s < 4; s++) begin
       for (int t = 0; t < 4; t++) begin
-        raw = 28'(energy[s]) + 28'(distance[s][t]);
+        raw = 28'(prefix_add(32'(energy[s]), 32'(distance[s][t]), 1'b0));
         if (raw < 0) begin
           next_branch[s][t] = '0;
         end else if (raw > 28'sd1048575) begin
@@ -507,8 +734,9 @@ module weq_trellis_acs (
     // earlier branch and not above any later one
     for (int t = 0; t < 4; t++) begin
       for (int p = 0; p < 6; p++) begin
-        pair_spread[t][p] = 24'(difference[p] + 24'(next_branch[PAIR_HIGH[2 * p +: 2]][t])
-                                - 24'(next_branch[PAIR_LOW[2 * p +: 2]][t]));
+        spread_save       = carry_save(32'(difference[p]), 32'(next_branch[PAIR_HIGH[2 * p +: 2]][t]),
+                                       ~32'(next_branch[PAIR_LOW[2 * p +: 2]][t]));
+        pair_spread[t][p] = 24'(prefix_add(spread_save[63:32], spread_save[31:0], 1'b1));
       end
       for (int s = 0; s < 4; s++) begin
         wins[s] = branch_exists(modulation, s, t);
@@ -558,14 +786,21 @@ module weq_trellis_acs (
   end
 
   always_ff @(posedge clk) begin
+    // compare spread fields of the previous step, for its records in phase 2
     if (phase_1) begin
       for (int t = 0; t < 4; t++) begin
+        for (int p = 0; p < 6; p++) begin
+          spread_above[t][p] <= spread_field(spread_high[t][p]);
+          spread_below[t][p] <= negative_spread_field(spread_high[t][p], spread_low_zero[t][p]);
+        end
         for (int a = 0; a < 2; a++) begin
           residual_i[t][a] <= next_residual_i[t][a];
           residual_q[t][a] <= next_residual_q[t][a];
         end
         error_i[t]       <= next_error_i[t];
         error_q[t]       <= next_error_q[t];
+        scaled_i[t]      <= next_scaled_i[t];
+        scaled_q[t]      <= next_scaled_q[t];
         metric[t]        <= next_metric[t];
         last_diagonal[t] <= steer_diagonal[t];
         last_i[t]        <= steer_i[t];
@@ -595,8 +830,8 @@ module weq_trellis_acs (
       for (int t = 0; t < 4; t++) begin
         winner[t] <= next_winner[t];
         for (int p = 0; p < 6; p++) begin
-          spread_above[t][p] <= spread_field(pair_spread[t][p][23:8]);
-          spread_below[t][p] <= negative_spread_field(pair_spread[t][p]);
+          spread_high[t][p]     <= pair_spread[t][p][23:8];
+          spread_low_zero[t][p] <= (pair_spread[t][p][7:0] == 8'd0);
         end
         for (int s = 0; s < 4; s++) begin
           branch[s][t] <= next_branch[s][t];

@@ -19,7 +19,8 @@ module weq_trellis_front (
 
   // Samples arrive at most once every three cycles. The two complex
   // multipliers rotate a sample in the cycle after it is taken and combine
-  // it two cycles later, so the two uses never meet.
+  // it two cycles later, so the two uses never meet. The outputs are valid
+  // one cycle after W, so that the loop can take 181 * W from a register.
 
   // --------------------------------------------------------------------------
   // Rotation table
@@ -50,36 +51,15 @@ module weq_trellis_front (
   // Valid pipeline
   // --------------------------------------------------------------------------
 
-  logic [3:0] valid_pipe;
+  logic [4:0] valid_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe   <= '0;
       symbol_valid <= 1'b0;
     end else begin
-      valid_pipe   <= {valid_pipe[2:0], sample_valid};
-      symbol_valid <= valid_pipe[3];
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Sample register
-  // --------------------------------------------------------------------------
-
-  // datapath registers in this file carry the valid pipeline and need no reset
-  logic signed [11:0] sample_i [2];
-  logic signed [11:0] sample_q [2];
-  logic signed [11:0] rotation_c;
-  logic signed [11:0] rotation_s;
-
-  always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      sample_i[0] <= sample[11:0];
-      sample_q[0] <= sample[23:12];
-      sample_i[1] <= sample[35:24];
-      sample_q[1] <= sample[47:36];
-      rotation_c  <= cosine(angle);
-      rotation_s  <= cosine(angle - 4'd4);
+      valid_pipe   <= {valid_pipe[3:0], sample_valid};
+      symbol_valid <= valid_pipe[4];
     end
   end
 
@@ -87,6 +67,9 @@ module weq_trellis_front (
   // Shared complex multipliers
   // --------------------------------------------------------------------------
 
+  // datapath registers in this file carry the valid pipeline and need no reset
+  logic signed [12:0] rotated_sample_i [2];
+  logic signed [12:0] rotated_sample_q [2];
   logic signed [12:0] operand_x_i [2];
   logic signed [12:0] operand_x_q [2];
   logic signed [13:0] operand_y_i [2];
@@ -95,20 +78,24 @@ module weq_trellis_front (
   logic signed [26:0] product_qq [2];
   logic signed [26:0] product_iq [2];
   logic signed [26:0] product_qi [2];
+  logic signed [27:0] rotated_i [2];
+  logic signed [27:0] rotated_q [2];
 
-  // rotation by (C, S) in the cycle after a sample, else conj(u0) * y'
-  always_comb begin
+  // Operands are registered, so that no select sits ahead of the
+  // multipliers: the sample and (C, S) when the sample is taken, the rotated
+  // sample and conj(u0) two cycles later
+  always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
-      if (valid_pipe[0]) begin
-        operand_x_i[a] = 13'(sample_i[a]);
-        operand_x_q[a] = 13'(sample_q[a]);
-        operand_y_i[a] = 14'(rotation_c);
-        operand_y_q[a] = 14'(rotation_s);
-      end else begin
-        operand_x_i[a] = derotated_i[a];
-        operand_x_q[a] = derotated_q[a];
-        operand_y_i[a] = tap0_i[a];
-        operand_y_q[a] = -tap0_q[a];
+      if (sample_valid) begin
+        operand_x_i[a] <= 13'(signed'(sample[24 * a +: 12]));
+        operand_x_q[a] <= 13'(signed'(sample[24 * a + 12 +: 12]));
+        operand_y_i[a] <= 14'(cosine(angle));
+        operand_y_q[a] <= 14'(cosine(angle - 4'd4));
+      end else if (valid_pipe[1]) begin
+        operand_x_i[a] <= rotated_i[a][12:0];
+        operand_x_q[a] <= rotated_q[a][12:0];
+        operand_y_i[a] <= tap0_i[a];
+        operand_y_q[a] <= -tap0_q[a];
       end
     end
   end
@@ -126,9 +113,6 @@ module weq_trellis_front (
   // Derotated samples
   // --------------------------------------------------------------------------
 
-  logic signed [27:0] rotated_i [2];
-  logic signed [27:0] rotated_q [2];
-
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       rotated_i[a] = (28'(product_ii[a]) - 28'(product_qq[a]) + 28'sd512) >>> 10;
@@ -139,8 +123,14 @@ module weq_trellis_front (
   always_ff @(posedge clk) begin
     if (valid_pipe[1]) begin
       for (int a = 0; a < 2; a++) begin
-        derotated_i[a] <= rotated_i[a][12:0];
-        derotated_q[a] <= rotated_q[a][12:0];
+        rotated_sample_i[a] <= rotated_i[a][12:0];
+        rotated_sample_q[a] <= rotated_q[a][12:0];
+      end
+    end
+    if (valid_pipe[4]) begin
+      for (int a = 0; a < 2; a++) begin
+        derotated_i[a] <= rotated_sample_i[a];
+        derotated_q[a] <= rotated_sample_q[a];
       end
     end
   end

@@ -35,7 +35,7 @@ module weq_trellis_setup (
   // --------------------------------------------------------------------------
 
   localparam int LAST_OP   = 93;
-  localparam int LATENCY   = 5;
+  localparam int LATENCY   = 6;
   localparam int LAST_STEP = LAST_OP + LATENCY;
 
   localparam logic [2:0] ROUND_ROTATE   = 3'd0;
@@ -410,14 +410,25 @@ module weq_trellis_setup (
   end
 
   // --------------------------------------------------------------------------
-  // Complex multiplier, two stages, and accumulator
+  // Complex multiplier, three stages, and accumulator
   // --------------------------------------------------------------------------
+
+  // Each product is split at bit 7 of its second operand: the partial
+  // products are formed in one cycle and added in the next.
 
   // datapath registers below carry a valid bit and need no reset
   logic signed [18:0] stage_a_i;
   logic signed [18:0] stage_a_q;
   logic signed [13:0] stage_b_i;
   logic signed [13:0] stage_b_q;
+  logic signed [26:0] upper_ii;
+  logic signed [26:0] upper_qq;
+  logic signed [26:0] upper_iq;
+  logic signed [26:0] upper_qi;
+  logic signed [26:0] lower_ii;
+  logic signed [26:0] lower_qq;
+  logic signed [26:0] lower_iq;
+  logic signed [26:0] lower_qi;
   logic signed [32:0] product_ii;
   logic signed [32:0] product_qq;
   logic signed [32:0] product_iq;
@@ -428,14 +439,15 @@ module weq_trellis_setup (
   logic [7:0] control_0;
   logic [7:0] control_1;
   logic [7:0] control_2;
-  logic [2:0] valid_pipe;
-  logic [1:0] first_pipe;
+  logic [7:0] control_3;
+  logic [3:0] valid_pipe;
+  logic [2:0] first_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[1:0], op_valid};
+      valid_pipe <= {valid_pipe[2:0], op_valid};
     end
   end
 
@@ -445,14 +457,23 @@ module weq_trellis_setup (
     stage_b_i  <= operand_b_i;
     stage_b_q  <= operand_b_q;
     control_0  <= {op.last, op_dest, op_round, op.antenna};
-    first_pipe <= {first_pipe[0], op.first};
-    product_ii <= stage_a_i * stage_b_i;
-    product_qq <= stage_a_q * stage_b_q;
-    product_iq <= stage_a_i * stage_b_q;
-    product_qi <= stage_a_q * stage_b_i;
+    first_pipe <= {first_pipe[1:0], op.first};
+    upper_ii   <= 27'(stage_a_i) * 27'(signed'(stage_b_i[13:7]));
+    upper_qq   <= 27'(stage_a_q) * 27'(signed'(stage_b_q[13:7]));
+    upper_iq   <= 27'(stage_a_i) * 27'(signed'(stage_b_q[13:7]));
+    upper_qi   <= 27'(stage_a_q) * 27'(signed'(stage_b_i[13:7]));
+    lower_ii   <= 27'(stage_a_i) * 27'(signed'({1'b0, stage_b_i[6:0]}));
+    lower_qq   <= 27'(stage_a_q) * 27'(signed'({1'b0, stage_b_q[6:0]}));
+    lower_iq   <= 27'(stage_a_i) * 27'(signed'({1'b0, stage_b_q[6:0]}));
+    lower_qi   <= 27'(stage_a_q) * 27'(signed'({1'b0, stage_b_i[6:0]}));
+    product_ii <= (33'(upper_ii) <<< 7) + 33'(lower_ii);
+    product_qq <= (33'(upper_qq) <<< 7) + 33'(lower_qq);
+    product_iq <= (33'(upper_iq) <<< 7) + 33'(lower_iq);
+    product_qi <= (33'(upper_qi) <<< 7) + 33'(lower_qi);
     control_1  <= control_0;
     control_2  <= control_1;
-    if (first_pipe[1]) begin
+    control_3  <= control_2;
+    if (first_pipe[2]) begin
       accumulator_i <= 37'(product_ii) - 37'(product_qq);
       accumulator_q <= 37'(product_iq) + 37'(product_qi);
     end else begin
@@ -464,11 +485,13 @@ module weq_trellis_setup (
   logic [4:0] index_0;
   logic [4:0] index_1;
   logic [4:0] index_2;
+  logic [4:0] index_3;
 
   always_ff @(posedge clk) begin
     index_0 <= op_index;
     index_1 <= index_0;
     index_2 <= index_1;
+    index_3 <= index_2;
   end
 
   // --------------------------------------------------------------------------
@@ -482,7 +505,7 @@ module weq_trellis_setup (
   logic [2:0]         write_round;
   logic               write_antenna;
 
-  assign {write_last, write_dest, write_round, write_antenna} = control_2;
+  assign {write_last, write_dest, write_round, write_antenna} = control_3;
 
   always_comb begin
     case (write_round)
@@ -511,42 +534,42 @@ module weq_trellis_setup (
 
   // result registers are written by the program before any reader uses them
   always_ff @(posedge clk) begin
-    if (valid_pipe[2] && write_last) begin
+    if (valid_pipe[3] && write_last) begin
       case (write_dest)
         DEST_TAP: begin
-          tap_reg_i[write_antenna][index_2[2:0]] <= result_i[13:0];
-          tap_reg_q[write_antenna][index_2[2:0]] <= result_q[13:0];
+          tap_reg_i[write_antenna][index_3[2:0]] <= result_i[13:0];
+          tap_reg_q[write_antenna][index_3[2:0]] <= result_q[13:0];
         end
         DEST_INIT: begin
-          init_i[write_antenna][index_2[1:0]] <= result_i[17:0];
-          init_q[write_antenna][index_2[1:0]] <= result_q[17:0];
+          init_i[write_antenna][index_3[1:0]] <= result_i[17:0];
+          init_q[write_antenna][index_3[1:0]] <= result_q[17:0];
         end
         DEST_GAIN: begin
           gain_reg <= result_i[16:0];
         end
         DEST_CROSS: begin
-          q_i[index_2[1:0]] <= result_i[17:0];
-          q_q[index_2[1:0]] <= result_q[17:0];
+          q_i[index_3[1:0]] <= result_i[17:0];
+          q_q[index_3[1:0]] <= result_q[17:0];
         end
         DEST_V: begin
-          v_i[write_antenna][index_2[1:0]] <= result_i[13:0];
-          v_q[write_antenna][index_2[1:0]] <= result_q[13:0];
+          v_i[write_antenna][index_3[1:0]] <= result_i[13:0];
+          v_q[write_antenna][index_3[1:0]] <= result_q[13:0];
         end
         DEST_CROSS_V: begin
-          qv_i[index_2[1:0]] <= result_i[17:0];
-          qv_q[index_2[1:0]] <= result_q[17:0];
+          qv_i[index_3[1:0]] <= result_i[17:0];
+          qv_q[index_3[1:0]] <= result_q[17:0];
         end
         DEST_INIT_W: begin
-          init_comb_i[index_2[1:0]] <= result_i;
-          init_comb_q[index_2[1:0]] <= result_q;
+          init_comb_i[index_3[1:0]] <= result_i;
+          init_comb_q[index_3[1:0]] <= result_q;
         end
         default: begin
-          if (index_2[4]) begin
-            quintuple_i[index_2[3:2]][index_2[1:0]] <= result_i;
-            quintuple_q[index_2[3:2]][index_2[1:0]] <= result_q;
+          if (index_3[4]) begin
+            quintuple_i[index_3[3:2]][index_3[1:0]] <= result_i;
+            quintuple_q[index_3[3:2]][index_3[1:0]] <= result_q;
           end else begin
-            triple_i[index_2[3:2]][index_2[1:0]] <= result_i;
-            triple_q[index_2[3:2]][index_2[1:0]] <= result_q;
+            triple_i[index_3[3:2]][index_3[1:0]] <= result_i;
+            triple_q[index_3[3:2]][index_3[1:0]] <= result_q;
           end
         end
       endcase

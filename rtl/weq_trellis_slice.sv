@@ -24,6 +24,40 @@ module weq_trellis_slice (
   // at [t * 27 +: 27]. Axis decisions depend only on the axis parity, so
   // they are formed once per parity and shared by two subsets.
 
+  // Kogge-Stone sum of two words and a carry, modulo 2^32. ABC maps a plain
+  // + to a ripple carry, which the three-cycle loop cannot afford.
+  function automatic logic [31:0] prefix_add(
+    input logic [31:0] a,
+    input logic [31:0] b,
+    input logic        carry_in
+  );
+    logic [31:0] propagate_bits;
+    logic [31:0] group_generate;
+    logic [31:0] group_propagate;
+    propagate_bits     = a ^ b;
+    group_generate     = a & b;
+    group_generate[0]  = group_generate[0] | (propagate_bits[0] & carry_in);
+    group_propagate    = propagate_bits;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 31; i >= span; i--) begin
+        group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i - span];
+      end
+    end
+    prefix_add = propagate_bits ^ {group_generate[30:0], carry_in};
+  endfunction
+
+  // carry-save sum of three words: {sum, carry}, carry bit 0 left free
+  function automatic logic [63:0] carry_save(
+    input logic [31:0] a,
+    input logic [31:0] b,
+    input logic [31:0] c
+  );
+    logic [30:0] majority;
+    majority   = (a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]);
+    carry_save = {a ^ b ^ c, majority, 1'b0};
+  endfunction
+
   // min(|x| >> 7, 31), with -x >> 7 taken as (~x >> 7) plus a carry
   function automatic logic [4:0] coarse_magnitude(input logic signed [23:0] x);
     logic [16:0] high;
@@ -55,10 +89,10 @@ module weq_trellis_slice (
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      offset[x][0] = 24'(sample[x]) + 24'(gain_3);
-      offset[x][1] = 24'(sample[x]) + 24'(gain);
-      offset[x][2] = 24'(sample[x]) - 24'(gain);
-      offset[x][3] = 24'(sample[x]) - 24'(gain_3);
+      offset[x][0] = 24'(prefix_add(32'(sample[x]), 32'(gain_3), 1'b0));
+      offset[x][1] = 24'(prefix_add(32'(sample[x]), 32'(gain), 1'b0));
+      offset[x][2] = 24'(prefix_add(32'(sample[x]), ~32'(gain), 1'b1));
+      offset[x][3] = 24'(prefix_add(32'(sample[x]), ~32'(gain_3), 1'b1));
       for (int l = 0; l < 4; l++) begin
         above[x][l]         = !offset[x][l][23];
         offset_coarse[x][l] = coarse_magnitude(offset[x][l]);
@@ -70,23 +104,12 @@ module weq_trellis_slice (
   // Axis decisions per parity p
   // --------------------------------------------------------------------------
 
-  logic signed [24:0] sample_2 [2];
-  logic signed [24:0] sample_6 [2];
-  logic signed [24:0] sample_10 [2];
   logic [1:0]         choice [2][2];
   logic signed [3:0]  value [2][2];
   logic [4:0]         axis_margin [2][2];
-  logic signed [26:0] axis_distance [2][2];
 
   always_comb begin
-    logic signed [26:0] energy_term;
-    logic signed [26:0] sample_term;
-
     for (int x = 0; x < 2; x++) begin
-      sample_2[x]  = 25'(sample[x]) <<< 1;
-      sample_6[x]  = (25'(sample[x]) <<< 2) + (25'(sample[x]) <<< 1);
-      sample_10[x] = (25'(sample[x]) <<< 3) + (25'(sample[x]) <<< 1);
-
       for (int p = 0; p < 2; p++) begin
         if (modulation == 2'd2) begin
           // 16QAM: values 2p - 3 and 2p + 1, threshold level 2p - 1
@@ -109,24 +132,38 @@ module weq_trellis_slice (
         end else begin
           value[x][p] = 4'(2 * p - 5) + 4'({choice[x][p], 2'b00});
         end
-
-        // G * a^2 - 2 * a * w for the chosen value a
-        case (value[x][p])
-          4'sd1, -4'sd1: energy_term = 27'(gain);
-          4'sd3, -4'sd3: energy_term = 27'(gain_9);
-          default:       energy_term = 27'(gain_25);
-        endcase
-        case (value[x][p])
-          4'sd1, -4'sd1: sample_term = 27'(sample_2[x]);
-          4'sd3, -4'sd3: sample_term = 27'(sample_6[x]);
-          default:       sample_term = 27'(sample_10[x]);
-        endcase
-        if (value[x][p][3]) begin
-          axis_distance[x][p] = energy_term + sample_term;
-        end else begin
-          axis_distance[x][p] = energy_term - sample_term;
-        end
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Axis distances G*a^2 - 2*a*w of every level a = 2*v - 5, formed while
+  // the thresholds are compared
+  // --------------------------------------------------------------------------
+
+  logic [26:0] axis_distance [2][6];
+
+  always_comb begin
+    logic [31:0] double;
+    logic [31:0] quadruple;
+    logic [31:0] octuple;
+    logic [63:0] terms;
+
+    for (int x = 0; x < 2; x++) begin
+      double    = 32'(sample[x]) << 1;
+      quadruple = 32'(sample[x]) << 2;
+      octuple   = 32'(sample[x]) << 3;
+
+      terms               = carry_save(32'(gain_25), octuple, double);
+      axis_distance[x][0] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b0));
+      terms               = carry_save(32'(gain_9), quadruple, double);
+      axis_distance[x][1] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b0));
+      axis_distance[x][2] = 27'(prefix_add(32'(gain), double, 1'b0));
+      axis_distance[x][3] = 27'(prefix_add(32'(gain), ~double, 1'b1));
+      terms               = carry_save(32'(gain_9), ~quadruple, ~double);
+      axis_distance[x][4] = 27'(prefix_add(terms[63:32], terms[31:0] | 32'd1, 1'b1));
+      terms               = carry_save(32'(gain_25), ~octuple, ~double);
+      axis_distance[x][5] = 27'(prefix_add(terms[63:32], terms[31:0] | 32'd1, 1'b1));
     end
   end
 
@@ -140,8 +177,8 @@ module weq_trellis_slice (
   logic signed [22:0] sample_difference;
   logic               move_i [4];
 
-  assign sample_sum        = 23'(sample_i) + 23'(sample_q);
-  assign sample_difference = 23'(sample_i) - 23'(sample_q);
+  assign sample_sum        = 23'(prefix_add(32'(sample_i), 32'(sample_q), 1'b0));
+  assign sample_difference = 23'(prefix_add(32'(sample_i), ~32'(sample_q), 1'b1));
 
   assign move_i[0] = !sample_difference[22];
   assign move_i[1] = sample_sum[22] || (sample_sum == 23'sd0);
@@ -155,9 +192,29 @@ module weq_trellis_slice (
   logic signed [23:0] projection [4];
 
   assign projection[0] = 24'(sample_i);
-  assign projection[1] = 24'(scaled_i) + 24'(scaled_q);
+  assign projection[1] = 24'(prefix_add(32'(scaled_i), 32'(scaled_q), 1'b0));
   assign projection[2] = 24'(sample_q);
-  assign projection[3] = 24'(scaled_q) - 24'(scaled_i);
+  assign projection[3] = 24'(prefix_add(32'(scaled_q), ~32'(scaled_i), 1'b1));
+
+  // G - 2*R and G + 2*R of the diagonal subsets, chosen by the sign of R
+  logic [26:0] diagonal_minus [2];
+  logic [26:0] diagonal_plus [2];
+
+  always_comb begin
+    logic [31:0] double_i;
+    logic [31:0] double_q;
+    logic [63:0] terms;
+    double_i          = 32'(scaled_i) << 1;
+    double_q          = 32'(scaled_q) << 1;
+    terms             = carry_save(32'(gain), ~double_i, ~double_q);
+    diagonal_minus[0] = 27'(prefix_add(terms[63:32], terms[31:0] | 32'd1, 1'b1));
+    terms             = carry_save(32'(gain), double_i, double_q);
+    diagonal_plus[0] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b0));
+    terms             = carry_save(32'(gain), double_i, ~double_q);
+    diagonal_minus[1] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b1));
+    terms             = carry_save(32'(gain), ~double_i, double_q);
+    diagonal_plus[1] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b1));
+  end
 
   // --------------------------------------------------------------------------
   // Chosen point of each subset
@@ -173,9 +230,11 @@ module weq_trellis_slice (
     logic [3:0]         position;
     logic [3:0]         corner_position;
     logic [4:0]         margin;
-    logic signed [26:0] first_term;
-    logic signed [26:0] second_term;
-    logic signed [26:0] third_term;
+    logic [26:0]        diagonal_distance;
+    logic [26:0]        level_i;
+    logic [26:0]        level_q;
+    logic [5:0]         select_i;
+    logic [5:0]         select_q;
     logic signed [3:0]  subset_i;
     logic signed [3:0]  subset_q;
     logic [2:0]         subset_index;
@@ -194,15 +253,15 @@ module weq_trellis_slice (
       final_q         = choice[1][pq];
       corner_position = 4'(2 * pi) + 4'(6 * pq);
       position        = '0;
-      first_term      = 27'(gain);
-      second_term     = '0;
-      third_term      = '0;
+      diagonal_distance = '0;
+      select_i        = '0;
+      select_q        = '0;
 
       case (modulation)
         2'd0: begin
           // GMSK: A = +1 for an even subset, -1 for an odd one
-          subset_i    = pi[0] ? -4'sd1 : 4'sd1;
-          second_term = pi[0] ? 27'(sample_2[0]) : -27'(sample_2[0]);
+          subset_i = pi[0] ? -4'sd1 : 4'sd1;
+          select_i = pi[0] ? 6'b000100 : 6'b001000;
         end
 
         2'd1: begin
@@ -226,13 +285,19 @@ module weq_trellis_slice (
               subset_q = 4'sd1;
             end
           endcase
+          if (t == 0) begin
+            select_i = projection[0][23] ? 6'b000100 : 6'b001000;
+          end
+          if (t == 2) begin
+            select_q = projection[2][23] ? 6'b000100 : 6'b001000;
+          end
           if (projection[t][23]) begin
-            subset_i     = -subset_i;
-            subset_q     = -subset_q;
-            subset_index = 3'd1;
-            second_term  = 27'(projection[t]) <<< 1;
+            subset_i          = -subset_i;
+            subset_q          = -subset_q;
+            subset_index      = 3'd1;
+            diagonal_distance = diagonal_plus[t >> 1];
           end else begin
-            second_term  = -(27'(projection[t]) <<< 1);
+            diagonal_distance = diagonal_minus[t >> 1];
           end
           margin = coarse_magnitude(projection[t]);
         end
@@ -242,38 +307,47 @@ module weq_trellis_slice (
           subset_q     = value[1][pq];
           subset_index = {1'b0, choice[1][pq][0], choice[0][pi][0]};
           margin       = smaller(axis_margin[0][pi], axis_margin[1][pq]);
-          first_term   = axis_distance[0][pi];
-          second_term  = axis_distance[1][pq];
+          select_i[pi + 1 + 2 * int'(above[0][pi + 1])] = 1'b1;
+          select_q[pq + 1 + 2 * int'(above[1][pq + 1])] = 1'b1;
         end
 
         default: begin
           // 32QAM: at the excluded corner the axis with the smaller margin
-          // moves one value inward, which adds eight times its threshold
-          // distance
+          // moves one value inward
           corner = (choice[0][pi] == 2'(2 * pi)) && (choice[1][pq] == 2'(2 * pq));
           move_q = corner && !move_i[t];
           if (corner && move_i[t]) begin
-            final_i    = 2'd1;
-            third_term = pi[0] ? (27'(offset[0][3]) <<< 3) : -(27'(offset[0][0]) <<< 3);
+            final_i = 2'd1;
           end
           if (move_q) begin
-            final_q    = 2'd1;
-            third_term = pq[0] ? (27'(offset[1][3]) <<< 3) : -(27'(offset[1][0]) <<< 3);
+            final_q = 2'd1;
           end
+          select_i[pi + 2 * int'(final_i)] = 1'b1;
+          select_q[pq + 2 * int'(final_q)] = 1'b1;
           position     = 4'(final_i) + 4'(3 * int'(final_q));
           subset_i     = 4'(2 * pi - 5) + 4'({final_i, 2'b00});
           subset_q     = 4'(2 * pq - 5) + 4'({final_q, 2'b00});
           subset_index = (position > corner_position) ? 3'(position - 4'd1) : position[2:0];
           margin       = corner ? 5'd0 : smaller(axis_margin[0][pi], axis_margin[1][pq]);
-          first_term   = axis_distance[0][pi];
-          second_term  = axis_distance[1][pq];
         end
       endcase
 
       point_i[4 * t +: 4]      = subset_i;
       point_q[4 * t +: 4]      = subset_q;
       point_index[3 * t +: 3]  = subset_index;
-      distance[27 * t +: 27]   = first_term + second_term + third_term;
+      // axis distances picked by one-hot selects formed straight from the
+      // threshold compares, a zero coordinate picking none
+      level_i = '0;
+      level_q = '0;
+      for (int v = 0; v < 6; v++) begin
+        level_i = level_i | (axis_distance[0][v] & {27{select_i[v]}});
+        level_q = level_q | (axis_distance[1][v] & {27{select_q[v]}});
+      end
+      if (diagonal[t]) begin
+        distance[27 * t +: 27] = diagonal_distance;
+      end else begin
+        distance[27 * t +: 27] = 27'(prefix_add(32'(level_i), 32'(level_q), 1'b0));
+      end
       margin_field[5 * t +: 5] = margin;
     end
   end

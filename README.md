@@ -13,10 +13,11 @@ status. The target is sign-off at 128 MHz, then 133.3 MHz by timing ECO.
 
 **The block is not signed off.** It is at the trial-netlist stage: the RTL is complete
 and bit-exact against the reference model, and the design has been placed at full size,
-but the trellis is far over its planned size and its loop misses the clock by about
-5.4 ns. The function figures come from commit `1d3c943`; the placement (run r03) read
-the RTL of commit `d717875`, which differs from it only in the packing of one constant,
-and the early sign-off read the constraints of `1d3c943`.
+but the trellis is far over its planned size and its loop missed the clock by 5.4 ns at
+placement. The loop has since been reworked to -1.23 ns in a unit estimate (run r05),
+and that RTL has not been placed yet. The function figures (bench, coverage, mutants)
+come from commit `FUNCTION_COMMIT`; the placement (run r03) read the RTL of commit
+`d717875` and the early sign-off the constraints of `1d3c943`.
 
 ## Targets and results
 
@@ -25,8 +26,9 @@ and the early sign-off read the constraints of `1d3c943`.
 | Throughput, cycles a burst | 800 | 494 (bench `workload`) | signoff bench | met |
 | Testbench, ten runs | BENCH PASS | 10 of 10 pass | signoff bench | met |
 | Coverage, lines and branches | 90% | passed (3 of 3 items) | signoff coverage | met |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 15 of 20 | signoff mutants | met |
-| Planned size, synthesized cells | 93,000 (1.5 x 62,000) | 184,708 without buffers | r03 | open |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 15 of 20 | signoff mutants | met |
+| Planned size, synthesized cells | 93,000 (1.5 x 62,000) | 184,708 without buffers (trellis of r03) | r03 | open |
+| Trellis loop, unit estimate at 7.5 ns | 0 ns | -1.23 ns; trellis 127,810 cells | r05 | open |
 | Placed setup slack, 7.8125 ns, scan and 5% derate | -0.39 ns | -5.372 ns, TNS -7,508.6 ns (trellis loop) | r03 | open |
 | Same, every unit but the trellis | -0.39 ns | detector -0.043 ns, all others positive | r03 | met |
 | SRAM read path slack at placement | positive | +1.43 to +1.73 ns | r03 | met |
@@ -46,8 +48,8 @@ the self-checking testbench with ten runs, coverage and mutants, constraints for
 modes, and the flow through placement with its own floorplan and constraint checks.
 
 Open, each with its figure in `signoff/pending`: the trellis size and loop timing, the
-placed timing target, the trial clock tree on this netlist, and everything from clock tree
-to sign-off (routing, GDS, parasitics, power, IR drop, DRC, LVS, equivalence, crossings,
+placed timing target, the `core_clk` insertion delay (the plan's upper-layer trunk is not
+built), and everything from clock tree to sign-off (routing, GDS, parasitics, power, IR drop, DRC, LVS, equivalence, crossings,
 gate-level simulation). The 133.3 MHz ECO has not started.
 
 ## Layout of the repository
@@ -75,7 +77,8 @@ Icarus Verilog, KLayout's Python module, Python 3 with NumPy, and the IHP SG13G2
 
 ## Commands
 
-The test command is `make ci`. It runs the sign-off command's lock, design, testbench
+The test command is `make ci`. At the block's present size it takes about an hour,
+most of it synthesis and global placement, against the 20 minutes aimed at. It runs the sign-off command's lock, design, testbench
 and mutant checks, the model's self-test, the four-state reset check, the flow through
 global placement with the floorplan and constraint checks, and the early sign-off on the
 placed database. `make place` builds through placement, `make signoff` through the full
