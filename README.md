@@ -16,7 +16,7 @@ and bit-exact against the reference model, and the design has been placed at ful
 but the trellis is far over its planned size and its loop missed the clock by 5.4 ns at
 placement. The loop has since been reworked to -1.23 ns in a unit estimate (run r05),
 and that RTL has not been placed yet. The function figures (bench, coverage, mutants)
-come from commit `FUNCTION_COMMIT`; the placement (run r03) read the RTL of commit
+come from commit `bf9b398`; the placement (run r03) read the RTL of commit
 `d717875` and the early sign-off the constraints of `1d3c943`.
 
 ## Targets and results
