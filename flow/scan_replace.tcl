@@ -53,3 +53,9 @@ puts "Scan replacement: $replaced registers"
 if {[llength $other_sequential]} {
     utl::error FLW 910 "sequential cells without a scan equivalent: [join [lrange $other_sequential 0 9] {, }]"
 }
+
+# Constraints that named a replaced register still point at the destroyed
+# instance, and write_sdc would drop those objects from the exceptions. The
+# constraints are cleared and read again, by name, on the new registers.
+sta::clear_sta
+read_sdc $::env(WEQ_SDC)
