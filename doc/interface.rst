@@ -210,10 +210,18 @@ resets overlapping, ``STATUS`` reads 0.
 
 ``core_rst_n`` resets the whole ``core_clk`` domain: registers return to their
 reset values, bursts in flight are lost, ``smp_ready`` and ``soft_valid`` go
-low at once. It also sets the flag ``STATUS.CORE_RESET`` in the ``hclk``
-domain asynchronously. While ``core_rst_n`` is low and for at most three
-``hclk`` cycles after it rises, every transfer, including one waiting for its
-handshake, receives ERROR. The ``STATUS.CORE_RESET`` bit stays set until
+low at once. The ``hclk`` domain sees the reset through two synchronizers in
+series, so its reset flag is set within three ``hclk`` cycles of the fall of
+``core_rst_n``, however short the pulse, and is cleared at most five ``hclk``
+cycles after it rises. While the flag is set, every transfer, including one
+waiting for its handshake, receives ERROR. A transfer that is waiting when
+``core_rst_n`` falls ends in one of two ways, and the order is decided by
+the synchronizers: OKAY when the core half had already executed it, with
+the read data from before the reset, or ERROR when the flag arrives first.
+A transfer that starts while ``core_rst_n`` is low but before the flag is
+set waits until the flag ends it with ERROR. The rising edge of the flag
+sets ``STATUS.CORE_RESET``. The flag's second synchronizer has no reset, so
+``hclk`` must run for at least two cycles while ``hresetn`` is low. The ``STATUS.CORE_RESET`` bit stays set until
 software writes 1 to it. A read of ``STATUS`` returns it in bit 31. The core
 half starts no access until the ``hclk`` half's request reads low, so a
 request that was pending during the reset is never executed.

@@ -339,15 +339,22 @@ symbol's feedback terms.
 6.7 Survivor words
 ------------------
 
-Every step writes two survivor words. Each state has a 16-bit record.
+Every step writes two survivor words, which hold a 16-bit record for each
+new state ``t``. Besides the winner ``s*`` the record names the runner-up
+``r``, the existing branch ``s`` other than ``s*`` with the least
+``min(((cand_s - cand_s*) mod 2^24) >> 8, 31)``, the lowest such ``s`` on a
+tie. Spreads of 7,936 or more therefore rank equal. For GMSK the runner-up
+is the other existing branch. The record fields are given in the following
+table.
 
 =======  ============================================================
 Bits     Field
 =======  ============================================================
 [1:0]    predecessor state ``s*``
-[4:2]    point ``pt`` of ``A_s*,t`` (0 for GMSK)
-[9:5]    ``min(cm >> 8, 31)``
-[14:10]  ``min(mg_s*,t >> 7, 31)``
+[3:2]    runner-up ``r``
+[6:4]    point ``pt`` of ``A_s*,t`` (0 for GMSK)
+[10:7]   compare code ``cc = min(cm >> 9, 15)``
+[14:11]  slicer code ``sc = min(mg_s*,t >> 8, 15)``
 [15]     1 for the best state of the step
 =======  ============================================================
 
@@ -358,18 +365,58 @@ Word 0 is ``{record 1, record 0}`` at address ``2*i`` and word 1 is
 7. Traceback and soft bits
 ==========================
 
+7.1 Path
+--------
+
 For each half, the traceback starts at the best state of the half's last step
-(step 60 or 121) and follows the predecessors back to its first step. At each
-step ``i`` with state ``t`` and record ``R``:
+(step 60 or 121) and follows the predecessors back to its first step. This
+gives the path state ``t_i`` of every step ``i`` of the half and its record
+``R_i``, the record of state ``t_i`` at step ``i``. The symbol of step ``i``
+has the index
 
-- GMSK: ``n = t & 1``.
-- other modulations: ``n = t + 4 * R.pt``.
+- GMSK: ``n = t_i & 1``
+- other modulations: ``n = t_i + 4 * R_i.pt``
 
-Data symbols (k = 3 to 60 and 87 to 144) give soft words. Bit ``i`` of the
-symbol is ``bi = (n >> i) & 1``. Its soft value is a 6-bit signed number,
-``+mag`` for ``bi = 0`` and ``-mag`` for 1, with ``mag = R.cm`` for the
-subset bits (i < 2; for GMSK bit 0) and ``mag = R.mg`` for the bits inside
-the subset (i >= 2).
+7.2 Runner-up symbol
+--------------------
+
+A state is the subset of the previous symbol, so the subset of the symbol of
+step ``i`` is decided by the compare of a later step, its contest step ``c``.
+For 8PSK, 16QAM and 32QAM ``c = i + 1``. For GMSK the two predecessors of a
+state differ in the bit two symbols back, so ``c = i + 2``. The path's record
+``R_c`` at the contest step holds the runner-up ``r`` and the compare code
+``cc`` of that decision. The symbol that the runner-up's path carries at
+step ``i`` has the index
+
+- GMSK: ``n_alt = n xor 1``
+- other modulations: ``n_alt = r + 4 * pt``, with ``pt`` taken from the
+  record of state ``r`` at step ``i``
+
+7.3 Soft values
+---------------
+
+Data symbols (k = 3 to 60 and 87 to 144) give soft words. Bit ``b`` of the
+symbol is ``nb = (n >> b) & 1``. Its soft value is a 6-bit signed number,
+``+mag`` for ``nb = 0`` and ``-mag`` for 1. With ``cc`` from ``R_c`` and
+``sc`` from ``R_i``, ``mag`` is given in the following table. The subset bits
+are bits 0 and 1 (bit 0 alone for GMSK), and the bits inside the subset are
+bits 2 and up.
+
+==========================  ===========================  ===========================
+Bit                         ``n`` and ``n_alt`` differ   ``n`` and ``n_alt`` agree
+==========================  ===========================  ===========================
+subset bit                  ``2 * cc``                   30
+bit inside the subset       ``min(2 * cc, 2 * sc)``      ``2 * sc``
+==========================  ===========================  ===========================
+
+A subset bit on which the runner-up agrees takes the largest magnitude,
+because the records keep no competitor that differs in it. A symbol whose
+contest step lies beyond the last step of its half has no runner-up. Its
+subset bits take magnitude 0 and its bits inside the subset ``2 * sc``. In
+the left half this is symbol 60, and for GMSK also symbol 59. Every data
+symbol of the right half has its contest step in the half.
+
+The soft word packs the soft values as given in the following table.
 
 ===========  ==================================================
 Bits         Soft word field
@@ -379,7 +426,7 @@ Bits         Soft word field
 [17:12]      soft value of bit 2 (8PSK, 16QAM, 32QAM)
 [23:18]      soft value of bit 3 (16QAM, 32QAM)
 [29:24]      soft value of bit 4 (32QAM)
-[30]         record bit 15: the path state was the best of its step
+[30]         bit 15 of ``R_i``: the path state was the best of its step
 [31]         half: 0 left, 1 right
 ===========  ==================================================
 

@@ -464,8 +464,12 @@ def run_half(setup, symbols, F0, Fw0, stats):
             for s in predecessors[1:]:
                 if less(candidates[s], candidates[winner]):
                     winner = s
-            compare_margin = min((candidates[s] - candidates[winner]) & METRIC_MASK
-                                 for s in predecessors if s != winner)
+            spreads = {s: (candidates[s] - candidates[winner]) & METRIC_MASK
+                       for s in predecessors if s != winner}
+            compare_margin = min(spreads.values())
+
+            # Runner-up by the saturated spread field, lowest s on a tie
+            runner = min(spreads, key=lambda s: (min(spreads[s] >> 8, 31), s))
             new_metric[t] = candidates[winner]
 
             _, index, A, mg = branch[winner][t]
@@ -486,7 +490,7 @@ def run_half(setup, symbols, F0, Fw0, stats):
             new_Fw[t] = combined
 
             pt = index if mod != GMSK else 0
-            fields[t] = (winner, pt, min(compare_margin >> 8, 31), min(mg >> 7, 31))
+            fields[t] = (winner, runner, pt, min(compare_margin >> 9, 15), min(mg >> 8, 15))
 
         best = 0
         for t in range(1, 4):
@@ -494,8 +498,9 @@ def run_half(setup, symbols, F0, Fw0, stats):
                 best = t
         records = []
         for t in range(4):
-            winner, pt, cm_field, mg_field = fields[t]
-            record = winner | (pt << 2) | (cm_field << 5) | (mg_field << 10) | (int(t == best) << 15)
+            winner, runner, pt, compare_code, slicer_code = fields[t]
+            record = (winner | (runner << 2) | (pt << 4) | (compare_code << 7) | (slicer_code << 11)
+                      | (int(t == best) << 15))
             records.append(record)
         steps.append({"records": records, "best": best, "k": k})
 
@@ -546,32 +551,61 @@ def soft_value(bit, magnitude):
     return value & 0x3F
 
 
+def record_fields(record):
+    return {
+        "predecessor": record & 3,
+        "runner": (record >> 2) & 3,
+        "pt": (record >> 4) & 7,
+        "compare_code": (record >> 7) & 15,
+        "slicer_code": (record >> 11) & 15,
+        "best": (record >> 15) & 1,
+    }
+
+
 def traceback(steps, mod):
     """Returns {k: (n, soft_word)} for every symbol of both halves."""
     result = {}
     for half, (first, last) in enumerate(((0, 60), (61, 121))):
-        state = steps[last]["best"]
-        for i in range(last, first - 1, -1):
-            record = steps[i]["records"][state]
-            predecessor = record & 3
-            pt = (record >> 2) & 7
-            cm_field = (record >> 5) & 31
-            mg_field = (record >> 10) & 31
-            best_flag = (record >> 15) & 1
+        states = {last: steps[last]["best"]}
+        for i in range(last, first, -1):
+            states[i - 1] = steps[i]["records"][states[i]] & 3
+
+        for i in range(first, last + 1):
+            state = states[i]
+            fields = record_fields(steps[i]["records"][state])
+            inner = 2 * fields["slicer_code"]
+
+            # Step whose compare decides this symbol's subset
+            contest_step = i + 2 if mod == GMSK else i + 1
+            contest = None
+            if contest_step <= last:
+                contest = record_fields(steps[contest_step]["records"][states[contest_step]])
+
             if mod == GMSK:
                 n = state & 1
+                alternative = n ^ 1
             else:
-                n = state + 4 * pt
+                n = state + 4 * fields["pt"]
+                if contest is not None:
+                    runner = contest["runner"]
+                    alternative = runner + 4 * record_fields(steps[i]["records"][runner])["pt"]
 
             word = 0
             for bit_index in range(BITS_PER_SYMBOL[mod]):
                 bit = (n >> bit_index) & 1
-                magnitude = cm_field if bit_index < 2 else mg_field
+                if contest is None:
+                    magnitude = 0 if bit_index < 2 else inner
+                else:
+                    differs = ((n ^ alternative) >> bit_index) & 1
+                    compare = 2 * contest["compare_code"]
+                    if bit_index < 2:
+                        magnitude = compare if differs else 30
+                    else:
+                        magnitude = min(compare, inner) if differs else inner
                 word |= soft_value(bit, magnitude) << (6 * bit_index)
-            word |= best_flag << 30
+            word |= fields["best"] << 30
             word |= half << 31
             result[steps[i]["k"]] = (n, word)
-            state = predecessor
     return result
 
 

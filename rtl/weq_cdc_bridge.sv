@@ -35,7 +35,7 @@ module weq_cdc_bridge (
   // ==========================================================================
 
   logic core_ready;
-  logic core_ready_q;
+  logic core_ready_hclk;
 
   // Falls with core_rst_n, rises two hclk edges after its release
   weq_rst_sync u_flag_sync (
@@ -45,19 +45,23 @@ module weq_cdc_bridge (
     .rst_n_out (core_ready)
   );
 
-  // core_ready falls asynchronously, so only core_ready_q samples that edge
-  // and the flag is set one cycle later. Its release is synchronous and is
-  // used at once, which keeps the ERROR window within three hclk cycles of
-  // core_rst_n rising.
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      core_ready_q <= 1'b0;
-    end else begin
-      core_ready_q <= core_ready;
-    end
-  end
+  // core_ready falls asynchronously, so it passes a second synchronizer
+  // before the AHB and bridge logic read it. Its low level lasts past the
+  // second hclk edge after core_rst_n rises, so even a short reset reaches
+  // the flag. The synchronizer has no reset: it follows core_ready while
+  // hresetn is low, so that after hresetn alone the flag stays clear and
+  // after both resets it is already set.
+  weq_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_ready_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (core_ready),
+    .q     (core_ready_hclk)
+  );
 
-  assign core_reset_flag = ~core_ready & ~core_ready_q;
+  assign core_reset_flag = ~core_ready_hclk;
 
   // ==========================================================================
   // Handshake signals

@@ -83,7 +83,8 @@ module weq_traceback (
   logic [1:0]  trace_state;
   logic        trace_last;
   logic        trace_output;
-  logic        finish;
+  logic        trace_switch;
+  logic [1:0]  finish;
 
   logic [63:0] records;
   logic [3:0]  best;
@@ -91,11 +92,31 @@ module weq_traceback (
   logic [1:0]  path_state;
   logic [15:0] record;
   logic [1:0]  mod;
+  logic        gmsk;
   logic [4:0]  symbol;
-  logic [5:0]  subset_plus;
-  logic [5:0]  subset_minus;
-  logic [5:0]  inner_plus;
-  logic [5:0]  inner_minus;
+
+  logic [1:0]  contest_valid;
+  logic [1:0]  contest_runner;
+  logic [7:0]  contest_code;
+  logic [2:0]  runner_point;
+  logic [4:0]  alternative;
+
+  logic        stage_valid;
+  logic [6:0]  stage_position;
+  logic [4:0]  stage_symbol;
+  logic [4:0]  stage_alternative;
+  logic        stage_contest;
+  logic [3:0]  stage_compare;
+  logic [3:0]  stage_inner;
+  logic        stage_best;
+  logic        stage_half;
+
+  logic [4:0]  differ;
+  logic [5:0]  compare_magnitude;
+  logic [5:0]  inner_magnitude;
+  logic [5:0]  smaller_magnitude;
+  logic [5:0]  magnitude [5];
+  logic [5:0]  value [5];
   logic [31:0] soft_word;
 
   // Unit clock gate
@@ -152,6 +173,7 @@ module weq_traceback (
 
   assign current_tag = burst_tag[burst_buf];
   assign mod         = current_tag[1:0];
+  assign gmsk        = (mod == 2'd0);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -296,6 +318,7 @@ module weq_traceback (
   assign path_state   = trace_first ? best_state : trace_state;
   assign record       = records[{path_state, 4'd0} +: 16];
   assign trace_last   = trace_half && trace_step == RIGHT_FIRST_STEP;
+  assign trace_switch = !trace_half && trace_step == LEFT_FIRST_STEP;
   assign trace_output = !trace_half || trace_step <= RIGHT_LAST_DATA;
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -312,7 +335,7 @@ module weq_traceback (
       trace_state <= record[1:0];
       trace_first <= 1'b0;
 
-      if (!trace_half && trace_step == LEFT_FIRST_STEP) begin
+      if (trace_switch) begin
         trace_half  <= 1'b1;
         trace_step  <= RIGHT_LAST_STEP;
         trace_first <= 1'b1;
@@ -323,30 +346,100 @@ module weq_traceback (
   end
 
   // ==========================================================================
+  // Contest records
+  // ==========================================================================
+
+  // The compare of step i + 1 decides the subset of step i's symbol, for GMSK
+  // that of step i + 2, so the path records of the two steps traced last are
+  // kept. Bit 0 of contest_valid marks step i + 1, bit 1 step i + 2.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      contest_valid <= 2'b00;
+    end else if (start) begin
+      contest_valid <= 2'b00;
+    end else if (step_ready) begin
+      contest_valid <= trace_switch ? 2'b00 : {contest_valid[0], 1'b1};
+    end
+  end
+
+  // Contest fields, no reset: read only under contest_valid
+  always_ff @(posedge gclk) begin
+    if (step_ready) begin
+      contest_runner <= record[3:2];
+      contest_code   <= {contest_code[3:0], record[10:7]};
+    end
+  end
+
+  assign runner_point = records[{contest_runner, 4'd4} +: 3];
+  assign symbol       = gmsk ? {4'd0, path_state[0]} : {record[6:4], path_state};
+  assign alternative  = gmsk ? {4'd0, ~path_state[0]} : {runner_point, contest_runner};
+
+  // ==========================================================================
   // Soft word
   // ==========================================================================
 
-  assign symbol       = (mod == 2'd0) ? {4'd0, path_state[0]} : {record[4:2], path_state};
-  assign subset_plus  = {1'b0, record[9:5]};
-  assign subset_minus = -subset_plus;
-  assign inner_plus   = {1'b0, record[14:10]};
-  assign inner_minus  = -inner_plus;
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= step_ready & trace_output;
+    end
+  end
+
+  // Symbol stage, no reset: read only under stage_valid
+  always_ff @(posedge gclk) begin
+    if (step_ready) begin
+      stage_position    <= trace_step - POSITION_OFFSET;
+      stage_symbol      <= symbol;
+      stage_alternative <= alternative;
+      stage_contest     <= gmsk ? contest_valid[1] : contest_valid[0];
+      stage_compare     <= gmsk ? contest_code[7:4] : contest_code[3:0];
+      stage_inner       <= record[14:11];
+      stage_best        <= record[15];
+      stage_half        <= trace_half;
+    end
+  end
+
+  assign differ            = stage_symbol ^ stage_alternative;
+  assign compare_magnitude = {1'b0, stage_compare, 1'b0};
+  assign inner_magnitude   = {1'b0, stage_inner, 1'b0};
+  assign smaller_magnitude = (stage_compare < stage_inner) ? compare_magnitude : inner_magnitude;
+
+  // Subset bits 0 and 1, then the bits inside the subset
+  always_comb begin
+    for (int b = 0; b < 5; b++) begin
+      if (b < 2) begin
+        if (!stage_contest) begin
+          magnitude[b] = 6'd0;
+        end else if (differ[b]) begin
+          magnitude[b] = compare_magnitude;
+        end else begin
+          magnitude[b] = 6'd30;
+        end
+      end else if (stage_contest && differ[b]) begin
+        magnitude[b] = smaller_magnitude;
+      end else begin
+        magnitude[b] = inner_magnitude;
+      end
+      value[b] = stage_symbol[b] ? -magnitude[b] : magnitude[b];
+    end
+  end
 
   always_comb begin
     soft_word        = 32'd0;
-    soft_word[5:0]   = symbol[0] ? subset_minus : subset_plus;
+    soft_word[5:0]   = value[0];
     if (mod != 2'd0) begin
-      soft_word[11:6]  = symbol[1] ? subset_minus : subset_plus;
-      soft_word[17:12] = symbol[2] ? inner_minus : inner_plus;
+      soft_word[11:6]  = value[1];
+      soft_word[17:12] = value[2];
     end
     if (mod[1]) begin
-      soft_word[23:18] = symbol[3] ? inner_minus : inner_plus;
+      soft_word[23:18] = value[3];
     end
     if (mod == 2'd3) begin
-      soft_word[29:24] = symbol[4] ? inner_minus : inner_plus;
+      soft_word[29:24] = value[4];
     end
-    soft_word[30]    = record[15];
-    soft_word[31]    = trace_half;
+    soft_word[30]    = stage_best;
+    soft_word[31]    = stage_half;
   end
 
   // ==========================================================================
@@ -357,21 +450,21 @@ module weq_traceback (
     if (!rst_n) begin
       ro_we   <= 1'b0;
       ro_addr <= 8'd0;
-      finish  <= 1'b0;
+      finish  <= 2'b00;
       ro_done <= 1'b0;
     end else begin
-      ro_we   <= step_ready & trace_output;
-      if (step_ready && trace_output) begin
-        ro_addr <= {1'b0, trace_step - POSITION_OFFSET};
+      ro_we   <= stage_valid;
+      if (stage_valid) begin
+        ro_addr <= {1'b0, stage_position};
       end
-      finish  <= step_ready & trace_last;
-      ro_done <= finish;
+      finish  <= {finish[0], step_ready & trace_last};
+      ro_done <= finish[1];
     end
   end
 
   // Soft word register, no reset: taken by the reorder SRAM only with ro_we
   always_ff @(posedge gclk) begin
-    if (step_ready && trace_output) begin
+    if (stage_valid) begin
       ro_wdata <= soft_word;
     end
   end

@@ -671,6 +671,8 @@ module weq_trellis_acs (
     logic [1:0]  w;
     logic [4:0]  field;
     logic [4:0]  compare_field;
+    logic [1:0]  runner;
+    logic        found;
 
     // metric holds the metrics after the previous step; pair p of
     // next_difference is M_hi - M_lo
@@ -689,17 +691,24 @@ module weq_trellis_acs (
     for (int t = 0; t < 4; t++) begin
       w = winner[t];
       compare_field = 5'd31;
+      runner = 2'd0;
+      found = 1'b0;
       for (int s = 0; s < 4; s++) begin
         if (s > int'(w)) begin
           field = spread_above[t][pair_of(s, int'(w))];
         end else begin
           field = spread_below[t][pair_of(s, int'(w))];
         end
-        if (s != int'(w) && branch_exists(modulation, s, t) && field < compare_field) begin
+        // runner-up at the least field, lowest s on a tie
+        if (s != int'(w) && branch_exists(modulation, s, t) && (!found || field < compare_field)) begin
           compare_field = field;
+          runner = 2'(s);
+          found = 1'b1;
         end
       end
-      next_record[t] = {best[t], decision_margin[w][t], compare_field, decision_index[w][t], w};
+
+      // four-bit codes, the fields halved
+      next_record[t] = {best[t], decision_margin[w][t][4:1], compare_field[4:1], decision_index[w][t], runner, w};
     end
   end
 
