@@ -12,7 +12,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
        WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(abspath $(RTL_FILES))")
 
 .PHONY: synth floorplan place cts route final ci-flow check-floorplan check-constraints check-insertion clean-flow \
-        ci check-function check-model xprop early signoff cases placed-timing unit-slack trial-cts picture
+        ci check-function check-model xprop early signoff cases placed-timing unit-slack trial-cts picture views \
+        scan-shift
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -108,6 +109,10 @@ check-function:
 xprop:
 	scripts/xprop.sh
 
+# Shift simulation of every scan chain, on the final netlist unless SCAN_NETLIST is set
+scan-shift:
+	scripts/scan_shift.sh
+
 # Constraints and taps of the placed database
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff-early
@@ -116,7 +121,27 @@ early:
 # flow through global placement with its own checks and the early sign-off
 ci: check-function check-model xprop ci-flow early
 
-# Full sign-off of the routed block
-signoff: final
+# Full sign-off of the routed block: the command, then the project's own checks
+signoff: final views
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-insertion CHECK_ODB=$(RESULTS)/6_final.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory xprop
+	$(MAKE) --no-print-directory scan-shift
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/wetherby_eq
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, netlist, SPEF and SDC of the final database, and the LEF and one
+# Liberty view per corner. Each corner's view is written in a session of its
+# own, because with both corners loaded the fast view gets the slow corner's
+# clock-to-output times.
+VIEWS := $(CURDIR)/build/views
+
+views: final
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
+	   $(RESULTS)/wetherby_eq.lef $(RESULTS)/wetherby_eq_slow.lib $(RESULTS)/wetherby_eq_fast.lib $(VIEWS)/

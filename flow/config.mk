@@ -107,3 +107,27 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 # Setup repair aims at the 7.5 ns revision wherever that costs nothing else
 export SETUP_SLACK_MARGIN = 0.3
+
+# Setup repair after the tree works on the worst tenth of the failing
+# endpoints only. The trellis loop misses by more than sizing can recover, so
+# a repair of every endpoint would only lengthen the run.
+export TNS_END_PERCENT = 10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Timing is repaired once, after the tree. Repair at global route is left out
+# while the trellis loop is open, for the same reason.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+# Fill cells only: the kit's decap cells break its metal rules beside routed wires
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
