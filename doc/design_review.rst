@@ -81,9 +81,11 @@ R11  After derotation the two GMSK points      high      A GMSK state is its las
      to decision feedback.
 
 F1   A backward recursion from the training    high      The left half runs forward from the start   bench runs ``cases``
-     sequence with a causal channel model                of the burst, where the guard period ahead  (``gmsk2path``) and
-     would weight each symbol only by the                of the burst leaves the channel memory      ``workload``
-     last channel tap.                                   empty (Block Specification, section 6.6).
+     sequence with a causal channel model                of the burst, where the guard period ahead  (``gmsk2path``,
+     would weight each symbol only by the                of the burst leaves the channel memory      ``decay``) and
+     last channel tap. On h = (1, 0.5, 0.25,             empty (Block Specification, section 6.6).   ``workload``; model
+     0.1, 0.05) that tap is 26 dB below the                                                          self-test, zero hard
+     first.                                                                                          errors on ``decay``
 
 F2   Derotating every training sample needs a  low       Rotating the 26 reference symbols is        detection results of
      sample multiplier in each engine.                   equivalent for the residual energy, so the  bench run ``workload``
@@ -91,9 +93,11 @@ F2   Derotating every training sample needs a  low       Rotating the 26 referen
                                                          Specification, section 4).
 
 F3   A metric forced to its maximum can still  high      GMSK branches that do not exist are         bench run ``cases``
-     win under modulo comparison, so a GMSK              excluded from the compare instead of being  (``gmsk2path``)
-     branch that does not exist could be                 forced to the maximum (Block
-     selected.                                           Specification, section 6.5).
+     win under modulo comparison, so a GMSK              excluded from the compare and from the      (``gmsk2path``,
+     branch that does not exist could be                 margin instead of being forced to the       ``gmskspread``);
+     selected.                                           maximum (Block Specification, section       survivor record check
+                                                         6.5).                                       of ``make
+                                                                                                     trellis-probe``
 F4   One five-lane engine is 22,555 cells,     high      ``ENGINES`` is 1, which meets the interval  run r01; open for the
      not 3,800, and the trellis about                    at 492 cycles a burst; the trellis is       trellis (runs r02,
      108,000, not 10,000, so the block is                being reduced, and the planned size is      r03)
@@ -105,7 +109,34 @@ F5   The trellis loop as first written has a   high      Partly fixed. The 8PSK 
      cycle, and the placed block misses                  prefix and carry-save forms, which leaves
      7.8125 ns by 5.4 ns.                                -1.23 ns in a unit estimate (Block
                                                          Specification, section 6.5).
+
+R12  The decoder holds ``soft_ready`` low      high      The detector holds its result until the     bench runs ``stalls``
+     until every buffer is full; the                     trellis takes it, and starts no detection   (seeds 1 and 2)
+     detector finishes burst A, takes burst              meanwhile; the trellis copies the taps,
+     B and overwrites A's taps, so A is                  modulation and flags when it accepts a
+     equalized with B's channel.                         burst (Block Specification, section 9).
+
+R13  ``core_rst_n`` falls just before an       high      The flag passes a second synchronizer, and  bench run
+     ``hclk`` edge; the flag, set from one               after a core reset the core half executes   ``core_reset``
+     register that sampled an asynchronous               nothing until the flag has been set and     (one-cycle resets at
+     level, reaches the response logic                   cleared, so that no request answered ERROR  76 phases)
+     within the setup window.                            is executed (Interface Specification,
+                                                         section 6.3).
+
+R14  Survivor records do not show which label  medium    Records name the runner-up predecessor,     model self-test
+     bits the compare margin applies to, so              and the traceback applies the compare       (``midway`` cases);
+     two 8PSK samples midway between                     margin of the step that decided the         bench run ``cases``
+     different neighbours give the same soft             subset only to the bits in which the
+     values.                                             runner-up's symbol differs (Block
+                                                         Specification, sections 6.7 and 7).
 ===  ========================================  ========  ==========================================  ======================
+
+Findings R12 to R14 come from a second review of the plan, which also raised
+the cases of F1 and F3 again. Two weaknesses remain with R14. A subset bit on
+which the runner-up agrees takes the largest magnitude, although a third
+path may differ in it, and at full scale the compare codes of clean symbols
+reach only about half of that magnitude. R13 makes the core half's return
+from a reset wait for the ``hclk`` domain, so both clocks must run.
 
 The bench runs are those of the top-level testbench. The flow runs are
 recorded in the project's run table.

@@ -219,10 +219,13 @@ waiting for its handshake, receives ERROR. A transfer that is waiting when
 the synchronizers: OKAY when the core half had already executed it, with
 the read data from before the reset, or ERROR when the flag arrives first.
 A transfer that starts while ``core_rst_n`` is low but before the flag is
-set waits until the flag ends it with ERROR. The rising edge of the flag
-sets ``STATUS.CORE_RESET``. The flag's second synchronizer has no reset, so
-``hclk`` must run for at least two cycles while ``hresetn`` is low. The ``STATUS.CORE_RESET`` bit stays set until
-software writes 1 to it. A read of ``STATUS`` returns it in bit 31. The core
+set waits until the flag ends it with ERROR. After a core reset the core half
+executes nothing until the flag has been set and cleared again, so a transfer
+answered ERROR leaves nothing written after the reset. The rising edge of the
+flag sets ``STATUS.CORE_RESET``. The flag's synchronizers have no reset, so
+``hclk`` must run for at least two cycles while ``hresetn`` is low, and both
+clocks must run for the core half to leave a core reset. The
+``STATUS.CORE_RESET`` bit stays set until software writes 1 to it. A read of ``STATUS`` returns it in bit 31. The core
 half starts no access until the ``hclk`` half's request reads low, so a
 request that was pending during the reset is never executed.
 

@@ -122,6 +122,36 @@ def check_all_cases():
     return failures
 
 
+def check_decay():
+    """Every data symbol of the decaying-channel case is decided as sent."""
+    bursts, tables, thresholds = gen_cases.build_case("decay")
+    failures = 0
+    for index, burst in enumerate(bursts):
+        result = model.process_burst(burst["words"], burst["header"], tables, *thresholds)
+        errors = gen_cases.symbol_errors(burst, result)
+        detected = result["detection"]["mod"]
+        print("decay burst %d %-5s: detected %s, %d symbol errors of %d" %
+              (index, model.MODULATION_NAMES[burst["mod"]], model.MODULATION_NAMES[detected], errors,
+               len(model.DATA_SYMBOLS)))
+        if errors or detected != burst["mod"]:
+            failures += 1
+    return failures
+
+
+def check_gmsk_spread():
+    """In every gmskspread burst a branch that does not exist would have won at some steps."""
+    bursts, tables, _ = gen_cases.build_case("gmskspread")
+    failures = 0
+    for index, burst in enumerate(bursts):
+        contest = gen_cases.gmsk_forbidden_wins(burst, tables)
+        print("gmskspread burst %d: winners agree with the model %s, steps won by a forbidden branch %d "
+              "with its own metric and %d at the largest branch metric, largest lead %d" %
+              (index, contest["agree"], contest["own"], contest["forced"], contest["lead"]))
+        if not contest["agree"] or contest["own"] == 0:
+            failures += 1
+    return failures
+
+
 def check_wrong_expected():
     """A corrupted expected file must be caught."""
     directory = os.path.normpath(gen_cases.CASE_DIRECTORY)
@@ -141,6 +171,65 @@ def check_wrong_expected():
     return 1
 
 
+MIDWAY_SYMBOL = 30
+
+# (modulation, first label, second label, subset bits that must stay doubtful).
+# 8PSK labels that differ in bit 1 alone lie 90 degrees apart, and the subset
+# between them always wins, so bit 1 alone is shown on 16QAM.
+MIDWAY_CASES = (
+    (model.PSK8, 0, 1, (0,)),
+    (model.PSK8, 1, 2, (0, 1)),
+    (model.QAM16, 9, 11, (1,)),
+)
+
+
+def midway_magnitudes(mod, first, second):
+    """Decisions and soft magnitudes of symbols 29 to 31 of a clean burst whose
+    symbol 30 lies midway between two points."""
+    rng = np.random.default_rng(2002)
+    tables = model.Tables()
+    symbols = np.zeros(model.BURST_LENGTH, dtype=int)
+    symbols[model.DATA_SYMBOLS] = rng.integers(0, 1 << model.BITS_PER_SYMBOL[mod], len(model.DATA_SYMBOLS))
+    x = gen_cases.transmit(mod, 3, tables, symbols)
+    rotation = np.exp(1j * model.ROTATION_INDEX[mod] * np.pi / 8 * MIDWAY_SYMBOL)
+    middle = (gen_cases.symbol_value(mod, first) + gen_cases.symbol_value(mod, second)) / 2.0
+    x[MIDWAY_SYMBOL] = gen_cases.SCALE[mod] * middle * rotation
+    samples = gen_cases.quantize(x, gen_cases.FULL_SCALE_PEAK)
+    words = [model.pack_sample(samples[k], samples[k]) for k in range(model.BURST_LENGTH)]
+    header = {"carrier": 0, "tsc": 3, "timeslot": 0}
+    result = model.process_burst(words, header, tables, gen_cases.DEFAULT_LOWQ_THRESH,
+                                 gen_cases.DEFAULT_MARGIN_THRESH)
+
+    position = model.DATA_SYMBOLS.index(MIDWAY_SYMBOL)
+    decisions = []
+    for index in (position - 1, position, position + 1):
+        word = result["soft"][index]
+        magnitudes = [abs(model.to_signed(word >> (6 * bit), 6)) for bit in range(model.BITS_PER_SYMBOL[mod])]
+        decisions.append((result["hard"][index], magnitudes))
+    return result["detection"]["mod"], decisions
+
+
+def check_midway():
+    """A symbol midway between two points is doubtful in exactly the subset bits
+    in which their labels differ, and its clean neighbours stay confident."""
+    failures = 0
+    for mod, first, second, doubtful in MIDWAY_CASES:
+        detected, decisions = midway_magnitudes(mod, first, second)
+        decision, magnitudes = decisions[1]
+        good = detected == mod and decision in (first, second)
+        good = good and all(magnitudes[bit] <= 2 if bit in doubtful else magnitudes[bit] == 30
+                            for bit in range(2))
+        good = good and all(min(neighbour[1][:2]) >= 6 for neighbour in (decisions[0], decisions[2]))
+        print("midway %-5s %2d/%-2d: symbol %d decided %d, magnitudes %s, neighbours %s %s" %
+              (model.MODULATION_NAMES[mod], first, second, MIDWAY_SYMBOL, decision, magnitudes,
+               decisions[0][1], decisions[2][1]))
+        if not good:
+            failures += 1
+            print("midway %-5s %2d/%-2d: subset bits %s should be doubtful and the others confident" %
+                  (model.MODULATION_NAMES[mod], first, second, list(doubtful)))
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--case", default="workload", help="case checked by --expected")
@@ -157,6 +246,9 @@ def main():
     failures = check_clean_channel()
     failures += check_workload()
     failures += check_all_cases()
+    failures += check_decay()
+    failures += check_gmsk_spread()
+    failures += check_midway()
     failures += check_wrong_expected()
     print("FAIL" if failures else "PASS")
     return 1 if failures else 0

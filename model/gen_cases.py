@@ -298,6 +298,146 @@ def case_rounding(tables):
     return bursts
 
 
+# Decaying channel: a backward recursion would decide on the weakest tap
+DECAY_CHANNEL = (1.0, 0.5, 0.25, 0.1, 0.05)
+
+
+def case_decay(tables):
+    rng = np.random.default_rng(1011)
+    bursts = []
+    for index, mod in enumerate((model.PSK8, model.GMSK, model.PSK8, model.GMSK)):
+        rotation = np.exp(1j * (0.9 + index))
+        channels = [list(DECAY_CHANNEL), [tap * rotation for tap in DECAY_CHANNEL]]
+        bursts.append(make_burst(rng, mod, (2 * index + 1) % 8, channels, 40.0, tables,
+                                 timeslot=index, carrier=80 + index))
+    return bursts
+
+
+def interfered_burst(rng, tsc, channels, interferer_tsc, interferer_channels, sir_db, tables,
+                     timeslot, carrier):
+    """GMSK burst at full scale with a co-channel GMSK interferer and no noise."""
+    symbols = np.zeros(model.BURST_LENGTH, dtype=int)
+    symbols[model.DATA_SYMBOLS] = rng.integers(0, 2, len(model.DATA_SYMBOLS))
+    interferer_symbols = rng.integers(0, 2, model.BURST_LENGTH)
+    x = transmit(model.GMSK, tsc, tables, symbols)
+    xi = transmit(model.GMSK, interferer_tsc, tables, interferer_symbols)
+    xi = xi * np.exp(1j * float(rng.uniform(0, 2 * np.pi)))
+
+    antennas = []
+    for taps, interferer_taps in zip(channels, interferer_channels):
+        y = np.convolve(x, np.asarray(taps, dtype=complex))[:model.BURST_LENGTH]
+        yi = np.convolve(xi, np.asarray(interferer_taps, dtype=complex))[:model.BURST_LENGTH]
+        gain = np.sqrt(np.mean(np.abs(y[:148]) ** 2) / np.mean(np.abs(yi[:148]) ** 2) / 10.0 ** (sir_db / 10.0))
+        antennas.append(quantize(y + gain * yi, 2047.0))
+
+    words = [model.pack_sample(antennas[0][k], antennas[1][k]) for k in range(model.BURST_LENGTH)]
+    return {
+        "words": words,
+        "header": {"carrier": carrier, "tsc": tsc, "timeslot": timeslot},
+        "mod": model.GMSK,
+        "symbols": [int(symbols[k]) for k in model.DATA_SYMBOLS],
+        "channels": channels,
+        "snr": None,
+        "peak": 2047.0,
+    }
+
+
+def gmsk_half_contest(setup, symbols, F0, Fw0):
+    """GMSK recursion of one half with every branch formed. Returns the winners,
+    the steps at which a branch that does not exist would have won with its own
+    metric and with its metric forced to the maximum, and the largest lead of a
+    winner over a forbidden predecessor's state metric."""
+    u = setup["u"]
+    Q = setup["Q"]
+    metric = [0] * 4
+    F = [[list(F0[a]) for a in range(2)] for s in range(4)]
+    Fw = [list(Fw0) for s in range(4)]
+    winners = []
+    own_wins = 0
+    forced_wins = 0
+    lead = 0
+
+    for k in symbols:
+        Z = []
+        w = []
+        for s in range(4):
+            energy = 0
+            for a in range(2):
+                z = model.csat(model.csub(setup["derotated"][a][k], F[s][a][0]), 14)
+                energy += z[0] * z[0] + z[1] * z[1]
+            Z.append(energy >> 10)
+            w.append(model.csub(setup["W"][k], Fw[s][0]))
+
+        new_metric = [0] * 4
+        new_F = [None] * 4
+        new_Fw = [None] * 4
+        step_winners = []
+        own = False
+        forced = False
+        for t in range(4):
+            sign = 1 - 2 * (t & 1)
+            candidate = [(metric[s] + min(max(Z[s] + setup["G"] - 2 * sign * w[s][0], 0), model.BRANCH_MAX))
+                         & model.METRIC_MASK for s in range(4)]
+            existing = [s for s in range(4) if (t >> 1) == (s & 1)]
+            winner = existing[0]
+            if model.less(candidate[existing[1]], candidate[winner]):
+                winner = existing[1]
+            for s in range(4):
+                if s not in existing:
+                    own = own or model.less(candidate[s], candidate[winner])
+                    forced = forced or model.less((metric[s] + model.BRANCH_MAX) & model.METRIC_MASK,
+                                                  candidate[winner])
+                    difference = (candidate[winner] - metric[s]) & model.METRIC_MASK
+                    lead = max(lead, difference - (1 << 24) if difference >= model.METRIC_HALF else difference)
+            step_winners.append(winner)
+            new_metric[t] = candidate[winner]
+            A = (sign, 0)
+            new_F[t] = [[model.cadd(F[winner][a][j], model.cmul(u[a][j], A)) for j in range(1, 4)]
+                        + [model.cmul(u[a][4], A)] for a in range(2)]
+            new_Fw[t] = ([model.cadd(Fw[winner][j], model.cmul(Q[j], A)) for j in range(1, 4)]
+                         + [model.cmul(Q[4], A)])
+        winners.append(step_winners)
+        own_wins += int(own)
+        forced_wins += int(forced)
+        metric = new_metric
+        F = new_F
+        Fw = new_Fw
+    return winners, own_wins, forced_wins, lead
+
+
+def gmsk_forbidden_wins(burst, tables):
+    """Both halves of a GMSK burst; the winners must equal the model's predecessors."""
+    result = model.process_burst(burst["words"], burst["header"], tables, DEFAULT_LOWQ_THRESH,
+                                 DEFAULT_MARGIN_THRESH)
+    assert result["detection"]["mod"] == model.GMSK
+    setup = model.trellis_setup(model.samples_from_words(burst["words"]), result["detection"])
+    zero_F = [[(0, 0)] * 4 for a in range(2)]
+    left = gmsk_half_contest(setup, model.LEFT_SYMBOLS, zero_F, [(0, 0)] * 4)
+    F, Fw = model.right_half_feedback(setup, tables, burst["header"]["tsc"])
+    right = gmsk_half_contest(setup, model.RIGHT_SYMBOLS, F, Fw)
+    winners = left[0] + right[0]
+    agree = all(winners[i][t] == result["steps"][i]["records"][t] & 3 for i in range(len(winners)) for t in range(4))
+    return {"agree": agree, "own": left[1] + right[1], "forced": left[2] + right[2],
+            "lead": max(left[3], right[3])}
+
+
+# Two equal paths give the largest spread of the state metrics found at full scale
+def case_gmskspread(tables):
+    rng = np.random.default_rng(1012)
+    settings = ((2, [[1.0, 1.0], [1.0, -1.0]], 10.0), (5, [[1.0, 0.9j], [0.8j, 1.0]], 3.0))
+    bursts = []
+    for index, (interferer_tsc, channels, sir_db) in enumerate(settings):
+        while True:
+            burst = interfered_burst(rng, index, channels, interferer_tsc, [[0.8, 0.3], [0.5j, 0.4]], sir_db,
+                                     tables, timeslot=index, carrier=90 + index)
+            detection = model.detect(model.samples_from_words(burst["words"]), index, tables,
+                                     DEFAULT_LOWQ_THRESH, DEFAULT_MARGIN_THRESH)
+            if detection["mod"] == model.GMSK and gmsk_forbidden_wins(burst, tables)["own"] > 0:
+                break
+        bursts.append(burst)
+    return bursts
+
+
 CASES = (
     ("workload", case_workload, model.Tables),
     ("gmsk2path", case_gmsk2path, model.Tables),
@@ -309,6 +449,8 @@ CASES = (
     ("tablewrite", case_tablewrite, tablewrite_tables),
     ("tapsat", case_tapsat, tapsat_tables),
     ("rounding", case_rounding, rounding_tables),
+    ("decay", case_decay, model.Tables),
+    ("gmskspread", case_gmskspread, model.Tables),
 )
 
 
@@ -550,6 +692,19 @@ CASE_TEXT = {
         "rewritten (see section 2). At training symbols 1, 9, 17 and 25 the real",
         "part of rot() before the shift is two below a multiple of 1024, so the",
         "expected words hold only with the rounding constant exact.",
+    ],
+    "decay": [
+        "8PSK and GMSK bursts at 40 dB on the decaying channel (1, 0.5, 0.25, 0.1,",
+        "0.05), rotated by a different phase on antenna 1. A trellis that ran the",
+        "left half backward would decide on the weakest tap, so every data symbol",
+        "must be decided without error.",
+    ],
+    "gmskspread": [
+        "GMSK bursts at full scale with a co-channel GMSK interferer of another",
+        "training code, 10 and 3 dB below the wanted signal, and no noise. In both",
+        "bursts a GMSK branch that does not exist would have won the compare with",
+        "its own metric at some steps. A winner leads a forbidden predecessor's",
+        "state metric by at most about 61,000, far below the largest branch metric.",
     ],
 }
 

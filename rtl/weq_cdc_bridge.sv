@@ -154,6 +154,34 @@ module weq_cdc_bridge (
     .q     (req_core)
   );
 
+  // The hclk half learns of a core reset only from its flag, two or three
+  // hclk cycles late, and until then it can still raise a request that the
+  // flag will end with ERROR. After a core reset this half therefore accepts
+  // nothing until the flag has been set and cleared again, by which time
+  // such a request has been dropped. Every core reset sets the flag, however
+  // short. The flag's synchronizer has no reset, so that it follows the flag
+  // through the core reset.
+  logic flag_core;
+  logic flag_wait;
+
+  weq_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_flag_core_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_reset_flag),
+    .q     (flag_core)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_wait <= 1'b1;
+    end else if (flag_core) begin
+      flag_wait <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge core_half_rst_n) begin
     if (!core_half_rst_n) begin
       core_state <= CORE_WAIT;
@@ -163,7 +191,7 @@ module weq_cdc_bridge (
       reg_req <= 1'b0;
       case (core_state)
         CORE_WAIT: begin
-          if (!req_core) begin
+          if (!req_core && !flag_wait && !flag_core) begin
             core_state <= CORE_IDLE;
           end
         end

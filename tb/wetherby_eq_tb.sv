@@ -12,7 +12,7 @@ module wetherby_eq_tb;
 
   localparam int    BURST_BEATS     = 156;
   localparam int    BURST_WORDS     = 116;
-  localparam int    CASES           = 10;
+  localparam int    CASES           = 12;
   localparam int    CASE_BURSTS     = 16;
   localparam int    ALL_BURSTS      = CASES * CASE_BURSTS;
   localparam int    DET_WORDS       = 9;
@@ -27,6 +27,8 @@ module wetherby_eq_tb;
   localparam int    CASE_TABLEWRITE = 7;
   localparam int    CASE_TAPSAT     = 8;
   localparam int    CASE_ROUNDING   = 9;
+  localparam int    CASE_DECAY      = 10;
+  localparam int    CASE_GMSKSPREAD = 11;
 
   // Table contents a case needs
   localparam int    TABLES_DEFAULT  = 0;
@@ -40,6 +42,18 @@ module wetherby_eq_tb;
 
   localparam int    IDLE_LATENCY    = 2000;
   localparam int    BURST_PERIOD    = 800;
+
+  // Core-reset flag in hclk cycles after core_rst_n falls (set) and rises (clear)
+  localparam int    FLAG_SET_CYCLES   = 3;
+  localparam int    FLAG_CLEAR_CYCLES = 5;
+
+  // One-cycle core resets, stepped over two hclk periods
+  localparam int      PHASE_STEPS   = 76;
+  localparam realtime PHASE_STEP_NS = 0.5;
+
+  // Bursts complete in the block with the soft output held: two reorder and two
+  // survivor buffers, one result waiting for the trellis and two full slots
+  localparam int    HELD_BURSTS     = 7;
 
   // Register offsets
   localparam logic [11:0] REG_ID          = 12'h000;
@@ -80,6 +94,7 @@ module wetherby_eq_tb;
   localparam int    READY_RANDOM    = 2;
 
   localparam int    XFER_MAX        = 16;
+  localparam int    XFER_TIMEOUT    = 200;
 
   // --------------------------------------------------------------------------
   // Ports of the design
@@ -315,7 +330,7 @@ module wetherby_eq_tb;
   task automatic load_cases();
     string path;
     case_names = '{"workload", "gmsk2path", "qam", "fullscale", "tie", "lowq", "short4", "tablewrite", "tapsat",
-                   "rounding"};
+                   "rounding", "decay", "gmskspread"};
     gsm_sequence = '{"00100101110000100010010111", "00101101110111100010110111",
                      "01000011101110100100001110", "01000111101101000100011110",
                      "00011010111001000001101011", "01001110101100000100111010",
@@ -545,6 +560,42 @@ module wetherby_eq_tb;
       hold_value = soft_bundle();
     end
   end
+
+`ifdef WEQ_TRELLIS_PROBE
+  // --------------------------------------------------------------------------
+  // GMSK survivor records, RTL only
+  // --------------------------------------------------------------------------
+
+  // The netlists that the same bench runs on have no trellis hierarchy, so this
+  // check is built only with +define+WEQ_TRELLIS_PROBE.
+  logic [1:0]  trellis_mod;
+  int          gmsk_records = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.u_trellis.rst_n && dut.u_trellis.res_valid && dut.u_trellis.res_ready) begin
+      trellis_mod <= dut.u_trellis.res_mod;
+    end
+    if (dut.u_trellis.rst_n && dut.u_trellis.sv_we && trellis_mod == 2'd0) begin
+      for (int r = 0; r < 2; r++) begin
+        int state;
+        int predecessor;
+        int runner;
+        state = 2 * int'(dut.u_trellis.sv_addr[0]) + r;
+        predecessor = int'(dut.u_trellis.sv_wdata[16 * r +: 2]);
+        runner = int'(dut.u_trellis.sv_wdata[16 * r + 2 +: 2]);
+        gmsk_records++;
+        if ((state >> 1) != (predecessor & 1)) begin
+          fail($sformatf("GMSK survivor record at address %0d: state %0d has predecessor %0d, a branch that does not exist",
+                         dut.u_trellis.sv_addr, state, predecessor));
+        end
+        if ((state >> 1) != (runner & 1) || runner == predecessor) begin
+          fail($sformatf("GMSK survivor record at address %0d: state %0d has runner-up %0d beside predecessor %0d, not the other existing branch",
+                         dut.u_trellis.sv_addr, state, runner, predecessor));
+        end
+      end
+    end
+  end
+`endif
 
   // --------------------------------------------------------------------------
   // Soft ready driver
@@ -877,6 +928,11 @@ module wetherby_eq_tb;
       if (ahb_hready !== 1'b1) begin
         if (active >= 0) begin
           xfer_waits[active]++;
+          if (xfer_waits[active] == XFER_TIMEOUT) begin
+            fail($sformatf("transfer at %03h not answered after %0d hclk cycles", xfer_addr[active], XFER_TIMEOUT));
+            $display("BENCH FAIL  %0d errors", error_count);
+            $finish;
+          end
         end
       end else begin
         if (active >= 0) begin
@@ -1075,8 +1131,45 @@ module wetherby_eq_tb;
   // Run: stalls
   // --------------------------------------------------------------------------
 
+  // soft_ready held low until every buffer is full and the intake has stopped, with each burst of
+  // another modulation and channel than the one before, so a detected burst waits for the trellis
+  // while the next one is complete
+  task automatic stalls_full();
+    int     first;
+    int     last_beats;
+    longint start;
+    longint still_since;
+    first = (seed % 2 == 1) ? 0 : 8;
+    ready_mode = READY_LOW;
+    send_bursts(CASE_WORKLOAD, first, HELD_BURSTS + 1);
+    start = core_cycle;
+    still_since = core_cycle;
+    last_beats = beats_accepted;
+    while (core_cycle - start < 4000 || core_cycle - still_since < 1000) begin
+      @(posedge core_clk);
+      if (beats_accepted != last_beats) begin
+        last_beats = beats_accepted;
+        still_since = core_cycle;
+      end
+      if (core_cycle - start > 20000) begin
+        fail("stalls: the intake never stopped with soft_ready held low");
+        break;
+      end
+    end
+    #(CORE_DRIVE);
+    note($sformatf("stalls: soft_ready low for %0d cycles, %0d bursts complete in the block, intake stopped %0d cycles",
+                   core_cycle - start, expected_id.size(), core_cycle - still_since));
+    if (expected_id.size() != HELD_BURSTS || beats_accepted != HELD_BURSTS * BURST_BEATS) begin
+      fail($sformatf("stalls: %0d bursts and %0d beats taken with the output held, expected %0d and %0d",
+                     expected_id.size(), beats_accepted, HELD_BURSTS, HELD_BURSTS * BURST_BEATS));
+    end
+    ready_mode = READY_HIGH;
+    wait_drained(12000);
+  endtask
+
   task automatic run_stalls();
     int bursts;
+    stalls_full();
     bursts = case_bursts[CASE_WORKLOAD];
     gap_percent = 10 + seed % 30;
     gap_max = 1 + seed % 6;
@@ -1133,10 +1226,32 @@ module wetherby_eq_tb;
   // Run: core reset alone (design review R3)
   // --------------------------------------------------------------------------
 
-  // Checks after a core reset, at least four hclk cycles after its release
+  // A transfer pending when core_rst_n falls ends OKAY (executed before the reset, a read with the
+  // data from before it) or ERROR. The flag is set by the third hclk edge after the fall, and a
+  // response decided on that edge ends one edge later, so no OKAY ends after the fourth.
+  task automatic check_caught_access(input string what, input bit is_read, input logic [31:0] value_before,
+                                     input realtime fall);
+    if (xfer_error[0]) return;
+    if (xfer_end[0] > fall + (FLAG_SET_CYCLES + 1) * 2.0 * HCLK_HALF) begin
+      fail($sformatf("%s: pending access answered OKAY %0.1f ns after core_rst_n fell, after the flag was set",
+                     what, xfer_end[0] - fall));
+    end else if (is_read && xfer_rdata[0] !== value_before) begin
+      fail($sformatf("%s: read answered OKAY with %08h, expected the value before the reset %08h",
+                     what, xfer_rdata[0], value_before));
+    end
+  endtask
+
+  task automatic wait_flag_clear(input realtime rise);
+    while ($realtime < rise + FLAG_CLEAR_CYCLES * 2.0 * HCLK_HALF) begin
+      @(posedge hclk);
+      #(HCLK_DRIVE);
+    end
+  endtask
+
+  // Checks after a core reset, once the flag has cleared
   task automatic check_after_core_reset(input string what);
     reg_check(REG_LOWQ, 32'hFFFF_FFFF, {what, ": LOWQ_THRESH after the reset"});
-    reg_check(REG_IRQ_ENABLE, 32'h0, {what, ": IRQ_ENABLE after the reset (a replayed write shows here)"});
+    reg_check(REG_IRQ_ENABLE, 32'h0, {what, ": IRQ_ENABLE after the reset (a replayed write, or one answered ERROR, shows here)"});
     reg_check(REG_ID, ID_VALUE, {what, ": ID after the reset"});
     clear_core_reset_flag(what);
   endtask
@@ -1195,13 +1310,7 @@ module wetherby_eq_tb;
 
           // Outcome of the access caught by the reset
           answered_error += xfer_error[0] ? 1 : 0;
-          if (xfer_end[0] > reset_start + 2.0 * 2.0 * HCLK_HALF) begin
-            if (!xfer_error[0]) begin
-              fail($sformatf("%s: pending access answered OKAY, expected ERROR", what));
-            end
-          end else if (!xfer_error[0] && kind == 1 && xfer_rdata[0] !== lowq_value) begin
-            fail($sformatf("%s: read answered OKAY with %08h, expected %08h", what, xfer_rdata[0], lowq_value));
-          end
+          check_caught_access(what, kind == 1, lowq_value, reset_start);
 
           // A transfer in the first hclk cycle after the reset: ERROR, or OKAY with the right data
           if (reset_end > xfer_end[0]) begin
@@ -1213,16 +1322,100 @@ module wetherby_eq_tb;
             fail($sformatf("%s: first read after the reset returned %08h, expected ID %08h", what, data, ID_VALUE));
           end
 
-          // The flag holds at most three hclk cycles after the reset
-          while ($realtime < reset_end + 4.0 * 2.0 * HCLK_HALF) begin
-            @(posedge hclk);
-            #(HCLK_DRIVE);
-          end
+          wait_flag_clear(reset_end);
           check_after_core_reset(what);
         end
       end
     end
     note($sformatf("core reset sweep: %0d trials, %0d accesses answered ERROR", trial, answered_error));
+  endtask
+
+  // One-cycle core resets at every phase of hclk, first with the bus idle, then falling between
+  // 18 ns before and 20 ns after the address phase of a write or a read, so that some transfers
+  // start while core_rst_n is low and some just after it.
+  task automatic core_reset_phases();
+    int started_low;
+    int answered_error;
+    started_low = 0;
+    answered_error = 0;
+
+    // Bus idle: the flag alone
+    for (int step = 0; step < PHASE_STEPS; step++) begin
+      logic [31:0] data;
+      realtime     rise;
+      #(step * PHASE_STEP_NS);
+      core_rst_n = 1'b0;
+      #(core_period);
+      core_rst_n = 1'b1;
+      rise = $realtime;
+      wait_flag_clear(rise);
+      reg_read(REG_STATUS, data);
+      if (data[31] !== 1'b1) begin
+        fail($sformatf("one-cycle core reset %0.1f ns after an hclk edge, bus idle: STATUS.CORE_RESET not set (STATUS %08h)",
+                       HCLK_DRIVE + step * PHASE_STEP_NS, data));
+      end
+      reg_write(REG_STATUS, CORE_RESET_BIT);
+    end
+
+    // A write or a read at each phase
+    for (int step = 0; step < PHASE_STEPS; step++) begin
+      string       what;
+      bit          is_read;
+      realtime     fall;
+      realtime     rise;
+      logic [31:0] lowq_value;
+      logic [31:0] data;
+      bit          error;
+      realtime     start;
+      is_read = step % 2 == 1;
+      lowq_value = 32'h5A00_0000 + 32'(step);
+      reg_write(REG_LOWQ, lowq_value);
+      if (is_read) begin
+        xfer_set(0, TRANS_NONSEQ, 1'b0, REG_LOWQ, SIZE_WORD, 32'h0);
+      end else begin
+        xfer_set(0, TRANS_NONSEQ, 1'b1, REG_IRQ_ENABLE, SIZE_WORD, 32'h3);
+      end
+      fork
+        ahb_run(1);
+        begin
+          #(step * PHASE_STEP_NS);
+          fall = $realtime;
+          core_rst_n = 1'b0;
+          #(core_period);
+          core_rst_n = 1'b1;
+          rise = $realtime;
+        end
+      join
+
+      error = xfer_error[0];
+      start = xfer_start[0];
+      what = $sformatf("one-cycle core reset %0.1f ns from the address phase of a %s", fall - start,
+                       is_read ? "read" : "write");
+      answered_error += error ? 1 : 0;
+      if (start < fall) begin
+        check_caught_access(what, is_read, lowq_value, fall);
+      end else if (start < rise) begin
+        started_low++;
+        if (!error) begin
+          fail($sformatf("%s: transfer started while core_rst_n was low answered OKAY", what));
+        end
+      end else if (!error && is_read && xfer_rdata[0] !== 32'hFFFF_FFFF) begin
+        fail($sformatf("%s: read started after the reset answered OKAY with %08h, expected the reset value",
+                       what, xfer_rdata[0]));
+      end
+
+      // Only a write started after the pulse and answered OKAY may remain
+      wait_flag_clear(rise);
+      reg_read(REG_STATUS, data);
+      if (data[31] !== 1'b1) begin
+        fail($sformatf("%s: STATUS.CORE_RESET not set (STATUS %08h)", what, data));
+      end
+      reg_write(REG_STATUS, CORE_RESET_BIT);
+      reg_check(REG_IRQ_ENABLE, (!is_read && !error && start > rise) ? 32'h3 : 32'h0,
+                $sformatf("%s answered %s: IRQ_ENABLE", what, error ? "ERROR" : "OKAY"));
+    end
+    note($sformatf("core reset phases: %0d one-cycle resets with the bus idle and %0d with a transfer, %0d started while core_rst_n was low, %0d ERROR",
+                   PHASE_STEPS, PHASE_STEPS, started_low, answered_error));
   endtask
 
   // Transfers started while the core is in reset
@@ -1243,13 +1436,13 @@ module wetherby_eq_tb;
     reset_end = $realtime;
     @(posedge hclk);
     #(HCLK_DRIVE);
-    // Back-to-back reads from the first hclk cycle; those from the fifth cycle on must be OKAY
-    for (int i = 0; i < 8; i++) begin
+    // Back-to-back reads from the first hclk cycle; those after the flag's limit must be OKAY
+    for (int i = 0; i < 10; i++) begin
       xfer_set(i, TRANS_NONSEQ, 1'b0, REG_ID, SIZE_WORD, 32'h0);
     end
-    ahb_run(8);
-    for (int i = 0; i < 8; i++) begin
-      if (xfer_error[i] && xfer_start[i] > reset_end + 4.0 * 2.0 * HCLK_HALF) begin
+    ahb_run(10);
+    for (int i = 0; i < 10; i++) begin
+      if (xfer_error[i] && xfer_start[i] > reset_end + FLAG_CLEAR_CYCLES * 2.0 * HCLK_HALF) begin
         fail($sformatf("read %0d started %0.1f ns after the core reset answered ERROR", i, xfer_start[i] - reset_end));
       end
       if (!xfer_error[i] && xfer_rdata[i] !== ID_VALUE) begin
@@ -1304,6 +1497,7 @@ module wetherby_eq_tb;
   task automatic run_core_reset();
     ready_mode = READY_HIGH;
     core_reset_sweep();
+    core_reset_phases();
     core_reset_long();
     core_reset_traffic();
   endtask
@@ -1662,7 +1856,7 @@ module wetherby_eq_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Run: remaining cases (gmsk2path R11, qam R10, fullscale, tie, lowq, tapsat)
+  // Run: remaining cases (gmsk2path R11, qam R10, fullscale, tie, decay, gmskspread, lowq, tapsat)
   // --------------------------------------------------------------------------
 
   task automatic run_cases();
@@ -1672,7 +1866,9 @@ module wetherby_eq_tb;
     send_bursts(CASE_QAM, 0, case_bursts[CASE_QAM]);
     send_bursts(CASE_FULLSCALE, 0, case_bursts[CASE_FULLSCALE]);
     send_bursts(CASE_TIE, 0, case_bursts[CASE_TIE]);
-    wait_drained(40000);
+    send_bursts(CASE_DECAY, 0, case_bursts[CASE_DECAY]);
+    send_bursts(CASE_GMSKSPREAD, 0, case_bursts[CASE_GMSKSPREAD]);
+    wait_drained(60000);
 
     reg_write(REG_LOWQ, 32'h0059_19e3);
     reg_write(REG_MARGIN, 32'h0238_67de);
@@ -2024,6 +2220,9 @@ module wetherby_eq_tb;
       fail($sformatf("%0d bursts never left", expected_id.size()));
     end
     note($sformatf("%0d bursts checked, %0d beats accepted", bursts_out, beats_accepted));
+`ifdef WEQ_TRELLIS_PROBE
+    note($sformatf("%0d GMSK survivor records checked", gmsk_records));
+`endif
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
