@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 
 .PHONY: synth floorplan place cts route final ci-flow check-floorplan check-constraints check-insertion clean-flow \
         ci check-function check-model xprop early signoff cases placed-timing unit-slack trial-cts picture views \
-        scan-shift
+        scan-shift trellis-probe
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -109,6 +109,10 @@ check-function:
 xprop:
 	scripts/xprop.sh
 
+# GMSK survivor records of the trellis, RTL only
+trellis-probe:
+	scripts/trellis_probe.sh
+
 # Shift simulation of every scan chain, on the final netlist unless SCAN_NETLIST is set
 scan-shift:
 	scripts/scan_shift.sh
@@ -117,9 +121,10 @@ scan-shift:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff-early
 
-# Continuous integration: function, model, four-state reset check, and the
-# flow through global placement with its own checks and the early sign-off
-ci: check-function check-model xprop ci-flow early
+# Continuous integration: function, model, four-state reset check, trellis
+# probe, and the flow through global placement with its own checks and the
+# early sign-off
+ci: check-function check-model xprop trellis-probe ci-flow early
 
 # Full sign-off of the routed block: the command, then the project's own checks
 signoff: final views
