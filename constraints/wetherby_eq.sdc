@@ -154,6 +154,12 @@ if {$SIGNOFF_MODE eq "shift" || $scan_controls_free} {
 if {$scan_controls_free} {
     set_input_delay {*}$core_outside -max $scan_budget [get_ports test_mode]
     set_input_delay {*}$core_outside -min 0.0 [get_ports test_mode]
+
+    # Flow only: scan_en and test_mode change only between shift and capture,
+    # and their setup is timed in shift mode at the 40 ns period. Against
+    # core_clk at the functional period, and against the unrelated hclk, they
+    # have no setup relation, so only their hold is kept here.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # ------------------------------------------------------------------------------

@@ -889,31 +889,38 @@ replaces this estimate.
 14. Clock tree
 ==============
 
-The ``core_clk`` tree reaches about 6,000 flops, the seven SRAM clock pins,
+The ``core_clk`` tree reaches about 14,000 flops, the seven SRAM clock pins,
 the clock gates and the lockup latch of scan chain 7. Its insertion delay is
 at most 2.7 ns at the slow corner. The root is the ``core_clk`` pin at the
 centre of the north edge, and the farthest sinks lie in the south-west and
-south-east corners, 858 + 1,145 = 2,003 µm away along the routing directions.
+south-east corners, about 2,000 µm away along the routing directions.
 
-The trunk is built on Metal4 and Metal5 with a non-default rule of double
-width and double spacing, and its repeaters are at least 150 µm apart. A
-repeater that drives 150 µm of trunk and the next repeater takes about 0.1 ns
-at the slow corner, so the 2,000 µm path costs about 1.3 ns in 13 stages.
-That leaves about 1.4 ns for the clock gate and the leaf levels. At 100 µm
-spacing the trunk alone would take about 2 ns. These figures are estimates,
-and a trial tree on the first placement measures the insertion delay before
-the pins are frozen.
+The tree is built in two parts. The flow's clock hook places a buffer at the
+pin and builds the upper levels by placement: the clock gates of the trellis
+and the hypothesis engine, whose registers span the die, stand at the root,
+and a trunk of buf_16 repeaters 450 µm apart runs from each gate to the centre
+of its registers. The output and traceback gates stay beside their enable
+logic and are fed by a trunk from the root. The ungated registers are split
+into a west, a middle and an east third of the die, each with its own trunk,
+and every SRAM clock pin has a buffer of its own. The tree builder then
+builds the leaf trees below these nets. On the placement of run r03 this
+took the latest sink from 5.326 ns with the stock tree (repeaters 150 µm
+apart and the gated trees stacked below the ungated one) to 2.614 ns (run
+r06). Short branches get a chain of buffers at the root so that they arrive with
+the long ones. The chains are counted from a trial tree and must be counted
+again after a new placement.
 
 One clock gate serves each hypothesis engine, the trellis, the traceback,
 the output stage and the training-table registers. The intake, scheduler,
 burst read network, detector control and the SRAMs run on the ungated clock.
-The ``hclk`` tree is small and lies under the AHB-Lite pins. It has no
-insertion target of its own.
+The ``hclk`` registers lie in one strip under the AHB-Lite pins and are
+buffered in groups of eight. The ``hclk`` tree has no insertion target of
+its own.
 
 15. Scan
 ========
 
-Full scan uses eight chains of about 750 flops each, stitched in placement
+Full scan uses eight chains of about 1,760 flops each, stitched in placement
 order after placement. Chains 0 to 6 hold only ``core_clk`` flops. Chain 7
 starts with the ``hclk`` flops and continues with ``core_clk`` flops after a
 lockup latch, which is transparent while ``hclk`` is low. The latch holds the

@@ -100,7 +100,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # The kit's fanout limit of 8 binds the tree's leaves too
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 150
+export CTS_BUF_DISTANCE       = 450
+
+# Root, unit gates, trunks and branch delays; it passes both values above to
+# the tree builder through CTS_ARGS
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05

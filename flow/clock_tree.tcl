@@ -1,0 +1,242 @@
+# ==============================================================================
+# clock_tree.tcl  Clock roots, gate placement, trunks and branch delays
+# ==============================================================================
+
+set ::clock_block  [ord::get_db_block]
+set ::clock_dbu    [$::clock_block getDbUnitsPerMicron]
+set ::clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set ::clock_step   $::env(CTS_BUF_DISTANCE)
+
+# Buffers ahead of each short branch, so that it arrives with the trellis tree.
+# About 0.1 ns each at the slow corner, counted on the trial tree of run r03.
+set branch_delay [dict create tables 12 west 3 middle 14 east 4]
+
+# ------------------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------------------
+
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Buffer at (x, y) between net and the given loads; returns the new net
+proc clock_split {net loads name x y} {
+    set buffer [odb::dbInst_create $::clock_block $::clock_buffer $name]
+    $buffer setLocation [expr {round($x * $::clock_dbu)}] [expr {round($y * $::clock_dbu)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $::clock_block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    return $output
+}
+
+proc clock_delay {net name stages x y} {
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set net [clock_split $net [clock_loads $net] ${name}_delay_$stage [expr {$x - 6.0 * $stage}] $y]
+    }
+    return $net
+}
+
+proc clock_centre {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [expr {[llength $iterms] * double($::clock_dbu)}]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Repeaters from (x, y) down to the centre of the loads, then across to it.
+# The tree builder puts its own root buffer at that centre.
+proc clock_trunk {net name x y} {
+    lassign [clock_centre [clock_loads $net]] centre_x centre_y
+    set down [expr {abs($y - $centre_y)}]
+    set length [expr {$down + abs($x - $centre_x)}]
+    set index 0
+    for {set distance $::clock_step} {$distance < $length - $::clock_step / 3} \
+        {set distance [expr {$distance + $::clock_step}]} {
+        if {$distance <= $down} {
+            set point_x $x
+            set point_y [expr {$centre_y < $y ? $y - $distance : $y + $distance}]
+        } else {
+            set point_x [expr {$centre_x < $x ? $x - ($distance - $down) : $x + ($distance - $down)}]
+            set point_y $centre_y
+        }
+        set net [clock_split $net [clock_loads $net] ${name}_trunk_$index $point_x $point_y]
+        incr index
+    }
+    return $net
+}
+
+proc clock_pin_x {port} {
+    set box [[lindex [[$::clock_block findBTerm $port] getBPins] 0] getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2.0 / $::clock_dbu}]
+}
+
+# ------------------------------------------------------------------------------
+# Root buffer at the core_clk pin
+# ------------------------------------------------------------------------------
+
+set root_x    [clock_pin_x core_clk]
+set root_y    [expr {[[$::clock_block getCoreArea] yMax] / double($::clock_dbu) - 10.0}]
+set port_net  [[$::clock_block findBTerm core_clk] getNet]
+set root_net  [clock_split $port_net [clock_loads $port_net] clock_root $root_x $root_y]
+set leaf_nets {}
+
+# ------------------------------------------------------------------------------
+# Unit clock gates
+# ------------------------------------------------------------------------------
+
+# A gate whose registers spread over more than half the core width moves to
+# the root, so that its tree is the only one on their path. A gate over a
+# narrower unit stays beside its enable logic and gets a trunk from the root.
+set core_width [expr {[[$::clock_block getCoreArea] xMax] / double($::clock_dbu)}]
+set table_gates {}
+set gate_x [expr {$root_x - 40.0}]
+set gate_y [expr {$root_y - 8.0}]
+foreach iterm [clock_loads $root_net] {
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set gated_loads [clock_loads $gated_net]
+    if {[llength $gated_loads] <= 100} {
+        lappend table_gates $iterm
+        continue
+    }
+
+    set unit [lindex [split [$gate getName] .] 0]
+    set name [string map {. _ \\ {} [ {} ] {}} [$gate getName]]
+    set stages [expr {[dict exists $branch_delay $unit] ? [dict get $branch_delay $unit] : 0}]
+    set xs {}
+    foreach load $gated_loads {
+        lappend xs [lindex [$load getAvgXY] 1]
+    }
+    set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::clock_dbu)}]
+
+    if {$spread > $core_width / 2} {
+        $gate setLocation [expr {round($gate_x * $::clock_dbu)}] [expr {round($gate_y * $::clock_dbu)}]
+        $gate setPlacementStatus PLACED
+        set net [clock_split $gated_net $gated_loads ${name}_drive [expr {$gate_x + 6.0}] $gate_y]
+        set net [clock_delay $net $name $stages [expr {$gate_x + 6.0}] [expr {$gate_y - 8.0}]]
+        lappend leaf_nets [[clock_trunk $net $name [expr {$gate_x + 6.0}] $gate_y] getName]
+        set gate_x [expr {$gate_x + 20.0}]
+    } else {
+        set feed [clock_split $root_net [list $iterm] ${name}_feed [expr {$gate_x + 6.0}] $gate_y]
+        set feed [clock_delay $feed $name $stages [expr {$gate_x + 6.0}] [expr {$gate_y - 8.0}]]
+        clock_trunk $feed $name [expr {$gate_x + 6.0}] $gate_y
+        lassign [$gate getLocation] location_x location_y
+        set net [clock_split $gated_net $gated_loads ${name}_drive \
+            [expr {$location_x / double($::clock_dbu) + 6.0}] [expr {$location_y / double($::clock_dbu)}]]
+        lappend leaf_nets [$net getName]
+        set gate_x [expr {$gate_x + 20.0}]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Table register gates
+# ------------------------------------------------------------------------------
+
+set table_net [clock_split $root_net $table_gates clock_tables [expr {$root_x - 60.0}] [expr {$root_y - 24.0}]]
+set table_net [clock_delay $table_net clock_tables [dict get $branch_delay tables] \
+    [expr {$root_x - 66.0}] [expr {$root_y - 24.0}]]
+lappend leaf_nets [$table_net getName]
+foreach iterm $table_gates {
+    lappend leaf_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# A buffer at each SRAM clock pin, so that no long leaf wire sets its slew
+foreach iterm [clock_loads $root_net] {
+    set macro [$iterm getInst]
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [$macro getBBox]
+    set side [expr {$pin_y > ([$box yMin] + [$box yMax]) / 2 ? 8.0 : -8.0}]
+    clock_split $root_net [list $iterm] [$macro getName]_clock \
+        [expr {$pin_x / double($::clock_dbu)}] [expr {$pin_y / double($::clock_dbu) + $side}]
+}
+
+# ------------------------------------------------------------------------------
+# Ungated registers and SRAMs
+# ------------------------------------------------------------------------------
+
+# The ungated registers are sparse, and one tree over all of them strings its
+# leaves across the die. Each third of the die gets its own trunk and tree.
+set regions {west middle east}
+foreach region $regions {
+    set region_loads($region) {}
+}
+foreach iterm [clock_loads $root_net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [$inst getName] eq "clock_tables"
+        || [string match *_feed [$inst getName]]} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set column [expr {min(2, int(3.0 * $pin_x / $::clock_dbu / $core_width))}]
+    lappend region_loads([lindex $regions $column]) $iterm
+}
+
+set start_x [expr {$root_x + 20.0}]
+set start_y [expr {$root_y - 16.0}]
+foreach region $regions {
+    set net [clock_split $root_net $region_loads($region) clock_$region $start_x $start_y]
+    set net [clock_delay $net clock_$region [dict get $branch_delay $region] $start_x [expr {$start_y - 8.0}]]
+    lappend leaf_nets [[clock_trunk $net clock_$region $start_x $start_y] getName]
+    set start_x [expr {$start_x + 20.0}]
+}
+
+# ------------------------------------------------------------------------------
+# hclk tree
+# ------------------------------------------------------------------------------
+
+# hclk's registers lie in one strip under its pin, where the tree builder at
+# the core_clk buffer distance gives its root 16 loads. Groups of eight along
+# the strip are buffered level by level instead.
+set hclk_net [[$::clock_block findBTerm hclk] getNet]
+set level 0
+while {[llength [clock_loads $hclk_net]] > 8} {
+    set loads {}
+    foreach iterm [clock_loads $hclk_net] {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $iterm]
+    }
+    set loads [lsort -real -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set group {}
+        foreach entry [lrange $loads $first [expr {$first + 7}]] {
+            lappend group [lindex $entry 1]
+        }
+        lassign [clock_centre $group] x y
+        clock_split $hclk_net $group hclk_${level}_[expr {$first / 8}] $x $y
+    }
+    incr level
+}
+
+# ------------------------------------------------------------------------------
+# core_clk leaf trees, built by the flow's clock stage
+# ------------------------------------------------------------------------------
+
+set ::env(CTS_ARGS) [list -clk_nets [join $leaf_nets] -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::clock_step]
