@@ -331,10 +331,16 @@ symbols ``s_i = p[mw][b[mw][i]]`` (i = 22 to 25, unrotated)::
     F_a[j]  = (sum over l = j..4 of  g_a[l] * s_(26 + j - 1 - l)) >>> 6    j = 1..4
     Fw[j]   = (sum over a of  conj(u_a[0]) * F_a[j]) >>> 10
 
-Both halves run forward. One symbol takes three cycles: cycle 1 steers the
-winners' feedback terms, subtracts them and slices; cycle 2 forms the sixteen
-branch metrics; cycle 3 adds, compares and selects and forms the next
-symbol's feedback terms.
+Both halves run forward. One symbol takes three cycles, and the loop runs
+one symbol behind the sample front end, so that each new state keeps the
+next sample less its second feedback tap. Cycle 1 selects each new state's
+predecessor from the pair compares, subtracts the first feedback tap from
+that predecessor's partial sum and adds the metric. Cycle 2 slices and forms
+the residual energies and the slicer distances of the sixteen branches as
+carry-save rows, and the partial sums of the next symbol. Cycle 3 adds and
+clamps the branch metrics, forms the pair spreads that decide the winners,
+and forms the third feedback tap. The first step of a half opens the
+partial sums in a step of its own.
 
 6.7 Survivor words
 ------------------
@@ -566,7 +572,8 @@ Output      116 words, one per cycle                                     116 plu
 ==========  ===========================================================  ===========================
 
 The 122 trellis steps take 366 cycles, which leaves 134 cycles of the
-trellis budget for setup and the first sample reads. The traceback reads
+trellis budget for setup, the opening steps and the first sample reads. A
+burst takes 487 trellis cycles (run r08). The traceback reads
 both survivor words of every step in descending address order, so no read
 address waits for the predecessor that the previous read returns. Its
 budget covers the 244 reads and the read latency, and the reorder writes

@@ -114,9 +114,10 @@ export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN = 0.3
 
 # Setup repair after the tree works on the worst tenth of the failing
-# endpoints only. The trellis loop misses by more than sizing can recover, so
-# a repair of every endpoint would only lengthen the run.
+# endpoints only, and is off while the trellis loop misses by more than
+# sizing can recover (flow/post_cts.tcl)
 export TNS_END_PERCENT = 10
+export WEQ_SETUP_REPAIR = 0
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -8,6 +8,14 @@ set ::clock_tree_built 1
 source $::env(WEQ_SDC)
 
 estimate_parasitics -placement
-repair_timing_helper
+
+# Setup repair is left out while the trellis loop is open: on run r07 it
+# took the worst slack from -3.867 to -2.679 ns in its first 540 iterations
+# and then held there for over 300 more, past its iteration limit. Hold is
+# repaired in full.
+if {$::env(WEQ_SETUP_REPAIR)} {
+    repair_timing_helper -setup
+}
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

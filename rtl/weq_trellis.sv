@@ -291,50 +291,79 @@ module weq_trellis (
   );
 
   // --------------------------------------------------------------------------
-  // Step sequence: phase 1 starts with each symbol, and one extra step
-  // after the last one forms its records
+  // Step sequence
   // --------------------------------------------------------------------------
+
+  // The loop runs one symbol behind the front, so that each step can form
+  // the partial sums of the next symbol. Symbol 0 only opens the partial
+  // sums, step i starts with symbol i + 1, and the last step and the record
+  // step after it start without a symbol.
 
   logic       phase_1;
   logic       phase_2;
   logic       phase_3;
   logic       tail;
+  logic       first_symbol;
+  logic       prestep_2;
+  logic       prestep_3;
+  logic       term_phase_2;
+  logic       term_phase_3;
+  logic       half_start;
+  logic       start_right;
   logic [6:0] step;
   logic       first_step;
   logic       second_step;
   logic       right_half;
+  logic       last_left;
   logic       record_ready;
 
-  assign phase_1 = symbol_valid || tail;
+  assign phase_1      = (symbol_valid && !first_symbol) || tail;
+  assign term_phase_2 = phase_2 || prestep_2;
+  assign term_phase_3 = phase_3 || prestep_3;
+  assign half_start   = prestep_2 || (phase_2 && last_left);
+  assign start_right  = !prestep_2;
 
   // the step flags are registered with the step, because they select the
-  // feedback source of every state in phase 1
+  // feedback source of every state
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_2      <= 1'b0;
       phase_3      <= 1'b0;
       tail         <= 1'b0;
+      first_symbol <= 1'b1;
+      prestep_2    <= 1'b0;
+      prestep_3    <= 1'b0;
       step         <= '0;
       first_step   <= 1'b1;
       second_step  <= 1'b0;
       right_half   <= 1'b0;
+      last_left    <= 1'b0;
       record_ready <= 1'b0;
     end else begin
       phase_2      <= phase_1;
       phase_3      <= phase_2;
-      tail         <= phase_3 && (step == 7'(STEPS - 1));
+      tail         <= phase_3 && ((step == 7'(STEPS - 2)) || (step == 7'(STEPS - 1)));
+      prestep_2    <= symbol_valid && first_symbol;
+      prestep_3    <= prestep_2;
       record_ready <= phase_2 && (step != 7'd0);
+      if (state == SETUP) begin
+        first_symbol <= 1'b1;
+      end else if (symbol_valid) begin
+        first_symbol <= 1'b0;
+      end
       if (state == SETUP) begin
         step        <= '0;
         first_step  <= 1'b1;
         second_step <= 1'b0;
         right_half  <= 1'b0;
-      end else if (phase_3 || tail) begin
+        last_left   <= 1'b0;
+      end else if (phase_3) begin
         step        <= step + 7'd1;
         first_step  <= (step == 7'(LEFT_STEPS - 1));
         second_step <= (step == 7'd0) || (step == 7'(LEFT_STEPS));
         right_half  <= (step >= 7'(LEFT_STEPS - 1));
+        last_left   <= (step == 7'(LEFT_STEPS - 2));
       end
     end
   end
@@ -346,37 +375,41 @@ module weq_trellis (
   logic [15:0] record [4];
 
   weq_trellis_acs u_acs (
-    .clk         (gclk),
-    .rst_n       (rst_n),
-    .phase_1     (phase_1),
-    .phase_2     (phase_2),
-    .phase_3     (phase_3),
-    .first_step  (first_step),
-    .second_step (second_step),
-    .right_half  (right_half),
-    .modulation  (modulation),
-    .derotated_i (derotated_i),
-    .derotated_q (derotated_q),
-    .combined_i  (combined_i),
-    .combined_q  (combined_q),
-    .u_i         (u_i),
-    .u_q         (u_q),
-    .v_i         (v_i),
-    .v_q         (v_q),
-    .q_i         (q_i),
-    .q_q         (q_q),
-    .qv_i        (qv_i),
-    .qv_q        (qv_q),
-    .gain        (gain),
-    .init_i      (init_i),
-    .init_q      (init_q),
-    .init_comb_i (init_comb_i),
-    .init_comb_q (init_comb_q),
-    .triple_i    (triple_i),
-    .triple_q    (triple_q),
-    .quintuple_i (quintuple_i),
-    .quintuple_q (quintuple_q),
-    .record      (record)
+    .clk          (gclk),
+    .rst_n        (rst_n),
+    .phase_1      (phase_1),
+    .phase_2      (phase_2),
+    .phase_3      (phase_3),
+    .term_phase_2 (term_phase_2),
+    .term_phase_3 (term_phase_3),
+    .first_step   (first_step),
+    .second_step  (second_step),
+    .right_half   (right_half),
+    .half_start   (half_start),
+    .start_right  (start_right),
+    .modulation   (modulation),
+    .derotated_i  (derotated_i),
+    .derotated_q  (derotated_q),
+    .combined_i   (combined_i),
+    .combined_q   (combined_q),
+    .u_i          (u_i),
+    .u_q          (u_q),
+    .v_i          (v_i),
+    .v_q          (v_q),
+    .q_i          (q_i),
+    .q_q          (q_q),
+    .qv_i         (qv_i),
+    .qv_q         (qv_q),
+    .gain         (gain),
+    .init_i       (init_i),
+    .init_q       (init_q),
+    .init_comb_i  (init_comb_i),
+    .init_comb_q  (init_comb_q),
+    .triple_i     (triple_i),
+    .triple_q     (triple_q),
+    .quintuple_i  (quintuple_i),
+    .quintuple_q  (quintuple_q),
+    .record       (record)
   );
 
   // --------------------------------------------------------------------------

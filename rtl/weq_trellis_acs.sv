@@ -8,9 +8,13 @@ module weq_trellis_acs (
   input  logic               phase_1,
   input  logic               phase_2,
   input  logic               phase_3,
+  input  logic               term_phase_2,
+  input  logic               term_phase_3,
   input  logic               first_step,
   input  logic               second_step,
   input  logic               right_half,
+  input  logic               half_start,
+  input  logic               start_right,
   input  logic [1:0]         modulation,
   input  logic signed [12:0] derotated_i [2],
   input  logic signed [12:0] derotated_q [2],
@@ -36,14 +40,14 @@ module weq_trellis_acs (
   output logic [15:0]        record [4]
 );
 
-  // Phase 1 steers each state's predecessor terms and subtracts them, forms
-  // 181 * w for the 8PSK diagonals, adds the metric of the previous step,
-  // updates tap 2 of the feedback and reduces the compare spreads of the
-  // previous step to record fields. Phase 2 forms the residual energy Z and
-  // the distances of all sixteen branches, the metric differences and the
-  // records of the previous step, and updates tap 3. Phase 3 clamps the
-  // branch metrics, compares and selects, keeps the compare spreads and
-  // updates tap 4. Wide sums use carry-save terms and prefix adders.
+  // The samples at the ports belong to the symbol after the one in the
+  // loop. Phase 1 selects each new state's predecessor from the pair
+  // compares, subtracts tap 1 of the feedback from that predecessor's
+  // partial sum, forms 181 * w for the 8PSK diagonals and adds the metric.
+  // Phase 2 forms the residual energy and the slicer distances, left as
+  // two carry-save rows per branch, and the partial sums of the next symbol
+  // (next sample less feedback tap 2). Phase 3 completes the branch metrics,
+  // clamps them and compares every pair, and forms feedback tap 3.
   //
   // Every datapath register in this file is written by the step sequence
   // before it is read, so only the rotation counter has a reset.
@@ -151,16 +155,6 @@ module weq_trellis_acs (
     unit_term = {negative ? ~((a == 4'sd0) ? 32'd0 : x) : ((a == 4'sd0) ? 32'd0 : x), negative};
   endfunction
 
-  function automatic logic signed [13:0] saturate_14(input logic signed [19:0] x);
-    if (x > 20'sd8191) begin
-      saturate_14 = 14'sd8191;
-    end else if (x < -20'sd8192) begin
-      saturate_14 = -14'sd8192;
-    end else begin
-      saturate_14 = x[13:0];
-    end
-  endfunction
-
   // pair p compares states PAIR_LOW[p] < PAIR_HIGH[p]
   localparam logic [11:0] PAIR_LOW  = {2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
   localparam logic [11:0] PAIR_HIGH = {2'd3, 2'd3, 2'd2, 2'd3, 2'd2, 2'd1};
@@ -200,6 +194,56 @@ module weq_trellis_acs (
 
   function automatic logic branch_exists(input logic [1:0] mode, input int s, input int t);
     branch_exists = (mode != 2'd0) || ((t >> 1) == (s & 1));
+  endfunction
+
+  // sum of four words and three carries through two carry-save levels
+  function automatic logic [31:0] four_sum(
+    input logic [31:0] w0,
+    input logic [31:0] w1,
+    input logic [31:0] w2,
+    input logic [31:0] w3,
+    input logic        c0,
+    input logic        c1,
+    input logic        c2
+  );
+    logic [63:0] first;
+    logic [63:0] second;
+    first    = carry_save(w0, w1, w2);
+    second   = carry_save(first[63:32], first[31:0] | 32'(c0), w3);
+    four_sum = prefix_add(second[63:32], second[31:0] | 32'(c1), c2);
+  endfunction
+
+  // The sums below are split, and the upper part is formed for both carries
+  // from the lower part, because ABC maps a wide sum into a long chain.
+
+  // s + c + carry_in modulo 2^22, split at bit 11
+  function automatic logic [21:0] split_sum(
+    input logic [31:0] s,
+    input logic [31:0] c,
+    input logic        carry_in
+  );
+    logic [11:0] low;
+    logic [10:0] high_0;
+    logic [10:0] high_1;
+    low       = 12'(s[10:0]) + 12'(c[10:0]) + 12'(carry_in);
+    high_0    = 11'(s >> 11) + 11'(c >> 11);
+    high_1    = 11'(s >> 11) + 11'(c >> 11) + 11'd1;
+    split_sum = {low[11] ? high_1 : high_0, low[10:0]};
+  endfunction
+
+  // bits 29:8 of s + c + carry_in, split at bit 16
+  function automatic logic [21:0] split_sum_shifted(
+    input logic [31:0] s,
+    input logic [31:0] c,
+    input logic        carry_in
+  );
+    logic [8:0]  low;
+    logic [13:0] high_0;
+    logic [13:0] high_1;
+    low               = 9'((17'(s[15:0]) + 17'(c[15:0]) + 17'(carry_in)) >> 8);
+    high_0            = 14'(s >> 16) + 14'(c >> 16);
+    high_1            = 14'(s >> 16) + 14'(c >> 16) + 14'd1;
+    split_sum_shifted = {low[8] ? high_1 : high_0, low[7:0]};
   endfunction
 
   // --------------------------------------------------------------------------
@@ -242,9 +286,22 @@ module weq_trellis_acs (
   // State registers
   // --------------------------------------------------------------------------
 
-  // feedback of taps 2 to 4 per state and domain
-  logic signed [21:0] feedback_i [4][3][3];
-  logic signed [21:0] feedback_q [4][3][3];
+  // next sample less feedback tap 2, per state and domain
+  logic signed [23:0] partial_i [4][3];
+  logic signed [23:0] partial_q [4][3];
+  // 181 * combined partial sum + 128
+  logic [31:0]        scaled_base_i [4];
+  logic [31:0]        scaled_base_q [4];
+  // feedback tap 3, held one carry short
+  logic signed [21:0] feedback_i [4][3];
+  logic signed [21:0] feedback_q [4][3];
+  logic               feedback_carry_i [4][3];
+  logic               feedback_carry_q [4][3];
+  // points of the last two symbols on each survivor
+  logic               history_diagonal [4][2];
+  logic signed [3:0]  history_i [4][2];
+  logic signed [3:0]  history_q [4][2];
+
   logic [23:0]        metric [4];
   logic [1:0]         winner [4];
 
@@ -255,238 +312,132 @@ module weq_trellis_acs (
   logic [2:0]         decision_index [4][4];
   logic [4:0]         decision_margin [4][4];
 
-  // point of the surviving branch into each state
-  logic               last_diagonal [4];
-  logic signed [3:0]  last_i [4];
-  logic signed [3:0]  last_q [4];
-
-  logic signed [13:0] residual_i [4][2];
-  logic signed [13:0] residual_q [4][2];
+  // sample less feedback per antenna, saturated in phase 2
+  logic signed [18:0] residual_i [4][2];
+  logic signed [18:0] residual_q [4][2];
   logic signed [21:0] error_i [4];
+  logic signed [21:0] error_q [4];
   logic signed [21:0] scaled_i [4];
   logic signed [21:0] scaled_q [4];
-  logic signed [21:0] error_q [4];
-  logic [18:0]        energy [4];
-  logic signed [26:0] distance [4][4];
+  // branch metric before the clamp, as two carry-save rows
+  logic [27:0]        raw_sum [4][4];
+  logic [27:0]        raw_carry [4][4];
   // metric differences M_hi - M_lo for the six pairs lo < hi
   logic [23:0]        difference [6];
   logic [19:0]        branch [4][4];
 
-  // --------------------------------------------------------------------------
-  // Initial feedback of a half
-  // --------------------------------------------------------------------------
-
-  logic signed [21:0] start_i [3][4];
-  logic signed [21:0] start_q [3][4];
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      for (int a = 0; a < 2; a++) begin
-        start_i[a][j] = right_half ? 22'(init_i[a][j]) : 22'sd0;
-        start_q[a][j] = right_half ? 22'(init_q[a][j]) : 22'sd0;
-      end
-      start_i[2][j] = right_half ? init_comb_i[j] : 22'sd0;
-      start_q[2][j] = right_half ? init_comb_q[j] : 22'sd0;
-    end
-  end
+  // predecessor of each new state, decoded from the pair compares below
+  logic [1:0] selected [4];
+  logic [3:0] selected_onehot [4];
+  logic [3:0] compared_onehot [4];
 
   // --------------------------------------------------------------------------
-  // Feedback update of tap j + 1: F_t[j + 1] = F_p[j + 2] + u[j + 1] * A
+  // Phase 1: feedback tap 1 subtracted from the predecessor's partial sum
   // --------------------------------------------------------------------------
 
   logic               steer_diagonal [4];
   logic signed [3:0]  steer_i [4];
   logic signed [3:0]  steer_q [4];
-  logic signed [21:0] update_i [4][3];
-  logic signed [21:0] update_q [4][3];
+  logic signed [18:0] next_residual_i [4][2];
+  logic signed [18:0] next_residual_q [4][2];
+  logic signed [21:0] next_error_i [4];
+  logic signed [21:0] next_error_q [4];
+  logic [23:0]        next_metric [4];
+  logic               next_history_diagonal [4];
+  logic signed [3:0]  next_history_i [4];
+  logic signed [3:0]  next_history_q [4];
 
   always_comb begin
-    int                 j;
-    logic [1:0]         p;
-    logic               diagonal;
-    logic signed [3:0]  a_i;
-    logic signed [3:0]  a_q;
-    logic signed [21:0] base_i;
-    logic signed [21:0] base_q;
+    logic signed [23:0] base_i;
+    logic signed [23:0] base_q;
     logic signed [21:0] x_i;
     logic signed [21:0] x_q;
     logic [45:0]        real_terms;
     logic [45:0]        imag_terms;
     logic [63:0]        real_save;
     logic [63:0]        imag_save;
+    logic [23:0]        metric_base;
+    logic [19:0]        metric_branch;
 
     for (int t = 0; t < 4; t++) begin
-      p = winner[t];
+      steer_diagonal[t]        = 1'b0;
+      steer_i[t]               = 4'sd0;
+      steer_q[t]               = 4'sd0;
+      next_history_diagonal[t] = 1'b0;
+      next_history_i[t]        = 4'sd0;
+      next_history_q[t]        = 4'sd0;
+      next_metric[t]           = '0;
+      for (int s = 0; s < 4; s++) begin
+        if (selected_onehot[t][s]) begin
+          steer_diagonal[t]        = steer_diagonal[t] | decision_diagonal[s][t];
+          steer_i[t]               = steer_i[t] | decision_i[s][t];
+          steer_q[t]               = steer_q[t] | decision_q[s][t];
+          next_history_diagonal[t] = next_history_diagonal[t] | history_diagonal[s][0];
+          next_history_i[t]        = next_history_i[t] | history_i[s][0];
+          next_history_q[t]        = next_history_q[t] | history_q[s][0];
+        end
+      end
       if (first_step) begin
         steer_diagonal[t] = 1'b0;
         steer_i[t]        = 4'sd0;
         steer_q[t]        = 4'sd0;
-      end else begin
-        steer_diagonal[t] = decision_diagonal[p][t];
-        steer_i[t]        = decision_i[p][t];
-        steer_q[t]        = decision_q[p][t];
-      end
-
-      // tap 2 in phase 1, tap 3 in phase 2, tap 4 in phase 3
-      if (phase_1) begin
-        j        = 1;
-        diagonal = steer_diagonal[t];
-        a_i      = steer_i[t];
-        a_q      = steer_q[t];
-      end else begin
-        j        = phase_2 ? 2 : 3;
-        diagonal = last_diagonal[t];
-        a_i      = last_i[t];
-        a_q      = last_q[t];
       end
 
       for (int d = 0; d < 3; d++) begin
-        if (first_step) begin
-          base_i = (j == 3) ? 22'sd0 : start_i[d][j];
-          base_q = (j == 3) ? 22'sd0 : start_q[d][j];
-        end else begin
-          base_i = (j == 3) ? 22'sd0 : feedback_i[p][d][j];
-          base_q = (j == 3) ? 22'sd0 : feedback_q[p][d][j];
+        base_i = '0;
+        base_q = '0;
+        for (int s = 0; s < 4; s++) begin
+          if (selected_onehot[t][s]) begin
+            base_i = base_i | partial_i[s][d];
+            base_q = base_q | partial_q[s][d];
+          end
         end
-        x_i        = diagonal ? tap_scaled_i[d][j] : tap_i[d][j];
-        x_q        = diagonal ? tap_scaled_q[d][j] : tap_q[d][j];
-        real_terms = product_part(x_i, triple_i[d][j], quintuple_i[d][j], a_i,
-                                  x_q, triple_q[d][j], quintuple_q[d][j], a_q, 1'b1, 1'b0);
-        imag_terms = product_part(x_i, triple_i[d][j], quintuple_i[d][j], a_q,
-                                  x_q, triple_q[d][j], quintuple_q[d][j], a_i, 1'b0, 1'b0);
-        real_save = carry_save(32'(base_i), 32'(signed'(real_terms[45:24])),
-                               32'(signed'(real_terms[23:2])));
-        imag_save = carry_save(32'(base_q), 32'(signed'(imag_terms[45:24])),
-                               32'(signed'(imag_terms[23:2])));
-        if (first_step && j == 3) begin
-          update_i[t][d] = start_i[d][3];
-          update_q[t][d] = start_q[d][3];
-        end else begin
-          update_i[t][d] = 22'(prefix_add(real_save[63:32], real_save[31:0] | 32'(real_terms[1]),
-                                          real_terms[0]));
-          update_q[t][d] = 22'(prefix_add(imag_save[63:32], imag_save[31:0] | 32'(imag_terms[1]),
-                                          imag_terms[0]));
-        end
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Phase 1: tap 1 of the new states subtracted from the samples
-  // --------------------------------------------------------------------------
-
-  logic signed [13:0] next_residual_i [4][2];
-  logic signed [13:0] next_residual_q [4][2];
-  logic signed [21:0] next_error_i [4];
-  logic signed [21:0] next_error_q [4];
-  logic [23:0]        next_metric [4];
-
-  always_comb begin
-    logic [1:0]         p;
-    logic signed [21:0] base_i;
-    logic signed [21:0] base_q;
-    logic signed [21:0] x_i;
-    logic signed [21:0] x_q;
-    logic [45:0]        real_terms;
-    logic [45:0]        imag_terms;
-    logic [63:0]        real_first;
-    logic [63:0]        imag_first;
-    logic [63:0]        real_second;
-    logic [63:0]        imag_second;
-    logic [21:0]        real_sum;
-    logic [21:0]        imag_sum;
-
-    for (int t = 0; t < 4; t++) begin
-      p = winner[t];
-      for (int d = 0; d < 3; d++) begin
-        base_i     = first_step ? start_i[d][0] : feedback_i[p][d][0];
-        base_q     = first_step ? start_q[d][0] : feedback_q[p][d][0];
         x_i        = steer_diagonal[t] ? tap_scaled_i[d][0] : tap_i[d][0];
         x_q        = steer_diagonal[t] ? tap_scaled_q[d][0] : tap_q[d][0];
         real_terms = product_part(x_i, triple_i[d][0], quintuple_i[d][0], steer_i[t],
                                   x_q, triple_q[d][0], quintuple_q[d][0], steer_q[t], 1'b1, 1'b1);
         imag_terms = product_part(x_i, triple_i[d][0], quintuple_i[d][0], steer_q[t],
                                   x_q, triple_q[d][0], quintuple_q[d][0], steer_i[t], 1'b0, 1'b1);
-        // sample minus base plus both terms, the base negated as its
-        // inverse and a carry
+        real_save  = carry_save(32'(base_i), 32'(signed'(real_terms[45:24])), 32'(signed'(real_terms[23:2])));
+        imag_save  = carry_save(32'(base_q), 32'(signed'(imag_terms[45:24])), 32'(signed'(imag_terms[23:2])));
         if (d < 2) begin
-          real_first = carry_save(32'(derotated_i[d]), ~32'(base_i), 32'(signed'(real_terms[45:24])));
-          imag_first = carry_save(32'(derotated_q[d]), ~32'(base_q), 32'(signed'(imag_terms[45:24])));
+          next_residual_i[t][d] = 19'(split_sum(real_save[63:32], real_save[31:0] | 32'(real_terms[1]),
+                                                real_terms[0]));
+          next_residual_q[t][d] = 19'(split_sum(imag_save[63:32], imag_save[31:0] | 32'(imag_terms[1]),
+                                                imag_terms[0]));
         end else begin
-          real_first = carry_save(32'(combined_i), ~32'(base_i), 32'(signed'(real_terms[45:24])));
-          imag_first = carry_save(32'(combined_q), ~32'(base_q), 32'(signed'(imag_terms[45:24])));
-        end
-        real_second = carry_save(real_first[63:32], real_first[31:0] | 32'(real_terms[1]),
-                                 32'(signed'(real_terms[23:2])));
-        imag_second = carry_save(imag_first[63:32], imag_first[31:0] | 32'(imag_terms[1]),
-                                 32'(signed'(imag_terms[23:2])));
-        real_sum    = 22'(prefix_add(real_second[63:32], real_second[31:0] | 32'(real_terms[0]), 1'b1));
-        imag_sum    = 22'(prefix_add(imag_second[63:32], imag_second[31:0] | 32'(imag_terms[0]), 1'b1));
-        if (d < 2) begin
-          next_residual_i[t][d] = saturate_14(20'(real_sum));
-          next_residual_q[t][d] = saturate_14(20'(imag_sum));
-        end else begin
-          next_error_i[t] = real_sum;
-          next_error_q[t] = imag_sum;
+          next_error_i[t] = split_sum(real_save[63:32], real_save[31:0] | 32'(real_terms[1]), real_terms[0]);
+          next_error_q[t] = split_sum(imag_save[63:32], imag_save[31:0] | 32'(imag_terms[1]), imag_terms[0]);
         end
       end
 
       // metric of the state entering this step
-      next_metric[t] = 24'(prefix_add(32'(second_step ? 24'd0 : metric[p]), 32'(branch[p][t]), 1'b0));
+      metric_base   = '0;
+      metric_branch = '0;
+      for (int s = 0; s < 4; s++) begin
+        if (compared_onehot[t][s]) begin
+          metric_base   = metric_base | metric[s];
+          metric_branch = metric_branch | branch[s][t];
+        end
+      end
+      next_metric[t] = 24'(prefix_add(32'(second_step ? 24'd0 : metric_base), 32'(metric_branch), 1'b0));
     end
   end
 
   // --------------------------------------------------------------------------
-  // Phase 1: 181 * w for the 8PSK diagonals, as 181*W - 181*Fw[1] with
-  // 181*Fw[1] from 181*Fw[2] of the predecessor. The rounding of mulc is
-  // applied once to the exact sum, so the result equals mulc(w, K_8PSK).
+  // Phase 1: 181 * w for the 8PSK diagonals, as 181 * (partial sum) + 128
+  // less 181 * Q[1] * A, with the rounding of mulc applied once to the exact
+  // sum, so the result equals mulc(w, K_8PSK)
   // --------------------------------------------------------------------------
 
-  logic [31:0]        combined_scaled_i;
-  logic [31:0]        combined_scaled_q;
   logic [31:0]        cross_scaled_i;
   logic [31:0]        cross_scaled_q;
   logic [31:0]        cross_v_scaled_i;
   logic [31:0]        cross_v_scaled_q;
-  logic [31:0]        start_scaled_i;
-  logic [31:0]        start_scaled_q;
-  logic [31:0]        feedback_scaled_i [4];
-  logic [31:0]        feedback_scaled_q [4];
-
-  // W is held for a cycle before phase 1 reads it
-  always_ff @(posedge clk) begin
-    combined_scaled_i <= times_181(32'(combined_i), 32'd128);
-    combined_scaled_q <= times_181(32'(combined_q), 32'd128);
-  end
-
-  // The feedback of tap 2 is written in phase 1, so states 0 and 1 are
-  // scaled in phase 2 and states 2 and 3 in phase 3
-  logic signed [21:0] feedback_operand_i [2];
-  logic signed [21:0] feedback_operand_q [2];
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      feedback_operand_i[k] = phase_3 ? feedback_i[k + 2][2][0] : feedback_i[k][2][0];
-      feedback_operand_q[k] = phase_3 ? feedback_q[k + 2][2][0] : feedback_q[k][2][0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (phase_2) begin
-        feedback_scaled_i[k] <= times_181(32'(feedback_operand_i[k]), 32'd0);
-        feedback_scaled_q[k] <= times_181(32'(feedback_operand_q[k]), 32'd0);
-      end
-      if (phase_3) begin
-        feedback_scaled_i[k + 2] <= times_181(32'(feedback_operand_i[k]), 32'd0);
-        feedback_scaled_q[k + 2] <= times_181(32'(feedback_operand_q[k]), 32'd0);
-      end
-    end
-  end
 
   // The burst constants are static from the end of setup, so one product
   // serves them in rotation
-  logic [2:0]         constant_index;
+  logic [1:0]         constant_index;
   logic signed [21:0] constant_operand;
   logic [31:0]        constant_product;
 
@@ -494,18 +445,16 @@ module weq_trellis_acs (
     if (!rst_n) begin
       constant_index <= '0;
     end else begin
-      constant_index <= (constant_index == 3'd5) ? 3'd0 : constant_index + 3'd1;
+      constant_index <= constant_index + 2'd1;
     end
   end
 
   always_comb begin
     case (constant_index)
-      3'd0:    constant_operand = 22'(q_i[0]);
-      3'd1:    constant_operand = 22'(q_q[0]);
-      3'd2:    constant_operand = 22'(qv_i[0]);
-      3'd3:    constant_operand = 22'(qv_q[0]);
-      3'd4:    constant_operand = init_comb_i[0];
-      default: constant_operand = init_comb_q[0];
+      2'd0:    constant_operand = 22'(q_i[0]);
+      2'd1:    constant_operand = 22'(q_q[0]);
+      2'd2:    constant_operand = 22'(qv_i[0]);
+      default: constant_operand = 22'(qv_q[0]);
     endcase
   end
 
@@ -513,12 +462,10 @@ module weq_trellis_acs (
 
   always_ff @(posedge clk) begin
     case (constant_index)
-      3'd0:    cross_scaled_i   <= constant_product;
-      3'd1:    cross_scaled_q   <= constant_product;
-      3'd2:    cross_v_scaled_i <= constant_product;
-      3'd3:    cross_v_scaled_q <= constant_product;
-      3'd4:    start_scaled_i   <= constant_product;
-      default: start_scaled_q   <= constant_product;
+      2'd0:    cross_scaled_i   <= constant_product;
+      2'd1:    cross_scaled_q   <= constant_product;
+      2'd2:    cross_v_scaled_i <= constant_product;
+      default: cross_v_scaled_q <= constant_product;
     endcase
   end
 
@@ -538,12 +485,13 @@ module weq_trellis_acs (
     logic [63:0] imag_save;
 
     for (int t = 0; t < 4; t++) begin
-      if (first_step) begin
-        base_i = right_half ? start_scaled_i : 32'd0;
-        base_q = right_half ? start_scaled_q : 32'd0;
-      end else begin
-        base_i = feedback_scaled_i[winner[t]];
-        base_q = feedback_scaled_q[winner[t]];
+      base_i = '0;
+      base_q = '0;
+      for (int s = 0; s < 4; s++) begin
+        if (selected_onehot[t][s]) begin
+          base_i = base_i | scaled_base_i[s];
+          base_q = base_q | scaled_base_q[s];
+        end
       end
       x_i = steer_diagonal[t] ? cross_v_scaled_i : cross_scaled_i;
       x_q = steer_diagonal[t] ? cross_v_scaled_q : cross_scaled_q;
@@ -554,29 +502,33 @@ module weq_trellis_acs (
       imag_first  = unit_term(x_i, steer_q[t], 1'b1);
       imag_second = unit_term(x_q, steer_i[t], 1'b1);
 
-      real_save = carry_save(combined_scaled_i, ~base_i, real_first[32:1]);
-      imag_save = carry_save(combined_scaled_q, ~base_q, imag_first[32:1]);
-      real_save = carry_save(real_save[63:32], real_save[31:0] | 32'(real_first[0]), real_second[32:1]);
-      imag_save = carry_save(imag_save[63:32], imag_save[31:0] | 32'(imag_first[0]), imag_second[32:1]);
-      next_scaled_i[t] = 22'(prefix_add(real_save[63:32], real_save[31:0] | 32'(real_second[0]), 1'b1) >> 8);
-      next_scaled_q[t] = 22'(prefix_add(imag_save[63:32], imag_save[31:0] | 32'(imag_second[0]), 1'b1) >> 8);
+      real_save = carry_save(base_i, real_first[32:1], real_second[32:1]);
+      imag_save = carry_save(base_q, imag_first[32:1], imag_second[32:1]);
+      next_scaled_i[t] = split_sum_shifted(real_save[63:32], real_save[31:0] | 32'(real_first[0]),
+                                           real_second[0]);
+      next_scaled_q[t] = split_sum_shifted(imag_save[63:32], imag_save[31:0] | 32'(imag_first[0]),
+                                           imag_second[0]);
     end
   end
 
   // --------------------------------------------------------------------------
-  // Phase 2: residual energy, distances, metric differences
+  // Phase 2: residual energy and slicer distances, as carry-save rows
   // --------------------------------------------------------------------------
 
-  logic [18:0]        next_energy [4];
-
-  // Squares by carry-save rows, each cross product taken once and doubled.
-  // A negative part x is squared as c^2 + 2c + 1 with c = ~x, so no
-  // negation adder is needed.
+  // Each part is saturated to 14 bits, then squared by carry-save rows,
+  // each cross product taken once and doubled. A negative part x is
+  // squared as c^2 + 2c + 1 with c = ~x, so no negation adder is needed.
+  // Every row is positive and the total is at most 2^28, so the two final
+  // rows add to the exact sum.
   // rows left after each level of 3:2 compression, six bits a level
   localparam logic [59:0] ROW_COUNTS = {6'd2, 6'd3, 6'd4, 6'd6, 6'd8, 6'd12, 6'd18, 6'd27, 6'd40, 6'd60};
 
+  logic [19:0] energy_first [4];
+  logic [19:0] energy_second [4];
+  logic        energy_carry [4];
+
   always_comb begin
-    logic signed [13:0] part;
+    logic signed [18:0] part;
     logic        [13:0] folded;
     logic               negative;
     logic        [29:0] rows [60];
@@ -588,8 +540,12 @@ module weq_trellis_acs (
     for (int s = 0; s < 4; s++) begin
       for (int r = 0; r < 4; r++) begin
         part     = r[0] ? residual_q[s][r >> 1] : residual_i[s][r >> 1];
-        negative = part[13];
-        folded   = negative ? ~part : part;
+        negative = part[18];
+        if ((part[18:13] != 6'b000000) && (part[18:13] != 6'b111111)) begin
+          folded = 14'h1FFF;
+        end else begin
+          folded = negative ? ~part[13:0] : part[13:0];
+        end
         for (int i = 0; i < 14; i++) begin
           rows[15 * r + i]        = '0;
           rows[15 * r + i][2 * i] = folded[i];
@@ -617,7 +573,10 @@ module weq_trellis_acs (
         end
       end
 
-      next_energy[s] = 19'(prefix_add(32'(rows[0]), 32'(rows[1]), 1'b0) >> 10);
+      // Z = (first + second) >> 10 as the upper rows and the carry out of bit 9
+      energy_first[s]  = rows[0][29:10];
+      energy_second[s] = rows[1][29:10];
+      energy_carry[s]  = 1'((11'(rows[0][9:0]) + 11'(rows[1][9:0])) >> 10);
     end
   end
 
@@ -626,12 +585,22 @@ module weq_trellis_acs (
   logic [15:0]  slice_i [4];
   logic [15:0]  slice_q [4];
   logic [11:0]  slice_index [4];
-  logic [107:0] slice_distance [4];
+  logic [107:0] slice_level_i [4];
+  logic [107:0] slice_level_q [4];
   logic [19:0]  slice_margin [4];
+
+  // a copy of the modulation for each slicer, to keep its fanout local
+  logic [1:0] slice_modulation [4];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      slice_modulation[s] <= modulation;
+    end
+  end
 
   for (genvar s = 0; s < 4; s++) begin : g_state
     weq_trellis_slice u_slice (
-      .modulation   (modulation),
+      .modulation   (slice_modulation[s]),
       .sample_i     (error_i[s]),
       .sample_q     (error_q[s]),
       .scaled_i     (scaled_i[s]),
@@ -644,9 +613,49 @@ module weq_trellis_acs (
       .point_i      (slice_i[s]),
       .point_q      (slice_q[s]),
       .point_index  (slice_index[s]),
-      .distance     (slice_distance[s]),
+      .level_i      (slice_level_i[s]),
+      .level_q      (slice_level_q[s]),
       .margin_field (slice_margin[s])
     );
+  end
+
+  // Z + distance of every branch, reduced to two rows {sum, carry}
+  function automatic logic [55:0] raw_rows(
+    input logic [19:0] first_row,
+    input logic [19:0] second_row,
+    input logic        row_carry,
+    input logic [26:0] level_i,
+    input logic [26:0] level_q
+  );
+    logic [27:0] first;
+    logic [27:0] second;
+    logic [27:0] third;
+    logic [27:0] fourth;
+    logic [27:0] sum;
+    logic [27:0] carry;
+    first    = 28'(first_row);
+    second   = 28'(second_row);
+    third    = 28'(signed'(level_i));
+    fourth   = 28'(signed'(level_q));
+    sum      = first ^ second ^ third;
+    carry    = {(first[26:0] & second[26:0]) | (first[26:0] & third[26:0]) | (second[26:0] & third[26:0]),
+                row_carry};
+    raw_rows = {sum ^ carry ^ fourth,
+                (sum[26:0] & carry[26:0]) | (sum[26:0] & fourth[26:0]) | (carry[26:0] & fourth[26:0]), 1'b0};
+  endfunction
+
+  logic [27:0] next_raw_sum [4][4];
+  logic [27:0] next_raw_carry [4][4];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < 4; t++) begin
+        {next_raw_sum[s][t], next_raw_carry[s][t]} = raw_rows(energy_first[s], energy_second[s],
+                                                              energy_carry[s],
+                                                              slice_level_i[s][27 * t +: 27],
+                                                              slice_level_q[s][27 * t +: 27]);
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -713,60 +722,265 @@ module weq_trellis_acs (
   end
 
   // --------------------------------------------------------------------------
-  // Phase 3: clamp, add, compare and select
+  // Phase 1: predecessor of each new state, from the pair compares
   // --------------------------------------------------------------------------
 
-  logic [19:0] next_branch [4][4];
-  logic [1:0]  next_winner [4];
-  logic [23:0] pair_spread [4][6];
+  // existing branches, static within a burst
+  logic [3:0] branch_live [4];
 
-  always_comb begin
-    logic signed [27:0] raw;
-    logic [3:0]         wins;
-    logic               lower;
-    logic [63:0]        spread_save;
-
-    for (int s = 0; s < 4; s++) begin
-      for (int t = 0; t < 4; t++) begin
-        raw = 28'(prefix_add(32'(energy[s]), 32'(distance[s][t]), 1'b0));
-        if (raw < 0) begin
-          next_branch[s][t] = '0;
-        end else if (raw > 28'sd1048575) begin
-          next_branch[s][t] = 20'hFFFFF;
-        end else begin
-          next_branch[s][t] = raw[19:0];
-        end
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        branch_live[t][s] <= branch_exists(modulation, s, t);
       end
     end
+  end
 
-    // pair p holds cand_hi - cand_lo; s wins when it is below every
-    // earlier branch and not above any later one
+  // s wins when it is below every earlier branch and not above any later
+  // one, from the signs of the compare spreads. The metric spread stays far
+  // below 2^23, so the compares are transitive and exactly one branch wins.
+  // The first step of a half reads state 0, because its predecessors are
+  // all alike and the compares before the burst may be undefined; the
+  // winner kept for the records is the compared one.
+  always_comb begin
+    logic [3:0] wins;
+    logic       lower;
+
     for (int t = 0; t < 4; t++) begin
-      for (int p = 0; p < 6; p++) begin
-        spread_save       = carry_save(32'(difference[p]), 32'(next_branch[PAIR_HIGH[2 * p +: 2]][t]),
-                                       ~32'(next_branch[PAIR_LOW[2 * p +: 2]][t]));
-        pair_spread[t][p] = 24'(prefix_add(spread_save[63:32], spread_save[31:0], 1'b1));
-      end
       for (int s = 0; s < 4; s++) begin
-        wins[s] = branch_exists(modulation, s, t);
+        wins[s] = branch_live[t][s];
         for (int j = 0; j < 4; j++) begin
           lower = 1'b1;
-          if (j != s && branch_exists(modulation, j, t)) begin
+          if (j != s && branch_live[t][j]) begin
             if (j < s) begin
-              lower = pair_spread[t][pair_of(s, j)][23];
+              lower = spread_high[t][pair_of(s, j)][15];
             end else begin
-              lower = !pair_spread[t][pair_of(s, j)][23];
+              lower = !spread_high[t][pair_of(s, j)][15];
             end
           end
           wins[s] = wins[s] & lower;
         end
       end
 
-      next_winner[t] = 2'd0;
-      for (int s = 3; s >= 0; s--) begin
-        if (wins[s]) begin
-          next_winner[t] = 2'(s);
+      compared_onehot[t] = wins;
+      selected_onehot[t] = first_step ? 4'b0001 : wins;
+      selected[t]        = {wins[2] || wins[3], wins[1] || wins[3]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Phase 3: branch metrics, clamp and pair compares
+  // --------------------------------------------------------------------------
+
+  // clamp(s + c, 0, 2^20 - 1), split at bit 20, the clamp tests formed for
+  // both carries out of the lower part
+  function automatic logic [19:0] clamped_sum(input logic [27:0] s, input logic [27:0] c);
+    logic [20:0] low;
+    logic [7:0]  high_0;
+    logic [7:0]  high_1;
+    logic        negative;
+    logic        over;
+    low      = 21'(s[19:0]) + 21'(c[19:0]);
+    high_0   = s[27:20] + c[27:20];
+    high_1   = s[27:20] + c[27:20] + 8'd1;
+    negative = low[20] ? high_1[7] : high_0[7];
+    over     = low[20] ? (!high_1[7] && high_1 != 8'd0) : (!high_0[7] && high_0 != 8'd0);
+    if (negative) begin
+      clamped_sum = '0;
+    end else if (over) begin
+      clamped_sum = 20'hFFFFF;
+    end else begin
+      clamped_sum = low[19:0];
+    end
+  endfunction
+
+  // difference + high - low modulo 2^24. The branch metrics are below 2^20,
+  // so the lower 20 bits of the difference and the two metrics carry at
+  // most one into bit 20 either way, and the upper four bits are taken
+  // from the difference, its increment or its decrement.
+  function automatic logic [23:0] spread_sum(
+    input logic [23:0] pair_difference,
+    input logic [19:0] high,
+    input logic [19:0] low
+  );
+    logic [63:0] spread_save;
+    logic [21:0] lower;
+    logic [3:0]  upper;
+    spread_save = carry_save(32'(pair_difference[19:0]), 32'(high), ~32'(low));
+    lower       = 22'(prefix_add(spread_save[63:32], spread_save[31:0], 1'b1));
+    if (lower[21]) begin
+      upper = pair_difference[23:20] - 4'd1;
+    end else if (lower[20]) begin
+      upper = pair_difference[23:20] + 4'd1;
+    end else begin
+      upper = pair_difference[23:20];
+    end
+    spread_sum = {upper, lower[19:0]};
+  endfunction
+
+  logic [19:0] next_branch [4][4];
+  logic [23:0] pair_spread [4][6];
+
+  // pair p holds cand_hi - cand_lo; its sign is the compare
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < 4; t++) begin
+        next_branch[s][t] = clamped_sum(raw_sum[s][t], raw_carry[s][t]);
+      end
+    end
+
+    for (int t = 0; t < 4; t++) begin
+      for (int p = 0; p < 6; p++) begin
+        pair_spread[t][p] = spread_sum(difference[p], next_branch[PAIR_HIGH[2 * p +: 2]][t],
+                                       next_branch[PAIR_LOW[2 * p +: 2]][t]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Feedback terms of every new state t, with A the point into t and A' the
+  // point into its predecessor p: in phase 2 the next sample less
+  // F_t[2] = F_p[3] + u[2] * A, in phase 3 F_t[3] = u[4] * A' + u[3] * A
+  // --------------------------------------------------------------------------
+
+  // Tap 3 is kept one carry short, and the carry is held beside it, because
+  // the two products of phase 3 bring four carries and the sum takes three.
+  logic signed [21:0] fresh_i [3];
+  logic signed [21:0] fresh_q [3];
+  logic signed [23:0] next_term_i [4][3];
+  logic signed [23:0] next_term_q [4][3];
+  logic               next_carry_i [4][3];
+  logic               next_carry_q [4][3];
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      fresh_i[a] = start_right ? 22'(init_i[a][0]) : 22'sd0;
+      fresh_q[a] = start_right ? 22'(init_q[a][0]) : 22'sd0;
+    end
+    fresh_i[2] = start_right ? init_comb_i[0] : 22'sd0;
+    fresh_q[2] = start_right ? init_comb_q[0] : 22'sd0;
+  end
+
+  logic signed [21:0] start_i [3][4];
+  logic signed [21:0] start_q [3][4];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int a = 0; a < 2; a++) begin
+        start_i[a][j] = right_half ? 22'(init_i[a][j]) : 22'sd0;
+        start_q[a][j] = right_half ? 22'(init_q[a][j]) : 22'sd0;
+      end
+      start_i[2][j] = right_half ? init_comb_i[j] : 22'sd0;
+      start_q[2][j] = right_half ? init_comb_q[j] : 22'sd0;
+    end
+  end
+
+  for (genvar t = 0; t < 4; t++) begin : g_term
+    always_comb begin
+      logic [1:0]         j;
+      logic [1:0]         p;
+      logic signed [31:0] sample_i;
+      logic signed [31:0] sample_q;
+      logic signed [21:0] x_i;
+      logic signed [21:0] x_q;
+      logic [45:0]        near_real;
+      logic [45:0]        near_imag;
+      logic [45:0]        far_real;
+      logic [45:0]        far_imag;
+      logic [31:0]        word_i [4];
+      logic [31:0]        word_q [4];
+      logic [2:0]         carry_i;
+      logic [2:0]         carry_q;
+
+      p = winner[t];
+      j = term_phase_2 ? 2'd1 : 2'd2;
+      for (int d = 0; d < 3; d++) begin
+        if (d < 2) begin
+          sample_i = 32'(derotated_i[d]);
+          sample_q = 32'(derotated_q[d]);
+        end else begin
+          sample_i = 32'(combined_i);
+          sample_q = 32'(combined_q);
         end
+
+        // u[2] * A in phase 2, subtracted, and u[3] * A in phase 3
+        x_i       = history_diagonal[t][0] ? tap_scaled_i[d][j] : tap_i[d][j];
+        x_q       = history_diagonal[t][0] ? tap_scaled_q[d][j] : tap_q[d][j];
+        near_real = product_part(x_i, triple_i[d][j], quintuple_i[d][j], history_i[t][0],
+                                 x_q, triple_q[d][j], quintuple_q[d][j], history_q[t][0],
+                                 1'b1, term_phase_2);
+        near_imag = product_part(x_i, triple_i[d][j], quintuple_i[d][j], history_q[t][0],
+                                 x_q, triple_q[d][j], quintuple_q[d][j], history_i[t][0],
+                                 1'b0, term_phase_2);
+
+        // u[4] * A'
+        x_i      = history_diagonal[t][1] ? tap_scaled_i[d][3] : tap_i[d][3];
+        x_q      = history_diagonal[t][1] ? tap_scaled_q[d][3] : tap_q[d][3];
+        far_real = product_part(x_i, triple_i[d][3], quintuple_i[d][3], history_i[t][1],
+                                x_q, triple_q[d][3], quintuple_q[d][3], history_q[t][1], 1'b1, 1'b0);
+        far_imag = product_part(x_i, triple_i[d][3], quintuple_i[d][3], history_q[t][1],
+                                x_q, triple_q[d][3], quintuple_q[d][3], history_i[t][1], 1'b0, 1'b0);
+
+        word_i[2] = 32'(signed'(near_real[45:24]));
+        word_i[3] = 32'(signed'(near_real[23:2]));
+        word_q[2] = 32'(signed'(near_imag[45:24]));
+        word_q[3] = 32'(signed'(near_imag[23:2]));
+        carry_i   = {1'b0, near_real[0], near_real[1]};
+        carry_q   = {1'b0, near_imag[0], near_imag[1]};
+        next_carry_i[t][d] = 1'b0;
+        next_carry_q[t][d] = 1'b0;
+        if (term_phase_2) begin
+          word_i[0] = sample_i;
+          word_q[0] = sample_q;
+          if (half_start) begin
+            word_i[1] = ~32'(fresh_i[d]);
+            word_q[1] = ~32'(fresh_q[d]);
+            word_i[2] = '0;
+            word_i[3] = '0;
+            word_q[2] = '0;
+            word_q[3] = '0;
+            carry_i   = 3'b100;
+            carry_q   = 3'b100;
+          end else if (first_step) begin
+            word_i[1] = ~32'(start_i[d][1]);
+            word_q[1] = ~32'(start_q[d][1]);
+            carry_i[2] = 1'b1;
+            carry_q[2] = 1'b1;
+          end else begin
+            word_i[1] = ~32'(feedback_i[p][d]);
+            word_q[1] = ~32'(feedback_q[p][d]);
+            carry_i[2] = !feedback_carry_i[p][d];
+            carry_q[2] = !feedback_carry_q[p][d];
+          end
+        end else if (first_step || second_step) begin
+          word_i[0] = 32'(start_i[d][first_step ? 2 : 3]);
+          word_q[0] = 32'(start_q[d][first_step ? 2 : 3]);
+          word_i[1] = '0;
+          word_q[1] = '0;
+        end else begin
+          word_i[0]  = 32'(signed'(far_real[45:24]));
+          word_i[1]  = 32'(signed'(far_real[23:2]));
+          word_q[0]  = 32'(signed'(far_imag[45:24]));
+          word_q[1]  = 32'(signed'(far_imag[23:2]));
+          carry_i[2] = far_real[1];
+          carry_q[2] = far_imag[1];
+          next_carry_i[t][d] = far_real[0];
+          next_carry_q[t][d] = far_imag[0];
+        end
+        next_term_i[t][d] = 24'(four_sum(word_i[0], word_i[1], word_i[2], word_i[3],
+                                         carry_i[0], carry_i[1], carry_i[2]));
+        next_term_q[t][d] = 24'(four_sum(word_q[0], word_q[1], word_q[2], word_q[3],
+                                         carry_q[0], carry_q[1], carry_q[2]));
+      end
+    end
+  end
+
+  // compare spread fields of the previous step, for its records
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      for (int p = 0; p < 6; p++) begin
+        spread_above[t][p] = spread_field(spread_high[t][p]);
+        spread_below[t][p] = negative_spread_field(spread_high[t][p], spread_low_zero[t][p]);
       end
     end
   end
@@ -775,53 +989,40 @@ module weq_trellis_acs (
   // Registers
   // --------------------------------------------------------------------------
 
-  // antenna feedback fits 18 bits, so its upper bits repeat the sign and
-  // its stored copy and adders narrow to 18 bits
-  logic signed [21:0] stored_i [4][3];
-  logic signed [21:0] stored_q [4][3];
-
-  always_comb begin
+  // The results of phase 1 are read only in phase 2, so they are loaded
+  // every cycle, without an enable on the loop's longest paths.
+  always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
-      for (int d = 0; d < 3; d++) begin
-        if (d < 2) begin
-          stored_i[t][d] = 22'(signed'(update_i[t][d][17:0]));
-          stored_q[t][d] = 22'(signed'(update_q[t][d][17:0]));
-        end else begin
-          stored_i[t][d] = update_i[t][d];
-          stored_q[t][d] = update_q[t][d];
-        end
+      for (int a = 0; a < 2; a++) begin
+        residual_i[t][a] <= next_residual_i[t][a];
+        residual_q[t][a] <= next_residual_q[t][a];
       end
+      error_i[t]  <= next_error_i[t];
+      error_q[t]  <= next_error_q[t];
+      scaled_i[t] <= next_scaled_i[t];
+      scaled_q[t] <= next_scaled_q[t];
     end
   end
 
   always_ff @(posedge clk) begin
-    // compare spread fields of the previous step, for its records in phase 2
     if (phase_1) begin
       for (int t = 0; t < 4; t++) begin
-        for (int p = 0; p < 6; p++) begin
-          spread_above[t][p] <= spread_field(spread_high[t][p]);
-          spread_below[t][p] <= negative_spread_field(spread_high[t][p], spread_low_zero[t][p]);
-        end
-        for (int a = 0; a < 2; a++) begin
-          residual_i[t][a] <= next_residual_i[t][a];
-          residual_q[t][a] <= next_residual_q[t][a];
-        end
-        error_i[t]       <= next_error_i[t];
-        error_q[t]       <= next_error_q[t];
-        scaled_i[t]      <= next_scaled_i[t];
-        scaled_q[t]      <= next_scaled_q[t];
-        metric[t]        <= next_metric[t];
-        last_diagonal[t] <= steer_diagonal[t];
-        last_i[t]        <= steer_i[t];
-        last_q[t]        <= steer_q[t];
+        metric[t]              <= next_metric[t];
+        winner[t]              <= selected[t];
+        history_diagonal[t][0] <= steer_diagonal[t];
+        history_i[t][0]        <= steer_i[t];
+        history_q[t][0]        <= steer_q[t];
+        history_diagonal[t][1] <= next_history_diagonal[t] && !first_step;
+        history_i[t][1]        <= first_step ? 4'sd0 : next_history_i[t];
+        history_q[t][1]        <= first_step ? 4'sd0 : next_history_q[t];
       end
     end
 
     if (phase_2) begin
       for (int s = 0; s < 4; s++) begin
-        energy[s] <= next_energy[s];
         for (int t = 0; t < 4; t++) begin
-          distance[s][t]          <= slice_distance[s][27 * t +: 27];
+          raw_sum[s][t]           <= next_raw_sum[s][t];
+          raw_carry[s][t]         <= next_raw_carry[s][t];
           decision_diagonal[s][t] <= slice_diagonal[s][t];
           decision_i[s][t]        <= slice_i[s][4 * t +: 4];
           decision_q[s][t]        <= slice_q[s][4 * t +: 4];
@@ -837,7 +1038,6 @@ module weq_trellis_acs (
 
     if (phase_3) begin
       for (int t = 0; t < 4; t++) begin
-        winner[t] <= next_winner[t];
         for (int p = 0; p < 6; p++) begin
           spread_high[t][p]     <= pair_spread[t][p][23:8];
           spread_low_zero[t][p] <= (pair_spread[t][p][7:0] == 8'd0);
@@ -848,21 +1048,30 @@ module weq_trellis_acs (
       end
     end
 
+    // antenna terms fit 19 bits, so their stored copies narrow to 19 bits
     for (int t = 0; t < 4; t++) begin
-      for (int d = 0; d < 3; d++) begin
-        if (phase_1) begin
-          feedback_i[t][d][0] <= stored_i[t][d];
-          feedback_q[t][d][0] <= stored_q[t][d];
-        end
-        if (phase_2) begin
-          feedback_i[t][d][1] <= stored_i[t][d];
-          feedback_q[t][d][1] <= stored_q[t][d];
-        end
-        if (phase_3) begin
-          feedback_i[t][d][2] <= stored_i[t][d];
-          feedback_q[t][d][2] <= stored_q[t][d];
+      if (term_phase_2) begin
+        for (int d = 0; d < 3; d++) begin
+          partial_i[t][d] <= (d < 2) ? 24'(signed'(next_term_i[t][d][18:0])) : next_term_i[t][d];
+          partial_q[t][d] <= (d < 2) ? 24'(signed'(next_term_q[t][d][18:0])) : next_term_q[t][d];
         end
       end
+      if (term_phase_3) begin
+        for (int d = 0; d < 3; d++) begin
+          feedback_i[t][d]       <= (d < 2) ? 22'(signed'(next_term_i[t][d][18:0])) : next_term_i[t][d][21:0];
+          feedback_q[t][d]       <= (d < 2) ? 22'(signed'(next_term_q[t][d][18:0])) : next_term_q[t][d][21:0];
+          feedback_carry_i[t][d] <= next_carry_i[t][d];
+          feedback_carry_q[t][d] <= next_carry_q[t][d];
+        end
+      end
+    end
+  end
+
+  // the scaled partial sums follow the partial sums in the next cycle
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      scaled_base_i[t] <= times_181(32'(partial_i[t][2]), 32'd128);
+      scaled_base_q[t] <= times_181(32'(partial_q[t][2]), 32'd128);
     end
   end
 

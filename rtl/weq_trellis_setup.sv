@@ -564,12 +564,17 @@ module weq_trellis_setup (
           init_comb_q[index_3[1:0]] <= result_q;
         end
         default: begin
-          if (index_3[4]) begin
-            quintuple_i[index_3[3:2]][index_3[1:0]] <= result_i;
-            quintuple_q[index_3[3:2]][index_3[1:0]] <= result_q;
-          end else begin
-            triple_i[index_3[3:2]][index_3[1:0]] <= result_i;
-            triple_q[index_3[3:2]][index_3[1:0]] <= result_q;
+          // antenna multiples fit 17 bits
+          for (int d = 0; d < 3; d++) begin
+            if (index_3[3:2] == 2'(d)) begin
+              if (index_3[4]) begin
+                quintuple_i[d][index_3[1:0]] <= (d < 2) ? 22'(signed'(result_i[16:0])) : result_i;
+                quintuple_q[d][index_3[1:0]] <= (d < 2) ? 22'(signed'(result_q[16:0])) : result_q;
+              end else begin
+                triple_i[d][index_3[1:0]] <= (d < 2) ? 22'(signed'(result_i[16:0])) : result_i;
+                triple_q[d][index_3[1:0]] <= (d < 2) ? 22'(signed'(result_q[16:0])) : result_q;
+              end
+            end
           end
         end
       endcase

@@ -16,13 +16,17 @@ module weq_trellis_slice (
   output logic [15:0]        point_i,
   output logic [15:0]        point_q,
   output logic [11:0]        point_index,
-  output logic [107:0]       distance,
+  output logic [107:0]       level_i,
+  output logic [107:0]       level_q,
   output logic [19:0]        margin_field
 );
 
-  // distance is G*|A|^2 - 2*Re(conj(A) * w) of the chosen point of subset t
-  // at [t * 27 +: 27]. Axis decisions depend only on the axis parity, so
-  // they are formed once per parity and shared by two subsets.
+  // The distance G*|A|^2 - 2*Re(conj(A) * w) of the chosen point of subset
+  // t is the sum of level_i and level_q at [t * 27 +: 27], added with the
+  // residual energy in the loop. Axis decisions depend only on the axis
+  // parity, so they are formed once per parity and shared by two subsets.
+  // For 8PSK the outer levels of the I axis form the diagonal distances and
+  // the corner sums form the diagonal projections.
 
   // Kogge-Stone sum of two words and a carry, modulo 2^32. ABC maps a plain
   // + to a ripple carry, which the three-cycle loop cannot afford.
@@ -143,27 +147,48 @@ module weq_trellis_slice (
 
   logic [26:0] axis_distance [2][6];
 
+  logic psk;
+
+  assign psk = (modulation == 2'd1);
+
   always_comb begin
     logic [31:0] double;
     logic [31:0] quadruple;
     logic [31:0] octuple;
+    logic [31:0] double_i;
+    logic [31:0] double_q;
     logic [63:0] terms;
+
+    double_i = 32'(scaled_i) << 1;
+    double_q = 32'(scaled_q) << 1;
 
     for (int x = 0; x < 2; x++) begin
       double    = 32'(sample[x]) << 1;
       quadruple = 32'(sample[x]) << 2;
       octuple   = 32'(sample[x]) << 3;
 
-      terms               = carry_save(32'(gain_25), octuple, double);
-      axis_distance[x][0] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b0));
-      terms               = carry_save(32'(gain_9), quadruple, double);
-      axis_distance[x][1] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b0));
+      if (psk && x == 0) begin
+        // G + 2R and G - 2R of both diagonal subsets
+        terms               = carry_save(32'(gain), double_i, double_q);
+        axis_distance[x][0] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b0));
+        terms               = carry_save(32'(gain), double_i, ~double_q);
+        axis_distance[x][1] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b1));
+        terms               = carry_save(32'(gain), ~double_i, ~double_q);
+        axis_distance[x][4] = 27'(prefix_add(terms[63:32], terms[31:0] | 32'd1, 1'b1));
+        terms               = carry_save(32'(gain), ~double_i, double_q);
+        axis_distance[x][5] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b1));
+      end else begin
+        terms               = carry_save(32'(gain_25), octuple, double);
+        axis_distance[x][0] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b0));
+        terms               = carry_save(32'(gain_9), quadruple, double);
+        axis_distance[x][1] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b0));
+        terms               = carry_save(32'(gain_9), ~quadruple, ~double);
+        axis_distance[x][4] = 27'(prefix_add(terms[63:32], terms[31:0] | 32'd1, 1'b1));
+        terms               = carry_save(32'(gain_25), ~octuple, ~double);
+        axis_distance[x][5] = 27'(prefix_add(terms[63:32], terms[31:0] | 32'd1, 1'b1));
+      end
       axis_distance[x][2] = 27'(prefix_add(32'(gain), double, 1'b0));
       axis_distance[x][3] = 27'(prefix_add(32'(gain), ~double, 1'b1));
-      terms               = carry_save(32'(gain_9), ~quadruple, ~double);
-      axis_distance[x][4] = 27'(prefix_add(terms[63:32], terms[31:0] | 32'd1, 1'b1));
-      terms               = carry_save(32'(gain_25), ~octuple, ~double);
-      axis_distance[x][5] = 27'(prefix_add(terms[63:32], terms[31:0] | 32'd1, 1'b1));
     end
   end
 
@@ -177,8 +202,13 @@ module weq_trellis_slice (
   logic signed [22:0] sample_difference;
   logic               move_i [4];
 
-  assign sample_sum        = 23'(prefix_add(32'(sample_i), 32'(sample_q), 1'b0));
-  assign sample_difference = 23'(prefix_add(32'(sample_i), ~32'(sample_q), 1'b1));
+  logic signed [21:0] sum_i;
+  logic signed [21:0] sum_q;
+
+  assign sum_i             = psk ? scaled_i : sample_i;
+  assign sum_q             = psk ? scaled_q : sample_q;
+  assign sample_sum        = 23'(prefix_add(32'(sum_i), 32'(sum_q), 1'b0));
+  assign sample_difference = 23'(prefix_add(32'(sum_i), ~32'(sum_q), 1'b1));
 
   assign move_i[0] = !sample_difference[22];
   assign move_i[1] = sample_sum[22] || (sample_sum == 23'sd0);
@@ -186,35 +216,22 @@ module weq_trellis_slice (
   assign move_i[3] = sample_difference[22] || (sample_difference == 23'sd0);
 
   // --------------------------------------------------------------------------
-  // 8PSK projections Re(conj(A_t) * w)
+  // 8PSK projections Re(conj(A_t) * w); projection 3 is the negated
+  // difference, and its magnitude is the same
   // --------------------------------------------------------------------------
 
-  logic signed [23:0] projection [4];
+  logic [3:0]  projection_negative;
+  logic [23:0] projection_magnitude [4];
 
-  assign projection[0] = 24'(sample_i);
-  assign projection[1] = 24'(prefix_add(32'(scaled_i), 32'(scaled_q), 1'b0));
-  assign projection[2] = 24'(sample_q);
-  assign projection[3] = 24'(prefix_add(32'(scaled_q), ~32'(scaled_i), 1'b1));
+  assign projection_negative[0] = sample_i[21];
+  assign projection_negative[1] = sample_sum[22];
+  assign projection_negative[2] = sample_q[21];
+  assign projection_negative[3] = !sample_difference[22] && (sample_difference != 23'sd0);
 
-  // G - 2*R and G + 2*R of the diagonal subsets, chosen by the sign of R
-  logic [26:0] diagonal_minus [2];
-  logic [26:0] diagonal_plus [2];
-
-  always_comb begin
-    logic [31:0] double_i;
-    logic [31:0] double_q;
-    logic [63:0] terms;
-    double_i          = 32'(scaled_i) << 1;
-    double_q          = 32'(scaled_q) << 1;
-    terms             = carry_save(32'(gain), ~double_i, ~double_q);
-    diagonal_minus[0] = 27'(prefix_add(terms[63:32], terms[31:0] | 32'd1, 1'b1));
-    terms             = carry_save(32'(gain), double_i, double_q);
-    diagonal_plus[0] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b0));
-    terms             = carry_save(32'(gain), double_i, ~double_q);
-    diagonal_minus[1] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b1));
-    terms             = carry_save(32'(gain), ~double_i, double_q);
-    diagonal_plus[1] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b1));
-  end
+  assign projection_magnitude[0] = 24'(sample_i);
+  assign projection_magnitude[1] = 24'(sample_sum);
+  assign projection_magnitude[2] = 24'(sample_q);
+  assign projection_magnitude[3] = 24'(sample_difference);
 
   // --------------------------------------------------------------------------
   // Chosen point of each subset
@@ -230,9 +247,8 @@ module weq_trellis_slice (
     logic [3:0]         position;
     logic [3:0]         corner_position;
     logic [4:0]         margin;
-    logic [26:0]        diagonal_distance;
-    logic [26:0]        level_i;
-    logic [26:0]        level_q;
+    logic [26:0]        chosen_i;
+    logic [26:0]        chosen_q;
     logic [5:0]         select_i;
     logic [5:0]         select_q;
     logic signed [3:0]  subset_i;
@@ -253,7 +269,6 @@ module weq_trellis_slice (
       final_q         = choice[1][pq];
       corner_position = 4'(2 * pi) + 4'(6 * pq);
       position        = '0;
-      diagonal_distance = '0;
       select_i        = '0;
       select_q        = '0;
 
@@ -286,20 +301,23 @@ module weq_trellis_slice (
             end
           endcase
           if (t == 0) begin
-            select_i = projection[0][23] ? 6'b000100 : 6'b001000;
+            select_i = projection_negative[0] ? 6'b000100 : 6'b001000;
           end
           if (t == 2) begin
-            select_q = projection[2][23] ? 6'b000100 : 6'b001000;
+            select_q = projection_negative[2] ? 6'b000100 : 6'b001000;
           end
-          if (projection[t][23]) begin
-            subset_i          = -subset_i;
-            subset_q          = -subset_q;
-            subset_index      = 3'd1;
-            diagonal_distance = diagonal_plus[t >> 1];
-          end else begin
-            diagonal_distance = diagonal_minus[t >> 1];
+          if (t == 1) begin
+            select_i = projection_negative[1] ? 6'b000001 : 6'b010000;
           end
-          margin = coarse_magnitude(projection[t]);
+          if (t == 3) begin
+            select_i = projection_negative[3] ? 6'b100000 : 6'b000010;
+          end
+          if (projection_negative[t]) begin
+            subset_i     = -subset_i;
+            subset_q     = -subset_q;
+            subset_index = 3'd1;
+          end
+          margin = coarse_magnitude(projection_magnitude[t]);
         end
 
         2'd2: begin
@@ -337,17 +355,14 @@ module weq_trellis_slice (
       point_index[3 * t +: 3]  = subset_index;
       // axis distances picked by one-hot selects formed straight from the
       // threshold compares, a zero coordinate picking none
-      level_i = '0;
-      level_q = '0;
+      chosen_i = '0;
+      chosen_q = '0;
       for (int v = 0; v < 6; v++) begin
-        level_i = level_i | (axis_distance[0][v] & {27{select_i[v]}});
-        level_q = level_q | (axis_distance[1][v] & {27{select_q[v]}});
+        chosen_i = chosen_i | (axis_distance[0][v] & {27{select_i[v]}});
+        chosen_q = chosen_q | (axis_distance[1][v] & {27{select_q[v]}});
       end
-      if (diagonal[t]) begin
-        distance[27 * t +: 27] = diagonal_distance;
-      end else begin
-        distance[27 * t +: 27] = 27'(prefix_add(32'(level_i), 32'(level_q), 1'b0));
-      end
+      level_i[27 * t +: 27] = chosen_i;
+      level_q[27 * t +: 27] = chosen_q;
       margin_field[5 * t +: 5] = margin;
     end
   end
