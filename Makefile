@@ -63,7 +63,7 @@ check-constraints:
 # Setup and hold of a placed database at both corners
 placed-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
-	        CHECK_ODB=$(or $(CHECK_ODB),$(RESULTS)/3_place.odb)
+	        CHECK_ODB=$(or $(CHECK_ODB),$(RESULTS)/3_place.odb) CLOCK_TREE_BUILT=$(or $(CLOCK_TREE_BUILT),0)
 
 # Worst setup slack into each unit, placed
 unit-slack:

@@ -7,9 +7,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Functional mode with ideal clocks, as before the tree
+# Functional mode, with ideal clocks before the tree and propagated ones
+# after it (CLOCK_TREE_BUILT=1)
 set SIGNOFF_MODE func
 set ::env(FLOW_SCAN_FREE) 0
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+}
 source $::env(WEQ_SDC)
 
 estimate_parasitics -placement
