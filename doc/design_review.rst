@@ -104,11 +104,14 @@ F4   One five-lane engine is 22,555 cells,     high      ``ENGINES`` is 1, which
      about six times its planned size and                corrected (Block Specification, sections
      its core three times the plan's area.               8 and 9.4).
 
-F5   The trellis loop as first written has a   high      Partly fixed. The 8PSK product is formed    runs r03 and r05;
-     path of about 13 ns in its second                   one step early and the wide additions use   open
-     cycle, and the placed block misses                  prefix and carry-save forms, which leaves
-     7.8125 ns by 5.4 ns.                                -1.23 ns in a unit estimate (Block
-                                                         Specification, section 6.5).
+F5   The trellis loop as first written has a   high      Partly fixed. The 8PSK product is formed    runs r03, r05, r08
+     path of about 13 ns in its second                   one step early, the wide additions use      and r09; open
+     cycle, and the placed block misses                  prefix and carry-save forms, and the loop
+     7.8125 ns by 5.4 ns.                                runs on partial sums one symbol behind the
+                                                         front end, which leaves -0.48 ns in a unit
+                                                         estimate. Placed, the loop's phase and
+                                                         select fanout still misses by 4.4 ns
+                                                         (Block Specification, section 6.6).
 
 R12  The decoder holds ``soft_ready`` low      high      The detector holds its result until the     bench runs ``stalls``
      until every buffer is full; the                     trellis takes it, and starts no detection   (seeds 1 and 2)
