@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
        WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(abspath $(RTL_FILES))")
 
 .PHONY: synth floorplan place cts route final ci-flow check-floorplan check-constraints check-insertion clean-flow \
-        ci check-function check-model xprop early signoff cases placed-timing unit-slack trial-cts picture views \
+        ci check-function check-model xprop early signoff cases placed-timing unit-slack trial-cts picture views repair-trial \
         scan-shift trellis-probe
 
 # ------------------------------------------------------------------------------
@@ -69,6 +69,11 @@ placed-timing:
 unit-slack:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/unit_slack.tcl RUN_LOG_NAME_STEM=unit_slack \
 	        CHECK_ODB=$(or $(CHECK_ODB),$(RESULTS)/3_place.odb)
+
+# Setup repair on the placed database, to see how far sizing and buffering go
+repair-trial:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/repair_trial.tcl RUN_LOG_NAME_STEM=repair_trial \
+	        REPAIR_TRIAL_ITERATIONS=$(or $(REPAIR_TRIAL_ITERATIONS),600)
 
 # Trial clock trees on the placed database, then their insertion delay
 trial-cts:
