@@ -713,8 +713,11 @@ the ports is specified in the Interface Specification, section 6.3.
 The bridge keeps its held address and data registers out of reset. Each half
 leaves reset in a wait state and starts no new phase until the other half's
 handshake signal reads low through its synchronizer. ``core_rst_n`` also
-sets the core-reset flag in the ``hclk`` domain asynchronously, and the flag
-is released through a synchronizer. Wide datapath registers that nothing
+resets a reset synchronizer on ``hclk``, whose output passes a second,
+unreset synchronizer to become the core-reset flag, so the flag is set and
+cleared synchronously to ``hclk``. After a core reset the core half also
+waits until it has seen the flag set and cleared, through a third
+synchronizer, so that no request answered ERROR is executed. Wide datapath registers that nothing
 reads before they are written take no reset.
 
 11.4 Crossings
@@ -732,8 +735,9 @@ acknowledge                             core to ``hclk``    two-flop ``weq_sync`
 read data and response                  core to ``hclk``    none, held while the acknowledge
                                                             is high
 interrupt                               core to ``hclk``    two-flop ``weq_sync``
-core-reset flag                         reset to ``hclk``   asynchronous set, release through
+core-reset flag                         reset to ``hclk``   ``weq_rst_sync``, then
                                                             ``weq_sync``
+core-reset flag                         ``hclk`` to core    two-flop ``weq_sync``
 ======================================  ==================  ================================
 
 Every crossing, and the asynchronous input ``core_rst_n``, is bounded by
