@@ -68,6 +68,21 @@ copied per state so that each copy drives one state's registers, with
 attributes that keep synthesis from merging the copies, and placement is to
 run timing repair on those selects.
 
+A setup repair trial on the same placement (``make repair-trial``,
+``scripts/repair_trial.tcl``, placement parasitics, the flow's repair
+settings on the worst tenth of the endpoints) read as follows::
+
+       0*  -4.415  -887.8  3197  u_trellis.u_acs.feedback_i\[3\]\[64\]$_DFFE_PP_/D
+      40*  -3.195  -844.2  3197
+     188*  -2.584  -813.7  3197  u_trellis.u_setup.quintuple_i\[18\]$_DFFE_P...
+     660*  -2.584  -791.8  3197
+
+Buffering and sizing took the loop's select paths out of the worst place
+within 188 iterations, and the worst slack then stayed at -2.584 ns on a
+register of the trellis setup, which met 7.5 ns with +0.37 ns in the unit
+synthesis. The trial was stopped after 660 iterations, past its limit of
+600, with TNS at -3,009 ns from -3,844 ns.
+
 4. Not checked
 ==============
 
