@@ -19,6 +19,10 @@ r02  first synthesis of the block  synthesis       -                -         - 
 r03  placement of the full block   placement       -5.372           -7,508.6  -0.411     -         -    3,495,684 (cells)
 r04  own checks seen to fail       -               -                -         -          -         -    -
 r05  trellis loop timing and area  unit synthesis  -1.23 (trellis)  -         -          -         -    1,610,417 (trellis)
+r06  core_clk tree (r03 database)  clock tree      -                -         -          -         -    -
+r07  first full pass to GDS        detailed route  -3.865           -6,067    -0.228     0         15,786   204,330 (cells)
+r08  trellis loop, partial sums    unit synthesis  -0.48 (trellis)  -         -          -         -    128,801 (cells)
+r09  placement of the r08 trellis  placement       -4.414           -3,843    -0.403     -         -    204,479 (cells)
 ===  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -28,3 +32,21 @@ tree measured 5.326 ns of ``core_clk`` insertion delay against 2.7 ns.
 
 Run r05's slack is the trellis alone at 7.5 ns, from a unit synthesis
 without scan flops or wires, and its area is the trellis's cell area.
+
+Run r06 measured only the insertion delay of its tree: 2.614 ns on the run
+r03 placement, against 5.326 ns with the stock tree.
+
+Run r07's slack is from ``scripts/placed_timing.tcl`` after the clock tree
+and hold repair, with propagated clocks and placement parasitics, worst over
+the slow and fast corners; setup repair was left out. Its placed slack
+before the tree was -3.752 ns (TNS -5,344 ns). Overflow is that of global
+routing, the DRC count that of the detailed router after its second
+iteration (routing not finished), and the area the synthesized cell count
+by the sign-off size check.
+
+Run r08's slack is the trellis alone at 7.5 ns, from a unit synthesis
+without scan flops or wires; its area is in mapped cells.
+
+Run r09's slack is from ``scripts/placed_timing.tcl`` on the detailed
+placement with ideal clocks, as for run r03, and its hold figure comes before
+any hold repair; its area is the synthesized cell count without buffers.
