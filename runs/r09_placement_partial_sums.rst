@@ -24,7 +24,10 @@ run r07, so the rework did not reduce the block's size. The core came out
 at 2,918 x 1,947 µm, with 54.6% starting and 64.0% placed utilization, and
 the floorplan and scan check passed (``check_floorplan: 0 failed``, 13,756
 of 13,756 scan registers on a chain). The placer ended with a routability
-estimate of 1.19, as run r07 did.
+estimate of 1.19, as run r07 did. On the global placement, the constraint
+check passed in both modes (``0 failed``) and the early sign-off passed
+``lock``, ``constrained``, ``exceptions`` and ``sdc``, as ``make ci`` runs
+them.
 
 The following table compares the worst setup slack into each unit with run
 r07, at placement with ideal clocks (``scripts/unit_slack.tcl``).
