@@ -125,15 +125,25 @@ Verilator, build 283 s)::
 ===================
 
 Detailed routing ran with eight threads after the global route. Its pin
-access took about 15 minutes again, and each of its first iterations about
-25 minutes::
+access took about 15 minutes again, iterations 0 and 1 about 35 and 28
+minutes, and the later ones a few minutes each until the stubborn-tile
+iterations::
 
     [INFO DRT-0199]   Number of violations = 54429.     (iteration 0)
     [INFO DRT-0199]   Number of violations = 15786.     (iteration 1)
+    [INFO DRT-0199]   Number of violations = 14554.     (iteration 2)
+    [INFO DRT-0199]   Number of violations = 479.       (iteration 3)
+    [INFO DRT-0199]   Number of violations = 56.        (iteration 4)
+    [INFO DRT-0199]   Number of violations = 25.        (iterations 5 and 6)
 
-Routing had not converged when this record was written, so fill, GDS, the
-final report and the sign-off were not reached in this run, and the insertion
-delay of the routed tree was not measured.
+The seventh iteration, the first on stubborn tiles, took about ten minutes
+and had not ended when this record was written, two and a half hours into
+the stage. With the end iteration set to 30 (``DETAILED_ROUTE_END_ITERATION``)
+and 25 violations left, the stage would run on for hours, so the run was
+stopped there, and fill, GDS, the final report and the sign-off were not
+reached. The flow now ends detailed routing after its eighth iteration
+(``DETAILED_ROUTE_END_ITERATION = 8``), and what is left is to be repaired on
+the routed database.
 
 7. Not checked
 ==============
