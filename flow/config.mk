@@ -129,10 +129,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# Run r07 came down to 25 violations in six iterations, and each stubborn-tile
-# iteration after that took ten minutes or more; what is left after the eighth
-# is repaired on the routed database
-export DETAILED_ROUTE_END_ITERATION = 8
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # ------------------------------------------------------------------------------
 # Finishing

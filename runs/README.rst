@@ -20,7 +20,7 @@ r03  placement of the full block   placement       -5.372           -7,508.6  -0
 r04  own checks seen to fail       -               -                -         -          -         -    -
 r05  trellis loop timing and area  unit synthesis  -1.23 (trellis)  -         -          -         -    1,610,417 (trellis)
 r06  core_clk tree (r03 database)  clock tree      -                -         -          -         -    -
-r07  first full pass to GDS        detailed route  -3.865           -6,067    -0.228     0         25       204,330 (cells)
+r07  first full pass to GDS        detailed route  -3.865           -6,067    -0.228     0         0        204,330 (cells)
 r08  trellis loop, partial sums    unit synthesis  -0.48 (trellis)  -         -          -         -    128,801 (cells)
 r09  placement of the r08 trellis  placement       -4.414           -3,843    -0.403     -         -    204,479 (cells)
 ===  ============================  ==============  ===============  ========  =========  ========  ===  ===================
@@ -40,8 +40,8 @@ Run r07's slack is from ``scripts/placed_timing.tcl`` after the clock tree
 and hold repair, with propagated clocks and placement parasitics, worst over
 the slow and fast corners; setup repair was left out. Its placed slack
 before the tree was -3.752 ns (TNS -5,344 ns). Overflow is that of global
-routing, the DRC count that of the detailed router after its sixth
-iteration (routing stopped there), and the area the synthesized cell count
+routing, the DRC count that of the detailed router after its ninth
+iteration, before antenna repair, and the area the synthesized cell count
 by the sign-off size check.
 
 Run r08's slack is the trellis alone at 7.5 ns, from a unit synthesis

@@ -124,10 +124,10 @@ Verilator, build 283 s)::
 6. Detailed routing
 ===================
 
-Detailed routing ran with eight threads after the global route. Its pin
-access took about 15 minutes again, iterations 0 and 1 about 35 and 28
-minutes, and the later ones a few minutes each until the stubborn-tile
-iterations::
+Detailed routing ran with eight threads after the global route and ended
+with no violation after nine iterations, in 2 hours 17 minutes (pin access
+about 15 minutes, iterations 0 and 1 about 35 and 28 minutes, the stubborn
+tiles of iteration 7 about 14)::
 
     [INFO DRT-0199]   Number of violations = 54429.     (iteration 0)
     [INFO DRT-0199]   Number of violations = 15786.     (iteration 1)
@@ -135,15 +135,19 @@ iterations::
     [INFO DRT-0199]   Number of violations = 479.       (iteration 3)
     [INFO DRT-0199]   Number of violations = 56.        (iteration 4)
     [INFO DRT-0199]   Number of violations = 25.        (iterations 5 and 6)
+    [INFO DRT-0199]   Number of violations = 3.         (iteration 7)
+    [INFO DRT-0199]   Number of violations = 0.         (iteration 8)
+    Total wire length = 12230876 um.
+    Total number of vias = 1698202.
+    [INFO GRT-0012] Found 47 antenna violations.
+    [INFO GRT-0015] Inserted 72 diodes.
 
-The seventh iteration, the first on stubborn tiles, took about ten minutes
-and had not ended when this record was written, two and a half hours into
-the stage. With the end iteration set to 30 (``DETAILED_ROUTE_END_ITERATION``)
-and 25 violations left, the stage would run on for hours, so the run was
-stopped there, and fill, GDS, the final report and the sign-off were not
-reached. The flow now ends detailed routing after its eighth iteration
-(``DETAILED_ROUTE_END_ITERATION = 8``), and what is left is to be repaired on
-the routed database.
+The wire splits into 2.44 m on Metal2, 4.13 m on Metal3, 2.91 m on Metal4
+and 2.75 m on Metal5. The flow's antenna repair then inserted 72 diodes for
+47 violations and routed again. That repair was still running when this
+record was written, so the routed
+database, fill, GDS, the final report and the sign-off were not reached in
+this run.
 
 7. Not checked
 ==============

@@ -13,8 +13,8 @@ status. The target is sign-off at 128 MHz, then 133.3 MHz by timing ECO.
 
 **The block is not signed off.** The RTL is complete and bit-exact against the reference
 model, and the first full pass (run r07, RTL of commit `1dbb886`) has been placed, given
-its clock tree and hold repair, and globally routed with no overflow. Its detailed routing came down to 25 router
-violations after six iterations and was stopped there, before fill and GDS.
+its clock tree and hold repair, and routed with no router violation. Its antenna repair
+had not finished when these figures were taken, so fill and GDS were not reached.
 The trellis is still far over its planned size, and its loop misses the clock: by 3.75 ns
 in run r07, and by 0.48 ns in a unit synthesis of the reworked loop (run r08, commit
 `19d1947`), whose placement (run r09) misses by 4.4 ns on the loop's select fanout. The
@@ -40,7 +40,7 @@ function figures below come from commits `19d1947` (coverage), `7b5d3fe` and `96
 | Floorplan and scan targets (own check) | all items | 0 failed; 8 chains of 1,761 to 1,762 | r07, `1dbb886` | met |
 | Scan shift simulation (own check) | every chain | 8 of 8 chains on the r07 netlist after the tree and hold repair; final netlist not yet built | r07, `1dbb886` | open |
 | Four-state reset check (own check) | no unknown control output | XPROP PASS | `96d4c6a` | met |
-| Detailed routing | no violation | 25 router violations after six iterations, stopped | r07, `1dbb886` | open |
+| Detailed routing | no violation | 0 router violations after nine iterations; 47 antenna violations, 72 diodes, repair not finished | r07, `1dbb886` | open |
 | GDS, DRC, LVS, both modes at both corners | clean | not reached | - | open |
 | Static IR drop per rail | 3% | not run | - | open |
 | 133.3 MHz ECO | 7.5 ns | not started | - | open |
