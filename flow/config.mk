@@ -128,7 +128,12 @@ export WEQ_SETUP_REPAIR = 0
 export SKIP_INCREMENTAL_REPAIR = 1
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/post_grt.tcl
+
+# One repair round after detailed routing: each round reroutes the whole
+# block's pin access (run r07's first had not finished when its session ended);
+# what the margin at global route leaves is reported, not chased
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # ------------------------------------------------------------------------------
