@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 
 .PHONY: synth floorplan place cts route final ci-flow check-floorplan check-constraints check-insertion clean-flow \
         ci check-function check-model xprop early signoff cases placed-timing unit-slack trial-cts picture views repair-trial \
-        scan-shift trellis-probe
+        scan-shift trellis-probe trellis-size
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -117,6 +117,10 @@ xprop:
 # GMSK survivor records of the trellis, RTL only
 trellis-probe:
 	scripts/trellis_probe.sh
+
+# Trellis cells by submodule, mapped as the flow maps them (about 9 minutes)
+trellis-size:
+	TMPDIR=/tmp SIZE_MODE=hier yosys -q -c scripts/trellis_size.tcl
 
 # Shift simulation of every scan chain, on the final netlist unless SCAN_NETLIST is set
 scan-shift:

@@ -23,6 +23,7 @@ r06  core_clk tree (r03 database)  clock tree      -                -         - 
 r07  first full pass to GDS        detailed route  -3.865           -6,067    -0.228     0         0        204,330 (cells)
 r08  trellis loop, partial sums    unit synthesis  -0.48 (trellis)  -         -          -         -    128,801 (cells)
 r09  placement of the r08 trellis  placement       -4.414           -3,843    -0.403     -         -    204,479 (cells)
+r11  trellis cells by submodule    unit synthesis  -                -         -          -         -    172,080 (trellis)
 ===  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -50,3 +51,6 @@ without scan flops or wires; its area is in mapped cells.
 Run r09's slack is from ``scripts/placed_timing.tcl`` on the detailed
 placement with ideal clocks, as for run r03, and its hold figure comes before
 any hold repair; its area is the synthesized cell count without buffers.
+
+Run r11's area is the trellis's cell count with its submodules kept, buffers
+and ties aside, mapped as the flow maps the block (``make trellis-size``).
