@@ -98,3 +98,11 @@ reason = "every beat is handled as a single transfer, so burst type, protection 
 what   = "latch"
 names  = ["scan_lockup_latch"]
 reason = "lockup latch between the hclk and core_clk parts of scan chain 7"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules run over an hour on this die, and a release leaves
+# them out at this size
+[decks]
+extra_rules = false

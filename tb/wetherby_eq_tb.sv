@@ -44,6 +44,10 @@ module wetherby_eq_tb;
   localparam int    IDLE_LATENCY    = 2000;
   localparam int    BURST_PERIOD    = 800;
 
+  // Detection and trellis cycles of one burst (Block Specification, sections 9.3 and 9.4)
+  localparam int    DETECTION_CYCLES = 492;
+  localparam int    TRELLIS_CYCLES   = 487;
+
   // Core-reset flag in hclk cycles after core_rst_n falls (set) and rises (clear)
   localparam int    FLAG_SET_CYCLES   = 3;
   localparam int    FLAG_CLEAR_CYCLES = 5;
@@ -1457,12 +1461,13 @@ module wetherby_eq_tb;
 
   // Core resets in mid-traffic
   task automatic core_reset_traffic();
+    string stages [4];
+    stages = '{"intake", "detection", "output", "the trellis"};
     for (int width = 1; width <= 3; width++) begin
-      for (int point = 0; point < 3; point++) begin
+      for (int point = 0; point < 4; point++) begin
         string what;
         int    out_before;
-        what = $sformatf("core reset %0d cycles during %s", width,
-                         point == 0 ? "intake" : (point == 1 ? "detection" : "output"));
+        what = $sformatf("core reset %0d cycles during %s", width, stages[point]);
         reg_write(REG_IRQ_ENABLE, 32'h3);
         send_bursts(CASE_SHORT4, 0, 4);
         if (point == 0) begin
@@ -1472,8 +1477,15 @@ module wetherby_eq_tb;
           @(posedge core_clk);
           #(CORE_DRIVE);
           core_cycles(100);
-        end else begin
+        end else if (point == 2) begin
           wait (output_word == 60);
+        end else begin
+          // The first burst reached an idle block, so its trellis follows its
+          // detection; the widths fall early, midway and late in the trellis
+          wait (expected_id.size() > 0);
+          @(posedge core_clk);
+          #(CORE_DRIVE);
+          core_cycles(DETECTION_CYCLES + TRELLIS_CYCLES * (2 * width - 1) / 6);
         end
         @(posedge core_clk);
         #(CORE_DRIVE);
