@@ -24,6 +24,7 @@ r07  first full pass to GDS        detailed route  -3.865           -6,067    -0
 r08  trellis loop, partial sums    unit synthesis  -0.48 (trellis)  -         -          -         -    128,801 (cells)
 r09  placement of the r08 trellis  placement       -4.414           -3,843    -0.403     -         -    204,479 (cells)
 r11  trellis cells by submodule    unit synthesis  -                -         -          -         -    172,080 (trellis)
+r12  setup repair trial (r10)      placement       -2.372           -2,561    -          -         -    -
 ===  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -54,3 +55,6 @@ any hold repair; its area is the synthesized cell count without buffers.
 
 Run r11's area is the trellis's cell count with its submodules kept, buffers
 and ties aside, mapped as the flow maps the block (``make trellis-size``).
+
+Run r12's slack is that of the setup repair trial on the run r10 placement,
+with placement parasitics and ideal clocks, in the flow's mode.

@@ -86,6 +86,11 @@ register of the trellis setup, which met 7.5 ns with +0.37 ns in the unit
 synthesis. The trial was stopped after 660 iterations, past its limit of
 600, with TNS at -3,009 ns from -3,844 ns.
 
+Run r12 later showed that this endpoint was the scan input of the register,
+reached from chain 7's lockup latch, whose exception the trial's constraints
+lacked. With the exception, the same repair reaches -2.372 ns on the loop
+itself.
+
 4. Not checked
 ==============
 

@@ -5,6 +5,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 
+# The placed SDC was written before scan stitching added the lockup latch, so
+# it lacks the latch's exception; the constraints are read again by name
+sta::clear_sta
+read_sdc $::env(WEQ_SDC)
+
 # Functional mode with ideal clocks, as at placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
