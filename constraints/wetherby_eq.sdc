@@ -198,10 +198,13 @@ set crossing_bound 7.5
 # interrupt level into hclk.
 set synchronizer_inputs [get_pins {*.first_stage*/D}]
 
-# Request synchronizer input: asynchronous, bounded
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to $synchronizer_inputs
-# Request synchronizer input: no hold relation
-set_false_path -hold -from [get_clocks hclk] -to $synchronizer_inputs
+# Request and core-reset flag synchronizer inputs: asynchronous, bounded.
+# Only the core_clk first stages are named, because u_ready_sync on hclk
+# samples u_flag_sync on hclk, an ordinary path with its own hold.
+set core_synchronizer_inputs [get_pins {u_bridge.u_req_sync.first_stage*/D u_bridge.u_flag_core_sync.first_stage*/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to $core_synchronizer_inputs
+# Request and core-reset flag synchronizer inputs: no hold relation
+set_false_path -hold -from [get_clocks hclk] -to $core_synchronizer_inputs
 
 # Acknowledge and interrupt synchronizer inputs: asynchronous, bounded
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $synchronizer_inputs

@@ -84,6 +84,20 @@ foreach entry [lsort -integer -index 0 $keyed] {
     lappend core_order [lindex $entry 1]
 }
 
+# Moves the last register that is not a synchronizer's first stage to the end
+proc end_off_first_stage {members} {
+    set last [expr {[llength $members] - 1}]
+    set position $last
+    while {$position > 0 && [string match *first_stage* [[lindex $members $position] getName]]} {
+        incr position -1
+    }
+    if {$position == $last} {
+        return $members
+    }
+    set moved [lindex $members $position]
+    return [concat [lrange $members 0 [expr {$position - 1}]] [lrange $members [expr {$position + 1}] end] [list $moved]]
+}
+
 # hclk registers by nearest neighbour from the scan input of their chain
 set scan_in_box [[lindex [[$block findBTerm "scan_in\[$hclk_chain\]"] getBPins] 0] getBBox]
 set here [list [$scan_in_box xMin] [$scan_in_box yMin]]
@@ -108,6 +122,10 @@ while {[llength $remaining]} {
     set remaining [lreplace $remaining $best_index $best_index]
 }
 
+# The last hclk register feeds the lockup latch, which the crossing check
+# counts as a second load of a first stage
+set hclk_order [end_off_first_stage $hclk_order]
+
 # ------------------------------------------------------------------------------
 # Cut into chains of equal length
 # ------------------------------------------------------------------------------
@@ -129,16 +147,7 @@ if {$next != [llength $core_order]} {
 # A chain that ends on a synchronizer's first stage would feed a scan output
 # straight from a metastable register: move such a register one place back.
 dict for {chain members} $chains {
-    set last [expr {[llength $members] - 1}]
-    set position $last
-    while {$position > 0 && [string match *first_stage* [[lindex $members $position] getName]]} {
-        incr position -1
-    }
-    if {$position != $last} {
-        set moved [lindex $members $position]
-        set members [concat [lrange $members 0 [expr {$position - 1}]] [lrange $members [expr {$position + 1}] end] [list $moved]]
-        dict set chains $chain $members
-    }
+    dict set chains $chain [end_off_first_stage $members]
 }
 
 # ------------------------------------------------------------------------------

@@ -331,6 +331,8 @@ if {!$stitched} {
             }
             if {[$item getName] eq "scan_lockup_latch"} {
                 lappend domains lockup
+                report [expr {$last ne "" && ![string match *first_stage* [$last getName]]}] \
+                    "chain $chain feeds the lockup latch from [expr {$last eq "" ? "scan_in" : [$last getName]}], not a synchronizer's first stage"
             } else {
                 set domain [clock_root [$item findITerm CLK]]
                 if {[lindex $domains end] ne $domain} {
