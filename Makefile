@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 
 .PHONY: synth floorplan place cts route final ci-flow check-floorplan check-constraints check-insertion clean-flow \
         ci check-function check-model xprop early signoff cases placed-timing unit-slack trial-cts picture views repair-trial \
-        scan-shift trellis-probe trellis-size
+        scan-shift trellis-probe trellis-size routed-picture
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -84,6 +84,10 @@ trial-cts:
 picture:
 	PICTURE_ODB=$(or $(PICTURE_ODB),$(RESULTS)/3_place.odb) PICTURE_PNG=$(or $(PICTURE_PNG),$(BUILD_DIR)/placed.png) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture_run.tcl
+
+# Small copy of the flow's picture of the routed block
+routed-picture:
+	convert $(REPORTS)/final_routing.webp.png -resize 900x -colors 64 $(or $(PICTURE_PNG),$(BUILD_DIR)/routed.png)
 
 # core_clk insertion delay and skew on a trial or final tree
 check-insertion:

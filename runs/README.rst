@@ -23,6 +23,7 @@ r06  core_clk tree (r03 database)  clock tree      -                -         - 
 r07  first full pass to GDS        detailed route  -3.865           -6,067    -0.228     0         0        204,330 (cells)
 r08  trellis loop, partial sums    unit synthesis  -0.48 (trellis)  -         -          -         -    128,801 (cells)
 r09  placement of the r08 trellis  placement       -4.414           -3,843    -0.403     -         -    204,479 (cells)
+r10  full pass of the frozen RTL   sign-off        -5.551           -5,810    -1.803     0         0    204,480 (cells)
 r11  trellis cells by submodule    unit synthesis  -                -         -          -         -    172,080 (trellis)
 r12  setup repair trial (r10)      placement       -2.372           -2,561    -          -         -    -
 ===  ============================  ==============  ===============  ========  =========  ========  ===  ===================
@@ -58,3 +59,8 @@ and ties aside, mapped as the flow maps the block (``make trellis-size``).
 
 Run r12's slack is that of the setup repair trial on the run r10 placement,
 with placement parasitics and ideal clocks, in the flow's mode.
+
+Run r10's slack is the sign-off command's, at the slow corner in the
+functional mode with parasitics extracted from the routed block, and its
+TNS the sum of the failing endpoints' slack that the command gives. The DRC
+count is that of the detailed router; the kit's deck is in the record.

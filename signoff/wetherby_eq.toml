@@ -106,3 +106,38 @@ reason = "lockup latch between the hclk and core_clk parts of scan chain 7"
 # them out at this size
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.ack", "u_bridge.req", "u_bridge.u_req_sync.q", "u_regs.irq"]
+reason = "bridge handshake levels and the interrupt, each one bit into a two-register synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_bridge.u_hclk_reset_sync.first_stage", "u_bridge.u_hclk_reset_sync.second_stage"]
+reason = "hresetn resets the bridge's core_clk half through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "core_rst_n is asserted asynchronously and released through reset synchronizers, on core_clk for the core and on hclk for the core-reset flag"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_bridge.u_ready_sync.q"]
+reason = "the core-reset flag enters the core_clk half through a two-register synchronizer without reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.request_write", "u_ahb.request_wdata", "u_ahb.request_size", "u_ahb.request_addr"]
+to     = ["u_bridge.reg_write", "u_bridge.reg_wdata", "u_bridge.reg_size", "u_bridge.reg_addr"]
+reason = "request fields are held while req is high, and the core half captures them only once its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.response_error", "u_bridge.response_rdata"]
+reason = "response fields are held while ack is high, and the hclk half reads them only once its synchronized acknowledge rises"
