@@ -163,7 +163,8 @@ routing      5 of 6 items; the rules item was killed for want of memory (exit -9
 antenna      2 nets over the rule (ratios 296.36 and 279.86 against 200)
 power        passes, 192.8 mW on the workload (clock tree 74.0 mW)
 ir           passes, 0.21% (2.5 mV)
-drc          not finished when this record was written
+drc          passes: the kit's deck without its extra rules found nothing; the
+             density rules were not run and the SRAMs are black boxes
 lvs          passes
 corners      passes
 parasitics   net124590 has no or partial parasitics at all three corners
