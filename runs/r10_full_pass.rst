@@ -159,7 +159,13 @@ placement    passes
 macros       passes
 grid         passes
 routing      5 of 6 items; the rules item was killed for want of memory (exit -9)
-             and was started again alone
+             and was started again alone. When this record was written, that
+             run had checked its first tiles and listed 183 Metal spacing
+             markers (148 on Metal2, 24 on Metal3, 11 on Metal4) and one
+             minimum-width marker, though the router reported none and the
+             kit's DRC deck passes. The router had skipped the technology LEF's
+             LEF58_ENCLOSURE rules without a cut class (``DRT-0349``); whether
+             the markers come from such rules was not checked
 antenna      2 nets over the rule (ratios 296.36 and 279.86 against 200)
 power        passes, 192.8 mW on the workload (clock tree 74.0 mW)
 ir           passes, 0.21% (2.5 mV)

@@ -47,7 +47,7 @@ The following table gives each target with its measured figure and the run behin
 | Structure of the final netlist | clean | passes (one listed latch, eight listed unread inputs) | sign-off structure, r10 | met |
 | Clock-domain crossings | every crossing listed and built as listed | 7 of 8 items; chain 7's lockup latch loads a synchronizer's first stage | sign-off crossings, r10 | open |
 | Placement, macros, supply grid | clean | pass | sign-off placement, macros, grid, r10 | met |
-| Routing rules and opens | clean | rules item running again (killed for want of memory in the first attempt); the router reported 0 violations | sign-off routing, r10 | open |
+| Routing rules and opens | clean | 5 of 6 items; the rules item, killed for want of memory at first and run again alone, had listed 183 spacing markers in its first tiles when these figures were taken | sign-off routing, r10 | open |
 | Power on the workload | reported | 192.8 mW (clock tree 74.0 mW) | sign-off power, r10 | met |
 | Static IR drop per rail | 3% | 0.21% (2.5 mV), fed at every supply pin shape on TopMetal2 | sign-off ir, r10 | met |
 | DRC, the kit's deck without its extra rules | no marker | passes; density rules not run, SRAMs checked as black boxes | sign-off drc, r10 | met |
