@@ -15,7 +15,7 @@ status. The target is sign-off at 128 MHz, then 133.3 MHz by timing ECO.
 model and frozen at commit `19d1947`. Run r10 took it from an empty build folder through
 placement, the own clock tree, routing with no router violation, fill and GDS, and the
 sign-off command then ran on the result in seven groups. The design misses its size bar by
-a factor of 2.2, its clock by 4.7 ns after the tree (the trellis loop), and its
+a factor of 2.2, its clock by 5.55 ns at sign-off (the trellis loop), and its
 `core_clk` insertion delay bar by 1.45 ns; two nets break the antenna rule, and the
 sign-off items below list every other miss. Figures come from run r10 (RTL of `19d1947`,
 flow of `ae3389a`, bench of `b7bb6cf`) unless the table names another run.
