@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
        WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(abspath $(RTL_FILES))")
 
 .PHONY: synth floorplan place cts route final ci-flow check-floorplan check-constraints check-insertion clean-flow \
-        ci check-function check-model xprop early signoff cases placed-timing unit-slack trial-cts picture views repair-trial \
+        ci check-function check-model xprop early signoff cases eco placed-timing unit-slack trial-cts picture views repair-trial \
         scan-shift trellis-probe trellis-size routed-picture
 
 # ------------------------------------------------------------------------------
@@ -38,6 +38,20 @@ route: cts
 
 final: route
 	$(ORFS) finish
+
+# Scripted ECO on the routed base database (flow/eco.tcl), then the flow's
+# own final report and GDS stages on its result, as the variant eco
+ECO_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/eco
+ECO_CLOCK_SLEW ?= 0.15
+ECO_SETUP_ITERATIONS ?= 300
+
+eco: final
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco FLOW_VARIANT=eco \
+	        WEQ_ECO_SOURCE=$(RESULTS) WEQ_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	        WEQ_ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS)
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -140,11 +154,11 @@ early:
 ci: check-function check-model xprop trellis-probe ci-flow early
 
 # Full sign-off of the routed block: the command, then the project's own checks
-signoff: final views
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory check-insertion CHECK_ODB=$(RESULTS)/6_final.odb
+signoff: eco views
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-insertion CHECK_ODB=$(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory xprop
-	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/wetherby_eq
 
 # ------------------------------------------------------------------------------
@@ -157,9 +171,9 @@ signoff: final views
 # clock-to-output times.
 VIEWS := $(CURDIR)/build/views
 
-views: final
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+views: eco
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
-	   $(RESULTS)/wetherby_eq.lef $(RESULTS)/wetherby_eq_slow.lib $(RESULTS)/wetherby_eq_fast.lib $(VIEWS)/
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc \
+	   $(ECO_RESULTS)/wetherby_eq.lef $(ECO_RESULTS)/wetherby_eq_slow.lib $(ECO_RESULTS)/wetherby_eq_fast.lib $(VIEWS)/
