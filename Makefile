@@ -39,11 +39,13 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# Scripted ECO on the routed base database (flow/eco.tcl), then the flow's
-# own final report and GDS stages on its result, as the variant eco
+# Scripted ECO on the routed base database (flow/eco.tcl), antenna rounds on
+# its new wires (flow/eco_antenna.tcl), then the flow's own final report and
+# GDS stages on the result, as the variant eco
 ECO_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/eco
 ECO_CLOCK_SLEW ?= 0.15
 ECO_SETUP_ITERATIONS ?= 300
+ECO_ANTENNA_ROUNDS ?= 2
 
 eco: final
 	mkdir -p $(ECO_RESULTS)
@@ -51,6 +53,8 @@ eco: final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco FLOW_VARIANT=eco \
 	        WEQ_ECO_SOURCE=$(RESULTS) WEQ_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	        WEQ_ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_5_eco_antenna FLOW_VARIANT=eco \
+	        WEQ_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # ------------------------------------------------------------------------------

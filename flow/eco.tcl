@@ -3,8 +3,9 @@
 # ==============================================================================
 # Run by 'make eco' (FLOW_VARIANT eco). Reads 6_final.odb and 6_final.spef of
 # the base variant, makes the edits below, repairs, routes the touched nets
-# again, fills, and writes 6_1_fill.odb and 6_1_fill.sdc of the eco variant,
-# from which the flow's own final report and GDS stages continue.
+# again, fills, and writes 5_4_eco.odb of the eco variant. flow/eco_antenna.tcl
+# then repairs the antenna rule on the new wires and writes 6_1_fill.odb, from
+# which the flow's own final report and GDS stages continue.
 #
 # Edits, each from a sign-off report of run r10:
 #   1. clock gate drive buffers that placement left far from their gate are
@@ -414,5 +415,4 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 close $chain_file
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(WEQ_ECO_SOURCE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -6,13 +6,16 @@ include = "signoff/wetherby_eq.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "eco"                # the routed database after the scripted ECO (flow/eco.tcl)
+
 # ----------------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/flow/results/ihp-sg13g2/wetherby_eq/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/wetherby_eq/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/wetherby_eq/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/wetherby_eq/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/wetherby_eq/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
