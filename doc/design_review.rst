@@ -59,13 +59,13 @@ R7   6,000 scan flops at 63.5 µm² take         medium    The area is estimated
      inverter for each other cell.                       area (Block Specification, section 12.1).
 
 R8   Two SRAMs on the north edge pushed        medium    The centre of the north edge is free of     insertion delay of the
-     ``core_clk`` off-centre, and with the               macros, ``core_clk`` enters there, and the  routed tree of run r10
-     farthest sink about 2,000 µm away and               trunk runs on the upper layers with         (4.154 ns); still open
-     repeaters 100 µm apart the insertion                repeaters at least 150 µm apart (Block
-     delay exceeds 2.7 ns.                               Specification, section 14).
+     ``core_clk`` off-centre, and with the               macros, ``core_clk`` enters there, and the  routed tree: 4.154 ns in
+     farthest sink about 2,000 µm away and               trunk runs on the upper layers with         run r10, 2.636 ns after
+     repeaters 100 µm apart the insertion                repeaters at least 150 µm apart (Block      the ECO of run r13
+     delay exceeds 2.7 ns.                               Specification, section 14).                 (own check passes)
 
 R9   A Metal5 pitch set by the current of the  low       Over each SRAM the Metal5 straps follow     grid and macros checks
-     cell rails misses the ``VDD!`` band of              the macro's own supply shapes, at most 30   of run r10, both pass
+     cell rails misses the ``VDD!`` band of              the macro's own supply shapes, at most 30   of runs r10 and r13, pass
      an SRAM near its pin edge, and the macro            µm apart (Block Specification, section
      supply check fails.                                 13.1).
 

@@ -26,6 +26,7 @@ r09  placement of the r08 trellis  placement       -4.414           -3,843    -0
 r10  full pass of the frozen RTL   sign-off        -5.551           -5,810    -1.803     0         0    204,480 (cells)
 r11  trellis cells by submodule    unit synthesis  -                -         -          -         -    172,080 (trellis)
 r12  setup repair trial (r10)      placement       -2.372           -2,561    -          -         -    -
+r13  ECO on the r10 database       sign-off        -3.020           -4,604    -0.163     -         0    204,480 (cells)
 ===  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -64,3 +65,9 @@ Run r10's slack is the sign-off command's, at the slow corner in the
 functional mode with parasitics extracted from the routed block, and its
 TNS the sum of the failing endpoints' slack that the command gives. The DRC
 count is that of the detailed router; the kit's deck is in the record.
+
+Run r13's figures are the sign-off command's, as for run r10, on the
+database after the scripted ECO (``make eco``). Its hold figure is the
+lockup latch's path into the core_clk domain in the functional mode; no
+other functional endpoint misses hold at the slow corner. The DRC count is
+that of the ECO's detailed routing.
