@@ -9,16 +9,20 @@ feedback, and sent to the channel decoder as 32-bit soft words in symbol order. 
 AHB-Lite slave on the fabric clock holds the training tables, thresholds, counters and
 status. The target is sign-off at 128 MHz, then 133.3 MHz by timing ECO.
 
-![Routed layout of run r10](runs/r10_routed.png)
+![Routed layout of run r13](runs/r13_routed.png)
 
 **The block is not signed off.** The RTL is complete, bit-exact against the reference
 model and frozen at commit `19d1947`. Run r10 took it from an empty build folder through
-placement, the own clock tree, routing with no router violation, fill and GDS, and the
-sign-off command then ran on the result in seven groups. The design misses its size bar by
-a factor of 2.2, its clock by 5.55 ns at sign-off (the trellis loop), and its
-`core_clk` insertion delay bar by 1.45 ns; two nets break the antenna rule, and the
-sign-off items below list every other miss. Figures come from run r10 (RTL of `19d1947`,
-flow of `ae3389a`, bench of `b7bb6cf`) unless the table names another run.
+placement, the own clock tree, routing with no router violation, fill and GDS. Run r13, a
+scripted ECO on that routed database (`make eco`), moved two clock gate drive buffers back
+beside their gates, split the over-full clock buffers, took scan chain 7's lockup latch
+off a synchronizer, and repaired slew, setup and hold; the whole sign-off command then ran
+on its result in one run. The design misses its size bar by a factor of 2.2 and its clock
+by 3.02 ns at the slow corner (the trellis loop; at the typical corner only the scan
+lockup path misses); 36 nets break the antenna rule after the ECO's reroute, and the
+sign-off items below list every other miss. Figures come from run r13 (RTL of `19d1947`,
+ECO of `6df8242` with the antenna stage of `110fd67` run with no round, sign-off
+configuration of `110fd67`, bench of `b7bb6cf`) unless the table names another run.
 
 ## Targets and results
 
@@ -27,37 +31,38 @@ The following table gives each target with its measured figure and the run behin
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Throughput, cycles a burst | 800 | 494 (bench `workload`) | sign-off bench, r10, `b7bb6cf` | met |
-| Testbench | BENCH PASS | 14 of 14 items pass | sign-off bench, r10, `b7bb6cf` | met |
-| Coverage, lines and branches, at freeze | 90% | 99.5% of lines, 98.9% of branches | sign-off coverage, r10, `b7bb6cf` | met |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 15 of 20; six survivors argued in `tb/README.rst` | sign-off mutants, r10, `b7bb6cf` | met |
-| Gate-level simulation, synthesized and final netlists | every run | 20 of 20 items | sign-off gatesim, r10 | met |
-| Planned size, synthesized cells | 93,000 (1.5 x 62,000) | 204,480, buffers and ties aside | sign-off size, r10 | open |
+| Testbench | BENCH PASS | 14 of 14 items pass | sign-off bench, r13 | met |
+| Coverage, lines and branches, at freeze | 90% | 99.5% of lines, 98.9% of branches | sign-off coverage, r10, `b7bb6cf`; passes again in r13 | met |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 15 of 20; six survivors argued in `tb/README.rst` | sign-off mutants, r10, `b7bb6cf`; passes again in r13 | met |
+| Gate-level simulation, synthesized and final netlists | every run | 20 of 20 items | sign-off gatesim, r13 | met |
+| Planned size, synthesized cells | 93,000 (1.5 x 62,000) | 204,480, buffers and ties aside | sign-off size, r13 | open |
 | Trellis size with the flow's mapping | - | 172,080 cells, submodules kept | r11 | open |
 | Placed setup slack, 7.8125 ns, scan and 5% derate | -0.39 ns | -4.414 ns (TNS -3,843 ns); -2.372 ns after setup repair (trial) | r10, r12 | open |
-| Core at 53% and 1.5:1 | 53% | 2,918 x 1,947 µm, 54.6% at start, 64.0% placed, 67% routed | r10 | met; area far over plan |
-| core_clk insertion delay, routed and extracted (own check) | 2.7 ns | 4.154 ns, skew 2.453 ns | r10 | open |
+| Core at 53% and 1.5:1 | 53% | 2,918 x 1,947 µm, 54.8% at start, 67.4% with buffers after the ECO (own check) | r13 | met; area far over plan |
+| core_clk insertion delay, routed and extracted (own check) | 2.7 ns | 2.636 ns, skew 1.010 ns (4.154 ns and 2.453 ns before the ECO, run r10) | r13 | met |
 | Global routing | no overflow | 0 overflow, 17.2 m | r10 | met |
-| Detailed routing | no violation | 0 violations; 13.03 m of wire, 1.73 million vias | r10 | met |
-| Antenna rule | no violation | 2 nets over (ratios 296 and 280 against 200) | sign-off antenna, r10 | open |
-| Floorplan and scan targets (own check) | all items | 1 failed: chain 7 feeds its lockup latch from a synchronizer's first stage | r10 | open |
-| Scan shift simulation, final netlist (own check) | every chain | 8 of 8 chains | r10 | met |
+| Detailed routing | no violation | 0 violations after the ECO's reroute of 2,792 nets; 13.09 m of wire, 1.73 million vias | r13 | met |
+| Antenna rule | no violation | 36 nets over (worst ratio 446 against 200) after the ECO's reroute; 2 in run r10 | sign-off antenna, r13 | open |
+| Floorplan and scan targets (own check) | all items | 0 failed; chain 7 feeds its lockup latch from u_bridge.u_flag_sync.second_stage | r13 | met |
+| Scan shift simulation, final netlist (own check) | every chain | 8 of 8 chains | r13 | met |
 | Four-state reset check (own check) | no unknown control output | XPROP PASS | `96d4c6a` | met |
-| Equivalence, final against synthesized netlist | proved | passes | sign-off equiv, r10 | met |
-| Final netlist against the RTL | proved | passes, once design.json calls hresetn's registers asynchronous (the first attempt failed on that entry) | sign-off rtl, r10 | met |
-| Structure of the final netlist | clean | passes (one listed latch, eight listed unread inputs) | sign-off structure, r10 | met |
-| Clock-domain crossings | every crossing listed and built as listed | 7 of 8 items; chain 7's lockup latch loads a synchronizer's first stage | sign-off crossings, r10 | open |
-| Placement, macros, supply grid | clean | pass | sign-off placement, macros, grid, r10 | met |
-| Routing rules and opens | clean | 5 of 6 items; the rules item, killed for want of memory at first and run again alone, had listed 183 spacing markers in its first tiles when these figures were taken | sign-off routing, r10 | open |
-| Power on the workload | reported | 192.8 mW (clock tree 74.0 mW) | sign-off power, r10 | met |
-| Static IR drop per rail | 3% | 0.21% (2.5 mV), fed at every supply pin shape on TopMetal2 | sign-off ir, r10 | met |
-| DRC, the kit's deck without its extra rules | no marker | passes; density rules not run, SRAMs checked as black boxes | sign-off drc, r10 | met |
-| LVS | clean | passes | sign-off lvs, r10 | met |
-| Parasitics on every loaded net | every net | one net (net124590) partial at all corners | sign-off parasitics, r10 | open |
-| Setup and hold, both modes, three corners | 0 ns | setup -5.551 ns (slow, 3,639 endpoints); hold -1.803 ns (slow, 288 endpoints into the traceback) | sign-off slack, r10 | open |
-| Slew, capacitance, fanout | Liberty limits | 258 slew, 119 capacitance and 16 fanout misses at the slow corner | sign-off electrical, r10 | open |
-| SDC, constraints, exceptions | clean | pass | sign-off sdc, constrained, exceptions, r10 | met |
-| Propagated clocks | sharp edges, built tree | 14 of 16 items; one clock pin at 190 ps of slew against 150 ps (typical corner) | sign-off clocks, r10 | open |
-| Throughput goal in a run with the bench | 800 | 494 | sign-off goals, `b7bb6cf` | met |
+| Equivalence, final against synthesized netlist | proved | passes | sign-off equiv, r13 | met |
+| Final netlist against the RTL | proved | passes | sign-off rtl, r13 | met |
+| Structure of the final netlist | clean | passes (one listed latch, eight listed unread inputs) | sign-off structure, r13 | met |
+| Clock-domain crossings | every crossing listed and built as listed | 8 of 8 crossing items pass; the check failed in the run only on its pending row, which the pass made stale and which is now removed | sign-off crossings, r13 | met |
+| Placement, macros, supply grid | clean | pass | sign-off placement, macros, grid, r13 | met |
+| Routing rules and opens | clean | every item passes: no marker besides the tiles' edge markers that the check leaves out (run r10's 183 were such markers), no open, short or wire outside; the check failed in the run only on its pending row, now removed | sign-off routing, r13 | met |
+| Power on the workload | reported | 193.6 mW (clock tree 74.5 mW), typical corner | sign-off power, r13 | met |
+| Static IR drop per rail | 3% | 0.21% on VDD (2.5 mV), 0.11% on VSS, fed ideally at every supply pin shape on TopMetal2; the flow's own analysis in the final report gives 11.9% with its default supply points; the real pad or bump positions are not known to the project | sign-off ir, r13 | met by the check; weakness listed |
+| DRC, the kit's deck without its extra rules | no marker | passes; density rules not run, SRAMs checked as black boxes | sign-off drc, r13 | met |
+| LVS | clean | passes | sign-off lvs, r13 | met |
+| Parasitics on every loaded net | every net | one net (net124590) partial at all corners | sign-off parasitics, r13 | open |
+| Setup and hold, both modes, three corners | 0 ns | setup -3.020 ns (slow, 3,456 endpoints, TNS -4,604 ns); at the typical and fast corners only the scan lockup path misses (setup -0.233 and -0.069 ns, hold -0.209 and -0.213 ns), and at the slow corner it misses hold by 0.163 ns; shift mode misses hold by 0.007 ns at one fast endpoint | sign-off slack, r13 | open |
+| Slew, capacitance, fanout | Liberty limits | 131 slew and 47 capacitance misses at the slow corner (258 and 119 in run r10); 14 SRAM data inputs over the slew limit at the fast corner; no fanout miss (16 clock buffers in run r10) | sign-off electrical, r13 | open |
+| SDC, constraints, exceptions | clean | pass | sign-off sdc, constrained, exceptions, r13 | met |
+| Propagated clocks | sharp edges, built tree | every item passes (run r10 had one clock pin at 190 ps against 150 ps); the check failed in the run only on its pending row, now removed | sign-off clocks, r13 | met |
+| Throughput goal in a run with the bench | 800 | 494 | sign-off goals, r13 | met |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; crossings, routing, clocks and record fail only on pending rows that the run made stale (now removed); size, antenna, parasitics, slack and electrical are open | `signoff run` with `--record`, r13 | open |
 | 133.3 MHz ECO | 7.5 ns | not started | - | open |
 
 ## What is closed and what is open
@@ -66,12 +71,19 @@ Closed: the specification (bit-exact arithmetic, interface, floorplan, clocking)
 review table (R1 to R14 and F1 to F5), the reference model and its generated cases, the
 RTL of every unit, frozen at commit `19d1947`, the self-checking testbench with coverage,
 mutants and gate-level simulation, constraints for both modes, the flow from RTL to GDS
-with its own checks, and the first full pass (run r10) with its sign-off.
+with its own checks, the first full pass (run r10), the scripted ECO on its routed
+database (run r13), and one whole sign-off run on the result. Closed by run r13: the
+`core_clk` insertion delay and skew, the hold misses into the traceback, the clock
+buffers over the fanout limit, the slow clock edge at `u_trellis.record_ready`, and scan
+chain 7's lockup feed.
 
-Open, each with its figure in `signoff/pending`: the trellis size and loop timing, the
-`core_clk` insertion delay, the two antenna nets, the scan chain 7 lockup feed (fixed in
-`flow/scan_stitch.tcl` after run r10, not yet rebuilt), the sign-off misses of run r10 (setup and hold slack, slew and capacitance, clock fanout and slew, one net's parasitics, the crossing above), and the routing-rule result. The 133.3 MHz ECO
-has not started.
+Open, each with its figure in `signoff/pending`: the trellis size and loop timing (setup
+at the slow corner), the scan lockup path's timing in the functional mode (its exception
+applies only where `scan_en` is free), the 36 antenna nets that the ECO's reroute left
+(its antenna stage, `flow/eco_antenna.tcl`, was stopped in its first round for time),
+the remaining slew and capacitance misses on long wires and at SRAM inputs, one net's
+parasitics, and the hand-off views (`make views` has not run on the ECO's
+database). The 133.3 MHz ECO has not started.
 
 ## RTL freeze
 
@@ -112,8 +124,9 @@ most of it synthesis and global placement, against the 20 minutes aimed at. It r
 sign-off command's lock, design, testbench and mutant checks, the model's self-test, the
 four-state reset check, the GMSK survivor record check, the flow through global placement
 with the floorplan and constraint checks, and the early sign-off on the placed database.
-`make place` builds through placement, `make route` through routing, and `make signoff`
-rebuilds to GDS, writes the hand-off views (`make views`) and runs the project's own
-checks and the full sign-off. `make trellis-size` counts the trellis's cells by
+`make place` builds through placement, `make route` through routing, `make eco` runs the
+scripted ECO on the routed database (`flow/eco.tcl`, `flow/eco_antenna.tcl`) with the
+final report and GDS after it, and `make signoff` rebuilds to the ECO's GDS, writes the
+hand-off views (`make views`) and runs the project's own checks and the full sign-off. `make trellis-size` counts the trellis's cells by
 submodule, `make repair-trial` tries setup repair on the placement, and `make
 routed-picture` writes the small picture of the routed block.
