@@ -180,8 +180,10 @@ stale: each reported ``nothing fails under the pending row ...: remove the
 row``. Crossings, routing and clocks passed every item (the routing rules
 item found no marker besides those at its tiles' edges, so run r10's 183
 were such markers), and record wrote ``runs/signoff.csv`` (14 figures, the
-first record). The four rows are removed from ``signoff/pending``; no run has
-yet shown the verdict without them. The routing check notes that the
+first record). The four rows are removed from ``signoff/pending``. Run alone
+afterwards with the row removed (``--only crossings``), crossings gave
+``PASS  crossings    8 of 8 items passed, 301 s``; routing, clocks and
+record have not been run again without their rows. The routing check notes that the
 router's checker skips some LEF58_ENCLOSURE rules and holds nets with a
 non-default rule to the LEF's spacing.
 

@@ -49,7 +49,7 @@ The following table gives each target with its measured figure and the run behin
 | Equivalence, final against synthesized netlist | proved | passes | sign-off equiv, r13 | met |
 | Final netlist against the RTL | proved | passes | sign-off rtl, r13 | met |
 | Structure of the final netlist | clean | passes (one listed latch, eight listed unread inputs) | sign-off structure, r13 | met |
-| Clock-domain crossings | every crossing listed and built as listed | 8 of 8 crossing items pass; the check failed in the run only on its pending row, which the pass made stale and which is now removed | sign-off crossings, r13 | met |
+| Clock-domain crossings | every crossing listed and built as listed | 8 of 8 crossing items pass; the check failed in the whole run only on its pending row, which the pass made stale; with the row removed, a run of the check alone passes | sign-off crossings, r13 | met |
 | Placement, macros, supply grid | clean | pass | sign-off placement, macros, grid, r13 | met |
 | Routing rules and opens | clean | every item passes: no marker besides the tiles' edge markers that the check leaves out (run r10's 183 were such markers), no open, short or wire outside; the check failed in the run only on its pending row, now removed | sign-off routing, r13 | met |
 | Power on the workload | reported | 193.6 mW (clock tree 74.5 mW), typical corner | sign-off power, r13 | met |
