@@ -8,11 +8,11 @@ FLOW_CONFIG := $(CURDIR)/flow/config.mk
 RESULTS     := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/base
 REPORTS     := $(BUILD_DIR)/reports/ihp-sg13g2/wetherby_eq/base
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
        WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(abspath $(RTL_FILES))")
 
 .PHONY: synth floorplan place cts route final ci-flow check-floorplan check-constraints check-insertion clean-flow \
-        ci check-function check-model xprop early signoff cases eco placed-timing unit-slack trial-cts picture views repair-trial \
+        ci ci-layout check-function check-model xprop early signoff signoff-128 signoff-133 cases eco eco-133 placed-timing unit-slack trial-cts picture views views-eco views-eco133 repair-trial \
         scan-shift trellis-probe trellis-size routed-picture
 
 # ------------------------------------------------------------------------------
@@ -56,6 +56,29 @@ eco: final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_5_eco_antenna FLOW_VARIANT=eco \
 	        WEQ_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+$(ECO_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory eco
+
+# 133.3 MHz revision: one timing ECO round (eco/round_133.tcl) on the routed
+# 128 MHz database of the variant eco, with the sign-off extraction of that
+# database, as the variant eco133. The round may change 3% of the cells and
+# move 2%.
+ECO133_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/eco133
+ECO133_SPEF    := $(CURDIR)/build/signoff-eco-start/parasitics
+ECO133_SETUP_ITERATIONS ?= 400
+
+$(ECO133_SPEF)/slow_1p08V_125C.spef: $(ECO_RESULTS)/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out build/signoff-eco-start
+
+eco-133: $(ECO_RESULTS)/6_final.odb $(ECO133_SPEF)/slow_1p08V_125C.spef
+	mkdir -p $(ECO133_RESULTS)
+	cp $(ECO_RESULTS)/clock_period.txt $(ECO_RESULTS)/scan_chains.txt $(ECO133_RESULTS)/
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/round_133.tcl RUN_LOG_NAME_STEM=5_4_round_133 FLOW_VARIANT=eco133 \
+	        CORE_PERIOD=7.5 WEQ_ECO_SOURCE=$(ECO_RESULTS) \
+	        WEQ_ECO_SPEF_SLOW=$(ECO133_SPEF)/slow_1p08V_125C.spef WEQ_ECO_SPEF_FAST=$(ECO133_SPEF)/fast_1p32V_m40C.spef \
+	        WEQ_ECO_CHANGE_PCT=3 WEQ_ECO_MOVE_PCT=2 WEQ_ECO_SETUP_ITERATIONS=$(ECO133_SETUP_ITERATIONS)
+	$(ORFS) FLOW_VARIANT=eco133 CORE_PERIOD=7.5 do-6_final.sdc do-6_report do-gds
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -152,18 +175,31 @@ scan-shift:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff-early
 
+# The early sign-off runs on the global placement that ci-flow leaves
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory early
+
 # Continuous integration: function, model, four-state reset check, trellis
 # probe, and the flow through global placement with its own checks and the
-# early sign-off
-ci: check-function check-model xprop trellis-probe ci-flow early
+# early sign-off. The function checks and the flow are independent, so 'make
+# -j 3 ci' runs them side by side; the flow's own stages stay in order.
+ci: check-function check-model xprop trellis-probe ci-layout
 
-# Full sign-off of the routed block: the command, then the project's own checks
-signoff: eco views
+# Full sign-off of both revisions: the project's own checks, then the command
+signoff: signoff-128 signoff-133
+
+signoff-128: views-eco
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-insertion CHECK_ODB=$(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory xprop
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/wetherby_eq
+
+signoff-133: views-eco133
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO133_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-insertion CHECK_ODB=$(ECO133_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO133_RESULTS)/6_final.v SCAN_CHAINS=$(ECO133_RESULTS)/scan_chains.txt
+	signoff run signoff/wetherby_eq-eco.toml -j $(SIGNOFF_CORES) --out build/signoff/wetherby_eq-eco
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -175,9 +211,19 @@ signoff: eco views
 # clock-to-output times.
 VIEWS := $(CURDIR)/build/views
 
-views: eco
-	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
-	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
-	mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc \
-	   $(ECO_RESULTS)/wetherby_eq.lef $(ECO_RESULTS)/wetherby_eq_slow.lib $(ECO_RESULTS)/wetherby_eq_fast.lib $(VIEWS)/
+# One folder per revision: eco (128 MHz) and eco133 (133.3 MHz)
+views: views-eco views-eco133
+
+define write_views
+	$(ORFS) FLOW_VARIANT=$(1) do-generate_abstract CORNERS=slow
+	$(ORFS) FLOW_VARIANT=$(1) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS)/$(1)
+	cd $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(1) && \
+	cp 6_final.gds 6_final.v 6_final.spef 6_final.sdc wetherby_eq.lef wetherby_eq_slow.lib wetherby_eq_fast.lib $(VIEWS)/$(1)/
+endef
+
+views-eco: $(ECO_RESULTS)/6_final.odb
+	$(call write_views,eco)
+
+views-eco133: eco-133
+	$(call write_views,eco133)

@@ -1,0 +1,201 @@
+# ==============================================================================
+# round_133.tcl  133.3 MHz timing ECO round on the routed database
+# ==============================================================================
+# Run by 'make eco-133' (FLOW_VARIANT eco133) on the routed 128 MHz database
+# of the eco variant, with CORE_PERIOD = 7.5 in the environment. The
+# floorplan, macros, pins, clock tree and scan chains stay as they are: the
+# round only resizes and adds buffers and antenna diodes, adds or removes no
+# register and leaves every clock net alone. Writes 6_1_fill.odb and
+# 6_1_fill.sdc of the eco133 variant, from which the flow's final report and
+# GDS stages continue.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set round_results $::env(RESULTS_DIR)
+set ::env(RESULTS_DIR) $::env(WEQ_ECO_SOURCE)
+load_design 6_final.odb 6_final.sdc
+set ::env(RESULTS_DIR) $round_results
+source $::env(FASTROUTE_TCL)
+
+# Constraints at 7.5 ns with the built tree
+set ::clock_tree_built 1
+source $::env(WEQ_SDC)
+set_propagated_clock [all_clocks]
+
+set ::round_block [ord::get_db_block]
+set round_limit_changed [expr {$::env(WEQ_ECO_CHANGE_PCT) / 100.0}]
+set round_limit_moved   [expr {$::env(WEQ_ECO_MOVE_PCT) / 100.0}]
+
+proc round_report {title} {
+    puts "== $title"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 1
+    set name [string map {{ } _} $title]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::env(REPORTS_DIR)/round_133_${name}_electrical.rpt
+    set file [open $::env(REPORTS_DIR)/round_133_${name}_electrical.rpt]
+    set count [regexp -all {VIOLATED} [read $file]]
+    close $file
+    puts "electrical violators: $count"
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics: the sign-off extraction of the start database at both corners
+# ------------------------------------------------------------------------------
+
+read_spef -corner slow $::env(WEQ_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(WEQ_ECO_SPEF_FAST)
+round_report "before"
+
+# ------------------------------------------------------------------------------
+# Frozen clock tree: every clock net and the cells that drive one
+# ------------------------------------------------------------------------------
+
+set clock_nets 0
+foreach net [$::round_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    $net setDoNotTouch 1
+    incr clock_nets
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
+puts "ECO round: $clock_nets clock nets held"
+
+remove_fillers
+global_route -start_incremental
+
+# Locations and masters before the round, fill cells aside
+set ::round_before [dict create]
+foreach inst [$::round_block getInsts] {
+    dict set ::round_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+set start_cells [dict size $::round_before]
+
+# Nets that the repairs change fall back to the placement estimate. The
+# estimate must follow the start of the incremental global route, or
+# repair_design stops with EST-0104, and it replaces every net's parasitics,
+# so the extraction is read again over it.
+estimate_parasitics -placement
+read_spef -corner slow $::env(WEQ_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(WEQ_ECO_SPEF_FAST)
+
+# ------------------------------------------------------------------------------
+# Repairs: slew and capacitance on the extracted wires, then setup at 7.5 ns
+# within the round's share of new buffers, then hold
+# ------------------------------------------------------------------------------
+
+repair_design -slew_margin 15 -cap_margin 15 -verbose
+round_report "after repair_design"
+
+repair_timing -setup -setup_margin 0 -max_iterations $::env(WEQ_ECO_SETUP_ITERATIONS) \
+    -repair_tns 10 -max_buffer_percent 1.5 -verbose
+round_report "after setup repair"
+
+# Hold margin above the flow's 0.05 ns: shift mode at the fast corner read
+# 7 ps worse in sign-off than in the flow (run r13)
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 1.0 -verbose
+round_report "after hold repair"
+
+# New and resized cells are legalized with every other cell held
+foreach inst [$::round_block getInsts] {
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $::round_before [$inst getName]] && [dict get $::round_before [$inst getName]] eq $now
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$::round_block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Round budget: cells added or resized, and cells moved, against the start
+# ------------------------------------------------------------------------------
+
+set added 0
+set resized 0
+set moved 0
+set touched [dict create]
+foreach inst [$::round_block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    if {![dict exists $::round_before $name]} {
+        incr added
+    } else {
+        lassign [dict get $::round_before $name] x0 y0 master0
+        if {$master ne $master0} {
+            incr resized
+        } elseif {$x != $x0 || $y != $y0} {
+            incr moved
+        } else {
+            continue
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+set removed 0
+foreach name [dict keys $::round_before] {
+    if {[$::round_block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+puts [format "ECO round: %d cells at the start, %d added, %d resized, %d removed, %d moved" \
+    $start_cells $added $resized $removed $moved]
+if {$added + $resized + $removed > $round_limit_changed * $start_cells} {
+    error "ECO round: [expr {$added + $resized + $removed}] cells changed, over $::env(WEQ_ECO_CHANGE_PCT)% of $start_cells"
+}
+if {$moved > $round_limit_moved * $start_cells} {
+    error "ECO round: $moved cells moved, over $::env(WEQ_ECO_MOVE_PCT)% of $start_cells"
+}
+
+# ------------------------------------------------------------------------------
+# Routing of what changed
+# ------------------------------------------------------------------------------
+
+puts "ECO round: [dict size $touched] nets to route again"
+foreach name [dict keys $touched] {
+    set net [$::round_block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/round_133_congestion.rpt
+
+# Diodes on the new guides before detailed routing, with margin: each round
+# of antenna repair after it costs another pass of pin access
+repair_antennas -ratio_margin 30
+write_db $::env(RESULTS_DIR)/5_4_round_grt.odb
+
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/round_133_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/round_133_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,52 @@
+# ============================================================================
+# wetherby_eq-eco.toml  Sign-off configuration of the 133.3 MHz revision
+# ============================================================================
+
+include = ["signoff/wetherby_eq.limits.toml", "signoff/wetherby_eq.common.toml"]
+
+[vars]
+variant = "eco133"             # the 128 MHz routed database after the ECO round (eco/round_133.tcl)
+
+# ----------------------------------------------------------------------------
+# Built views
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/flow/results/ihp-sg13g2/wetherby_eq/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/wetherby_eq/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/wetherby_eq/$variant/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes, with the core clock at 7.5 ns
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/wetherby_eq.sdc"]
+vars = { CORE_PERIOD = "7.5" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wetherby_eq.sdc"]
+vars = { CORE_PERIOD = "7.5" }
+
+# ----------------------------------------------------------------------------
+# Late change: the revision's own period, and what the round keeps
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "period_core_clk_ns"
+max = 7.5
+
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/wetherby_eq/eco/6_final.odb"
+keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the late change keeps the floorplan, macros, pins, clock tree and scan chains of the 128 MHz database, and changes no function"
+
+# The round may change 3% of the cells and move 2%
+[[goal]]
+figure = "eco_changed_pct"
+value  = "100.0 * (cells_added + cells_resized + cells_removed) / placed_cells"
+max    = 3.0
+
+[[goal]]
+figure = "eco_moved_pct"
+value  = "100.0 * cells_moved / placed_cells"
+max    = 2.0
