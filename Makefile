@@ -66,7 +66,9 @@ $(ECO_RESULTS)/6_final.odb:
 # move 2%.
 ECO133_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/eco133
 ECO133_SPEF    := $(CURDIR)/build/signoff-eco-start/parasitics
-ECO133_SETUP_ITERATIONS ?= 400
+# Setup repair stops with GRT-0703 between its 110th and 120th iteration on
+# this database (run r14), so the round takes 100
+ECO133_SETUP_ITERATIONS ?= 100
 
 $(ECO133_SPEF)/slow_1p08V_125C.spef: $(ECO_RESULTS)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out build/signoff-eco-start
@@ -220,6 +222,7 @@ define write_views
 	mkdir -p $(VIEWS)/$(1)
 	cd $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(1) && \
 	cp 6_final.gds 6_final.v 6_final.spef 6_final.sdc wetherby_eq.lef wetherby_eq_slow.lib wetherby_eq_fast.lib $(VIEWS)/$(1)/
+	cp constraints/wetherby_eq.sdc $(VIEWS)/$(1)/
 endef
 
 views-eco: $(ECO_RESULTS)/6_final.odb

@@ -151,13 +151,23 @@ LEF           abstract of the outline, pins, supply straps and obstructions
 Liberty       timing model of the ports at the slow and fast corners, which
               carries the clock insertion delays
 Netlist       gate-level Verilog with the scan chains stitched
-SPEF          parasitics extracted at the slow (maximum RC) and fast (minimum
-              RC) corners
-SDC           constraints for the functional and shift modes
+SPEF          parasitics of the routed block from the flow's own extraction, one
+              RC corner
+SDC           the flow's constraints of the final database, and the block's
+              constraint file, which gives the functional and shift modes
 ============  ==================================================================
 
+Each corner's Liberty view is written in a session that loads only that
+corner, because with both loaded the fast view takes the slow corner's
+clock-to-output times. Both views are timed on that one extraction,
+so they are estimates next to the sign-off timing, which extracts each
+corner with its own RC. The views are written from constraints that keep
+the ports' driving cell, which adds that cell's delay to each input arc.
+
 The 133.3 MHz set comes with the ECO scripts that made it from the 128 MHz
-database. Its SDC differs from the first set only in the ``core_clk`` period.
+database. Its constraints differ from the first set only in the
+``core_clk`` period, which the block's constraint file takes from
+``CORE_PERIOD`` (7.8125 ns unless set).
 
 8. Targets
 ==========

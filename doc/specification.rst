@@ -960,8 +960,10 @@ cells moved                                        at most 2% of instances
 flops added or removed                             none
 =================================================  ==========================
 
-Instances are counted on the routed database without filler and decap
-cells, about 31,000, so 3% is about 930. Each round is proved equivalent to
+Instances are counted on the routed database without filler cells. At the
+planned 31,000 cells 3% would be about 930. The routed 128 MHz database
+holds about 280,800 such instances, so a round may change about 8,400 of
+them and move about 5,600. Each round is proved equivalent to
 the unchanged RTL and signed off again, and its WNS and TNS are recorded.
 The hold, transition and insertion delay targets keep holding after every
 round.
@@ -973,3 +975,13 @@ extraction take away. The 133.3 MHz revision is signed off by a variant of
 the block's sign-off configuration, named ``wetherby_eq-eco``. It includes
 the same limits, tightens the period of ``core_clk`` and carries the table
 of frozen objects.
+
+A round holds every clock net, and every cell whose inputs are all clock
+nets, so the tree is not touched. It reads the sign-off extraction of its
+start database at the slow and fast corners. It first puts a strong buffer
+beside each driver whose routed net misses the slew or capacitance limit,
+then repairs slew and capacitance, setup at 7.5 ns and hold with a 0.08 ns
+margin. Only new and resized cells are legalized, and only the nets that
+changed are routed again, with antenna diodes placed on their new global
+routes. The round stops with an error when it has changed more than 3% or
+moved more than 2% of the instances.

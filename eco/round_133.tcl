@@ -47,10 +47,13 @@ read_spef -corner fast $::env(WEQ_ECO_SPEF_FAST)
 round_report "before"
 
 # ------------------------------------------------------------------------------
-# Frozen clock tree: every clock net and the cells that drive one
+# Frozen clock tree: every clock net, and each cell whose inputs are all on
+# clock nets. Clock gates stay free because their enable pin is a data load
+# that the repairs may buffer.
 # ------------------------------------------------------------------------------
 
 set clock_nets 0
+set clock_cells [dict create]
 foreach net [$::round_block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -59,8 +62,19 @@ foreach net [$::round_block getNets] {
     incr clock_nets
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            [$iterm getInst] setDoNotTouch 1
+            dict set clock_cells [[$iterm getInst] getName] [$iterm getInst]
         }
+    }
+}
+foreach inst [dict values $clock_cells] {
+    set clock_only 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK")} {
+            set clock_only 0
+        }
+    }
+    if {$clock_only} {
+        $inst setDoNotTouch 1
     }
 }
 puts "ECO round: $clock_nets clock nets held"
@@ -75,13 +89,102 @@ foreach inst [$::round_block getInsts] {
 }
 set start_cells [dict size $::round_before]
 
-# Nets that the repairs change fall back to the placement estimate. The
+# ------------------------------------------------------------------------------
+# Slew and capacitance misses on the extracted wires: a strong buffer beside
+# each driver takes all its loads. repair_design judges a net on its own
+# Steiner estimate, which it finds short for these nets, and so leaves them
+# (run r13 and this round's first trial).
+# ------------------------------------------------------------------------------
+
+set ::round_touched [dict create]
+proc round_touch {net} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set ::round_touched [$net getName] 1
+    }
+}
+
+set drivers [dict create]
+set report [open $::env(REPORTS_DIR)/round_133_before_electrical.rpt]
+foreach line [split [read $report] \n] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+        continue
+    }
+    # The database keeps brackets in instance names escaped
+    set inst [$::round_block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$::round_block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        puts "ECO round: $inst_name/$pin_name not found, left"
+        continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        puts "ECO round: $inst_name/$pin_name not found, left"
+        continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set drivers [$net getName] $iterm
+        }
+    }
+}
+close $report
+
+set slew_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set slew_count 0
+dict for {name driver} $drivers {
+    set net [$driver getNet]
+    set buffer [odb::dbInst_create $::round_block $slew_buffer eco133_drive_$slew_count]
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $::round_block eco133_drive_${slew_count}_net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    round_touch $net
+    round_touch $output
+    puts "ECO round: [[$driver getInst] getName]/[[$driver getMTerm] getName] drives [llength $loads] loads through eco133_drive_$slew_count"
+    incr slew_count
+}
+puts "ECO round: $slew_count drive buffers"
+
+# The drive buffers' nets get new global routes before any repair: with
+# their old routes still open in the incremental global route, setup repair
+# stopped with GRT-0703 (this round's second trial)
+global_route -end_incremental
+global_route -start_incremental
+
+# Nets that the round changes fall back to the placement estimate. The
 # estimate must follow the start of the incremental global route, or
 # repair_design stops with EST-0104, and it replaces every net's parasitics,
-# so the extraction is read again over it.
+# so the extraction is read again over it, without the nets edited above.
+set names [open $::env(RESULTS_DIR)/round_edited_nets.txt w]
+puts $names [join [dict keys $::round_touched] \n]
+close $names
+foreach corner {slow fast} spef [list $::env(WEQ_ECO_SPEF_SLOW) $::env(WEQ_ECO_SPEF_FAST)] {
+    exec python3 $::env(WEQ_FLOW_DIR)/spef_drop_nets.py $spef $::env(RESULTS_DIR)/round_edited_nets.txt \
+        $::env(RESULTS_DIR)/round_kept_$corner.spef >@ stdout
+}
 estimate_parasitics -placement
-read_spef -corner slow $::env(WEQ_ECO_SPEF_SLOW)
-read_spef -corner fast $::env(WEQ_ECO_SPEF_FAST)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/round_kept_$corner.spef
+    file delete $::env(RESULTS_DIR)/round_kept_$corner.spef
+}
+round_report "after drive buffers"
 
 # ------------------------------------------------------------------------------
 # Repairs: slew and capacitance on the extracted wires, then setup at 7.5 ns
@@ -166,6 +269,9 @@ if {$moved > $round_limit_moved * $start_cells} {
 # Routing of what changed
 # ------------------------------------------------------------------------------
 
+foreach name [dict keys $::round_touched] {
+    dict set touched $name 1
+}
 puts "ECO round: [dict size $touched] nets to route again"
 foreach name [dict keys $touched] {
     set net [$::round_block findNet $name]

@@ -119,14 +119,18 @@ Icarus Verilog, KLayout's Python module, Python 3 with NumPy, and the IHP SG13G2
 
 ## Commands
 
-The test command is `make ci`. At the block's present size it takes about 75 minutes,
-most of it synthesis and global placement, against the 20 minutes aimed at. It runs the
-sign-off command's lock, design, testbench and mutant checks, the model's self-test, the
-four-state reset check, the GMSK survivor record check, the flow through global placement
-with the floorplan and constraint checks, and the early sign-off on the placed database.
-`make place` builds through placement, `make route` through routing, `make eco` runs the
-scripted ECO on the routed database (`flow/eco.tcl`, `flow/eco_antenna.tcl`) with the
-final report and GDS after it, and `make signoff` rebuilds to the ECO's GDS, writes the
-hand-off views (`make views`) and runs the project's own checks and the full sign-off. `make trellis-size` counts the trellis's cells by
-submodule, `make repair-trial` tries setup repair on the placement, and `make
-routed-picture` writes the small picture of the routed block.
+The test command is `make -j 3 ci NUM_CORES=8 SIGNOFF_CORES=6`, which `.ci/run` calls.
+It runs the sign-off command's lock, design, testbench and mutant checks, the model's
+self-test, the four-state reset check and the GMSK survivor record check beside the flow
+through global placement with the floorplan and constraint checks, and then the early
+sign-off on the placed database. At the block's present size it took about 75 minutes
+when these ran one after another, against the 20 minutes aimed at.
+
+| Command | What it builds or runs |
+|---|---|
+| `make place`, `make route`, `make final` | the base flow through placement, routing, or fill and GDS |
+| `make eco` | the scripted 128 MHz ECO on the routed base database (`flow/eco.tcl`, `flow/eco_antenna.tcl`), then the final report and GDS, as the variant `eco` |
+| `make eco-133` | the 133.3 MHz ECO round (`eco/round_133.tcl`) on the 128 MHz database, with the sign-off extraction of that database, as the variant `eco133` |
+| `make views` | GDS, netlist, SPEF, SDC, LEF and a Liberty view per corner of each revision, in `build/views/eco` and `build/views/eco133` |
+| `make signoff` | both revisions from a clean checkout: the project's own checks, then `signoff run` on `signoff/wetherby_eq.toml` (128 MHz) and `signoff/wetherby_eq-eco.toml` (133.3 MHz) |
+| `make trellis-size`, `make repair-trial`, `make routed-picture` | the trellis's cells by submodule, a setup repair trial on the placement, the small routed picture |
