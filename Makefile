@@ -12,7 +12,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CON
        WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(abspath $(RTL_FILES))")
 
 .PHONY: synth floorplan place cts route final ci-flow check-floorplan check-constraints check-insertion clean-flow \
-        ci ci-layout check-function check-model xprop early signoff signoff-128 signoff-133 cases eco eco-133 placed-timing unit-slack trial-cts picture views views-eco views-eco133 repair-trial \
+        ci ci-layout check-function check-model xprop early signoff signoff-128 signoff-133 cases eco eco-133 eco-133-route placed-timing unit-slack trial-cts picture views views-eco views-eco133 repair-trial \
         scan-shift trellis-probe trellis-size routed-picture
 
 # ------------------------------------------------------------------------------
@@ -80,6 +80,15 @@ eco-133: $(ECO_RESULTS)/6_final.odb $(ECO133_SPEF)/slow_1p08V_125C.spef
 	        CORE_PERIOD=7.5 WEQ_ECO_SOURCE=$(ECO_RESULTS) \
 	        WEQ_ECO_SPEF_SLOW=$(ECO133_SPEF)/slow_1p08V_125C.spef WEQ_ECO_SPEF_FAST=$(ECO133_SPEF)/fast_1p32V_m40C.spef \
 	        WEQ_ECO_CHANGE_PCT=3 WEQ_ECO_MOVE_PCT=2 WEQ_ECO_SETUP_ITERATIONS=$(ECO133_SETUP_ITERATIONS)
+	$(MAKE) --no-print-directory eco-133-route
+
+# Pins without an access point in the round's detailed routing (run r14)
+ECO133_OPEN_PINS ?= $(CURDIR)/eco/round_133_open_pins.txt
+
+eco-133-route:
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO133_RESULTS)/5_4_round_start.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/round_133_route.tcl RUN_LOG_NAME_STEM=5_5_round_133_route FLOW_VARIANT=eco133 \
+	        CORE_PERIOD=7.5 WEQ_ECO_OPEN_PINS=$(ECO133_OPEN_PINS)
 	$(ORFS) FLOW_VARIANT=eco133 CORE_PERIOD=7.5 do-6_final.sdc do-6_report do-gds
 
 # ------------------------------------------------------------------------------

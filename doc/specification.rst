@@ -977,10 +977,12 @@ the same limits, tightens the period of ``core_clk`` and carries the table
 of frozen objects.
 
 A round holds every clock net, and every cell whose inputs are all clock
-nets, so the tree is not touched. It reads the sign-off extraction of its
+nets, so the repairs change no cell or net of the tree. A leaf net whose
+register was resized is routed again afterwards. It reads the sign-off extraction of its
 start database at the slow and fast corners. It first puts a strong buffer
 beside each driver whose routed net misses the slew or capacitance limit,
-then repairs slew and capacitance, setup at 7.5 ns and hold with a 0.08 ns
+then repairs slew and capacitance, setup at 7.5 ns (100 iterations on the
+worst tenth of the failing endpoints) and hold with a 0.08 ns
 margin. Only new and resized cells are legalized, and only the nets that
 changed are routed again, with antenna diodes placed on their new global
 routes. The round stops with an error when it has changed more than 3% or

@@ -6,8 +6,8 @@
 # floorplan, macros, pins, clock tree and scan chains stay as they are: the
 # round only resizes and adds buffers and antenna diodes, adds or removes no
 # register and leaves every clock net alone. Writes 6_1_fill.odb and
-# 6_1_fill.sdc of the eco133 variant, from which the flow's final report and
-# GDS stages continue.
+# 5_4_round_grt.odb of the eco133 variant, which eco/round_133_route.tcl
+# routes in detail.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set round_results $::env(RESULTS_DIR)
@@ -269,6 +269,19 @@ if {$moved > $round_limit_moved * $start_cells} {
 # Routing of what changed
 # ------------------------------------------------------------------------------
 
+# The hold on the clock tree ends with the repairs: a resized register's
+# clock pin moves, so its leaf net is routed again too
+foreach net [$::round_block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
+foreach inst [$::round_block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 foreach name [dict keys $::round_touched] {
     dict set touched $name 1
 }
@@ -293,15 +306,3 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/round_
 # of antenna repair after it costs another pass of pin access
 repair_antennas -ratio_margin 30
 write_db $::env(RESULTS_DIR)/5_4_round_grt.odb
-
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/round_133_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/round_133_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

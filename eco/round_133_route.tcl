@@ -1,0 +1,47 @@
+# ==============================================================================
+# round_133_route.tcl  Detailed routing of the 133.3 MHz ECO round
+# ==============================================================================
+# Run by 'make eco-133' after eco/round_133.tcl, on its 5_4_round_grt.odb.
+# Writes 6_1_fill.odb and 6_1_fill.sdc of the eco133 variant.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_round_grt.odb 5_4_round_start.sdc
+source $::env(FASTROUTE_TCL)
+
+# Constraints at 7.5 ns with the built tree
+set ::clock_tree_built 1
+source $::env(WEQ_SDC)
+set_propagated_clock [all_clocks]
+
+# Pins that the router found without an access point (DRT-1231) lie on
+# nets that the round did not touch: their old wires go, and the router
+# connects them again
+set block [ord::get_db_block]
+set file [open $::env(WEQ_ECO_OPEN_PINS)]
+set names [split [string trim [read $file]] \n]
+close $file
+foreach name $names {
+    set cut [string last / $name]
+    # The database keeps brackets in instance names escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]]
+    if {$inst eq "NULL"} {
+        error "ECO route: no instance for $name"
+    }
+    set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO route: [$net getName] of $name loses its wires"
+}
+
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/round_133_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/round_133_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,96 @@
+.. ============================================================================
+.. r14_eco_133.rst  133.3 MHz ECO round on the 128 MHz database
+.. ============================================================================
+
+============================================================
+Run r14: 133.3 MHz ECO Round on the 128 MHz Database (r13)
+============================================================
+
+1. What was run
+===============
+
+``make eco-133`` (``eco/round_133.tcl``) took the routed 128 MHz database of
+run r13 (variant ``eco``) and wrote the variant ``eco133`` with
+``core_clk`` at 7.5 ns. The RTL, floorplan, macros, pins, clock tree and scan
+chains are those of run r13. The round read the sign-off command's own
+extraction of the start database at the slow and fast corners (the files
+of run r13's whole sign-off run), held every clock net and every cell whose
+inputs are all clock nets, and then:
+
+* put an ``sg13g2_buf_8`` beside each driver whose routed net missed the
+  slew or capacitance limit (94 drivers);
+* ran ``repair_design`` with 15% margins, 100 iterations of setup repair
+  on the worst tenth of the failing endpoints, and hold repair with a
+  0.08 ns margin;
+* legalized the new and resized cells with every other cell held, routed
+  the changed nets again inside one incremental global route, placed
+  antenna diodes on their new global routes, and routed them in detail.
+
+2. Results in the round
+=======================
+
+The round's own timing, at the slow corner for setup and both corners for
+hold, on the sign-off extraction with the placement estimate on the nets it
+changed, is given in the following table.
+
+=======================  ==========  ==========  ============  ===========
+Step                     Setup (ns)  Hold (ns)   TNS (ns)      Electrical
+=======================  ==========  ==========  ============  ===========
+start, at 7.5 ns         -3.332      -0.007      -5,757.8      178
+after drive buffers      -3.332      -0.393      -5,702.1      0
+after ``repair_design``  -3.332      -0.209      -5,666.6      0
+after setup repair       -2.706      -0.209      -4,545.2      0
+after hold repair        -2.706      +0.080      -4,545.2      0
+=======================  ==========  ==========  ============  ===========
+
+The round changed 500 of 280,858 cells (254 added, 243 resized, 3 buffers
+removed), which is 0.18% against the 3% that a round may change, and moved
+none of the cells that it did not resize::
+
+    ECO round: 280858 cells at the start, 254 added, 243 resized, 3 removed, 0 moved
+
+The setup miss that is left is the trellis loop, as at 128 MHz.
+
+3. Failed attempts
+==================
+
+Four attempts stopped before routing, and the script changed with each:
+
+* The placement estimate ran before the incremental global route started,
+  and ``repair_design`` then stopped with ``EST-0104`` (inconsistent
+  parasitics state), as in run r13's second attempt. The estimate now
+  follows the start of the incremental route and the extraction is read
+  again over it.
+* Clock gates were held with the clock buffers, and ``repair_design`` then
+  stopped on a data net whose load was a gate's enable pin (``RSZ-3006``,
+  ``u_trellis.u_clock_gate.u_cell/GATE is dont_touch``). Only cells whose
+  inputs are all clock nets are now held.
+* Setup repair stopped with ``GRT-0703`` (no segment connects to the pin
+  position) between its 110th and 120th iteration, at -2.690 ns. Routing
+  the drive buffers' nets before the repair did not change that: the second
+  attempt followed the same iterations to the same stop. The cause was not
+  found, and the repair is bounded at 100 iterations (-2.706 ns).
+* Routing stopped when a resized register's clock pin was reconnected on
+  a held clock net (``ODB-0372``). The hold is now lifted once the repairs
+  end, and such a leaf net is routed again with the other changed nets.
+
+4. Functional-mode bound on the scan lockup path (128 MHz)
+==========================================================
+
+The timing checks of the 128 MHz revision were run again on the run r13
+database with the lockup path of scan chain 7 bounded like a crossing in
+the functional mode too (``signoff run --only timing``). The lockup misses
+left the report (functional hold at the fast corner then read -0.007 ns on
+another scan input), but the exceptions check failed::
+
+    fail paths: 2 of 20 exceptions match no path in any mode: set_max_delay at
+    constraints/wetherby_eq.sdc:245, set_false_path at constraints/wetherby_eq.sdc:247
+
+The change was taken back, and the lockup misses stay in the pending list.
+
+5. Not checked
+==============
+
+The round's own stop on its cell budget has not been seen to fail. The
+drive buffers were judged on the placement estimate of their nets until
+the sign-off extraction of the routed result.
