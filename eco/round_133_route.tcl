@@ -22,8 +22,10 @@ set names [split [string trim [read $file]] \n]
 close $file
 foreach name $names {
     set cut [string last / $name]
-    # The database keeps brackets in instance names escaped
-    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]]
+    # The database keeps brackets in instance names escaped, as the router's
+    # messages print them
+    set plain [string map {\\ {}} [string range $name 0 [expr {$cut - 1}]]]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $plain]]
     if {$inst eq "NULL"} {
         error "ECO route: no instance for $name"
     }
