@@ -27,6 +27,7 @@ r10  full pass of the frozen RTL   sign-off        -5.551           -5,810    -1
 r11  trellis cells by submodule    unit synthesis  -                -         -          -         -    172,080 (trellis)
 r12  setup repair trial (r10)      placement       -2.372           -2,561    -          -         -    -
 r13  ECO on the r10 database       sign-off        -3.020           -4,604    -0.163     -         0    204,480 (cells)
+r14  133.3 MHz round on r13        global route    -2.706 (7.5 ns)  -4,545    +0.080     -         -    -
 ===  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -71,3 +72,7 @@ database after the scripted ECO (``make eco``). Its hold figure is the
 lockup latch's path into the core_clk domain in the functional mode; no
 other functional endpoint misses hold at the slow corner. The DRC count is
 that of the ECO's detailed routing.
+
+Run r14's figures are the round's own, at 7.5 ns, on the sign-off
+extraction of the run r13 database with the placement estimate on the nets
+that the round changed, before detailed routing, which had not finished.

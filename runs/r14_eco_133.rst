@@ -74,7 +74,29 @@ Four attempts stopped before routing, and the script changed with each:
   a held clock net (``ODB-0372``). The hold is now lifted once the repairs
   end, and such a leaf net is routed again with the other changed nets.
 
-4. Functional-mode bound on the scan lockup path (128 MHz)
+4. Detailed routing
+===================
+
+The round's detailed routing (``eco/round_133_route.tcl``, on
+``5_4_round_grt.odb``) stopped in every try with ``DRT-1231`` on one or two
+pins of nets that the round had not touched, each 12 to 70 µm from the
+nearest new cell, while the first iteration rerouted the changed nets::
+
+    [ERROR DRT-1231] Pin _715375_/X does not have access point
+    [ERROR DRT-1231] Pin u_regs.g_tseq\[17\].sequence_bits\[22\]$_DFF_PN1_/SCD does not have access point
+    [ERROR DRT-1231] Pin _780400_/A1 does not have access point
+    [ERROR DRT-1231] Pin _784044_/Y does not have access point
+    [ERROR DRT-1231] Pin _605931_/Y does not have access point
+
+Each try first clears the wires of the nets of the pins found so far
+(``eco/round_133_open_pins.txt``), and each got further into the first
+iteration (20%, 50%, 70% and 90%) before it found another pin. The first
+iteration counted about 70,000 violations at 90%, against 7,582 in run r13's
+ECO route of 2,792 nets, which the record of run r13 gives. That count is
+not explained. ``make eco-133-route`` now makes up to four tries, each
+adding the pins that the last one found.
+
+5. Functional-mode bound on the scan lockup path (128 MHz)
 ==========================================================
 
 The timing checks of the 128 MHz revision were run again on the run r13
@@ -88,7 +110,20 @@ another scan input), but the exceptions check failed::
 
 The change was taken back, and the lockup misses stay in the pending list.
 
-5. Not checked
+6. Hand-off views and CI
+========================
+
+``make views-eco`` wrote the 128 MHz revision's views in about six minutes,
+each corner's Liberty in a session of its own. Their clock-to-output
+times differ by corner as they should (``soft_valid``: 2.934 ns at the slow
+corner and 1.361 ns at the fast one, at the smallest load).
+
+The CI command now runs the function checks beside the flow. In a clean
+clone with an empty home folder it passed in 4,033 s (67 minutes) while the
+round's routing shared the machine, against about 75 minutes one after
+another; global placement alone took 28 minutes of it.
+
+7. Not checked
 ==============
 
 The round's own stop on its cell budget has not been seen to fail. The

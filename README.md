@@ -17,12 +17,24 @@ placement, the own clock tree, routing with no router violation, fill and GDS. R
 scripted ECO on that routed database (`make eco`), moved two clock gate drive buffers back
 beside their gates, split the over-full clock buffers, took scan chain 7's lockup latch
 off a synchronizer, and repaired slew, setup and hold; the whole sign-off command then ran
-on its result in one run. The design misses its size bar by a factor of 2.2 and its clock
-by 3.02 ns at the slow corner (the trellis loop; at the typical corner only the scan
-lockup path misses); 36 nets break the antenna rule after the ECO's reroute, and the
-sign-off items below list every other miss. Figures come from run r13 (RTL of `19d1947`,
-ECO of `6df8242` with the antenna stage of `110fd67` run with no round, sign-off
-configuration of `110fd67`, bench of `b7bb6cf`) unless the table names another run.
+on its result in one run. That database is the 128 MHz revision. It misses its size bar
+by a factor of 2.2 and its clock by 3.02 ns at the slow corner (the trellis loop; at the
+typical corner only the scan lockup path misses); 36 nets break the antenna rule after
+the ECO's reroute, and the sign-off items below list every other miss. Its hand-off
+views have been written (`make views-eco`). Figures of the 128 MHz revision come from run
+r13 (RTL of `19d1947`, ECO of `6df8242` with the antenna stage of `110fd67` run with no
+round, sign-off configuration of `110fd67`, bench of `b7bb6cf`) unless the table names
+another run.
+
+The 133.3 MHz revision (run r14, `make eco-133`) is one ECO round on the 128 MHz database
+(round script of `ecfadea`). On the sign-off extraction, with the placement estimate on
+the nets that it changed, the round took setup at 7.5 ns from -3.332 to -2.706 ns, hold
+from -0.007 to +0.080 ns and the slew and capacitance misses from 178 to none, changing
+500 of 280,858 cells (0.18% against 3%). Its detailed routing had not finished when the
+session's runs ended: it stopped on pins without an access point (`DRT-1231`) on nets that
+the round did not touch, and `make eco-133-route` now retries with those nets cleared.
+Its sign-off configuration (`signoff/wetherby_eq-eco.toml`) has passed the lock, design,
+bench, coverage and mutant checks; nothing on its layout has been signed off.
 
 ## Targets and results
 
@@ -63,7 +75,10 @@ The following table gives each target with its measured figure and the run behin
 | Propagated clocks | sharp edges, built tree | every item passes (run r10 had one clock pin at 190 ps against 150 ps); the check failed in the run only on its pending row, now removed | sign-off clocks, r13 | met |
 | Throughput goal in a run with the bench | 800 | 494 | sign-off goals, r13 | met |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; crossings, routing, clocks and record fail only on pending rows that the run made stale (now removed); size, antenna, parasitics, slack and electrical are open | `signoff run` with `--record`, r13 | open |
-| 133.3 MHz ECO | 7.5 ns | not started | - | open |
+| Hand-off views, 128 MHz | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | written, each corner's Liberty in a session of its own; SPEF from the flow's one extraction | `make views-eco`, r13 database | met; estimates listed in the integration notes |
+| 133.3 MHz ECO round, flow timing | 7.5 ns | setup -2.706 ns, hold +0.080 ns, no slew or capacitance miss, before detailed routing | r14 | open |
+| 133.3 MHz ECO round, cells changed and moved | 3% and 2% | 500 of 280,858 changed (0.18%), none moved but the resized | r14 | met in the round's own count |
+| 133.3 MHz revision, sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; the layout is not routed | `signoff run --only`, r14 | open |
 
 ## What is closed and what is open
 
@@ -77,13 +92,22 @@ database (run r13), and one whole sign-off run on the result. Closed by run r13:
 buffers over the fanout limit, the slow clock edge at `u_trellis.record_ready`, and scan
 chain 7's lockup feed.
 
+Closed since: the hand-off views of the 128 MHz revision, and the 133.3 MHz round's
+script and sign-off configuration.
+
 Open, each with its figure in `signoff/pending`: the trellis size and loop timing (setup
 at the slow corner), the scan lockup path's timing in the functional mode (its exception
-applies only where `scan_en` is free), the 36 antenna nets that the ECO's reroute left
-(its antenna stage, `flow/eco_antenna.tcl`, was stopped in its first round for time),
-the remaining slew and capacitance misses on long wires and at SRAM inputs, one net's
-parasitics, and the hand-off views (`make views` has not run on the ECO's
-database). The 133.3 MHz ECO has not started.
+applies only where `scan_en` is free; bounding it in the functional mode too removed the
+misses, but the sign-off exceptions check found that the bound matches no path, so it
+was taken back, run r14), the 36 antenna nets that the ECO's reroute left (its antenna
+stage, `flow/eco_antenna.tcl`, was stopped in its first round for time), the remaining
+slew and capacitance misses on long wires and at SRAM inputs, one net's parasitics, the
+133.3 MHz revision's detailed routing, views and sign-off, and the CI time.
+
+Weaknesses found and not mended: the Liberty views are timed on the flow's one
+extraction and written from constraints that keep the ports' driving cell; the 133.3
+MHz round's own stop on its cell budget has not been seen to fail; the flow's own IR
+analysis and the sign-off one disagree (above), and neither knows the real supply points.
 
 ## RTL freeze
 
@@ -105,7 +129,8 @@ the trellis is far over its planned size (run r11).
 | `tests/scan/` | scan chain tracer and shift testbench |
 | `tb/` | self-checking top-level testbench and its run table |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | flow settings and hook scripts on OpenROAD-flow-scripts |
+| `flow/` | flow settings and hook scripts on OpenROAD-flow-scripts, and the 128 MHz ECO |
+| `eco/` | the 133.3 MHz ECO round: repair and global routing, detailed routing, the pins cleared before routing |
 | `scripts/` | the project's own checks (floorplan, constraints, insertion delay, timing, scan shift, picture) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | run table and records |
