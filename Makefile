@@ -91,9 +91,12 @@ ECO133_ROUTE_LOG := $(BUILD_DIR)/logs/ihp-sg13g2/wetherby_eq/eco133/5_5_round_13
 eco-133-route:
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO133_RESULTS)/5_4_round_start.sdc
 	cp $(ECO133_OPEN_PINS) $(ECO133_RESULTS)/open_pins.txt
+	WEQ_ECO_START=$(ECO_RESULTS)/6_final.odb WEQ_ECO_START_CELLS=$(ECO133_RESULTS)/start_cells.txt \
+	    openroad -no_splash -exit $(CURDIR)/eco/start_cells.tcl
 	for try in 1 2 3 4; do \
 	    if $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/round_133_route.tcl RUN_LOG_NAME_STEM=5_5_round_133_route \
-	           FLOW_VARIANT=eco133 CORE_PERIOD=7.5 WEQ_ECO_OPEN_PINS=$(ECO133_RESULTS)/open_pins.txt; then break; fi; \
+	           FLOW_VARIANT=eco133 CORE_PERIOD=7.5 WEQ_ECO_OPEN_PINS=$(ECO133_RESULTS)/open_pins.txt \
+	           WEQ_ECO_START_CELLS=$(ECO133_RESULTS)/start_cells.txt; then break; fi; \
 	    count=$$(wc -l < $(ECO133_RESULTS)/open_pins.txt); \
 	    sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO133_ROUTE_LOG) \
 	        | cat $(ECO133_RESULTS)/open_pins.txt - | sort -u > $(ECO133_RESULTS)/open_pins.new; \

@@ -13,10 +13,45 @@ set ::clock_tree_built 1
 source $::env(WEQ_SDC)
 set_propagated_clock [all_clocks]
 
+# Every net of a cell that the round added, resized or moved loses its
+# wires. The antenna repair after the incremental global route leaves the
+# global router's own wires on the nets that it routed, and the detailed
+# router took them for routing (run r14: about 70,000 violations in its
+# first iteration, and pins without access points on nets nearby).
+set block [ord::get_db_block]
+set start [dict create]
+set file [open $::env(WEQ_ECO_START_CELLS)]
+foreach line [split [string trim [read $file]] \n] {
+    # split, not list parsing, keeps the escapes in the names
+    set fields [split $line " "]
+    dict set start [lindex $fields 0] [lrange $fields 1 end]
+}
+close $file
+set cleared [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $start $name] && [dict get $start $name] eq $now} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set cleared [$net getName] 1
+    }
+}
+puts "ECO route: $changed cells new, resized or moved; [dict size $cleared] nets lose their wires"
+
 # Pins that the router found without an access point (DRT-1231) lie on
 # nets that the round did not touch: their old wires go, and the router
 # connects them again
-set block [ord::get_db_block]
 set file [open $::env(WEQ_ECO_OPEN_PINS)]
 set names [split [string trim [read $file]] \n]
 close $file

@@ -88,13 +88,29 @@ nearest new cell, while the first iteration rerouted the changed nets::
     [ERROR DRT-1231] Pin _784044_/Y does not have access point
     [ERROR DRT-1231] Pin _605931_/Y does not have access point
 
-Each try first clears the wires of the nets of the pins found so far
+Each try first cleared the wires of the nets of the pins found so far
 (``eco/round_133_open_pins.txt``), and each got further into the first
 iteration (20%, 50%, 70% and 90%) before it found another pin. The first
-iteration counted about 70,000 violations at 90%, against 7,582 in run r13's
-ECO route of 2,792 nets, which the record of run r13 gives. That count is
-not explained. ``make eco-133-route`` now makes up to four tries, each
-adding the pins that the last one found.
+iteration counted about 70,000 violations at 90%, against 7,582 in run
+r13's ECO route of 2,792 nets.
+
+The cause was in the saved database. Of the 188 nets that the drive buffers
+had changed, 144 still had wires, among them the new buffers' own output
+nets, and only 175 of the 279,592 signal nets had none, although the round
+had cleared the wires of all 1,081 changed nets before its incremental
+global route ended::
+
+    eco133_drive_0_net wire=_988125f6a1550000_p_odb__dbWire iterms=2 guides=15
+    edited nets: with wire 144, without 44, missing 0
+
+The antenna repair that follows the global route
+(``repair_antennas -ratio_margin 30``) is the only step between, so its
+global-route wires were left on the nets that it saw, and the detailed
+router took them for routing. ``eco/round_133_route.tcl`` now compares the
+database with the start's cell list (``eco/start_cells.tcl``) and clears
+the wires of every net of a cell that the round added, resized or moved
+(612 cells, 1,116 nets) before routing. ``make eco-133-route`` also keeps
+up to four tries that add pins found without an access point.
 
 5. Functional-mode bound on the scan lockup path (128 MHz)
 ==========================================================
