@@ -14,10 +14,10 @@ source $::env(WEQ_SDC)
 set_propagated_clock [all_clocks]
 
 # Every net of a cell that the round added, resized or moved loses its
-# wires. The antenna repair after the incremental global route leaves the
-# global router's own wires on the nets that it routed, and the detailed
-# router took them for routing (run r14: about 70,000 violations in its
-# first iteration, and pins without access points on nets nearby).
+# wires. After the antenna repair that follows the incremental global
+# route, most of them had wires again, which the detailed router took for
+# routing (run r14: about 70,000 violations in its first iteration, and pins
+# without access points on nets nearby).
 set block [ord::get_db_block]
 set start [dict create]
 set file [open $::env(WEQ_ECO_START_CELLS)]

@@ -104,9 +104,9 @@ global route ended::
     edited nets: with wire 144, without 44, missing 0
 
 The antenna repair that follows the global route
-(``repair_antennas -ratio_margin 30``) is the only step between, so its
-global-route wires were left on the nets that it saw, and the detailed
-router took them for routing. ``eco/round_133_route.tcl`` now compares the
+(``repair_antennas -ratio_margin 30``) is the only step between, so the
+wires are taken to be global-route wires that it left, which the detailed
+router then took for routing. That was not checked further. ``eco/round_133_route.tcl`` now compares the
 database with the start's cell list (``eco/start_cells.tcl``) and clears
 the wires of every net of a cell that the round added, resized or moved
 (612 cells, 1,116 nets) before routing. ``make eco-133-route`` also keeps
