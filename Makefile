@@ -84,7 +84,7 @@ eco-133: $(ECO_RESULTS)/6_final.odb $(ECO133_SPEF)/slow_1p08V_125C.spef
 
 # Pins without an access point in the round's detailed routing (run r14).
 # A try that stops on a pin found anew (DRT-1231) adds it from the stage's
-# log, and routing starts again, four tries at most.
+# log, and routing starts again, eight tries at most.
 ECO133_OPEN_PINS ?= $(CURDIR)/eco/round_133_open_pins.txt
 ECO133_ROUTE_LOG := $(BUILD_DIR)/logs/ihp-sg13g2/wetherby_eq/eco133/5_5_round_133_route.log
 
@@ -93,7 +93,7 @@ eco-133-route:
 	cp $(ECO133_OPEN_PINS) $(ECO133_RESULTS)/open_pins.txt
 	WEQ_ECO_START=$(ECO_RESULTS)/6_final.odb WEQ_ECO_START_CELLS=$(ECO133_RESULTS)/start_cells.txt \
 	    openroad -no_splash -exit $(CURDIR)/eco/start_cells.tcl
-	for try in 1 2 3 4; do \
+	for try in 1 2 3 4 5 6 7 8; do \
 	    if $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/round_133_route.tcl RUN_LOG_NAME_STEM=5_5_round_133_route \
 	           FLOW_VARIANT=eco133 CORE_PERIOD=7.5 WEQ_ECO_OPEN_PINS=$(ECO133_RESULTS)/open_pins.txt \
 	           WEQ_ECO_START_CELLS=$(ECO133_RESULTS)/start_cells.txt; then break; fi; \
@@ -101,7 +101,7 @@ eco-133-route:
 	    sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO133_ROUTE_LOG) \
 	        | cat $(ECO133_RESULTS)/open_pins.txt - | sort -u > $(ECO133_RESULTS)/open_pins.new; \
 	    mv $(ECO133_RESULTS)/open_pins.new $(ECO133_RESULTS)/open_pins.txt; \
-	    if [ $$try -eq 4 ] || [ $$(wc -l < $(ECO133_RESULTS)/open_pins.txt) -eq $$count ]; then exit 1; fi; \
+	    if [ $$try -eq 8 ] || [ $$(wc -l < $(ECO133_RESULTS)/open_pins.txt) -eq $$count ]; then exit 1; fi; \
 	    echo "eco-133-route: try $$try stopped on a pin without access; pins now $$(wc -l < $(ECO133_RESULTS)/open_pins.txt)"; \
 	done
 	$(ORFS) FLOW_VARIANT=eco133 CORE_PERIOD=7.5 do-6_final.sdc do-6_report do-gds

@@ -109,8 +109,22 @@ wires are taken to be global-route wires that it left, which the detailed
 router then took for routing. That was not checked further. ``eco/round_133_route.tcl`` now compares the
 database with the start's cell list (``eco/start_cells.tcl``) and clears
 the wires of every net of a cell that the round added, resized or moved
-(612 cells, 1,116 nets) before routing. ``make eco-133-route`` also keeps
-up to four tries that add pins found without an access point.
+(612 cells, 1,116 nets) before routing.
+
+With those wires cleared the first iteration ended with 18,657 violations
+instead of about 70,000, and the second brought them to 15,749 at 80%, but
+the router still stopped on pins without an access point: ``_422223_/A1``
+early in the second iteration of the first try, and the outputs of three
+placement buffers (``place108600/X``, ``place137096/X``, ``place119805/X``)
+late in it in the second try. A third try, with all nine pins' nets
+cleared, was still in pin access when the session's runs were stopped.
+``eco/round_133_open_pins.txt`` lists the nine pins, and ``make
+eco-133-route`` makes up to eight tries, each adding the pins that the last
+one found. At its pace so far (about 20 minutes a try, and a second
+iteration that removes only a sixth of the violations) routing the round
+may need a different approach: clearing the wires of every net near the
+changed cells, or routing every net again from its guides, which took
+2 h 5 min for the whole block in run r10.
 
 5. Functional-mode bound on the scan lockup path (128 MHz)
 ==========================================================

@@ -30,9 +30,10 @@ The 133.3 MHz revision (run r14, `make eco-133`) is one ECO round on the 128 MHz
 (round script of `ecfadea`). On the sign-off extraction, with the placement estimate on
 the nets that it changed, the round took setup at 7.5 ns from -3.332 to -2.706 ns, hold
 from -0.007 to +0.080 ns and the slew and capacitance misses from 178 to none, changing
-500 of 280,858 cells (0.18% against 3%). Its detailed routing had not finished when the
-session's runs ended: it stopped on pins without an access point (`DRT-1231`) on nets that
-the round did not touch, and `make eco-133-route` now retries with those nets cleared.
+500 of 280,858 cells (0.18% against 3%). Its detailed routing has not finished: every
+try stopped on pins without an access point (`DRT-1231`) on nets that the round did not
+touch, and `make eco-133-route` now clears the changed nets' wires and those nets' wires
+and retries up to eight times.
 Its sign-off configuration (`signoff/wetherby_eq-eco.toml`) has passed the lock, design,
 bench, coverage and mutant checks; nothing on its layout has been signed off.
 
