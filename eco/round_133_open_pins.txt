@@ -1,6 +1,7 @@
 _422223_/A1
 _605931_/Y
 _715375_/X
+_775847_/Y
 _780400_/A1
 _784044_/Y
 place108600/X

@@ -116,15 +116,18 @@ instead of about 70,000, and the second brought them to 15,749 at 80%, but
 the router still stopped on pins without an access point: ``_422223_/A1``
 early in the second iteration of the first try, and the outputs of three
 placement buffers (``place108600/X``, ``place137096/X``, ``place119805/X``)
-late in it in the second try. A third try, with all nine pins' nets
-cleared, was still in pin access when the session's runs were stopped.
-``eco/round_133_open_pins.txt`` lists the nine pins, and ``make
+late in it in the second try. The third try, with all nine pins' nets
+cleared, ended its first iteration with 17,918 violations and its second
+with 14,108, and stopped in its third on ``_775847_/Y``. A fourth try had
+started when the session's runs were stopped.
+
+``eco/round_133_open_pins.txt`` lists the ten pins, and ``make
 eco-133-route`` makes up to eight tries, each adding the pins that the last
-one found. At its pace so far (about 20 minutes a try, and a second
-iteration that removes only a sixth of the violations) routing the round
-may need a different approach: clearing the wires of every net near the
-changed cells, or routing every net again from its guides, which took
-2 h 5 min for the whole block in run r10.
+one found. At its pace so far (about 25 minutes a try, and iterations that
+remove about a fifth of the violations) routing the round may need another
+approach: clearing the wires of every net near the changed cells, or
+routing every net again from its guides, which took 2 h 5 min for the whole
+block in run r10.
 
 5. Functional-mode bound on the scan lockup path (128 MHz)
 ==========================================================
