@@ -32,9 +32,8 @@ the nets that it changed, the round took setup at 7.5 ns from -3.332 to -2.706 n
 from -0.007 to +0.080 ns and the slew and capacitance misses from 178 to none, changing
 500 of 280,858 cells (0.18% against 3%). Its detailed routing has not finished: every
 try stopped on pins without an access point (`DRT-1231`) on nets that the round did not
-touch, and `make eco-133-route` now clears the changed nets' wires and those nets' wires
-and retries up to eight times.
-Its sign-off configuration (`signoff/wetherby_eq-eco.toml`) has passed the lock, design,
+touch. `make eco-133-route` clears the wires of the changed nets and of the listed pins'
+nets before routing, and tries up to eight times. Its sign-off configuration (`signoff/wetherby_eq-eco.toml`) has passed the lock, design,
 bench, coverage and mutant checks; nothing on its layout has been signed off.
 
 ## Targets and results
@@ -93,8 +92,9 @@ database (run r13), and one whole sign-off run on the result. Closed by run r13:
 buffers over the fanout limit, the slow clock edge at `u_trellis.record_ready`, and scan
 chain 7's lockup feed.
 
-Closed since: the hand-off views of the 128 MHz revision, and the 133.3 MHz round's
-script and sign-off configuration.
+Since run r13, the 128 MHz revision's hand-off views have been written, and the 133.3 MHz
+round's scripts and sign-off configuration have been added; the round has run through
+global routing (run r14).
 
 Open, each with its figure in `signoff/pending`: the trellis size and loop timing (setup
 at the slow corner), the scan lockup path's timing in the functional mode (its exception
