@@ -187,13 +187,29 @@ Scaled tap, with ``d`` the constellation scale of section 6.3::
     u_a[l] = mulc(g_a[l], K_16QAM)        for m = 2
     u_a[l] = mulc(g_a[l], K_32QAM)        for m = 3
 
+Gain and normalization shift, over both antennas::
+
+    Graw = sum over a of  u_aI[0]^2 + u_aQ[0]^2
+    n    = max(0, bitlength(Graw) - 8)
+    G    = Graw >> n
+
+``bitlength(x)`` is the number of bits of the unsigned value x (0 for x = 0),
+so ``G`` lies in [128, 255] whenever ``n > 0``. The shift ``n`` scales every
+quantity of the combined domain and the residual energies, so that the loop
+works at the same widths for weak and strong bursts. It is constant for a
+burst.
+
 Combined terms, over both antennas::
 
-    G    = (sum over a of  u_aI[0]^2 + u_aQ[0]^2) >>> 10
-    Q[j] = (sum over a of  conj(u_a[0]) * u_a[j]) >>> 10      j = 1..4
+    Q[j] = sat((sum over a of  conj(u_a[0]) * u_a[j]) >>> n, 12)      j = 1..4
 
 For 8PSK also ``v_a[j] = mulc(u_a[j], K_8PSK)`` and
 ``Qv[j] = mulc(Q[j], K_8PSK)``.
+
+Residual shift::
+
+    ZS = max(0, (n - 7) >> 1)
+    ZN = n - 2 * ZS
 
 6.2 Sample derotation and combining
 -----------------------------------
@@ -201,7 +217,7 @@ For 8PSK also ``v_a[j] = mulc(u_a[j], K_8PSK)`` and
 For each symbol ``k`` processed::
 
     y'_a[k] = rot(y_a[k], (-P * (k - 61)) mod 16)
-    W[k]    = (sum over a of  conj(u_a[0]) * y'_a[k]) >>> 10
+    W[k]    = sat((sum over a of  conj(u_a[0]) * y'_a[k]) >>> n, 14)
 
 6.3 Constellations and set partitioning
 ---------------------------------------
@@ -247,11 +263,11 @@ and 8PSK.
 6.4 Survivor state
 ------------------
 
-Each of the four states ``s`` keeps a 24-bit metric ``M_s``, and its
+Each of the four states ``s`` keeps a 19-bit metric ``M_s``, and its
 decision-feedback terms for the next four symbols: ``F_s,a[1..4]`` per
 antenna and ``Fw_s[1..4]`` in the combined domain. ``F[1]`` applies to the
-symbol being processed. ``F`` fits 18 bits signed, and ``Fw`` and ``w`` fit
-22 bits signed, for any taps that the detector can deliver.
+symbol being processed. ``F`` and ``Fw`` are held as 15-bit signed values
+and saturate, as given in 6.5. ``w`` is 14 bits signed.
 
 A product ``x * A`` of a term with a point is formed by selection and
 addition only: for integer coordinates the exact complex product; for an
@@ -264,9 +280,9 @@ is ``v`` or ``Qv`` from setup.
 
 For state ``s`` (the predecessor) and antenna ``a``::
 
-    z_s,a = sat(y'_a[k] - F_s,a[1], 14)
-    Z_s   = (sum over a of  z_s,aI^2 + z_s,aQ^2) >>> 10
-    w_s   = W[k] - Fw_s[1]
+    z_s,a = sat(sat(y'_a[k] - F_s,a[1], 14) >>> ZS, 12)
+    Z_s   = (sum over a of  z_s,aI^2 + z_s,aQ^2) >> ZN
+    w_s   = sat(W[k] - Fw_s[1], 14)
 
 Slicing. For 8PSK, 16QAM and 32QAM each branch from state ``s`` to state
 ``t`` takes the point ``A_s,t`` of subset ``t`` that minimizes
@@ -289,7 +305,7 @@ Slicing. For 8PSK, 16QAM and 32QAM each branch from state ``s`` to state
 
 Branch metric::
 
-    BM_s,t = clamp(Z_s + G*|A_s,t|^2 - 2*Re(conj(A_s,t) * w_s), 0, 2^20 - 1)
+    BM_s,t = clamp(Z_s + G*|A_s,t|^2 - 2*Re(conj(A_s,t) * w_s), 0, 2^16 - 1)
 
 GMSK: the state is the last two bits, ``t = 2*b[k-1] + b[k]``. The branch
 ``s -> t`` exists only when bit 1 of ``t`` equals bit 0 of ``s``; its point
@@ -298,21 +314,23 @@ do not exist are never selected.
 
 Add, compare and select, for each new state ``t``::
 
-    cand_s = (M_s + BM_s,t) mod 2^24
+    cand_s = (M_s + BM_s,t) mod 2^19
 
-Candidate ``x`` is less than ``y`` when ``(x - y) mod 2^24`` is 2^23 or more.
+Candidate ``x`` is less than ``y`` when ``(x - y) mod 2^19`` is 2^18 or more.
+Every state can be reached from every state within two steps, so the metrics
+of one step never spread by more than two branch metrics, less than 2^17.
 The winner ``s*`` is found by scanning the existing branches from the lowest
 ``s`` and replacing the current winner only by a candidate that is strictly
 less, so ties go to the lower ``s``. The new
 metric is ``cand_s*``. The compare margin ``cm`` is the least
-``(cand_s - cand_s*) mod 2^24`` over the other existing branches.
+``(cand_s - cand_s*) mod 2^19`` over the other existing branches.
 
 Update, with ``A = A_s*,t``, for the new state ``t``::
 
-    F_t,a[j] = F_s*,a[j+1] + u_a[j] * A       j = 1..3
-    F_t,a[4] =               u_a[4] * A
-    Fw_t[j]  = Fw_s*[j+1]  + Q[j] * A         j = 1..3
-    Fw_t[4]  =               Q[4] * A
+    F_t,a[j] = sat(F_s*,a[j+1] + u_a[j] * A, 15)       j = 1..3
+    F_t,a[4] = sat(u_a[4] * A, 15)
+    Fw_t[j]  = sat(Fw_s*[j+1] + Q[j] * A, 15)          j = 1..3
+    Fw_t[4]  = sat(Q[4] * A, 15)
 
 The best state of the step is found the same way over the new metrics,
 scanning from state 0.
@@ -328,19 +346,17 @@ The right half is steps 61 to 121, symbols k = 87 to 147. It starts with every
 ``M_s = 0``, and every state holds the feedback of the last four training
 symbols ``s_i = p[mw][b[mw][i]]`` (i = 22 to 25, unrotated)::
 
-    F_a[j]  = (sum over l = j..4 of  g_a[l] * s_(26 + j - 1 - l)) >>> 6    j = 1..4
-    Fw[j]   = (sum over a of  conj(u_a[0]) * F_a[j]) >>> 10
+    F_a[j]  = sat((sum over l = j..4 of  g_a[l] * s_(26 + j - 1 - l)) >>> 6, 15)    j = 1..4
+    Fw[j]   = sat((sum over a of  conj(u_a[0]) * F_a[j]) >>> n, 15)
 
-Both halves run forward. One symbol takes three cycles, and the loop runs
-one symbol behind the sample front end, so that each new state keeps the
-next sample less its second feedback tap. Cycle 1 selects each new state's
-predecessor from the pair compares, subtracts the first feedback tap from
-that predecessor's partial sum and adds the metric. Cycle 2 slices and forms
-the residual energies and the slicer distances of the sixteen branches as
-carry-save rows, and the partial sums of the next symbol. Cycle 3 adds and
-clamps the branch metrics, forms the pair spreads that decide the winners,
-and forms the third feedback tap. The first step of a half opens the
-partial sums in a step of its own.
+Both halves run forward, one symbol every three cycles. Cycle 1 steers each
+new state's feedback terms from its winning predecessor, adds the products of
+the chosen point, subtracts the first terms from both antennas' samples and
+from the combined sample, and slices the nearest point of each subset from
+every state. Cycle 2 forms the sixteen branch metrics, with the residual
+energy of both antennas, and the slicer margins. Cycle 3 adds them to the
+state metrics, compares the candidates of each new state and selects the
+winner, its point and its record.
 
 6.7 Survivor words
 ------------------
@@ -348,8 +364,8 @@ partial sums in a step of its own.
 Every step writes two survivor words, which hold a 16-bit record for each
 new state ``t``. Besides the winner ``s*`` the record names the runner-up
 ``r``, the existing branch ``s`` other than ``s*`` with the least
-``min(((cand_s - cand_s*) mod 2^24) >> 8, 31)``, the lowest such ``s`` on a
-tie. Spreads of 7,936 or more therefore rank equal. For GMSK the runner-up
+``min(((cand_s - cand_s*) mod 2^19) >> 4, 31)``, the lowest such ``s`` on a
+tie. Spreads of 496 or more therefore rank equal. For GMSK the runner-up
 is the other existing branch. The record fields are given in the following
 table.
 
@@ -359,8 +375,8 @@ Bits     Field
 [1:0]    predecessor state ``s*``
 [3:2]    runner-up ``r``
 [6:4]    point ``pt`` of ``A_s*,t`` (0 for GMSK)
-[10:7]   compare code ``cc = min(cm >> 9, 15)``
-[14:11]  slicer code ``sc = min(mg_s*,t >> 8, 15)``
+[10:7]   compare code ``cc = min(cm >> 5, 15)``
+[14:11]  slicer code ``sc = min(mg_s*,t >> 4, 15)``
 [15]     1 for the best state of the step
 =======  ============================================================
 

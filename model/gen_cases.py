@@ -363,10 +363,11 @@ def gmsk_half_contest(setup, symbols, F0, Fw0):
         for s in range(4):
             energy = 0
             for a in range(2):
-                z = model.csat(model.csub(setup["derotated"][a][k], F[s][a][0]), 14)
+                difference = model.csat(model.csub(setup["derotated"][a][k], F[s][a][0]), 14)
+                z = model.csat(model.cshift(difference, setup["ZS"]), model.RESIDUAL_BITS)
                 energy += z[0] * z[0] + z[1] * z[1]
-            Z.append(energy >> 10)
-            w.append(model.csub(setup["W"][k], Fw[s][0]))
+            Z.append(energy >> setup["ZN"])
+            w.append(model.csat(model.csub(setup["W"][k], Fw[s][0]), model.COMBINED_BITS))
 
         new_metric = [0] * 4
         new_F = [None] * 4
@@ -388,14 +389,16 @@ def gmsk_half_contest(setup, symbols, F0, Fw0):
                     forced = forced or model.less((metric[s] + model.BRANCH_MAX) & model.METRIC_MASK,
                                                   candidate[winner])
                     difference = (candidate[winner] - metric[s]) & model.METRIC_MASK
-                    lead = max(lead, difference - (1 << 24) if difference >= model.METRIC_HALF else difference)
+                    lead = max(lead, difference - (model.METRIC_MASK + 1) if difference >= model.METRIC_HALF
+                               else difference)
             step_winners.append(winner)
             new_metric[t] = candidate[winner]
             A = (sign, 0)
-            new_F[t] = [[model.cadd(F[winner][a][j], model.cmul(u[a][j], A)) for j in range(1, 4)]
-                        + [model.cmul(u[a][4], A)] for a in range(2)]
-            new_Fw[t] = ([model.cadd(Fw[winner][j], model.cmul(Q[j], A)) for j in range(1, 4)]
-                         + [model.cmul(Q[4], A)])
+            bits = model.FEEDBACK_BITS
+            new_F[t] = [[model.csat(model.cadd(F[winner][a][j], model.cmul(u[a][j], A)), bits) for j in range(1, 4)]
+                        + [model.csat(model.cmul(u[a][4], A), bits)] for a in range(2)]
+            new_Fw[t] = ([model.csat(model.cadd(Fw[winner][j], model.cmul(Q[j], A)), bits) for j in range(1, 4)]
+                         + [model.csat(model.cmul(Q[4], A), bits)])
         winners.append(step_winners)
         own_wins += int(own)
         forced_wins += int(forced)
@@ -438,165 +441,33 @@ def case_gmskspread(tables):
     return bursts
 
 
-# 8PSK burst whose partial sums x = W[k + 1] - Fw_s[2] put 181 * x + 128 just
-# above a multiple of 2^22. An adder that forms mulc(w, K_8PSK) from the
-# partial sum then carries from its low bits into bit 22, and a carry lost
-# there moves mulc(w) by -2^14. The steps are chosen so that such an error
-# flips the point of the path's next symbol. Sums this large need taps well
-# above those of the nominal maps, so the case uses the tapsat maps.
-CARRY_TARGETS = (23186, -23163)
-CARRY_ERROR = 1 << 14
+# Bursts whose first tap is almost nil, so that the normalization shift is
+# small and the later taps are large against it. They are searched so that
+# every saturating sum of the trellis reaches its limit at least once.
+SATURATE_KINDS = ("cross_saturated", "combined_saturated", "feedback_saturated", "z_saturated")
 
 
-def combined_feedback(burst, tables):
-    """Model result and setup of an 8PSK burst, and the combined feedback
-    Fw_s of every state s entering each step."""
-    result = model.process_burst(burst["words"], burst["header"], tables, DEFAULT_LOWQ_THRESH,
-                                 DEFAULT_MARGIN_THRESH)
-    setup = model.trellis_setup(model.samples_from_words(burst["words"]), result["detection"])
-    Q = setup["Q"]
-    Qv = setup["Qv"]
-    _, right_Fw = model.right_half_feedback(setup, tables, burst["header"]["tsc"])
-    feedback = []
-    for first, symbols, start in ((0, model.LEFT_SYMBOLS, [(0, 0)] * 4), (61, model.RIGHT_SYMBOLS, right_Fw)):
-        Fw = [list(start) for s in range(4)]
-        for offset in range(len(symbols)):
-            feedback.append(Fw)
-            records = result["steps"][first + offset]["records"]
-            new_Fw = []
-            for t in range(4):
-                A = model.point(model.PSK8, t + 4 * ((records[t] >> 4) & 7))
-                winner = Fw[records[t] & 3]
-                new_Fw.append([model.cadd(winner[j], model.times_point(Q[j], Qv[j], A)) for j in range(1, 4)]
-                              + [model.times_point(Q[4], Qv[4], A)])
-            Fw = new_Fw
-    return result, setup, feedback
-
-
-def path_states(result):
-    """Path state t_i of every step i, traced back from the best state of each half."""
-    states = {}
-    for first, last in ((0, 60), (61, 121)):
-        states[last] = result["steps"][last]["best"]
-        for i in range(last, first, -1):
-            states[i - 1] = result["steps"][i]["records"][states[i]] & 3
-    return states
-
-
-def projection(w, subset):
-    """Re(conj(A) * w) of the diagonal point n = subset, from mulc(w, K_8PSK)."""
-    _, sign_i, sign_q = model.PSK8_POINTS[subset]
-    wc = model.mulc(w, model.K_8PSK)
-    return sign_i * wc[0] + sign_q * wc[1]
-
-
-def steer_sample(setup, k, part, target):
-    """Samples of symbol k on both antennas that set part 0 (I) or 1 (Q) of
-    W[k] within 2 of target, or None."""
-    n = -model.ROTATION_INDEX[model.PSK8] * (k - 61)
-    signs = []
-    for a in range(2):
-        r = model.rot(setup["u"][a][0], -n)
-        if part:
-            r = (-r[1], r[0])
-        signs.append((1 if r[0] >= 0 else -1, 1 if r[1] >= 0 else -1))
-
-    # Antenna 1 at the rails, antenna 0 scaled by m, found by bisection
-    direction = 1 if target >= 0 else -1
-    y1 = (2047 * direction * signs[1][0], 2047 * direction * signs[1][1])
-
-    def combined(m):
-        y0 = (m * signs[0][0], m * signs[0][1])
-        total = model.cadd(model.cmul(model.conj(setup["u"][0][0]), model.rot(y0, n)),
-                           model.cmul(model.conj(setup["u"][1][0]), model.rot(y1, n)))
-        return model.cshift(total, 10)[part], y0
-
-    low = -2047
-    high = 2047
-    while high - low > 1:
-        middle = (low + high) // 2
-        if combined(middle)[0] < target:
-            low = middle
-        else:
-            high = middle
-    for m in (low, high):
-        value, y0 = combined(m)
-        if abs(value - target) <= 2:
-            return y0, y1
-    return None
-
-
-def steer_step(burst, samples, tables, remaining, last):
-    """First step after last at which a remaining (state, part) can be steered
-    so that its carry error shows, as (step, state, part, samples), or None."""
-    result, setup, feedback = combined_feedback(burst, tables)
-    states = path_states(result)
-    for first, symbols in ((0, model.LEFT_SYMBOLS), (61, model.RIGHT_SYMBOLS)):
-        for offset in range(2, len(symbols) - 2):
-            i = first + offset
-            k = symbols[offset]
-            s = states[i - 1]
-            if i <= last or states[i + 1] not in (1, 3) or k + 1 not in model.DATA_SYMBOLS:
-                continue
-            for part in range(2):
-                if (s, part) not in remaining:
-                    continue
-                x = model.csub(setup["W"][k + 1], feedback[i][s][1])
-                for target in CARRY_TARGETS:
-                    steered = steer_sample(setup, k + 1, part, setup["W"][k + 1][part] - x[part] + target)
-                    if not steered:
-                        continue
-                    trial = [list(samples[0]), list(samples[1])]
-                    trial[0][k + 1] = steered[0]
-                    trial[1][k + 1] = steered[1]
-                    candidate = raw_burst(trial[0], trial[1], None, 3, timeslot=5, carrier=61)
-                    if carry_shown(candidate, tables, i, part):
-                        return i, s, part, trial
-    return None
-
-
-def carry_shown(burst, tables, step, part):
-    """A carry error at step shows: the partial sum is on target, and the path's
-    projection at the next step flips with an error of -2^14 in mulc(w)."""
-    result, setup, feedback = combined_feedback(burst, tables)
-    states = path_states(result)
-    k = result["steps"][step]["k"]
-    s = states[step - 1]
-    t = states[step]
-    subset = states[step + 1]
-    x = model.csub(setup["W"][k + 1], feedback[step][s][1])
-    if subset not in (1, 3) or min(abs(x[part] - target) for target in CARRY_TARGETS) > 2:
-        return False
-    w = model.csub(setup["W"][k + 1], feedback[step + 1][t][0])
-    correct = projection(w, subset)
-    wrong = correct - CARRY_ERROR * model.PSK8_POINTS[subset][1 + part]
-    return (correct >= 0) != (wrong >= 0)
-
-
-def case_carry(tables):
+def case_saturate(tables):
     rng = np.random.default_rng(1013)
-    while True:
-        rails = rng.choice([-2048, 2047], size=(4, model.BURST_LENGTH))
-        samples = [[(int(rails[2 * a][k]), int(rails[2 * a + 1][k])) for k in range(model.BURST_LENGTH)]
-                   for a in range(2)]
-        burst = raw_burst(samples[0], samples[1], None, 3, timeslot=5, carrier=61)
-        detection = model.detect(samples, 3, tables, DEFAULT_LOWQ_THRESH, DEFAULT_MARGIN_THRESH)
-        if detection["mod"] != model.PSK8:
-            continue
-
-        # State 3 in I, then in Q. Every trial reruns the model, so the other
-        # states are left out to keep the generator quick.
-        remaining = [(3, 0), (3, 1)]
-        last = 0
-        while remaining:
-            steered = steer_step(burst, samples, tables, remaining, last)
-            if steered is None:
-                break
-            last, s, part, samples = steered
-            burst = raw_burst(samples[0], samples[1], None, 3, timeslot=5, carrier=61)
-            remaining.remove((s, part))
-        if not remaining:
-            return [burst]
+    bursts = []
+    seen = set()
+    for index in range(200):
+        mod = (model.PSK8, model.QAM16, model.QAM32)[index % 3]
+        channels = []
+        for a in range(2):
+            later = rng.uniform(0.5, 1.0, 4) * np.exp(1j * rng.uniform(0.0, 2.0 * np.pi, 4))
+            channels.append([0.02] + [complex(round(t.real, 3), round(t.imag, 3)) for t in later])
+        burst = make_burst(rng, mod, index % 8, channels, 40.0, tables,
+                           peak=float(rng.uniform(1500.0, 3000.0)), timeslot=5, carrier=61)
+        result = model.process_burst(burst["words"], burst["header"], tables,
+                                     DEFAULT_LOWQ_THRESH, DEFAULT_MARGIN_THRESH)
+        kinds = set(kind for kind in SATURATE_KINDS if result["stats"][kind])
+        if kinds - seen:
+            bursts.append(burst)
+            seen |= kinds
+        if seen == set(SATURATE_KINDS):
+            return bursts
+    raise RuntimeError("saturate: limits not all reached, found " + ", ".join(sorted(seen)))
 
 
 CASES = (
@@ -612,7 +483,7 @@ CASES = (
     ("rounding", case_rounding, rounding_tables),
     ("decay", case_decay, model.Tables),
     ("gmskspread", case_gmskspread, model.Tables),
-    ("carry", case_carry, tapsat_tables),
+    ("saturate", case_saturate, model.Tables),
 )
 
 
@@ -744,7 +615,7 @@ def readme_text(summaries):
     lines.append("2. Registers")
     lines.append("============")
     lines.append("")
-    lines.append("Every case except ``tablewrite``, ``tapsat``, ``rounding`` and ``carry``")
+    lines.append("Every case except ``tablewrite``, ``tapsat`` and ``rounding``")
     lines.append("runs with the default training tables: for each training code and")
     lines.append("hypothesis the GSM normal-burst training sequence of that code (3GPP TS")
     lines.append("45.002, section 5.2.3), and for each hypothesis the map p0 = (64, 0),")
@@ -774,8 +645,8 @@ def readme_text(summaries):
         lines.append("map m %d                ``%08x``" % (m, model.map_to_word(tables.maps[m])))
     lines.append("=====================  ==============")
     lines.append("")
-    lines.append("The ``tapsat`` and ``carry`` cases need the maps of all four hypotheses")
-    lines.append("written to ``%08x`` before their first burst, with the sequences at" %
+    lines.append("The ``tapsat`` case needs the maps of all four hypotheses")
+    lines.append("written to ``%08x`` before its first burst, with the sequences at" %
                  model.map_to_word(TAPSAT_MAP))
     lines.append("their default.")
     lines.append("")
@@ -866,19 +737,15 @@ CASE_TEXT = {
         "GMSK bursts at full scale with a co-channel GMSK interferer of another",
         "training code, 10 and 3 dB below the wanted signal, and no noise. In both",
         "bursts a GMSK branch that does not exist would have won the compare with",
-        "its own metric at some steps. A winner leads a forbidden predecessor's",
-        "state metric by at most about 61,000, far below the largest branch metric.",
+        "its own metric at some steps.",
     ],
-    "carry": [
-        "One 8PSK burst with the tapsat maps (see section 2). Its samples are a",
-        "random pattern of -2048 and 2047, chosen so that 8PSK is detected. Two",
-        "data samples are then set so that, at one step each, state 3 lies on the",
-        "path with its partial sum x = W[k + 1] - Fw_s[2] at about +-23,170 in I",
-        "and in Q. There 181 * x + 128 lies just above a multiple of 2^22, so a",
-        "carry into bit 22 of the 8PSK diagonal product comes from its low bits,",
-        "and an error of 2^14 in that product would flip the point of the next",
-        "symbol on the path. The partial sums of every other 8PSK burst stay",
-        "below 11,000.",
+    "saturate": [
+        "8PSK, 16QAM and 32QAM bursts at 40 dB on channels whose first tap is 0.02",
+        "and whose four later taps are 0.5 to 1.0, so that the normalization shift",
+        "is small against the later taps. They are taken in order until the cross",
+        "terms ``Q``, the combined sample ``w``, the feedback terms and the trellis",
+        "sample ``z`` have each saturated at least once (Block Specification,",
+        "section 6).",
     ],
 }
 
@@ -891,6 +758,12 @@ def saturation_text(stats):
         names.append("residual")
     if stats["z_saturated"]:
         names.append("z")
+    if stats["cross_saturated"]:
+        names.append("Q")
+    if stats["combined_saturated"]:
+        names.append("w")
+    if stats["feedback_saturated"]:
+        names.append("F")
     if stats["branch_clamped_high"]:
         names.append("BM high")
     if stats["metric_wrapped"]:
@@ -909,9 +782,6 @@ def main():
         for index, (burst, result) in enumerate(zip(bursts, results)):
             detection = result["detection"]
             errors = symbol_errors(burst, result)
-            if result["stats"]["feedback_peak"] >= (1 << (model.FEEDBACK_BITS - 1)):
-                print("%s burst %d: feedback term %d exceeds %d bits" %
-                      (name, index, result["stats"]["feedback_peak"], model.FEEDBACK_BITS))
             rows.append((
                 index,
                 burst["header"]["tsc"],

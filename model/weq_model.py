@@ -29,10 +29,14 @@ DATA_SYMBOLS = list(range(3, 61)) + list(range(87, 145))
 LEFT_SYMBOLS = range(0, 61)
 RIGHT_SYMBOLS = range(87, 148)
 
-METRIC_MASK = (1 << 24) - 1
-METRIC_HALF = 1 << 23
-BRANCH_MAX = (1 << 20) - 1
-FEEDBACK_BITS = 19
+METRIC_MASK = (1 << 19) - 1
+METRIC_HALF = 1 << 18
+BRANCH_MAX = (1 << 16) - 1
+FEEDBACK_BITS = 15
+COMBINED_BITS = 14
+CROSS_BITS = 12
+RESIDUAL_BITS = 12
+GAIN_BITS = 8
 
 # GSM normal-burst training sequences (3GPP TS 45.002, section 5.2.3), bit 0 first
 GSM_TSC = (
@@ -332,7 +336,7 @@ def slice_subset(mod, subset, w, G, wc):
     return index, A, A[1] * w[0] + A[2] * w[1], mg
 
 
-def trellis_setup(y, detection):
+def trellis_setup(y, detection, stats=None):
     mod = detection["mod"]
     P = ROTATION_INDEX[mod]
     taps = [detection["taps"][mod][a] for a in range(2)]
@@ -345,17 +349,23 @@ def trellis_setup(y, detection):
     else:
         u = [list(g[a]) for a in range(2)]
 
-    G = 0
+    gain = 0
     for a in range(2):
-        G += u[a][0][0] * u[a][0][0] + u[a][0][1] * u[a][0][1]
-    G >>= 10
+        gain += u[a][0][0] * u[a][0][0] + u[a][0][1] * u[a][0][1]
+    n = max(0, gain.bit_length() - GAIN_BITS)
+    G = gain >> n
+    residual_shift = max(0, (n - 7) >> 1)
+    energy_shift = n - 2 * residual_shift
 
     Q = [None]
     for j in range(1, 5):
         total = (0, 0)
         for a in range(2):
             total = cadd(total, cmul(conj(u[a][0]), u[a][j]))
-        Q.append(cshift(total, 10))
+        shifted = cshift(total, n)
+        Q.append(csat(shifted, CROSS_BITS))
+        if stats is not None and Q[-1] != shifted:
+            stats["cross_saturated"] += 1
 
     v = [[None] + [mulc(u[a][j], K_8PSK) for j in range(1, 5)] for a in range(2)]
     Qv = [None] + [mulc(Q[j], K_8PSK) for j in range(1, 5)]
@@ -366,9 +376,13 @@ def trellis_setup(y, detection):
         total = (0, 0)
         for a in range(2):
             total = cadd(total, cmul(conj(u[a][0]), derotated[a][k]))
-        W.append(cshift(total, 10))
+        shifted = cshift(total, n)
+        W.append(csat(shifted, COMBINED_BITS))
+        if stats is not None and W[-1] != shifted and (k in LEFT_SYMBOLS or k in RIGHT_SYMBOLS):
+            stats["combined_saturated"] += 1
 
     return {"mod": mod, "g": g, "u": u, "G": G, "Q": Q, "v": v, "Qv": Qv,
+            "n": n, "ZS": residual_shift, "ZN": energy_shift,
             "derotated": derotated, "W": W}
 
 
@@ -386,14 +400,14 @@ def right_half_feedback(setup, tables, tsc):
             total = (0, 0)
             for l in range(j, 5):
                 total = cadd(total, cmul(g[a][l], s[26 + j - 1 - l]))
-            F[a][j - 1] = cshift(total, 6)
+            F[a][j - 1] = csat(cshift(total, 6), FEEDBACK_BITS)
 
     Fw = [None] * 4
     for j in range(1, 5):
         total = (0, 0)
         for a in range(2):
             total = cadd(total, cmul(conj(u[a][0]), F[a][j - 1]))
-        Fw[j - 1] = cshift(total, 10)
+        Fw[j - 1] = csat(cshift(total, setup["n"]), FEEDBACK_BITS)
     return F, Fw
 
 
@@ -407,6 +421,8 @@ def run_half(setup, symbols, F0, Fw0, stats):
     G = setup["G"]
     derotated = setup["derotated"]
     W = setup["W"]
+    residual_shift = setup["ZS"]
+    energy_shift = setup["ZN"]
 
     metric = [0, 0, 0, 0]
     F = [[list(F0[a]) for a in range(2)] for s in range(4)]
@@ -420,12 +436,16 @@ def run_half(setup, symbols, F0, Fw0, stats):
             energy = 0
             for a in range(2):
                 difference = csub(derotated[a][k], F[s][a][0])
-                z = csat(difference, 14)
-                if z != difference:
+                shifted = cshift(csat(difference, 14), residual_shift)
+                z = csat(shifted, RESIDUAL_BITS)
+                if z != shifted or csat(difference, 14) != difference:
                     stats["z_saturated"] += 1
                 energy += z[0] * z[0] + z[1] * z[1]
-            Z.append(energy >> 10)
-            w.append(csub(W[k], Fw[s][0]))
+            Z.append(energy >> energy_shift)
+            combined = csub(W[k], Fw[s][0])
+            w.append(csat(combined, COMBINED_BITS))
+            if w[-1] != combined:
+                stats["combined_saturated"] += 1
 
         branch = [[None] * 4 for s in range(4)]
         for s in range(4):
@@ -469,28 +489,32 @@ def run_half(setup, symbols, F0, Fw0, stats):
             compare_margin = min(spreads.values())
 
             # Runner-up by the saturated spread field, lowest s on a tie
-            runner = min(spreads, key=lambda s: (min(spreads[s] >> 8, 31), s))
+            runner = min(spreads, key=lambda s: (min(spreads[s] >> 4, 31), s))
             new_metric[t] = candidates[winner]
 
             _, index, A, mg = branch[winner][t]
-            terms = []
+            sums = []
             for a in range(2):
                 row = []
                 for j in range(1, 4):
                     row.append(cadd(F[winner][a][j], times_point(u[a][j], v[a][j], A)))
                 row.append(times_point(u[a][4], v[a][4], A))
-                terms.append(row)
-            combined = []
+                sums.append(row)
+            combined_sums = []
             for j in range(1, 4):
-                combined.append(cadd(Fw[winner][j], times_point(Q[j], Qv[j], A)))
-            combined.append(times_point(Q[4], Qv[4], A))
-            for value in [x for row in terms for x in row] + combined:
+                combined_sums.append(cadd(Fw[winner][j], times_point(Q[j], Qv[j], A)))
+            combined_sums.append(times_point(Q[4], Qv[4], A))
+            for value in [x for row in sums for x in row] + combined_sums:
                 stats["feedback_peak"] = max(stats["feedback_peak"], abs(value[0]), abs(value[1]))
+            terms = [[csat(x, FEEDBACK_BITS) for x in row] for row in sums]
+            combined = [csat(x, FEEDBACK_BITS) for x in combined_sums]
+            if terms != sums or combined != combined_sums:
+                stats["feedback_saturated"] += 1
             new_F[t] = terms
             new_Fw[t] = combined
 
             pt = index if mod != GMSK else 0
-            fields[t] = (winner, runner, pt, min(compare_margin >> 9, 15), min(mg >> 8, 15))
+            fields[t] = (winner, runner, pt, min(compare_margin >> 5, 15), min(mg >> 4, 15))
 
         best = 0
         for t in range(1, 4):
@@ -516,6 +540,9 @@ def new_stats():
         "tap_saturated": 0,
         "residual_saturated": 0,
         "z_saturated": 0,
+        "cross_saturated": 0,
+        "feedback_saturated": 0,
+        "combined_saturated": 0,
         "branch_clamped_low": 0,
         "branch_clamped_high": 0,
         "metric_wrapped": 0,
@@ -524,7 +551,7 @@ def new_stats():
 
 
 def trellis(y, detection, tables, tsc, stats):
-    setup = trellis_setup(y, detection)
+    setup = trellis_setup(y, detection, stats)
     zero_F = [[(0, 0)] * 4 for a in range(2)]
     zero_Fw = [(0, 0)] * 4
     left = run_half(setup, LEFT_SYMBOLS, zero_F, zero_Fw, stats)

@@ -29,7 +29,7 @@ module wetherby_eq_tb;
   localparam int    CASE_ROUNDING   = 9;
   localparam int    CASE_DECAY      = 10;
   localparam int    CASE_GMSKSPREAD = 11;
-  localparam int    CASE_CARRY      = 12;
+  localparam int    CASE_SATURATE   = 12;
 
   // Table contents a case needs
   localparam int    TABLES_DEFAULT  = 0;
@@ -335,7 +335,7 @@ module wetherby_eq_tb;
   task automatic load_cases();
     string path;
     case_names = '{"workload", "gmsk2path", "qam", "fullscale", "tie", "lowq", "short4", "tablewrite", "tapsat",
-                   "rounding", "decay", "gmskspread", "carry"};
+                   "rounding", "decay", "gmskspread", "saturate"};
     gsm_sequence = '{"00100101110000100010010111", "00101101110111100010110111",
                      "01000011101110100100001110", "01000111101101000100011110",
                      "00011010111001000001101011", "01001110101100000100111010",
@@ -403,7 +403,6 @@ module wetherby_eq_tb;
   function automatic int case_tables(input int id);
     if (id / CASE_BURSTS == CASE_TABLEWRITE) return TABLES_REWRITE;
     if (id / CASE_BURSTS == CASE_TAPSAT) return TABLES_TAPSAT;
-    if (id / CASE_BURSTS == CASE_CARRY) return TABLES_TAPSAT;
     if (id / CASE_BURSTS == CASE_ROUNDING) return TABLES_ROUNDING;
     return TABLES_DEFAULT;
   endfunction
@@ -1870,7 +1869,7 @@ module wetherby_eq_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Run: remaining cases (gmsk2path R11, qam R10, fullscale, tie, decay, gmskspread, lowq, tapsat, carry)
+  // Run: remaining cases (gmsk2path R11, qam R10, fullscale, tie, decay, gmskspread, lowq, tapsat, saturate)
   // --------------------------------------------------------------------------
 
   task automatic run_cases();
@@ -1899,7 +1898,7 @@ module wetherby_eq_tb;
     end
     shadow_tables = TABLES_TAPSAT;
     send_bursts(CASE_TAPSAT, 0, case_bursts[CASE_TAPSAT]);
-    send_bursts(CASE_CARRY, 0, case_bursts[CASE_CARRY]);
+    send_bursts(CASE_SATURATE, 0, case_bursts[CASE_SATURATE]);
     wait_drained(10000);
 
     // 8PSK map whose rotated training points lie next to a rounding boundary
