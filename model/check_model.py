@@ -230,6 +230,26 @@ def check_midway():
     return failures
 
 
+def check_weak():
+    """Weak bursts at 40 dB, peak 120 of 2047, decode without a symbol error."""
+    rng = np.random.default_rng(2003)
+    tables = model.Tables()
+    failures = 0
+    for mod in range(4):
+        errors = 0
+        for trial in range(4):
+            channels = [gen_cases.random_channel(rng, 0.8) for a in range(2)]
+            burst = gen_cases.make_burst(rng, mod, int(rng.integers(0, 8)), channels, 40.0, tables, peak=120.0)
+            result = model.process_burst(burst["words"], burst["header"], tables, gen_cases.DEFAULT_LOWQ_THRESH,
+                                         gen_cases.DEFAULT_MARGIN_THRESH)
+            errors += gen_cases.symbol_errors(burst, result)
+            if result["detection"]["mod"] != mod:
+                errors += 1
+        print("weak %-5s: 4 bursts at peak 120, %d symbol or detection errors" % (model.MODULATION_NAMES[mod], errors))
+        failures += int(errors > 0)
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--case", default="workload", help="case checked by --expected")
@@ -249,6 +269,7 @@ def main():
     failures += check_decay()
     failures += check_gmsk_spread()
     failures += check_midway()
+    failures += check_weak()
     failures += check_wrong_expected()
     print("FAIL" if failures else "PASS")
     return 1 if failures else 0
