@@ -1869,7 +1869,7 @@ module wetherby_eq_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Run: remaining cases (gmsk2path R11, qam R10, fullscale, tie, decay, gmskspread, lowq, tapsat, saturate)
+  // Run: remaining cases (gmsk2path R11, qam R10, fullscale, tie, decay, gmskspread, saturate, lowq, tapsat)
   // --------------------------------------------------------------------------
 
   task automatic run_cases();
@@ -1881,6 +1881,7 @@ module wetherby_eq_tb;
     send_bursts(CASE_TIE, 0, case_bursts[CASE_TIE]);
     send_bursts(CASE_DECAY, 0, case_bursts[CASE_DECAY]);
     send_bursts(CASE_GMSKSPREAD, 0, case_bursts[CASE_GMSKSPREAD]);
+    send_bursts(CASE_SATURATE, 0, case_bursts[CASE_SATURATE]);
     wait_drained(60000);
 
     reg_write(REG_LOWQ, 32'h0059_19e3);
@@ -1898,7 +1899,6 @@ module wetherby_eq_tb;
     end
     shadow_tables = TABLES_TAPSAT;
     send_bursts(CASE_TAPSAT, 0, case_bursts[CASE_TAPSAT]);
-    send_bursts(CASE_SATURATE, 0, case_bursts[CASE_SATURATE]);
     wait_drained(10000);
 
     // 8PSK map whose rotated training points lie next to a rounding boundary
