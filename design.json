@@ -13,8 +13,12 @@
     "rtl/weq_hyp_lane.sv",
     "rtl/weq_hyp_engine.sv",
     "rtl/weq_detect.sv",
-    "rtl/weq_trellis_setup.sv",
+    "rtl/weq_trellis_rotate.sv",
+    "rtl/weq_trellis_multiply.sv",
     "rtl/weq_trellis_front.sv",
+    "rtl/weq_trellis_setup.sv",
+    "rtl/weq_trellis_lanes.sv",
+    "rtl/weq_trellis_energy.sv",
     "rtl/weq_trellis_slice.sv",
     "rtl/weq_trellis_acs.sv",
     "rtl/weq_trellis.sv",

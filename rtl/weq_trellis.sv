@@ -212,158 +212,158 @@ module weq_trellis (
   // Setup
   // --------------------------------------------------------------------------
 
-  logic signed [13:0] u_i [2][5];
-  logic signed [13:0] u_q [2][5];
-  logic signed [13:0] v_i [2][4];
-  logic signed [13:0] v_q [2][4];
-  logic signed [17:0] q_i [4];
-  logic signed [17:0] q_q [4];
-  logic signed [17:0] qv_i [4];
-  logic signed [17:0] qv_q [4];
-  logic        [16:0] gain;
-  logic signed [17:0] init_i [2][4];
-  logic signed [17:0] init_q [2][4];
-  logic signed [21:0] init_comb_i [4];
-  logic signed [21:0] init_comb_q [4];
-  logic signed [21:0] triple_i [3][4];
-  logic signed [21:0] triple_q [3][4];
-  logic signed [21:0] quintuple_i [3][4];
-  logic signed [21:0] quintuple_q [3][4];
+  logic               setup_active;
+  logic               setup_conjugate;
+  logic signed [12:0] setup_coefficient_i;
+  logic signed [12:0] setup_coefficient_q;
+  logic signed [14:0] setup_operand_i;
+  logic signed [14:0] setup_operand_q;
+  logic signed [30:0] setup_addend_i;
+  logic signed [30:0] setup_addend_q;
+  logic signed [12:0] setup_rotate_i;
+  logic signed [12:0] setup_rotate_q;
+  logic [3:0]         setup_angle;
+  logic signed [30:0] product_i;
+  logic signed [30:0] product_q;
+  logic signed [13:0] rotated_i;
+  logic signed [13:0] rotated_q;
+
+  logic signed [12:0] tap0_i [2];
+  logic signed [12:0] tap0_q [2];
+  logic signed [15:0] multiple [4][3][2][3];
+  logic signed [14:0] right_start [4][6];
+  logic [7:0]         gain;
+  logic [9:0]         gain_3;
+  logic [13:0]        energy_gain [5];
+  logic [4:0]         gain_shift;
+  logic [2:0]         residual_shift;
+  logic [3:0]         energy_shift;
+  logic               cross_limit;
 
   weq_trellis_setup u_setup (
-    .clk           (gclk),
-    .rst_n         (rst_n),
-    .start         (setup_start),
-    .modulation    (modulation),
-    .taps          (taps),
-    .sequence_bits (sequence_bits),
-    .map_word      (map_word),
-    .done          (setup_done),
-    .u_i           (u_i),
-    .u_q           (u_q),
-    .v_i           (v_i),
-    .v_q           (v_q),
-    .q_i           (q_i),
-    .q_q           (q_q),
-    .qv_i          (qv_i),
-    .qv_q          (qv_q),
-    .gain          (gain),
-    .init_i        (init_i),
-    .init_q        (init_q),
-    .init_comb_i   (init_comb_i),
-    .init_comb_q   (init_comb_q),
-    .triple_i      (triple_i),
-    .triple_q      (triple_q),
-    .quintuple_i   (quintuple_i),
-    .quintuple_q   (quintuple_q)
+    .clk            (gclk),
+    .rst_n          (rst_n),
+    .start          (setup_start),
+    .modulation     (modulation),
+    .taps           (taps),
+    .sequence_bits  (sequence_bits),
+    .map_word       (map_word),
+    .active         (setup_active),
+    .done           (setup_done),
+    .conjugate      (setup_conjugate),
+    .coefficient_i  (setup_coefficient_i),
+    .coefficient_q  (setup_coefficient_q),
+    .operand_i      (setup_operand_i),
+    .operand_q      (setup_operand_q),
+    .addend_i       (setup_addend_i),
+    .addend_q       (setup_addend_q),
+    .rotate_i       (setup_rotate_i),
+    .rotate_q       (setup_rotate_q),
+    .angle          (setup_angle),
+    .product_i      (product_i),
+    .product_q      (product_q),
+    .rotated_i      (rotated_i),
+    .rotated_q      (rotated_q),
+    .tap0_i         (tap0_i),
+    .tap0_q         (tap0_q),
+    .multiple       (multiple),
+    .right_start    (right_start),
+    .gain           (gain),
+    .gain_3         (gain_3),
+    .energy_gain    (energy_gain),
+    .gain_shift     (gain_shift),
+    .residual_shift (residual_shift),
+    .energy_shift   (energy_shift),
+    .cross_limit    (cross_limit)
   );
 
   // --------------------------------------------------------------------------
   // Sample derotation and combining
   // --------------------------------------------------------------------------
 
-  logic               symbol_valid;
+  logic               symbol_next;
   logic signed [12:0] derotated_i [2];
   logic signed [12:0] derotated_q [2];
-  logic signed [17:0] combined_i;
-  logic signed [17:0] combined_q;
-  logic signed [13:0] tap0_i [2];
-  logic signed [13:0] tap0_q [2];
-
-  assign tap0_i[0] = u_i[0][0];
-  assign tap0_q[0] = u_q[0][0];
-  assign tap0_i[1] = u_i[1][0];
-  assign tap0_q[1] = u_q[1][0];
+  logic signed [13:0] combined_i;
+  logic signed [13:0] combined_q;
 
   weq_trellis_front u_front (
-    .clk          (gclk),
-    .rst_n        (rst_n),
-    .sample_valid (read_pipe[3]),
-    .sample       (tr_rd_data),
-    .angle        (angle_pipe[3]),
-    .tap0_i       (tap0_i),
-    .tap0_q       (tap0_q),
-    .symbol_valid (symbol_valid),
-    .derotated_i  (derotated_i),
-    .derotated_q  (derotated_q),
-    .combined_i   (combined_i),
-    .combined_q   (combined_q)
+    .clk                 (gclk),
+    .rst_n               (rst_n),
+    .setup_active        (setup_active),
+    .setup_conjugate     (setup_conjugate),
+    .setup_coefficient_i (setup_coefficient_i),
+    .setup_coefficient_q (setup_coefficient_q),
+    .setup_operand_i     (setup_operand_i),
+    .setup_operand_q     (setup_operand_q),
+    .setup_addend_i      (setup_addend_i),
+    .setup_addend_q      (setup_addend_q),
+    .setup_rotate_i      (setup_rotate_i),
+    .setup_rotate_q      (setup_rotate_q),
+    .setup_angle         (setup_angle),
+    .product_i           (product_i),
+    .product_q           (product_q),
+    .rotated_i           (rotated_i),
+    .rotated_q           (rotated_q),
+    .sample_valid        (read_pipe[3]),
+    .sample              (tr_rd_data),
+    .angle               (angle_pipe[3]),
+    .tap0_i              (tap0_i),
+    .tap0_q              (tap0_q),
+    .gain_shift          (gain_shift),
+    .symbol_next         (symbol_next),
+    .derotated_i         (derotated_i),
+    .derotated_q         (derotated_q),
+    .combined_i          (combined_i),
+    .combined_q          (combined_q)
   );
 
   // --------------------------------------------------------------------------
-  // Step sequence
+  // Steps
   // --------------------------------------------------------------------------
 
-  // The loop runs one symbol behind the front, so that each step can form
-  // the partial sums of the next symbol. Symbol 0 only opens the partial
-  // sums, step i starts with symbol i + 1, and the last step and the record
-  // step after it start without a symbol.
+  // Step i runs in round i, from the cycle after its symbol is handed on.
+  // Round STEPS has no symbol and only finishes the records of the last step.
 
-  logic       phase_1;
-  logic       phase_2;
-  logic       phase_3;
-  logic       tail;
-  logic       first_symbol;
-  logic       prestep_2;
-  logic       prestep_3;
-  logic       term_phase_2;
-  logic       term_phase_3;
-  logic       half_start;
-  logic       start_right;
-  logic [6:0] step;
-  logic       first_step;
-  logic       second_step;
-  logic       right_half;
+  logic       cycle_1;
+  logic       cycle_2;
+  logic       cycle_3;
+  logic [6:0] round;
+  logic       first_round;
+  logic       right_first;
+  logic       right_second;
   logic       last_left;
-  logic       record_ready;
+  logic       load_right;
 
-  assign phase_1      = (symbol_valid && !first_symbol) || tail;
-  assign term_phase_2 = phase_2 || prestep_2;
-  assign term_phase_3 = phase_3 || prestep_3;
-  assign half_start   = prestep_2 || (phase_2 && last_left);
-  assign start_right  = !prestep_2;
+  assign load_right = cycle_3 && last_left;
 
-  // the step flags are registered with the step, because they select the
-  // feedback source of every state
-
+  // the round flags are registered with the round, because they steer every state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_2      <= 1'b0;
-      phase_3      <= 1'b0;
-      tail         <= 1'b0;
-      first_symbol <= 1'b1;
-      prestep_2    <= 1'b0;
-      prestep_3    <= 1'b0;
-      step         <= '0;
-      first_step   <= 1'b1;
-      second_step  <= 1'b0;
-      right_half   <= 1'b0;
+      cycle_1      <= 1'b0;
+      cycle_2      <= 1'b0;
+      cycle_3      <= 1'b0;
+      round        <= '0;
+      first_round  <= 1'b0;
+      right_first  <= 1'b0;
+      right_second <= 1'b0;
       last_left    <= 1'b0;
-      record_ready <= 1'b0;
     end else begin
-      phase_2      <= phase_1;
-      phase_3      <= phase_2;
-      tail         <= phase_3 && ((step == 7'(STEPS - 2)) || (step == 7'(STEPS - 1)));
-      prestep_2    <= symbol_valid && first_symbol;
-      prestep_3    <= prestep_2;
-      record_ready <= phase_2 && (step != 7'd0);
+      cycle_1 <= symbol_next || (cycle_3 && (round == 7'(STEPS - 1)));
+      cycle_2 <= cycle_1;
+      cycle_3 <= cycle_2;
       if (state == SETUP) begin
-        first_symbol <= 1'b1;
-      end else if (symbol_valid) begin
-        first_symbol <= 1'b0;
-      end
-      if (state == SETUP) begin
-        step        <= '0;
-        first_step  <= 1'b1;
-        second_step <= 1'b0;
-        right_half  <= 1'b0;
-        last_left   <= 1'b0;
-      end else if (phase_3) begin
-        step        <= step + 7'd1;
-        first_step  <= (step == 7'(LEFT_STEPS - 1));
-        second_step <= (step == 7'd0) || (step == 7'(LEFT_STEPS));
-        right_half  <= (step >= 7'(LEFT_STEPS - 1));
-        last_left   <= (step == 7'(LEFT_STEPS - 2));
+        round        <= '0;
+        first_round  <= 1'b1;
+        right_first  <= 1'b0;
+        right_second <= 1'b0;
+        last_left    <= 1'b0;
+      end else if (cycle_3) begin
+        round        <= round + 7'd1;
+        first_round  <= (round == 7'(LEFT_STEPS - 1));
+        right_first  <= (round == 7'(LEFT_STEPS - 1));
+        right_second <= (round == 7'(LEFT_STEPS));
+        last_left    <= (round == 7'(LEFT_STEPS - 2));
       end
     end
   end
@@ -372,43 +372,102 @@ module weq_trellis (
   // State-metric loop
   // --------------------------------------------------------------------------
 
-  logic [15:0] record [4];
+  logic [3:0]         predecessor [4];
+  logic [5:0]         point [4][4];
+  logic signed [11:0] residual [4][4];
+  logic signed [13:0] combined [4][2];
+  logic [24:0]        energy [4];
+  logic [15:0]        energy_offset;
+  logic signed [19:0] term [4][4];
+  logic               term_carry [4][4];
+  logic [2:0]         index [4][4];
+  logic [3:0]         margin [4][4];
+  logic [15:0]        record [4];
+
+  weq_trellis_lanes u_lanes (
+    .clk            (gclk),
+    .cycle_1        (cycle_1),
+    .cycle_2        (cycle_2),
+    .cycle_3        (cycle_3),
+    .clear          (setup_start),
+    .first_round    (first_round),
+    .right_first    (right_first),
+    .right_second   (right_second),
+    .load_right     (load_right),
+    .predecessor    (predecessor),
+    .point          (point),
+    .multiple       (multiple),
+    .right_start    (right_start),
+    .cross_limit    (cross_limit),
+    .derotated_i    (derotated_i),
+    .derotated_q    (derotated_q),
+    .combined_i     (combined_i),
+    .combined_q     (combined_q),
+    .residual_shift (residual_shift),
+    .residual       (residual),
+    .combined       (combined)
+  );
+
+  // GMSK and 8PSK take G into the energy, before its shift
+  always_ff @(posedge gclk) begin
+    energy_offset <= (modulation[1] == 1'b0) ? (16'(gain) << energy_shift) : 16'd0;
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_state
+    logic signed [11:0] state_residual [4];
+    logic signed [19:0] state_term [4];
+    logic               state_carry [4];
+    logic [5:0]         state_point [4];
+    logic [2:0]         state_index [4];
+    logic [3:0]         state_margin [4];
+
+    for (genvar k = 0; k < 4; k++) begin : g_element
+      assign state_residual[k] = residual[s][k];
+      assign term[s][k]        = state_term[k];
+      assign term_carry[s][k]  = state_carry[k];
+      assign point[s][k]       = state_point[k];
+      assign index[s][k]       = state_index[k];
+      assign margin[s][k]      = state_margin[k];
+    end
+
+    weq_trellis_energy u_energy (
+      .clk      (gclk),
+      .residual (state_residual),
+      .offset   (energy_offset),
+      .energy   (energy[s])
+    );
+
+    weq_trellis_slice u_slice (
+      .clk         (gclk),
+      .enable      (cycle_2),
+      .modulation  (modulation),
+      .combined_i  (combined[s][0]),
+      .combined_q  (combined[s][1]),
+      .gain        (gain),
+      .gain_3      (gain_3),
+      .energy_gain (energy_gain),
+      .term        (state_term),
+      .term_carry  (state_carry),
+      .point       (state_point),
+      .index       (state_index),
+      .margin      (state_margin)
+    );
+  end
 
   weq_trellis_acs u_acs (
     .clk          (gclk),
-    .rst_n        (rst_n),
-    .phase_1      (phase_1),
-    .phase_2      (phase_2),
-    .phase_3      (phase_3),
-    .term_phase_2 (term_phase_2),
-    .term_phase_3 (term_phase_3),
-    .first_step   (first_step),
-    .second_step  (second_step),
-    .right_half   (right_half),
-    .half_start   (half_start),
-    .start_right  (start_right),
+    .cycle_1      (cycle_1),
+    .cycle_2      (cycle_2),
+    .cycle_3      (cycle_3),
+    .first_round  (first_round),
     .modulation   (modulation),
-    .derotated_i  (derotated_i),
-    .derotated_q  (derotated_q),
-    .combined_i   (combined_i),
-    .combined_q   (combined_q),
-    .u_i          (u_i),
-    .u_q          (u_q),
-    .v_i          (v_i),
-    .v_q          (v_q),
-    .q_i          (q_i),
-    .q_q          (q_q),
-    .qv_i         (qv_i),
-    .qv_q         (qv_q),
-    .gain         (gain),
-    .init_i       (init_i),
-    .init_q       (init_q),
-    .init_comb_i  (init_comb_i),
-    .init_comb_q  (init_comb_q),
-    .triple_i     (triple_i),
-    .triple_q     (triple_q),
-    .quintuple_i  (quintuple_i),
-    .quintuple_q  (quintuple_q),
+    .energy       (energy),
+    .energy_shift (energy_shift),
+    .term         (term),
+    .term_carry   (term_carry),
+    .index        (index),
+    .margin       (margin),
+    .predecessor  (predecessor),
     .record       (record)
   );
 
@@ -416,11 +475,13 @@ module weq_trellis (
   // Survivor writes: two words per step, in the two cycles after its records
   // --------------------------------------------------------------------------
 
+  logic       record_ready;
   logic       second_word;
   logic [7:0] record_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      record_ready   <= 1'b0;
       sv_we          <= 1'b0;
       sv_addr        <= '0;
       sv_wdata       <= '0;
@@ -429,10 +490,11 @@ module weq_trellis (
       tr_done        <= 1'b0;
       run_done       <= 1'b0;
     end else begin
-      sv_we       <= 1'b0;
-      second_word <= 1'b0;
-      tr_done     <= run_done;
-      run_done    <= 1'b0;
+      record_ready <= cycle_2 && (round != 7'd0);
+      sv_we        <= 1'b0;
+      second_word  <= 1'b0;
+      tr_done      <= run_done;
+      run_done     <= 1'b0;
       if (state == SETUP) begin
         record_address <= '0;
       end

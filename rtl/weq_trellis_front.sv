@@ -1,156 +1,191 @@
 // ============================================================================
-// weq_trellis_front.sv  Trellis sample derotation and antenna combining
+// weq_trellis_front.sv  Trellis sample derotation, combining and setup products
 // ============================================================================
 
 module weq_trellis_front (
   input  logic               clk,
   input  logic               rst_n,
+  // setup operations
+  input  logic               setup_active,
+  input  logic               setup_conjugate,
+  input  logic signed [12:0] setup_coefficient_i,
+  input  logic signed [12:0] setup_coefficient_q,
+  input  logic signed [14:0] setup_operand_i,
+  input  logic signed [14:0] setup_operand_q,
+  input  logic signed [30:0] setup_addend_i,
+  input  logic signed [30:0] setup_addend_q,
+  input  logic signed [12:0] setup_rotate_i,
+  input  logic signed [12:0] setup_rotate_q,
+  input  logic [3:0]         setup_angle,
+  output logic signed [30:0] product_i,
+  output logic signed [30:0] product_q,
+  output logic signed [13:0] rotated_i,
+  output logic signed [13:0] rotated_q,
+  // samples
   input  logic               sample_valid,
   input  logic [47:0]        sample,
   input  logic [3:0]         angle,
-  input  logic signed [13:0] tap0_i [2],
-  input  logic signed [13:0] tap0_q [2],
-  output logic               symbol_valid,
+  input  logic signed [12:0] tap0_i [2],
+  input  logic signed [12:0] tap0_q [2],
+  input  logic [4:0]         gain_shift,
+  output logic               symbol_next,
   output logic signed [12:0] derotated_i [2],
   output logic signed [12:0] derotated_q [2],
-  output logic signed [17:0] combined_i,
-  output logic signed [17:0] combined_q
+  output logic signed [13:0] combined_i,
+  output logic signed [13:0] combined_q
 );
 
-  // Samples arrive at most once every three cycles. The two complex
-  // multipliers rotate a sample in the cycle after it is taken and combine
-  // it two cycles later, so the two uses never meet. The outputs are valid
-  // one cycle after W, so that the loop can take 181 * W from a register.
-
-  // --------------------------------------------------------------------------
-  // Rotation table
-  // --------------------------------------------------------------------------
-
-  function automatic logic signed [11:0] cosine(input logic [3:0] n);
-    case (n)
-      4'd0:    cosine = 12'sd1024;
-      4'd1:    cosine = 12'sd946;
-      4'd2:    cosine = 12'sd724;
-      4'd3:    cosine = 12'sd392;
-      4'd4:    cosine = 12'sd0;
-      4'd5:    cosine = -12'sd392;
-      4'd6:    cosine = -12'sd724;
-      4'd7:    cosine = -12'sd946;
-      4'd8:    cosine = -12'sd1024;
-      4'd9:    cosine = -12'sd946;
-      4'd10:   cosine = -12'sd724;
-      4'd11:   cosine = -12'sd392;
-      4'd12:   cosine = 12'sd0;
-      4'd13:   cosine = 12'sd392;
-      4'd14:   cosine = 12'sd724;
-      default: cosine = 12'sd946;
-    endcase
-  endfunction
+  // Samples come at most once every three cycles, and each uses the
+  // rotation in its first two cycles and the multiplier in its second and
+  // third, so the fourth cycle, which hands W on, overlaps the next sample.
 
   // --------------------------------------------------------------------------
   // Valid pipeline
   // --------------------------------------------------------------------------
 
-  logic [4:0] valid_pipe;
+  logic [2:0]  stage;
+  logic [11:0] held_i;
+  logic [11:0] held_q;
+  logic [3:0]  held_angle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_pipe   <= '0;
-      symbol_valid <= 1'b0;
+      stage <= '0;
     end else begin
-      valid_pipe   <= {valid_pipe[3:0], sample_valid};
-      symbol_valid <= valid_pipe[4];
+      stage <= {stage[1:0], sample_valid};
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Shared complex multipliers
-  // --------------------------------------------------------------------------
+  // the symbol is handed on at the end of this cycle
+  assign symbol_next = stage[2];
 
-  // datapath registers in this file carry the valid pipeline and need no reset
-  logic signed [12:0] rotated_sample_i [2];
-  logic signed [12:0] rotated_sample_q [2];
-  logic signed [12:0] operand_x_i [2];
-  logic signed [12:0] operand_x_q [2];
-  logic signed [13:0] operand_y_i [2];
-  logic signed [13:0] operand_y_q [2];
-  logic signed [26:0] product_ii [2];
-  logic signed [26:0] product_qq [2];
-  logic signed [26:0] product_iq [2];
-  logic signed [26:0] product_qi [2];
-  logic signed [27:0] rotated_i [2];
-  logic signed [27:0] rotated_q [2];
-
-  // Operands are registered, so that no select sits ahead of the
-  // multipliers: the sample and (C, S) when the sample is taken, the rotated
-  // sample and conj(u0) two cycles later
+  // datapath registers below follow the valid pipeline and take no reset
   always_ff @(posedge clk) begin
-    for (int a = 0; a < 2; a++) begin
-      if (sample_valid) begin
-        operand_x_i[a] <= 13'(signed'(sample[24 * a +: 12]));
-        operand_x_q[a] <= 13'(signed'(sample[24 * a + 12 +: 12]));
-        operand_y_i[a] <= 14'(cosine(angle));
-        operand_y_q[a] <= 14'(cosine(angle - 4'd4));
-      end else if (valid_pipe[1]) begin
-        operand_x_i[a] <= rotated_i[a][12:0];
-        operand_x_q[a] <= rotated_q[a][12:0];
-        operand_y_i[a] <= tap0_i[a];
-        operand_y_q[a] <= -tap0_q[a];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < 2; a++) begin
-      product_ii[a] <= operand_x_i[a] * operand_y_i[a];
-      product_qq[a] <= operand_x_q[a] * operand_y_q[a];
-      product_iq[a] <= operand_x_i[a] * operand_y_q[a];
-      product_qi[a] <= operand_x_q[a] * operand_y_i[a];
+    if (sample_valid) begin
+      held_i     <= sample[35:24];
+      held_q     <= sample[47:36];
+      held_angle <= angle;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Derotated samples
+  // Rotation
   // --------------------------------------------------------------------------
+
+  logic signed [12:0] rotate_i;
+  logic signed [12:0] rotate_q;
+  logic [3:0]         rotate_angle;
+  logic signed [13:0] rotate_result_i;
+  logic signed [13:0] rotate_result_q;
 
   always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      rotated_i[a] = (28'(product_ii[a]) - 28'(product_qq[a]) + 28'sd512) >>> 10;
-      rotated_q[a] = (28'(product_iq[a]) + 28'(product_qi[a]) + 28'sd512) >>> 10;
+    if (setup_active) begin
+      rotate_i     = setup_rotate_i;
+      rotate_q     = setup_rotate_q;
+      rotate_angle = setup_angle;
+    end else if (sample_valid) begin
+      rotate_i     = 13'(signed'(sample[11:0]));
+      rotate_q     = 13'(signed'(sample[23:12]));
+      rotate_angle = angle;
+    end else begin
+      rotate_i     = 13'(signed'(held_i));
+      rotate_q     = 13'(signed'(held_q));
+      rotate_angle = held_angle;
     end
   end
+
+  weq_trellis_rotate u_rotate (
+    .operand_i (rotate_i),
+    .operand_q (rotate_q),
+    .angle     (rotate_angle),
+    .result_i  (rotate_result_i),
+    .result_q  (rotate_result_q)
+  );
+
+  logic signed [12:0] first_i;
+  logic signed [12:0] first_q;
 
   always_ff @(posedge clk) begin
-    if (valid_pipe[1]) begin
-      for (int a = 0; a < 2; a++) begin
-        rotated_sample_i[a] <= rotated_i[a][12:0];
-        rotated_sample_q[a] <= rotated_q[a][12:0];
-      end
-    end
-    if (valid_pipe[4]) begin
-      for (int a = 0; a < 2; a++) begin
-        derotated_i[a] <= rotated_sample_i[a];
-        derotated_q[a] <= rotated_sample_q[a];
-      end
+    rotated_i <= rotate_result_i;
+    rotated_q <= rotate_result_q;
+    if (stage[0]) begin
+      first_i <= rotated_i[12:0];
+      first_q <= rotated_q[12:0];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Combined sample W
+  // Combining
   // --------------------------------------------------------------------------
 
-  logic signed [28:0] sum_i;
-  logic signed [28:0] sum_q;
+  logic               multiply_conjugate;
+  logic signed [12:0] multiply_coefficient_i;
+  logic signed [12:0] multiply_coefficient_q;
+  logic signed [14:0] multiply_operand_i;
+  logic signed [14:0] multiply_operand_q;
+  logic signed [30:0] multiply_addend_i;
+  logic signed [30:0] multiply_addend_q;
+  logic signed [30:0] multiply_result_i;
+  logic signed [30:0] multiply_result_q;
 
+  // antenna 0 in stage 0, antenna 1 with the sum in stage 1
   always_comb begin
-    sum_i = 29'(product_ii[0]) - 29'(product_qq[0]) + 29'(product_ii[1]) - 29'(product_qq[1]);
-    sum_q = 29'(product_iq[0]) + 29'(product_qi[0]) + 29'(product_iq[1]) + 29'(product_qi[1]);
+    if (setup_active) begin
+      multiply_conjugate     = setup_conjugate;
+      multiply_coefficient_i = setup_coefficient_i;
+      multiply_coefficient_q = setup_coefficient_q;
+      multiply_operand_i     = setup_operand_i;
+      multiply_operand_q     = setup_operand_q;
+      multiply_addend_i      = setup_addend_i;
+      multiply_addend_q      = setup_addend_q;
+    end else begin
+      multiply_conjugate     = 1'b1;
+      multiply_coefficient_i = stage[0] ? tap0_i[0] : tap0_i[1];
+      multiply_coefficient_q = stage[0] ? tap0_q[0] : tap0_q[1];
+      multiply_operand_i     = 15'(rotated_i);
+      multiply_operand_q     = 15'(rotated_q);
+      multiply_addend_i      = stage[0] ? 31'sd0 : product_i;
+      multiply_addend_q      = stage[0] ? 31'sd0 : product_q;
+    end
   end
 
+  weq_trellis_multiply u_multiply (
+    .conjugate     (multiply_conjugate),
+    .coefficient_i (multiply_coefficient_i),
+    .coefficient_q (multiply_coefficient_q),
+    .operand_i     (multiply_operand_i),
+    .operand_q     (multiply_operand_q),
+    .addend_i      (multiply_addend_i),
+    .addend_q      (multiply_addend_q),
+    .result_i      (multiply_result_i),
+    .result_q      (multiply_result_q)
+  );
+
   always_ff @(posedge clk) begin
-    if (valid_pipe[3]) begin
-      combined_i <= 18'(sum_i >>> 10);
-      combined_q <= 18'(sum_q >>> 10);
+    product_i <= multiply_result_i;
+    product_q <= multiply_result_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Symbol hand-off
+  // --------------------------------------------------------------------------
+
+  // the bits above 14 must all equal the sign
+  function automatic logic signed [13:0] saturate_14(input logic signed [30:0] x);
+    if (x[30:13] == 18'h00000 || x[30:13] == 18'h3FFFF) begin
+      return x[13:0];
+    end
+    return x[30] ? 14'h2000 : 14'h1FFF;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (stage[2]) begin
+      derotated_i[0] <= first_i;
+      derotated_q[0] <= first_q;
+      derotated_i[1] <= rotated_i[12:0];
+      derotated_q[1] <= rotated_q[12:0];
+      combined_i     <= saturate_14(product_i >>> gain_shift);
+      combined_q     <= saturate_14(product_q >>> gain_shift);
     end
   end
 

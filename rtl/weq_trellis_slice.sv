@@ -3,367 +3,365 @@
 // ============================================================================
 
 module weq_trellis_slice (
+  input  logic               clk,
+  input  logic               enable,
   input  logic [1:0]         modulation,
-  input  logic signed [21:0] sample_i,
-  input  logic signed [21:0] sample_q,
-  input  logic signed [21:0] scaled_i,
-  input  logic signed [21:0] scaled_q,
-  input  logic        [16:0] gain,
-  input  logic        [18:0] gain_3,
-  input  logic        [20:0] gain_9,
-  input  logic        [21:0] gain_25,
-  output logic [3:0]         diagonal,
-  output logic [15:0]        point_i,
-  output logic [15:0]        point_q,
-  output logic [11:0]        point_index,
-  output logic [107:0]       level_i,
-  output logic [107:0]       level_q,
-  output logic [19:0]        margin_field
+  input  logic signed [13:0] combined_i,
+  input  logic signed [13:0] combined_q,
+  input  logic [7:0]         gain,
+  input  logic [9:0]         gain_3,
+  input  logic [13:0]        energy_gain [5],
+  output logic signed [19:0] term [4],
+  output logic               term_carry [4],
+  output logic [5:0]         point [4],
+  output logic [2:0]         index [4],
+  output logic [3:0]         margin [4]
 );
 
-  // The distance G*|A|^2 - 2*Re(conj(A) * w) of the chosen point of subset
-  // t is the sum of level_i and level_q at [t * 27 +: 27], added with the
-  // residual energy in the loop. Axis decisions depend only on the axis
-  // parity, so they are formed once per parity and shared by two subsets.
-  // For 8PSK the outer levels of the I axis form the diagonal distances and
-  // the corner sums form the diagonal projections.
+  // term[t] is the branch metric less the residual energy. GMSK and 8PSK
+  // leave out G, which their energy already holds, and the 8PSK diagonal
+  // terms -2|R| are kept inverted with their carry in term_carry[t].
 
-  // Kogge-Stone sum of two words and a carry, modulo 2^32. ABC maps a plain
-  // + to a ripple carry, which the three-cycle loop cannot afford.
-  function automatic logic [31:0] prefix_add(
-    input logic [31:0] a,
-    input logic [31:0] b,
-    input logic        carry_in
-  );
-    logic [31:0] propagate_bits;
-    logic [31:0] group_generate;
-    logic [31:0] group_propagate;
-    propagate_bits     = a ^ b;
-    group_generate     = a & b;
-    group_generate[0]  = group_generate[0] | (propagate_bits[0] & carry_in);
-    group_propagate    = propagate_bits;
-    for (int span = 1; span < 32; span = span * 2) begin
-      for (int i = 31; i >= span; i--) begin
-        group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
-        group_propagate[i] = group_propagate[i] & group_propagate[i - span];
-      end
+  localparam logic [1:0] GMSK  = 2'd0;
+  localparam logic [1:0] PSK8  = 2'd1;
+  localparam logic [1:0] QAM16 = 2'd2;
+
+  // --------------------------------------------------------------------------
+  // Helpers
+  // --------------------------------------------------------------------------
+
+  // min(|x| >> 4, 15), with -x >> 4 taken as (~x >> 4) plus a carry
+  function automatic logic [3:0] code(input logic signed [14:0] x);
+    logic [14:0] magnitude;
+    logic [4:0]  coarse;
+    magnitude = x[14] ? ~x : x;
+    coarse    = {1'b0, magnitude[7:4]};
+    if (x[14] && magnitude[3:0] == 4'hF) begin
+      coarse = coarse + 5'd1;
     end
-    prefix_add = propagate_bits ^ {group_generate[30:0], carry_in};
-  endfunction
-
-  // carry-save sum of three words: {sum, carry}, carry bit 0 left free
-  function automatic logic [63:0] carry_save(
-    input logic [31:0] a,
-    input logic [31:0] b,
-    input logic [31:0] c
-  );
-    logic [30:0] majority;
-    majority   = (a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]);
-    carry_save = {a ^ b ^ c, majority, 1'b0};
-  endfunction
-
-  // min(|x| >> 7, 31), with -x >> 7 taken as (~x >> 7) plus a carry
-  function automatic logic [4:0] coarse_magnitude(input logic signed [23:0] x);
-    logic [16:0] high;
-    logic        carry;
-    high  = x[23] ? ~x[23:7] : x[23:7];
-    carry = x[23] && (x[6:0] == 7'd0);
-    if (high > 17'd30) begin
-      coarse_magnitude = 5'd31;
-    end else begin
-      coarse_magnitude = 5'(high) + 5'(carry);
+    if (magnitude[14:8] != 7'd0 || coarse[4]) begin
+      return 4'd15;
     end
+    return coarse[3:0];
   endfunction
 
-  function automatic logic [4:0] smaller(input logic [4:0] x, input logic [4:0] y);
-    smaller = (x <= y) ? x : y;
+  function automatic logic [3:0] smaller(input logic [3:0] x, input logic [3:0] y);
+    return (x <= y) ? x : y;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Distances to the four thresholds per axis: index l is level 2*l - 3
+  // Threshold distances w - G*m for m = -3, -1, 1, 3
   // --------------------------------------------------------------------------
 
-  logic signed [21:0] sample [2];
-  logic signed [23:0] offset [2][4];
+  logic signed [13:0] w [2];
+  logic signed [14:0] distance [2][4];
   logic               above [2][4];
-  logic [4:0]         offset_coarse [2][4];
 
-  assign sample[0] = sample_i;
-  assign sample[1] = sample_q;
+  assign w[0] = combined_i;
+  assign w[1] = combined_q;
 
   always_comb begin
-    for (int x = 0; x < 2; x++) begin
-      offset[x][0] = 24'(prefix_add(32'(sample[x]), 32'(gain_3), 1'b0));
-      offset[x][1] = 24'(prefix_add(32'(sample[x]), 32'(gain), 1'b0));
-      offset[x][2] = 24'(prefix_add(32'(sample[x]), ~32'(gain), 1'b1));
-      offset[x][3] = 24'(prefix_add(32'(sample[x]), ~32'(gain_3), 1'b1));
-      for (int l = 0; l < 4; l++) begin
-        above[x][l]         = !offset[x][l][23];
-        offset_coarse[x][l] = coarse_magnitude(offset[x][l]);
+    for (int a = 0; a < 2; a++) begin
+      distance[a][0] = 15'(w[a]) + 15'(gain_3);
+      distance[a][1] = 15'(w[a]) + 15'(gain);
+      distance[a][2] = 15'(w[a]) - 15'(gain);
+      distance[a][3] = 15'(w[a]) - 15'(gain_3);
+      for (int m = 0; m < 4; m++) begin
+        above[a][m] = !distance[a][m][14];
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Axis decisions per parity p
+  // Axis decisions per parity: value index j and axis margin code
   // --------------------------------------------------------------------------
 
-  logic [1:0]         choice [2][2];
-  logic signed [3:0]  value [2][2];
-  logic [4:0]         axis_margin [2][2];
+  logic [1:0] level [2][2];
+  logic [3:0] axis_margin [2][2];
 
   always_comb begin
-    for (int x = 0; x < 2; x++) begin
+    for (int a = 0; a < 2; a++) begin
       for (int p = 0; p < 2; p++) begin
-        if (modulation == 2'd2) begin
-          // 16QAM: values 2p - 3 and 2p + 1, threshold level 2p - 1
-          choice[x][p]      = {1'b0, above[x][p + 1]};
-          axis_margin[x][p] = offset_coarse[x][p + 1];
+        if (modulation == QAM16) begin
+          // values 2p - 3 and 2p + 1, threshold 2p - 1
+          level[a][p]       = {1'b0, above[a][p + 1]};
+          axis_margin[a][p] = code(distance[a][p + 1]);
         end else begin
-          // 32QAM: values 2p - 5, 2p - 1, 2p + 3, threshold levels 2p - 3 and 2p + 1
-          if (above[x][p + 2]) begin
-            choice[x][p] = 2'd2;
-          end else if (above[x][p]) begin
-            choice[x][p] = 2'd1;
+          // values 2p - 5, 2p - 1, 2p + 3, thresholds 2p - 3 and 2p + 1
+          if (above[a][p + 2]) begin
+            level[a][p]       = 2'd2;
+            axis_margin[a][p] = code(distance[a][p + 2]);
+          end else if (above[a][p]) begin
+            level[a][p]       = 2'd1;
+            axis_margin[a][p] = smaller(code(distance[a][p]), code(distance[a][p + 2]));
           end else begin
-            choice[x][p] = 2'd0;
+            level[a][p]       = 2'd0;
+            axis_margin[a][p] = code(distance[a][p]);
           end
-          axis_margin[x][p] = smaller(offset_coarse[x][p], offset_coarse[x][p + 2]);
-        end
-
-        if (modulation == 2'd2) begin
-          value[x][p] = 4'(2 * p - 3) + (choice[x][p][0] ? 4'sd4 : 4'sd0);
-        end else begin
-          value[x][p] = 4'(2 * p - 5) + 4'({choice[x][p], 2'b00});
         end
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Axis distances G*a^2 - 2*a*w of every level a = 2*v - 5, formed while
-  // the thresholds are compared
+  // Sums of the two parts: the 32QAM corner move, and R of the 8PSK diagonals
   // --------------------------------------------------------------------------
 
-  logic [26:0] axis_distance [2][6];
+  logic signed [14:0] part_sum;
+  logic signed [14:0] part_difference;
 
-  logic psk;
+  assign part_sum        = 15'(w[0]) + 15'(w[1]);
+  assign part_difference = 15'(w[0]) - 15'(w[1]);
 
-  assign psk = (modulation == 2'd1);
+  // 8PSK: R1 = wcI + wcQ and R3 = wcQ - wcI, with wc = mulc(w, 181).
+  // These have adders of their own, because a path through the QAM adders
+  // would be timed as if the decisions of both constellations met.
+  logic signed [21:0] scaled_sum [2];
+  logic signed [13:0] scaled [2];
+  logic signed [14:0] diagonal_sum;
+  logic signed [14:0] diagonal_difference;
 
+  // 181*w + 128 = w<<7 + w<<5 + w<<4 + w<<2 + w + 128
   always_comb begin
-    logic [31:0] double;
-    logic [31:0] quadruple;
-    logic [31:0] octuple;
-    logic [31:0] double_i;
-    logic [31:0] double_q;
-    logic [63:0] terms;
-
-    double_i = 32'(scaled_i) << 1;
-    double_q = 32'(scaled_q) << 1;
-
-    for (int x = 0; x < 2; x++) begin
-      double    = 32'(sample[x]) << 1;
-      quadruple = 32'(sample[x]) << 2;
-      octuple   = 32'(sample[x]) << 3;
-
-      if (psk && x == 0) begin
-        // G + 2R and G - 2R of both diagonal subsets
-        terms               = carry_save(32'(gain), double_i, double_q);
-        axis_distance[x][0] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b0));
-        terms               = carry_save(32'(gain), double_i, ~double_q);
-        axis_distance[x][1] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b1));
-        terms               = carry_save(32'(gain), ~double_i, ~double_q);
-        axis_distance[x][4] = 27'(prefix_add(terms[63:32], terms[31:0] | 32'd1, 1'b1));
-        terms               = carry_save(32'(gain), ~double_i, double_q);
-        axis_distance[x][5] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b1));
-      end else begin
-        terms               = carry_save(32'(gain_25), octuple, double);
-        axis_distance[x][0] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b0));
-        terms               = carry_save(32'(gain_9), quadruple, double);
-        axis_distance[x][1] = 27'(prefix_add(terms[63:32], terms[31:0], 1'b0));
-        terms               = carry_save(32'(gain_9), ~quadruple, ~double);
-        axis_distance[x][4] = 27'(prefix_add(terms[63:32], terms[31:0] | 32'd1, 1'b1));
-        terms               = carry_save(32'(gain_25), ~octuple, ~double);
-        axis_distance[x][5] = 27'(prefix_add(terms[63:32], terms[31:0] | 32'd1, 1'b1));
-      end
-      axis_distance[x][2] = 27'(prefix_add(32'(gain), double, 1'b0));
-      axis_distance[x][3] = 27'(prefix_add(32'(gain), ~double, 1'b1));
+    for (int a = 0; a < 2; a++) begin
+      scaled_sum[a] = (22'(w[a]) <<< 7) + (22'(w[a]) <<< 5) + (22'(w[a]) <<< 4) + (22'(w[a]) <<< 2)
+                    + 22'(w[a]) + 22'sd128;
+      scaled[a]     = 14'(scaled_sum[a] >>> 8);
     end
   end
 
-  // --------------------------------------------------------------------------
-  // 32QAM corner: which axis has the smaller margin
-  // --------------------------------------------------------------------------
-
-  // At the excluded corner both axes lie outside their outer thresholds, so
-  // the margin compare reduces to a compare of w_i with +-w_q.
-  logic signed [22:0] sample_sum;
-  logic signed [22:0] sample_difference;
-  logic               move_i [4];
-
-  logic signed [21:0] sum_i;
-  logic signed [21:0] sum_q;
-
-  assign sum_i             = psk ? scaled_i : sample_i;
-  assign sum_q             = psk ? scaled_q : sample_q;
-  assign sample_sum        = 23'(prefix_add(32'(sum_i), 32'(sum_q), 1'b0));
-  assign sample_difference = 23'(prefix_add(32'(sum_i), ~32'(sum_q), 1'b1));
-
-  assign move_i[0] = !sample_difference[22];
-  assign move_i[1] = sample_sum[22] || (sample_sum == 23'sd0);
-  assign move_i[2] = !sample_sum[22];
-  assign move_i[3] = sample_difference[22] || (sample_difference == 23'sd0);
-
-  // --------------------------------------------------------------------------
-  // 8PSK projections Re(conj(A_t) * w); projection 3 is the negated
-  // difference, and its magnitude is the same
-  // --------------------------------------------------------------------------
-
-  logic [3:0]  projection_negative;
-  logic [23:0] projection_magnitude [4];
-
-  assign projection_negative[0] = sample_i[21];
-  assign projection_negative[1] = sample_sum[22];
-  assign projection_negative[2] = sample_q[21];
-  assign projection_negative[3] = !sample_difference[22] && (sample_difference != 23'sd0);
-
-  assign projection_magnitude[0] = 24'(sample_i);
-  assign projection_magnitude[1] = 24'(sample_sum);
-  assign projection_magnitude[2] = 24'(sample_q);
-  assign projection_magnitude[3] = 24'(sample_difference);
+  assign diagonal_sum        = 15'(scaled[0]) + 15'(scaled[1]);
+  assign diagonal_difference = 15'(scaled[1]) - 15'(scaled[0]);
 
   // --------------------------------------------------------------------------
   // Chosen point of each subset
   // --------------------------------------------------------------------------
 
+  typedef struct packed {
+    logic [13:0] constant;
+    logic        negate_i;
+    logic [1:0]  size_i;
+    logic        negate_q;
+    logic [1:0]  size_q;
+  } operands_t;
+
+  operands_t [3:0]    operands;
+  logic [5:0]         lattice_point [4];
+  logic [2:0]         lattice_index [4];
+  logic [3:0]         lattice_margin [4];
+
+  // -2*a*w = -2w - (|a| - 1)*2w, with a size code of 1, 2 or 3 for |a| of 1, 3, 5
   always_comb begin
-    int                 pi;
-    int                 pq;
-    logic               corner;
-    logic               move_q;
-    logic [1:0]         final_i;
-    logic [1:0]         final_q;
-    logic [3:0]         position;
-    logic [3:0]         corner_position;
-    logic [4:0]         margin;
-    logic [26:0]        chosen_i;
-    logic [26:0]        chosen_q;
-    logic [5:0]         select_i;
-    logic [5:0]         select_q;
-    logic signed [3:0]  subset_i;
-    logic signed [3:0]  subset_q;
-    logic [2:0]         subset_index;
-
     for (int t = 0; t < 4; t++) begin
-      pi              = t & 1;
-      pq              = t >> 1;
-      diagonal[t]     = 1'b0;
-      subset_i        = 4'sd0;
-      subset_q        = 4'sd0;
-      subset_index    = 3'd0;
-      margin          = 5'd0;
-      corner          = 1'b0;
-      move_q          = 1'b0;
-      final_i         = choice[0][pi];
-      final_q         = choice[1][pq];
-      corner_position = 4'(2 * pi) + 4'(6 * pq);
-      position        = '0;
-      select_i        = '0;
-      select_q        = '0;
+      int         parity_i;
+      int         parity_q;
+      logic [1:0] level_i;
+      logic [1:0] level_q;
+      logic       corner;
+      logic       move_i;
+      logic [3:0] position;
+      logic [3:0] excluded;
+      logic [1:0] size_i;
+      logic [1:0] size_q;
+      logic       negative_i;
+      logic       negative_q;
+      operands_t  entry;
 
-      case (modulation)
-        2'd0: begin
-          // GMSK: A = +1 for an even subset, -1 for an odd one
-          subset_i = pi[0] ? -4'sd1 : 4'sd1;
-          select_i = pi[0] ? 6'b000100 : 6'b001000;
-        end
+      parity_i = t & 1;
+      parity_q = t >> 1;
+      level_i  = level[0][parity_i];
+      level_q  = level[1][parity_q];
 
-        2'd1: begin
-          // 8PSK: A_t or its opposite, by the sign of the projection
-          diagonal[t] = pi[0];
-          case (t)
-            0: begin
-              subset_i = 4'sd1;
-              subset_q = 4'sd0;
-            end
-            1: begin
-              subset_i = 4'sd1;
-              subset_q = 4'sd1;
-            end
-            2: begin
-              subset_i = 4'sd0;
-              subset_q = 4'sd1;
-            end
-            default: begin
-              subset_i = -4'sd1;
-              subset_q = 4'sd1;
-            end
-          endcase
-          if (t == 0) begin
-            select_i = projection_negative[0] ? 6'b000100 : 6'b001000;
-          end
-          if (t == 2) begin
-            select_q = projection_negative[2] ? 6'b000100 : 6'b001000;
-          end
-          if (t == 1) begin
-            select_i = projection_negative[1] ? 6'b000001 : 6'b010000;
-          end
-          if (t == 3) begin
-            select_i = projection_negative[3] ? 6'b100000 : 6'b000010;
-          end
-          if (projection_negative[t]) begin
-            subset_i     = -subset_i;
-            subset_q     = -subset_q;
-            subset_index = 3'd1;
-          end
-          margin = coarse_magnitude(projection_magnitude[t]);
+      // 32QAM: the corner of subset t is the outer value on both axes
+      corner = (level_i == 2'(2 * parity_i)) && (level_q == 2'(2 * parity_q));
+      case (t)
+        0:       move_i = !part_difference[14];
+        1:       move_i = part_sum[14] || (part_sum == 15'sd0);
+        2:       move_i = !part_sum[14];
+        default: move_i = part_difference[14] || (part_difference == 15'sd0);
+      endcase
+      if (modulation != QAM16 && corner) begin
+        if (move_i) begin
+          level_i = 2'd1;
+        end else begin
+          level_q = 2'd1;
         end
+      end
 
-        2'd2: begin
-          subset_i     = value[0][pi];
-          subset_q     = value[1][pq];
-          subset_index = {1'b0, choice[1][pq][0], choice[0][pi][0]};
-          margin       = smaller(axis_margin[0][pi], axis_margin[1][pq]);
-          select_i[pi + 1 + 2 * int'(above[0][pi + 1])] = 1'b1;
-          select_q[pq + 1 + 2 * int'(above[1][pq + 1])] = 1'b1;
-        end
+      // value 2p - 5 + 4j (32QAM) or 2p - 3 + 4j (16QAM)
+      if (modulation == QAM16) begin
+        negative_i = (level_i == 2'd0);
+        size_i     = (parity_i == 0) == (level_i == 2'd0) ? 2'd2 : 2'd1;
+        negative_q = (level_q == 2'd0);
+        size_q     = (parity_q == 0) == (level_q == 2'd0) ? 2'd2 : 2'd1;
+      end else begin
+        negative_i = (level_i == 2'd0) || (level_i == 2'd1 && parity_i == 0);
+        negative_q = (level_q == 2'd0) || (level_q == 2'd1 && parity_q == 0);
+        case ({level_i, 1'(parity_i)})
+          3'b000:  size_i = 2'd3;
+          3'b001:  size_i = 2'd2;
+          3'b010:  size_i = 2'd1;
+          3'b011:  size_i = 2'd1;
+          3'b100:  size_i = 2'd2;
+          default: size_i = 2'd3;
+        endcase
+        case ({level_q, 1'(parity_q)})
+          3'b000:  size_q = 2'd3;
+          3'b001:  size_q = 2'd2;
+          3'b010:  size_q = 2'd1;
+          3'b011:  size_q = 2'd1;
+          3'b100:  size_q = 2'd2;
+          default: size_q = 2'd3;
+        endcase
+      end
 
-        default: begin
-          // 32QAM: at the excluded corner the axis with the smaller margin
-          // moves one value inward
-          corner = (choice[0][pi] == 2'(2 * pi)) && (choice[1][pq] == 2'(2 * pq));
-          move_q = corner && !move_i[t];
-          if (corner && move_i[t]) begin
-            final_i = 2'd1;
-          end
-          if (move_q) begin
-            final_q = 2'd1;
-          end
-          select_i[pi + 2 * int'(final_i)] = 1'b1;
-          select_q[pq + 2 * int'(final_q)] = 1'b1;
-          position     = 4'(final_i) + 4'(3 * int'(final_q));
-          subset_i     = 4'(2 * pi - 5) + 4'({final_i, 2'b00});
-          subset_q     = 4'(2 * pq - 5) + 4'({final_q, 2'b00});
-          subset_index = (position > corner_position) ? 3'(position - 4'd1) : position[2:0];
-          margin       = corner ? 5'd0 : smaller(axis_margin[0][pi], axis_margin[1][pq]);
-        end
+      // G*|A|^2 by the sizes: (1,1) 2, (1,3) 10, (3,3) 18, (1,5) 26, (3,5) 34
+      entry          = '0;
+      entry.negate_i = !negative_i;
+      entry.size_i   = size_i;
+      entry.negate_q = !negative_q;
+      entry.size_q   = size_q;
+      case ({size_i, size_q})
+        4'b0101:          entry.constant = energy_gain[0];
+        4'b0110, 4'b1001: entry.constant = energy_gain[1];
+        4'b1010:          entry.constant = energy_gain[2];
+        4'b0111, 4'b1101: entry.constant = energy_gain[3];
+        default:          entry.constant = energy_gain[4];
       endcase
 
-      point_i[4 * t +: 4]      = subset_i;
-      point_q[4 * t +: 4]      = subset_q;
-      point_index[3 * t +: 3]  = subset_index;
-      // axis distances picked by one-hot selects formed straight from the
-      // threshold compares, a zero coordinate picking none
-      chosen_i = '0;
-      chosen_q = '0;
-      for (int v = 0; v < 6; v++) begin
-        chosen_i = chosen_i | (axis_distance[0][v] & {27{select_i[v]}});
-        chosen_q = chosen_q | (axis_distance[1][v] & {27{select_q[v]}});
+      lattice_point[t] = {negative_i, size_i, negative_q, size_q};
+      if (modulation == QAM16) begin
+        lattice_index[t]  = {1'b0, level_q[0], level_i[0]};
+        lattice_margin[t] = smaller(axis_margin[0][parity_i], axis_margin[1][parity_q]);
+      end else begin
+        position       = 4'(level_i) + 4'(3 * level_q);
+        excluded       = 4'(2 * parity_i + 6 * parity_q);
+        lattice_index[t]  = (position > excluded) ? 3'(position - 4'd1) : position[2:0];
+        lattice_margin[t] = corner ? 4'd0 : smaller(axis_margin[0][parity_i], axis_margin[1][parity_q]);
       end
-      level_i[27 * t +: 27] = chosen_i;
-      level_q[27 * t +: 27] = chosen_q;
-      margin_field[5 * t +: 5] = margin;
+
+      // GMSK: A = +1 into an even state, -1 into an odd one
+      if (modulation == GMSK) begin
+        entry                = '0;
+        entry.negate_i       = (t & 1) == 0;
+        entry.size_i         = 2'd1;
+        lattice_point[t]        = {1'(t & 1), 2'd1, 3'd0};
+        lattice_index[t]        = 3'd0;
+        lattice_margin[t]       = 4'd0;
+      end
+      operands[t] = entry;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Distance adders
+  // --------------------------------------------------------------------------
+
+  logic signed [19:0] row [4][5];
+  logic signed [19:0] product [4];
+  logic [3:0]         row_carry [4];
+
+  function automatic logic signed [19:0] times(input logic signed [13:0] x, input int shift,
+                                               input logic negate);
+    logic signed [19:0] value;
+    value = 20'(x) <<< shift;
+    return negate ? ~value : value;
+  endfunction
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      operands_t  entry;
+      logic [1:0] size_i;
+      logic [1:0] size_q;
+      entry  = operands[t];
+      size_i = entry.size_i;
+      size_q = entry.size_q;
+
+      row[t][0]    = 20'(entry.constant);
+      row[t][1]    = (size_i != 2'd0) ? times(w[0], 1, entry.negate_i) : 20'sd0;
+      row[t][2]    = (size_i == 2'd2) ? times(w[0], 2, entry.negate_i)
+                   : (size_i == 2'd3) ? times(w[0], 3, entry.negate_i) : 20'sd0;
+      row[t][3]    = (size_q != 2'd0) ? times(w[1], 1, entry.negate_q) : 20'sd0;
+      row[t][4]    = (size_q == 2'd2) ? times(w[1], 2, entry.negate_q)
+                   : (size_q == 2'd3) ? times(w[1], 3, entry.negate_q) : 20'sd0;
+      row_carry[t] = {entry.negate_q && size_q[1], entry.negate_q && size_q != 2'd0,
+                      entry.negate_i && size_i[1], entry.negate_i && size_i != 2'd0};
+
+      if (modulation == PSK8) begin
+        row_carry[t] = '0;
+        row[t][0]    = 20'sd0;
+        row[t][2]    = 20'sd0;
+        row[t][4]    = 20'sd0;
+        // -2|wI| into subset 0 and -2|wQ| into subset 2; 1 and 3 are set below
+        row[t][1]    = (t == 0) ? times(w[0], 1, !w[0][13]) : 20'sd0;
+        row[t][3]    = (t == 2) ? times(w[1], 1, !w[1][13]) : 20'sd0;
+        row_carry[t] = {2'b00, (t == 2) && !w[1][13], (t == 0) && !w[0][13]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      product[t] = row[t][0] + row[t][1] + row[t][2] + row[t][3] + row[t][4]
+                 + 20'(row_carry[t][0]) + 20'(row_carry[t][1]) + 20'(row_carry[t][2])
+                 + 20'(row_carry[t][3]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // 8PSK subsets
+  // --------------------------------------------------------------------------
+
+  logic signed [19:0] next_term [4];
+  logic               next_carry [4];
+  logic [5:0]         next_point [4];
+  logic [2:0]         next_index [4];
+  logic [3:0]         next_margin [4];
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      next_term[t]   = product[t];
+      next_carry[t]  = 1'b0;
+      next_point[t]  = lattice_point[t];
+      next_index[t]  = lattice_index[t];
+      next_margin[t] = lattice_margin[t];
+    end
+
+    if (modulation == PSK8) begin
+      // 0: A = (1, 0) or (-1, 0); 2: (0, 1) or (0, -1)
+      next_point[0]  = {w[0][13], 2'd1, 3'd0};
+      next_index[0]  = {2'b00, w[0][13]};
+      next_margin[0] = code(15'(w[0]));
+      next_point[2]  = {3'd0, w[1][13], 2'd1};
+      next_index[2]  = {2'b00, w[1][13]};
+      next_margin[2] = code(15'(w[1]));
+
+      // 1: (c, c) or (-c, -c); 3: (-c, c) or (c, -c)
+      next_point[1]  = {diagonal_sum[14], 2'd3, diagonal_sum[14], 2'd3};
+      next_index[1]  = {2'b00, diagonal_sum[14]};
+      next_margin[1] = code(diagonal_sum);
+      next_point[3]  = {!diagonal_difference[14], 2'd3, diagonal_difference[14], 2'd3};
+      next_index[3]  = {2'b00, diagonal_difference[14]};
+      next_margin[3] = code(diagonal_difference);
+
+      // -2|R|
+      next_term[1]  = diagonal_sum[14] ? (20'(diagonal_sum) <<< 1) : ~(20'(diagonal_sum) <<< 1);
+      next_carry[1] = !diagonal_sum[14];
+      next_term[3]  = diagonal_difference[14] ? (20'(diagonal_difference) <<< 1)
+                                          : ~(20'(diagonal_difference) <<< 1);
+      next_carry[3] = !diagonal_difference[14];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      for (int t = 0; t < 4; t++) begin
+        term[t]       <= next_term[t];
+        term_carry[t] <= next_carry[t];
+        point[t]      <= next_point[t];
+        index[t]      <= next_index[t];
+        margin[t]     <= next_margin[t];
+      end
     end
   end
 

@@ -1,0 +1,44 @@
+// ============================================================================
+// weq_trellis_energy.sv  Residual energy of one trellis state
+// ============================================================================
+
+module weq_trellis_energy (
+  input  logic               clk,
+  input  logic signed [11:0] residual [4],
+  input  logic [15:0]        offset,
+  output logic [24:0]        energy
+);
+
+  // Each square is formed from the magnitude bits m of z, with m = ~z for a
+  // negative z and z^2 = m^2 + 2m + 1, and each cross product of m is taken
+  // once at double weight. The offset is G << ZN for GMSK and 8PSK, which
+  // adds G to the energy after its shift.
+
+  logic [24:0] sum;
+
+  always_comb begin
+    sum = 25'(offset);
+    for (int r = 0; r < 4; r++) begin
+      logic [10:0] magnitude;
+      logic        negative;
+      negative  = residual[r][11];
+      magnitude = negative ? ~residual[r][10:0] : residual[r][10:0];
+      for (int i = 0; i < 11; i++) begin
+        sum = sum + (25'(magnitude[i]) << (2 * i));
+        for (int j = 0; j < 11; j++) begin
+          if (j > i) begin
+            sum = sum + (25'(magnitude[i] & magnitude[j]) << (i + j + 1));
+          end
+        end
+        sum = sum + (25'(magnitude[i] & negative) << (i + 1));
+      end
+      sum = sum + 25'(negative);
+    end
+  end
+
+  // the residuals hold for the rest of the step, so the sum is loaded every cycle
+  always_ff @(posedge clk) begin
+    energy <= sum;
+  end
+
+endmodule
