@@ -134,11 +134,48 @@ R14  Survivor records do not show which label  medium    Records name the runner
                                                          Specification, sections 6.7 and 7).
 ===  ========================================  ========  ==========================================  ======================
 
+F6   The trellis as built is 172,080 cells     high      The trellis arithmetic is narrowed and      run r15; model
+     (run r11) and the block 204,480 against             normalized per burst: a shift from the      self-test (``weak``);
+     a limit of 93,000, because its sums are             tap-0 gain puts ``G`` in [128, 255], and    bench run ``cases``
+     22 to 24 bits wide at every burst level.            the loop's sums saturate at 12 to 16 bits   (case ``saturate``)
+     The same fixed shifts lose every QAM                (Block Specification, sections 6.1 to
+     burst below about a sixth of full scale.            6.5).
+
+R15  With tap 0 about 14 dB below a later      medium    ``W`` and ``w`` are 16 bits and ``Q`` 14    bench run ``cases``
+     tap, a 32QAM burst at 34 dB saturates               bits, which equals unsaturated arithmetic   (case ``saturate``)
+     ``W`` (14 bits) on 16 samples and loses             on every swept channel (Block
+     95 of 116 symbols, against none with                Specification, sections 6.1 and 6.5).
+     wider sums.
+
+R16  ``Z`` has no stated width and reaches     medium    ``Z`` is clamped at 2^18 - 1, which         bench run ``cases``
+     2^24 at a shift of 0 (case ``tapsat``).             changes no bit, because the branch metric   (cases ``tapsat`` and
+     An 18-bit ``Z`` that wraps changes 108              clamps at 2^16 - 1 first (Block             ``saturate``)
+     of that burst's 116 words.                          Specification, section 6.5).
+
+R17  The schedule text put the products of     medium    The text follows the loop as built (Block   unit timing of run r15
+     the chosen point into cycle 1, one                  Specification, section 6.6).
+     15-bit addition more than the plan's
+     cycle 1.
+
+R18  ``n`` names both the normalization        low       The shift is named ``NS``.                  -
+     shift and a symbol index.
+
+R19  The residual energy squares a             low       None. The sum over both antennas of the     bench run ``cases``
+     survivor's sample in the loop, although             squared residual needs it. The square is
+     the plan allows no general multiplier               of a 12-bit value and takes no tap
+     there.                                              product (Block Specification, section
+                                                         6.5).
+===  ========================================  ========  ==========================================  ======================
+
 Findings R12 to R14 come from a second review of the plan, which also raised
-the cases of F1 and F3 again. Two weaknesses remain with R14. A subset bit on
+the cases of F1 and F3 again. Findings R15 to R19 come from a review of the
+narrowed trellis arithmetic of F6, from the requirements, the plan and the
+changed specification. Two weaknesses remain with R14. A subset bit on
 which the runner-up agrees takes the largest magnitude, although a third
-path may differ in it, and at full scale the compare codes of clean symbols
-reach only about half of that magnitude. R13 makes the core half's return
+path may differ in it. The record codes follow ``G``, which lies anywhere in
+[128, 255], so equal reliabilities give soft magnitudes that differ by up to
+a factor of two between bursts, and clean 8PSK subset bits take magnitudes of
+only 2 to 8. R13 makes the core half's return
 from a reset wait for the ``hclk`` domain, so both clocks must run.
 
 The bench runs are those of the top-level testbench. The flow runs are

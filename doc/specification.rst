@@ -36,6 +36,7 @@ operators are used throughout.
 Operator          Meaning
 ================  ===========================================================
 ``x >>> n``       arithmetic shift right (floor division by 2^n)
+``x >> n``        shift right of a value that is never negative
 ``sat(x, n)``     clamp to the n-bit signed range [-2^(n-1), 2^(n-1)-1]
 ``clamp(x,a,b)``  clamp to [a, b]
 ``x mod 2^n``     the n low bits, read unsigned
@@ -190,26 +191,26 @@ Scaled tap, with ``d`` the constellation scale of section 6.3::
 Gain and normalization shift, over both antennas::
 
     Graw = sum over a of  u_aI[0]^2 + u_aQ[0]^2
-    n    = max(0, bitlength(Graw) - 8)
-    G    = Graw >> n
+    NS   = max(0, bitlength(Graw) - 8)
+    G    = Graw >> NS
 
 ``bitlength(x)`` is the number of bits of the unsigned value x (0 for x = 0),
-so ``G`` lies in [128, 255] whenever ``n > 0``. The shift ``n`` scales every
+so ``G`` lies in [128, 255] whenever ``NS > 0``. The shift ``NS`` scales every
 quantity of the combined domain and the residual energies, so that the loop
 works at the same widths for weak and strong bursts. It is constant for a
 burst.
 
 Combined terms, over both antennas::
 
-    Q[j] = sat((sum over a of  conj(u_a[0]) * u_a[j]) >>> n, 12)      j = 1..4
+    Q[j] = sat((sum over a of  conj(u_a[0]) * u_a[j]) >>> NS, 14)      j = 1..4
 
 For 8PSK also ``v_a[j] = mulc(u_a[j], K_8PSK)`` and
 ``Qv[j] = mulc(Q[j], K_8PSK)``.
 
 Residual shift::
 
-    ZS = max(0, (n - 7) >> 1)
-    ZN = n - 2 * ZS
+    ZS = max(0, (NS - 7) >> 1)
+    ZN = NS - 2 * ZS
 
 6.2 Sample derotation and combining
 -----------------------------------
@@ -217,7 +218,7 @@ Residual shift::
 For each symbol ``k`` processed::
 
     y'_a[k] = rot(y_a[k], (-P * (k - 61)) mod 16)
-    W[k]    = sat((sum over a of  conj(u_a[0]) * y'_a[k]) >>> n, 14)
+    W[k]    = sat((sum over a of  conj(u_a[0]) * y'_a[k]) >>> NS, 16)
 
 6.3 Constellations and set partitioning
 ---------------------------------------
@@ -267,7 +268,8 @@ Each of the four states ``s`` keeps a 19-bit metric ``M_s``, and its
 decision-feedback terms for the next four symbols: ``F_s,a[1..4]`` per
 antenna and ``Fw_s[1..4]`` in the combined domain. ``F[1]`` applies to the
 symbol being processed. ``F`` and ``Fw`` are held as 15-bit signed values
-and saturate, as given in 6.5. ``w`` is 14 bits signed.
+and saturate, as given in 6.5. ``w`` is 16 bits signed and ``Z`` 18 bits
+unsigned.
 
 A product ``x * A`` of a term with a point is formed by selection and
 addition only: for integer coordinates the exact complex product; for an
@@ -281,8 +283,8 @@ is ``v`` or ``Qv`` from setup.
 For state ``s`` (the predecessor) and antenna ``a``::
 
     z_s,a = sat(sat(y'_a[k] - F_s,a[1], 14) >>> ZS, 12)
-    Z_s   = (sum over a of  z_s,aI^2 + z_s,aQ^2) >> ZN
-    w_s   = sat(W[k] - Fw_s[1], 14)
+    Z_s   = min((sum over a of  z_s,aI^2 + z_s,aQ^2) >> ZN, 2^18 - 1)
+    w_s   = sat(W[k] - Fw_s[1], 16)
 
 Slicing. For 8PSK, 16QAM and 32QAM each branch from state ``s`` to state
 ``t`` takes the point ``A_s,t`` of subset ``t`` that minimizes
@@ -347,7 +349,7 @@ The right half is steps 61 to 121, symbols k = 87 to 147. It starts with every
 symbols ``s_i = p[mw][b[mw][i]]`` (i = 22 to 25, unrotated)::
 
     F_a[j]  = sat((sum over l = j..4 of  g_a[l] * s_(26 + j - 1 - l)) >>> 6, 15)    j = 1..4
-    Fw[j]   = sat((sum over a of  conj(u_a[0]) * F_a[j]) >>> n, 15)
+    Fw[j]   = sat((sum over a of  conj(u_a[0]) * F_a[j]) >>> NS, 15)
 
 Both halves run forward, one symbol every three cycles. Cycle 1 steers each
 new state's feedback terms from its winning predecessor, adds the products of

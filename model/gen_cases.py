@@ -366,7 +366,7 @@ def gmsk_half_contest(setup, symbols, F0, Fw0):
                 difference = model.csat(model.csub(setup["derotated"][a][k], F[s][a][0]), 14)
                 z = model.csat(model.cshift(difference, setup["ZS"]), model.RESIDUAL_BITS)
                 energy += z[0] * z[0] + z[1] * z[1]
-            Z.append(energy >> setup["ZN"])
+            Z.append(min(energy >> setup["ZN"], model.ENERGY_MAX))
             w.append(model.csat(model.csub(setup["W"][k], Fw[s][0]), model.COMBINED_BITS))
 
         new_metric = [0] * 4

@@ -33,8 +33,9 @@ METRIC_MASK = (1 << 19) - 1
 METRIC_HALF = 1 << 18
 BRANCH_MAX = (1 << 16) - 1
 FEEDBACK_BITS = 15
-COMBINED_BITS = 14
-CROSS_BITS = 12
+COMBINED_BITS = 16
+CROSS_BITS = 14
+ENERGY_MAX = (1 << 18) - 1
 RESIDUAL_BITS = 12
 GAIN_BITS = 8
 
@@ -352,17 +353,17 @@ def trellis_setup(y, detection, stats=None):
     gain = 0
     for a in range(2):
         gain += u[a][0][0] * u[a][0][0] + u[a][0][1] * u[a][0][1]
-    n = max(0, gain.bit_length() - GAIN_BITS)
-    G = gain >> n
-    residual_shift = max(0, (n - 7) >> 1)
-    energy_shift = n - 2 * residual_shift
+    shift = max(0, gain.bit_length() - GAIN_BITS)
+    G = gain >> shift
+    residual_shift = max(0, (shift - 7) >> 1)
+    energy_shift = shift - 2 * residual_shift
 
     Q = [None]
     for j in range(1, 5):
         total = (0, 0)
         for a in range(2):
             total = cadd(total, cmul(conj(u[a][0]), u[a][j]))
-        shifted = cshift(total, n)
+        shifted = cshift(total, shift)
         Q.append(csat(shifted, CROSS_BITS))
         if stats is not None and Q[-1] != shifted:
             stats["cross_saturated"] += 1
@@ -376,13 +377,13 @@ def trellis_setup(y, detection, stats=None):
         total = (0, 0)
         for a in range(2):
             total = cadd(total, cmul(conj(u[a][0]), derotated[a][k]))
-        shifted = cshift(total, n)
+        shifted = cshift(total, shift)
         W.append(csat(shifted, COMBINED_BITS))
         if stats is not None and W[-1] != shifted and (k in LEFT_SYMBOLS or k in RIGHT_SYMBOLS):
             stats["combined_saturated"] += 1
 
     return {"mod": mod, "g": g, "u": u, "G": G, "Q": Q, "v": v, "Qv": Qv,
-            "n": n, "ZS": residual_shift, "ZN": energy_shift,
+            "NS": shift, "ZS": residual_shift, "ZN": energy_shift,
             "derotated": derotated, "W": W}
 
 
@@ -407,7 +408,7 @@ def right_half_feedback(setup, tables, tsc):
         total = (0, 0)
         for a in range(2):
             total = cadd(total, cmul(conj(u[a][0]), F[a][j - 1]))
-        Fw[j - 1] = csat(cshift(total, setup["n"]), FEEDBACK_BITS)
+        Fw[j - 1] = csat(cshift(total, setup["NS"]), FEEDBACK_BITS)
     return F, Fw
 
 
@@ -441,7 +442,7 @@ def run_half(setup, symbols, F0, Fw0, stats):
                 if z != shifted or csat(difference, 14) != difference:
                     stats["z_saturated"] += 1
                 energy += z[0] * z[0] + z[1] * z[1]
-            Z.append(energy >> energy_shift)
+            Z.append(min(energy >> energy_shift, ENERGY_MAX))
             combined = csub(W[k], Fw[s][0])
             w.append(csat(combined, COMBINED_BITS))
             if w[-1] != combined:
