@@ -230,7 +230,7 @@ module weq_trellis (
 
   logic signed [12:0] tap0_i [2];
   logic signed [12:0] tap0_q [2];
-  logic signed [15:0] multiple [4][3][2][3];
+  logic signed [16:0] multiple [4][3][2][3];
   logic signed [14:0] right_start [4][6];
   logic [7:0]         gain;
   logic [9:0]         gain_3;
@@ -238,7 +238,6 @@ module weq_trellis (
   logic [4:0]         gain_shift;
   logic [2:0]         residual_shift;
   logic [3:0]         energy_shift;
-  logic               cross_limit;
 
   weq_trellis_setup u_setup (
     .clk            (gclk),
@@ -273,8 +272,7 @@ module weq_trellis (
     .energy_gain    (energy_gain),
     .gain_shift     (gain_shift),
     .residual_shift (residual_shift),
-    .energy_shift   (energy_shift),
-    .cross_limit    (cross_limit)
+    .energy_shift   (energy_shift)
   );
 
   // --------------------------------------------------------------------------
@@ -284,8 +282,8 @@ module weq_trellis (
   logic               symbol_next;
   logic signed [12:0] derotated_i [2];
   logic signed [12:0] derotated_q [2];
-  logic signed [13:0] combined_i;
-  logic signed [13:0] combined_q;
+  logic signed [15:0] combined_i;
+  logic signed [15:0] combined_q;
 
   weq_trellis_front u_front (
     .clk                 (gclk),
@@ -325,6 +323,7 @@ module weq_trellis (
   // Step i runs in round i, from the cycle after its symbol is handed on.
   // Round STEPS has no symbol and only finishes the records of the last step.
 
+  logic       cycle_next;
   logic       cycle_1;
   logic       cycle_2;
   logic       cycle_3;
@@ -333,9 +332,8 @@ module weq_trellis (
   logic       right_first;
   logic       right_second;
   logic       last_left;
-  logic       load_right;
 
-  assign load_right = cycle_3 && last_left;
+  assign cycle_next = symbol_next || (cycle_3 && (round == 7'(STEPS - 1)));
 
   // the round flags are registered with the round, because they steer every state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -349,7 +347,7 @@ module weq_trellis (
       right_second <= 1'b0;
       last_left    <= 1'b0;
     end else begin
-      cycle_1 <= symbol_next || (cycle_3 && (round == 7'(STEPS - 1)));
+      cycle_1 <= cycle_next;
       cycle_2 <= cycle_1;
       cycle_3 <= cycle_2;
       if (state == SETUP) begin
@@ -372,13 +370,13 @@ module weq_trellis (
   // State-metric loop
   // --------------------------------------------------------------------------
 
-  logic [3:0]         predecessor [4];
+  logic [3:0]         winner [4];
   logic [5:0]         point [4][4];
   logic signed [11:0] residual [4][4];
-  logic signed [13:0] combined [4][2];
+  logic signed [15:0] combined [4][2];
   logic [24:0]        energy [4];
   logic [15:0]        energy_offset;
-  logic signed [19:0] term [4][4];
+  logic signed [20:0] term [4][4];
   logic               term_carry [4][4];
   logic [2:0]         index [4][4];
   logic [3:0]         margin [4][4];
@@ -386,19 +384,17 @@ module weq_trellis (
 
   weq_trellis_lanes u_lanes (
     .clk            (gclk),
+    .cycle_next     (cycle_next),
     .cycle_1        (cycle_1),
     .cycle_2        (cycle_2),
-    .cycle_3        (cycle_3),
     .clear          (setup_start),
-    .first_round    (first_round),
     .right_first    (right_first),
     .right_second   (right_second),
-    .load_right     (load_right),
-    .predecessor    (predecessor),
+    .last_left      (last_left),
+    .winner         (winner),
     .point          (point),
     .multiple       (multiple),
     .right_start    (right_start),
-    .cross_limit    (cross_limit),
     .derotated_i    (derotated_i),
     .derotated_q    (derotated_q),
     .combined_i     (combined_i),
@@ -415,7 +411,7 @@ module weq_trellis (
 
   for (genvar s = 0; s < 4; s++) begin : g_state
     logic signed [11:0] state_residual [4];
-    logic signed [19:0] state_term [4];
+    logic signed [20:0] state_term [4];
     logic               state_carry [4];
     logic [5:0]         state_point [4];
     logic [2:0]         state_index [4];
@@ -440,6 +436,8 @@ module weq_trellis (
     weq_trellis_slice u_slice (
       .clk         (gclk),
       .enable      (cycle_2),
+      .clear       (setup_start),
+      .last_left   (last_left),
       .modulation  (modulation),
       .combined_i  (combined[s][0]),
       .combined_q  (combined[s][1]),
@@ -456,6 +454,7 @@ module weq_trellis (
 
   weq_trellis_acs u_acs (
     .clk          (gclk),
+    .cycle_next   (cycle_next),
     .cycle_1      (cycle_1),
     .cycle_2      (cycle_2),
     .cycle_3      (cycle_3),
@@ -467,7 +466,7 @@ module weq_trellis (
     .term_carry   (term_carry),
     .index        (index),
     .margin       (margin),
-    .predecessor  (predecessor),
+    .winner       (winner),
     .record       (record)
   );
 

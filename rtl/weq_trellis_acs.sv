@@ -4,6 +4,7 @@
 
 module weq_trellis_acs (
   input  logic               clk,
+  input  logic               cycle_next,
   input  logic               cycle_1,
   input  logic               cycle_2,
   input  logic               cycle_3,
@@ -11,11 +12,11 @@ module weq_trellis_acs (
   input  logic [1:0]         modulation,
   input  logic [24:0]        energy [4],
   input  logic [3:0]         energy_shift,
-  input  logic signed [19:0] term [4][4],
+  input  logic signed [20:0] term [4][4],
   input  logic               term_carry [4][4],
   input  logic [2:0]         index [4][4],
   input  logic [3:0]         margin [4][4],
-  output logic [3:0]         predecessor [4],
+  output logic [3:0]         winner [4],
   output logic [15:0]        record [4]
 );
 
@@ -48,6 +49,7 @@ module weq_trellis_acs (
   // --------------------------------------------------------------------------
 
   logic [17:0]        energy_scaled [4];
+  logic [3:0]         predecessor [4];
   logic [15:0]        next_branch [4][4];
   logic [15:0]        branch [4][4];
   logic signed [18:0] difference [6];
@@ -59,11 +61,11 @@ module weq_trellis_acs (
       shifted          = energy[s] >> energy_shift;
       energy_scaled[s] = (shifted[24:18] != 7'd0) ? 18'h3FFFF : shifted[17:0];
       for (int t = 0; t < 4; t++) begin
-        logic signed [20:0] sum;
-        sum = 21'(energy_scaled[s]) + 21'(term[s][t]) + 21'(term_carry[s][t]);
-        if (sum[20]) begin
+        logic signed [21:0] sum;
+        sum = 22'(energy_scaled[s]) + 22'(term[s][t]) + 22'(term_carry[s][t]);
+        if (sum[21]) begin
           next_branch[s][t] = 16'd0;
-        end else if (sum[19:16] != 4'd0) begin
+        end else if (sum[20:16] != 5'd0) begin
           next_branch[s][t] = 16'hFFFF;
         end else begin
           next_branch[s][t] = sum[15:0];
@@ -86,8 +88,6 @@ module weq_trellis_acs (
       end
     end
   end
-
-  logic [3:0] winner [4];
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
@@ -188,6 +188,12 @@ module weq_trellis_acs (
 
   logic [4:0] field [2][3];
   logic [4:0] early_field [2][3];
+  logic       early;
+
+  // a cycle 1 flag of its own, because it selects wide operands
+  always_ff @(posedge clk) begin
+    early <= cycle_next;
+  end
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -198,7 +204,7 @@ module weq_trellis_acs (
         logic signed [18:0] base;
         logic [18:0]        spread;
         logic               below;
-        t     = cycle_1 ? 2'(k) : 2'(k + 2);
+        t     = early ? 2'(k) : 2'(k + 2);
         w     = int'(won[t]);
         l     = (j < w) ? j : j + 1;
         below = (l < w);

@@ -36,7 +36,7 @@ module weq_trellis_energy (
     end
   end
 
-  // the residuals hold for the rest of the step, so the sum is loaded every cycle
+  // loaded every cycle and read only in cycle 3, after the residuals of cycle 2
   always_ff @(posedge clk) begin
     energy <= sum;
   end

@@ -31,8 +31,8 @@ module weq_trellis_front (
   output logic               symbol_next,
   output logic signed [12:0] derotated_i [2],
   output logic signed [12:0] derotated_q [2],
-  output logic signed [13:0] combined_i,
-  output logic signed [13:0] combined_q
+  output logic signed [15:0] combined_i,
+  output logic signed [15:0] combined_q
 );
 
   // Samples come at most once every three cycles, and each uses the
@@ -170,12 +170,12 @@ module weq_trellis_front (
   // Symbol hand-off
   // --------------------------------------------------------------------------
 
-  // the bits above 14 must all equal the sign
-  function automatic logic signed [13:0] saturate_14(input logic signed [30:0] x);
-    if (x[30:13] == 18'h00000 || x[30:13] == 18'h3FFFF) begin
-      return x[13:0];
+  // the bits above 16 must all equal the sign
+  function automatic logic signed [15:0] saturate_16(input logic signed [30:0] x);
+    if (x[30:15] == 16'h0000 || x[30:15] == 16'hFFFF) begin
+      return x[15:0];
     end
-    return x[30] ? 14'h2000 : 14'h1FFF;
+    return x[30] ? 16'h8000 : 16'h7FFF;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -184,8 +184,8 @@ module weq_trellis_front (
       derotated_q[0] <= first_q;
       derotated_i[1] <= rotated_i[12:0];
       derotated_q[1] <= rotated_q[12:0];
-      combined_i     <= saturate_14(product_i >>> gain_shift);
-      combined_q     <= saturate_14(product_q >>> gain_shift);
+      combined_i     <= saturate_16(product_i >>> gain_shift);
+      combined_q     <= saturate_16(product_q >>> gain_shift);
     end
   end
 

@@ -30,15 +30,14 @@ module weq_trellis_setup (
   // burst constants
   output logic signed [12:0] tap0_i [2],
   output logic signed [12:0] tap0_q [2],
-  output logic signed [15:0] multiple [4][3][2][3],
+  output logic signed [16:0] multiple [4][3][2][3],
   output logic signed [14:0] right_start [4][6],
   output logic [7:0]         gain,
   output logic [9:0]         gain_3,
   output logic [13:0]        energy_gain [5],
   output logic [4:0]         gain_shift,
   output logic [2:0]         residual_shift,
-  output logic [3:0]         energy_shift,
-  output logic               cross_limit
+  output logic [3:0]         energy_shift
 );
 
   // multiple[j][d][p][k] holds tap j + 1 of domain d (antenna 0, antenna 1,
@@ -277,26 +276,14 @@ module weq_trellis_setup (
     end
   end
 
-  // the operation is fetched a cycle ahead, so that no table decode sits
-  // ahead of the shared units
+  // The operation, and the tap and angle of the rotation, are fetched a
+  // cycle ahead, so that no table decode sits ahead of the shared units.
   logic [6:0] next_step;
+  operation_t fetched;
+  logic [3:0] rotation_step;
 
   assign next_step = start ? 7'd0 : step + 7'd1;
-
-  always_ff @(posedge clk) begin
-    op        <= (next_step <= 7'(LAST_OPERATION)) ? PROGRAM[next_step] : '0;
-    writeback <= '{op.write, op.antenna, op.tap, op.term, op.domain};
-  end
-
-  // --------------------------------------------------------------------------
-  // Operands
-  // --------------------------------------------------------------------------
-
-  logic [3:0]         rotation_step;
-  logic signed [7:0]  point_i [4];
-  logic signed [7:0]  point_q [4];
-  logic signed [12:0] tap_i;
-  logic signed [12:0] tap_q;
+  assign fetched   = (next_step <= 7'(LAST_OPERATION)) ? PROGRAM[next_step] : '0;
 
   always_comb begin
     case (modulation)
@@ -307,6 +294,21 @@ module weq_trellis_setup (
     endcase
   end
 
+  always_ff @(posedge clk) begin
+    op        <= fetched;
+    writeback <= '{op.write, op.antenna, op.tap, op.term, op.domain};
+    rotate_i  <= taps[(int'(fetched.antenna) * 5 + int'(fetched.tap)) * 26 +: 13];
+    rotate_q  <= taps[(int'(fetched.antenna) * 5 + int'(fetched.tap)) * 26 + 13 +: 13];
+    angle     <= 4'd0 - 4'(rotation_step * fetched.tap);
+  end
+
+  // --------------------------------------------------------------------------
+  // Operands
+  // --------------------------------------------------------------------------
+
+  logic signed [7:0]  point_i [4];
+  logic signed [7:0]  point_q [4];
+
   // training symbols 22 to 25, unrotated
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -314,13 +316,6 @@ module weq_trellis_setup (
       point_q[i] = sequence_bits[22 + i] ? map_word[31:24] : map_word[15:8];
     end
   end
-
-  assign tap_i = taps[(int'(op.antenna) * 5 + int'(op.tap)) * 26 +: 13];
-  assign tap_q = taps[(int'(op.antenna) * 5 + int'(op.tap)) * 26 + 13 +: 13];
-
-  assign rotate_i = tap_i;
-  assign rotate_q = tap_q;
-  assign angle    = 4'd0 - 4'(rotation_step * op.tap);
 
   // g or u of tap l
   logic signed [13:0] g_i;
@@ -443,7 +438,7 @@ module weq_trellis_setup (
     end
   end
 
-  // n, G and the residual shifts, read only after the gain is written
+  // NS, G and the residual shifts, read only after the gain is written
   always_ff @(posedge clk) begin
     gain_shift     <= (length > 5'd8) ? length - 5'd8 : 5'd0;
     gain           <= 8'(gain_raw >> gain_shift);
@@ -463,18 +458,94 @@ module weq_trellis_setup (
     return x[30] ? 15'h4000 : 15'h3FFF;
   endfunction
 
-  function automatic logic signed [11:0] saturate_12(input logic signed [30:0] x);
-    if (x[30:11] == 20'h00000 || x[30:11] == 20'hFFFFF) begin
-      return x[11:0];
+  function automatic logic signed [13:0] saturate_14(input logic signed [30:0] x);
+    if (x[30:13] == 18'h00000 || x[30:13] == 18'h3FFFF) begin
+      return x[13:0];
     end
-    return x[30] ? 12'h800 : 12'h7FF;
+    return x[30] ? 14'h2000 : 14'h1FFF;
   endfunction
 
-  logic signed [11:0] cross_i;
-  logic signed [11:0] cross_q;
+  // every write takes its value from one result per part
+  logic signed [16:0] result_i;
+  logic signed [16:0] result_q;
+  logic signed [30:0] normalized_i;
+  logic signed [30:0] normalized_q;
 
-  assign cross_i = saturate_12(product_i >>> gain_shift);
-  assign cross_q = saturate_12(product_q >>> gain_shift);
+  assign normalized_i = product_i >>> gain_shift;
+  assign normalized_q = product_q >>> gain_shift;
+
+  always_comb begin
+    case (writeback.write)
+      WRITE_TAP: begin
+        result_i = 17'(rotated_i);
+        result_q = 17'(rotated_q);
+      end
+      WRITE_START: begin
+        result_i = 17'(saturate_15(product_i >>> 6));
+        result_q = 17'(saturate_15(product_q >>> 6));
+      end
+      WRITE_CROSS: begin
+        result_i = 17'(saturate_14(normalized_i));
+        result_q = 17'(saturate_14(normalized_q));
+      end
+      WRITE_COMBINED_START: begin
+        result_i = 17'(saturate_15(normalized_i));
+        result_q = 17'(saturate_15(normalized_q));
+      end
+      WRITE_TRIPLE: begin
+        result_i = 17'(product_i);
+        result_q = 17'(product_q);
+      end
+      WRITE_QUINTUPLE: begin
+        if (modulation == 2'd1) begin
+          result_i = 17'(product_i >>> 8);
+          result_q = 17'(product_q >>> 8);
+        end else begin
+          result_i = 17'(product_i);
+          result_q = 17'(product_q);
+        end
+      end
+      default: begin
+        result_i = 17'(product_i >>> 8);
+        result_q = 17'(product_q >>> 8);
+      end
+    endcase
+  end
+
+  // destination: tap j + 1, domain d and multiple k, or a right-half term
+  logic       tap_write;
+  logic       multiple_write;
+  logic [1:0] multiple_tap;
+  logic [1:0] multiple_domain;
+  logic [1:0] multiple_kind;
+  logic       start_write;
+  logic [2:0] start_lane;
+
+  assign tap_write = (writeback.write == WRITE_TAP)
+                  || (writeback.write == WRITE_SCALED && writeback.tap != 3'd0);
+
+  always_comb begin
+    multiple_write  = writeback_valid;
+    multiple_tap    = writeback.term;
+    multiple_domain = writeback.domain;
+    multiple_kind   = 2'd0;
+    if (tap_write) begin
+      multiple_tap    = 2'(writeback.tap - 3'd1);
+      multiple_domain = 2'(writeback.antenna);
+    end else if (writeback.write == WRITE_CROSS) begin
+      multiple_domain = 2'd2;
+    end else if (writeback.write == WRITE_TRIPLE) begin
+      multiple_kind = 2'd1;
+    end else if (writeback.write == WRITE_QUINTUPLE) begin
+      multiple_kind = 2'd2;
+    end else begin
+      multiple_write = 1'b0;
+    end
+  end
+
+  assign start_write = writeback_valid
+                    && (writeback.write == WRITE_START || writeback.write == WRITE_COMBINED_START);
+  assign start_lane  = (writeback.write == WRITE_START) ? {1'b0, writeback.antenna, 1'b0} : 3'd4;
 
   // result registers are written by the program before any reader uses them
   always_ff @(posedge clk) begin
@@ -483,68 +554,50 @@ module weq_trellis_setup (
         tap0_i[a] <= taps[a * 130 +: 13];
         tap0_q[a] <= taps[a * 130 + 13 +: 13];
       end
+    end else if (writeback_valid && writeback.write == WRITE_SCALED && writeback.tap == 3'd0) begin
+      tap0_i[writeback.antenna] <= 13'(result_i);
+      tap0_q[writeback.antenna] <= 13'(result_q);
     end
+  end
 
-    if (writeback_valid) begin
-      case (writeback.write)
-        WRITE_TAP: begin
-          multiple[2'(writeback.tap - 3'd1)][2'(writeback.antenna)][0][0] <= 16'(rotated_i);
-          multiple[2'(writeback.tap - 3'd1)][2'(writeback.antenna)][1][0] <= 16'(rotated_q);
-        end
-        WRITE_SCALED: begin
-          if (writeback.tap == 3'd0) begin
-            tap0_i[writeback.antenna] <= 13'(product_i >>> 8);
-            tap0_q[writeback.antenna] <= 13'(product_q >>> 8);
-          end else begin
-            multiple[2'(writeback.tap - 3'd1)][2'(writeback.antenna)][0][0] <= 16'(product_i >>> 8);
-            multiple[2'(writeback.tap - 3'd1)][2'(writeback.antenna)][1][0] <= 16'(product_q >>> 8);
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      for (int d = 0; d < 3; d++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (multiple_write && multiple_tap == 2'(j) && multiple_domain == 2'(d) && multiple_kind == 2'(k)) begin
+            multiple[j][d][0][k] <= result_i;
+            multiple[j][d][1][k] <= result_q;
           end
         end
-        WRITE_START: begin
-          right_start[writeback.term][2 * writeback.antenna]     <= saturate_15(product_i >>> 6);
-          right_start[writeback.term][2 * writeback.antenna + 1] <= saturate_15(product_q >>> 6);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      for (int l = 0; l < 6; l += 2) begin
+        if (start_write && writeback.term == 2'(j) && start_lane == 3'(l)) begin
+          right_start[j][l]     <= 15'(result_i);
+          right_start[j][l + 1] <= 15'(result_q);
         end
-        WRITE_CROSS: begin
-          multiple[writeback.term][2][0][0] <= 16'(cross_i);
-          multiple[writeback.term][2][1][0] <= 16'(cross_q);
-          if (writeback.term == 2'd3) begin
-            cross_limit <= (modulation == 2'd3) && (cross_i == -12'sd2048) && (cross_q == -12'sd2048);
-          end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback_valid && writeback.write == WRITE_GAIN) begin
+      case (writeback.term)
+        2'd0: begin
+          energy_gain[0] <= 14'(product_i);
+          energy_gain[1] <= 14'(product_q);
         end
-        WRITE_TRIPLE: begin
-          multiple[writeback.term][writeback.domain][0][1] <= 16'(product_i);
-          multiple[writeback.term][writeback.domain][1][1] <= 16'(product_q);
-        end
-        WRITE_QUINTUPLE: begin
-          if (modulation == 2'd1) begin
-            multiple[writeback.term][writeback.domain][0][2] <= 16'(product_i >>> 8);
-            multiple[writeback.term][writeback.domain][1][2] <= 16'(product_q >>> 8);
-          end else begin
-            multiple[writeback.term][writeback.domain][0][2] <= 16'(product_i);
-            multiple[writeback.term][writeback.domain][1][2] <= 16'(product_q);
-          end
-        end
-        WRITE_GAIN: begin
-          case (writeback.term)
-            2'd0: begin
-              energy_gain[0] <= 14'(product_i);
-              energy_gain[1] <= 14'(product_q);
-            end
-            2'd1: begin
-              energy_gain[2] <= 14'(product_i);
-              energy_gain[3] <= 14'(product_q);
-            end
-            default: begin
-              energy_gain[4] <= 14'(product_i);
-              gain_3         <= 10'(product_q);
-            end
-          endcase
-        end
-        WRITE_COMBINED_START: begin
-          right_start[writeback.term][4] <= saturate_15(product_i >>> gain_shift);
-          right_start[writeback.term][5] <= saturate_15(product_q >>> gain_shift);
+        2'd1: begin
+          energy_gain[2] <= 14'(product_i);
+          energy_gain[3] <= 14'(product_q);
         end
         default: begin
+          energy_gain[4] <= 14'(product_i);
+          gain_3         <= 10'(product_q);
         end
       endcase
     end

@@ -5,13 +5,15 @@
 module weq_trellis_slice (
   input  logic               clk,
   input  logic               enable,
+  input  logic               clear,
+  input  logic               last_left,
   input  logic [1:0]         modulation,
-  input  logic signed [13:0] combined_i,
-  input  logic signed [13:0] combined_q,
+  input  logic signed [15:0] combined_i,
+  input  logic signed [15:0] combined_q,
   input  logic [7:0]         gain,
   input  logic [9:0]         gain_3,
   input  logic [13:0]        energy_gain [5],
-  output logic signed [19:0] term [4],
+  output logic signed [20:0] term [4],
   output logic               term_carry [4],
   output logic [5:0]         point [4],
   output logic [2:0]         index [4],
@@ -31,15 +33,15 @@ module weq_trellis_slice (
   // --------------------------------------------------------------------------
 
   // min(|x| >> 4, 15), with -x >> 4 taken as (~x >> 4) plus a carry
-  function automatic logic [3:0] code(input logic signed [14:0] x);
-    logic [14:0] magnitude;
+  function automatic logic [3:0] code(input logic signed [16:0] x);
+    logic [16:0] magnitude;
     logic [4:0]  coarse;
-    magnitude = x[14] ? ~x : x;
+    magnitude = x[16] ? ~x : x;
     coarse    = {1'b0, magnitude[7:4]};
-    if (x[14] && magnitude[3:0] == 4'hF) begin
+    if (x[16] && magnitude[3:0] == 4'hF) begin
       coarse = coarse + 5'd1;
     end
-    if (magnitude[14:8] != 7'd0 || coarse[4]) begin
+    if (magnitude[16:8] != 9'd0 || coarse[4]) begin
       return 4'd15;
     end
     return coarse[3:0];
@@ -53,8 +55,8 @@ module weq_trellis_slice (
   // Threshold distances w - G*m for m = -3, -1, 1, 3
   // --------------------------------------------------------------------------
 
-  logic signed [13:0] w [2];
-  logic signed [14:0] distance [2][4];
+  logic signed [15:0] w [2];
+  logic signed [16:0] distance [2][4];
   logic               above [2][4];
 
   assign w[0] = combined_i;
@@ -62,12 +64,12 @@ module weq_trellis_slice (
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      distance[a][0] = 15'(w[a]) + 15'(gain_3);
-      distance[a][1] = 15'(w[a]) + 15'(gain);
-      distance[a][2] = 15'(w[a]) - 15'(gain);
-      distance[a][3] = 15'(w[a]) - 15'(gain_3);
+      distance[a][0] = 17'(w[a]) + 17'(gain_3);
+      distance[a][1] = 17'(w[a]) + 17'(gain);
+      distance[a][2] = 17'(w[a]) - 17'(gain);
+      distance[a][3] = 17'(w[a]) - 17'(gain_3);
       for (int m = 0; m < 4; m++) begin
-        above[a][m] = !distance[a][m][14];
+        above[a][m] = !distance[a][m][16];
       end
     end
   end
@@ -107,31 +109,31 @@ module weq_trellis_slice (
   // Sums of the two parts: the 32QAM corner move, and R of the 8PSK diagonals
   // --------------------------------------------------------------------------
 
-  logic signed [14:0] part_sum;
-  logic signed [14:0] part_difference;
+  logic signed [16:0] part_sum;
+  logic signed [16:0] part_difference;
 
-  assign part_sum        = 15'(w[0]) + 15'(w[1]);
-  assign part_difference = 15'(w[0]) - 15'(w[1]);
+  assign part_sum        = 17'(w[0]) + 17'(w[1]);
+  assign part_difference = 17'(w[0]) - 17'(w[1]);
 
   // 8PSK: R1 = wcI + wcQ and R3 = wcQ - wcI, with wc = mulc(w, 181).
   // These have adders of their own, because a path through the QAM adders
   // would be timed as if the decisions of both constellations met.
-  logic signed [21:0] scaled_sum [2];
-  logic signed [13:0] scaled [2];
-  logic signed [14:0] diagonal_sum;
-  logic signed [14:0] diagonal_difference;
+  logic signed [23:0] scaled_sum [2];
+  logic signed [15:0] scaled [2];
+  logic signed [16:0] diagonal_sum;
+  logic signed [16:0] diagonal_difference;
 
   // 181*w + 128 = w<<7 + w<<5 + w<<4 + w<<2 + w + 128
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      scaled_sum[a] = (22'(w[a]) <<< 7) + (22'(w[a]) <<< 5) + (22'(w[a]) <<< 4) + (22'(w[a]) <<< 2)
-                    + 22'(w[a]) + 22'sd128;
-      scaled[a]     = 14'(scaled_sum[a] >>> 8);
+      scaled_sum[a] = (24'(w[a]) <<< 7) + (24'(w[a]) <<< 5) + (24'(w[a]) <<< 4) + (24'(w[a]) <<< 2)
+                    + 24'(w[a]) + 24'sd128;
+      scaled[a]     = 16'(scaled_sum[a] >>> 8);
     end
   end
 
-  assign diagonal_sum        = 15'(scaled[0]) + 15'(scaled[1]);
-  assign diagonal_difference = 15'(scaled[1]) - 15'(scaled[0]);
+  assign diagonal_sum        = 17'(scaled[0]) + 17'(scaled[1]);
+  assign diagonal_difference = 17'(scaled[1]) - 17'(scaled[0]);
 
   // --------------------------------------------------------------------------
   // Chosen point of each subset
@@ -175,10 +177,10 @@ module weq_trellis_slice (
       // 32QAM: the corner of subset t is the outer value on both axes
       corner = (level_i == 2'(2 * parity_i)) && (level_q == 2'(2 * parity_q));
       case (t)
-        0:       move_i = !part_difference[14];
-        1:       move_i = part_sum[14] || (part_sum == 15'sd0);
-        2:       move_i = !part_sum[14];
-        default: move_i = part_difference[14] || (part_difference == 15'sd0);
+        0:       move_i = !part_difference[16];
+        1:       move_i = part_sum[16] || (part_sum == 17'sd0);
+        2:       move_i = !part_sum[16];
+        default: move_i = part_difference[16] || (part_difference == 17'sd0);
       endcase
       if (modulation != QAM16 && corner) begin
         if (move_i) begin
@@ -257,14 +259,14 @@ module weq_trellis_slice (
   // Distance adders
   // --------------------------------------------------------------------------
 
-  logic signed [19:0] row [4][5];
-  logic signed [19:0] product [4];
+  logic signed [20:0] row [4][5];
+  logic signed [20:0] product [4];
   logic [3:0]         row_carry [4];
 
-  function automatic logic signed [19:0] times(input logic signed [13:0] x, input int shift,
+  function automatic logic signed [20:0] times(input logic signed [15:0] x, input int shift,
                                                input logic negate);
-    logic signed [19:0] value;
-    value = 20'(x) <<< shift;
+    logic signed [20:0] value;
+    value = 21'(x) <<< shift;
     return negate ? ~value : value;
   endfunction
 
@@ -277,25 +279,25 @@ module weq_trellis_slice (
       size_i = entry.size_i;
       size_q = entry.size_q;
 
-      row[t][0]    = 20'(entry.constant);
-      row[t][1]    = (size_i != 2'd0) ? times(w[0], 1, entry.negate_i) : 20'sd0;
+      row[t][0]    = 21'(entry.constant);
+      row[t][1]    = (size_i != 2'd0) ? times(w[0], 1, entry.negate_i) : 21'sd0;
       row[t][2]    = (size_i == 2'd2) ? times(w[0], 2, entry.negate_i)
-                   : (size_i == 2'd3) ? times(w[0], 3, entry.negate_i) : 20'sd0;
-      row[t][3]    = (size_q != 2'd0) ? times(w[1], 1, entry.negate_q) : 20'sd0;
+                   : (size_i == 2'd3) ? times(w[0], 3, entry.negate_i) : 21'sd0;
+      row[t][3]    = (size_q != 2'd0) ? times(w[1], 1, entry.negate_q) : 21'sd0;
       row[t][4]    = (size_q == 2'd2) ? times(w[1], 2, entry.negate_q)
-                   : (size_q == 2'd3) ? times(w[1], 3, entry.negate_q) : 20'sd0;
+                   : (size_q == 2'd3) ? times(w[1], 3, entry.negate_q) : 21'sd0;
       row_carry[t] = {entry.negate_q && size_q[1], entry.negate_q && size_q != 2'd0,
                       entry.negate_i && size_i[1], entry.negate_i && size_i != 2'd0};
 
       if (modulation == PSK8) begin
         row_carry[t] = '0;
-        row[t][0]    = 20'sd0;
-        row[t][2]    = 20'sd0;
-        row[t][4]    = 20'sd0;
+        row[t][0]    = 21'sd0;
+        row[t][2]    = 21'sd0;
+        row[t][4]    = 21'sd0;
         // -2|wI| into subset 0 and -2|wQ| into subset 2; 1 and 3 are set below
-        row[t][1]    = (t == 0) ? times(w[0], 1, !w[0][13]) : 20'sd0;
-        row[t][3]    = (t == 2) ? times(w[1], 1, !w[1][13]) : 20'sd0;
-        row_carry[t] = {2'b00, (t == 2) && !w[1][13], (t == 0) && !w[0][13]};
+        row[t][1]    = (t == 0) ? times(w[0], 1, !w[0][15]) : 21'sd0;
+        row[t][3]    = (t == 2) ? times(w[1], 1, !w[1][15]) : 21'sd0;
+        row_carry[t] = {2'b00, (t == 2) && !w[1][15], (t == 0) && !w[0][15]};
       end
     end
   end
@@ -303,8 +305,8 @@ module weq_trellis_slice (
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       product[t] = row[t][0] + row[t][1] + row[t][2] + row[t][3] + row[t][4]
-                 + 20'(row_carry[t][0]) + 20'(row_carry[t][1]) + 20'(row_carry[t][2])
-                 + 20'(row_carry[t][3]);
+                 + 21'(row_carry[t][0]) + 21'(row_carry[t][1]) + 21'(row_carry[t][2])
+                 + 21'(row_carry[t][3]);
     end
   end
 
@@ -312,7 +314,7 @@ module weq_trellis_slice (
   // 8PSK subsets
   // --------------------------------------------------------------------------
 
-  logic signed [19:0] next_term [4];
+  logic signed [20:0] next_term [4];
   logic               next_carry [4];
   logic [5:0]         next_point [4];
   logic [2:0]         next_index [4];
@@ -329,38 +331,55 @@ module weq_trellis_slice (
 
     if (modulation == PSK8) begin
       // 0: A = (1, 0) or (-1, 0); 2: (0, 1) or (0, -1)
-      next_point[0]  = {w[0][13], 2'd1, 3'd0};
-      next_index[0]  = {2'b00, w[0][13]};
-      next_margin[0] = code(15'(w[0]));
-      next_point[2]  = {3'd0, w[1][13], 2'd1};
-      next_index[2]  = {2'b00, w[1][13]};
-      next_margin[2] = code(15'(w[1]));
+      next_point[0]  = {w[0][15], 2'd1, 3'd0};
+      next_index[0]  = {2'b00, w[0][15]};
+      next_margin[0] = code(17'(w[0]));
+      next_point[2]  = {3'd0, w[1][15], 2'd1};
+      next_index[2]  = {2'b00, w[1][15]};
+      next_margin[2] = code(17'(w[1]));
 
       // 1: (c, c) or (-c, -c); 3: (-c, c) or (c, -c)
-      next_point[1]  = {diagonal_sum[14], 2'd3, diagonal_sum[14], 2'd3};
-      next_index[1]  = {2'b00, diagonal_sum[14]};
+      next_point[1]  = {diagonal_sum[16], 2'd3, diagonal_sum[16], 2'd3};
+      next_index[1]  = {2'b00, diagonal_sum[16]};
       next_margin[1] = code(diagonal_sum);
-      next_point[3]  = {!diagonal_difference[14], 2'd3, diagonal_difference[14], 2'd3};
-      next_index[3]  = {2'b00, diagonal_difference[14]};
+      next_point[3]  = {!diagonal_difference[16], 2'd3, diagonal_difference[16], 2'd3};
+      next_index[3]  = {2'b00, diagonal_difference[16]};
       next_margin[3] = code(diagonal_difference);
 
       // -2|R|
-      next_term[1]  = diagonal_sum[14] ? (20'(diagonal_sum) <<< 1) : ~(20'(diagonal_sum) <<< 1);
-      next_carry[1] = !diagonal_sum[14];
-      next_term[3]  = diagonal_difference[14] ? (20'(diagonal_difference) <<< 1)
-                                          : ~(20'(diagonal_difference) <<< 1);
-      next_carry[3] = !diagonal_difference[14];
+      next_term[1]  = diagonal_sum[16] ? (21'(diagonal_sum) <<< 1) : ~(21'(diagonal_sum) <<< 1);
+      next_carry[1] = !diagonal_sum[16];
+      next_term[3]  = diagonal_difference[16] ? (21'(diagonal_difference) <<< 1)
+                                          : ~(21'(diagonal_difference) <<< 1);
+      next_carry[3] = !diagonal_difference[16];
+    end
+  end
+
+  // the terms are read only in cycle 3, so they are loaded every cycle
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      term[t]       <= next_term[t];
+      term_carry[t] <= next_carry[t];
     end
   end
 
   always_ff @(posedge clk) begin
     if (enable) begin
       for (int t = 0; t < 4; t++) begin
-        term[t]       <= next_term[t];
-        term_carry[t] <= next_carry[t];
-        point[t]      <= next_point[t];
-        index[t]      <= next_index[t];
-        margin[t]     <= next_margin[t];
+        index[t]  <= next_index[t];
+        margin[t] <= next_margin[t];
+      end
+    end
+  end
+
+  // the points feed only the next step's feedback, which takes none at the
+  // start of a half
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      if (clear) begin
+        point[t] <= '0;
+      end else if (enable) begin
+        point[t] <= last_left ? 6'd0 : next_point[t];
       end
     end
   end
