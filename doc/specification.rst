@@ -351,14 +351,29 @@ symbols ``s_i = p[mw][b[mw][i]]`` (i = 22 to 25, unrotated)::
     F_a[j]  = sat((sum over l = j..4 of  g_a[l] * s_(26 + j - 1 - l)) >>> 6, 15)    j = 1..4
     Fw[j]   = sat((sum over a of  conj(u_a[0]) * F_a[j]) >>> NS, 15)
 
-Both halves run forward, one symbol every three cycles. Cycle 1 steers each
-new state's feedback terms from its winning predecessor, adds the products of
-the chosen point, subtracts the first terms from both antennas' samples and
-from the combined sample, and slices the nearest point of each subset from
-every state. Cycle 2 forms the sixteen branch metrics, with the residual
-energy of both antennas, and the slicer margins. Cycle 3 adds them to the
-state metrics, compares the candidates of each new state and selects the
-winner, its point and its record.
+Both halves run forward, one symbol every three cycles. Each state keeps
+its predecessor and the chosen point of its last step in registers of its
+own, so that the step can start before the select that formed them is
+decoded elsewhere. The work of a step is divided as follows.
+
+=====  ======================================================================
+Cycle  Work
+=====  ======================================================================
+1      Each new state steers ``F[2]`` and ``Fw[2]`` of its predecessor and
+       adds the products of its point with ``u[1]`` and ``Q[1]``, which
+       gives ``z`` of both antennas and ``w``. The new metrics and the
+       spreads of states 0 and 1 are formed.
+2      The residual energies are squared, and each state slices the nearest
+       point of every subset and forms its terms and slicer codes. The lanes
+       form the new ``F[2]``. The metric differences, the best state, the
+       spreads of states 2 and 3 and the records are formed.
+3      ``Z`` is clamped and the sixteen branch metrics are formed, compared
+       in 24 pairs and the winners decoded. The lanes form the new ``F[3]``.
+=====  ======================================================================
+
+The plan put the subtraction of the first feedback terms and the slicing in
+the first cycle. The slicing moved to the second cycle, because the sums of
+the first cycle already fill it (Design Review, R17).
 
 6.7 Survivor words
 ------------------
@@ -502,20 +517,22 @@ The estimates add up to about 28,100 cells at ``ENGINES = 2`` and 31,900 at
 The first syntheses replaced the estimates, as the following table gives in
 mapped cells without the buffers that synthesis inserts. The engine holds
 twenty real 13 x 9 multipliers, which the estimate did not count, so
-``ENGINES`` is set to 1 (section 9.4). The trellis is the largest unit by far
-and is being reduced; until then the block stands at about six times its
-planned size, and the planned size of 31,000 cells is not reached. The whole
-block's count below comes from the trellis of run r03, before run r05 added
-about 20,000 cells to it for timing.
+``ENGINES`` is set to 1 (section 9.4). The trellis is the largest unit by
+far. Its loop forms sixteen branch metrics over both antennas every three
+cycles from 24 feedback lanes, 16 squares and four slicers, none of which
+can be shared between states or cycles, so it cannot come near the planned
+10,000 cells. The narrow arithmetic of section 6 took it from 172,080 cells
+(run r11) to 110,527, and the block stays above the planned size of 31,000
+cells and above its size limit of 93,000.
 
 =======================================  =================  ==============================
 Unit                                     Cells (measured)   Source
 =======================================  =================  ==============================
 One hypothesis engine                    22,555             unit synthesis, run r01
 Detector at ``ENGINES = 1``              26,477             unit synthesis, run r01
-Trellis                                  about 128,000      unit synthesis, run r05
+Trellis                                  110,527            unit synthesis, run r15
 Registers                                3,876              unit synthesis
-Whole block, flat                        184,708            the flow's synthesis, run r03
+Whole block, flat                        143,767            the flow's synthesis, run r15
 =======================================  =================  ==============================
 
 9. Burst flow and schedule
@@ -591,7 +608,8 @@ Output      116 words, one per cycle                                     116 plu
 
 The 122 trellis steps take 366 cycles, which leaves 134 cycles of the
 trellis budget for setup, the opening steps and the first sample reads. A
-burst takes 487 trellis cycles (run r08). The traceback reads
+burst takes about 470 trellis cycles in simulation of the workload (run
+r15). The traceback reads
 both survivor words of every step in descending address order, so no read
 address waits for the predecessor that the previous read returns. Its
 budget covers the 244 reads and the read latency, and the reorder writes
@@ -789,7 +807,8 @@ Core at 1.5:1                                      1,717 x 1,145 µm
 
 These figures hold until the first synthesis. The flow recomputes the core
 from the synthesized cell area and the macros at the same utilization and
-aspect ratio.
+aspect ratio. For the narrow trellis of run r15 it gives a core of
+2,545 x 1,697 µm, at 54.7% before placement.
 
 12.2 Macros and regions
 -----------------------

@@ -28,6 +28,7 @@ r11  trellis cells by submodule    unit synthesis  -                -         - 
 r12  setup repair trial (r10)      placement       -2.372           -2,561    -          -         -    -
 r13  ECO on the r10 database       sign-off        -3.020           -4,604    -0.163     -         0    204,480 (cells)
 r14  133.3 MHz round on r13        global route    -2.706 (7.5 ns)  -4,545    +0.080     -         -    -
+r15  narrow trellis arithmetic     placement       -3.497           -4,483    -0.547     -         -    143,767 (cells)
 ===  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -58,6 +59,11 @@ any hold repair; its area is the synthesized cell count without buffers.
 
 Run r11's area is the trellis's cell count with its submodules kept, buffers
 and ties aside, mapped as the flow maps the block (``make trellis-size``).
+
+Run r15's slack is from ``scripts/placed_timing.tcl`` on the detailed
+placement with ideal clocks, as for run r09, on the RTL of commit
+``9aba4b2``; its hold figure comes before any hold repair, and its area is
+the synthesized cell count by the sign-off size check.
 
 Run r12's slack is that of the setup repair trial on the run r10 placement,
 with placement parasitics and ideal clocks, in the flow's mode.

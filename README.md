@@ -11,46 +11,54 @@ status. The target is sign-off at 128 MHz, then 133.3 MHz by timing ECO.
 
 ![Routed layout of run r13](runs/r13_routed.png)
 
-**The block is not signed off.** The RTL is complete, bit-exact against the reference
-model and frozen at commit `19d1947`. Run r10 took it from an empty build folder through
-placement, the own clock tree, routing with no router violation, fill and GDS. Run r13, a
-scripted ECO on that routed database (`make eco`), moved two clock gate drive buffers back
-beside their gates, split the over-full clock buffers, took scan chain 7's lockup latch
-off a synchronizer, and repaired slew, setup and hold; the whole sign-off command then ran
-on its result in one run. That database is the 128 MHz revision. It misses its size bar
-by a factor of 2.2 and its clock by 3.02 ns at the slow corner (the trellis loop; at the
-typical corner only the scan lockup path misses); 36 nets break the antenna rule after
-the ECO's reroute, and the sign-off items below list every other miss. Its hand-off
-views have been written (`make views-eco`). Figures of the 128 MHz revision come from run
-r13 (RTL of `19d1947`, ECO of `6df8242` with the antenna stage of `110fd67` run with no
-round, sign-off configuration of `110fd67`, bench of `b7bb6cf`) unless the table names
-another run.
+**The block is not signed off.** Its trellis was rebuilt on narrow, normalized
+arithmetic (run r15, Block Specification section 6, Design Review F6 and R15 to R19):
+a shift taken from each burst's tap-0 gain scales the loop, whose sums now saturate at
+12 to 16 bits instead of running 22 to 24 bits wide. The RTL of commit `9aba4b2` is
+bit-exact against the reference model, and the testbench, coverage and mutant checks
+pass on it. It takes the trellis from 172,080 to 110,527 cells and the block from
+204,480 to 143,767, still over the size limit of 93,000, and weak QAM bursts that the
+wide arithmetic lost now decode. It has been taken through placement only (run r15):
+placed setup at 7.8125 ns is -3.497 ns against -0.39 ns, in the loop's compare and
+select.
 
-The 133.3 MHz revision (run r14, `make eco-133`) is one ECO round on the 128 MHz database
-(round script of `ecfadea`). On the sign-off extraction, with the placement estimate on
-the nets that it changed, the round took setup at 7.5 ns from -3.332 to -2.706 ns, hold
-from -0.007 to +0.080 ns and the slew and capacitance misses from 178 to none, changing
-500 of 280,858 cells (0.18% against 3%). Its detailed routing has not finished: every
-try stopped on pins without an access point (`DRT-1231`) on nets that the round did not
-touch. `make eco-133-route` clears the wires of the changed nets and of the listed pins'
-nets before routing, and tries up to eight times. Its sign-off configuration (`signoff/wetherby_eq-eco.toml`) has passed the lock, design,
-bench, coverage and mutant checks; nothing on its layout has been signed off.
+The layout results below (runs r10, r13 and r14) are those of the earlier RTL, frozen
+at commit `19d1947`, and have not been redone on the new RTL. Run r10 took that RTL
+from an empty build folder through placement, the own clock tree, routing, fill and
+GDS. Run r13, a scripted ECO on that routed database (`make eco`), repaired slew, setup
+and hold, and the whole sign-off command then ran on its result. That database is the
+earlier 128 MHz revision. It misses its clock by 3.02 ns at the slow corner (the
+trellis loop), 36 nets break the antenna rule after the ECO's reroute, and the
+sign-off items below list every other miss. Its hand-off views have been written
+(`make views-eco`). Its figures come from run r13 (RTL of `19d1947`, ECO of `6df8242`
+with the antenna stage of `110fd67` run with no round, sign-off configuration of
+`110fd67`, bench of `b7bb6cf`) unless the table names another run.
+
+The 133.3 MHz round (run r14, `make eco-133`) is one ECO round on that database (round
+script of `ecfadea`). On the sign-off extraction it took setup at 7.5 ns from -3.332 to
+-2.706 ns, hold from -0.007 to +0.080 ns and the slew and capacitance misses from 178
+to none, changing 500 of 280,858 cells (0.18% against 3%). Its detailed routing has not
+finished: every try stopped on pins without an access point (`DRT-1231`) on nets that
+the round did not touch. Its sign-off configuration (`signoff/wetherby_eq-eco.toml`)
+passed the lock, design, bench, coverage and mutant checks on the earlier RTL.
 
 ## Targets and results
 
 The following table gives each target with its measured figure and the run behind it.
+Figures of runs r10 to r14 are of the earlier RTL of commit `19d1947`, and those of run
+r15 of the narrow trellis of commit `9aba4b2`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, cycles a burst | 800 | 494 (bench `workload`) | sign-off bench, r10, `b7bb6cf` | met |
-| Testbench | BENCH PASS | 14 of 14 items pass | sign-off bench, r13 | met |
-| Coverage, lines and branches, at freeze | 90% | 99.5% of lines, 98.9% of branches | sign-off coverage, r10, `b7bb6cf`; passes again in r13 | met |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 15 of 20; six survivors argued in `tb/README.rst` | sign-off mutants, r10, `b7bb6cf`; passes again in r13 | met |
-| Gate-level simulation, synthesized and final netlists | every run | 20 of 20 items | sign-off gatesim, r13 | met |
-| Planned size, synthesized cells | 93,000 (1.5 x 62,000) | 204,480, buffers and ties aside | sign-off size, r13 | open |
-| Trellis size with the flow's mapping | - | 172,080 cells, submodules kept | r11 | open |
-| Placed setup slack, 7.8125 ns, scan and 5% derate | -0.39 ns | -4.414 ns (TNS -3,843 ns); -2.372 ns after setup repair (trial) | r10, r12 | open |
-| Core at 53% and 1.5:1 | 53% | 2,918 x 1,947 µm, 54.8% at start, 67.4% with buffers after the ECO (own check) | r13 | met; area far over plan |
+| Throughput, cycles a burst | 800 | 494 (bench `workload`) | sign-off bench, r15, `9aba4b2` | met |
+| Testbench | BENCH PASS | 14 of 14 items pass | sign-off bench, r15, `9aba4b2` | met |
+| Coverage, lines and branches | 90% | 99.7% of lines, 98.9% of branches | sign-off coverage, r15, `9aba4b2` | met |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20; three survivors argued and five open in `tb/README.rst` | sign-off mutants, r15, `9aba4b2` | met; survivors open |
+| Gate-level simulation, synthesized and final netlists | every run | 20 of 20 items | sign-off gatesim, r13 (RTL of `19d1947`) | met on the earlier RTL |
+| Planned size, synthesized cells | 93,000 (1.5 x 62,000) | 143,767, buffers and ties aside (204,480 in r13) | sign-off size, r15, `9aba4b2` | open |
+| Trellis size with the flow's mapping | - | 110,527 cells without ABC's buffers, submodules kept (172,080 in r11) | r15 | open |
+| Placed setup slack, 7.8125 ns, scan and 5% derate | -0.39 ns | -3.497 ns (TNS -4,483 ns); -4.414 ns on the earlier RTL (r10) | r15, `9aba4b2` | open |
+| Core at 53% and 1.5:1 | 53% | 2,545 x 1,697 µm, 54.7% at start, 63.9% with buffers after placement (own check) | r15 | met; area far over plan |
 | core_clk insertion delay, routed and extracted (own check) | 2.7 ns | 2.636 ns, skew 1.010 ns (4.154 ns and 2.453 ns before the ECO, run r10) | r13 | met |
 | Global routing | no overflow | 0 overflow, 17.2 m | r10 | met |
 | Detailed routing | no violation | 0 violations after the ECO's reroute of 2,792 nets; 13.09 m of wire, 1.73 million vias | r13 | met |
@@ -83,40 +91,38 @@ The following table gives each target with its measured figure and the run behin
 ## What is closed and what is open
 
 Closed: the specification (bit-exact arithmetic, interface, floorplan, clocking), the
-review table (R1 to R14 and F1 to F5), the reference model and its generated cases, the
-RTL of every unit, frozen at commit `19d1947`, the self-checking testbench with coverage,
-mutants and gate-level simulation, constraints for both modes, the flow from RTL to GDS
-with its own checks, the first full pass (run r10), the scripted ECO on its routed
-database (run r13), and one whole sign-off run on the result. Closed by run r13: the
-`core_clk` insertion delay and skew, the hold misses into the traceback, the clock
-buffers over the fanout limit, the slow clock edge at `u_trellis.record_ready`, and scan
-chain 7's lockup feed.
+review table (R1 to R19 and F1 to F6), the reference model and its generated cases, the
+RTL of every unit, the self-checking testbench with coverage and mutants, constraints
+for both modes, the flow from RTL to GDS with its own checks, and, on the earlier RTL of
+commit `19d1947`, the first full pass (run r10), the scripted ECO on its routed database
+(run r13) and one whole sign-off run on the result.
 
-Since run r13, the 128 MHz revision's hand-off views have been written, and the 133.3 MHz
-round's scripts and sign-off configuration have been added; the round has run through
-global routing (run r14).
+Since run r14 the trellis arithmetic has been narrowed and normalized (run r15). The
+testbench, coverage and mutant bars pass on the new RTL, and the flow through placement
+with its floorplan, constraint and scan checks passes on it.
 
-Open, each with its figure in `signoff/pending`: the trellis size and loop timing (setup
-at the slow corner), the scan lockup path's timing in the functional mode (its exception
-applies only where `scan_en` is free; bounding it in the functional mode too removed the
-misses, but the sign-off exceptions check found that the bound matches no path, so it
-was taken back, run r14), the 36 antenna nets that the ECO's reroute left (its antenna
-stage, `flow/eco_antenna.tcl`, was stopped in its first round for time), the remaining
-slew and capacitance misses on long wires and at SRAM inputs, one net's parasitics, the
-133.3 MHz revision's detailed routing, views and sign-off, and the CI time.
+Open, each with its figure in `signoff/pending`: the block's size (143,767 cells against
+93,000) and the trellis loop's placed timing on the new RTL, five surviving mutants of
+run r15 without a test or an argument, the CI time, and everything after placement on
+the new RTL: clock tree, routing, the 128 MHz sign-off and the 133.3 MHz round. The
+layout misses of the earlier RTL stay listed with their runs: the scan lockup path's
+timing in the functional mode, the 36 antenna nets after the ECO's reroute, the slew and
+capacitance misses, one net's parasitics, and the 133.3 MHz round's detailed routing.
 
-Weaknesses found and not mended: the Liberty views are timed on the flow's one
+Weaknesses found and not mended: the record codes follow `G`, so equal reliabilities
+give soft magnitudes that differ by up to a factor of two between bursts (Design Review,
+section 1); the Liberty views of the earlier revision are timed on the flow's one
 extraction and written from constraints that keep the ports' driving cell; the 133.3
 MHz round's own stop on its cell budget has not been seen to fail; the flow's own IR
-analysis and the sign-off one disagree (above), and neither knows the real supply points.
+analysis and the sign-off one disagree, and neither knows the real supply points.
 
-## RTL freeze
+## RTL changes
 
-The RTL is frozen at commit `19d1947`, which is the RTL of run r10. Coverage at freeze is
-99.5% of lines and 98.9% of branches (sign-off coverage on that RTL). From here on an RTL
-change needs a reason from a report, a review or a failing test, and names it. Such
-changes are already called for: the trellis loop misses the clock (runs r10 and r12) and
-the trellis is far over its planned size (run r11).
+The RTL was frozen at commit `19d1947`, the RTL of run r10. It changed after that
+freeze for a reason from a report and a review: the trellis was 172,080 cells against
+the block's limit of 93,000 (run r11, Design Review F6). The narrowed trellis of commit
+`9aba4b2` is the RTL now under work. It is not frozen, because it still misses the size
+limit and placed timing.
 
 ## Layout of the repository
 
@@ -149,8 +155,10 @@ The test command is `make -j 3 ci NUM_CORES=8 SIGNOFF_CORES=6`, which `.ci/run` 
 It runs the sign-off command's lock, design, testbench and mutant checks, the model's
 self-test, the four-state reset check and the GMSK survivor record check beside the flow
 through global placement with the floorplan and constraint checks, and then the early
-sign-off on the placed database. At the block's present size it took about 75 minutes
-when these ran one after another, against the 20 minutes aimed at.
+sign-off on the placed database. On the earlier RTL (204,480 cells) a clean clone took
+67 minutes, against the 20 minutes aimed at. On the new RTL the flow's part alone took
+40 minutes with 8 threads (run r15), 21 of them in global placement, so the command
+still takes about 45 minutes.
 
 | Command | What it builds or runs |
 |---|---|
