@@ -186,3 +186,9 @@ static drop                                at most 3% on each rail
 burst interval                             at most 800 ``core_clk`` cycles
 setup and hold slack                       positive at both corners, in both revisions
 =========================================  ==========================================
+
+The measured figures are far from the first two targets. The views written
+so far are those of the earlier RTL (run r13), whose core is 2,918 x 1,947 µm
+with 204,480 cells. The present RTL, with the narrow trellis, gives a core of
+2,545 x 1,697 µm and 143,767 cells at placement (run r15), and its views
+have not been written.
