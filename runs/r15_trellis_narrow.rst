@@ -69,7 +69,7 @@ The trellis RTL was rewritten for the new arithmetic in two steps, commits
 ``9cffe15`` (the first widths) and ``9aba4b2`` (the widths of R15 and R16).
 On ``9aba4b2`` the sign-off command's bench, coverage and mutant checks pass
 (14 of 14 bench items, 99.7% of lines and 98.9% of branches, 26 of 30 and
-16 of 20 mutants caught, with five survivors open in the testbench's run
+16 of 20 mutants caught, with three survivors open in the testbench's run
 table, section 4). Every survivor word of the 59 case bursts matched the
 model in a unit comparison outside the repository.
 
@@ -135,5 +135,5 @@ placement (0 failed in each).
 The symbol error comparison is a scratch run on 40 bursts a row; it is not
 repeated by any script in the repository. The placement was not taken
 further: no clock tree, routing or sign-off of the layout has run on the new
-RTL. Five surviving mutants have neither a test nor an argument. The timing
+RTL. Three surviving mutants have neither a test nor an argument. The timing
 figures of the unit synthesis are unplaced estimates without wires.

@@ -53,7 +53,7 @@ r15 of the narrow trellis of commit `9aba4b2`.
 | Throughput, cycles a burst | 800 | 494 (bench `workload`) | sign-off bench, r15, `9aba4b2` | met |
 | Testbench | BENCH PASS | 14 of 14 items pass | sign-off bench, r15, `9aba4b2` | met |
 | Coverage, lines and branches | 90% | 99.7% of lines, 98.9% of branches | sign-off coverage, r15, `9aba4b2` | met |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20; three survivors argued and five open in `tb/README.rst` | sign-off mutants, r15, `9aba4b2` | met; survivors open |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20; five survivors argued and three open in `tb/README.rst` | sign-off mutants, r15, `9aba4b2` | met; survivors open |
 | Gate-level simulation, synthesized and final netlists | every run | 20 of 20 items | sign-off gatesim, r13 (RTL of `19d1947`) | met on the earlier RTL |
 | Planned size, synthesized cells | 93,000 (1.5 x 62,000) | 143,767, buffers and ties aside (204,480 in r13) | sign-off size, r15, `9aba4b2` | open |
 | Trellis size with the flow's mapping | - | 110,527 cells without ABC's buffers, submodules kept (172,080 in r11) | r15 | open |
@@ -102,7 +102,7 @@ testbench, coverage and mutant bars pass on the new RTL, and the flow through pl
 with its floorplan, constraint and scan checks passes on it.
 
 Open, each with its figure in `signoff/pending`: the block's size (143,767 cells against
-93,000) and the trellis loop's placed timing on the new RTL, five surviving mutants of
+93,000) and the trellis loop's placed timing on the new RTL, three surviving mutants of
 run r15 without a test or an argument, the CI time, and everything after placement on
 the new RTL: clock tree, routing, the 128 MHz sign-off and the 133.3 MHz round. The
 layout misses of the earlier RTL stay listed with their runs: the scan lockup path's
