@@ -11,9 +11,9 @@ REPORTS     := $(BUILD_DIR)/reports/ihp-sg13g2/wetherby_eq/base
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
        WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(abspath $(RTL_FILES))")
 
-.PHONY: synth floorplan place cts route final ci-flow check-floorplan check-constraints check-insertion clean-flow \
+.PHONY: synth floorplan place cts route final ci-flow ci-flow-stages check-floorplan check-constraints check-insertion clean-flow \
         ci ci-layout check-function check-model xprop early signoff signoff-128 signoff-133 cases eco eco-133 eco-133-route placed-timing unit-slack trial-cts picture views views-eco views-eco133 repair-trial \
-        scan-shift trellis-probe trellis-size routed-picture
+        scan-shift trellis-probe trellis-size routed-picture density-map
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -111,8 +111,18 @@ eco-133-route:
 # ------------------------------------------------------------------------------
 
 # Synthesis through global placement, held to the floorplan and scan targets,
-# with both modes' constraints matched and every endpoint constrained
-ci-flow: synth
+# with both modes' constraints matched and every endpoint constrained. It
+# runs in a build folder of its own with the placer's timing and routability
+# modes off, because its checks read the floorplan, pins, chains and
+# constraints, not the placement's quality, and those modes took 21 of the 40
+# minutes of run r15. The placement of record stays in build/flow.
+CI_BUILD_DIR := $(CURDIR)/build/ci
+CI_RESULTS   := $(CI_BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/base
+
+ci-flow:
+	$(MAKE) --no-print-directory ci-flow-stages BUILD_DIR=$(CI_BUILD_DIR) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
+ci-flow-stages: synth
 	$(ORFS) floorplan
 	$(ORFS) 3_3_place_gp
 	$(MAKE) --no-print-directory check-floorplan check-constraints CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
@@ -155,6 +165,10 @@ picture:
 # Small copy of the flow's picture of the routed block
 routed-picture:
 	convert $(REPORTS)/final_routing.webp.png -resize 900x -colors 64 $(or $(PICTURE_PNG),$(BUILD_DIR)/routed.png)
+
+# Density by 100 um bin and each unit's area and centroid
+density-map:
+	CHECK_ODB=$(or $(CHECK_ODB),$(RESULTS)/3_place.odb) openroad -no_splash -exit scripts/density_map.tcl
 
 # core_clk insertion delay and skew on a trial or final tree
 check-insertion:
@@ -199,11 +213,11 @@ scan-shift:
 
 # Constraints and taps of the placed database
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(or $(EARLY_ODB),$(RESULTS)/3_3_place_gp.odb) -j $(SIGNOFF_CORES) --out build/signoff-early
 
 # The early sign-off runs on the global placement that ci-flow leaves
 ci-layout: ci-flow
-	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory early EARLY_ODB=$(CI_RESULTS)/3_3_place_gp.odb
 
 # Continuous integration: function, model, four-state reset check, trellis
 # probe, and the flow through global placement with its own checks and the

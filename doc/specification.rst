@@ -363,17 +363,23 @@ Cycle  Work
        adds the products of its point with ``u[1]`` and ``Q[1]``, which
        gives ``z`` of both antennas and ``w``. The new metrics and the
        spreads of states 0 and 1 are formed.
-2      The residual energies are squared, and each state slices the nearest
-       point of every subset and forms its terms and slicer codes. The lanes
-       form the new ``F[2]``. The metric differences, the best state, the
-       spreads of states 2 and 3 and the records are formed.
-3      ``Z`` is clamped and the sixteen branch metrics are formed, compared
-       in 24 pairs and the winners decoded. The lanes form the new ``F[3]``.
+2      The residual energies are squared, summed, shifted by ``ZN`` and
+       clamped to ``Z``, and each state slices the nearest point of every
+       subset and forms its terms and slicer codes. The lanes form the new
+       ``F[2]``. The metric differences, the best state, the spreads of
+       states 2 and 3 and the records are formed.
+3      The sixteen branch metrics are formed from ``Z``, compared in 24
+       pairs and the winners decoded. The lanes form the new ``F[3]``.
 =====  ======================================================================
 
 The plan put the subtraction of the first feedback terms and the slicing in
 the first cycle. The slicing moved to the second cycle, because the sums of
 the first cycle already fill it (Design Review, R17).
+The shift and clamp of ``Z`` belong to the second cycle, so that the third
+holds only the branch metrics, the compares and the winner decode. Each
+state holds its own copy of ``ZN``, and each feedback lane its own copies of
+``ZS`` and of the step's phase flags, so that no register that is constant
+for a burst or decoded once a step drives selects across the whole loop.
 
 6.7 Survivor words
 ------------------

@@ -94,6 +94,10 @@ export SKIP_REPORT_METRICS   = 1
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Setup repair after the placement's design repair, ahead of legalization
+export POST_RESIZE_TCL              = $(FLOW_DIR)/place_repair.tcl
+export WEQ_PLACE_REPAIR_ITERATIONS ?= 600
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

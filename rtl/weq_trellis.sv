@@ -374,7 +374,7 @@ module weq_trellis (
   logic [5:0]         point [4][4];
   logic signed [11:0] residual [4][4];
   logic signed [15:0] combined [4][2];
-  logic [24:0]        energy [4];
+  logic [17:0]        energy [4];
   logic [15:0]        energy_offset;
   logic signed [20:0] term [4][4];
   logic               term_carry [4][4];
@@ -430,25 +430,26 @@ module weq_trellis (
       .clk      (gclk),
       .residual (state_residual),
       .offset   (energy_offset),
+      .shift    (energy_shift),
       .energy   (energy[s])
     );
 
     weq_trellis_slice u_slice (
-      .clk         (gclk),
-      .enable      (cycle_2),
-      .clear       (setup_start),
-      .last_left   (last_left),
-      .modulation  (modulation),
-      .combined_i  (combined[s][0]),
-      .combined_q  (combined[s][1]),
-      .gain        (gain),
-      .gain_3      (gain_3),
-      .energy_gain (energy_gain),
-      .term        (state_term),
-      .term_carry  (state_carry),
-      .point       (state_point),
-      .index       (state_index),
-      .margin      (state_margin)
+      .clk              (gclk),
+      .enable           (cycle_2),
+      .clear            (setup_start),
+      .last_left        (last_left),
+      .burst_modulation (modulation),
+      .combined_i       (combined[s][0]),
+      .combined_q       (combined[s][1]),
+      .burst_gain       (gain),
+      .burst_gain_3     (gain_3),
+      .energy_gain      (energy_gain),
+      .term             (state_term),
+      .term_carry       (state_carry),
+      .point            (state_point),
+      .index            (state_index),
+      .margin           (state_margin)
     );
   end
 
@@ -461,7 +462,6 @@ module weq_trellis (
     .first_round  (first_round),
     .modulation   (modulation),
     .energy       (energy),
-    .energy_shift (energy_shift),
     .term         (term),
     .term_carry   (term_carry),
     .index        (index),

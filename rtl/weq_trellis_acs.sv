@@ -10,8 +10,7 @@ module weq_trellis_acs (
   input  logic               cycle_3,
   input  logic               first_round,
   input  logic [1:0]         modulation,
-  input  logic [24:0]        energy [4],
-  input  logic [3:0]         energy_shift,
+  input  logic [17:0]        energy [4],
   input  logic signed [20:0] term [4][4],
   input  logic               term_carry [4][4],
   input  logic [2:0]         index [4][4],
@@ -48,7 +47,6 @@ module weq_trellis_acs (
   // Cycle 3: branch metrics and pair compares
   // --------------------------------------------------------------------------
 
-  logic [17:0]        energy_scaled [4];
   logic [3:0]         predecessor [4];
   logic [15:0]        next_branch [4][4];
   logic [15:0]        branch [4][4];
@@ -57,12 +55,9 @@ module weq_trellis_acs (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      logic [24:0] shifted;
-      shifted          = energy[s] >> energy_shift;
-      energy_scaled[s] = (shifted[24:18] != 7'd0) ? 18'h3FFFF : shifted[17:0];
       for (int t = 0; t < 4; t++) begin
         logic signed [21:0] sum;
-        sum = 22'(energy_scaled[s]) + 22'(term[s][t]) + 22'(term_carry[s][t]);
+        sum = 22'(energy[s]) + 22'(term[s][t]) + 22'(term_carry[s][t]);
         if (sum[21]) begin
           next_branch[s][t] = 16'd0;
         end else if (sum[20:16] != 5'd0) begin

@@ -6,7 +6,8 @@ module weq_trellis_energy (
   input  logic               clk,
   input  logic signed [11:0] residual [4],
   input  logic [15:0]        offset,
-  output logic [24:0]        energy
+  input  logic [3:0]         shift,
+  output logic [17:0]        energy
 );
 
   // Each square is formed from the magnitude bits m of z, with m = ~z for a
@@ -36,9 +37,24 @@ module weq_trellis_energy (
     end
   end
 
+  // Each state keeps its own copy of ZN, so that the shift's fanout stays
+  // inside the state. The keep attribute stops synthesis from merging the
+  // four copies. ZN is constant for a burst and settles during setup, as the
+  // offset does one register after it.
+  logic [3:0] state_shift;
+
+  (* keep *) always_ff @(posedge clk) begin
+    state_shift <= shift;
+  end
+
+  // Z, shifted and clamped
+  logic [24:0] shifted;
+
+  assign shifted = sum >> state_shift;
+
   // loaded every cycle and read only in cycle 3, after the residuals of cycle 2
   always_ff @(posedge clk) begin
-    energy <= sum;
+    energy <= (shifted[24:18] != 7'd0) ? 18'h3FFFF : shifted[17:0];
   end
 
 endmodule

@@ -73,43 +73,30 @@ module weq_trellis_lanes (
   // --------------------------------------------------------------------------
 
   // The lanes decode their own phase flags a cycle ahead, so that no decode
-  // sits in front of the operand selects.
-  logic phase_1;
-  logic phase_2;
-  logic phase_3;
-  logic phase_far;
-  logic phase_first;
-  logic phase_second;
-  logic phase_load;
-  logic phase_clear;
-
-  always_ff @(posedge clk) begin
-    phase_1      <= cycle_next;
-    phase_2      <= cycle_1;
-    phase_3      <= cycle_2;
-    phase_far    <= cycle_2 && !right_first && !right_second;
-    phase_first  <= cycle_2 && right_first;
-    phase_second <= cycle_2 && right_second;
-    phase_load   <= cycle_2 && last_left;
-    phase_clear  <= clear;
-  end
+  // sits in front of the operand selects. Each state and each lane below
+  // holds its own copies, because one flag would drive about two thousand
+  // select inputs across the loop. The keep attribute stops synthesis from
+  // merging the copies.
 
   // --------------------------------------------------------------------------
   // Tap multiples of the cycle, shared by the states
   // --------------------------------------------------------------------------
 
+  // Selected a cycle ahead into registers, because the multiples are
+  // constant for a burst and their select would otherwise drive 306 muxes
+  // at the start of every cycle of the loop
   logic signed [16:0] current [3][2][3];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int d = 0; d < 3; d++) begin
       for (int p = 0; p < 2; p++) begin
         for (int k = 0; k < 3; k++) begin
-          if (phase_1) begin
-            current[d][p][k] = multiple[0][d][p][k];
-          end else if (phase_2) begin
-            current[d][p][k] = multiple[1][d][p][k];
+          if (cycle_next) begin
+            current[d][p][k] <= multiple[0][d][p][k];
+          end else if (cycle_1) begin
+            current[d][p][k] <= multiple[1][d][p][k];
           end else begin
-            current[d][p][k] = multiple[2][d][p][k];
+            current[d][p][k] <= multiple[2][d][p][k];
           end
         end
       end
@@ -135,15 +122,25 @@ module weq_trellis_lanes (
   // steering, because every state then holds the same terms, and its points
   // are zero.
   for (genvar t = 0; t < 4; t++) begin : g_state
+    logic       state_1;
+    logic       state_3;
+    logic       state_clear;
     logic [3:0] steer;
     logic [5:0] chosen;
     logic [5:0] now;
     logic [5:0] previous_point;
 
+    // state flags
+    (* keep *) always_ff @(posedge clk) begin
+      state_1     <= cycle_next;
+      state_3     <= cycle_2;
+      state_clear <= clear;
+    end
+
     always_ff @(posedge clk) begin
-      if (phase_clear) begin
+      if (state_clear) begin
         steer <= 4'(1 << t);
-      end else if (phase_3) begin
+      end else if (state_3) begin
         steer <= winner[t];
       end
     end
@@ -159,7 +156,7 @@ module weq_trellis_lanes (
       end
     end
 
-    assign now = phase_1 ? chosen : into[t];
+    assign now = state_1 ? chosen : into[t];
 
     // Lane: domain antenna 0, antenna 1 or combined, then part I or Q. In
     // cycle 1 an antenna lane forms y' - F_s[2] - u[1]*A, and the combined
@@ -196,6 +193,28 @@ module weq_trellis_lanes (
       logic signed [WIDTH-1:0]   slot [4];
       logic [3:0]                slot_carry;
       logic signed [WIDTH-1:0]   sum;
+      logic                      lane_1;
+      logic                      lane_2;
+      logic                      lane_3;
+      logic                      lane_far;
+      logic                      lane_first;
+      logic                      lane_second;
+      logic                      lane_load;
+      logic                      lane_clear;
+      logic [2:0]                lane_shift;
+
+      // lane flags and ZS
+      (* keep *) always_ff @(posedge clk) begin
+        lane_1      <= cycle_next;
+        lane_2      <= cycle_1;
+        lane_3      <= cycle_2;
+        lane_far    <= cycle_2 && !right_first && !right_second;
+        lane_first  <= cycle_2 && right_first;
+        lane_second <= cycle_2 && right_second;
+        lane_load   <= cycle_2 && last_left;
+        lane_clear  <= clear;
+        lane_shift  <= residual_shift;
+      end
 
       always_comb begin
         second_steered = '0;
@@ -236,7 +255,7 @@ module weq_trellis_lanes (
           far_negate_b = earlier[t][5];
         end
         // the antenna lanes subtract the product in cycle 1
-        if (phase_1 && DOMAIN < 2) begin
+        if (lane_1 && DOMAIN < 2) begin
           negate_a = !negate_a;
           negate_b = !negate_b;
         end
@@ -270,15 +289,15 @@ module weq_trellis_lanes (
       assign second_term = (DOMAIN == 2) ? WIDTH'(second_steered) : ~WIDTH'(second_steered);
 
       always_comb begin
-        slot[0] = ({WIDTH{phase_1}} & sample_term)
-                | ({WIDTH{phase_2}} & WIDTH'(third_steered))
-                | ({WIDTH{phase_first}} & WIDTH'(right_start[2][lane]))
-                | ({WIDTH{phase_second}} & WIDTH'(right_start[3][lane]))
-                | ({WIDTH{phase_far}} & far_term);
-        slot[1] = ({WIDTH{phase_1}} & second_term)
-                | ({WIDTH{phase_far && DOMAIN < 2}} & far_slot[1]);
-        slot_carry[0] = phase_far && DOMAIN < 2 && far_negate_a;
-        slot_carry[1] = (phase_1 && DOMAIN < 2) || (phase_far && DOMAIN < 2 && far_negate_b);
+        slot[0] = ({WIDTH{lane_1}} & sample_term)
+                | ({WIDTH{lane_2}} & WIDTH'(third_steered))
+                | ({WIDTH{lane_first}} & WIDTH'(right_start[2][lane]))
+                | ({WIDTH{lane_second}} & WIDTH'(right_start[3][lane]))
+                | ({WIDTH{lane_far}} & far_term);
+        slot[1] = ({WIDTH{lane_1}} & second_term)
+                | ({WIDTH{lane_far && DOMAIN < 2}} & far_slot[1]);
+        slot_carry[0] = lane_far && DOMAIN < 2 && far_negate_a;
+        slot_carry[1] = (lane_1 && DOMAIN < 2) || (lane_far && DOMAIN < 2 && far_negate_b);
         slot[2]       = negate_a ? ~WIDTH'(product_a) : WIDTH'(product_a);
         slot[3]       = negate_b ? ~WIDTH'(product_b) : WIDTH'(product_b);
         slot_carry[2] = negate_a;
@@ -289,15 +308,15 @@ module weq_trellis_lanes (
                  + WIDTH'(slot_carry[0]) + WIDTH'(slot_carry[1]) + WIDTH'(slot_carry[2]) + WIDTH'(slot_carry[3]);
 
       always_ff @(posedge clk) begin
-        if (phase_clear) begin
+        if (lane_clear) begin
           second[t][lane] <= '0;
           third[t][lane]  <= '0;
-        end else if (phase_load) begin
+        end else if (lane_load) begin
           second[t][lane] <= right_start[0][lane];
           third[t][lane]  <= right_start[1][lane];
-        end else if (phase_2) begin
+        end else if (lane_2) begin
           second[t][lane] <= saturate_15(18'(sum));
-        end else if (phase_3) begin
+        end else if (lane_3) begin
           third[t][lane] <= saturate_15(18'(sum));
         end
       end
@@ -306,7 +325,7 @@ module weq_trellis_lanes (
       // loaded every cycle and read only in cycle 2
       if (DOMAIN < 2) begin : g_residual
         always_ff @(posedge clk) begin
-          residual[t][lane] <= saturate_12(saturate_14(18'(sum)) >>> residual_shift);
+          residual[t][lane] <= saturate_12(saturate_14(18'(sum)) >>> lane_shift);
         end
       end else begin : g_combined
         logic signed [17:0] difference;
@@ -320,10 +339,10 @@ module weq_trellis_lanes (
     end
 
     always_ff @(posedge clk) begin
-      if (phase_clear) begin
+      if (state_clear) begin
         into[t]    <= '0;
         earlier[t] <= '0;
-      end else if (phase_1) begin
+      end else if (state_1) begin
         into[t]    <= chosen;
         earlier[t] <= previous_point;
       end

@@ -317,18 +317,73 @@ module weq_trellis_setup (
     end
   end
 
-  // g or u of tap l
-  logic signed [13:0] g_i;
-  logic signed [13:0] g_q;
+  // The operand's source is decoded from the fetched operation into one-hot
+  // selects, so that no decode of the operation and no select fanout sits
+  // ahead of the shared multiplier. Sources: g or u of tap 0 and of taps 1
+  // to 4 per antenna, the multiples by term and domain, the right-half
+  // terms by term and antenna, and G.
+  localparam int SOURCE_TAP0     = 0;
+  localparam int SOURCE_TAP      = 2;
+  localparam int SOURCE_MULTIPLE = 10;
+  localparam int SOURCE_START    = 22;
+  localparam int SOURCE_GAIN     = 30;
+  localparam int SOURCES         = 31;
+
+  function automatic logic [SOURCES-1:0] operand_source(input operation_t operation);
+    logic [SOURCES-1:0] select;
+    select = '0;
+    case (operation.operand)
+      OPERAND_TAP: begin
+        if (operation.tap == 3'd0) begin
+          select[SOURCE_TAP0 + int'(operation.antenna)] = 1'b1;
+        end else begin
+          select[SOURCE_TAP + 2 * int'(2'(operation.tap - 3'd1)) + int'(operation.antenna)] = 1'b1;
+        end
+      end
+      OPERAND_START: begin
+        select[SOURCE_START + 2 * int'(operation.term) + int'(operation.antenna)] = 1'b1;
+      end
+      OPERAND_GAIN: begin
+        select[SOURCE_GAIN] = 1'b1;
+      end
+      default: begin
+        if (operation.domain != 2'd3) begin
+          select[SOURCE_MULTIPLE + 3 * int'(operation.term) + int'(operation.domain)] = 1'b1;
+        end
+      end
+    endcase
+    return select;
+  endfunction
+
+  logic [SOURCES-1:0] operand_select;
+  logic signed [14:0] source_i [SOURCES];
+  logic signed [14:0] source_q [SOURCES];
+
+  always_ff @(posedge clk) begin
+    operand_select <= operand_source(fetched);
+  end
 
   always_comb begin
-    if (op.tap == 3'd0) begin
-      g_i = 14'(tap0_i[op.antenna]);
-      g_q = 14'(tap0_q[op.antenna]);
-    end else begin
-      g_i = 14'(multiple[2'(op.tap - 3'd1)][2'(op.antenna)][0][0]);
-      g_q = 14'(multiple[2'(op.tap - 3'd1)][2'(op.antenna)][1][0]);
+    for (int a = 0; a < 2; a++) begin
+      source_i[SOURCE_TAP0 + a] = 15'(14'(tap0_i[a]));
+      source_q[SOURCE_TAP0 + a] = 15'(14'(tap0_q[a]));
+      for (int l = 0; l < 4; l++) begin
+        source_i[SOURCE_TAP + 2 * l + a] = 15'(14'(multiple[l][a][0][0]));
+        source_q[SOURCE_TAP + 2 * l + a] = 15'(14'(multiple[l][a][1][0]));
+      end
     end
+    for (int j = 0; j < 4; j++) begin
+      for (int d = 0; d < 3; d++) begin
+        source_i[SOURCE_MULTIPLE + 3 * j + d] = 15'(multiple[j][d][0][0]);
+        source_q[SOURCE_MULTIPLE + 3 * j + d] = 15'(multiple[j][d][1][0]);
+      end
+      for (int a = 0; a < 2; a++) begin
+        source_i[SOURCE_START + 2 * j + a] = right_start[j][2 * a];
+        source_q[SOURCE_START + 2 * j + a] = right_start[j][2 * a + 1];
+      end
+    end
+    source_i[SOURCE_GAIN] = 15'(gain);
+    source_q[SOURCE_GAIN] = 15'sd0;
   end
 
   always_comb begin
@@ -375,24 +430,14 @@ module weq_trellis_setup (
       end
     endcase
 
-    case (op.operand)
-      OPERAND_TAP: begin
-        operand_i = 15'(g_i);
-        operand_q = 15'(g_q);
+    operand_i = '0;
+    operand_q = '0;
+    for (int k = 0; k < SOURCES; k++) begin
+      if (operand_select[k]) begin
+        operand_i = operand_i | source_i[k];
+        operand_q = operand_q | source_q[k];
       end
-      OPERAND_START: begin
-        operand_i = right_start[op.term][2 * op.antenna];
-        operand_q = right_start[op.term][2 * op.antenna + 1];
-      end
-      OPERAND_GAIN: begin
-        operand_i = 15'(gain);
-        operand_q = 15'sd0;
-      end
-      default: begin
-        operand_i = 15'(multiple[op.term][op.domain][0][0]);
-        operand_q = 15'(multiple[op.term][op.domain][1][0]);
-      end
-    endcase
+    end
 
     // the half for mulc; v is rounded, the multiples of 5 are not
     case (op.addend)

@@ -7,11 +7,11 @@ module weq_trellis_slice (
   input  logic               enable,
   input  logic               clear,
   input  logic               last_left,
-  input  logic [1:0]         modulation,
+  input  logic [1:0]         burst_modulation,
   input  logic signed [15:0] combined_i,
   input  logic signed [15:0] combined_q,
-  input  logic [7:0]         gain,
-  input  logic [9:0]         gain_3,
+  input  logic [7:0]         burst_gain,
+  input  logic [9:0]         burst_gain_3,
   input  logic [13:0]        energy_gain [5],
   output logic signed [20:0] term [4],
   output logic               term_carry [4],
@@ -50,6 +50,23 @@ module weq_trellis_slice (
   function automatic logic [3:0] smaller(input logic [3:0] x, input logic [3:0] y);
     return (x <= y) ? x : y;
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Burst constants
+  // --------------------------------------------------------------------------
+
+  // Each state holds its own copies of G, 3G and the modulation, which are
+  // constant for a burst, so that their fanout stays inside the state. The
+  // keep attribute stops synthesis from merging the four copies.
+  logic [1:0] modulation;
+  logic [7:0] gain;
+  logic [9:0] gain_3;
+
+  (* keep *) always_ff @(posedge clk) begin
+    modulation <= burst_modulation;
+    gain       <= burst_gain;
+    gain_3     <= burst_gain_3;
+  end
 
   // --------------------------------------------------------------------------
   // Threshold distances w - G*m for m = -3, -1, 1, 3
