@@ -298,6 +298,50 @@ def case_rounding(tables):
     return bursts
 
 
+# Low-level bursts whose trellis samples are moved onto the rounding boundary
+# of the derotation. At angles that are odd multiples of pi/4 the real part
+# I*C - Q*S is 1024*n + 512, exactly half way, so a sum that is one or two
+# units short rounds the other way.
+HALFWAY_PEAK = 150.0
+HALFWAY_REACH = 24
+
+
+def halfway_sample(sample, n):
+    """Nearest sample, at most HALFWAY_REACH on each axis, whose rot() by n lies half way."""
+    best = None
+    for offset_i in range(-HALFWAY_REACH, HALFWAY_REACH + 1):
+        for offset_q in range(-HALFWAY_REACH, HALFWAY_REACH + 1):
+            i = sample[0] + offset_i
+            q = sample[1] + offset_q
+            if not (-2048 <= i <= 2047 and -2048 <= q <= 2047):
+                continue
+            if (i * model.COS[n] - q * model.SIN[n]) % 1024 != 512:
+                continue
+            distance = offset_i * offset_i + offset_q * offset_q
+            if best is None or distance < best[0]:
+                best = (distance, (i, q))
+    return sample if best is None else best[1]
+
+
+def case_rotation(tables):
+    rng = np.random.default_rng(1014)
+    bursts = []
+    for index, mod in enumerate((model.PSK8, model.QAM16, model.QAM32)):
+        channels = [random_channel(rng, 0.8) for a in range(2)]
+        burst = make_burst(rng, mod, int(rng.integers(0, 8)), channels, 30.0, tables, peak=HALFWAY_PEAK,
+                           timeslot=index, carrier=20 + index)
+        P = model.ROTATION_INDEX[mod]
+        y = model.samples_from_words(burst["words"])
+        for k in list(model.LEFT_SYMBOLS) + list(model.RIGHT_SYMBOLS):
+            n = (-P * (k - 61)) % 16
+            if n % 4 == 2:
+                for a in range(2):
+                    y[a][k] = halfway_sample(y[a][k], n)
+        burst["words"] = [model.pack_sample(y[0][k], y[1][k]) for k in range(model.BURST_LENGTH)]
+        bursts.append(burst)
+    return bursts
+
+
 # Decaying channel: a backward recursion would decide on the weakest tap
 DECAY_CHANNEL = (1.0, 0.5, 0.25, 0.1, 0.05)
 
@@ -484,6 +528,7 @@ CASES = (
     ("decay", case_decay, model.Tables),
     ("gmskspread", case_gmskspread, model.Tables),
     ("saturate", case_saturate, model.Tables),
+    ("rotation", case_rotation, model.Tables),
 )
 
 
@@ -746,6 +791,13 @@ CASE_TEXT = {
         "terms ``Q``, the combined sample ``w``, the feedback terms and the trellis",
         "sample ``z`` have each saturated at least once (Block Specification,",
         "section 6).",
+    ],
+    "rotation": [
+        "8PSK, 16QAM and 32QAM bursts at a peak of 150. Where the trellis derotates",
+        "a sample by an odd multiple of pi/4, each antenna's sample is moved, by at",
+        "most 24 on each axis, to the nearest value whose real part before the",
+        "shift of rot() is ``1024*n + 512``, exactly half way. A derotation sum one",
+        "or two units short then rounds the other way.",
     ],
 }
 

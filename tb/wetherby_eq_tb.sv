@@ -12,7 +12,7 @@ module wetherby_eq_tb;
 
   localparam int    BURST_BEATS     = 156;
   localparam int    BURST_WORDS     = 116;
-  localparam int    CASES           = 13;
+  localparam int    CASES           = 14;
   localparam int    CASE_BURSTS     = 16;
   localparam int    ALL_BURSTS      = CASES * CASE_BURSTS;
   localparam int    DET_WORDS       = 9;
@@ -30,6 +30,7 @@ module wetherby_eq_tb;
   localparam int    CASE_DECAY      = 10;
   localparam int    CASE_GMSKSPREAD = 11;
   localparam int    CASE_SATURATE   = 12;
+  localparam int    CASE_ROTATION   = 13;
 
   // Table contents a case needs
   localparam int    TABLES_DEFAULT  = 0;
@@ -335,7 +336,7 @@ module wetherby_eq_tb;
   task automatic load_cases();
     string path;
     case_names = '{"workload", "gmsk2path", "qam", "fullscale", "tie", "lowq", "short4", "tablewrite", "tapsat",
-                   "rounding", "decay", "gmskspread", "saturate"};
+                   "rounding", "decay", "gmskspread", "saturate", "rotation"};
     gsm_sequence = '{"00100101110000100010010111", "00101101110111100010110111",
                      "01000011101110100100001110", "01000111101101000100011110",
                      "00011010111001000001101011", "01001110101100000100111010",
@@ -1782,7 +1783,10 @@ module wetherby_eq_tb;
     // Short bursts restarted while every other slot holds a burst: three bursts
     // fill the slots, the short bursts wait for the first slot to free. The gap
     // inside the second short burst lets the burst ahead finish its trellis.
-    send_bursts(CASE_WORKLOAD, 13, 3);
+    // The burst in the last slot is a fullscale one whose soft words change when
+    // its first sample does, so a restart that writes into its slot shows.
+    send_bursts(CASE_WORKLOAD, 13, 2);
+    send_bursts(CASE_FULLSCALE, 1, 1);
     send_item(ITEM_SHORT, burst_id(CASE_WORKLOAD, 9), 50);
     send_item(ITEM_SHORT, burst_id(CASE_FULLSCALE, 4), 1);
     send_item(ITEM_GAP, 0, 2000);
@@ -1869,7 +1873,7 @@ module wetherby_eq_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Run: remaining cases (gmsk2path R11, qam R10, fullscale, tie, decay, gmskspread, saturate, lowq, tapsat)
+  // Run: remaining cases (gmsk2path R11, qam R10, fullscale, tie, decay, gmskspread, saturate, rotation, lowq, tapsat)
   // --------------------------------------------------------------------------
 
   task automatic run_cases();
@@ -1882,6 +1886,7 @@ module wetherby_eq_tb;
     send_bursts(CASE_DECAY, 0, case_bursts[CASE_DECAY]);
     send_bursts(CASE_GMSKSPREAD, 0, case_bursts[CASE_GMSKSPREAD]);
     send_bursts(CASE_SATURATE, 0, case_bursts[CASE_SATURATE]);
+    send_bursts(CASE_ROTATION, 0, case_bursts[CASE_ROTATION]);
     wait_drained(60000);
 
     reg_write(REG_LOWQ, 32'h0059_19e3);
