@@ -132,7 +132,6 @@ R14  Survivor records do not show which label  medium    Records name the runner
      different neighbours give the same soft             subset only to the bits in which the
      values.                                             runner-up's symbol differs (Block
                                                          Specification, sections 6.7 and 7).
-===  ========================================  ========  ==========================================  ======================
 
 F6   The trellis as built is 172,080 cells     high      The trellis arithmetic is narrowed and      run r15; model
      (run r11) and the block 204,480 against             normalized per burst: a shift from the      self-test (``weak``);
@@ -140,6 +139,15 @@ F6   The trellis as built is 172,080 cells     high      The trellis arithmetic 
      22 to 24 bits wide at every burst level.            the loop's sums saturate at 12 to 16 bits   (case ``saturate``)
      The same fixed shifts lose every QAM                (Block Specification, sections 6.1 to
      burst below about a sixth of full scale.            6.5).
+
+F7   The placed loop misses 7.8125 ns by       high      Each state and lane holds its own copies    run r16; bench run
+     3.5 ns (run r15). Registers that are                of those registers, the multiples are       ``cases``
+     constant for a burst (``ZN``, ``G``,                selected a cycle ahead, ``Z`` is shifted
+     the select of the tap multiples) or                 and clamped in the second cycle, and the
+     decoded once a step (the phase flags)               placement repairs setup (Block
+     each drive hundreds of selects across               Specification, section 6.6). The loop
+     the loop, and their buffer chains take              still misses after the change.
+     1.5 to 2.3 ns of a cycle.
 
 R15  With tap 0 about 14 dB below a later      medium    ``W`` and ``w`` are 16 bits and ``Q`` 14    bench run ``cases``
      tap, a 32QAM burst at 34 dB saturates               bits, which equals unsaturated arithmetic   (case ``saturate``)
@@ -163,8 +171,8 @@ R18  ``n`` names both the normalization        low       The shift is named ``NS
 R19  The residual energy squares a             low       None. The sum over both antennas of the     bench run ``cases``
      survivor's sample in the loop, although             squared residual needs it. The square is
      the plan allows no general multiplier               of a 12-bit value and takes no tap
-     there.                                              product (Block Specification, section
-                                                         6.5).
+     there.                                              product (Block Specification,
+                                                         section 6.5).
 ===  ========================================  ========  ==========================================  ======================
 
 Findings R12 to R14 come from a second review of the plan, which also raised
@@ -189,3 +197,4 @@ slack was restated as about 1.3 ns at 7.5 ns after a scan flop's setup (Block
 Specification, section 10). The state metrics use modulo arithmetic, which
 takes normalization out of the three-cycle loop (Block Specification,
 section 6.5).
+

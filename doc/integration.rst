@@ -190,5 +190,5 @@ setup and hold slack                       positive at both corners, in both rev
 The measured figures are far from the first two targets. The views written
 so far are those of the earlier RTL (run r13), whose core is 2,918 x 1,947 µm
 with 204,480 cells. The present RTL, with the narrow trellis, gives a core of
-2,545 x 1,697 µm and 143,767 cells at placement (run r15), and its views
+2,544 x 1,697 µm and 137,500 cells at placement (run r16), and its views
 have not been written.

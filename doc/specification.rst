@@ -528,8 +528,8 @@ far. Its loop forms sixteen branch metrics over both antennas every three
 cycles from 24 feedback lanes, 16 squares and four slicers, none of which
 can be shared between states or cycles, so it cannot come near the planned
 10,000 cells. The narrow arithmetic of section 6 took it from 172,080 cells
-(run r11) to 110,527, and the block stays above the planned size of 31,000
-cells and above its size limit of 93,000.
+(run r11) to 110,527 (run r15), and the block stays above the planned size
+of 31,000 cells and above its size limit of 93,000.
 
 =======================================  =================  ==============================
 Unit                                     Cells (measured)   Source
@@ -538,7 +538,7 @@ One hypothesis engine                    22,555             unit synthesis, run 
 Detector at ``ENGINES = 1``              26,477             unit synthesis, run r01
 Trellis                                  110,527            unit synthesis, run r15
 Registers                                3,876              unit synthesis
-Whole block, flat                        143,767            the flow's synthesis, run r15
+Whole block, flat                        137,500            the flow's synthesis, run r16
 =======================================  =================  ==============================
 
 9. Burst flow and schedule
@@ -813,8 +813,8 @@ Core at 1.5:1                                      1,717 x 1,145 µm
 
 These figures hold until the first synthesis. The flow recomputes the core
 from the synthesized cell area and the macros at the same utilization and
-aspect ratio. For the narrow trellis of run r15 it gives a core of
-2,545 x 1,697 µm, at 54.7% before placement.
+aspect ratio. For the RTL of run r16 it gives a core of 2,544 x 1,697 µm,
+at 54.8% before placement.
 
 12.2 Macros and regions
 -----------------------
@@ -943,26 +943,30 @@ replaces this estimate.
 14. Clock tree
 ==============
 
-The ``core_clk`` tree reaches about 14,000 flops, the seven SRAM clock pins,
+The ``core_clk`` tree reaches about 11,300 flops, the seven SRAM clock pins,
 the clock gates and the lockup latch of scan chain 7. Its insertion delay is
 at most 2.7 ns at the slow corner. The root is the ``core_clk`` pin at the
 centre of the north edge, and the farthest sinks lie in the south-west and
 south-east corners, about 2,000 µm away along the routing directions.
 
 The tree is built in two parts. The flow's clock hook places a buffer at the
-pin and builds the upper levels by placement: the clock gates of the trellis
-and the hypothesis engine, whose registers span the die, stand at the root,
-and a trunk of buf_16 repeaters 450 µm apart runs from each gate to the centre
-of its registers. The output and traceback gates stay beside their enable
-logic and are fed by a trunk from the root. The ungated registers are split
+pin and builds the upper levels by placement. A clock gate whose registers
+span more than half the die stands at the root, and a trunk of buf_16
+repeaters 450 µm apart runs from it to the centre of its registers. Every
+other unit's gate moves to the centre of its registers and is fed by a trunk
+from the root, so that the gate, which is a weak cell, drives no long wire.
+On the new RTL the trellis's gate stands at the root, and the engine, output
+and traceback gates at their registers. The ungated registers are split
 into a west, a middle and an east third of the die, each with its own trunk,
 and every SRAM clock pin has a buffer of its own. The tree builder then
 builds the leaf trees below these nets. On the placement of run r03 this
 took the latest sink from 5.326 ns with the stock tree (repeaters 150 µm
 apart and the gated trees stacked below the ungated one) to 2.614 ns (run
-r06). Short branches get a chain of buffers at the root so that they arrive with
-the long ones. The chains are counted from a trial tree and must be counted
-again after a new placement.
+r06). On the placement of run r16 the same tree reaches 2.863 ns, over the
+limit, at the engine's registers. Short branches get a chain of buffers at
+the root so that they arrive with the long ones. The chains are counted
+from a trial tree and must be counted again after a new placement; those in
+the hook are still the counts of run r06.
 
 One clock gate serves each hypothesis engine, the trellis, the traceback,
 the output stage and the training-table registers. The intake, scheduler,

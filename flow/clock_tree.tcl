@@ -103,7 +103,9 @@ set leaf_nets {}
 
 # A gate whose registers spread over more than half the core width moves to
 # the root, so that its tree is the only one on their path. A gate over a
-# narrower unit stays beside its enable logic and gets a trunk from the root.
+# narrower unit moves to the centre of its registers and gets a trunk from the
+# root. Left beside its enable logic, the first engine's gate drove 737 um of
+# wire to its tree (run r16), which took 1.2 ns at the slow corner.
 set core_width [expr {[[$::clock_block getCoreArea] xMax] / double($::clock_dbu)}]
 set table_gates {}
 set gate_x [expr {$root_x - 40.0}]
@@ -137,12 +139,13 @@ foreach iterm [clock_loads $root_net] {
         lappend leaf_nets [[clock_trunk $net $name [expr {$gate_x + 6.0}] $gate_y] getName]
         set gate_x [expr {$gate_x + 20.0}]
     } else {
+        lassign [clock_centre $gated_loads] centre_x centre_y
+        $gate setLocation [expr {round($centre_x * $::clock_dbu)}] [expr {round($centre_y * $::clock_dbu)}]
+        $gate setPlacementStatus PLACED
         set feed [clock_split $root_net [list $iterm] ${name}_feed [expr {$gate_x + 6.0}] $gate_y]
         set feed [clock_delay $feed $name $stages [expr {$gate_x + 6.0}] [expr {$gate_y - 8.0}]]
         clock_trunk $feed $name [expr {$gate_x + 6.0}] $gate_y
-        lassign [$gate getLocation] location_x location_y
-        set net [clock_split $gated_net $gated_loads ${name}_drive \
-            [expr {$location_x / double($::clock_dbu) + 6.0}] [expr {$location_y / double($::clock_dbu)}]]
+        set net [clock_split $gated_net $gated_loads ${name}_drive [expr {$centre_x + 6.0}] $centre_y]
         lappend leaf_nets [$net getName]
         set gate_x [expr {$gate_x + 20.0}]
     }

@@ -29,6 +29,7 @@ r12  setup repair trial (r10)      placement       -2.372           -2,561    - 
 r13  ECO on the r10 database       sign-off        -3.020           -4,604    -0.163     -         0    204,480 (cells)
 r14  133.3 MHz round on r13        global route    -2.706 (7.5 ns)  -4,545    +0.080     -         -    -
 r15  narrow trellis arithmetic     placement       -3.497           -4,483    -0.547     -         -    143,767 (cells)
+r16  loop fanout, placed repair    trial tree      -2.060           -2,175    -0.446     0         -    137,500 (cells)
 ===  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -64,6 +65,12 @@ Run r15's slack is from ``scripts/placed_timing.tcl`` on the detailed
 placement with ideal clocks, as for run r09, on the RTL of commit
 ``9aba4b2``; its hold figure comes before any hold repair, and its area is
 the synthesized cell count by the sign-off size check.
+
+Run r16's figures are those of its last step (r16d, RTL of commit
+``cfa7dab``), taken as for run r15, with setup repair in the placement
+stage. Its overflow is that of global routing on the placement of its first
+step (r16), after the flow's clock tree; the trial tree of r16d misses the
+insertion delay limit (2.863 ns against 2.7 ns).
 
 Run r12's slack is that of the setup repair trial on the run r10 placement,
 with placement parasitics and ideal clocks, in the flow's mode.

@@ -30,17 +30,17 @@ sizing log::
 The hierarchical synthesis gave these units as the largest, in cells with
 the buffers that ABC inserts.
 
-=====================================  =======
-Unit                                   Cells
-=====================================  =======
-``weq_trellis_acs`` (loop, no slicers) 195,707
-``weq_trellis_slice`` (four)            49,843
-``weq_trellis_setup``                   18,427
-``weq_trellis_front``                   17,249
-five ``weq_hyp_lane``                   26,515
-``weq_detect``, engine control          13,373
-``weq_regs``                             5,311
-=====================================  =======
+======================================  =======
+Unit                                    Cells
+======================================  =======
+``weq_trellis_acs`` (loop, no slicers)  195,707
+``weq_trellis_slice`` (four)             49,843
+``weq_trellis_setup``                    18,427
+``weq_trellis_front``                    17,249
+five ``weq_hyp_lane``                    26,515
+``weq_detect``, engine control           13,373
+``weq_regs``                              5,311
+======================================  =======
 
 3. Diagnosis
 ============

@@ -9,18 +9,22 @@ feedback, and sent to the channel decoder as 32-bit soft words in symbol order. 
 AHB-Lite slave on the fabric clock holds the training tables, thresholds, counters and
 status. The target is sign-off at 128 MHz, then 133.3 MHz by timing ECO.
 
-![Routed layout of run r13](runs/r13_routed.png)
+![Placed layout of run r16](runs/r16_placed.png)
 
 **The block is not signed off.** Its trellis was rebuilt on narrow, normalized
 arithmetic (run r15, Block Specification section 6, Design Review F6 and R15 to R19):
 a shift taken from each burst's tap-0 gain scales the loop, whose sums now saturate at
-12 to 16 bits instead of running 22 to 24 bits wide. The RTL of commit `9aba4b2` is
+12 to 16 bits instead of running 22 to 24 bits wide, and weak QAM bursts that the
+wide arithmetic lost now decode. Run r16 then gave every state and feedback lane its
+own copies of the registers that are constant for a burst or decoded once a step,
+moved the shift of the residual energy into the loop's second cycle, and added setup
+repair to the placement stage (Design Review F7). The RTL of commit `cfa7dab` is
 bit-exact against the reference model, and the testbench, coverage and mutant checks
-pass on it. It takes the trellis from 172,080 to 110,527 cells and the block from
-204,480 to 143,767, still over the size limit of 93,000, and weak QAM bursts that the
-wide arithmetic lost now decode. It has been taken through placement only (run r15):
-placed setup at 7.8125 ns is -3.497 ns against -0.39 ns, in the loop's compare and
-select.
+pass on it. The block is 137,500 cells (204,480 before the narrowing), still over the
+size limit of 93,000. It has been taken through placement, a trial clock tree and
+global routing (run r16): placed setup at 7.8125 ns is -2.060 ns against -0.39 ns
+(-3.497 ns in run r15), with all three cycles of the loop and the front's shared
+multiplier within 0.5 ns of each other. The picture above is that placement.
 
 The layout results below (runs r10, r13 and r14) are those of the earlier RTL, frozen
 at commit `19d1947`, and have not been redone on the new RTL. Run r10 took that RTL
@@ -45,22 +49,25 @@ passed the lock, design, bench, coverage and mutant checks on the earlier RTL.
 ## Targets and results
 
 The following table gives each target with its measured figure and the run behind it.
-Figures of runs r10 to r14 are of the earlier RTL of commit `19d1947`, and those of run
-r15 of the narrow trellis of commit `9aba4b2`.
+Figures of runs r10 to r14 are of the earlier RTL of commit `19d1947`, those of run r15
+of the narrow trellis of commit `9aba4b2`, and those of run r16 of commit `cfa7dab`
+(testbench of `484378f`).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, cycles a burst | 800 | 494 (bench `workload`) | sign-off bench, r15, `9aba4b2` | met |
-| Testbench | BENCH PASS | 14 of 14 items pass | sign-off bench, r15, `9aba4b2` | met |
-| Coverage, lines and branches | 90% | 99.7% of lines, 98.9% of branches | sign-off coverage, r15, `9aba4b2` | met |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20; five survivors argued and three open in `tb/README.rst` | sign-off mutants, r15, `9aba4b2` | met; survivors open |
+| Throughput, cycles a burst | 800 | 494 (bench `workload`) | sign-off bench, r16, `484378f` | met |
+| Testbench | BENCH PASS | 14 of 14 items pass | sign-off bench, r16, `484378f` | met |
+| Coverage, lines and branches | 90% | 99.7% of lines, 98.8% of branches | sign-off coverage, r16, `484378f` | met |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20; the five survivors are argued, not proved, in `tb/README.rst` | sign-off mutants, r16, `484378f` | met |
 | Gate-level simulation, synthesized and final netlists | every run | 20 of 20 items | sign-off gatesim, r13 (RTL of `19d1947`) | met on the earlier RTL |
-| Planned size, synthesized cells | 93,000 (1.5 x 62,000) | 143,767, buffers and ties aside (204,480 in r13) | sign-off size, r15, `9aba4b2` | open |
+| Planned size, synthesized cells | 93,000 (1.5 x 62,000) | 137,500, buffers and ties aside (143,767 in r15, 204,480 in r13) | sign-off size, r16, `cfa7dab` | open |
 | Trellis size with the flow's mapping | - | 110,527 cells without ABC's buffers, submodules kept (172,080 in r11) | r15 | open |
-| Placed setup slack, 7.8125 ns, scan and 5% derate | -0.39 ns | -3.497 ns (TNS -4,483 ns); -4.414 ns on the earlier RTL (r10) | r15, `9aba4b2` | open |
-| Core at 53% and 1.5:1 | 53% | 2,545 x 1,697 µm, 54.7% at start, 63.9% with buffers after placement (own check) | r15 | met; area far over plan |
+| Placed setup slack, 7.8125 ns, scan and 5% derate | -0.39 ns | -2.060 ns (TNS -2,175 ns); -3.497 ns in r15, -4.414 ns on the earlier RTL (r10) | r16, `cfa7dab` | open |
+| Core at 53% and 1.5:1 | 53% | 2,544 x 1,697 µm, 54.8% at start, 63.8% with buffers after placement (own check) | r16 | met; area far over plan |
+| Placement density by 100 µm bin (own script) | no packed region beside an empty one | densest bin 0.75, none above 0.85, one below 0.20; west half 0.63, east half 0.59 | r16 | met |
+| core_clk insertion delay, trial tree on the new RTL (own check) | 2.7 ns | 2.863 ns, skew 1.032 ns, placement parasitics | r16 | open |
 | core_clk insertion delay, routed and extracted (own check) | 2.7 ns | 2.636 ns, skew 1.010 ns (4.154 ns and 2.453 ns before the ECO, run r10) | r13 | met |
-| Global routing | no overflow | 0 overflow, 17.2 m | r10 | met |
+| Global routing | no overflow | 0 overflow, 12.1 m on the new RTL (r16); 17.2 m in r10 | r16 | met |
 | Detailed routing | no violation | 0 violations after the ECO's reroute of 2,792 nets; 13.09 m of wire, 1.73 million vias | r13 | met |
 | Antenna rule | no violation | 36 nets over (worst ratio 446 against 200) after the ECO's reroute; 2 in run r10 | sign-off antenna, r13 | open |
 | Floorplan and scan targets (own check) | all items | 0 failed; chain 7 feeds its lockup latch from u_bridge.u_flag_sync.second_stage | r13 | met |
@@ -97,19 +104,25 @@ for both modes, the flow from RTL to GDS with its own checks, and, on the earlie
 commit `19d1947`, the first full pass (run r10), the scripted ECO on its routed database
 (run r13) and one whole sign-off run on the result.
 
-Since run r14 the trellis arithmetic has been narrowed and normalized (run r15). The
-testbench, coverage and mutant bars pass on the new RTL, and the flow through placement
-with its floorplan, constraint and scan checks passes on it.
+Since run r14 the trellis arithmetic has been narrowed and normalized (run r15) and the
+loop's shared registers copied per state and lane (run r16). The testbench, coverage and
+mutant bars pass on the new RTL, with every surviving mutant argued, and the flow through
+placement, the trial clock tree and global routing run on it, with the floorplan,
+constraint and scan checks passing. The CI command took 19.9 minutes in a clean clone of
+commit `484378f`.
 
-Open, each with its figure in `signoff/pending`: the block's size (143,767 cells against
-93,000) and the trellis loop's placed timing on the new RTL, three surviving mutants of
-run r15 without a test or an argument, the CI time, and everything after placement on
-the new RTL: clock tree, routing, the 128 MHz sign-off and the 133.3 MHz round. The
+Open, each with its figure in `signoff/pending`: the block's size (137,500 cells against
+93,000), the trellis loop's placed timing on the new RTL (-2.060 ns against -0.39 ns),
+the insertion delay of the trial tree (2.863 ns against 2.7 ns), and everything after
+global routing on the new RTL: detailed routing, the 128 MHz sign-off and the 133.3 MHz
+round. Placed timing has been attacked in runs r08, r12, r15 and r16 and size in run
+r15, and both are kept with their best figures. The
 layout misses of the earlier RTL stay listed with their runs: the scan lockup path's
 timing in the functional mode, the 36 antenna nets after the ECO's reroute, the slew and
 capacitance misses, one net's parasitics, and the 133.3 MHz round's detailed routing.
 
-Weaknesses found and not mended: the record codes follow `G`, so equal reliabilities
+Weaknesses found and not mended: the five surviving mutants (1, 4, 94, 98 and 109) are
+argued from the RTL, and mutant 4 by a reset sweep, but none is proved; the record codes follow `G`, so equal reliabilities
 give soft magnitudes that differ by up to a factor of two between bursts (Design Review,
 section 1); the Liberty views of the earlier revision are timed on the flow's one
 extraction and written from constraints that keep the ports' driving cell; the 133.3
@@ -121,8 +134,9 @@ analysis and the sign-off one disagree, and neither knows the real supply points
 The RTL was frozen at commit `19d1947`, the RTL of run r10. It changed after that
 freeze for a reason from a report and a review: the trellis was 172,080 cells against
 the block's limit of 93,000 (run r11, Design Review F6). The narrowed trellis of commit
-`9aba4b2` is the RTL now under work. It is not frozen, because it still misses the size
-limit and placed timing.
+`9aba4b2`, with the register copies of commit `cfa7dab` (Design Review F7), is the RTL
+now under work. It is not frozen, because it still misses the size limit and placed
+timing.
 
 ## Layout of the repository
 
@@ -155,10 +169,11 @@ The test command is `make -j 3 ci NUM_CORES=8 SIGNOFF_CORES=6`, which `.ci/run` 
 It runs the sign-off command's lock, design, testbench and mutant checks, the model's
 self-test, the four-state reset check and the GMSK survivor record check beside the flow
 through global placement with the floorplan and constraint checks, and then the early
-sign-off on the placed database. On the earlier RTL (204,480 cells) a clean clone took
-67 minutes, against the 20 minutes aimed at. On the new RTL the flow's part alone took
-40 minutes with 8 threads (run r15), 21 of them in global placement, so the command
-still takes about 45 minutes.
+sign-off on the placed database. The flow's part runs in a build folder of its own
+(`build/ci`) with the placer's timing and routability modes off, because its checks read
+the floorplan, pins, chains and constraints, not the placement's quality. A clean clone
+of commit `484378f` took 19.9 minutes (67 minutes on the earlier RTL, with those modes on
+and in the flow's own folder).
 
 | Command | What it builds or runs |
 |---|---|
@@ -168,3 +183,4 @@ still takes about 45 minutes.
 | `make views` | GDS, netlist, SPEF, SDC, LEF and a Liberty view per corner of each revision, in `build/views/eco` and `build/views/eco133` |
 | `make signoff` | both revisions from a clean checkout: the project's own checks, then `signoff run` on `signoff/wetherby_eq.toml` (128 MHz) and `signoff/wetherby_eq-eco.toml` (133.3 MHz) |
 | `make trellis-size`, `make repair-trial`, `make routed-picture` | the trellis's cells by submodule, a setup repair trial on the placement, the small routed picture |
+| `make density-map`, `make check-insertion` | placement density by 100 µm bin with each unit's centre, and the core_clk insertion delay of a tree |
