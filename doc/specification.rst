@@ -528,15 +528,16 @@ far. Its loop forms sixteen branch metrics over both antennas every three
 cycles from 24 feedback lanes, 16 squares and four slicers, none of which
 can be shared between states or cycles, so it cannot come near the planned
 10,000 cells. The narrow arithmetic of section 6 took it from 172,080 cells
-(run r11) to 110,527 (run r15), and the block stays above the planned size
-of 31,000 cells and above its size limit of 93,000.
+(run r11) to 110,527 (run r15), and it is 109,556 with the register copies
+of run r16. The block stays above the planned size of 31,000 cells and
+above its size limit of 93,000.
 
 =======================================  =================  ==============================
 Unit                                     Cells (measured)   Source
 =======================================  =================  ==============================
 One hypothesis engine                    22,555             unit synthesis, run r01
 Detector at ``ENGINES = 1``              26,477             unit synthesis, run r01
-Trellis                                  110,527            unit synthesis, run r15
+Trellis                                  109,556            unit synthesis, run r16
 Registers                                3,876              unit synthesis
 Whole block, flat                        137,500            the flow's synthesis, run r16
 =======================================  =================  ==============================

@@ -88,8 +88,28 @@ trellis whose registers alone cover 0.39 mm2.
 
 The sign-off size check on the r16d netlist counts 137,500 cells, buffers
 and ties aside, and 11,374 registers (143,767 and 10,751 in run r15). The registers grew
-by the copies and the registered tap multiples. Where the 6,267 fewer
-cells come from was not traced.
+by the copies and the registered tap multiples. The trellis alone, mapped
+as the flow maps it (``make trellis-size`` on commit ``cfa7dab``), is given
+in the following table in cells with ABC's buffers, beside run r15.
+
+=======================  ============  ============
+Submodule                r15           r16
+=======================  ============  ============
+setup                    9,682         8,967
+front                    12,085        12,230
+feedback lanes           41,725        43,885
+energy, four             10,412        11,488
+slicers, four            29,636        30,104
+add-compare-select       20,031        16,344
+control                  1,356         1,352
+total                    124,927       124,371
+without buffers          110,527       109,556
+=======================  ============  ============
+
+The add-compare-select lost the shift and clamp of ``Z`` to the energy
+units and the setup its decoded operand select. The trellis accounts for
+about 1,000 of the 6,267 cells that the block lost; where the rest come
+from was not traced.
 
 4. Density, congestion and trial tree
 =====================================

@@ -61,7 +61,7 @@ of the narrow trellis of commit `9aba4b2`, and those of run r16 of commit `cfa7d
 | Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20; the five survivors are argued, not proved, in `tb/README.rst` | sign-off mutants, r16, `484378f` | met |
 | Gate-level simulation, synthesized and final netlists | every run | 20 of 20 items | sign-off gatesim, r13 (RTL of `19d1947`) | met on the earlier RTL |
 | Planned size, synthesized cells | 93,000 (1.5 x 62,000) | 137,500, buffers and ties aside (143,767 in r15, 204,480 in r13) | sign-off size, r16, `cfa7dab` | open |
-| Trellis size with the flow's mapping | - | 110,527 cells without ABC's buffers, submodules kept (172,080 in r11) | r15 | open |
+| Trellis size with the flow's mapping | - | 109,556 cells without ABC's buffers, submodules kept (110,527 in r15, 172,080 in r11) | r16, `cfa7dab` | open |
 | Placed setup slack, 7.8125 ns, scan and 5% derate | -0.39 ns | -2.060 ns (TNS -2,175 ns); -3.497 ns in r15, -4.414 ns on the earlier RTL (r10) | r16, `cfa7dab` | open |
 | Core at 53% and 1.5:1 | 53% | 2,544 x 1,697 µm, 54.8% at start, 63.8% with buffers after placement (own check) | r16 | met; area far over plan |
 | Placement density by 100 µm bin (own script) | no packed region beside an empty one | densest bin 0.75, none above 0.85, one below 0.20; west half 0.63, east half 0.59 | r16 | met |
