@@ -69,7 +69,10 @@ worst endpoint                          lane steer    lane ``W``    front       
 ======================================  ============  ============  ============  ============
 
 The repair figures are those of the repair's own table, at the start of
-its run and after its last iteration, before legalization. The worst paths
+its run and after its last iteration, before legalization. A second repair
+of the r16d global placement with 2,000 iterations held at -1.99 ns from
+its 700th iteration on and was stopped at its 936th, so the iteration
+limit is not what stops the repair. The worst paths
 of the r16d placement lie in all three cycles of the loop and in the front's
 shared multiplier, within 0.5 ns of each other::
 
@@ -136,6 +139,11 @@ the east side of that pair and beside the reorder SRAMs::
     Metal5         1044828        303461           29.04%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 12093105 um
 
+On the r16d placement with its first tree, global routing ended with no
+overflow after 16 extra iterations in 9 minutes, with 66.4% of Metal2 and
+67.4% of Metal3 used and 11.78 m of wire, and its antenna repair then
+inserted 321 diodes.
+
 The flow's clock stage (``do-cts``, 4 threads) built the tree of
 ``flow/clock_tree.tcl`` on the r16d placement and added 1,005 hold
 buffers. ``make check-insertion`` on that database, with placement
@@ -180,7 +188,7 @@ r06) and have not been set again for this placement.
 
 Detailed routing, extraction and sign-off of the layout have not run on
 this RTL, because placed setup is still 1.7 ns from its bar. Global
-routing ran on the r16 placement and the r16d placement with its first
-tree, not with the tree of the moved gates. The branch delays of the clock
-tree were not set again for the new placement, and the insertion delay
-misses 2.7 ns on the trial tree. The hold figures are before repair.
+routing ran with the first tree, not with the tree of the moved gates.
+The branch delays of the clock tree were not set again for the new
+placement, and the insertion delay misses 2.7 ns on the trial tree. The
+hold figures are before repair.

@@ -67,7 +67,7 @@ of the narrow trellis of commit `9aba4b2`, and those of run r16 of commit `cfa7d
 | Placement density by 100 µm bin (own script) | no packed region beside an empty one | densest bin 0.75, none above 0.85, one below 0.20; west half 0.63, east half 0.59 | r16 | met |
 | core_clk insertion delay, trial tree on the new RTL (own check) | 2.7 ns | 2.863 ns, skew 1.032 ns, placement parasitics | r16 | open |
 | core_clk insertion delay, routed and extracted (own check) | 2.7 ns | 2.636 ns, skew 1.010 ns (4.154 ns and 2.453 ns before the ECO, run r10) | r13 | met |
-| Global routing | no overflow | 0 overflow, 12.1 m on the new RTL (r16); 17.2 m in r10 | r16 | met |
+| Global routing | no overflow | 0 overflow, 11.8 m on the new RTL (r16); 17.2 m in r10 | r16 | met |
 | Detailed routing | no violation | 0 violations after the ECO's reroute of 2,792 nets; 13.09 m of wire, 1.73 million vias | r13 | met |
 | Antenna rule | no violation | 36 nets over (worst ratio 446 against 200) after the ECO's reroute; 2 in run r10 | sign-off antenna, r13 | open |
 | Floorplan and scan targets (own check) | all items | 0 failed; chain 7 feeds its lockup latch from u_bridge.u_flag_sync.second_stage | r13 | met |
