@@ -183,6 +183,11 @@ tree five buffers deep, 1.14 ns, so the limit is still missed by 0.163 ns.
 The branch delays of the other trees were counted on the earlier RTL (run
 r06) and have not been set again for this placement.
 
+The sign-off command's gate-level check (``--only gatesim``) ran every
+bench run on the synthesized netlist of r16d from three random starts and
+from all ones, and all passed. Its item for the final netlist failed,
+because no routed database of this RTL exists.
+
 5. Not checked
 ==============
 

@@ -26,8 +26,9 @@ global routing (run r16): placed setup at 7.8125 ns is -2.060 ns against -0.39 n
 (-3.497 ns in run r15), with all three cycles of the loop and the front's shared
 multiplier within 0.5 ns of each other. The picture above is that placement.
 
-The layout results below (runs r10, r13 and r14) are those of the earlier RTL, frozen
-at commit `19d1947`, and have not been redone on the new RTL. Run r10 took that RTL
+The results below from the clock tree onwards (runs r10, r13 and r14), but for the trial
+tree and global routing of run r16, are those of the earlier RTL, frozen at commit
+`19d1947`, and have not been redone on the new RTL. Run r10 took that RTL
 from an empty build folder through placement, the own clock tree, routing, fill and
 GDS. Run r13, a scripted ECO on that routed database (`make eco`), repaired slew, setup
 and hold, and the whole sign-off command then ran on its result. That database is the
@@ -59,7 +60,7 @@ of the narrow trellis of commit `9aba4b2`, and those of run r16 of commit `cfa7d
 | Testbench | BENCH PASS | 14 of 14 items pass | sign-off bench, r16, `484378f` | met |
 | Coverage, lines and branches | 90% | 99.7% of lines, 98.8% of branches | sign-off coverage, r16, `484378f` | met |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20; the five survivors are argued, not proved, in `tb/README.rst` | sign-off mutants, r16, `484378f` | met |
-| Gate-level simulation, synthesized and final netlists | every run | 20 of 20 items | sign-off gatesim, r13 (RTL of `19d1947`) | met on the earlier RTL |
+| Gate-level simulation, synthesized and final netlists | every run | synthesized netlist of r16: all 10 runs from three random starts and all ones; no final netlist yet (20 of 20 items in r13, RTL of `19d1947`) | sign-off gatesim, r16, `cfa7dab` | met on the synthesized netlist; final open |
 | Planned size, synthesized cells | 93,000 (1.5 x 62,000) | 137,500, buffers and ties aside (143,767 in r15, 204,480 in r13) | sign-off size, r16, `cfa7dab` | open |
 | Trellis size with the flow's mapping | - | 109,556 cells without ABC's buffers, submodules kept (110,527 in r15, 172,080 in r11) | r16, `cfa7dab` | open |
 | Placed setup slack, 7.8125 ns, scan and 5% derate | -0.39 ns | -2.060 ns (TNS -2,175 ns); -3.497 ns in r15, -4.414 ns on the earlier RTL (r10) | r16, `cfa7dab` | open |
