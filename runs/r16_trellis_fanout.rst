@@ -117,8 +117,10 @@ from was not traced.
 4. Density, congestion and trial tree
 =====================================
 
-``make density-map`` (``scripts/density_map.tcl``, 100 µm bins) on the
-r16d placement reads a densest bin of 0.75, no bin above 0.85 and one below
+``make density-map`` (``scripts/density_map.tcl``, 100 µm bins) is a
+report without a verdict. It stops with an error on a database with an
+unplaced cell, as it did on the floorplan of r16d. On the r16d placement it
+reads a densest bin of 0.75, no bin above 0.85 and one below
 0.20, and 0.63 of the free area used in the west half against 0.59 in the
 east. The detector's registers centre at x = 452 µm, the trellis's at
 1,430 µm, the traceback and output at 2,413 and 2,455 µm, and the

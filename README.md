@@ -65,7 +65,7 @@ of the narrow trellis of commit `9aba4b2`, and those of run r16 of commit `cfa7d
 | Trellis size with the flow's mapping | - | 109,556 cells without ABC's buffers, submodules kept (110,527 in r15, 172,080 in r11) | r16, `cfa7dab` | open |
 | Placed setup slack, 7.8125 ns, scan and 5% derate | -0.39 ns | -2.060 ns (TNS -2,175 ns); -3.497 ns in r15, -4.414 ns on the earlier RTL (r10) | r16, `cfa7dab` | open |
 | Core at 53% and 1.5:1 | 53% | 2,544 x 1,697 µm, 54.8% at start, 63.8% with buffers after placement (own check) | r16 | met; area far over plan |
-| Placement density by 100 µm bin (own script) | no packed region beside an empty one | densest bin 0.75, none above 0.85, one below 0.20; west half 0.63, east half 0.59 | r16 | met |
+| Placement density by 100 µm bin (own report, `make density-map`) | read at placement; no region packed while another stands empty | densest bin 0.75, none above 0.85, one below 0.20; west half 0.63, east half 0.59 | r16 | read; no packed region |
 | core_clk insertion delay, trial tree on the new RTL (own check) | 2.7 ns | 2.863 ns, skew 1.032 ns, placement parasitics | r16 | open |
 | core_clk insertion delay, routed and extracted (own check) | 2.7 ns | 2.636 ns, skew 1.010 ns (4.154 ns and 2.453 ns before the ECO, run r10) | r13 | met |
 | Global routing | no overflow | 0 overflow, 11.8 m on the new RTL (r16); 17.2 m in r10 | r16 | met |
