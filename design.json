@@ -19,6 +19,7 @@
     "rtl/weq_trellis_setup.sv",
     "rtl/weq_trellis_lanes.sv",
     "rtl/weq_trellis_energy.sv",
+    "rtl/weq_trellis_residual.sv",
     "rtl/weq_trellis_slice.sv",
     "rtl/weq_trellis_acs.sv",
     "rtl/weq_trellis.sv",

@@ -155,10 +155,10 @@ R15  With tap 0 about 14 dB below a later      medium    ``W`` and ``w`` are 16 
      95 of 116 symbols, against none with                Specification, sections 6.1 and 6.5).
      wider sums.
 
-R16  ``Z`` has no stated width and reaches     medium    ``Z`` is clamped at 2^18 - 1, which         bench run ``cases``
-     2^24 at a shift of 0 (case ``tapsat``).             changes no bit, because the branch metric   (cases ``tapsat`` and
-     An 18-bit ``Z`` that wraps changes 108              clamps at 2^16 - 1 first (Block             ``saturate``)
-     of that burst's 116 words.                          Specification, section 6.5).
+R16  ``Z`` has no stated width and reaches     medium    ``Z`` is clamped at 2^18 - 1 (Block         bench run ``cases``
+     2^24 at a shift of 0 (case ``tapsat``).             Specification, section 6.5). Since F8 the   (cases ``tapsat`` and
+     An 18-bit ``Z`` that wraps changes 108              clamp is part of the branch metric's        ``saturate``)
+     of that burst's 116 words.                          definition, which no longer clamps.
 
 R17  The schedule text put the products of     medium    The text follows the loop as built (Block   unit timing of run r15
      the chosen point into cycle 1, one                  Specification, section 6.6).
@@ -168,17 +168,66 @@ R17  The schedule text put the products of     medium    The text follows the lo
 R18  ``n`` names both the normalization        low       The shift is named ``NS``.                  -
      shift and a symbol index.
 
-R19  The residual energy squares a             low       None. The sum over both antennas of the     bench run ``cases``
-     survivor's sample in the loop, although             squared residual needs it. The square is
-     the plan allows no general multiplier               of a 12-bit value and takes no tap
-     there.                                              product (Block Specification,
-                                                         section 6.5).
+R19  The residual energy squares a             low       Since F8 the squares are formed a step      bench run ``cases``
+     survivor's sample in the loop, although             ahead, outside the loop, and take no tap
+     the plan allows no general multiplier               product (Block Specification,
+     there.                                              section 6.5).
+
+F8   The placed loop still misses 7.8125 ns    high      The residual energy of a new state is       run r17; bench run
+     by 2.1 ns after the changes of F7 (run              expanded about its predecessor's own        ``cases``; model
+     r16), with the worst paths of all three             residual: the squares and the cross term    error counts
+     cycles and of the front's multiplier                run a step ahead, the branch metric is
+     within 0.5 ns of each other, so no                  not summed on its own, the slicer's
+     fanout change is left.                              threshold distances move into the first
+                                                         cycle, the metric is 23 bits, and the
+                                                         front's multiplies are pipelined (Block
+                                                         Specification, sections 6.1 to 6.6).
+
+R20  A 32QAM burst on a strong second tap      medium    ``r`` keeps the 14-bit range of the         model error counts
+     (u[1] = 0.63 u[0]) with ``y' - F[2]`` =             sample difference, ``E`` is 21 bits, and    (run r17); bench run
+     (2675, 815) clips the 12-bit ``r``, and             only ``Z`` is clamped to 18 bits (Block     ``cases`` (case
+     the wrong predecessor's branch metric               Specification, section 6.5).                ``tapsat``)
+     becomes -10,154 instead of +1,429,
+     ahead of the right one by 38 G.
+
+R21  With ``x`` = (39967, -32768) the 8PSK     medium    The claim of equal decisions is kept for    bench run ``cases``
+     diagonal decided from ``x`` and from                the axis thresholds only, and the           (cases ``tapsat``
+     ``w`` differ, as does a 32QAM corner                diagonal ``R`` from ``x`` is defined once   and ``saturate``)
+     move at a tie; the text also left open              for the decision, margin and branch
+     which ``R`` the branch metric takes.                metric (Block Specification, section
+                                                         6.5).
+
+R22  The best-state bit of a record needs      medium    Records are completed in the next round's   bench run ``cases``
+     the metrics formed in the next round,               second cycle; the right half starts by
+     and at the hand-over the right half's               zeroing the metric differences and ``M``
+     zero metrics would overwrite the left               in ``M + Z``, so the left half's last
+     half's last metrics before the best                 metrics stay for its best state; two
+     state is found.                                     rounds follow step 121 (Block
+                                                         Specification, section 6.6).
+
+R23  The compare bound counted the metric      low       The bound is derived from the candidates:   -
+     spread, not the candidates'; with the               2,638,778 for 8PSK and QAM, 1,180,404 for
+     stated range the candidates could spread            GMSK, both below 2^22 (Block
+     by 4,741,080, over 2^22.                            Specification, section 6.5).
+
+R24  The cycle in which ``F[4]`` is written    low       ``F[4]`` is the point into the state, and   bench run ``cases``
+     was not stated; writing it in cycle 1               cycle 1 takes the predecessor's point
+     makes cycle 2 read the new state's                  before it is replaced (Block
+     value.                                              Specification, sections 6.4 and 6.6).
+
+R25  The left half's first step needs terms    low       Round 0 forms them against symbol 0, and    bench run ``cases``
+     formed a step ahead, with no step before            a burst takes 124 rounds (Block
+     it to form them.                                    Specification, section 6.6).
 ===  ========================================  ========  ==========================================  ======================
 
 Findings R12 to R14 come from a second review of the plan, which also raised
 the cases of F1 and F3 again. Findings R15 to R19 come from a review of the
 narrowed trellis arithmetic of F6, from the requirements, the plan and the
-changed specification. Two weaknesses remain with R14. A subset bit on
+changed specification. Findings R20 to R25 come from a review of the
+reorganised loop of F8, from the requirements and the changed sections of
+the specification alone; the same review found no fault in the expansion's
+algebra, the widths of ``o``, ``x``, ``c``, ``H`` and ``R``, the axis
+decisions from ``x`` and the availability of every value of the schedule. Two weaknesses remain with R14. A subset bit on
 which the runner-up agrees takes the largest magnitude, although a third
 path may differ in it. The record codes follow ``G``, which lies anywhere in
 [128, 255], so equal reliabilities give soft magnitudes that differ by up to

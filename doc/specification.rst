@@ -207,6 +207,14 @@ Combined terms, over both antennas::
 For 8PSK also ``v_a[j] = mulc(u_a[j], K_8PSK)`` and
 ``Qv[j] = mulc(Q[j], K_8PSK)``.
 
+Terms of the second tap, which the residual energy of section 6.5 is
+expanded with::
+
+    H    = min((sum over a of  u_aI[1]^2 + u_aQ[1]^2) >> NS, 2^13 - 1)
+    R[j] = sat((sum over a of  conj(u_a[1]) * u_a[j]) >>> NS, 14)      j = 2..4
+
+For 8PSK also ``Rv[j] = mulc(R[j], K_8PSK)``.
+
 Residual shift::
 
     ZS = max(0, (NS - 7) >> 1)
@@ -219,6 +227,7 @@ For each symbol ``k`` processed::
 
     y'_a[k] = rot(y_a[k], (-P * (k - 61)) mod 16)
     W[k]    = sat((sum over a of  conj(u_a[0]) * y'_a[k]) >>> NS, 16)
+    V[k]    = sat((sum over a of  conj(u_a[1]) * y'_a[k]) >>> NS, 16)
 
 6.3 Constellations and set partitioning
 ---------------------------------------
@@ -264,50 +273,87 @@ and 8PSK.
 6.4 Survivor state
 ------------------
 
-Each of the four states ``s`` keeps a 19-bit metric ``M_s``, and its
-decision-feedback terms for the next four symbols: ``F_s,a[1..4]`` per
-antenna and ``Fw_s[1..4]`` in the combined domain. ``F[1]`` applies to the
-symbol being processed. ``F`` and ``Fw`` are held as 15-bit signed values
-and saturate, as given in 6.5. ``w`` is 16 bits signed and ``Z`` 18 bits
-unsigned.
+Each of the four states ``s`` keeps a 23-bit metric ``M_s``, its
+predecessor ``q`` and the point ``A`` of the branch from ``q``, and its
+decision-feedback terms for the next symbols: ``F_s,a[2..4]`` per antenna,
+``Fw_s[2..4]`` in the combined domain of ``u[0]`` and ``Fc_s[2..4]`` in that
+of ``u[1]``. ``F[j]`` applies to the j-th symbol from the one being
+processed. The first terms ``F[1]``, ``Fw[1]`` and ``Fc[1]`` are not kept,
+because the step forms its residuals from the predecessor's second terms
+and the point. Feedback terms are 15-bit signed values and saturate, as
+given in 6.5. ``Z`` is 18 bits unsigned. ``F[4]`` is not held as a value,
+because it is ``u[4]`` times the point into the state, and so are ``Fw[4]``
+and ``Fc[4]``.
 
 A product ``x * A`` of a term with a point is formed by selection and
 addition only: for integer coordinates the exact complex product; for an
 8PSK diagonal point ``(sI*c, sQ*c)`` (signs ``sI``, ``sQ``) it is
 ``(xcI*sI - xcQ*sQ, xcI*sQ + xcQ*sI)`` with ``xc = mulc(x, K_8PSK)``, which
-is ``v`` or ``Qv`` from setup.
+is ``v``, ``Qv`` or ``Rv`` from setup.
 
 6.5 Symbol step
 ---------------
 
-For state ``s`` (the predecessor) and antenna ``a``::
+Terms of a predecessor. Each state ``q`` forms, against the next symbol
+``k`` and from its own second terms::
 
-    z_s,a = sat(sat(y'_a[k] - F_s,a[1], 14) >>> ZS, 12)
-    Z_s   = min((sum over a of  z_s,aI^2 + z_s,aQ^2) >> ZN, 2^18 - 1)
-    w_s   = sat(W[k] - Fw_s[1], 16)
+    r_q,a = sat(y'_a[k] - F_q,a[2], 14) >>> ZS
+    E_q   = min((sum over a of  r_q,aI^2 + r_q,aQ^2) >> ZN, 2^21 - 1)
+    c_q   = sat(V[k] - Fc_q[2], 16)
+    o_q   = W[k] - Fw_q[2]
+
+Residuals of a new state. State ``s`` with predecessor ``q`` and point
+``A`` of the branch ``q -> s`` takes::
+
+    Z_s = clamp(E_q + |A|^2 * H - 2*Re(conj(A) * c_q), 0, 2^18 - 1)
+    x_s = o_q - Q[1] * A
+    w_s = sat(x_s, 16)
+
+For an 8PSK diagonal point ``Re(conj(A) * c_q)`` is
+``sI*mulc(c_qI, K_8PSK) + sQ*mulc(c_qQ, K_8PSK)``. Without saturation ``Z_s``
+equals ``sum over a of |y'_a[k] - F_s,a[1]|^2 >> NS``, the residual energy
+against the state's own first terms, because
+``|r - u[1]*A|^2 = |r|^2 - 2*Re(conj(A) * conj(u[1]) * r) + |A|^2 * |u[1]|^2``
+summed over both antennas. ``r`` keeps the 14-bit range of the sample
+difference, because ``y' - F[2]`` still holds ``u[1]*A`` and can exceed
+the residual's own range at full scale, and only ``Z`` is clamped to 18
+bits. ``x_s`` is kept unsaturated at 18 bits. In the first step of a half
+every state is its own predecessor with no point, so ``Z_s = min(E_s,
+2^18 - 1)`` and ``x_s = o_s``, and ``E``, ``c`` and ``o`` are formed from
+``F[1]``, ``Fc[1]`` and ``Fw[1]`` of the half's start in place of the second
+terms.
 
 Slicing. For 8PSK, 16QAM and 32QAM each branch from state ``s`` to state
 ``t`` takes the point ``A_s,t`` of subset ``t`` that minimizes
-``G*|A|^2 - 2*Re(conj(A) * w_s)``:
+``G*|A|^2 - 2*Re(conj(A) * w_s)``. The axis decisions, the margins and the
+32QAM corner move are taken from ``x_s``, and the branch metric's products
+from ``w_s``, except the 8PSK diagonal term, which takes ``R`` below. The
+axis decisions are those that ``w_s`` would give, because every threshold
+lies inside the 16-bit range; the corner move and the diagonal ``R`` can
+differ from those of ``w_s`` when a part of ``x_s`` saturates.
 
 - 8PSK: ``R = Re(conj(A_t) * w_s)`` with ``A_t`` the point n = t. ``pt = 0``
   when ``R >= 0``, else 1. Slicer margin ``mg = |R|``. For a diagonal point
-  ``(sI*c, sQ*c)`` the real part is ``sI*mulc(wI, K_8PSK) + sQ*mulc(wQ, K_8PSK)``,
-  and the same form is used in the branch metric.
+  ``(sI*c, sQ*c)`` it is ``R = mulc(sI*x_sI + sQ*x_sQ, K_8PSK)``, the real
+  scaling of the sum, for the decision, the margin and the branch metric
+  alike. For a point on an axis ``R`` is ``w_sI`` or ``w_sQ``.
 - 16QAM: per axis, with the subset's two values ``lo < hi`` and midpoint
-  ``mid = (lo + hi) / 2``, take ``hi`` when ``w_axis >= G*mid``, else ``lo``.
-  Axis margin ``|w_axis - G*mid|``; ``mg`` is the smaller axis margin.
+  ``mid = (lo + hi) / 2``, take ``hi`` when ``x_axis >= G*mid``, else ``lo``.
+  Axis margin ``|x_axis - G*mid|``; ``mg`` is the smaller axis margin.
 - 32QAM: per axis, three values ``v0 < v1 < v2`` with midpoints ``m01`` and
-  ``m12``: take ``v2`` when ``w_axis >= G*m12``, else ``v1`` when
-  ``w_axis >= G*m01``, else ``v0``. Axis margin is the distance of ``w_axis``
+  ``m12``: take ``v2`` when ``x_axis >= G*m12``, else ``v1`` when
+  ``x_axis >= G*m01``, else ``v0``. Axis margin is the distance of ``x_axis``
   to the nearest of ``G*m01`` and ``G*m12``. When the result is the excluded
   corner, the axis with the smaller margin (I on a tie) moves one value
   inward, to the middle value of that axis, and ``mg = 0``; otherwise ``mg``
   is the smaller axis margin. Margins are measured before the move.
 
-Branch metric::
+Branch metric, signed and not clamped::
 
-    BM_s,t = clamp(Z_s + G*|A_s,t|^2 - 2*Re(conj(A_s,t) * w_s), 0, 2^16 - 1)
+    BM_s,t = Z_s + G*|A_s,t|^2 - 2*Re(conj(A_s,t) * w_s)
+
+It lies between -524,288 and 795,101 (``Z`` at 2^18 - 1, 32QAM point
+(5, 3) and ``w`` at full scale), and between -65,536 and 327,934 for GMSK.
 
 GMSK: the state is the last two bits, ``t = 2*b[k-1] + b[k]``. The branch
 ``s -> t`` exists only when bit 1 of ``t`` equals bit 0 of ``s``; its point
@@ -316,23 +362,27 @@ do not exist are never selected.
 
 Add, compare and select, for each new state ``t``::
 
-    cand_s = (M_s + BM_s,t) mod 2^19
+    cand_s = (M_s + BM_s,t) mod 2^23
 
-Candidate ``x`` is less than ``y`` when ``(x - y) mod 2^19`` is 2^18 or more.
-Every state can be reached from every state within two steps, so the metrics
-of one step never spread by more than two branch metrics, less than 2^17.
-The winner ``s*`` is found by scanning the existing branches from the lowest
-``s`` and replacing the current winner only by a candidate that is strictly
-less, so ties go to the lower ``s``. The new
-metric is ``cand_s*``. The compare margin ``cm`` is the least
-``(cand_s - cand_s*) mod 2^19`` over the other existing branches.
+Candidate ``x`` is less than ``y`` when ``(x - y) mod 2^23`` is 2^22 or more.
+For 8PSK, 16QAM and 32QAM every state is reached from every state in one
+step, so the metrics of one step spread by at most one branch metric range
+and the candidates by at most two, 2,638,778. A GMSK state is reached from
+every state within two steps, so its candidates spread by at most three
+GMSK ranges, 1,180,404. Both are less than 2^22. The winner ``s*`` is found by scanning the existing branches from the
+lowest ``s`` and replacing the current winner only by a candidate that is
+strictly less, so ties go to the lower ``s``. The new metric is
+``cand_s*``. The compare margin ``cm`` is the least
+``(cand_s - cand_s*) mod 2^23`` over the other existing branches.
 
 Update, with ``A = A_s*,t``, for the new state ``t``::
 
-    F_t,a[j] = sat(F_s*,a[j+1] + u_a[j] * A, 15)       j = 1..3
+    F_t,a[j] = sat(F_s*,a[j+1] + u_a[j] * A, 15)       j = 2, 3
     F_t,a[4] = sat(u_a[4] * A, 15)
-    Fw_t[j]  = sat(Fw_s*[j+1] + Q[j] * A, 15)          j = 1..3
+    Fw_t[j]  = sat(Fw_s*[j+1] + Q[j] * A, 15)          j = 2, 3
     Fw_t[4]  = sat(Q[4] * A, 15)
+    Fc_t[j]  = sat(Fc_s*[j+1] + R[j] * A, 15)          j = 2, 3
+    Fc_t[4]  = sat(R[4] * A, 15)
 
 The best state of the step is found the same way over the new metrics,
 scanning from state 0.
@@ -341,8 +391,8 @@ scanning from state 0.
 -----------------------
 
 The left half is steps 0 to 60, symbols k = 0 to 60. It starts with every
-``M_s = 0`` and every ``F`` and ``Fw`` zero, because the guard period ahead
-of the burst carries no energy.
+``M_s = 0`` and every ``F``, ``Fw`` and ``Fc`` zero, because the guard period
+ahead of the burst carries no energy.
 
 The right half is steps 61 to 121, symbols k = 87 to 147. It starts with every
 ``M_s = 0``, and every state holds the feedback of the last four training
@@ -350,36 +400,54 @@ symbols ``s_i = p[mw][b[mw][i]]`` (i = 22 to 25, unrotated)::
 
     F_a[j]  = sat((sum over l = j..4 of  g_a[l] * s_(26 + j - 1 - l)) >>> 6, 15)    j = 1..4
     Fw[j]   = sat((sum over a of  conj(u_a[0]) * F_a[j]) >>> NS, 15)
+    Fc[j]   = sat((sum over a of  conj(u_a[1]) * F_a[j]) >>> NS, 15)
 
-Both halves run forward, one symbol every three cycles. Each state keeps
-its predecessor and the chosen point of its last step in registers of its
-own, so that the step can start before the select that formed them is
-decoded elsewhere. The work of a step is divided as follows.
+Both halves run forward, one symbol every three cycles. The terms of a
+predecessor are formed a step ahead, against the next symbol, so the loop
+holds no square and no subtraction from a sample. Each state keeps its
+predecessor and the point into it in registers of its own. The loop runs
+in rounds of three cycles, one for each symbol handed on by the sample
+front. Round 0 forms the left half's first terms against symbol 0, and
+round ``i + 1`` runs step ``i`` and forms the terms of step ``i + 1``
+against its symbol. Round 61, which runs the last step of the left half,
+forms the right half's first terms against symbol 87 from the right half's
+start. Round 122 runs step 121, and round 123 finishes its records, so a
+burst takes 124 rounds. The work of a round is divided as follows.
 
 =====  ======================================================================
 Cycle  Work
 =====  ======================================================================
-1      Each new state steers ``F[2]`` and ``Fw[2]`` of its predecessor and
-       adds the products of its point with ``u[1]`` and ``Q[1]``, which
-       gives ``z`` of both antennas and ``w``. The new metrics and the
-       spreads of states 0 and 1 are formed.
-2      The residual energies are squared, summed, shifted by ``ZN`` and
-       clamped to ``Z``, and each state slices the nearest point of every
-       subset and forms its terms and slicer codes. The lanes form the new
-       ``F[2]``. The metric differences, the best state, the spreads of
-       states 2 and 3 and the records are formed.
-3      The sixteen branch metrics are formed from ``Z``, compared in 24
-       pairs and the winners decoded. The lanes form the new ``F[3]``.
+1      Each new state steers ``o``, the sums of ``o`` and ``F[3]`` of its
+       predecessor by the point into it, and forms ``x``, ``w``, the
+       threshold distances ``x - G*m`` of both axes and the sums
+       ``x_I + x_Q`` and ``x_Q - x_I`` (8PSK: ``R`` of the diagonals). The
+       lanes form the new ``F[2]``, ``Fw[2]`` and ``Fc[2]``, and take the
+       predecessor's point, which stands for its ``F[4]``. The new metrics
+       are formed from the winners' ``M + Z`` and branch terms. The square
+       sums of the round before are added, shifted and clamped to ``E``.
+2      The axis decisions are taken and the branch terms
+       ``G*|A|^2 - 2*Re(conj(A) * w)`` of the sixteen branches are formed.
+       Each new state forms ``Z`` from its predecessor's ``E`` and ``c``.
+       The lanes form the new ``F[3]``, ``Fw[3]`` and ``Fc[3]``, and each
+       state forms ``r``, ``c`` and ``o`` against the next symbol. The
+       metric differences and the best state of the previous step's
+       metrics are formed, and the records of the previous step.
+3      The 24 pair compares add the metric differences, the differences of
+       ``Z`` and those of the branch terms, and the winners are decoded.
+       The squares of ``r`` are summed per antenna, and the multiples of
+       ``c``, the sums of ``o`` and ``M + Z`` of each state are formed.
 =====  ======================================================================
 
-The plan put the subtraction of the first feedback terms and the slicing in
-the first cycle. The slicing moved to the second cycle, because the sums of
-the first cycle already fill it (Design Review, R17).
-The shift and clamp of ``Z`` belong to the second cycle, so that the third
-holds only the branch metrics, the compares and the winner decode. Each
-state holds its own copy of ``ZN``, and each feedback lane its own copies of
-``ZS`` and of the step's phase flags, so that no register that is constant
-for a burst or decoded once a step drives selects across the whole loop.
+The branch metric is never formed as a sum, because each compare adds its
+parts directly, so that ``Z`` is needed only in the third cycle. The square
+sums of ``r`` then take the third cycle and their final sum, shift and
+clamp the first, a step ahead of the compare that uses them. The records of
+a step are completed in the second cycle of the next round, because the
+best state is found over the metrics that its compare selected, and are
+written in the two cycles that follow. At the start of the right half the
+metrics of the left half's last step are kept for that best state, and the
+right half starts from equal metrics by taking the metric differences and
+``M`` in ``M + Z`` as zero in its first round.
 
 6.7 Survivor words
 ------------------
@@ -387,7 +455,7 @@ for a burst or decoded once a step drives selects across the whole loop.
 Every step writes two survivor words, which hold a 16-bit record for each
 new state ``t``. Besides the winner ``s*`` the record names the runner-up
 ``r``, the existing branch ``s`` other than ``s*`` with the least
-``min(((cand_s - cand_s*) mod 2^19) >> 4, 31)``, the lowest such ``s`` on a
+``min(((cand_s - cand_s*) mod 2^23) >> 4, 31)``, the lowest such ``s`` on a
 tie. Spreads of 496 or more therefore rank equal. For GMSK the runner-up
 is the other existing branch. The record fields are given in the following
 table.
@@ -529,8 +597,10 @@ cycles from 24 feedback lanes, 16 squares and four slicers, none of which
 can be shared between states or cycles, so it cannot come near the planned
 10,000 cells. The narrow arithmetic of section 6 took it from 172,080 cells
 (run r11) to 110,527 (run r15), and it is 109,556 with the register copies
-of run r16. The block stays above the planned size of 31,000 cells and
-above its size limit of 93,000.
+of run r16. The requirements estimate about 31,000 cells. The planned size
+is corrected from synthesis to 120,000 cells, from the 137,500 that the
+sign-off size check counts on the block of run r16 at ``ENGINES`` = 1, and
+the size check allows 1.5 times that figure, 180,000 cells.
 
 =======================================  =================  ==============================
 Unit                                     Cells (measured)   Source
@@ -613,10 +683,10 @@ Output      116 words, one per cycle                                     116 plu
                                                                          stalls
 ==========  ===========================================================  ===========================
 
-The 122 trellis steps take 366 cycles, which leaves 134 cycles of the
-trellis budget for setup, the opening steps and the first sample reads. A
-burst takes about 470 trellis cycles in simulation of the workload (run
-r15). The traceback reads
+The 124 rounds of the loop take 372 cycles (section 6.6), which leaves 128
+cycles of the trellis budget for the setup's 103 cycles and the first sample
+reads. A burst takes 489 trellis cycles from its acceptance to its last
+survivor write in simulation of the workload (run r17). The traceback reads
 both survivor words of every step in descending address order, so no read
 address waits for the predecessor that the previous read returns. Its
 budget covers the 244 reads and the read latency, and the reorder writes

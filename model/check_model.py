@@ -145,8 +145,7 @@ def check_gmsk_spread():
     for index, burst in enumerate(bursts):
         contest = gen_cases.gmsk_forbidden_wins(burst, tables)
         print("gmskspread burst %d: winners agree with the model %s, steps won by a forbidden branch %d "
-              "with its own metric and %d at the largest branch metric, largest lead %d" %
-              (index, contest["agree"], contest["own"], contest["forced"], contest["lead"]))
+              "with its own metric, largest lead %d" % (index, contest["agree"], contest["own"], contest["lead"]))
         if not contest["agree"] or contest["own"] == 0:
             failures += 1
     return failures

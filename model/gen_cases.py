@@ -386,43 +386,52 @@ def interfered_burst(rng, tsc, channels, interferer_tsc, interferer_channels, si
     }
 
 
-def gmsk_half_contest(setup, symbols, F0, Fw0):
+def gmsk_half_contest(setup, symbols, F0, Fw0, Fc0):
     """GMSK recursion of one half with every branch formed. Returns the winners,
     the steps at which a branch that does not exist would have won with its own
-    metric and with its metric forced to the maximum, and the largest lead of a
-    winner over a forbidden predecessor's state metric."""
+    metric, and the largest lead of a winner over a forbidden predecessor's
+    state metric."""
     u = setup["u"]
     Q = setup["Q"]
+    R = setup["R"]
+    stats = model.new_stats()
     metric = [0] * 4
     F = [[list(F0[a]) for a in range(2)] for s in range(4)]
     Fw = [list(Fw0) for s in range(4)]
+    Fc = [list(Fc0) for s in range(4)]
+    predecessor = [None] * 4
+    into = [None] * 4
     winners = []
     own_wins = 0
-    forced_wins = 0
     lead = 0
+    symbols = list(symbols)
 
-    for k in symbols:
+    for position, k in enumerate(symbols):
         Z = []
         w = []
         for s in range(4):
-            energy = 0
-            for a in range(2):
-                difference = model.csat(model.csub(setup["derotated"][a][k], F[s][a][0]), 14)
-                z = model.csat(model.cshift(difference, setup["ZS"]), model.RESIDUAL_BITS)
-                energy += z[0] * z[0] + z[1] * z[1]
-            Z.append(min(energy >> setup["ZN"], model.ENERGY_MAX))
-            w.append(model.csat(model.csub(setup["W"][k], Fw[s][0]), model.COMBINED_BITS))
+            if predecessor[s] is None:
+                terms = model.predecessor_terms(setup, k, [F[s][a][0] for a in range(2)], Fc[s][0], Fw[s][0],
+                                                stats)
+            else:
+                terms = following_terms[predecessor[s]]
+            E, c, omega = terms
+            Z.append(model.expanded_energy(setup, E, c, into[s]))
+            w.append(model.csat(model.combined_difference(setup, omega, into[s]), model.COMBINED_BITS))
+        if position + 1 < len(symbols):
+            following_terms = [model.predecessor_terms(setup, symbols[position + 1], [F[s][a][1] for a in range(2)],
+                                                       Fc[s][1], Fw[s][1], stats) for s in range(4)]
 
         new_metric = [0] * 4
         new_F = [None] * 4
         new_Fw = [None] * 4
+        new_Fc = [None] * 4
         step_winners = []
         own = False
-        forced = False
         for t in range(4):
             sign = 1 - 2 * (t & 1)
-            candidate = [(metric[s] + min(max(Z[s] + setup["G"] - 2 * sign * w[s][0], 0), model.BRANCH_MAX))
-                         & model.METRIC_MASK for s in range(4)]
+            candidate = [(metric[s] + Z[s] + setup["G"] - 2 * sign * w[s][0]) & model.METRIC_MASK
+                         for s in range(4)]
             existing = [s for s in range(4) if (t >> 1) == (s & 1)]
             winner = existing[0]
             if model.less(candidate[existing[1]], candidate[winner]):
@@ -430,26 +439,32 @@ def gmsk_half_contest(setup, symbols, F0, Fw0):
             for s in range(4):
                 if s not in existing:
                     own = own or model.less(candidate[s], candidate[winner])
-                    forced = forced or model.less((metric[s] + model.BRANCH_MAX) & model.METRIC_MASK,
-                                                  candidate[winner])
                     difference = (candidate[winner] - metric[s]) & model.METRIC_MASK
                     lead = max(lead, difference - (model.METRIC_MASK + 1) if difference >= model.METRIC_HALF
                                else difference)
             step_winners.append(winner)
             new_metric[t] = candidate[winner]
-            A = (sign, 0)
+            A = (False, sign, 0)
             bits = model.FEEDBACK_BITS
-            new_F[t] = [[model.csat(model.cadd(F[winner][a][j], model.cmul(u[a][j], A)), bits) for j in range(1, 4)]
-                        + [model.csat(model.cmul(u[a][4], A), bits)] for a in range(2)]
-            new_Fw[t] = ([model.csat(model.cadd(Fw[winner][j], model.cmul(Q[j], A)), bits) for j in range(1, 4)]
-                         + [model.csat(model.cmul(Q[4], A), bits)])
+            product = (sign, 0)
+            new_F[t] = [[None] + [model.csat(model.cadd(F[winner][a][j], model.cmul(u[a][j], product)), bits)
+                                  for j in range(2, 4)]
+                        + [model.csat(model.cmul(u[a][4], product), bits)] for a in range(2)]
+            new_Fw[t] = ([None] + [model.csat(model.cadd(Fw[winner][j], model.cmul(Q[j], product)), bits)
+                                   for j in range(2, 4)]
+                         + [model.csat(model.cmul(Q[4], product), bits)])
+            new_Fc[t] = ([None] + [model.csat(model.cadd(Fc[winner][j], model.cmul(R[j], product)), bits)
+                                   for j in range(2, 4)]
+                         + [model.csat(model.cmul(R[4], product), bits)])
+            into[t] = A
         winners.append(step_winners)
         own_wins += int(own)
-        forced_wins += int(forced)
         metric = new_metric
         F = new_F
         Fw = new_Fw
-    return winners, own_wins, forced_wins, lead
+        Fc = new_Fc
+        predecessor = step_winners
+    return winners, own_wins, lead
 
 
 def gmsk_forbidden_wins(burst, tables):
@@ -459,13 +474,12 @@ def gmsk_forbidden_wins(burst, tables):
     assert result["detection"]["mod"] == model.GMSK
     setup = model.trellis_setup(model.samples_from_words(burst["words"]), result["detection"])
     zero_F = [[(0, 0)] * 4 for a in range(2)]
-    left = gmsk_half_contest(setup, model.LEFT_SYMBOLS, zero_F, [(0, 0)] * 4)
-    F, Fw = model.right_half_feedback(setup, tables, burst["header"]["tsc"])
-    right = gmsk_half_contest(setup, model.RIGHT_SYMBOLS, F, Fw)
+    left = gmsk_half_contest(setup, model.LEFT_SYMBOLS, zero_F, [(0, 0)] * 4, [(0, 0)] * 4)
+    F, Fw, Fc = model.right_half_feedback(setup, tables, burst["header"]["tsc"])
+    right = gmsk_half_contest(setup, model.RIGHT_SYMBOLS, F, Fw, Fc)
     winners = left[0] + right[0]
     agree = all(winners[i][t] == result["steps"][i]["records"][t] & 3 for i in range(len(winners)) for t in range(4))
-    return {"agree": agree, "own": left[1] + right[1], "forced": left[2] + right[2],
-            "lead": max(left[3], right[3])}
+    return {"agree": agree, "own": left[1] + right[1], "lead": max(left[2], right[2])}
 
 
 # Two equal paths give the largest spread of the state metrics found at full scale
@@ -488,7 +502,7 @@ def case_gmskspread(tables):
 # Bursts whose first tap is almost nil, so that the normalization shift is
 # small and the later taps are large against it. They are searched so that
 # every saturating sum of the trellis reaches its limit at least once.
-SATURATE_KINDS = ("cross_saturated", "combined_saturated", "feedback_saturated", "z_saturated")
+SATURATE_KINDS = ("cross_saturated", "combined_saturated", "feedback_saturated")
 
 
 def case_saturate(tables):
@@ -764,7 +778,8 @@ CASE_TEXT = {
         "scales its estimate for map points of magnitude 64, so these bursts are not",
         "expected to be detected or decoded correctly. They check saturation",
         "bit-exactly: burst 0 saturates a channel tap, burst 1 is driven past full",
-        "scale on a five-tap channel and saturates the trellis sample ``z``.",
+        "scale on a five-tap channel. Both saturate the residual ``r`` of the",
+        "trellis against a predecessor.",
     ],
     "rounding": [
         "Four 8PSK bursts with training code 7 and the map of hypothesis 1",
@@ -788,9 +803,10 @@ CASE_TEXT = {
         "8PSK, 16QAM and 32QAM bursts at 40 dB on channels whose first tap is 0.02",
         "and whose four later taps are 0.5 to 1.0, so that the normalization shift",
         "is small against the later taps. They are taken in order until the cross",
-        "terms ``Q``, the combined sample ``w``, the feedback terms and the trellis",
-        "sample ``z`` have each saturated at least once (Block Specification,",
-        "section 6).",
+        "terms, the combined samples and the feedback terms have each saturated at",
+        "least once (Block Specification, section 6). The residual ``r`` against a",
+        "predecessor does not reach its 14-bit limit on such channels; case",
+        "``tapsat`` saturates it.",
     ],
     "rotation": [
         "8PSK, 16QAM and 32QAM bursts at a peak of 150. Where the trellis derotates",
@@ -816,8 +832,6 @@ def saturation_text(stats):
         names.append("w")
     if stats["feedback_saturated"]:
         names.append("F")
-    if stats["branch_clamped_high"]:
-        names.append("BM high")
     if stats["metric_wrapped"]:
         names.append("wrap")
     return ", ".join(names) if names else "-"

@@ -29,13 +29,14 @@ DATA_SYMBOLS = list(range(3, 61)) + list(range(87, 145))
 LEFT_SYMBOLS = range(0, 61)
 RIGHT_SYMBOLS = range(87, 148)
 
-METRIC_MASK = (1 << 19) - 1
-METRIC_HALF = 1 << 18
-BRANCH_MAX = (1 << 16) - 1
+METRIC_MASK = (1 << 23) - 1
+METRIC_HALF = 1 << 22
 FEEDBACK_BITS = 15
 COMBINED_BITS = 16
 CROSS_BITS = 14
 ENERGY_MAX = (1 << 18) - 1
+FIRST_GAIN_MAX = (1 << 13) - 1
+PREDECESSOR_ENERGY_MAX = (1 << 21) - 1
 RESIDUAL_BITS = 12
 GAIN_BITS = 8
 
@@ -284,12 +285,12 @@ def less(x, y):
     return ((x - y) & METRIC_MASK) >= METRIC_HALF
 
 
-def slice_subset(mod, subset, w, G, wc):
+def slice_subset(mod, subset, w, G, x):
     """Nearest point of a subset: returns (pt, A, Re(conj(A) w), mg)."""
     if mod == PSK8:
         A = PSK8_POINTS[subset]
         if A[0]:
-            R = wc[0] * A[1] + wc[1] * A[2]
+            R = ((x[0] * A[1] + x[1] * A[2]) * K_8PSK + 128) >> 8
         else:
             R = w[0] * A[1] + w[1] * A[2]
         if R >= 0:
@@ -303,8 +304,8 @@ def slice_subset(mod, subset, w, G, wc):
             low = 2 * parity - 3
             middle = low + 2
             threshold = G * middle
-            chosen.append(1 if w[axis] >= threshold else 0)
-            margins.append(abs(w[axis] - threshold))
+            chosen.append(1 if x[axis] >= threshold else 0)
+            margins.append(abs(x[axis] - threshold))
         index = chosen[0] + 2 * chosen[1]
         A = point(QAM16, subset + 4 * index)
         return index, A, A[1] * w[0] + A[2] * w[1], min(margins)
@@ -315,13 +316,13 @@ def slice_subset(mod, subset, w, G, wc):
         v0 = 2 * parity - 5
         threshold01 = G * (v0 + 2)
         threshold12 = G * (v0 + 6)
-        if w[axis] >= threshold12:
+        if x[axis] >= threshold12:
             chosen.append(2)
-        elif w[axis] >= threshold01:
+        elif x[axis] >= threshold01:
             chosen.append(1)
         else:
             chosen.append(0)
-        margins.append(min(abs(w[axis] - threshold01), abs(w[axis] - threshold12)))
+        margins.append(min(abs(x[axis] - threshold01), abs(x[axis] - threshold12)))
     q = chosen[0] + 3 * chosen[1]
     if q == CORNER_INDEX[subset]:
         if margins[0] <= margins[1]:
@@ -371,6 +372,25 @@ def trellis_setup(y, detection, stats=None):
     v = [[None] + [mulc(u[a][j], K_8PSK) for j in range(1, 5)] for a in range(2)]
     Qv = [None] + [mulc(Q[j], K_8PSK) for j in range(1, 5)]
 
+    # Terms of the residual expansion about the predecessor (section 6.5)
+    first_gain = 0
+    for a in range(2):
+        first_gain += u[a][1][0] * u[a][1][0] + u[a][1][1] * u[a][1][1]
+    H = min(first_gain >> shift, FIRST_GAIN_MAX)
+    if stats is not None and H != first_gain >> shift:
+        stats["cross_saturated"] += 1
+
+    R = [None, None]
+    for j in range(2, 5):
+        total = (0, 0)
+        for a in range(2):
+            total = cadd(total, cmul(conj(u[a][1]), u[a][j]))
+        shifted = cshift(total, shift)
+        R.append(csat(shifted, CROSS_BITS))
+        if stats is not None and R[-1] != shifted:
+            stats["cross_saturated"] += 1
+    Rv = [None, None] + [mulc(R[j], K_8PSK) for j in range(2, 5)]
+
     derotated = [[rot(y[a][k], -P * (k - 61)) for k in range(BURST_LENGTH)] for a in range(2)]
     W = []
     for k in range(BURST_LENGTH):
@@ -382,9 +402,20 @@ def trellis_setup(y, detection, stats=None):
         if stats is not None and W[-1] != shifted and (k in LEFT_SYMBOLS or k in RIGHT_SYMBOLS):
             stats["combined_saturated"] += 1
 
+    V = []
+    for k in range(BURST_LENGTH):
+        total = (0, 0)
+        for a in range(2):
+            total = cadd(total, cmul(conj(u[a][1]), derotated[a][k]))
+        shifted = cshift(total, shift)
+        V.append(csat(shifted, COMBINED_BITS))
+        if stats is not None and V[-1] != shifted and (k in LEFT_SYMBOLS or k in RIGHT_SYMBOLS):
+            stats["combined_saturated"] += 1
+
     return {"mod": mod, "g": g, "u": u, "G": G, "Q": Q, "v": v, "Qv": Qv,
+            "H": H, "R": R, "Rv": Rv,
             "NS": shift, "ZS": residual_shift, "ZN": energy_shift,
-            "derotated": derotated, "W": W}
+            "derotated": derotated, "W": W, "V": V}
 
 
 def right_half_feedback(setup, tables, tsc):
@@ -404,53 +435,103 @@ def right_half_feedback(setup, tables, tsc):
             F[a][j - 1] = csat(cshift(total, 6), FEEDBACK_BITS)
 
     Fw = [None] * 4
+    Fc = [None] * 4
     for j in range(1, 5):
         total = (0, 0)
+        cross = (0, 0)
         for a in range(2):
             total = cadd(total, cmul(conj(u[a][0]), F[a][j - 1]))
+            cross = cadd(cross, cmul(conj(u[a][1]), F[a][j - 1]))
         Fw[j - 1] = csat(cshift(total, setup["NS"]), FEEDBACK_BITS)
-    return F, Fw
+        Fc[j - 1] = csat(cshift(cross, setup["NS"]), FEEDBACK_BITS)
+    return F, Fw, Fc
 
 
-def run_half(setup, symbols, F0, Fw0, stats):
+def predecessor_terms(setup, k, F2, Fc2, Fw2, stats):
+    """Residual energy, cross term and combined residual of one state against
+    symbol k, formed from the state's own second feedback terms."""
+    energy = 0
+    for a in range(2):
+        difference = csub(setup["derotated"][a][k], F2[a])
+        r = cshift(csat(difference, 14), setup["ZS"])
+        if csat(difference, 14) != difference:
+            stats["z_saturated"] += 1
+        energy += r[0] * r[0] + r[1] * r[1]
+    E = min(energy >> setup["ZN"], PREDECESSOR_ENERGY_MAX)
+    cross = csub(setup["V"][k], Fc2)
+    c = csat(cross, COMBINED_BITS)
+    if c != cross:
+        stats["combined_saturated"] += 1
+    omega = csub(setup["W"][k], Fw2)
+    return E, c, omega
+
+
+def expanded_energy(setup, E, c, A):
+    """Z of a new state from its predecessor's E and c and the point A between them."""
+    if A is None:
+        return min(E, ENERGY_MAX)
+    diagonal, a_i, a_q = A
+    if diagonal:
+        cc = mulc(c, K_8PSK)
+        correlation = cc[0] * a_i + cc[1] * a_q
+    else:
+        correlation = c[0] * a_i + c[1] * a_q
+    raw = E + point_energy(setup["mod"], A) * setup["H"] - 2 * correlation
+    return min(max(raw, 0), ENERGY_MAX)
+
+
+def combined_difference(setup, omega, A):
+    """x = W[k] - Fw_s[1] of a new state, unsaturated."""
+    if A is None:
+        return omega
+    return csub(omega, times_point(setup["Q"][1], setup["Qv"][1], A))
+
+
+def run_half(setup, symbols, F0, Fw0, Fc0, stats):
     """Run one half forward; returns per step the four records and the best state."""
     mod = setup["mod"]
     u = setup["u"]
     v = setup["v"]
     Q = setup["Q"]
     Qv = setup["Qv"]
+    R = setup["R"]
+    Rv = setup["Rv"]
     G = setup["G"]
-    derotated = setup["derotated"]
-    W = setup["W"]
-    residual_shift = setup["ZS"]
-    energy_shift = setup["ZN"]
 
     metric = [0, 0, 0, 0]
     F = [[list(F0[a]) for a in range(2)] for s in range(4)]
     Fw = [list(Fw0) for s in range(4)]
+    Fc = [list(Fc0) for s in range(4)]
+    # The first step expands about each state itself with no point, using F[1]
+    predecessor = [None] * 4
+    into = [None] * 4
     steps = []
 
     for k in symbols:
         Z = []
+        x = []
         w = []
         for s in range(4):
-            energy = 0
-            for a in range(2):
-                difference = csub(derotated[a][k], F[s][a][0])
-                shifted = cshift(csat(difference, 14), residual_shift)
-                z = csat(shifted, RESIDUAL_BITS)
-                if z != shifted or csat(difference, 14) != difference:
-                    stats["z_saturated"] += 1
-                energy += z[0] * z[0] + z[1] * z[1]
-            Z.append(min(energy >> energy_shift, ENERGY_MAX))
-            combined = csub(W[k], Fw[s][0])
-            w.append(csat(combined, COMBINED_BITS))
-            if w[-1] != combined:
+            if predecessor[s] is None:
+                terms = predecessor_terms(setup, k, [F[s][a][0] for a in range(2)], Fc[s][0], Fw[s][0], stats)
+            else:
+                terms = previous_terms[predecessor[s]]
+            E, c, omega = terms
+            Z.append(expanded_energy(setup, E, c, into[s]))
+            x.append(combined_difference(setup, omega, into[s]))
+            w.append(csat(x[-1], COMBINED_BITS))
+            if w[-1] != x[-1]:
                 stats["combined_saturated"] += 1
+
+        # Terms against the next symbol, from each state's own F[2]
+        position = list(symbols).index(k)
+        if position + 1 < len(symbols):
+            following = list(symbols)[position + 1]
+            previous_terms = [predecessor_terms(setup, following, [F[s][a][1] for a in range(2)], Fc[s][1],
+                                                Fw[s][1], stats) for s in range(4)]
 
         branch = [[None] * 4 for s in range(4)]
         for s in range(4):
-            wc = mulc(w[s], K_8PSK)
             for t in range(4):
                 if mod == GMSK:
                     if (t >> 1) != (s & 1):
@@ -460,25 +541,26 @@ def run_half(setup, symbols, F0, Fw0, stats):
                     correlation = A[1] * w[s][0]
                     mg = 0
                 else:
-                    index, A, correlation, mg = slice_subset(mod, t, w[s], G, wc)
-                raw = Z[s] + G * point_energy(mod, A) - 2 * correlation
-                if raw < 0:
-                    stats["branch_clamped_low"] += 1
-                if raw > BRANCH_MAX:
-                    stats["branch_clamped_high"] += 1
-                metric_branch = min(max(raw, 0), BRANCH_MAX)
+                    index, A, correlation, mg = slice_subset(mod, t, w[s], G, x[s])
+                metric_branch = Z[s] + G * point_energy(mod, A) - 2 * correlation
+                if metric_branch < 0:
+                    stats["branch_negative"] += 1
+                stats["branch_peak"] = max(stats["branch_peak"], abs(metric_branch))
                 branch[s][t] = (metric_branch, index, A, mg)
 
         new_metric = [0] * 4
         new_F = [None] * 4
         new_Fw = [None] * 4
+        new_Fc = [None] * 4
+        new_predecessor = [None] * 4
+        new_into = [None] * 4
         fields = [None] * 4
         for t in range(4):
             predecessors = [s for s in range(4) if branch[s][t] is not None]
             candidates = {}
             for s in predecessors:
                 total = metric[s] + branch[s][t][0]
-                if total > METRIC_MASK:
+                if total > METRIC_MASK or total < 0:
                     stats["metric_wrapped"] += 1
                 candidates[s] = total & METRIC_MASK
             winner = predecessors[0]
@@ -494,25 +576,33 @@ def run_half(setup, symbols, F0, Fw0, stats):
             new_metric[t] = candidates[winner]
 
             _, index, A, mg = branch[winner][t]
+            new_predecessor[t] = winner
+            new_into[t] = A
             sums = []
             for a in range(2):
-                row = []
-                for j in range(1, 4):
+                row = [None]
+                for j in range(2, 4):
                     row.append(cadd(F[winner][a][j], times_point(u[a][j], v[a][j], A)))
                 row.append(times_point(u[a][4], v[a][4], A))
                 sums.append(row)
-            combined_sums = []
-            for j in range(1, 4):
+            combined_sums = [None]
+            cross_sums = [None]
+            for j in range(2, 4):
                 combined_sums.append(cadd(Fw[winner][j], times_point(Q[j], Qv[j], A)))
+                cross_sums.append(cadd(Fc[winner][j], times_point(R[j], Rv[j], A)))
             combined_sums.append(times_point(Q[4], Qv[4], A))
-            for value in [x for row in sums for x in row] + combined_sums:
+            cross_sums.append(times_point(R[4], Rv[4], A))
+            values = [x for row in sums for x in row[1:]] + combined_sums[1:] + cross_sums[1:]
+            for value in values:
                 stats["feedback_peak"] = max(stats["feedback_peak"], abs(value[0]), abs(value[1]))
-            terms = [[csat(x, FEEDBACK_BITS) for x in row] for row in sums]
-            combined = [csat(x, FEEDBACK_BITS) for x in combined_sums]
-            if terms != sums or combined != combined_sums:
+            terms = [[None] + [csat(x, FEEDBACK_BITS) for x in row[1:]] for row in sums]
+            combined = [None] + [csat(x, FEEDBACK_BITS) for x in combined_sums[1:]]
+            cross = [None] + [csat(x, FEEDBACK_BITS) for x in cross_sums[1:]]
+            if terms != sums or combined != combined_sums or cross != cross_sums:
                 stats["feedback_saturated"] += 1
             new_F[t] = terms
             new_Fw[t] = combined
+            new_Fc[t] = cross
 
             pt = index if mod != GMSK else 0
             fields[t] = (winner, runner, pt, min(compare_margin >> 5, 15), min(mg >> 4, 15))
@@ -532,6 +622,9 @@ def run_half(setup, symbols, F0, Fw0, stats):
         metric = new_metric
         F = new_F
         Fw = new_Fw
+        Fc = new_Fc
+        predecessor = new_predecessor
+        into = new_into
 
     return steps
 
@@ -544,8 +637,8 @@ def new_stats():
         "cross_saturated": 0,
         "feedback_saturated": 0,
         "combined_saturated": 0,
-        "branch_clamped_low": 0,
-        "branch_clamped_high": 0,
+        "branch_negative": 0,
+        "branch_peak": 0,
         "metric_wrapped": 0,
         "feedback_peak": 0,
     }
@@ -555,9 +648,9 @@ def trellis(y, detection, tables, tsc, stats):
     setup = trellis_setup(y, detection, stats)
     zero_F = [[(0, 0)] * 4 for a in range(2)]
     zero_Fw = [(0, 0)] * 4
-    left = run_half(setup, LEFT_SYMBOLS, zero_F, zero_Fw, stats)
-    F, Fw = right_half_feedback(setup, tables, tsc)
-    right = run_half(setup, RIGHT_SYMBOLS, F, Fw, stats)
+    left = run_half(setup, LEFT_SYMBOLS, zero_F, zero_Fw, zero_Fw, stats)
+    F, Fw, Fc = right_half_feedback(setup, tables, tsc)
+    right = run_half(setup, RIGHT_SYMBOLS, F, Fw, Fc, stats)
     return setup, left + right
 
 

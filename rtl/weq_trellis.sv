@@ -230,8 +230,11 @@ module weq_trellis (
 
   logic signed [12:0] tap0_i [2];
   logic signed [12:0] tap0_q [2];
-  logic signed [16:0] multiple [4][3][2][3];
-  logic signed [14:0] right_start [4][6];
+  logic signed [12:0] tap1_i [2];
+  logic signed [12:0] tap1_q [2];
+  logic signed [16:0] multiple [4][4][2][3];
+  logic signed [14:0] right_start [4][8];
+  logic [18:0]        first_gain [6];
   logic [7:0]         gain;
   logic [9:0]         gain_3;
   logic [13:0]        energy_gain [5];
@@ -265,8 +268,11 @@ module weq_trellis (
     .rotated_q      (rotated_q),
     .tap0_i         (tap0_i),
     .tap0_q         (tap0_q),
+    .tap1_i         (tap1_i),
+    .tap1_q         (tap1_q),
     .multiple       (multiple),
     .right_start    (right_start),
+    .first_gain     (first_gain),
     .gain           (gain),
     .gain_3         (gain_3),
     .energy_gain    (energy_gain),
@@ -284,6 +290,8 @@ module weq_trellis (
   logic signed [12:0] derotated_q [2];
   logic signed [15:0] combined_i;
   logic signed [15:0] combined_q;
+  logic signed [15:0] cross_i;
+  logic signed [15:0] cross_q;
 
   weq_trellis_front u_front (
     .clk                 (gclk),
@@ -308,20 +316,28 @@ module weq_trellis (
     .angle               (angle_pipe[3]),
     .tap0_i              (tap0_i),
     .tap0_q              (tap0_q),
+    .tap1_i              (tap1_i),
+    .tap1_q              (tap1_q),
     .gain_shift          (gain_shift),
     .symbol_next         (symbol_next),
     .derotated_i         (derotated_i),
     .derotated_q         (derotated_q),
     .combined_i          (combined_i),
-    .combined_q          (combined_q)
+    .combined_q          (combined_q),
+    .cross_i             (cross_i),
+    .cross_q             (cross_q)
   );
 
   // --------------------------------------------------------------------------
-  // Steps
+  // Rounds
   // --------------------------------------------------------------------------
 
-  // Step i runs in round i, from the cycle after its symbol is handed on.
-  // Round STEPS has no symbol and only finishes the records of the last step.
+  // Round r runs from the cycle after symbol r is handed on. Round 0 forms
+  // the first step's terms against symbol 0, and round i + 1 runs step i
+  // and forms the terms of step i + 1 against its symbol. Round 61, the last
+  // step of the left half, forms the right half's first terms against
+  // symbol 87. Rounds 122 and 123 have no symbol: the first runs the last
+  // step, the second finishes its records.
 
   logic       cycle_next;
   logic       cycle_1;
@@ -332,8 +348,10 @@ module weq_trellis (
   logic       right_first;
   logic       right_second;
   logic       last_left;
+  logic       half_end;
+  logic       restart;
 
-  assign cycle_next = symbol_next || (cycle_3 && (round == 7'(STEPS - 1)));
+  assign cycle_next = symbol_next || (cycle_3 && (round == 7'(STEPS - 1) || round == 7'(STEPS)));
 
   // the round flags are registered with the round, because they steer every state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -346,22 +364,54 @@ module weq_trellis (
       right_first  <= 1'b0;
       right_second <= 1'b0;
       last_left    <= 1'b0;
+      half_end     <= 1'b0;
+      restart      <= 1'b0;
     end else begin
       cycle_1 <= cycle_next;
       cycle_2 <= cycle_1;
       cycle_3 <= cycle_2;
       if (state == SETUP) begin
         round        <= '0;
-        first_round  <= 1'b1;
+        first_round  <= 1'b0;
         right_first  <= 1'b0;
         right_second <= 1'b0;
         last_left    <= 1'b0;
+        half_end     <= 1'b1;
+        restart      <= 1'b1;
       end else if (cycle_3) begin
         round        <= round + 7'd1;
-        first_round  <= (round == 7'(LEFT_STEPS - 1));
-        right_first  <= (round == 7'(LEFT_STEPS - 1));
-        right_second <= (round == 7'(LEFT_STEPS));
-        last_left    <= (round == 7'(LEFT_STEPS - 2));
+        first_round  <= (round == 7'd0) || (round == 7'(LEFT_STEPS));
+        right_first  <= (round == 7'(LEFT_STEPS));
+        right_second <= (round == 7'(LEFT_STEPS + 1));
+        last_left    <= (round == 7'(LEFT_STEPS - 1));
+        half_end     <= (round == 7'(LEFT_STEPS - 1));
+        restart      <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Burst constants of the loop
+  // --------------------------------------------------------------------------
+
+  // S = Q1I + Q1Q and D = Q1I - Q1Q times 1, 3 and 5 (v for 8PSK), for the
+  // sums of the parts of x; scaled by 181 for 8PSK, whose diagonals take
+  // mulc of those sums. They settle during setup.
+  logic signed [24:0] sum_table [2][3];
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < 3; k++) begin
+      logic signed [24:0] sum;
+      logic signed [24:0] difference;
+      sum        = 25'(multiple[0][2][0][k]) + 25'(multiple[0][2][1][k]);
+      difference = 25'(multiple[0][2][0][k]) - 25'(multiple[0][2][1][k]);
+      if (modulation == 2'd1) begin
+        sum_table[0][k] <= (sum <<< 7) + (sum <<< 5) + (sum <<< 4) + (sum <<< 2) + sum;
+        sum_table[1][k] <= (difference <<< 7) + (difference <<< 5) + (difference <<< 4) + (difference <<< 2)
+                         + difference;
+      end else begin
+        sum_table[0][k] <= sum;
+        sum_table[1][k] <= difference;
       end
     end
   end
@@ -372,12 +422,13 @@ module weq_trellis (
 
   logic [3:0]         winner [4];
   logic [5:0]         point [4][4];
-  logic signed [11:0] residual [4][4];
-  logic signed [15:0] combined [4][2];
-  logic [17:0]        energy [4];
-  logic [15:0]        energy_offset;
-  logic signed [20:0] term [4][4];
-  logic               term_carry [4][4];
+  logic signed [13:0] residual [4][4];
+  logic signed [18:0] cross_multiple [4][2][3];
+  logic signed [16:0] difference [4][2];
+  logic signed [26:0] difference_sum [4][2];
+  logic [20:0]        energy [4];
+  logic [17:0]        residual_energy [4];
+  logic signed [21:0] term [4][4];
   logic [2:0]         index [4][4];
   logic [3:0]         margin [4][4];
   logic [15:0]        record [4];
@@ -388,9 +439,11 @@ module weq_trellis (
     .cycle_1        (cycle_1),
     .cycle_2        (cycle_2),
     .clear          (setup_start),
+    .restart        (restart),
     .right_first    (right_first),
     .right_second   (right_second),
     .last_left      (last_left),
+    .modulation     (modulation),
     .winner         (winner),
     .point          (point),
     .multiple       (multiple),
@@ -399,54 +452,92 @@ module weq_trellis (
     .derotated_q    (derotated_q),
     .combined_i     (combined_i),
     .combined_q     (combined_q),
+    .cross_i        (cross_i),
+    .cross_q        (cross_q),
     .residual_shift (residual_shift),
     .residual       (residual),
-    .combined       (combined)
+    .cross_multiple (cross_multiple),
+    .difference     (difference),
+    .difference_sum (difference_sum)
   );
 
-  // GMSK and 8PSK take G into the energy, before its shift
-  always_ff @(posedge gclk) begin
-    energy_offset <= (modulation[1] == 1'b0) ? (16'(gain) << energy_shift) : 16'd0;
+  logic signed [16:0] combined_multiple [2][3];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        combined_multiple[p][k] = multiple[0][2][p][k];
+      end
+    end
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_state
-    logic signed [11:0] state_residual [4];
-    logic signed [20:0] state_term [4];
-    logic               state_carry [4];
+    logic signed [13:0] state_residual [4];
+    logic [5:0]         state_into [4];
+    logic signed [15:0] state_combined [2];
+    logic signed [19:0] state_distance [2][4];
+    logic signed [19:0] state_part [2];
+    logic signed [21:0] state_term [4];
     logic [5:0]         state_point [4];
     logic [2:0]         state_index [4];
     logic [3:0]         state_margin [4];
 
     for (genvar k = 0; k < 4; k++) begin : g_element
       assign state_residual[k] = residual[s][k];
+      assign state_into[k]     = point[k][s];
       assign term[s][k]        = state_term[k];
-      assign term_carry[s][k]  = state_carry[k];
       assign point[s][k]       = state_point[k];
       assign index[s][k]       = state_index[k];
       assign margin[s][k]      = state_margin[k];
     end
 
     weq_trellis_energy u_energy (
-      .clk      (gclk),
-      .residual (state_residual),
-      .offset   (energy_offset),
-      .shift    (energy_shift),
-      .energy   (energy[s])
+      .clk        (gclk),
+      .cycle_next (cycle_next),
+      .residual   (state_residual),
+      .shift      (energy_shift),
+      .energy     (energy[s])
+    );
+
+    weq_trellis_residual #(
+      .STATE (s)
+    ) u_residual (
+      .clk               (gclk),
+      .cycle_next        (cycle_next),
+      .cycle_1           (cycle_1),
+      .cycle_2           (cycle_2),
+      .clear             (setup_start),
+      .restart           (restart),
+      .burst_modulation  (modulation),
+      .winner            (winner[s]),
+      .point             (state_into),
+      .difference        (difference),
+      .difference_sum    (difference_sum),
+      .energy            (energy),
+      .cross_multiple    (cross_multiple),
+      .combined_multiple (combined_multiple),
+      .sum_table         (sum_table),
+      .burst_gain        (gain),
+      .burst_gain_3      (gain_3),
+      .first_gain        (first_gain),
+      .combined          (state_combined),
+      .distance          (state_distance),
+      .part              (state_part),
+      .residual_energy   (residual_energy[s])
     );
 
     weq_trellis_slice u_slice (
       .clk              (gclk),
       .enable           (cycle_2),
       .clear            (setup_start),
-      .last_left        (last_left),
+      .last_left        (half_end),
       .burst_modulation (modulation),
-      .combined_i       (combined[s][0]),
-      .combined_q       (combined[s][1]),
+      .combined         (state_combined),
+      .distance         (state_distance),
+      .part             (state_part),
       .burst_gain       (gain),
-      .burst_gain_3     (gain_3),
       .energy_gain      (energy_gain),
       .term             (state_term),
-      .term_carry       (state_carry),
       .point            (state_point),
       .index            (state_index),
       .margin           (state_margin)
@@ -458,12 +549,10 @@ module weq_trellis (
     .cycle_next   (cycle_next),
     .cycle_1      (cycle_1),
     .cycle_2      (cycle_2),
-    .cycle_3      (cycle_3),
     .first_round  (first_round),
     .modulation   (modulation),
-    .energy       (energy),
+    .energy       (residual_energy),
     .term         (term),
-    .term_carry   (term_carry),
     .index        (index),
     .margin       (margin),
     .winner       (winner),
@@ -489,7 +578,7 @@ module weq_trellis (
       tr_done        <= 1'b0;
       run_done       <= 1'b0;
     end else begin
-      record_ready <= cycle_2 && (round != 7'd0);
+      record_ready <= cycle_2 && (round > 7'd1);
       sv_we        <= 1'b0;
       second_word  <= 1'b0;
       tr_done      <= run_done;

@@ -1,5 +1,5 @@
 // ============================================================================
-// weq_trellis_acs.sv  Trellis branch metrics, compare and select, records
+// weq_trellis_acs.sv  Trellis compare and select, metrics and records
 // ============================================================================
 
 module weq_trellis_acs (
@@ -7,12 +7,10 @@ module weq_trellis_acs (
   input  logic               cycle_next,
   input  logic               cycle_1,
   input  logic               cycle_2,
-  input  logic               cycle_3,
   input  logic               first_round,
   input  logic [1:0]         modulation,
   input  logic [17:0]        energy [4],
-  input  logic signed [20:0] term [4][4],
-  input  logic               term_carry [4][4],
+  input  logic signed [21:0] term [4][4],
   input  logic [2:0]         index [4][4],
   input  logic [3:0]         margin [4][4],
   output logic [3:0]         winner [4],
@@ -44,42 +42,43 @@ module weq_trellis_acs (
   endfunction
 
   // --------------------------------------------------------------------------
-  // Cycle 3: branch metrics and pair compares
+  // Flags
   // --------------------------------------------------------------------------
 
+  logic phase_1;
+  logic phase_2;
+  logic phase_3;
+  logic first;
+
+  (* keep *) always_ff @(posedge clk) begin
+    phase_1 <= cycle_next;
+    phase_2 <= cycle_1;
+    phase_3 <= cycle_2;
+    first   <= first_round;
+  end
+
+  // --------------------------------------------------------------------------
+  // Cycle 3: pair compares
+  // --------------------------------------------------------------------------
+
+  // The candidate of state s for new state t is M_s + Z_s + term[s][t]
+  // modulo 2^23. Each compare adds the difference of the metrics, formed in
+  // cycle 2, to those of Z and of the terms, so that no branch metric is
+  // summed on its own. The metrics spread by less than 2^22, so each
+  // difference is exact as a 23-bit signed value and the compares are
+  // consistent: the winner below is the least candidate, the lowest s on a
+  // tie.
   logic [3:0]         predecessor [4];
-  logic [15:0]        next_branch [4][4];
-  logic [15:0]        branch [4][4];
-  logic signed [18:0] difference [6];
+  logic signed [22:0] difference [6];
+  logic signed [22:0] spread [4][6];
   logic               later_less [4][6];
 
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      for (int t = 0; t < 4; t++) begin
-        logic signed [21:0] sum;
-        sum = 22'(energy[s]) + 22'(term[s][t]) + 22'(term_carry[s][t]);
-        if (sum[21]) begin
-          next_branch[s][t] = 16'd0;
-        end else if (sum[20:16] != 5'd0) begin
-          next_branch[s][t] = 16'hFFFF;
-        end else begin
-          next_branch[s][t] = sum[15:0];
-        end
-      end
-    end
-  end
-
-  // later_less[t][p]: the candidate of pair_high(p) is less than that of
-  // pair_low(p). The metrics spread by less than 2^17, so each difference is
-  // exact as a 19-bit signed value and the compares are consistent: the
-  // winner below is the least candidate, the lowest s on a tie.
-  always_comb begin
     for (int t = 0; t < 4; t++) begin
       for (int p = 0; p < 6; p++) begin
-        logic signed [18:0] spread;
-        spread = difference[p] + 19'(next_branch[pair_high(p)][t])
-               - 19'(next_branch[pair_low(p)][t]);
-        later_less[t][p] = spread < 19'sd0;
+        spread[t][p] = difference[p] + 23'(energy[pair_high(p)]) - 23'(energy[pair_low(p)])
+                     + 23'(term[pair_high(p)][t]) - 23'(term[pair_low(p)][t]);
+        later_less[t][p] = spread[t][p][22];
       end
     end
   end
@@ -101,14 +100,32 @@ module weq_trellis_acs (
     end
   end
 
-  // datapath registers in this file are written before any reader uses them
+  // Loser spreads as min(|spread| >> 4, 31): the loser's candidate less the
+  // winner's is the magnitude of the pair's spread
+  logic [4:0] field [4][6];
+
   always_ff @(posedge clk) begin
-    if (cycle_3) begin
+    if (phase_3) begin
       for (int t = 0; t < 4; t++) begin
         predecessor[t] <= winner[t];
-        for (int s = 0; s < 4; s++) begin
-          branch[s][t] <= next_branch[s][t];
+        for (int p = 0; p < 6; p++) begin
+          logic [22:0] magnitude;
+          magnitude = spread[t][p][22] ? 23'(-spread[t][p]) : 23'(spread[t][p]);
+          field[t][p] <= (magnitude >= 23'd496) ? 5'd31 : magnitude[8:4];
         end
+      end
+    end
+  end
+
+  // M + Z of each state, for the metrics of the next cycle 1; a half's first
+  // step starts from equal metrics
+  logic [22:0] metric [4];
+  logic [22:0] base [4];
+
+  always_ff @(posedge clk) begin
+    if (phase_3) begin
+      for (int s = 0; s < 4; s++) begin
+        base[s] <= (first ? 23'd0 : metric[s]) + 23'(energy[s]);
       end
     end
   end
@@ -117,24 +134,20 @@ module weq_trellis_acs (
   // Cycle 1: metrics of the new states
   // --------------------------------------------------------------------------
 
-  logic [18:0] metric [4];
-
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) begin
-      if (cycle_1) begin
-        logic [18:0] base;
-        logic [15:0] added;
-        base  = '0;
-        added = '0;
+    if (phase_1) begin
+      for (int t = 0; t < 4; t++) begin
+        logic [22:0] steered;
+        logic [21:0] added;
+        steered = '0;
+        added   = '0;
         for (int s = 0; s < 4; s++) begin
           if (predecessor[t][s]) begin
-            base  = base | metric[s];
-            added = added | branch[s][t];
+            steered = steered | base[s];
+            added   = added | term[s][t];
           end
         end
-        metric[t] <= base + 19'(added);
-      end else if (cycle_3 && first_round) begin
-        metric[t] <= '0;
+        metric[t] <= steered + 23'($signed(added));
       end
     end
   end
@@ -143,7 +156,7 @@ module weq_trellis_acs (
   // Cycle 2: differences, best state and records
   // --------------------------------------------------------------------------
 
-  logic signed [18:0] next_difference [6];
+  logic signed [22:0] next_difference [6];
   logic [3:0]         best;
 
   always_comb begin
@@ -154,25 +167,25 @@ module weq_trellis_acs (
       best[t] = 1'b1;
       for (int j = 0; j < 4; j++) begin
         if (j < t) begin
-          best[t] = best[t] & next_difference[pair_of(j, t)][18];
+          best[t] = best[t] & next_difference[pair_of(j, t)][22];
         end else if (j > t) begin
-          best[t] = best[t] & !next_difference[pair_of(t, j)][18];
+          best[t] = best[t] & !next_difference[pair_of(t, j)][22];
         end
       end
     end
   end
 
-  // the first step of a half starts from equal metrics
   always_ff @(posedge clk) begin
-    if (cycle_2) begin
+    if (phase_2) begin
       for (int p = 0; p < 6; p++) begin
-        difference[p] <= first_round ? 19'sd0 : next_difference[p];
+        difference[p] <= first ? 23'sd0 : next_difference[p];
       end
     end
   end
 
-  // Loser spreads, cand_l - cand_w, as min(spread >> 4, 31): new states 0
-  // and 1 in cycle 1, 2 and 3 in cycle 2, on the same six adders
+  // Records of the step whose compare ended the round before: predecessor,
+  // runner-up by the least loser field (lowest s on a tie), compare code,
+  // point index, slicer code and the best state of the new metrics
   logic [1:0] won [4];
 
   always_comb begin
@@ -181,50 +194,8 @@ module weq_trellis_acs (
     end
   end
 
-  logic [4:0] field [2][3];
-  logic [4:0] early_field [2][3];
-  logic       early;
-
-  // a cycle 1 flag of its own, because it selects wide operands
   always_ff @(posedge clk) begin
-    early <= cycle_next;
-  end
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      for (int j = 0; j < 3; j++) begin
-        logic [1:0]         t;
-        int                 w;
-        int                 l;
-        logic signed [18:0] base;
-        logic [18:0]        spread;
-        logic               below;
-        t     = early ? 2'(k) : 2'(k + 2);
-        w     = int'(won[t]);
-        l     = (j < w) ? j : j + 1;
-        below = (l < w);
-        base  = difference[pair_of(l, w)];
-        if (below) begin
-          base = ~base;
-        end
-        spread = base + 19'(branch[l][t]) + ~19'(branch[w][t]) + 19'(below) + 19'd1;
-        field[k][j] = (spread >= 19'd512) ? 5'd31 : 5'(spread >> 4);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cycle_1) begin
-      for (int k = 0; k < 2; k++) begin
-        for (int j = 0; j < 3; j++) begin
-          early_field[k][j] <= field[k][j];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cycle_2) begin
+    if (phase_2) begin
       for (int t = 0; t < 4; t++) begin
         logic [1:0] runner;
         logic [4:0] least;
@@ -236,7 +207,7 @@ module weq_trellis_acs (
         found  = 1'b0;
         for (int j = 0; j < 3; j++) begin
           l           = (j < int'(won[t])) ? j : j + 1;
-          loser_field = (t < 2) ? early_field[t][j] : field[t - 2][j];
+          loser_field = field[t][pair_of(l, int'(won[t]))];
           if (branch_exists(modulation, l, t) && (!found || loser_field < least)) begin
             least  = loser_field;
             runner = 2'(l);

@@ -4,57 +4,71 @@
 
 module weq_trellis_energy (
   input  logic               clk,
-  input  logic signed [11:0] residual [4],
-  input  logic [15:0]        offset,
+  input  logic               cycle_next,
+  input  logic signed [13:0] residual [4],
   input  logic [3:0]         shift,
-  output logic [17:0]        energy
+  output logic [20:0]        energy
 );
 
-  // Each square is formed from the magnitude bits m of z, with m = ~z for a
-  // negative z and z^2 = m^2 + 2m + 1, and each cross product of m is taken
-  // once at double weight. The offset is G << ZN for GMSK and 8PSK, which
-  // adds G to the energy after its shift.
+  // Each square is formed from the magnitude bits m of r, with m = ~r for a
+  // negative r and r^2 = m^2 + 2m + 1, and each cross product of m is taken
+  // once at double weight. The squares of each antenna are summed in cycle
+  // 3 and the two antennas' sums in cycle 1, with the shift and clamp.
 
-  logic [24:0] sum;
+  logic [27:0] antenna_sum [2];
 
   always_comb begin
-    sum = 25'(offset);
-    for (int r = 0; r < 4; r++) begin
-      logic [10:0] magnitude;
-      logic        negative;
-      negative  = residual[r][11];
-      magnitude = negative ? ~residual[r][10:0] : residual[r][10:0];
-      for (int i = 0; i < 11; i++) begin
-        sum = sum + (25'(magnitude[i]) << (2 * i));
-        for (int j = 0; j < 11; j++) begin
-          if (j > i) begin
-            sum = sum + (25'(magnitude[i] & magnitude[j]) << (i + j + 1));
+    for (int a = 0; a < 2; a++) begin
+      antenna_sum[a] = '0;
+      for (int r = 2 * a; r < 2 * a + 2; r++) begin
+        logic [12:0] magnitude;
+        logic        negative;
+        negative  = residual[r][13];
+        magnitude = negative ? ~residual[r][12:0] : residual[r][12:0];
+        for (int i = 0; i < 13; i++) begin
+          antenna_sum[a] = antenna_sum[a] + (28'(magnitude[i]) << (2 * i));
+          for (int j = 0; j < 13; j++) begin
+            if (j > i) begin
+              antenna_sum[a] = antenna_sum[a] + (28'(magnitude[i] & magnitude[j]) << (i + j + 1));
+            end
           end
+          antenna_sum[a] = antenna_sum[a] + (28'(magnitude[i] & negative) << (i + 1));
         end
-        sum = sum + (25'(magnitude[i] & negative) << (i + 1));
+        antenna_sum[a] = antenna_sum[a] + 28'(negative);
       end
-      sum = sum + 25'(negative);
     end
   end
 
-  // Each state keeps its own copy of ZN, so that the shift's fanout stays
-  // inside the state. The keep attribute stops synthesis from merging the
-  // four copies. ZN is constant for a burst and settles during setup, as the
-  // offset does one register after it.
+  // square sums of cycle 3, read in cycle 1
+  logic [27:0] square_sum [2];
+
+  always_ff @(posedge clk) begin
+    square_sum[0] <= antenna_sum[0];
+    square_sum[1] <= antenna_sum[1];
+  end
+
+  // Each state keeps its own copy of ZN and of the cycle flag, so that their
+  // fanout stays inside the state. The keep attribute stops synthesis from
+  // merging the four copies. ZN is constant for a burst.
   logic [3:0] state_shift;
+  logic       state_1;
 
   (* keep *) always_ff @(posedge clk) begin
     state_shift <= shift;
+    state_1     <= cycle_next;
   end
 
-  // Z, shifted and clamped
-  logic [24:0] shifted;
+  // E, summed, shifted and clamped in cycle 1 and read in cycle 2
+  logic [28:0] total;
+  logic [28:0] shifted;
 
-  assign shifted = sum >> state_shift;
+  assign total   = 29'(square_sum[0]) + 29'(square_sum[1]);
+  assign shifted = total >> state_shift;
 
-  // loaded every cycle and read only in cycle 3, after the residuals of cycle 2
   always_ff @(posedge clk) begin
-    energy <= (shifted[24:18] != 7'd0) ? 18'h3FFFF : shifted[17:0];
+    if (state_1) begin
+      energy <= (shifted[28:21] != 8'd0) ? 21'h1FFFFF : shifted[20:0];
+    end
   end
 
 endmodule

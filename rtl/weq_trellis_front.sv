@@ -27,23 +27,28 @@ module weq_trellis_front (
   input  logic [3:0]         angle,
   input  logic signed [12:0] tap0_i [2],
   input  logic signed [12:0] tap0_q [2],
+  input  logic signed [12:0] tap1_i [2],
+  input  logic signed [12:0] tap1_q [2],
   input  logic [4:0]         gain_shift,
   output logic               symbol_next,
   output logic signed [12:0] derotated_i [2],
   output logic signed [12:0] derotated_q [2],
   output logic signed [15:0] combined_i,
-  output logic signed [15:0] combined_q
+  output logic signed [15:0] combined_q,
+  output logic signed [15:0] cross_i,
+  output logic signed [15:0] cross_q
 );
 
-  // Samples come at most once every three cycles, and each uses the
-  // rotation in its first two cycles and the multiplier in its second and
-  // third, so the fourth cycle, which hands W on, overlaps the next sample.
+  // Samples come at most once every three cycles. Each uses the rotation in
+  // its first two cycles, the first multiply stage in its second and third
+  // and the second stage in its third and fourth, so the fifth cycle, which
+  // hands W and V on, overlaps the next sample.
 
   // --------------------------------------------------------------------------
   // Valid pipeline
   // --------------------------------------------------------------------------
 
-  logic [2:0]  stage;
+  logic [3:0]  stage;
   logic [11:0] held_i;
   logic [11:0] held_q;
   logic [3:0]  held_angle;
@@ -52,12 +57,12 @@ module weq_trellis_front (
     if (!rst_n) begin
       stage <= '0;
     end else begin
-      stage <= {stage[1:0], sample_valid};
+      stage <= {stage[2:0], sample_valid};
     end
   end
 
   // the symbol is handed on at the end of this cycle
-  assign symbol_next = stage[2];
+  assign symbol_next = stage[3];
 
   // datapath registers below follow the valid pipeline and take no reset
   always_ff @(posedge clk) begin
@@ -102,20 +107,26 @@ module weq_trellis_front (
     .result_q  (rotate_result_q)
   );
 
-  logic signed [12:0] first_i;
-  logic signed [12:0] first_q;
+  logic signed [12:0] rotated_0_i;
+  logic signed [12:0] rotated_0_q;
+  logic signed [12:0] rotated_1_i;
+  logic signed [12:0] rotated_1_q;
 
   always_ff @(posedge clk) begin
     rotated_i <= rotate_result_i;
     rotated_q <= rotate_result_q;
     if (stage[0]) begin
-      first_i <= rotated_i[12:0];
-      first_q <= rotated_q[12:0];
+      rotated_0_i <= rotated_i[12:0];
+      rotated_0_q <= rotated_q[12:0];
+    end
+    if (stage[1]) begin
+      rotated_1_i <= rotated_i[12:0];
+      rotated_1_q <= rotated_q[12:0];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Combining
+  // Combining with the first tap, shared with the setup
   // --------------------------------------------------------------------------
 
   logic               multiply_conjugate;
@@ -125,10 +136,8 @@ module weq_trellis_front (
   logic signed [14:0] multiply_operand_q;
   logic signed [30:0] multiply_addend_i;
   logic signed [30:0] multiply_addend_q;
-  logic signed [30:0] multiply_result_i;
-  logic signed [30:0] multiply_result_q;
 
-  // antenna 0 in stage 0, antenna 1 with the sum in stage 1
+  // antenna 0 enters in stage 0, antenna 1 in stage 1 and takes the sum in stage 2
   always_comb begin
     if (setup_active) begin
       multiply_conjugate     = setup_conjugate;
@@ -144,12 +153,13 @@ module weq_trellis_front (
       multiply_coefficient_q = stage[0] ? tap0_q[0] : tap0_q[1];
       multiply_operand_i     = 15'(rotated_i);
       multiply_operand_q     = 15'(rotated_q);
-      multiply_addend_i      = stage[0] ? 31'sd0 : product_i;
-      multiply_addend_q      = stage[0] ? 31'sd0 : product_q;
+      multiply_addend_i      = stage[2] ? product_i : 31'sd0;
+      multiply_addend_q      = stage[2] ? product_q : 31'sd0;
     end
   end
 
   weq_trellis_multiply u_multiply (
+    .clk           (clk),
     .conjugate     (multiply_conjugate),
     .coefficient_i (multiply_coefficient_i),
     .coefficient_q (multiply_coefficient_q),
@@ -157,14 +167,38 @@ module weq_trellis_front (
     .operand_q     (multiply_operand_q),
     .addend_i      (multiply_addend_i),
     .addend_q      (multiply_addend_q),
-    .result_i      (multiply_result_i),
-    .result_q      (multiply_result_q)
+    .result_i      (product_i),
+    .result_q      (product_q)
   );
 
-  always_ff @(posedge clk) begin
-    product_i <= multiply_result_i;
-    product_q <= multiply_result_q;
-  end
+  // --------------------------------------------------------------------------
+  // Combining with the second tap
+  // --------------------------------------------------------------------------
+
+  logic signed [12:0] cross_coefficient_i;
+  logic signed [12:0] cross_coefficient_q;
+  logic signed [30:0] cross_addend_i;
+  logic signed [30:0] cross_addend_q;
+  logic signed [30:0] cross_product_i;
+  logic signed [30:0] cross_product_q;
+
+  assign cross_coefficient_i = stage[0] ? tap1_i[0] : tap1_i[1];
+  assign cross_coefficient_q = stage[0] ? tap1_q[0] : tap1_q[1];
+  assign cross_addend_i      = stage[2] ? cross_product_i : 31'sd0;
+  assign cross_addend_q      = stage[2] ? cross_product_q : 31'sd0;
+
+  weq_trellis_multiply u_cross_multiply (
+    .clk           (clk),
+    .conjugate     (1'b1),
+    .coefficient_i (cross_coefficient_i),
+    .coefficient_q (cross_coefficient_q),
+    .operand_i     (15'(rotated_i)),
+    .operand_q     (15'(rotated_q)),
+    .addend_i      (cross_addend_i),
+    .addend_q      (cross_addend_q),
+    .result_i      (cross_product_i),
+    .result_q      (cross_product_q)
+  );
 
   // --------------------------------------------------------------------------
   // Symbol hand-off
@@ -179,13 +213,15 @@ module weq_trellis_front (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (stage[2]) begin
-      derotated_i[0] <= first_i;
-      derotated_q[0] <= first_q;
-      derotated_i[1] <= rotated_i[12:0];
-      derotated_q[1] <= rotated_q[12:0];
+    if (stage[3]) begin
+      derotated_i[0] <= rotated_0_i;
+      derotated_q[0] <= rotated_0_q;
+      derotated_i[1] <= rotated_1_i;
+      derotated_q[1] <= rotated_1_q;
       combined_i     <= saturate_16(product_i >>> gain_shift);
       combined_q     <= saturate_16(product_q >>> gain_shift);
+      cross_i        <= saturate_16(cross_product_i >>> gain_shift);
+      cross_q        <= saturate_16(cross_product_q >>> gain_shift);
     end
   end
 

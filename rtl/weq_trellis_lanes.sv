@@ -8,21 +8,29 @@ module weq_trellis_lanes (
   input  logic               cycle_1,
   input  logic               cycle_2,
   input  logic               clear,
+  input  logic               restart,
   input  logic               right_first,
   input  logic               right_second,
   input  logic               last_left,
+  input  logic [1:0]         modulation,
   input  logic [3:0]         winner [4],
   input  logic [5:0]         point [4][4],
-  input  logic signed [16:0] multiple [4][3][2][3],
-  input  logic signed [14:0] right_start [4][6],
+  input  logic signed [16:0] multiple [4][4][2][3],
+  input  logic signed [14:0] right_start [4][8],
   input  logic signed [12:0] derotated_i [2],
   input  logic signed [12:0] derotated_q [2],
   input  logic signed [15:0] combined_i,
   input  logic signed [15:0] combined_q,
+  input  logic signed [15:0] cross_i,
+  input  logic signed [15:0] cross_q,
   input  logic [2:0]         residual_shift,
-  output logic signed [11:0] residual [4][4],
-  output logic signed [15:0] combined [4][2]
+  output logic signed [13:0] residual [4][4],
+  output logic signed [18:0] cross_multiple [4][2][3],
+  output logic signed [16:0] difference [4][2],
+  output logic signed [26:0] difference_sum [4][2]
 );
+
+  localparam logic [1:0] PSK8 = 2'd1;
 
   // --------------------------------------------------------------------------
   // Helpers
@@ -61,39 +69,27 @@ module weq_trellis_lanes (
     return x[17] ? 16'h8000 : 16'h7FFF;
   endfunction
 
-  function automatic logic signed [11:0] saturate_12(input logic signed [13:0] x);
-    if (x[13:11] == 3'b000 || x[13:11] == 3'b111) begin
-      return x[11:0];
-    end
-    return x[13] ? 12'h800 : 12'h7FF;
+  // 181 * x + 128, the scaling of mulc before its shift
+  function automatic logic signed [26:0] scale_8psk(input logic signed [17:0] x);
+    logic signed [26:0] wide;
+    wide = 27'(x);
+    return (wide <<< 7) + (wide <<< 5) + (wide <<< 4) + (wide <<< 2) + wide + 27'sd128;
   endfunction
-
-  // --------------------------------------------------------------------------
-  // Step phases
-  // --------------------------------------------------------------------------
-
-  // The lanes decode their own phase flags a cycle ahead, so that no decode
-  // sits in front of the operand selects. Each state and each lane below
-  // holds its own copies, because one flag would drive about two thousand
-  // select inputs across the loop. The keep attribute stops synthesis from
-  // merging the copies.
 
   // --------------------------------------------------------------------------
   // Tap multiples of the cycle, shared by the states
   // --------------------------------------------------------------------------
 
   // Selected a cycle ahead into registers, because the multiples are
-  // constant for a burst and their select would otherwise drive 306 muxes
-  // at the start of every cycle of the loop
-  logic signed [16:0] current [3][2][3];
+  // constant for a burst and their select would otherwise drive every lane
+  // at the start of the cycle. Cycle 1 takes tap 2 and cycle 2 tap 3.
+  logic signed [16:0] current [4][2][3];
 
   always_ff @(posedge clk) begin
-    for (int d = 0; d < 3; d++) begin
+    for (int d = 0; d < 4; d++) begin
       for (int p = 0; p < 2; p++) begin
         for (int k = 0; k < 3; k++) begin
           if (cycle_next) begin
-            current[d][p][k] <= multiple[0][d][p][k];
-          end else if (cycle_1) begin
             current[d][p][k] <= multiple[1][d][p][k];
           end else begin
             current[d][p][k] <= multiple[2][d][p][k];
@@ -107,24 +103,25 @@ module weq_trellis_lanes (
   // State registers
   // --------------------------------------------------------------------------
 
-  // F[2] and F[3] of each state, and the points into it and into its
+  // F[2] and F[3] of each state in the four domains (antenna 0, antenna 1,
+  // combined W and cross V), and the points into it and into its
   // predecessor. The points stand in for F[4] = u[4] * A.
-  logic signed [14:0] second [4][6];
-  logic signed [14:0] third [4][6];
+  logic signed [14:0] second [4][8];
+  logic signed [14:0] third [4][8];
   logic [5:0]         into [4];
   logic [5:0]         earlier [4];
 
   // --------------------------------------------------------------------------
-  // Lanes
+  // States
   // --------------------------------------------------------------------------
 
-  // Each state keeps its predecessor. The first step of a half needs no
-  // steering, because every state then holds the same terms, and its points
-  // are zero.
+  // The first step of a half needs no steering, because every state then
+  // holds the same terms, and its points are zero.
   for (genvar t = 0; t < 4; t++) begin : g_state
     logic       state_1;
     logic       state_3;
     logic       state_clear;
+    logic       state_restart;
     logic [3:0] steer;
     logic [5:0] chosen;
     logic [5:0] now;
@@ -132,13 +129,15 @@ module weq_trellis_lanes (
 
     // state flags
     (* keep *) always_ff @(posedge clk) begin
-      state_1     <= cycle_next;
-      state_3     <= cycle_2;
-      state_clear <= clear;
+      state_1       <= cycle_next;
+      state_3       <= cycle_2;
+      state_clear   <= clear;
+      state_restart <= restart;
     end
 
+    // round 0 has no step, so its compare selects nothing
     always_ff @(posedge clk) begin
-      if (state_clear) begin
+      if (state_clear || (state_3 && state_restart)) begin
         steer <= 4'(1 << t);
       end else if (state_3) begin
         steer <= winner[t];
@@ -158,20 +157,15 @@ module weq_trellis_lanes (
 
     assign now = state_1 ? chosen : into[t];
 
-    // Lane: domain antenna 0, antenna 1 or combined, then part I or Q. In
-    // cycle 1 an antenna lane forms y' - F_s[2] - u[1]*A, and the combined
-    // lane F_s[2] + Q[1]*A, for predecessor s and point A. Cycle 2 forms
-    // F_s[3] + u[2]*A and cycle 3 F_s[4] + u[3]*A. The antenna lanes leave
-    // F[1] unsaturated, which cannot change z because y' lies well inside the
-    // 14-bit range that follows. W does not, so the combined lane takes the
-    // saturation of F[1] into account.
-    for (genvar lane = 0; lane < 6; lane++) begin : g_lane
+    // Lane: domain antenna 0, antenna 1, combined or cross, then part I or
+    // Q. Cycle 1 forms F_t[2] = F_s[3] + u[2]*A for predecessor s and point
+    // A, and cycle 2 F_t[3] = F_s[4] + u[3]*A. In cycle 2 each lane also
+    // subtracts its new F[2] from the next symbol's sample, W or V.
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
       localparam int DOMAIN  = lane / 2;
       localparam int PART    = lane % 2;
-      localparam int WIDTH   = (DOMAIN < 2) ? 16 : 18;
       localparam int PRODUCT = (DOMAIN < 2) ? 15 : 17;
 
-      logic signed [14:0]        second_steered;
       logic signed [14:0]        third_steered;
       logic [50:0]               near_i;
       logic [50:0]               near_q;
@@ -185,17 +179,14 @@ module weq_trellis_lanes (
       logic signed [PRODUCT-1:0] far_b;
       logic                      far_negate_a;
       logic                      far_negate_b;
-      logic signed [WIDTH-1:0]   far_slot [2];
+      logic signed [17:0]        far_slot [2];
       logic signed [14:0]        fourth;
-      logic signed [WIDTH-1:0]   sample_term;
-      logic signed [WIDTH-1:0]   far_term;
-      logic signed [WIDTH-1:0]   second_term;
-      logic signed [WIDTH-1:0]   slot [4];
+      logic signed [14:0]        fourth_steered;
+      logic signed [17:0]        slot [4];
       logic [3:0]                slot_carry;
-      logic signed [WIDTH-1:0]   sum;
+      logic signed [17:0]        sum;
       logic                      lane_1;
       logic                      lane_2;
-      logic                      lane_3;
       logic                      lane_far;
       logic                      lane_first;
       logic                      lane_second;
@@ -207,22 +198,19 @@ module weq_trellis_lanes (
       (* keep *) always_ff @(posedge clk) begin
         lane_1      <= cycle_next;
         lane_2      <= cycle_1;
-        lane_3      <= cycle_2;
-        lane_far    <= cycle_2 && !right_first && !right_second;
-        lane_first  <= cycle_2 && right_first;
-        lane_second <= cycle_2 && right_second;
-        lane_load   <= cycle_2 && last_left;
+        lane_far    <= cycle_1 && !right_first && !right_second;
+        lane_first  <= cycle_1 && right_first;
+        lane_second <= cycle_1 && right_second;
+        lane_load   <= cycle_1 && last_left;
         lane_clear  <= clear;
         lane_shift  <= residual_shift;
       end
 
       always_comb begin
-        second_steered = '0;
-        third_steered  = '0;
+        third_steered = '0;
         for (int s = 0; s < 4; s++) begin
           if (steer[s]) begin
-            second_steered = second_steered | second[s][lane];
-            third_steered  = third_steered | third[s][lane];
+            third_steered = third_steered | third[s][lane];
           end
         end
       end
@@ -233,6 +221,12 @@ module weq_trellis_lanes (
       assign far_i  = {multiple[3][DOMAIN][0][2], multiple[3][DOMAIN][0][1], multiple[3][DOMAIN][0][0]};
       assign far_q  = {multiple[3][DOMAIN][1][2], multiple[3][DOMAIN][1][1], multiple[3][DOMAIN][1][0]};
 
+      // The antenna lanes read the point into the predecessor from its
+      // register in cycle 2, the saturating lanes from the steer in cycle 1.
+      logic [5:0] far_point;
+
+      assign far_point = (DOMAIN < 2) ? earlier[t] : previous_point;
+
       // Re(x * A) = xI*aI - xQ*aQ and Im(x * A) = xI*aQ + xQ*aI
       always_comb begin
         if (PART == 0) begin
@@ -240,101 +234,148 @@ module weq_trellis_lanes (
           negate_a     = now[5];
           product_b    = PRODUCT'(scaled(near_q, now[1:0]));
           negate_b     = !now[2];
-          far_a        = PRODUCT'(scaled(far_i, earlier[t][4:3]));
-          far_negate_a = earlier[t][5];
-          far_b        = PRODUCT'(scaled(far_q, earlier[t][1:0]));
-          far_negate_b = !earlier[t][2];
+          far_a        = PRODUCT'(scaled(far_i, far_point[4:3]));
+          far_negate_a = far_point[5];
+          far_b        = PRODUCT'(scaled(far_q, far_point[1:0]));
+          far_negate_b = !far_point[2];
         end else begin
           product_a    = PRODUCT'(scaled(near_i, now[1:0]));
           negate_a     = now[2];
           product_b    = PRODUCT'(scaled(near_q, now[4:3]));
           negate_b     = now[5];
-          far_a        = PRODUCT'(scaled(far_i, earlier[t][1:0]));
-          far_negate_a = earlier[t][2];
-          far_b        = PRODUCT'(scaled(far_q, earlier[t][4:3]));
-          far_negate_b = earlier[t][5];
-        end
-        // the antenna lanes subtract the product in cycle 1
-        if (lane_1 && DOMAIN < 2) begin
-          negate_a = !negate_a;
-          negate_b = !negate_b;
+          far_a        = PRODUCT'(scaled(far_i, far_point[1:0]));
+          far_negate_a = far_point[2];
+          far_b        = PRODUCT'(scaled(far_q, far_point[4:3]));
+          far_negate_b = far_point[5];
         end
       end
 
-      assign far_slot[0] = far_negate_a ? ~WIDTH'(far_a) : WIDTH'(far_a);
-      assign far_slot[1] = far_negate_b ? ~WIDTH'(far_b) : WIDTH'(far_b);
+      assign far_slot[0] = far_negate_a ? ~18'(far_a) : 18'(far_a);
+      assign far_slot[1] = far_negate_b ? ~18'(far_b) : 18'(far_b);
 
-      // F[4] = sat(u[4] * A, 15), where A is the point into the predecessor.
-      // It saturates in the combined domain only, so that lane forms it on an
-      // adder of its own. It is loaded every cycle and read in cycle 3, two
-      // cycles after the point.
+      // F[4] = sat(u[4] * A) of the predecessor, with A the point into it.
+      // It is formed in cycle 1 from the steered point and read in cycle 2.
+      // The antenna terms never saturate, so their lanes take the two
+      // products straight into the cycle 2 sum.
       if (DOMAIN < 2) begin : g_antenna_far
-        assign fourth = '0;
-      end else begin : g_combined_far
+        assign fourth         = '0;
+        assign fourth_steered = '0;
+      end else begin : g_saturated_far
         always_ff @(posedge clk) begin
-          fourth <= saturate_15(18'(far_slot[0] + far_slot[1] + WIDTH'(far_negate_a) + WIDTH'(far_negate_b)));
+          fourth <= saturate_15(far_slot[0] + far_slot[1] + 18'(far_negate_a) + 18'(far_negate_b));
         end
+        assign fourth_steered = fourth;
       end
-
-      // operands of the step phases, on one-hot selects
-      if (DOMAIN == 0) begin : g_antenna_0
-        assign sample_term = WIDTH'((PART == 0) ? derotated_i[0] : derotated_q[0]);
-      end else if (DOMAIN == 1) begin : g_antenna_1
-        assign sample_term = WIDTH'((PART == 0) ? derotated_i[1] : derotated_q[1]);
-      end else begin : g_combined_sample
-        assign sample_term = '0;
-      end
-
-      assign far_term    = (DOMAIN == 2) ? WIDTH'(fourth) : far_slot[0];
-      assign second_term = (DOMAIN == 2) ? WIDTH'(second_steered) : ~WIDTH'(second_steered);
 
       always_comb begin
-        slot[0] = ({WIDTH{lane_1}} & sample_term)
-                | ({WIDTH{lane_2}} & WIDTH'(third_steered))
-                | ({WIDTH{lane_first}} & WIDTH'(right_start[2][lane]))
-                | ({WIDTH{lane_second}} & WIDTH'(right_start[3][lane]))
-                | ({WIDTH{lane_far}} & far_term);
-        slot[1] = ({WIDTH{lane_1}} & second_term)
-                | ({WIDTH{lane_far && DOMAIN < 2}} & far_slot[1]);
+        slot[0] = ({18{lane_1}} & 18'(third_steered))
+                | ({18{lane_first}} & 18'(right_start[2][lane]))
+                | ({18{lane_second}} & 18'(right_start[3][lane]))
+                | ({18{lane_far && DOMAIN >= 2}} & 18'(fourth_steered))
+                | ({18{lane_far && DOMAIN < 2}} & far_slot[0]);
+        slot[1]       = {18{lane_far && DOMAIN < 2}} & far_slot[1];
         slot_carry[0] = lane_far && DOMAIN < 2 && far_negate_a;
-        slot_carry[1] = (lane_1 && DOMAIN < 2) || (lane_far && DOMAIN < 2 && far_negate_b);
-        slot[2]       = negate_a ? ~WIDTH'(product_a) : WIDTH'(product_a);
-        slot[3]       = negate_b ? ~WIDTH'(product_b) : WIDTH'(product_b);
+        slot_carry[1] = lane_far && DOMAIN < 2 && far_negate_b;
+        slot[2]       = negate_a ? ~18'(product_a) : 18'(product_a);
+        slot[3]       = negate_b ? ~18'(product_b) : 18'(product_b);
         slot_carry[2] = negate_a;
         slot_carry[3] = negate_b;
       end
 
       assign sum = slot[0] + slot[1] + slot[2] + slot[3]
-                 + WIDTH'(slot_carry[0]) + WIDTH'(slot_carry[1]) + WIDTH'(slot_carry[2]) + WIDTH'(slot_carry[3]);
+                 + 18'(slot_carry[0]) + 18'(slot_carry[1]) + 18'(slot_carry[2]) + 18'(slot_carry[3]);
 
       always_ff @(posedge clk) begin
         if (lane_clear) begin
           second[t][lane] <= '0;
           third[t][lane]  <= '0;
+        end else if (lane_1) begin
+          second[t][lane] <= saturate_15(sum);
         end else if (lane_load) begin
-          second[t][lane] <= right_start[0][lane];
-          third[t][lane]  <= right_start[1][lane];
+          third[t][lane] <= right_start[1][lane];
         end else if (lane_2) begin
-          second[t][lane] <= saturate_15(18'(sum));
-        end else if (lane_3) begin
-          third[t][lane] <= saturate_15(18'(sum));
+          third[t][lane] <= saturate_15(sum);
         end
       end
 
-      // z = sat(sat(y' - F[1], 14) >>> ZS, 12) and w = sat(W - sat(F[1], 15), 16),
-      // loaded every cycle and read only in cycle 2
+      // Terms against the next symbol, from the state's own F[2]. The last
+      // step of the left half forms them from the right half's F[1].
+      logic signed [14:0] own;
+      logic signed [15:0] sample;
+
+      assign own = lane_load ? right_start[0][lane] : second[t][lane];
+
+      if (DOMAIN == 0) begin : g_sample_0
+        assign sample = 16'((PART == 0) ? derotated_i[0] : derotated_q[0]);
+      end else if (DOMAIN == 1) begin : g_sample_1
+        assign sample = 16'((PART == 0) ? derotated_i[1] : derotated_q[1]);
+      end else if (DOMAIN == 2) begin : g_sample_combined
+        assign sample = (PART == 0) ? combined_i : combined_q;
+      end else begin : g_sample_cross
+        assign sample = (PART == 0) ? cross_i : cross_q;
+      end
+
+      logic signed [17:0] own_difference;
+
+      assign own_difference = 18'(sample) - 18'(own);
+
+      // r = sat(y' - F[2], 14) >>> ZS, c = sat(V - Fc[2], 16) and
+      // o = W - Fw[2], loaded in cycle 2
       if (DOMAIN < 2) begin : g_residual
         always_ff @(posedge clk) begin
-          residual[t][lane] <= saturate_12(saturate_14(18'(sum)) >>> lane_shift);
+          if (lane_2) begin
+            residual[t][lane] <= saturate_14(own_difference) >>> lane_shift;
+          end
         end
-      end else begin : g_combined
-        logic signed [17:0] difference;
-
-        assign difference = 18'(PART == 0 ? combined_i : combined_q) - 18'(saturate_15(18'(sum)));
+      end else if (DOMAIN == 2) begin : g_difference
+        always_ff @(posedge clk) begin
+          if (lane_2) begin
+            difference[t][PART] <= 17'(own_difference);
+          end
+        end
+      end else begin : g_cross
+        logic signed [15:0] cross_value;
 
         always_ff @(posedge clk) begin
-          combined[t][PART] <= saturate_16(difference);
+          if (lane_2) begin
+            cross_value <= saturate_16(own_difference);
+          end
         end
+
+        // c, 3c and 5c, or c and mulc(c, 181) for 8PSK, in cycle 3
+        logic signed [18:0] wide;
+        logic signed [26:0] scaled_cross;
+
+        assign wide         = 19'(cross_value);
+        assign scaled_cross = scale_8psk(18'(cross_value));
+
+        always_ff @(posedge clk) begin
+          cross_multiple[t][PART][0] <= wide;
+          cross_multiple[t][PART][1] <= (wide <<< 1) + wide;
+          if (modulation == PSK8) begin
+            cross_multiple[t][PART][2] <= 19'(scaled_cross >>> 8);
+          end else begin
+            cross_multiple[t][PART][2] <= (wide <<< 2) + wide;
+          end
+        end
+      end
+    end
+
+    // Sums of the parts of o for the slicer's corner move and 8PSK
+    // diagonals, scaled for 8PSK, in cycle 3
+    logic signed [17:0] part_sum;
+    logic signed [17:0] part_difference;
+
+    assign part_sum        = 18'(difference[t][0]) + 18'(difference[t][1]);
+    assign part_difference = 18'(difference[t][1]) - 18'(difference[t][0]);
+
+    always_ff @(posedge clk) begin
+      if (modulation == PSK8) begin
+        difference_sum[t][0] <= scale_8psk(part_sum);
+        difference_sum[t][1] <= scale_8psk(part_difference);
+      end else begin
+        difference_sum[t][0] <= 27'(part_sum);
+        difference_sum[t][1] <= 27'(part_difference);
       end
     end
 

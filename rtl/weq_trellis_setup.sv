@@ -30,20 +30,30 @@ module weq_trellis_setup (
   // burst constants
   output logic signed [12:0] tap0_i [2],
   output logic signed [12:0] tap0_q [2],
-  output logic signed [16:0] multiple [4][3][2][3],
-  output logic signed [14:0] right_start [4][6],
+  output logic signed [12:0] tap1_i [2],
+  output logic signed [12:0] tap1_q [2],
+  output logic signed [16:0] multiple [4][4][2][3],
+  output logic signed [14:0] right_start [4][8],
   output logic [7:0]         gain,
   output logic [9:0]         gain_3,
   output logic [13:0]        energy_gain [5],
+  output logic [18:0]        first_gain [6],
   output logic [4:0]         gain_shift,
   output logic [2:0]         residual_shift,
   output logic [3:0]         energy_shift
 );
 
   // multiple[j][d][p][k] holds tap j + 1 of domain d (antenna 0, antenna 1,
-  // combined), part p, times 1, 3 and 5, with v = mulc(u, 181) in place of
-  // the 5 for 8PSK. The times-1 slots of the antennas hold g until the
-  // right-half feedback has read it, then u.
+  // combined with the first tap, combined with the second tap), part p,
+  // times 1, 3 and 5, with v = mulc(., 181) in place of the 5 for 8PSK. The
+  // times-1 slots of the antennas hold g until the right-half feedback has
+  // read it, then u. The second-tap domain has no tap 1, so multiple[0][3]
+  // is zero.
+  //
+  // An operation issued in step s multiplies in steps s and s + 1, takes its
+  // addend in step s + 1 and is written back in step s + 2, so a sum takes
+  // the result of the operation just before it. A rotation issued in step s
+  // is written back in step s + 1, beside the multiplies.
 
   // --------------------------------------------------------------------------
   // Program
@@ -51,6 +61,7 @@ module weq_trellis_setup (
 
   typedef enum logic [2:0] {
     COEFFICIENT_TAP0,
+    COEFFICIENT_TAP1,
     COEFFICIENT_POINT,
     COEFFICIENT_SCALE,
     COEFFICIENT_THREE,
@@ -58,29 +69,32 @@ module weq_trellis_setup (
     COEFFICIENT_GAIN
   } coefficient_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     OPERAND_TAP,
     OPERAND_START,
     OPERAND_GAIN,
+    OPERAND_FIRST_GAIN,
     OPERAND_MULTIPLE
   } operand_t;
 
   typedef enum logic [1:0] {
     ADDEND_ZERO,
     ADDEND_HALF,
+    ADDEND_ROUND,
     ADDEND_SUM
   } addend_t;
 
   typedef enum logic [3:0] {
     WRITE_NONE,
-    WRITE_TAP,
     WRITE_SCALED,
     WRITE_START,
     WRITE_ENERGY,
     WRITE_CROSS,
+    WRITE_FIRST_GAIN,
     WRITE_TRIPLE,
     WRITE_QUINTUPLE,
     WRITE_GAIN,
+    WRITE_FIRST_GAINS,
     WRITE_COMBINED_START
   } write_t;
 
@@ -97,138 +111,197 @@ module weq_trellis_setup (
     logic [1:0]   symbol;
   } operation_t;
 
-  localparam int LAST_OPERATION = 84;
+  localparam int ROTATIONS      = 8;
+  localparam int LAST_OPERATION = 99;
   localparam int LAST_STEP      = LAST_OPERATION + 2;
 
   typedef operation_t [LAST_OPERATION:0] program_t;
 
+  // one operation of each kind, filled in by the program below
+
+  function automatic operation_t scale(input int a, input int l);
+    operation_t op;
+    op             = '0;
+    op.coefficient = COEFFICIENT_SCALE;
+    op.operand     = OPERAND_TAP;
+    op.addend      = ADDEND_HALF;
+    op.write       = WRITE_SCALED;
+    op.antenna     = a[0];
+    op.tap         = 3'(l);
+    return op;
+  endfunction
+
+  // right-half feedback, sum over l = j..4 of g[l] times training symbol 25 + j - l
+  function automatic operation_t feedback(input int a, input int j, input int l);
+    operation_t op;
+    op             = '0;
+    op.coefficient = COEFFICIENT_POINT;
+    op.operand     = OPERAND_TAP;
+    op.addend      = (l == j) ? ADDEND_ZERO : ADDEND_SUM;
+    op.write       = (l == 4) ? WRITE_START : WRITE_NONE;
+    op.antenna     = a[0];
+    op.tap         = 3'(l);
+    op.term        = 2'(j - 1);
+    op.symbol      = 2'(3 + j - l);
+    return op;
+  endfunction
+
+  // sum over antennas of conj(u[first]) times an operand, written on antenna 1
+  function automatic operation_t combined(input int a, input coefficient_t first,
+                                          input operand_t source, input int l,
+                                          input write_t write, input int j, input int d);
+    operation_t op;
+    op             = '0;
+    op.coefficient = first;
+    op.conjugate   = 1'b1;
+    op.operand     = source;
+    op.addend      = (a == 0) ? ADDEND_ZERO : ADDEND_SUM;
+    op.write       = (a == 1) ? write : WRITE_NONE;
+    op.antenna     = a[0];
+    op.tap         = 3'(l);
+    op.term        = 2'(j);
+    op.domain      = 2'(d);
+    return op;
+  endfunction
+
+  // times 3, and times 5 or v
+  function automatic operation_t multiples(input int d, input int j, input int k);
+    operation_t op;
+    op             = '0;
+    op.coefficient = (k == 0) ? COEFFICIENT_THREE : COEFFICIENT_FIVE;
+    op.operand     = OPERAND_MULTIPLE;
+    op.addend      = (k == 0) ? ADDEND_ZERO : ADDEND_ROUND;
+    op.write       = (k == 0) ? WRITE_TRIPLE : WRITE_QUINTUPLE;
+    op.term        = 2'(j);
+    op.domain      = 2'(d);
+    return op;
+  endfunction
+
+  // G or H times 2, 10, 18, 26, 34 and 3, two per product
+  function automatic operation_t gains(input operand_t source, input write_t write, input int k);
+    operation_t op;
+    op             = '0;
+    op.coefficient = COEFFICIENT_GAIN;
+    op.operand     = source;
+    op.write       = write;
+    op.term        = 2'(k);
+    return op;
+  endfunction
+
   // evaluated at elaboration only
   function automatic program_t build_program();
-    program_t   table_out;
-    operation_t op;
-    int         index;
+    program_t table_out;
+    int       index;
     table_out = '0;
+    index     = 0;
 
-    // g of taps 1 to 4
-    index = 0;
+    // u of tap 0, then the tap-0 gain between the feedback sums of antenna 0;
+    // the rotations of taps 1 to 4 run beside steps 0 to 7
     for (int a = 0; a < 2; a++) begin
-      for (int l = 1; l < 5; l++) begin
-        op         = '0;
-        op.write   = WRITE_TAP;
-        op.antenna = a[0];
-        op.tap     = 3'(l);
-        table_out[index] = op;
+      table_out[index] = scale(a, 0);
+      index++;
+    end
+    for (int l = 1; l < 5; l++) begin
+      table_out[index] = feedback(0, 1, l);
+      index++;
+    end
+    for (int a = 0; a < 2; a++) begin
+      table_out[index] = combined(a, COEFFICIENT_TAP0, OPERAND_TAP, 0, WRITE_ENERGY, 0, 0);
+      index++;
+    end
+    for (int j = 2; j < 5; j++) begin
+      for (int l = j; l < 5; l++) begin
+        table_out[index] = feedback(0, j, l);
         index++;
       end
     end
 
-    // right-half feedback, sum over l = j..4 of g[l] times training symbol
-    // 25 + j - l, from step 10, once the last g is written
-    index = 10;
+    // feedback sums of antenna 1, with G times 2 and 10 and the u of
+    // antenna 0 placed once each g has had its last read
+    for (int l = 1; l < 5; l++) begin
+      table_out[index] = feedback(1, 1, l);
+      index++;
+    end
+    table_out[index] = gains(OPERAND_GAIN, WRITE_GAIN, 0);
+    index++;
+    for (int l = 2; l < 5; l++) begin
+      table_out[index] = feedback(1, 2, l);
+      index++;
+    end
+    table_out[index] = scale(0, 1);
+    index++;
+    for (int l = 3; l < 5; l++) begin
+      table_out[index] = feedback(1, 3, l);
+      index++;
+    end
+    table_out[index] = scale(0, 2);
+    index++;
+    table_out[index] = feedback(1, 4, 4);
+    index++;
+    for (int l = 3; l < 5; l++) begin
+      table_out[index] = scale(0, l);
+      index++;
+    end
+    for (int l = 1; l < 5; l++) begin
+      table_out[index] = scale(1, l);
+      index++;
+    end
+
+    // H
     for (int a = 0; a < 2; a++) begin
-      for (int j = 1; j < 5; j++) begin
-        for (int l = j; l < 5; l++) begin
-          op             = '0;
-          op.coefficient = COEFFICIENT_POINT;
-          op.operand     = OPERAND_TAP;
-          op.addend      = (l == j) ? ADDEND_ZERO : ADDEND_SUM;
-          op.write       = (l == 4) ? WRITE_START : WRITE_NONE;
-          op.antenna     = a[0];
-          op.tap         = 3'(l);
-          op.term        = 2'(j - 1);
-          op.symbol      = 2'(3 + j - l);
-          table_out[index] = op;
+      table_out[index] = combined(a, COEFFICIENT_TAP1, OPERAND_TAP, 1, WRITE_FIRST_GAIN, 0, 0);
+      index++;
+    end
+
+    // Fc0[j], then Fw0[j]
+    for (int d = 3; d >= 2; d--) begin
+      for (int j = 0; j < 4; j++) begin
+        for (int a = 0; a < 2; a++) begin
+          table_out[index] = combined(a, (d == 2) ? COEFFICIENT_TAP0 : COEFFICIENT_TAP1,
+                                      OPERAND_START, 0, WRITE_COMBINED_START, j, d);
           index++;
         end
       end
     end
 
-    // u = mulc(g, K), in place
-    for (int a = 0; a < 2; a++) begin
-      for (int l = 0; l < 5; l++) begin
-        op             = '0;
-        op.coefficient = COEFFICIENT_SCALE;
-        op.operand     = OPERAND_TAP;
-        op.addend      = ADDEND_HALF;
-        op.write       = WRITE_SCALED;
-        op.antenna     = a[0];
-        op.tap         = 3'(l);
-        table_out[index] = op;
-        index++;
-      end
-    end
-
-    // tap-0 gain
-    for (int a = 0; a < 2; a++) begin
-      op             = '0;
-      op.coefficient = COEFFICIENT_TAP0;
-      op.conjugate   = 1'b1;
-      op.operand     = OPERAND_TAP;
-      op.addend      = (a == 0) ? ADDEND_ZERO : ADDEND_SUM;
-      op.write       = (a == 1) ? WRITE_ENERGY : WRITE_NONE;
-      op.antenna     = a[0];
-      table_out[index] = op;
-      index++;
-    end
-
-    // Q[j]
+    // Q[j], then R[j]
     for (int j = 1; j < 5; j++) begin
       for (int a = 0; a < 2; a++) begin
-        op             = '0;
-        op.coefficient = COEFFICIENT_TAP0;
-        op.conjugate   = 1'b1;
-        op.operand     = OPERAND_TAP;
-        op.addend      = (a == 0) ? ADDEND_ZERO : ADDEND_SUM;
-        op.write       = (a == 1) ? WRITE_CROSS : WRITE_NONE;
-        op.antenna     = a[0];
-        op.tap         = 3'(j);
-        op.term        = 2'(j - 1);
-        table_out[index] = op;
+        table_out[index] = combined(a, COEFFICIENT_TAP0, OPERAND_TAP, j, WRITE_CROSS, j - 1, 2);
+        index++;
+      end
+    end
+    for (int j = 2; j < 5; j++) begin
+      for (int a = 0; a < 2; a++) begin
+        table_out[index] = combined(a, COEFFICIENT_TAP1, OPERAND_TAP, j, WRITE_CROSS, j - 1, 3);
         index++;
       end
     end
 
-    // multiples 3 and 5, or v, the combined domain last so that Q is written
-    for (int d = 0; d < 3; d++) begin
+    // multiples of the antennas, the rest of G, multiples of H, then
+    // multiples of Q and R once they are written
+    for (int d = 0; d < 2; d++) begin
       for (int j = 0; j < 4; j++) begin
         for (int k = 0; k < 2; k++) begin
-          op             = '0;
-          op.coefficient = (k == 0) ? COEFFICIENT_THREE : COEFFICIENT_FIVE;
-          op.operand     = OPERAND_MULTIPLE;
-          op.addend      = (k == 0) ? ADDEND_ZERO : ADDEND_HALF;
-          op.write       = (k == 0) ? WRITE_TRIPLE : WRITE_QUINTUPLE;
-          op.term        = 2'(j);
-          op.domain      = 2'(d);
-          table_out[index] = op;
+          table_out[index] = multiples(d, j, k);
           index++;
         end
       end
     end
-
-    // G times 2, 10, 18, 26, 34 and 3, two per product
-    for (int k = 0; k < 3; k++) begin
-      op             = '0;
-      op.coefficient = COEFFICIENT_GAIN;
-      op.operand     = OPERAND_GAIN;
-      op.write       = WRITE_GAIN;
-      op.term        = 2'(k);
-      table_out[index] = op;
+    for (int k = 1; k < 3; k++) begin
+      table_out[index] = gains(OPERAND_GAIN, WRITE_GAIN, k);
       index++;
     end
-
-    // combined right-half feedback
-    for (int j = 1; j < 5; j++) begin
-      for (int a = 0; a < 2; a++) begin
-        op             = '0;
-        op.coefficient = COEFFICIENT_TAP0;
-        op.conjugate   = 1'b1;
-        op.operand     = OPERAND_START;
-        op.addend      = (a == 0) ? ADDEND_ZERO : ADDEND_SUM;
-        op.write       = (a == 1) ? WRITE_COMBINED_START : WRITE_NONE;
-        op.antenna     = a[0];
-        op.term        = 2'(j - 1);
-        table_out[index] = op;
-        index++;
+    for (int k = 0; k < 3; k++) begin
+      table_out[index] = gains(OPERAND_FIRST_GAIN, WRITE_FIRST_GAINS, k);
+      index++;
+    end
+    for (int d = 2; d < 4; d++) begin
+      for (int j = d - 2; j < 4; j++) begin
+        for (int k = 0; k < 2; k++) begin
+          table_out[index] = multiples(d, j, k);
+          index++;
+        end
       end
     end
     return table_out;
@@ -236,12 +309,19 @@ module weq_trellis_setup (
 
   localparam program_t PROGRAM = build_program();
 
+  // Read through a variable, because Icarus indexes a typed localparam as a
+  // plain vector and would fetch single bits.
+  program_t program_table;
+
+  assign program_table = PROGRAM;
+
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
-  // the fields that the write-back of an operation reads
+  // the fields that the second multiply stage and the write-back read
   typedef struct packed {
+    addend_t    addend;
     write_t     write;
     logic       antenna;
     logic [2:0] tap;
@@ -249,20 +329,32 @@ module weq_trellis_setup (
     logic [1:0] domain;
   } target_t;
 
-  logic [6:0]  step;
-  operation_t  op;
-  target_t     writeback;
-  logic        writeback_valid;
+  logic [6:0] step;
+  operation_t op;
+  target_t    late;
+  target_t    writeback;
+  logic       op_valid;
+  logic       late_valid;
+  logic       writeback_valid;
+  logic       rotation_write;
+  logic       rotation_antenna;
+  logic [1:0] rotation_tap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active          <= 1'b0;
       step            <= '0;
       done            <= 1'b0;
+      op_valid        <= 1'b0;
+      late_valid      <= 1'b0;
       writeback_valid <= 1'b0;
+      rotation_write  <= 1'b0;
     end else begin
       done            <= 1'b0;
-      writeback_valid <= active && (step <= 7'(LAST_OPERATION));
+      op_valid        <= start || (active && step < 7'(LAST_OPERATION));
+      late_valid      <= op_valid;
+      writeback_valid <= late_valid;
+      rotation_write  <= active && (step < 7'(ROTATIONS));
       if (start) begin
         active <= 1'b1;
         step   <= '0;
@@ -276,14 +368,18 @@ module weq_trellis_setup (
     end
   end
 
-  // The operation, and the tap and angle of the rotation, are fetched a
-  // cycle ahead, so that no table decode sits ahead of the shared units.
+  // The operation, its coefficient and the tap and angle of the rotation are
+  // fetched a cycle ahead, so that no table decode sits ahead of the shared
+  // units. A coefficient is therefore read from its register a cycle before
+  // the operation issues.
   logic [6:0] next_step;
   operation_t fetched;
   logic [3:0] rotation_step;
+  logic [2:0] next_tap;
 
   assign next_step = start ? 7'd0 : step + 7'd1;
-  assign fetched   = (next_step <= 7'(LAST_OPERATION)) ? PROGRAM[next_step] : '0;
+  assign fetched   = (next_step <= 7'(LAST_OPERATION)) ? program_table[next_step] : '0;
+  assign next_tap  = 3'(next_step[1:0]) + 3'd1;
 
   always_comb begin
     case (modulation)
@@ -295,19 +391,22 @@ module weq_trellis_setup (
   end
 
   always_ff @(posedge clk) begin
-    op        <= fetched;
-    writeback <= '{op.write, op.antenna, op.tap, op.term, op.domain};
-    rotate_i  <= taps[(int'(fetched.antenna) * 5 + int'(fetched.tap)) * 26 +: 13];
-    rotate_q  <= taps[(int'(fetched.antenna) * 5 + int'(fetched.tap)) * 26 + 13 +: 13];
-    angle     <= 4'd0 - 4'(rotation_step * fetched.tap);
+    op               <= fetched;
+    late             <= '{op.addend, op.write, op.antenna, op.tap, op.term, op.domain};
+    writeback        <= late;
+    rotation_antenna <= step[2];
+    rotation_tap     <= step[1:0];
+    rotate_i         <= taps[(int'(next_step[2]) * 5 + int'(next_tap)) * 26 +: 13];
+    rotate_q         <= taps[(int'(next_step[2]) * 5 + int'(next_tap)) * 26 + 13 +: 13];
+    angle            <= 4'd0 - 4'(rotation_step * 4'(next_tap));
   end
 
   // --------------------------------------------------------------------------
-  // Operands
+  // Coefficients
   // --------------------------------------------------------------------------
 
-  logic signed [7:0]  point_i [4];
-  logic signed [7:0]  point_q [4];
+  logic signed [7:0] point_i [4];
+  logic signed [7:0] point_q [4];
 
   // training symbols 22 to 25, unrotated
   always_comb begin
@@ -317,17 +416,78 @@ module weq_trellis_setup (
     end
   end
 
+  logic signed [12:0] next_coefficient_i;
+  logic signed [12:0] next_coefficient_q;
+
+  always_comb begin
+    next_coefficient_i = '0;
+    next_coefficient_q = '0;
+    case (fetched.coefficient)
+      COEFFICIENT_TAP0: begin
+        next_coefficient_i = tap0_i[fetched.antenna];
+        next_coefficient_q = tap0_q[fetched.antenna];
+      end
+      COEFFICIENT_TAP1: begin
+        next_coefficient_i = tap1_i[fetched.antenna];
+        next_coefficient_q = tap1_q[fetched.antenna];
+      end
+      COEFFICIENT_POINT: begin
+        next_coefficient_i = 13'(point_i[fetched.symbol]);
+        next_coefficient_q = 13'(point_q[fetched.symbol]);
+      end
+      COEFFICIENT_SCALE: begin
+        case (modulation)
+          2'd2:    next_coefficient_i = 13'sd81;
+          2'd3:    next_coefficient_i = 13'sd57;
+          default: next_coefficient_i = 13'sd256;
+        endcase
+      end
+      COEFFICIENT_THREE: begin
+        next_coefficient_i = 13'sd3;
+      end
+      COEFFICIENT_FIVE: begin
+        next_coefficient_i = (modulation == 2'd1) ? 13'sd181 : 13'sd5;
+      end
+      default: begin
+        case (fetched.term)
+          2'd0: begin
+            next_coefficient_i = 13'sd2;
+            next_coefficient_q = 13'sd10;
+          end
+          2'd1: begin
+            next_coefficient_i = 13'sd18;
+            next_coefficient_q = 13'sd26;
+          end
+          default: begin
+            next_coefficient_i = 13'sd34;
+            next_coefficient_q = 13'sd3;
+          end
+        endcase
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    conjugate     <= fetched.conjugate;
+    coefficient_i <= next_coefficient_i;
+    coefficient_q <= next_coefficient_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Operands
+  // --------------------------------------------------------------------------
+
   // The operand's source is decoded from the fetched operation into one-hot
   // selects, so that no decode of the operation and no select fanout sits
-  // ahead of the shared multiplier. Sources: g or u of tap 0 and of taps 1
-  // to 4 per antenna, the multiples by term and domain, the right-half
-  // terms by term and antenna, and G.
-  localparam int SOURCE_TAP0     = 0;
-  localparam int SOURCE_TAP      = 2;
-  localparam int SOURCE_MULTIPLE = 10;
-  localparam int SOURCE_START    = 22;
-  localparam int SOURCE_GAIN     = 30;
-  localparam int SOURCES         = 31;
+  // ahead of the shared multiplier. Sources: u of tap 0 per antenna, the
+  // times-1 multiples by tap and domain, the right-half terms by term and
+  // antenna, G and H.
+  localparam int SOURCE_TAP0       = 0;
+  localparam int SOURCE_MULTIPLE   = 2;
+  localparam int SOURCE_START      = 18;
+  localparam int SOURCE_GAIN       = 26;
+  localparam int SOURCE_FIRST_GAIN = 27;
+  localparam int SOURCES           = 28;
 
   function automatic logic [SOURCES-1:0] operand_source(input operation_t operation);
     logic [SOURCES-1:0] select;
@@ -337,7 +497,7 @@ module weq_trellis_setup (
         if (operation.tap == 3'd0) begin
           select[SOURCE_TAP0 + int'(operation.antenna)] = 1'b1;
         end else begin
-          select[SOURCE_TAP + 2 * int'(2'(operation.tap - 3'd1)) + int'(operation.antenna)] = 1'b1;
+          select[SOURCE_MULTIPLE + 4 * int'(2'(operation.tap - 3'd1)) + int'(operation.antenna)] = 1'b1;
         end
       end
       OPERAND_START: begin
@@ -346,10 +506,11 @@ module weq_trellis_setup (
       OPERAND_GAIN: begin
         select[SOURCE_GAIN] = 1'b1;
       end
+      OPERAND_FIRST_GAIN: begin
+        select[SOURCE_FIRST_GAIN] = 1'b1;
+      end
       default: begin
-        if (operation.domain != 2'd3) begin
-          select[SOURCE_MULTIPLE + 3 * int'(operation.term) + int'(operation.domain)] = 1'b1;
-        end
+        select[SOURCE_MULTIPLE + 4 * int'(operation.term) + int'(operation.domain)] = 1'b1;
       end
     endcase
     return select;
@@ -365,71 +526,26 @@ module weq_trellis_setup (
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      source_i[SOURCE_TAP0 + a] = 15'(14'(tap0_i[a]));
-      source_q[SOURCE_TAP0 + a] = 15'(14'(tap0_q[a]));
-      for (int l = 0; l < 4; l++) begin
-        source_i[SOURCE_TAP + 2 * l + a] = 15'(14'(multiple[l][a][0][0]));
-        source_q[SOURCE_TAP + 2 * l + a] = 15'(14'(multiple[l][a][1][0]));
-      end
+      source_i[SOURCE_TAP0 + a] = 15'(tap0_i[a]);
+      source_q[SOURCE_TAP0 + a] = 15'(tap0_q[a]);
     end
     for (int j = 0; j < 4; j++) begin
-      for (int d = 0; d < 3; d++) begin
-        source_i[SOURCE_MULTIPLE + 3 * j + d] = 15'(multiple[j][d][0][0]);
-        source_q[SOURCE_MULTIPLE + 3 * j + d] = 15'(multiple[j][d][1][0]);
+      for (int d = 0; d < 4; d++) begin
+        source_i[SOURCE_MULTIPLE + 4 * j + d] = 15'(multiple[j][d][0][0]);
+        source_q[SOURCE_MULTIPLE + 4 * j + d] = 15'(multiple[j][d][1][0]);
       end
       for (int a = 0; a < 2; a++) begin
         source_i[SOURCE_START + 2 * j + a] = right_start[j][2 * a];
         source_q[SOURCE_START + 2 * j + a] = right_start[j][2 * a + 1];
       end
     end
-    source_i[SOURCE_GAIN] = 15'(gain);
-    source_q[SOURCE_GAIN] = 15'sd0;
+    source_i[SOURCE_GAIN]       = 15'(gain);
+    source_q[SOURCE_GAIN]       = 15'sd0;
+    source_i[SOURCE_FIRST_GAIN] = 15'(first_gain[0]);
+    source_q[SOURCE_FIRST_GAIN] = 15'sd0;
   end
 
   always_comb begin
-    conjugate     = op.conjugate;
-    coefficient_i = '0;
-    coefficient_q = '0;
-    case (op.coefficient)
-      COEFFICIENT_TAP0: begin
-        coefficient_i = tap0_i[op.antenna];
-        coefficient_q = tap0_q[op.antenna];
-      end
-      COEFFICIENT_POINT: begin
-        coefficient_i = 13'(point_i[op.symbol]);
-        coefficient_q = 13'(point_q[op.symbol]);
-      end
-      COEFFICIENT_SCALE: begin
-        case (modulation)
-          2'd2:    coefficient_i = 13'sd81;
-          2'd3:    coefficient_i = 13'sd57;
-          default: coefficient_i = 13'sd256;
-        endcase
-      end
-      COEFFICIENT_THREE: begin
-        coefficient_i = 13'sd3;
-      end
-      COEFFICIENT_FIVE: begin
-        coefficient_i = (modulation == 2'd1) ? 13'sd181 : 13'sd5;
-      end
-      default: begin
-        case (op.term)
-          2'd0: begin
-            coefficient_i = 13'sd2;
-            coefficient_q = 13'sd10;
-          end
-          2'd1: begin
-            coefficient_i = 13'sd18;
-            coefficient_q = 13'sd26;
-          end
-          default: begin
-            coefficient_i = 13'sd34;
-            coefficient_q = 13'sd3;
-          end
-        endcase
-      end
-    endcase
-
     operand_i = '0;
     operand_q = '0;
     for (int k = 0; k < SOURCES; k++) begin
@@ -438,17 +554,22 @@ module weq_trellis_setup (
         operand_q = operand_q | source_q[k];
       end
     end
+  end
 
-    // the half for mulc; v is rounded, the multiples of 5 are not
-    case (op.addend)
+  // --------------------------------------------------------------------------
+  // Addends, in the second multiply stage
+  // --------------------------------------------------------------------------
+
+  // the half for mulc; v is rounded, the multiples of 5 are not
+  always_comb begin
+    case (late.addend)
       ADDEND_HALF: begin
-        if (op.coefficient == COEFFICIENT_FIVE && modulation != 2'd1) begin
-          addend_i = 31'sd0;
-          addend_q = 31'sd0;
-        end else begin
-          addend_i = 31'sd128;
-          addend_q = 31'sd128;
-        end
+        addend_i = 31'sd128;
+        addend_q = 31'sd128;
+      end
+      ADDEND_ROUND: begin
+        addend_i = (modulation == 2'd1) ? 31'sd128 : 31'sd0;
+        addend_q = (modulation == 2'd1) ? 31'sd128 : 31'sd0;
       end
       ADDEND_SUM: begin
         addend_i = product_i;
@@ -521,10 +642,6 @@ module weq_trellis_setup (
 
   always_comb begin
     case (writeback.write)
-      WRITE_TAP: begin
-        result_i = 17'(rotated_i);
-        result_q = 17'(rotated_q);
-      end
       WRITE_START: begin
         result_i = 17'(saturate_15(product_i >>> 6));
         result_q = 17'(saturate_15(product_q >>> 6));
@@ -558,7 +675,6 @@ module weq_trellis_setup (
   end
 
   // destination: tap j + 1, domain d and multiple k, or a right-half term
-  logic       tap_write;
   logic       multiple_write;
   logic [1:0] multiple_tap;
   logic [1:0] multiple_domain;
@@ -566,31 +682,35 @@ module weq_trellis_setup (
   logic       start_write;
   logic [2:0] start_lane;
 
-  assign tap_write = (writeback.write == WRITE_TAP)
-                  || (writeback.write == WRITE_SCALED && writeback.tap != 3'd0);
-
   always_comb begin
     multiple_write  = writeback_valid;
     multiple_tap    = writeback.term;
     multiple_domain = writeback.domain;
     multiple_kind   = 2'd0;
-    if (tap_write) begin
-      multiple_tap    = 2'(writeback.tap - 3'd1);
-      multiple_domain = 2'(writeback.antenna);
-    end else if (writeback.write == WRITE_CROSS) begin
-      multiple_domain = 2'd2;
-    end else if (writeback.write == WRITE_TRIPLE) begin
-      multiple_kind = 2'd1;
-    end else if (writeback.write == WRITE_QUINTUPLE) begin
-      multiple_kind = 2'd2;
-    end else begin
-      multiple_write = 1'b0;
-    end
+    case (writeback.write)
+      WRITE_SCALED: begin
+        multiple_write  = writeback_valid && (writeback.tap != 3'd0);
+        multiple_tap    = 2'(writeback.tap - 3'd1);
+        multiple_domain = 2'(writeback.antenna);
+      end
+      WRITE_CROSS: begin
+      end
+      WRITE_TRIPLE: begin
+        multiple_kind = 2'd1;
+      end
+      WRITE_QUINTUPLE: begin
+        multiple_kind = 2'd2;
+      end
+      default: begin
+        multiple_write = 1'b0;
+      end
+    endcase
   end
 
   assign start_write = writeback_valid
                     && (writeback.write == WRITE_START || writeback.write == WRITE_COMBINED_START);
-  assign start_lane  = (writeback.write == WRITE_START) ? {1'b0, writeback.antenna, 1'b0} : 3'd4;
+  assign start_lane  = (writeback.write == WRITE_START) ? {1'b0, writeback.antenna, 1'b0}
+                                                        : {writeback.domain, 1'b0};
 
   // result registers are written by the program before any reader uses them
   always_ff @(posedge clk) begin
@@ -605,22 +725,48 @@ module weq_trellis_setup (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
-      for (int d = 0; d < 3; d++) begin
-        for (int k = 0; k < 3; k++) begin
-          if (multiple_write && multiple_tap == 2'(j) && multiple_domain == 2'(d) && multiple_kind == 2'(k)) begin
-            multiple[j][d][0][k] <= result_i;
-            multiple[j][d][1][k] <= result_q;
+  // a rotation writes g to a times-1 slot of an antenna, never in the same
+  // step as an operation writes that slot
+  for (genvar j = 0; j < 4; j++) begin : g_tap
+    for (genvar d = 0; d < 4; d++) begin : g_domain
+      for (genvar k = 0; k < 3; k++) begin : g_kind
+        if (j == 0 && d == 3) begin : g_none
+          always_comb begin
+            multiple[j][d][0][k] = '0;
+            multiple[j][d][1][k] = '0;
+          end
+        end else if (d < 2 && k == 0) begin : g_tap_slot
+          always_ff @(posedge clk) begin
+            if (rotation_write && rotation_tap == 2'(j) && rotation_antenna == 1'(d)) begin
+              multiple[j][d][0][k] <= 17'(rotated_i);
+              multiple[j][d][1][k] <= 17'(rotated_q);
+            end else if (multiple_write && multiple_tap == 2'(j) && multiple_domain == 2'(d)
+                         && multiple_kind == 2'(k)) begin
+              multiple[j][d][0][k] <= result_i;
+              multiple[j][d][1][k] <= result_q;
+            end
+          end
+        end else begin : g_slot
+          always_ff @(posedge clk) begin
+            if (multiple_write && multiple_tap == 2'(j) && multiple_domain == 2'(d)
+                && multiple_kind == 2'(k)) begin
+              multiple[j][d][0][k] <= result_i;
+              multiple[j][d][1][k] <= result_q;
+            end
           end
         end
       end
     end
   end
 
+  for (genvar a = 0; a < 2; a++) begin : g_tap1
+    assign tap1_i[a] = 13'(multiple[0][a][0][0]);
+    assign tap1_q[a] = 13'(multiple[0][a][1][0]);
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      for (int l = 0; l < 6; l += 2) begin
+      for (int l = 0; l < 8; l += 2) begin
         if (start_write && writeback.term == 2'(j) && start_lane == 3'(l)) begin
           right_start[j][l]     <= 15'(result_i);
           right_start[j][l + 1] <= 15'(result_q);
@@ -643,6 +789,28 @@ module weq_trellis_setup (
         default: begin
           energy_gain[4] <= 14'(product_i);
           gain_3         <= 10'(product_q);
+        end
+      endcase
+    end
+  end
+
+  // H = min(sum >> NS, 2^13 - 1), then its multiples 2, 10, 18, 26 and 34
+  always_ff @(posedge clk) begin
+    if (writeback_valid && writeback.write == WRITE_FIRST_GAIN) begin
+      first_gain[0] <= (normalized_i[30:13] == 18'd0) ? 19'(normalized_i[12:0]) : 19'd8191;
+    end
+    if (writeback_valid && writeback.write == WRITE_FIRST_GAINS) begin
+      case (writeback.term)
+        2'd0: begin
+          first_gain[1] <= 19'(product_i);
+          first_gain[2] <= 19'(product_q);
+        end
+        2'd1: begin
+          first_gain[3] <= 19'(product_i);
+          first_gain[4] <= 19'(product_q);
+        end
+        default: begin
+          first_gain[5] <= 19'(product_i);
         end
       endcase
     end

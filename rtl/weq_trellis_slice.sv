@@ -8,21 +8,19 @@ module weq_trellis_slice (
   input  logic               clear,
   input  logic               last_left,
   input  logic [1:0]         burst_modulation,
-  input  logic signed [15:0] combined_i,
-  input  logic signed [15:0] combined_q,
+  input  logic signed [15:0] combined [2],
+  input  logic signed [19:0] distance [2][4],
+  input  logic signed [19:0] part [2],
   input  logic [7:0]         burst_gain,
-  input  logic [9:0]         burst_gain_3,
   input  logic [13:0]        energy_gain [5],
-  output logic signed [20:0] term [4],
-  output logic               term_carry [4],
+  output logic signed [21:0] term [4],
   output logic [5:0]         point [4],
   output logic [2:0]         index [4],
   output logic [3:0]         margin [4]
 );
 
-  // term[t] is the branch metric less the residual energy. GMSK and 8PSK
-  // leave out G, which their energy already holds, and the 8PSK diagonal
-  // terms -2|R| are kept inverted with their carry in term_carry[t].
+  // term[t] is the branch metric less the residual energy Z,
+  // G*|A|^2 - 2*Re(conj(A)*w), with |A|^2 = 1 for GMSK and 8PSK.
 
   localparam logic [1:0] GMSK  = 2'd0;
   localparam logic [1:0] PSK8  = 2'd1;
@@ -33,15 +31,15 @@ module weq_trellis_slice (
   // --------------------------------------------------------------------------
 
   // min(|x| >> 4, 15), with -x >> 4 taken as (~x >> 4) plus a carry
-  function automatic logic [3:0] code(input logic signed [16:0] x);
-    logic [16:0] magnitude;
+  function automatic logic [3:0] code(input logic signed [19:0] x);
+    logic [19:0] magnitude;
     logic [4:0]  coarse;
-    magnitude = x[16] ? ~x : x;
+    magnitude = x[19] ? ~x : x;
     coarse    = {1'b0, magnitude[7:4]};
-    if (x[16] && magnitude[3:0] == 4'hF) begin
+    if (x[19] && magnitude[3:0] == 4'hF) begin
       coarse = coarse + 5'd1;
     end
-    if (magnitude[16:8] != 9'd0 || coarse[4]) begin
+    if (magnitude[19:8] != 12'd0 || coarse[4]) begin
       return 4'd15;
     end
     return coarse[3:0];
@@ -60,33 +58,26 @@ module weq_trellis_slice (
   // keep attribute stops synthesis from merging the four copies.
   logic [1:0] modulation;
   logic [7:0] gain;
-  logic [9:0] gain_3;
 
   (* keep *) always_ff @(posedge clk) begin
     modulation <= burst_modulation;
     gain       <= burst_gain;
-    gain_3     <= burst_gain_3;
   end
 
   // --------------------------------------------------------------------------
-  // Threshold distances w - G*m for m = -3, -1, 1, 3
+  // Threshold distances x - G*m for m = -3, -1, 1, 3, formed in cycle 1
   // --------------------------------------------------------------------------
 
   logic signed [15:0] w [2];
-  logic signed [16:0] distance [2][4];
   logic               above [2][4];
 
-  assign w[0] = combined_i;
-  assign w[1] = combined_q;
+  assign w[0] = combined[0];
+  assign w[1] = combined[1];
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      distance[a][0] = 17'(w[a]) + 17'(gain_3);
-      distance[a][1] = 17'(w[a]) + 17'(gain);
-      distance[a][2] = 17'(w[a]) - 17'(gain);
-      distance[a][3] = 17'(w[a]) - 17'(gain_3);
       for (int m = 0; m < 4; m++) begin
-        above[a][m] = !distance[a][m][16];
+        above[a][m] = !distance[a][m][19];
       end
     end
   end
@@ -123,34 +114,15 @@ module weq_trellis_slice (
   end
 
   // --------------------------------------------------------------------------
-  // Sums of the two parts: the 32QAM corner move, and R of the 8PSK diagonals
+  // Sums of the two parts, formed in cycle 1: x+ = xI + xQ and x- = xQ - xI
+  // for the 32QAM corner move, R1 and R3 of the 8PSK diagonals
   // --------------------------------------------------------------------------
 
-  logic signed [16:0] part_sum;
-  logic signed [16:0] part_difference;
+  logic signed [19:0] part_sum;
+  logic signed [19:0] part_difference;
 
-  assign part_sum        = 17'(w[0]) + 17'(w[1]);
-  assign part_difference = 17'(w[0]) - 17'(w[1]);
-
-  // 8PSK: R1 = wcI + wcQ and R3 = wcQ - wcI, with wc = mulc(w, 181).
-  // These have adders of their own, because a path through the QAM adders
-  // would be timed as if the decisions of both constellations met.
-  logic signed [23:0] scaled_sum [2];
-  logic signed [15:0] scaled [2];
-  logic signed [16:0] diagonal_sum;
-  logic signed [16:0] diagonal_difference;
-
-  // 181*w + 128 = w<<7 + w<<5 + w<<4 + w<<2 + w + 128
-  always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      scaled_sum[a] = (24'(w[a]) <<< 7) + (24'(w[a]) <<< 5) + (24'(w[a]) <<< 4) + (24'(w[a]) <<< 2)
-                    + 24'(w[a]) + 24'sd128;
-      scaled[a]     = 16'(scaled_sum[a] >>> 8);
-    end
-  end
-
-  assign diagonal_sum        = 17'(scaled[0]) + 17'(scaled[1]);
-  assign diagonal_difference = 17'(scaled[1]) - 17'(scaled[0]);
+  assign part_sum        = part[0];
+  assign part_difference = part[1];
 
   // --------------------------------------------------------------------------
   // Chosen point of each subset
@@ -191,13 +163,14 @@ module weq_trellis_slice (
       level_i  = level[0][parity_i];
       level_q  = level[1][parity_q];
 
-      // 32QAM: the corner of subset t is the outer value on both axes
+      // 32QAM: the corner of subset t is the outer value on both axes, and
+      // the axis of the smaller margin, I on a tie, moves inward
       corner = (level_i == 2'(2 * parity_i)) && (level_q == 2'(2 * parity_q));
       case (t)
-        0:       move_i = !part_difference[16];
-        1:       move_i = part_sum[16] || (part_sum == 17'sd0);
-        2:       move_i = !part_sum[16];
-        default: move_i = part_difference[16] || (part_difference == 17'sd0);
+        0:       move_i = part_difference[19] || (part_difference == 20'sd0);
+        1:       move_i = part_sum[19] || (part_sum == 20'sd0);
+        2:       move_i = !part_sum[19];
+        default: move_i = !part_difference[19];
       endcase
       if (modulation != QAM16 && corner) begin
         if (move_i) begin
@@ -262,11 +235,12 @@ module weq_trellis_slice (
       // GMSK: A = +1 into an even state, -1 into an odd one
       if (modulation == GMSK) begin
         entry                = '0;
+        entry.constant       = 14'(gain);
         entry.negate_i       = (t & 1) == 0;
         entry.size_i         = 2'd1;
-        lattice_point[t]        = {1'(t & 1), 2'd1, 3'd0};
-        lattice_index[t]        = 3'd0;
-        lattice_margin[t]       = 4'd0;
+        lattice_point[t]     = {1'(t & 1), 2'd1, 3'd0};
+        lattice_index[t]     = 3'd0;
+        lattice_margin[t]    = 4'd0;
       end
       operands[t] = entry;
     end
@@ -276,16 +250,24 @@ module weq_trellis_slice (
   // Distance adders
   // --------------------------------------------------------------------------
 
-  logic signed [20:0] row [4][5];
-  logic signed [20:0] product [4];
+  logic signed [21:0] row [4][5];
+  logic signed [21:0] product [4];
   logic [3:0]         row_carry [4];
 
-  function automatic logic signed [20:0] times(input logic signed [15:0] x, input int shift,
+  function automatic logic signed [21:0] times(input logic signed [19:0] x, input int shift,
                                                input logic negate);
-    logic signed [20:0] value;
-    value = 21'(x) <<< shift;
+    logic signed [21:0] value;
+    value = 22'(x) <<< shift;
     return negate ? ~value : value;
   endfunction
+
+  // 8PSK: R of subsets 0 and 2 is wI and wQ, of 1 and 3 the diagonal sums
+  logic signed [19:0] correlation [4];
+
+  assign correlation[0] = 20'(w[0]);
+  assign correlation[1] = part_sum;
+  assign correlation[2] = 20'(w[1]);
+  assign correlation[3] = part_difference;
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
@@ -296,25 +278,24 @@ module weq_trellis_slice (
       size_i = entry.size_i;
       size_q = entry.size_q;
 
-      row[t][0]    = 21'(entry.constant);
-      row[t][1]    = (size_i != 2'd0) ? times(w[0], 1, entry.negate_i) : 21'sd0;
-      row[t][2]    = (size_i == 2'd2) ? times(w[0], 2, entry.negate_i)
-                   : (size_i == 2'd3) ? times(w[0], 3, entry.negate_i) : 21'sd0;
-      row[t][3]    = (size_q != 2'd0) ? times(w[1], 1, entry.negate_q) : 21'sd0;
-      row[t][4]    = (size_q == 2'd2) ? times(w[1], 2, entry.negate_q)
-                   : (size_q == 2'd3) ? times(w[1], 3, entry.negate_q) : 21'sd0;
+      row[t][0]    = 22'(entry.constant);
+      row[t][1]    = (size_i != 2'd0) ? times(20'(w[0]), 1, entry.negate_i) : 22'sd0;
+      row[t][2]    = (size_i == 2'd2) ? times(20'(w[0]), 2, entry.negate_i)
+                   : (size_i == 2'd3) ? times(20'(w[0]), 3, entry.negate_i) : 22'sd0;
+      row[t][3]    = (size_q != 2'd0) ? times(20'(w[1]), 1, entry.negate_q) : 22'sd0;
+      row[t][4]    = (size_q == 2'd2) ? times(20'(w[1]), 2, entry.negate_q)
+                   : (size_q == 2'd3) ? times(20'(w[1]), 3, entry.negate_q) : 22'sd0;
       row_carry[t] = {entry.negate_q && size_q[1], entry.negate_q && size_q != 2'd0,
                       entry.negate_i && size_i[1], entry.negate_i && size_i != 2'd0};
 
+      // 8PSK: G - 2|R|
       if (modulation == PSK8) begin
-        row_carry[t] = '0;
-        row[t][0]    = 21'sd0;
-        row[t][2]    = 21'sd0;
-        row[t][4]    = 21'sd0;
-        // -2|wI| into subset 0 and -2|wQ| into subset 2; 1 and 3 are set below
-        row[t][1]    = (t == 0) ? times(w[0], 1, !w[0][15]) : 21'sd0;
-        row[t][3]    = (t == 2) ? times(w[1], 1, !w[1][15]) : 21'sd0;
-        row_carry[t] = {2'b00, (t == 2) && !w[1][15], (t == 0) && !w[0][15]};
+        row[t][0]    = 22'(gain);
+        row[t][1]    = times(correlation[t], 1, !correlation[t][19]);
+        row[t][2]    = 22'sd0;
+        row[t][3]    = 22'sd0;
+        row[t][4]    = 22'sd0;
+        row_carry[t] = {3'b000, !correlation[t][19]};
       end
     end
   end
@@ -322,8 +303,8 @@ module weq_trellis_slice (
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       product[t] = row[t][0] + row[t][1] + row[t][2] + row[t][3] + row[t][4]
-                 + 21'(row_carry[t][0]) + 21'(row_carry[t][1]) + 21'(row_carry[t][2])
-                 + 21'(row_carry[t][3]);
+                 + 22'(row_carry[t][0]) + 22'(row_carry[t][1]) + 22'(row_carry[t][2])
+                 + 22'(row_carry[t][3]);
     end
   end
 
@@ -331,16 +312,12 @@ module weq_trellis_slice (
   // 8PSK subsets
   // --------------------------------------------------------------------------
 
-  logic signed [20:0] next_term [4];
-  logic               next_carry [4];
   logic [5:0]         next_point [4];
   logic [2:0]         next_index [4];
   logic [3:0]         next_margin [4];
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      next_term[t]   = product[t];
-      next_carry[t]  = 1'b0;
       next_point[t]  = lattice_point[t];
       next_index[t]  = lattice_index[t];
       next_margin[t] = lattice_margin[t];
@@ -350,39 +327,27 @@ module weq_trellis_slice (
       // 0: A = (1, 0) or (-1, 0); 2: (0, 1) or (0, -1)
       next_point[0]  = {w[0][15], 2'd1, 3'd0};
       next_index[0]  = {2'b00, w[0][15]};
-      next_margin[0] = code(17'(w[0]));
+      next_margin[0] = code(20'(w[0]));
       next_point[2]  = {3'd0, w[1][15], 2'd1};
       next_index[2]  = {2'b00, w[1][15]};
-      next_margin[2] = code(17'(w[1]));
+      next_margin[2] = code(20'(w[1]));
 
       // 1: (c, c) or (-c, -c); 3: (-c, c) or (c, -c)
-      next_point[1]  = {diagonal_sum[16], 2'd3, diagonal_sum[16], 2'd3};
-      next_index[1]  = {2'b00, diagonal_sum[16]};
-      next_margin[1] = code(diagonal_sum);
-      next_point[3]  = {!diagonal_difference[16], 2'd3, diagonal_difference[16], 2'd3};
-      next_index[3]  = {2'b00, diagonal_difference[16]};
-      next_margin[3] = code(diagonal_difference);
-
-      // -2|R|
-      next_term[1]  = diagonal_sum[16] ? (21'(diagonal_sum) <<< 1) : ~(21'(diagonal_sum) <<< 1);
-      next_carry[1] = !diagonal_sum[16];
-      next_term[3]  = diagonal_difference[16] ? (21'(diagonal_difference) <<< 1)
-                                          : ~(21'(diagonal_difference) <<< 1);
-      next_carry[3] = !diagonal_difference[16];
+      next_point[1]  = {part_sum[19], 2'd3, part_sum[19], 2'd3};
+      next_index[1]  = {2'b00, part_sum[19]};
+      next_margin[1] = code(part_sum);
+      next_point[3]  = {!part_difference[19], 2'd3, part_difference[19], 2'd3};
+      next_index[3]  = {2'b00, part_difference[19]};
+      next_margin[3] = code(part_difference);
     end
   end
 
-  // the terms are read only in cycle 3, so they are loaded every cycle
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) begin
-      term[t]       <= next_term[t];
-      term_carry[t] <= next_carry[t];
-    end
-  end
-
+  // the terms, indices and margins are formed in cycle 2 and held for the
+  // compare of cycle 3, the metrics of cycle 1 and the records
   always_ff @(posedge clk) begin
     if (enable) begin
       for (int t = 0; t < 4; t++) begin
+        term[t]   <= product[t];
         index[t]  <= next_index[t];
         margin[t] <= next_margin[t];
       end

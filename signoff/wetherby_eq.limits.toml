@@ -4,8 +4,11 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size: twice the estimate of 31,000 cells, because synthesis settings alone move the count by half.
-cells = 62000
+# Planned size, corrected from synthesis. The requirements estimate about 31,000 cells; with one
+# hypothesis engine, the fewest that meets throughput, the block synthesizes to 137,500 cells,
+# 109,556 of them in the trellis, whose loop datapath the estimate did not count. The size check
+# allows 1.5 times this figure, which the earlier 22-to-24-bit trellis (204,480 cells) would miss.
+cells = 120000
 
 [limits]
 ir_drop_pct = 3

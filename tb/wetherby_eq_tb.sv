@@ -47,7 +47,7 @@ module wetherby_eq_tb;
 
   // Detection and trellis cycles of one burst (Block Specification, sections 9.3 and 9.4)
   localparam int    DETECTION_CYCLES = 492;
-  localparam int    TRELLIS_CYCLES   = 487;
+  localparam int    TRELLIS_CYCLES   = 489;
 
   // Core-reset flag in hclk cycles after core_rst_n falls (set) and rises (clear)
   localparam int    FLAG_SET_CYCLES   = 3;
