@@ -183,12 +183,12 @@ F8   The placed loop still misses 7.8125 ns    high      The residual energy of 
                                                          front's multiplies are pipelined (Block
                                                          Specification, sections 6.1 to 6.6).
 
-R20  A 32QAM burst on a strong second tap      medium    ``r`` keeps the 14-bit range of the         model error counts
-     (u[1] = 0.63 u[0]) with ``y' - F[2]`` =             sample difference, ``E`` is 21 bits, and    (run r17); bench run
-     (2675, 815) clips the 12-bit ``r``, and             only ``Z`` is clamped to 18 bits (Block     ``cases`` (case
-     the wrong predecessor's branch metric               Specification, section 6.5).                ``tapsat``)
-     becomes -10,154 instead of +1,429,
-     ahead of the right one by 38 G.
+R20  A 32QAM burst on a strong second tap      medium    ``r`` is 13 bits, which holds the case,     model error counts
+     (u[1] = 0.63 u[0]) with ``y' - F[2]`` =             ``E`` is 21 bits, and only ``Z`` is         (run r17); bench run
+     (2675, 815) clips the 12-bit ``r``, and             clamped to 18 bits (Block Specification,    ``cases`` (case
+     the wrong predecessor's branch metric               section 6.5). The 14 bits first chosen      ``tapsat``)
+     becomes -10,154 instead of +1,429,                  gave the same output on every case and
+     ahead of the right one by 38 G.                     cost about 2,500 cells more.
 
 R21  With ``x`` = (39967, -32768) the 8PSK     medium    The claim of equal decisions is kept for    bench run ``cases``
      diagonal decided from ``x`` and from                the axis thresholds only, and the           (cases ``tapsat``

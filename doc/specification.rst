@@ -280,8 +280,8 @@ decision-feedback terms for the next symbols: ``F_s,a[2..4]`` per antenna,
 of ``u[1]``. ``F[j]`` applies to the j-th symbol from the one being
 processed. The first terms ``F[1]``, ``Fw[1]`` and ``Fc[1]`` are not kept,
 because the step forms its residuals from the predecessor's second terms
-and the point. Feedback terms are 15-bit signed values and saturate, as
-given in 6.5. ``Z`` is 18 bits unsigned. ``F[4]`` is not held as a value,
+and the point. The third feedback terms are 15-bit signed values and
+saturate, as given in 6.5. ``Z`` is 18 bits unsigned. ``F[4]`` is not held as a value,
 because it is ``u[4]`` times the point into the state, and so are ``Fw[4]``
 and ``Fc[4]``.
 
@@ -297,7 +297,7 @@ is ``v``, ``Qv`` or ``Rv`` from setup.
 Terms of a predecessor. Each state ``q`` forms, against the next symbol
 ``k`` and from its own second terms::
 
-    r_q,a = sat(y'_a[k] - F_q,a[2], 14) >>> ZS
+    r_q,a = sat(sat(y'_a[k] - F_q,a[2], 14) >>> ZS, 13)
     E_q   = min((sum over a of  r_q,aI^2 + r_q,aQ^2) >> ZN, 2^21 - 1)
     c_q   = sat(V[k] - Fc_q[2], 16)
     o_q   = W[k] - Fw_q[2]
@@ -314,10 +314,10 @@ For an 8PSK diagonal point ``Re(conj(A) * c_q)`` is
 equals ``sum over a of |y'_a[k] - F_s,a[1]|^2 >> NS``, the residual energy
 against the state's own first terms, because
 ``|r - u[1]*A|^2 = |r|^2 - 2*Re(conj(A) * conj(u[1]) * r) + |A|^2 * |u[1]|^2``
-summed over both antennas. ``r`` keeps the 14-bit range of the sample
-difference, because ``y' - F[2]`` still holds ``u[1]*A`` and can exceed
-the residual's own range at full scale, and only ``Z`` is clamped to 18
-bits. ``x_s`` is kept unsaturated at 18 bits. In the first step of a half
+summed over both antennas. ``r`` is 13 bits, twice the range of the
+residual against a state's own terms, because ``y' - F[2]`` still holds
+``u[1]*A`` and can exceed that range at full scale, and only ``Z`` is
+clamped to 18 bits. ``o`` and ``x_s`` are kept unsaturated at 18 and 19 bits. In the first step of a half
 every state is its own predecessor with no point, so ``Z_s = min(E_s,
 2^18 - 1)`` and ``x_s = o_s``, and ``E``, ``c`` and ``o`` are formed from
 ``F[1]``, ``Fc[1]`` and ``Fw[1]`` of the half's start in place of the second
@@ -377,12 +377,19 @@ strictly less, so ties go to the lower ``s``. The new metric is
 
 Update, with ``A = A_s*,t``, for the new state ``t``::
 
-    F_t,a[j] = sat(F_s*,a[j+1] + u_a[j] * A, 15)       j = 2, 3
-    F_t,a[4] = sat(u_a[4] * A, 15)
-    Fw_t[j]  = sat(Fw_s*[j+1] + Q[j] * A, 15)          j = 2, 3
-    Fw_t[4]  = sat(Q[4] * A, 15)
-    Fc_t[j]  = sat(Fc_s*[j+1] + R[j] * A, 15)          j = 2, 3
-    Fc_t[4]  = sat(R[4] * A, 15)
+    F_t,a[2] = F_s*,a[3] + u_a[2] * A
+    F_t,a[3] = sat(F_s*,a[4] + u_a[3] * A, 15)
+    F_t,a[4] = u_a[4] * A
+    Fw_t[2]  = Fw_s*[3] + Q[2] * A
+    Fw_t[3]  = sat(Fw_s*[4] + Q[3] * A, 15)
+    Fw_t[4]  = Q[4] * A
+    Fc_t[2]  = Fc_s*[3] + R[2] * A
+    Fc_t[3]  = sat(Fc_s*[4] + R[3] * A, 15)
+    Fc_t[4]  = R[4] * A
+
+Only the third terms saturate. The second terms (18 bits) are read only
+in ``r``, ``c`` and ``o``, whose sums saturate or are kept wide, and the
+fourth terms only inside the next step's third terms.
 
 The best state of the step is found the same way over the new metrics,
 scanning from state 0.

@@ -447,15 +447,15 @@ def gmsk_half_contest(setup, symbols, F0, Fw0, Fc0):
             A = (False, sign, 0)
             bits = model.FEEDBACK_BITS
             product = (sign, 0)
-            new_F[t] = [[None] + [model.csat(model.cadd(F[winner][a][j], model.cmul(u[a][j], product)), bits)
-                                  for j in range(2, 4)]
-                        + [model.csat(model.cmul(u[a][4], product), bits)] for a in range(2)]
-            new_Fw[t] = ([None] + [model.csat(model.cadd(Fw[winner][j], model.cmul(Q[j], product)), bits)
-                                   for j in range(2, 4)]
-                         + [model.csat(model.cmul(Q[4], product), bits)])
-            new_Fc[t] = ([None] + [model.csat(model.cadd(Fc[winner][j], model.cmul(R[j], product)), bits)
-                                   for j in range(2, 4)]
-                         + [model.csat(model.cmul(R[4], product), bits)])
+            new_F[t] = [[None, model.cadd(F[winner][a][2], model.cmul(u[a][2], product)),
+                         model.csat(model.cadd(F[winner][a][3], model.cmul(u[a][3], product)), bits),
+                         model.cmul(u[a][4], product)] for a in range(2)]
+            new_Fw[t] = [None, model.cadd(Fw[winner][2], model.cmul(Q[2], product)),
+                         model.csat(model.cadd(Fw[winner][3], model.cmul(Q[3], product)), bits),
+                         model.cmul(Q[4], product)]
+            new_Fc[t] = [None, model.cadd(Fc[winner][2], model.cmul(R[2], product)),
+                         model.csat(model.cadd(Fc[winner][3], model.cmul(R[3], product)), bits),
+                         model.cmul(R[4], product)]
             into[t] = A
         winners.append(step_winners)
         own_wins += int(own)

@@ -37,7 +37,7 @@ CROSS_BITS = 14
 ENERGY_MAX = (1 << 18) - 1
 FIRST_GAIN_MAX = (1 << 13) - 1
 PREDECESSOR_ENERGY_MAX = (1 << 21) - 1
-RESIDUAL_BITS = 12
+RESIDUAL_BITS = 13
 GAIN_BITS = 8
 
 # GSM normal-burst training sequences (3GPP TS 45.002, section 5.2.3), bit 0 first
@@ -453,8 +453,9 @@ def predecessor_terms(setup, k, F2, Fc2, Fw2, stats):
     energy = 0
     for a in range(2):
         difference = csub(setup["derotated"][a][k], F2[a])
-        r = cshift(csat(difference, 14), setup["ZS"])
-        if csat(difference, 14) != difference:
+        shifted = cshift(csat(difference, 14), setup["ZS"])
+        r = csat(shifted, RESIDUAL_BITS)
+        if r != shifted or csat(difference, 14) != difference:
             stats["z_saturated"] += 1
         energy += r[0] * r[0] + r[1] * r[1]
     E = min(energy >> setup["ZN"], PREDECESSOR_ENERGY_MAX)
@@ -595,9 +596,11 @@ def run_half(setup, symbols, F0, Fw0, Fc0, stats):
             values = [x for row in sums for x in row[1:]] + combined_sums[1:] + cross_sums[1:]
             for value in values:
                 stats["feedback_peak"] = max(stats["feedback_peak"], abs(value[0]), abs(value[1]))
-            terms = [[None] + [csat(x, FEEDBACK_BITS) for x in row[1:]] for row in sums]
-            combined = [None] + [csat(x, FEEDBACK_BITS) for x in combined_sums[1:]]
-            cross = [None] + [csat(x, FEEDBACK_BITS) for x in cross_sums[1:]]
+            # Only F[3] saturates; F[2] and F[4] = u[4] * A are read only inside
+            # sums that saturate themselves
+            terms = [[None, row[1], csat(row[2], FEEDBACK_BITS), row[3]] for row in sums]
+            combined = [None, combined_sums[1], csat(combined_sums[2], FEEDBACK_BITS), combined_sums[3]]
+            cross = [None, cross_sums[1], csat(cross_sums[2], FEEDBACK_BITS), cross_sums[3]]
             if terms != sums or combined != combined_sums or cross != cross_sums:
                 stats["feedback_saturated"] += 1
             new_F[t] = terms

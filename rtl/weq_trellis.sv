@@ -396,22 +396,60 @@ module weq_trellis (
 
   // S = Q1I + Q1Q and D = Q1I - Q1Q times 1, 3 and 5 (v for 8PSK), for the
   // sums of the parts of x; scaled by 181 for 8PSK, whose diagonals take
-  // mulc of those sums. They settle during setup.
+  // mulc of those sums. They are constant for a burst.
+  logic signed [17:0] part_sum [3];
+  logic signed [17:0] part_difference [3];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      part_sum[k]        = 18'(multiple[0][2][0][k]) + 18'(multiple[0][2][1][k]);
+      part_difference[k] = 18'(multiple[0][2][0][k]) - 18'(multiple[0][2][1][k]);
+    end
+  end
+
+  // One multiplier by 181 takes the four 8PSK entries in turn, so each is
+  // formed again every four cycles and settles within six cycles of the
+  // setup's last write, before the first round reads it.
+  logic [1:0]         scale_index;
+  logic signed [17:0] scale_source;
+  logic signed [24:0] scale_wide;
+  logic signed [24:0] scale_result;
+  logic signed [24:0] scaled [4];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_index <= '0;
+    end else begin
+      scale_index <= scale_index + 2'd1;
+    end
+  end
+
+  always_comb begin
+    case (scale_index)
+      2'd0:    scale_source = part_sum[0];
+      2'd1:    scale_source = part_difference[0];
+      2'd2:    scale_source = part_sum[2];
+      default: scale_source = part_difference[2];
+    endcase
+  end
+
+  assign scale_wide   = 25'(scale_source);
+  assign scale_result = (scale_wide <<< 7) + (scale_wide <<< 5) + (scale_wide <<< 4) + (scale_wide <<< 2) + scale_wide;
+
+  always_ff @(posedge gclk) begin
+    scaled[scale_index] <= scale_result;
+  end
+
   logic signed [24:0] sum_table [2][3];
 
   always_ff @(posedge gclk) begin
     for (int k = 0; k < 3; k++) begin
-      logic signed [24:0] sum;
-      logic signed [24:0] difference;
-      sum        = 25'(multiple[0][2][0][k]) + 25'(multiple[0][2][1][k]);
-      difference = 25'(multiple[0][2][0][k]) - 25'(multiple[0][2][1][k]);
       if (modulation == 2'd1) begin
-        sum_table[0][k] <= (sum <<< 7) + (sum <<< 5) + (sum <<< 4) + (sum <<< 2) + sum;
-        sum_table[1][k] <= (difference <<< 7) + (difference <<< 5) + (difference <<< 4) + (difference <<< 2)
-                         + difference;
+        sum_table[0][k] <= scaled[k & 2];
+        sum_table[1][k] <= scaled[(k & 2) + 1];
       end else begin
-        sum_table[0][k] <= sum;
-        sum_table[1][k] <= difference;
+        sum_table[0][k] <= 25'(part_sum[k]);
+        sum_table[1][k] <= 25'(part_difference[k]);
       end
     end
   end
@@ -422,9 +460,9 @@ module weq_trellis (
 
   logic [3:0]         winner [4];
   logic [5:0]         point [4][4];
-  logic signed [13:0] residual [4][4];
+  logic signed [12:0] residual [4][4];
   logic signed [18:0] cross_multiple [4][2][3];
-  logic signed [16:0] difference [4][2];
+  logic signed [17:0] difference [4][2];
   logic signed [26:0] difference_sum [4][2];
   logic [20:0]        energy [4];
   logic [17:0]        residual_energy [4];
@@ -472,10 +510,10 @@ module weq_trellis (
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_state
-    logic signed [13:0] state_residual [4];
+    logic signed [12:0] state_residual [4];
     logic [5:0]         state_into [4];
     logic signed [15:0] state_combined [2];
-    logic signed [19:0] state_distance [2][4];
+    logic               state_above [2][4];
     logic signed [19:0] state_part [2];
     logic signed [21:0] state_term [4];
     logic [5:0]         state_point [4];
@@ -521,7 +559,7 @@ module weq_trellis (
       .burst_gain_3      (gain_3),
       .first_gain        (first_gain),
       .combined          (state_combined),
-      .distance          (state_distance),
+      .above             (state_above),
       .part              (state_part),
       .residual_energy   (residual_energy[s])
     );
@@ -533,9 +571,10 @@ module weq_trellis (
       .last_left        (half_end),
       .burst_modulation (modulation),
       .combined         (state_combined),
-      .distance         (state_distance),
+      .above            (state_above),
       .part             (state_part),
       .burst_gain       (gain),
+      .burst_gain_3     (gain_3),
       .energy_gain      (energy_gain),
       .term             (state_term),
       .point            (state_point),

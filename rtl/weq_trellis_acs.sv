@@ -101,17 +101,31 @@ module weq_trellis_acs (
   end
 
   // Loser spreads as min(|spread| >> 4, 31): the loser's candidate less the
-  // winner's is the magnitude of the pair's spread
+  // winner's is the magnitude of the pair's spread. A negative spread's
+  // magnitude is taken as its complement plus a carry into bit 4, so that no
+  // negation follows the compare.
   logic [4:0] field [4][6];
+
+  function automatic logic [4:0] spread_field(input logic signed [22:0] value);
+    logic [22:0] magnitude;
+    logic [5:0]  coarse;
+    magnitude = value[22] ? ~value : value;
+    coarse    = {1'b0, magnitude[8:4]};
+    if (value[22] && magnitude[3:0] == 4'hF) begin
+      coarse = coarse + 6'd1;
+    end
+    if (magnitude[22:9] != 14'd0 || coarse >= 6'd31) begin
+      return 5'd31;
+    end
+    return coarse[4:0];
+  endfunction
 
   always_ff @(posedge clk) begin
     if (phase_3) begin
       for (int t = 0; t < 4; t++) begin
         predecessor[t] <= winner[t];
         for (int p = 0; p < 6; p++) begin
-          logic [22:0] magnitude;
-          magnitude = spread[t][p][22] ? 23'(-spread[t][p]) : 23'(spread[t][p]);
-          field[t][p] <= (magnitude >= 23'd496) ? 5'd31 : magnitude[8:4];
+          field[t][p] <= spread_field(spread[t][p]);
         end
       end
     end

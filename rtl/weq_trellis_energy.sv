@@ -5,7 +5,7 @@
 module weq_trellis_energy (
   input  logic               clk,
   input  logic               cycle_next,
-  input  logic signed [13:0] residual [4],
+  input  logic signed [12:0] residual [4],
   input  logic [3:0]         shift,
   output logic [20:0]        energy
 );
@@ -15,32 +15,32 @@ module weq_trellis_energy (
   // once at double weight. The squares of each antenna are summed in cycle
   // 3 and the two antennas' sums in cycle 1, with the shift and clamp.
 
-  logic [27:0] antenna_sum [2];
+  logic [25:0] antenna_sum [2];
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       antenna_sum[a] = '0;
       for (int r = 2 * a; r < 2 * a + 2; r++) begin
-        logic [12:0] magnitude;
+        logic [11:0] magnitude;
         logic        negative;
-        negative  = residual[r][13];
-        magnitude = negative ? ~residual[r][12:0] : residual[r][12:0];
-        for (int i = 0; i < 13; i++) begin
-          antenna_sum[a] = antenna_sum[a] + (28'(magnitude[i]) << (2 * i));
-          for (int j = 0; j < 13; j++) begin
+        negative  = residual[r][12];
+        magnitude = negative ? ~residual[r][11:0] : residual[r][11:0];
+        for (int i = 0; i < 12; i++) begin
+          antenna_sum[a] = antenna_sum[a] + (26'(magnitude[i]) << (2 * i));
+          for (int j = 0; j < 12; j++) begin
             if (j > i) begin
-              antenna_sum[a] = antenna_sum[a] + (28'(magnitude[i] & magnitude[j]) << (i + j + 1));
+              antenna_sum[a] = antenna_sum[a] + (26'(magnitude[i] & magnitude[j]) << (i + j + 1));
             end
           end
-          antenna_sum[a] = antenna_sum[a] + (28'(magnitude[i] & negative) << (i + 1));
+          antenna_sum[a] = antenna_sum[a] + (26'(magnitude[i] & negative) << (i + 1));
         end
-        antenna_sum[a] = antenna_sum[a] + 28'(negative);
+        antenna_sum[a] = antenna_sum[a] + 26'(negative);
       end
     end
   end
 
   // square sums of cycle 3, read in cycle 1
-  logic [27:0] square_sum [2];
+  logic [25:0] square_sum [2];
 
   always_ff @(posedge clk) begin
     square_sum[0] <= antenna_sum[0];
@@ -59,15 +59,15 @@ module weq_trellis_energy (
   end
 
   // E, summed, shifted and clamped in cycle 1 and read in cycle 2
-  logic [28:0] total;
-  logic [28:0] shifted;
+  logic [26:0] total;
+  logic [26:0] shifted;
 
-  assign total   = 29'(square_sum[0]) + 29'(square_sum[1]);
+  assign total   = 27'(square_sum[0]) + 27'(square_sum[1]);
   assign shifted = total >> state_shift;
 
   always_ff @(posedge clk) begin
     if (state_1) begin
-      energy <= (shifted[28:21] != 8'd0) ? 21'h1FFFFF : shifted[20:0];
+      energy <= (shifted[26:21] != 6'd0) ? 21'h1FFFFF : shifted[20:0];
     end
   end
 

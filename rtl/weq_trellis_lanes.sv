@@ -24,9 +24,9 @@ module weq_trellis_lanes (
   input  logic signed [15:0] cross_i,
   input  logic signed [15:0] cross_q,
   input  logic [2:0]         residual_shift,
-  output logic signed [13:0] residual [4][4],
+  output logic signed [12:0] residual [4][4],
   output logic signed [18:0] cross_multiple [4][2][3],
-  output logic signed [16:0] difference [4][2],
+  output logic signed [17:0] difference [4][2],
   output logic signed [26:0] difference_sum [4][2]
 );
 
@@ -48,29 +48,36 @@ module weq_trellis_lanes (
   endfunction
 
   // saturation: the bits above the result width must all equal its sign
-  function automatic logic signed [14:0] saturate_15(input logic signed [17:0] x);
-    if (x[17:14] == 4'b0000 || x[17:14] == 4'b1111) begin
+  function automatic logic signed [14:0] saturate_15(input logic signed [18:0] x);
+    if (x[18:14] == 5'b00000 || x[18:14] == 5'b11111) begin
       return x[14:0];
     end
-    return x[17] ? 15'h4000 : 15'h3FFF;
+    return x[18] ? 15'h4000 : 15'h3FFF;
   endfunction
 
-  function automatic logic signed [13:0] saturate_14(input logic signed [17:0] x);
-    if (x[17:13] == 5'b00000 || x[17:13] == 5'b11111) begin
+  function automatic logic signed [13:0] saturate_14(input logic signed [18:0] x);
+    if (x[18:13] == 6'b000000 || x[18:13] == 6'b111111) begin
       return x[13:0];
     end
-    return x[17] ? 14'h2000 : 14'h1FFF;
+    return x[18] ? 14'h2000 : 14'h1FFF;
   endfunction
 
-  function automatic logic signed [15:0] saturate_16(input logic signed [17:0] x);
-    if (x[17:15] == 3'b000 || x[17:15] == 3'b111) begin
+  function automatic logic signed [12:0] saturate_13(input logic signed [13:0] x);
+    if (x[13:12] == 2'b00 || x[13:12] == 2'b11) begin
+      return x[12:0];
+    end
+    return x[13] ? 13'h1000 : 13'h0FFF;
+  endfunction
+
+  function automatic logic signed [15:0] saturate_16(input logic signed [18:0] x);
+    if (x[18:15] == 4'b0000 || x[18:15] == 4'b1111) begin
       return x[15:0];
     end
-    return x[17] ? 16'h8000 : 16'h7FFF;
+    return x[18] ? 16'h8000 : 16'h7FFF;
   endfunction
 
   // 181 * x + 128, the scaling of mulc before its shift
-  function automatic logic signed [26:0] scale_8psk(input logic signed [17:0] x);
+  function automatic logic signed [26:0] scale_8psk(input logic signed [18:0] x);
     logic signed [26:0] wide;
     wide = 27'(x);
     return (wide <<< 7) + (wide <<< 5) + (wide <<< 4) + (wide <<< 2) + wide + 27'sd128;
@@ -105,8 +112,9 @@ module weq_trellis_lanes (
 
   // F[2] and F[3] of each state in the four domains (antenna 0, antenna 1,
   // combined W and cross V), and the points into it and into its
-  // predecessor. The points stand in for F[4] = u[4] * A.
-  logic signed [14:0] second [4][8];
+  // predecessor. The points stand in for F[4] = u[4] * A. F[2] is not
+  // saturated, because it is read only inside sums that saturate.
+  logic signed [17:0] second [4][8];
   logic signed [14:0] third [4][8];
   logic [5:0]         into [4];
   logic [5:0]         earlier [4];
@@ -179,37 +187,50 @@ module weq_trellis_lanes (
       logic signed [PRODUCT-1:0] far_b;
       logic                      far_negate_a;
       logic                      far_negate_b;
-      logic signed [17:0]        far_slot [2];
-      logic signed [14:0]        fourth;
-      logic signed [14:0]        fourth_steered;
-      logic signed [17:0]        slot [4];
+      logic signed [18:0]        far_slot [2];
+      logic signed [18:0]        slot [4];
       logic [3:0]                slot_carry;
-      logic signed [17:0]        sum;
+      logic signed [18:0]        sum;
       logic                      lane_1;
       logic                      lane_2;
+      logic                      lane_3;
       logic                      lane_far;
       logic                      lane_first;
       logic                      lane_second;
       logic                      lane_load;
       logic                      lane_clear;
+      logic                      lane_restart;
       logic [2:0]                lane_shift;
+      logic [3:0]                lane_steer;
 
       // lane flags and ZS
       (* keep *) always_ff @(posedge clk) begin
         lane_1      <= cycle_next;
         lane_2      <= cycle_1;
+        lane_3      <= cycle_2;
         lane_far    <= cycle_1 && !right_first && !right_second;
         lane_first  <= cycle_1 && right_first;
         lane_second <= cycle_1 && right_second;
         lane_load   <= cycle_1 && last_left;
-        lane_clear  <= clear;
-        lane_shift  <= residual_shift;
+        lane_clear   <= clear;
+        lane_restart <= restart;
+        lane_shift   <= residual_shift;
+      end
+
+      // Each lane steers with its own copy of the winner, because one
+      // register would drive every lane's select of the state's terms
+      (* keep *) always_ff @(posedge clk) begin
+        if (lane_clear || (lane_3 && lane_restart)) begin
+          lane_steer <= 4'(1 << t);
+        end else if (lane_3) begin
+          lane_steer <= winner[t];
+        end
       end
 
       always_comb begin
         third_steered = '0;
         for (int s = 0; s < 4; s++) begin
-          if (steer[s]) begin
+          if (lane_steer[s]) begin
             third_steered = third_steered | third[s][lane];
           end
         end
@@ -221,11 +242,11 @@ module weq_trellis_lanes (
       assign far_i  = {multiple[3][DOMAIN][0][2], multiple[3][DOMAIN][0][1], multiple[3][DOMAIN][0][0]};
       assign far_q  = {multiple[3][DOMAIN][1][2], multiple[3][DOMAIN][1][1], multiple[3][DOMAIN][1][0]};
 
-      // The antenna lanes read the point into the predecessor from its
-      // register in cycle 2, the saturating lanes from the steer in cycle 1.
+      // F[4] = u[4] * A of the predecessor, with A the point into it, enters
+      // the cycle 2 sum as two products. It is not saturated.
       logic [5:0] far_point;
 
-      assign far_point = (DOMAIN < 2) ? earlier[t] : previous_point;
+      assign far_point = earlier[t];
 
       // Re(x * A) = xI*aI - xQ*aQ and Im(x * A) = xI*aQ + xQ*aI
       always_comb begin
@@ -250,47 +271,32 @@ module weq_trellis_lanes (
         end
       end
 
-      assign far_slot[0] = far_negate_a ? ~18'(far_a) : 18'(far_a);
-      assign far_slot[1] = far_negate_b ? ~18'(far_b) : 18'(far_b);
-
-      // F[4] = sat(u[4] * A) of the predecessor, with A the point into it.
-      // It is formed in cycle 1 from the steered point and read in cycle 2.
-      // The antenna terms never saturate, so their lanes take the two
-      // products straight into the cycle 2 sum.
-      if (DOMAIN < 2) begin : g_antenna_far
-        assign fourth         = '0;
-        assign fourth_steered = '0;
-      end else begin : g_saturated_far
-        always_ff @(posedge clk) begin
-          fourth <= saturate_15(far_slot[0] + far_slot[1] + 18'(far_negate_a) + 18'(far_negate_b));
-        end
-        assign fourth_steered = fourth;
-      end
+      assign far_slot[0] = far_negate_a ? ~19'(far_a) : 19'(far_a);
+      assign far_slot[1] = far_negate_b ? ~19'(far_b) : 19'(far_b);
 
       always_comb begin
-        slot[0] = ({18{lane_1}} & 18'(third_steered))
-                | ({18{lane_first}} & 18'(right_start[2][lane]))
-                | ({18{lane_second}} & 18'(right_start[3][lane]))
-                | ({18{lane_far && DOMAIN >= 2}} & 18'(fourth_steered))
-                | ({18{lane_far && DOMAIN < 2}} & far_slot[0]);
-        slot[1]       = {18{lane_far && DOMAIN < 2}} & far_slot[1];
-        slot_carry[0] = lane_far && DOMAIN < 2 && far_negate_a;
-        slot_carry[1] = lane_far && DOMAIN < 2 && far_negate_b;
-        slot[2]       = negate_a ? ~18'(product_a) : 18'(product_a);
-        slot[3]       = negate_b ? ~18'(product_b) : 18'(product_b);
+        slot[0] = ({19{lane_1}} & 19'(third_steered))
+                | ({19{lane_first}} & 19'(right_start[2][lane]))
+                | ({19{lane_second}} & 19'(right_start[3][lane]))
+                | ({19{lane_far}} & far_slot[0]);
+        slot[1]       = {19{lane_far}} & far_slot[1];
+        slot_carry[0] = lane_far && far_negate_a;
+        slot_carry[1] = lane_far && far_negate_b;
+        slot[2]       = negate_a ? ~19'(product_a) : 19'(product_a);
+        slot[3]       = negate_b ? ~19'(product_b) : 19'(product_b);
         slot_carry[2] = negate_a;
         slot_carry[3] = negate_b;
       end
 
       assign sum = slot[0] + slot[1] + slot[2] + slot[3]
-                 + 18'(slot_carry[0]) + 18'(slot_carry[1]) + 18'(slot_carry[2]) + 18'(slot_carry[3]);
+                 + 19'(slot_carry[0]) + 19'(slot_carry[1]) + 19'(slot_carry[2]) + 19'(slot_carry[3]);
 
       always_ff @(posedge clk) begin
         if (lane_clear) begin
           second[t][lane] <= '0;
           third[t][lane]  <= '0;
         end else if (lane_1) begin
-          second[t][lane] <= saturate_15(sum);
+          second[t][lane] <= 18'(sum);
         end else if (lane_load) begin
           third[t][lane] <= right_start[1][lane];
         end else if (lane_2) begin
@@ -300,10 +306,10 @@ module weq_trellis_lanes (
 
       // Terms against the next symbol, from the state's own F[2]. The last
       // step of the left half forms them from the right half's F[1].
-      logic signed [14:0] own;
+      logic signed [17:0] own;
       logic signed [15:0] sample;
 
-      assign own = lane_load ? right_start[0][lane] : second[t][lane];
+      assign own = lane_load ? 18'(right_start[0][lane]) : second[t][lane];
 
       if (DOMAIN == 0) begin : g_sample_0
         assign sample = 16'((PART == 0) ? derotated_i[0] : derotated_q[0]);
@@ -315,22 +321,22 @@ module weq_trellis_lanes (
         assign sample = (PART == 0) ? cross_i : cross_q;
       end
 
-      logic signed [17:0] own_difference;
+      logic signed [18:0] own_difference;
 
-      assign own_difference = 18'(sample) - 18'(own);
+      assign own_difference = 19'(sample) - 19'(own);
 
-      // r = sat(y' - F[2], 14) >>> ZS, c = sat(V - Fc[2], 16) and
+      // r = sat(sat(y' - F[2], 14) >>> ZS, 13), c = sat(V - Fc[2], 16) and
       // o = W - Fw[2], loaded in cycle 2
       if (DOMAIN < 2) begin : g_residual
         always_ff @(posedge clk) begin
           if (lane_2) begin
-            residual[t][lane] <= saturate_14(own_difference) >>> lane_shift;
+            residual[t][lane] <= saturate_13(saturate_14(own_difference) >>> lane_shift);
           end
         end
       end else if (DOMAIN == 2) begin : g_difference
         always_ff @(posedge clk) begin
           if (lane_2) begin
-            difference[t][PART] <= 17'(own_difference);
+            difference[t][PART] <= 18'(own_difference);
           end
         end
       end else begin : g_cross
@@ -347,7 +353,7 @@ module weq_trellis_lanes (
         logic signed [26:0] scaled_cross;
 
         assign wide         = 19'(cross_value);
-        assign scaled_cross = scale_8psk(18'(cross_value));
+        assign scaled_cross = scale_8psk(19'(cross_value));
 
         always_ff @(posedge clk) begin
           cross_multiple[t][PART][0] <= wide;
@@ -363,11 +369,11 @@ module weq_trellis_lanes (
 
     // Sums of the parts of o for the slicer's corner move and 8PSK
     // diagonals, scaled for 8PSK, in cycle 3
-    logic signed [17:0] part_sum;
-    logic signed [17:0] part_difference;
+    logic signed [18:0] part_sum;
+    logic signed [18:0] part_difference;
 
-    assign part_sum        = 18'(difference[t][0]) + 18'(difference[t][1]);
-    assign part_difference = 18'(difference[t][1]) - 18'(difference[t][0]);
+    assign part_sum        = 19'(difference[t][0]) + 19'(difference[t][1]);
+    assign part_difference = 19'(difference[t][1]) - 19'(difference[t][0]);
 
     always_ff @(posedge clk) begin
       if (modulation == PSK8) begin

@@ -14,7 +14,7 @@ module weq_trellis_residual #(
   input  logic [1:0]         burst_modulation,
   input  logic [3:0]         winner,
   input  logic [5:0]         point [4],
-  input  logic signed [16:0] difference [4][2],
+  input  logic signed [17:0] difference [4][2],
   input  logic signed [26:0] difference_sum [4][2],
   input  logic [20:0]        energy [4],
   input  logic signed [18:0] cross_multiple [4][2][3],
@@ -24,7 +24,7 @@ module weq_trellis_residual #(
   input  logic [9:0]         burst_gain_3,
   input  logic [18:0]        first_gain [6],
   output logic signed [15:0] combined [2],
-  output logic signed [19:0] distance [2][4],
+  output logic               above [2][4],
   output logic signed [19:0] part [2],
   output logic [17:0]        residual_energy
 );
@@ -113,15 +113,20 @@ module weq_trellis_residual #(
   // Predecessor and point
   // --------------------------------------------------------------------------
 
+  // The selects of cycle 1 and of cycle 2 each have their own copy of the
+  // winner, so that each copy drives about half the state's operands
   logic [3:0] steer;
+  logic [3:0] late_steer;
   logic [5:0] chosen;
   logic [5:0] into;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (state_clear || (state_3 && state_restart)) begin
-      steer <= 4'(1 << STATE);
+      steer      <= 4'(1 << STATE);
+      late_steer <= 4'(1 << STATE);
     end else if (state_3) begin
-      steer <= winner;
+      steer      <= winner;
+      late_steer <= winner;
     end
   end
 
@@ -146,7 +151,7 @@ module weq_trellis_residual #(
   // Cycle 1: x = o - Q[1]*A, w, threshold distances and sums of the parts
   // --------------------------------------------------------------------------
 
-  logic signed [16:0] own [2];
+  logic signed [17:0] own [2];
   logic signed [26:0] own_sum [2];
 
   always_comb begin
@@ -235,12 +240,14 @@ module weq_trellis_residual #(
                       + pick_wide(sums, size_q, !negative_q)
                       + 28'(negative_i) + 28'(!negative_q);
 
+  // Only the signs of the distances are kept: the decisions need no more,
+  // and the slicer's margins are taken from w
   always_ff @(posedge clk) begin
     if (state_1) begin
       for (int p = 0; p < 2; p++) begin
         combined[p] <= saturate_16(next_x[p]);
         for (int m = 0; m < 4; m++) begin
-          distance[p][m] <= next_distance[p][m];
+          above[p][m] <= !next_distance[p][m][19];
         end
         if (modulation == PSK8) begin
           part[p] <= 20'(part_wide[p] >>> 8);
@@ -261,7 +268,7 @@ module weq_trellis_residual #(
   always_comb begin
     own_energy = '0;
     for (int s = 0; s < 4; s++) begin
-      if (steer[s]) begin
+      if (late_steer[s]) begin
         own_energy = own_energy | energy[s];
       end
     end
@@ -269,7 +276,7 @@ module weq_trellis_residual #(
       for (int k = 0; k < 3; k++) begin
         own_cross[p][k] = '0;
         for (int s = 0; s < 4; s++) begin
-          if (steer[s]) begin
+          if (late_steer[s]) begin
             own_cross[p][k] = own_cross[p][k] | cross_multiple[s][p][k];
           end
         end

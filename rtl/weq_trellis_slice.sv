@@ -9,9 +9,10 @@ module weq_trellis_slice (
   input  logic               last_left,
   input  logic [1:0]         burst_modulation,
   input  logic signed [15:0] combined [2],
-  input  logic signed [19:0] distance [2][4],
+  input  logic               above [2][4],
   input  logic signed [19:0] part [2],
   input  logic [7:0]         burst_gain,
+  input  logic [9:0]         burst_gain_3,
   input  logic [13:0]        energy_gain [5],
   output logic signed [21:0] term [4],
   output logic [5:0]         point [4],
@@ -55,30 +56,52 @@ module weq_trellis_slice (
 
   // Each state holds its own copies of G, 3G and the modulation, which are
   // constant for a burst, so that their fanout stays inside the state. The
-  // keep attribute stops synthesis from merging the four copies.
-  logic [1:0] modulation;
+  // modulation is held decoded, with a copy for each axis decision and each
+  // subset, because it selects every operand of the branch terms. The keep
+  // attribute stops synthesis from merging the copies.
+  logic       axis_qam16 [2][2];
+  logic       subset_qam16 [4];
+  logic       subset_gmsk [4];
+  logic       subset_psk8 [4];
+  logic       psk8;
   logic [7:0] gain;
+  logic [9:0] gain_3;
 
   (* keep *) always_ff @(posedge clk) begin
-    modulation <= burst_modulation;
-    gain       <= burst_gain;
+    gain   <= burst_gain;
+    gain_3 <= burst_gain_3;
+    psk8   <= (burst_modulation == PSK8);
+    for (int a = 0; a < 2; a++) begin
+      for (int p = 0; p < 2; p++) begin
+        axis_qam16[a][p] <= (burst_modulation == QAM16);
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      subset_qam16[t] <= (burst_modulation == QAM16);
+      subset_gmsk[t]  <= (burst_modulation == GMSK);
+      subset_psk8[t]  <= (burst_modulation == PSK8);
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Threshold distances x - G*m for m = -3, -1, 1, 3, formed in cycle 1
+  // Threshold distances w - G*m for m = -3, -1, 1, 3, for the margins
   // --------------------------------------------------------------------------
 
+  // The decisions come with the signs of x - G*m from cycle 1. The margins
+  // are taken from w, which gives the same codes: where x saturates, both
+  // distances exceed the code's range.
   logic signed [15:0] w [2];
-  logic               above [2][4];
+  logic signed [19:0] distance [2][4];
 
   assign w[0] = combined[0];
   assign w[1] = combined[1];
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      for (int m = 0; m < 4; m++) begin
-        above[a][m] = !distance[a][m][19];
-      end
+      distance[a][0] = 20'(w[a]) + 20'(gain_3);
+      distance[a][1] = 20'(w[a]) + 20'(gain);
+      distance[a][2] = 20'(w[a]) - 20'(gain);
+      distance[a][3] = 20'(w[a]) - 20'(gain_3);
     end
   end
 
@@ -92,7 +115,7 @@ module weq_trellis_slice (
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       for (int p = 0; p < 2; p++) begin
-        if (modulation == QAM16) begin
+        if (axis_qam16[a][p]) begin
           // values 2p - 3 and 2p + 1, threshold 2p - 1
           level[a][p]       = {1'b0, above[a][p + 1]};
           axis_margin[a][p] = code(distance[a][p + 1]);
@@ -172,7 +195,7 @@ module weq_trellis_slice (
         2:       move_i = !part_sum[19];
         default: move_i = !part_difference[19];
       endcase
-      if (modulation != QAM16 && corner) begin
+      if (!subset_qam16[t] && corner) begin
         if (move_i) begin
           level_i = 2'd1;
         end else begin
@@ -181,7 +204,7 @@ module weq_trellis_slice (
       end
 
       // value 2p - 5 + 4j (32QAM) or 2p - 3 + 4j (16QAM)
-      if (modulation == QAM16) begin
+      if (subset_qam16[t]) begin
         negative_i = (level_i == 2'd0);
         size_i     = (parity_i == 0) == (level_i == 2'd0) ? 2'd2 : 2'd1;
         negative_q = (level_q == 2'd0);
@@ -222,7 +245,7 @@ module weq_trellis_slice (
       endcase
 
       lattice_point[t] = {negative_i, size_i, negative_q, size_q};
-      if (modulation == QAM16) begin
+      if (subset_qam16[t]) begin
         lattice_index[t]  = {1'b0, level_q[0], level_i[0]};
         lattice_margin[t] = smaller(axis_margin[0][parity_i], axis_margin[1][parity_q]);
       end else begin
@@ -233,7 +256,7 @@ module weq_trellis_slice (
       end
 
       // GMSK: A = +1 into an even state, -1 into an odd one
-      if (modulation == GMSK) begin
+      if (subset_gmsk[t]) begin
         entry                = '0;
         entry.constant       = 14'(gain);
         entry.negate_i       = (t & 1) == 0;
@@ -289,7 +312,7 @@ module weq_trellis_slice (
                       entry.negate_i && size_i[1], entry.negate_i && size_i != 2'd0};
 
       // 8PSK: G - 2|R|
-      if (modulation == PSK8) begin
+      if (subset_psk8[t]) begin
         row[t][0]    = 22'(gain);
         row[t][1]    = times(correlation[t], 1, !correlation[t][19]);
         row[t][2]    = 22'sd0;
@@ -323,7 +346,7 @@ module weq_trellis_slice (
       next_margin[t] = lattice_margin[t];
     end
 
-    if (modulation == PSK8) begin
+    if (psk8) begin
       // 0: A = (1, 0) or (-1, 0); 2: (0, 1) or (0, -1)
       next_point[0]  = {w[0][15], 2'd1, 3'd0};
       next_index[0]  = {2'b00, w[0][15]};
