@@ -212,7 +212,6 @@ module weq_trellis (
   // Setup
   // --------------------------------------------------------------------------
 
-  logic               setup_active;
   logic               setup_conjugate;
   logic signed [12:0] setup_coefficient_i;
   logic signed [12:0] setup_coefficient_q;
@@ -250,7 +249,6 @@ module weq_trellis (
     .taps           (taps),
     .sequence_bits  (sequence_bits),
     .map_word       (map_word),
-    .active         (setup_active),
     .done           (setup_done),
     .conjugate      (setup_conjugate),
     .coefficient_i  (setup_coefficient_i),
@@ -296,7 +294,6 @@ module weq_trellis (
   weq_trellis_front u_front (
     .clk                 (gclk),
     .rst_n               (rst_n),
-    .setup_active        (setup_active),
     .setup_conjugate     (setup_conjugate),
     .setup_coefficient_i (setup_coefficient_i),
     .setup_coefficient_q (setup_coefficient_q),

@@ -6,7 +6,6 @@ module weq_trellis_front (
   input  logic               clk,
   input  logic               rst_n,
   // setup operations
-  input  logic               setup_active,
   input  logic               setup_conjugate,
   input  logic signed [12:0] setup_coefficient_i,
   input  logic signed [12:0] setup_coefficient_q,
@@ -39,30 +38,39 @@ module weq_trellis_front (
   output logic signed [15:0] cross_q
 );
 
-  // Samples come at most once every three cycles. Each uses the rotation in
-  // its first two cycles, the first multiply stage in its second and third
-  // and the second stage in its third and fourth, so the fifth cycle, which
-  // hands W and V on, overlaps the next sample.
+  // Samples come at most once every three cycles, and the two antennas of a
+  // sample pass each stage in consecutive cycles: the rotation in cycles 1
+  // to 3, the first multiply stage in cycles 3 and 4 and the second in
+  // cycles 4 and 5. W and V are handed on in cycle 6, which overlaps the
+  // next sample.
+  //
+  // The shared units take the OR of the setup's inputs and the sample
+  // inputs. The setup holds its inputs at zero outside its operations and no
+  // sample is in flight during the setup, so each sample input is gated only
+  // by its own select from the valid pipeline.
 
   // --------------------------------------------------------------------------
   // Valid pipeline
   // --------------------------------------------------------------------------
 
-  logic [3:0]  stage;
+  logic [4:0]  stage;
+  logic        multiply_sample;
   logic [11:0] held_i;
   logic [11:0] held_q;
   logic [3:0]  held_angle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage <= '0;
+      stage           <= '0;
+      multiply_sample <= 1'b0;
     end else begin
-      stage <= {stage[2:0], sample_valid};
+      stage           <= {stage[3:0], sample_valid};
+      multiply_sample <= stage[0] || stage[1];
     end
   end
 
   // the symbol is handed on at the end of this cycle
-  assign symbol_next = stage[3];
+  assign symbol_next = stage[4];
 
   // datapath registers below follow the valid pipeline and take no reset
   always_ff @(posedge clk) begin
@@ -80,31 +88,31 @@ module weq_trellis_front (
   logic signed [12:0] rotate_i;
   logic signed [12:0] rotate_q;
   logic [3:0]         rotate_angle;
-  logic signed [13:0] rotate_result_i;
-  logic signed [13:0] rotate_result_q;
 
+  // antenna 0 enters with sample_valid, antenna 1 a cycle later
   always_comb begin
-    if (setup_active) begin
-      rotate_i     = setup_rotate_i;
-      rotate_q     = setup_rotate_q;
-      rotate_angle = setup_angle;
-    end else if (sample_valid) begin
-      rotate_i     = 13'(signed'(sample[11:0]));
-      rotate_q     = 13'(signed'(sample[23:12]));
-      rotate_angle = angle;
-    end else begin
-      rotate_i     = 13'(signed'(held_i));
-      rotate_q     = 13'(signed'(held_q));
-      rotate_angle = held_angle;
+    rotate_i     = setup_rotate_i;
+    rotate_q     = setup_rotate_q;
+    rotate_angle = setup_angle;
+    if (sample_valid) begin
+      rotate_i     = rotate_i | 13'(signed'(sample[11:0]));
+      rotate_q     = rotate_q | 13'(signed'(sample[23:12]));
+      rotate_angle = rotate_angle | angle;
+    end
+    if (stage[0]) begin
+      rotate_i     = rotate_i | 13'(signed'(held_i));
+      rotate_q     = rotate_q | 13'(signed'(held_q));
+      rotate_angle = rotate_angle | held_angle;
     end
   end
 
   weq_trellis_rotate u_rotate (
+    .clk       (clk),
     .operand_i (rotate_i),
     .operand_q (rotate_q),
     .angle     (rotate_angle),
-    .result_i  (rotate_result_i),
-    .result_q  (rotate_result_q)
+    .result_i  (rotated_i),
+    .result_q  (rotated_q)
   );
 
   logic signed [12:0] rotated_0_i;
@@ -113,13 +121,11 @@ module weq_trellis_front (
   logic signed [12:0] rotated_1_q;
 
   always_ff @(posedge clk) begin
-    rotated_i <= rotate_result_i;
-    rotated_q <= rotate_result_q;
-    if (stage[0]) begin
+    if (stage[1]) begin
       rotated_0_i <= rotated_i[12:0];
       rotated_0_q <= rotated_q[12:0];
     end
-    if (stage[1]) begin
+    if (stage[2]) begin
       rotated_1_i <= rotated_i[12:0];
       rotated_1_q <= rotated_q[12:0];
     end
@@ -137,24 +143,30 @@ module weq_trellis_front (
   logic signed [30:0] multiply_addend_i;
   logic signed [30:0] multiply_addend_q;
 
-  // antenna 0 enters in stage 0, antenna 1 in stage 1 and takes the sum in stage 2
+  // antenna 0 enters in stage 1, antenna 1 in stage 2 and takes the sum in stage 3
   always_comb begin
-    if (setup_active) begin
-      multiply_conjugate     = setup_conjugate;
-      multiply_coefficient_i = setup_coefficient_i;
-      multiply_coefficient_q = setup_coefficient_q;
-      multiply_operand_i     = setup_operand_i;
-      multiply_operand_q     = setup_operand_q;
-      multiply_addend_i      = setup_addend_i;
-      multiply_addend_q      = setup_addend_q;
-    end else begin
-      multiply_conjugate     = 1'b1;
-      multiply_coefficient_i = stage[0] ? tap0_i[0] : tap0_i[1];
-      multiply_coefficient_q = stage[0] ? tap0_q[0] : tap0_q[1];
-      multiply_operand_i     = 15'(rotated_i);
-      multiply_operand_q     = 15'(rotated_q);
-      multiply_addend_i      = stage[2] ? product_i : 31'sd0;
-      multiply_addend_q      = stage[2] ? product_q : 31'sd0;
+    multiply_conjugate     = setup_conjugate | multiply_sample;
+    multiply_coefficient_i = setup_coefficient_i;
+    multiply_coefficient_q = setup_coefficient_q;
+    multiply_operand_i     = setup_operand_i;
+    multiply_operand_q     = setup_operand_q;
+    multiply_addend_i      = setup_addend_i;
+    multiply_addend_q      = setup_addend_q;
+    if (stage[1]) begin
+      multiply_coefficient_i = multiply_coefficient_i | tap0_i[0];
+      multiply_coefficient_q = multiply_coefficient_q | tap0_q[0];
+    end
+    if (stage[2]) begin
+      multiply_coefficient_i = multiply_coefficient_i | tap0_i[1];
+      multiply_coefficient_q = multiply_coefficient_q | tap0_q[1];
+    end
+    if (multiply_sample) begin
+      multiply_operand_i = multiply_operand_i | 15'(rotated_i);
+      multiply_operand_q = multiply_operand_q | 15'(rotated_q);
+    end
+    if (stage[3]) begin
+      multiply_addend_i = multiply_addend_i | product_i;
+      multiply_addend_q = multiply_addend_q | product_q;
     end
   end
 
@@ -182,10 +194,10 @@ module weq_trellis_front (
   logic signed [30:0] cross_product_i;
   logic signed [30:0] cross_product_q;
 
-  assign cross_coefficient_i = stage[0] ? tap1_i[0] : tap1_i[1];
-  assign cross_coefficient_q = stage[0] ? tap1_q[0] : tap1_q[1];
-  assign cross_addend_i      = stage[2] ? cross_product_i : 31'sd0;
-  assign cross_addend_q      = stage[2] ? cross_product_q : 31'sd0;
+  assign cross_coefficient_i = stage[1] ? tap1_i[0] : tap1_i[1];
+  assign cross_coefficient_q = stage[1] ? tap1_q[0] : tap1_q[1];
+  assign cross_addend_i      = stage[3] ? cross_product_i : 31'sd0;
+  assign cross_addend_q      = stage[3] ? cross_product_q : 31'sd0;
 
   weq_trellis_multiply u_cross_multiply (
     .clk           (clk),
@@ -213,7 +225,7 @@ module weq_trellis_front (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (stage[3]) begin
+    if (stage[4]) begin
       derotated_i[0] <= rotated_0_i;
       derotated_q[0] <= rotated_0_q;
       derotated_i[1] <= rotated_1_i;

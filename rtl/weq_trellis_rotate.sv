@@ -1,8 +1,9 @@
 // ============================================================================
-// weq_trellis_rotate.sv  Rotation by multiples of pi/8
+// weq_trellis_rotate.sv  Two-stage rotation by multiples of pi/8
 // ============================================================================
 
 module weq_trellis_rotate (
+  input  logic               clk,
   input  logic signed [12:0] operand_i,
   input  logic signed [12:0] operand_q,
   input  logic [3:0]         angle,
@@ -10,43 +11,29 @@ module weq_trellis_rotate (
   output logic signed [13:0] result_q
 );
 
-  // The quarter turns of the angle are exact, so they swap and negate the
-  // operand first. The rest, 0 to 3 sixteenths, is a sum of shifted terms
-  // with signs, one canonical digit form for each of 1024, 946, 724 and 392.
+  // The result is registered two cycles after the operand. The quarter turn
+  // of the angle picks which operand part feeds the cosine and sine rows of
+  // each result part and their signs; the rest, 0 to 3 sixteenths, is a sum
+  // of shifted rows, one canonical digit form for each of 1024, 946, 724 and
+  // 392. A negative row is inverted, and the carries of all inverted rows
+  // join the rounding constant, because their count depends on the angle
+  // only. The first cycle reduces the rows to two and the second adds them.
+  // Only the sum modulo 2^24 is formed, which holds every result.
 
-  // --------------------------------------------------------------------------
-  // Quarter turns
-  // --------------------------------------------------------------------------
+  localparam int TERMS = 5;
+  localparam int ROWS  = 2 * TERMS + 1;
 
-  logic signed [13:0] turned_i;
-  logic signed [13:0] turned_q;
+  typedef logic [ROWS-1:0][23:0] rows_t;
 
-  always_comb begin
-    case (angle[3:2])
-      2'd0: begin
-        turned_i = 14'(operand_i);
-        turned_q = 14'(operand_q);
-      end
-      2'd1: begin
-        turned_i = -14'(operand_q);
-        turned_q = 14'(operand_i);
-      end
-      2'd2: begin
-        turned_i = -14'(operand_i);
-        turned_q = -14'(operand_q);
-      end
-      default: begin
-        turned_i = 14'(operand_q);
-        turned_q = -14'(operand_i);
-      end
-    endcase
-  end
+  typedef struct packed {
+    logic [23:0] sum;
+    logic [23:0] carry;
+  } compressed_t;
 
   // --------------------------------------------------------------------------
   // Terms
   // --------------------------------------------------------------------------
 
-  // term k of a product: shift and sign for each fine angle, no shift for none
   typedef struct packed {
     logic       used;
     logic       negative;
@@ -99,43 +86,117 @@ module weq_trellis_rotate (
     return cosine_term(2'(3'd4 - 3'(fine)), k);
   endfunction
 
-  // a negative term is inverted here and its carry added in the sum
-  function automatic logic signed [24:0] scaled(input logic signed [13:0] x, input term_t term,
-                                                input logic negate);
-    logic signed [24:0] value;
-    value = term.used ? (25'(x) <<< term.shift) : 25'sd0;
+  function automatic logic [23:0] row(input logic signed [12:0] x, input term_t term,
+                                      input logic negate);
+    logic [23:0] value;
+    value = term.used ? (24'(x) << term.shift) : 24'd0;
     return (term.used && (term.negative ^ negate)) ? ~value : value;
   endfunction
 
+  function automatic logic inverted(input term_t term, input logic negate);
+    return term.used && (term.negative ^ negate);
+  endfunction
+
   // --------------------------------------------------------------------------
-  // Sums with rounding
+  // Rows
   // --------------------------------------------------------------------------
 
-  logic signed [24:0] sum_i;
-  logic signed [24:0] sum_q;
-
-  always_comb begin
-    sum_i = 25'sd512;
-    sum_q = 25'sd512;
-    for (int k = 0; k < 5; k++) begin
-      term_t cosine;
-      term_t sine;
-      logic  cosine_carry;
-      logic  sine_carry;
-      logic  sine_negated_carry;
-      cosine             = cosine_term(angle[1:0], k);
-      sine               = sine_term(angle[1:0], k);
-      cosine_carry       = cosine.used && cosine.negative;
-      sine_carry         = sine.used && sine.negative;
-      sine_negated_carry = sine.used && !sine.negative;
-      sum_i = sum_i + scaled(turned_i, cosine, 1'b0) + scaled(turned_q, sine, 1'b1)
-                    + 25'(cosine_carry) + 25'(sine_negated_carry);
-      sum_q = sum_q + scaled(turned_i, sine, 1'b0) + scaled(turned_q, cosine, 1'b0)
-                    + 25'(sine_carry) + 25'(cosine_carry);
+  // With A the operand part that the cosine of the real part takes and B
+  // the other: real = +-C*A +- S*B and imaginary = +-S*A +- C*B.
+  //   quarter  A  B  sign A  sign B real  sign B imaginary
+  //   0        I  Q  +       -            +
+  //   1        Q  I  -       -            +
+  //   2        I  Q  -       +            -
+  //   3        Q  I  +       +            -
+  function automatic rows_t part_rows(input logic signed [12:0] x_i,
+                                      input logic signed [12:0] x_q,
+                                      input logic [3:0] turn, input logic imaginary);
+    rows_t              rows;
+    logic signed [12:0] first;
+    logic signed [12:0] second;
+    logic               negate_first;
+    logic               negate_second;
+    logic [4:0]         carries;
+    term_t              first_term;
+    term_t              second_term;
+    first         = turn[2] ? x_q : x_i;
+    second        = turn[2] ? x_i : x_q;
+    negate_first  = turn[3] ^ turn[2];
+    negate_second = imaginary ? turn[3] : !turn[3];
+    carries       = '0;
+    for (int k = 0; k < TERMS; k++) begin
+      first_term  = imaginary ? sine_term(turn[1:0], k) : cosine_term(turn[1:0], k);
+      second_term = imaginary ? cosine_term(turn[1:0], k) : sine_term(turn[1:0], k);
+      rows[k]         = row(first, first_term, negate_first);
+      rows[TERMS + k] = row(second, second_term, negate_second);
+      carries = carries + 5'(inverted(first_term, negate_first))
+                        + 5'(inverted(second_term, negate_second));
     end
+    rows[ROWS - 1] = 24'd512 + 24'(carries);
+    return rows;
+  endfunction
+
+  function automatic compressed_t compress(input logic [23:0] a, input logic [23:0] b,
+                                           input logic [23:0] c);
+    compressed_t out;
+    out.sum   = a ^ b ^ c;
+    out.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return out;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // First cycle: eleven rows to two
+  // --------------------------------------------------------------------------
+
+  function automatic compressed_t reduce(input rows_t rows);
+    compressed_t [2:0] level_1;
+    compressed_t [1:0] level_2;
+    compressed_t [1:0] level_3;
+    compressed_t level_4;
+    compressed_t level_5;
+
+    // 11 to 8, the constant row waits
+    for (int g = 0; g < 3; g++) begin
+      level_1[g] = compress(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
+    end
+
+    // 8 to 6
+    level_2[0] = compress(level_1[0].sum, level_1[0].carry, level_1[1].sum);
+    level_2[1] = compress(level_1[1].carry, level_1[2].sum, level_1[2].carry);
+
+    // 6 to 4
+    level_3[0] = compress(level_2[0].sum, level_2[0].carry, level_2[1].sum);
+    level_3[1] = compress(level_2[1].carry, rows[9], rows[10]);
+
+    // 4 to 3
+    level_4 = compress(level_3[0].sum, level_3[0].carry, level_3[1].sum);
+
+    // 3 to 2
+    level_5 = compress(level_4.sum, level_4.carry, level_3[1].carry);
+    return level_5;
+  endfunction
+
+  compressed_t partial_i;
+  compressed_t partial_q;
+
+  always_ff @(posedge clk) begin
+    partial_i <= reduce(part_rows(operand_i, operand_q, angle, 1'b0));
+    partial_q <= reduce(part_rows(operand_i, operand_q, angle, 1'b1));
   end
 
-  assign result_i = 14'(sum_i >>> 10);
-  assign result_q = 14'(sum_q >>> 10);
+  // --------------------------------------------------------------------------
+  // Second cycle: carries
+  // --------------------------------------------------------------------------
+
+  logic [23:0] sum_i;
+  logic [23:0] sum_q;
+
+  assign sum_i = partial_i.sum + partial_i.carry;
+  assign sum_q = partial_q.sum + partial_q.carry;
+
+  always_ff @(posedge clk) begin
+    result_i <= signed'(sum_i[23:10]);
+    result_q <= signed'(sum_q[23:10]);
+  end
 
 endmodule

@@ -10,7 +10,6 @@ module weq_trellis_setup (
   input  logic [259:0]       taps,
   input  logic [25:0]        sequence_bits,
   input  logic [31:0]        map_word,
-  output logic               active,
   output logic               done,
   // shared multiply and rotation units
   output logic               conjugate,
@@ -53,7 +52,10 @@ module weq_trellis_setup (
   // An operation issued in step s multiplies in steps s and s + 1, takes its
   // addend in step s + 1 and is written back in step s + 2, so a sum takes
   // the result of the operation just before it. A rotation issued in step s
-  // is written back in step s + 1, beside the multiplies.
+  // is written back in step s + 2, beside the multiplies, and the feedback
+  // sums that read its g in step s + 2 take it from the rotation's result.
+  // Every input of the shared units is zero outside an operation, because
+  // the sample front adds its own inputs to them.
 
   // --------------------------------------------------------------------------
   // Program
@@ -74,7 +76,8 @@ module weq_trellis_setup (
     OPERAND_START,
     OPERAND_GAIN,
     OPERAND_FIRST_GAIN,
-    OPERAND_MULTIPLE
+    OPERAND_MULTIPLE,
+    OPERAND_ROTATED
   } operand_t;
 
   typedef enum logic [1:0] {
@@ -132,11 +135,12 @@ module weq_trellis_setup (
   endfunction
 
   // right-half feedback, sum over l = j..4 of g[l] times training symbol 25 + j - l
-  function automatic operation_t feedback(input int a, input int j, input int l);
+  function automatic operation_t feedback(input int a, input int j, input int l,
+                                          input operand_t source);
     operation_t op;
     op             = '0;
     op.coefficient = COEFFICIENT_POINT;
-    op.operand     = OPERAND_TAP;
+    op.operand     = source;
     op.addend      = (l == j) ? ADDEND_ZERO : ADDEND_SUM;
     op.write       = (l == 4) ? WRITE_START : WRITE_NONE;
     op.antenna     = a[0];
@@ -196,13 +200,14 @@ module weq_trellis_setup (
     index     = 0;
 
     // u of tap 0, then the tap-0 gain between the feedback sums of antenna 0;
-    // the rotations of taps 1 to 4 run beside steps 0 to 7
+    // the rotations of taps 1 to 4 run beside steps 0 to 7, and the first
+    // sum takes each g of antenna 0 as it leaves the rotation
     for (int a = 0; a < 2; a++) begin
       table_out[index] = scale(a, 0);
       index++;
     end
     for (int l = 1; l < 5; l++) begin
-      table_out[index] = feedback(0, 1, l);
+      table_out[index] = feedback(0, 1, l, OPERAND_ROTATED);
       index++;
     end
     for (int a = 0; a < 2; a++) begin
@@ -211,7 +216,7 @@ module weq_trellis_setup (
     end
     for (int j = 2; j < 5; j++) begin
       for (int l = j; l < 5; l++) begin
-        table_out[index] = feedback(0, j, l);
+        table_out[index] = feedback(0, j, l, OPERAND_TAP);
         index++;
       end
     end
@@ -219,24 +224,24 @@ module weq_trellis_setup (
     // feedback sums of antenna 1, with G times 2 and 10 and the u of
     // antenna 0 placed once each g has had its last read
     for (int l = 1; l < 5; l++) begin
-      table_out[index] = feedback(1, 1, l);
+      table_out[index] = feedback(1, 1, l, OPERAND_TAP);
       index++;
     end
     table_out[index] = gains(OPERAND_GAIN, WRITE_GAIN, 0);
     index++;
     for (int l = 2; l < 5; l++) begin
-      table_out[index] = feedback(1, 2, l);
+      table_out[index] = feedback(1, 2, l, OPERAND_TAP);
       index++;
     end
     table_out[index] = scale(0, 1);
     index++;
     for (int l = 3; l < 5; l++) begin
-      table_out[index] = feedback(1, 3, l);
+      table_out[index] = feedback(1, 3, l, OPERAND_TAP);
       index++;
     end
     table_out[index] = scale(0, 2);
     index++;
-    table_out[index] = feedback(1, 4, 4);
+    table_out[index] = feedback(1, 4, 4, OPERAND_TAP);
     index++;
     for (int l = 3; l < 5; l++) begin
       table_out[index] = scale(0, l);
@@ -329,14 +334,19 @@ module weq_trellis_setup (
     logic [1:0] domain;
   } target_t;
 
+  logic       active;
   logic [6:0] step;
+  logic       fetch_valid;
+  logic       rotation_valid;
   operation_t op;
   target_t    late;
   target_t    writeback;
   logic       op_valid;
   logic       late_valid;
   logic       writeback_valid;
+  logic       rotation_late;
   logic       rotation_write;
+  logic [2:0] rotation_late_index;
   logic       rotation_antenna;
   logic [1:0] rotation_tap;
 
@@ -348,13 +358,15 @@ module weq_trellis_setup (
       op_valid        <= 1'b0;
       late_valid      <= 1'b0;
       writeback_valid <= 1'b0;
+      rotation_late   <= 1'b0;
       rotation_write  <= 1'b0;
     end else begin
       done            <= 1'b0;
-      op_valid        <= start || (active && step < 7'(LAST_OPERATION));
+      op_valid        <= fetch_valid;
       late_valid      <= op_valid;
       writeback_valid <= late_valid;
-      rotation_write  <= active && (step < 7'(ROTATIONS));
+      rotation_late   <= active && (step < 7'(ROTATIONS));
+      rotation_write  <= rotation_late;
       if (start) begin
         active <= 1'b1;
         step   <= '0;
@@ -377,9 +389,11 @@ module weq_trellis_setup (
   logic [3:0] rotation_step;
   logic [2:0] next_tap;
 
-  assign next_step = start ? 7'd0 : step + 7'd1;
-  assign fetched   = (next_step <= 7'(LAST_OPERATION)) ? program_table[next_step] : '0;
-  assign next_tap  = 3'(next_step[1:0]) + 3'd1;
+  assign fetch_valid    = start || (active && step < 7'(LAST_OPERATION));
+  assign rotation_valid = start || (active && step < 7'(ROTATIONS - 1));
+  assign next_step      = start ? 7'd0 : step + 7'd1;
+  assign fetched        = fetch_valid ? program_table[next_step] : '0;
+  assign next_tap       = 3'(next_step[1:0]) + 3'd1;
 
   always_comb begin
     case (modulation)
@@ -391,14 +405,21 @@ module weq_trellis_setup (
   end
 
   always_ff @(posedge clk) begin
-    op               <= fetched;
-    late             <= '{op.addend, op.write, op.antenna, op.tap, op.term, op.domain};
-    writeback        <= late;
-    rotation_antenna <= step[2];
-    rotation_tap     <= step[1:0];
-    rotate_i         <= taps[(int'(next_step[2]) * 5 + int'(next_tap)) * 26 +: 13];
-    rotate_q         <= taps[(int'(next_step[2]) * 5 + int'(next_tap)) * 26 + 13 +: 13];
-    angle            <= 4'd0 - 4'(rotation_step * 4'(next_tap));
+    op                  <= fetched;
+    late                <= '{op.addend, op.write, op.antenna, op.tap, op.term, op.domain};
+    writeback           <= late;
+    rotation_late_index <= step[2:0];
+    rotation_antenna    <= rotation_late_index[2];
+    rotation_tap        <= rotation_late_index[1:0];
+    if (rotation_valid) begin
+      rotate_i <= taps[(int'(next_step[2]) * 5 + int'(next_tap)) * 26 +: 13];
+      rotate_q <= taps[(int'(next_step[2]) * 5 + int'(next_tap)) * 26 + 13 +: 13];
+      angle    <= 4'd0 - 4'(rotation_step * 4'(next_tap));
+    end else begin
+      rotate_i <= '0;
+      rotate_q <= '0;
+      angle    <= '0;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -468,9 +489,14 @@ module weq_trellis_setup (
   end
 
   always_ff @(posedge clk) begin
-    conjugate     <= fetched.conjugate;
-    coefficient_i <= next_coefficient_i;
-    coefficient_q <= next_coefficient_q;
+    conjugate <= fetched.conjugate;
+    if (fetch_valid) begin
+      coefficient_i <= next_coefficient_i;
+      coefficient_q <= next_coefficient_q;
+    end else begin
+      coefficient_i <= '0;
+      coefficient_q <= '0;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -481,13 +507,14 @@ module weq_trellis_setup (
   // selects, so that no decode of the operation and no select fanout sits
   // ahead of the shared multiplier. Sources: u of tap 0 per antenna, the
   // times-1 multiples by tap and domain, the right-half terms by term and
-  // antenna, G and H.
+  // antenna, G, H and the rotation's result.
   localparam int SOURCE_TAP0       = 0;
   localparam int SOURCE_MULTIPLE   = 2;
   localparam int SOURCE_START      = 18;
   localparam int SOURCE_GAIN       = 26;
   localparam int SOURCE_FIRST_GAIN = 27;
-  localparam int SOURCES           = 28;
+  localparam int SOURCE_ROTATED    = 28;
+  localparam int SOURCES           = 29;
 
   function automatic logic [SOURCES-1:0] operand_source(input operation_t operation);
     logic [SOURCES-1:0] select;
@@ -509,6 +536,9 @@ module weq_trellis_setup (
       OPERAND_FIRST_GAIN: begin
         select[SOURCE_FIRST_GAIN] = 1'b1;
       end
+      OPERAND_ROTATED: begin
+        select[SOURCE_ROTATED] = 1'b1;
+      end
       default: begin
         select[SOURCE_MULTIPLE + 4 * int'(operation.term) + int'(operation.domain)] = 1'b1;
       end
@@ -521,7 +551,7 @@ module weq_trellis_setup (
   logic signed [14:0] source_q [SOURCES];
 
   always_ff @(posedge clk) begin
-    operand_select <= operand_source(fetched);
+    operand_select <= fetch_valid ? operand_source(fetched) : '0;
   end
 
   always_comb begin
@@ -543,6 +573,8 @@ module weq_trellis_setup (
     source_q[SOURCE_GAIN]       = 15'sd0;
     source_i[SOURCE_FIRST_GAIN] = 15'(first_gain[0]);
     source_q[SOURCE_FIRST_GAIN] = 15'sd0;
+    source_i[SOURCE_ROTATED]    = 15'(rotated_i);
+    source_q[SOURCE_ROTATED]    = 15'(rotated_q);
   end
 
   always_comb begin
