@@ -165,6 +165,32 @@ module weq_trellis_lanes (
 
     assign now = state_1 ? chosen : into[t];
 
+    // Each domain's two lanes steer with their own copy of the winner,
+    // because one register would drive the selects of all eight lanes
+    logic [3:0] domain_steer [4];
+    logic [5:0] domain_previous [4];
+
+    (* keep *) always_ff @(posedge clk) begin
+      for (int d = 0; d < 4; d++) begin
+        if (state_clear || (state_3 && state_restart)) begin
+          domain_steer[d] <= 4'(1 << t);
+        end else if (state_3) begin
+          domain_steer[d] <= winner[t];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int d = 0; d < 4; d++) begin
+        domain_previous[d] = '0;
+        for (int s = 0; s < 4; s++) begin
+          if (domain_steer[d][s]) begin
+            domain_previous[d] = domain_previous[d] | into[s];
+          end
+        end
+      end
+    end
+
     // Lane: domain antenna 0, antenna 1, combined or cross, then part I or
     // Q. Cycle 1 forms F_t[2] = F_s[3] + u[2]*A for predecessor s and point
     // A, and cycle 2 F_t[3] = F_s[4] + u[3]*A. In cycle 2 each lane also
@@ -193,44 +219,29 @@ module weq_trellis_lanes (
       logic signed [18:0]        sum;
       logic                      lane_1;
       logic                      lane_2;
-      logic                      lane_3;
       logic                      lane_far;
       logic                      lane_first;
       logic                      lane_second;
       logic                      lane_load;
       logic                      lane_clear;
-      logic                      lane_restart;
       logic [2:0]                lane_shift;
-      logic [3:0]                lane_steer;
 
       // lane flags and ZS
       (* keep *) always_ff @(posedge clk) begin
         lane_1      <= cycle_next;
         lane_2      <= cycle_1;
-        lane_3      <= cycle_2;
         lane_far    <= cycle_1 && !right_first && !right_second;
         lane_first  <= cycle_1 && right_first;
         lane_second <= cycle_1 && right_second;
         lane_load   <= cycle_1 && last_left;
-        lane_clear   <= clear;
-        lane_restart <= restart;
-        lane_shift   <= residual_shift;
-      end
-
-      // Each lane steers with its own copy of the winner, because one
-      // register would drive every lane's select of the state's terms
-      (* keep *) always_ff @(posedge clk) begin
-        if (lane_clear || (lane_3 && lane_restart)) begin
-          lane_steer <= 4'(1 << t);
-        end else if (lane_3) begin
-          lane_steer <= winner[t];
-        end
+        lane_clear  <= clear;
+        lane_shift  <= residual_shift;
       end
 
       always_comb begin
         third_steered = '0;
         for (int s = 0; s < 4; s++) begin
-          if (lane_steer[s]) begin
+          if (domain_steer[DOMAIN][s]) begin
             third_steered = third_steered | third[s][lane];
           end
         end
@@ -242,11 +253,14 @@ module weq_trellis_lanes (
       assign far_i  = {multiple[3][DOMAIN][0][2], multiple[3][DOMAIN][0][1], multiple[3][DOMAIN][0][0]};
       assign far_q  = {multiple[3][DOMAIN][1][2], multiple[3][DOMAIN][1][1], multiple[3][DOMAIN][1][0]};
 
-      // F[4] = u[4] * A of the predecessor, with A the point into it, enters
-      // the cycle 2 sum as two products. It is not saturated.
+      // F[4] = u[4] * A of the predecessor, with A the point into it. The
+      // antenna lanes take its two products into the cycle 2 sum, from the
+      // point's register. The combined and cross lanes, whose products are
+      // wider, add them in cycle 1 from the steered point, into a register
+      // of their own. It is not saturated.
       logic [5:0] far_point;
 
-      assign far_point = earlier[t];
+      assign far_point = (DOMAIN < 2) ? earlier[t] : domain_previous[DOMAIN];
 
       // Re(x * A) = xI*aI - xQ*aQ and Im(x * A) = xI*aQ + xQ*aI
       always_comb begin
@@ -274,14 +288,28 @@ module weq_trellis_lanes (
       assign far_slot[0] = far_negate_a ? ~19'(far_a) : 19'(far_a);
       assign far_slot[1] = far_negate_b ? ~19'(far_b) : 19'(far_b);
 
+      logic signed [18:0] fourth;
+      logic               far_pair;
+
+      if (DOMAIN < 2) begin : g_antenna_far
+        assign fourth   = '0;
+        assign far_pair = 1'b1;
+      end else begin : g_wide_far
+        always_ff @(posedge clk) begin
+          fourth <= far_slot[0] + far_slot[1] + 19'(far_negate_a) + 19'(far_negate_b);
+        end
+        assign far_pair = 1'b0;
+      end
+
       always_comb begin
         slot[0] = ({19{lane_1}} & 19'(third_steered))
                 | ({19{lane_first}} & 19'(right_start[2][lane]))
                 | ({19{lane_second}} & 19'(right_start[3][lane]))
-                | ({19{lane_far}} & far_slot[0]);
-        slot[1]       = {19{lane_far}} & far_slot[1];
-        slot_carry[0] = lane_far && far_negate_a;
-        slot_carry[1] = lane_far && far_negate_b;
+                | ({19{lane_far && far_pair}} & far_slot[0])
+                | ({19{lane_far && !far_pair}} & fourth);
+        slot[1]       = {19{lane_far && far_pair}} & far_slot[1];
+        slot_carry[0] = lane_far && far_pair && far_negate_a;
+        slot_carry[1] = lane_far && far_pair && far_negate_b;
         slot[2]       = negate_a ? ~19'(product_a) : 19'(product_a);
         slot[3]       = negate_b ? ~19'(product_b) : 19'(product_b);
         slot_carry[2] = negate_a;
