@@ -118,18 +118,21 @@ export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN = 0.3
 
 # Setup repair after the tree works on the worst tenth of the failing
-# endpoints only, and is off while the trellis loop misses by more than
-# sizing can recover (flow/post_cts.tcl)
+# endpoints only (flow/post_cts.tcl)
 export TNS_END_PERCENT = 10
-export WEQ_SETUP_REPAIR = 0
+export WEQ_SETUP_REPAIR = 1
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
-# Timing is repaired once, after the tree. Repair at global route is left out
-# while the trellis loop is open, for the same reason.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Design and timing are repaired again on the global route's parasitics, so
+# that long wires whose placement estimate was short are buffered before
+# detailed routing (runs r10 and r13 found them only after it), with 20% of
+# margin on slew and capacitance
+export SKIP_INCREMENTAL_REPAIR = 0
+export SLEW_MARGIN             = 20
+export CAP_MARGIN              = 20
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/post_grt.tcl

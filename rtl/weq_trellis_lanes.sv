@@ -167,11 +167,11 @@ module weq_trellis_lanes (
 
     // Each domain's two lanes steer with their own copy of the winner,
     // because one register would drive the selects of all eight lanes
-    logic [3:0] domain_steer [4];
-    logic [5:0] domain_previous [4];
+    logic [3:0][3:0] domain_steer;
+    logic [5:0]      domain_previous [4];
 
-    (* keep *) always_ff @(posedge clk) begin
-      for (int d = 0; d < 4; d++) begin
+    for (genvar d = 0; d < 4; d++) begin : g_domain_steer
+      (* keep *) always_ff @(posedge clk) begin
         if (state_clear || (state_3 && state_restart)) begin
           domain_steer[d] <= 4'(1 << t);
         end else if (state_3) begin

@@ -59,10 +59,10 @@ module weq_trellis_slice (
   // modulation is held decoded, with a copy for each axis decision and each
   // subset, because it selects every operand of the branch terms. The keep
   // attribute stops synthesis from merging the copies.
-  logic       axis_qam16 [2][2];
-  logic       subset_qam16 [4];
-  logic       subset_gmsk [4];
-  logic       subset_psk8 [4];
+  logic [3:0] axis_qam16;
+  logic [3:0] subset_qam16;
+  logic [3:0] subset_gmsk;
+  logic [3:0] subset_psk8;
   logic       psk8;
   logic [7:0] gain;
   logic [9:0] gain_3;
@@ -71,12 +71,18 @@ module weq_trellis_slice (
     gain   <= burst_gain;
     gain_3 <= burst_gain_3;
     psk8   <= (burst_modulation == PSK8);
-    for (int a = 0; a < 2; a++) begin
-      for (int p = 0; p < 2; p++) begin
-        axis_qam16[a][p] <= (burst_modulation == QAM16);
-      end
+  end
+
+  // one block for each copy, because synthesis merges equal registers that
+  // one block assigns in a loop
+  for (genvar k = 0; k < 4; k++) begin : g_axis_flags
+    (* keep *) always_ff @(posedge clk) begin
+      axis_qam16[k] <= (burst_modulation == QAM16);
     end
-    for (int t = 0; t < 4; t++) begin
+  end
+
+  for (genvar t = 0; t < 4; t++) begin : g_subset_flags
+    (* keep *) always_ff @(posedge clk) begin
       subset_qam16[t] <= (burst_modulation == QAM16);
       subset_gmsk[t]  <= (burst_modulation == GMSK);
       subset_psk8[t]  <= (burst_modulation == PSK8);
@@ -115,7 +121,7 @@ module weq_trellis_slice (
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       for (int p = 0; p < 2; p++) begin
-        if (axis_qam16[a][p]) begin
+        if (axis_qam16[2 * a + p]) begin
           // values 2p - 3 and 2p + 1, threshold 2p - 1
           level[a][p]       = {1'b0, above[a][p + 1]};
           axis_margin[a][p] = code(distance[a][p + 1]);
@@ -183,6 +189,8 @@ module weq_trellis_slice (
 
       parity_i = t & 1;
       parity_q = t >> 1;
+      position = '0;
+      excluded = '0;
       level_i  = level[0][parity_i];
       level_q  = level[1][parity_q];
 
