@@ -132,7 +132,6 @@ module weq_trellis_lanes (
     logic       state_restart;
     logic [3:0] steer;
     logic [5:0] chosen;
-    logic [5:0] now;
     logic [5:0] previous_point;
 
     // state flags
@@ -163,12 +162,12 @@ module weq_trellis_lanes (
       end
     end
 
-    assign now = state_1 ? chosen : into[t];
 
     // Each domain's two lanes steer with their own copy of the winner,
     // because one register would drive the selects of all eight lanes
     logic [3:0][3:0] domain_steer;
     logic [5:0]      domain_previous [4];
+    logic [5:0]      domain_chosen [4];
 
     for (genvar d = 0; d < 4; d++) begin : g_domain_steer
       (* keep *) always_ff @(posedge clk) begin
@@ -183,9 +182,11 @@ module weq_trellis_lanes (
     always_comb begin
       for (int d = 0; d < 4; d++) begin
         domain_previous[d] = '0;
+        domain_chosen[d]   = '0;
         for (int s = 0; s < 4; s++) begin
           if (domain_steer[d][s]) begin
             domain_previous[d] = domain_previous[d] | into[s];
+            domain_chosen[d]   = domain_chosen[d] | point[s][t];
           end
         end
       end
@@ -261,6 +262,12 @@ module weq_trellis_lanes (
       logic [5:0] far_point;
 
       assign far_point = (DOMAIN < 2) ? earlier[t] : domain_previous[DOMAIN];
+
+      // The point of the cycle's products: the steered one in cycle 1, its
+      // register afterwards, selected by the lane's own flag
+      logic [5:0] now;
+
+      assign now = lane_1 ? domain_chosen[DOMAIN] : into[t];
 
       // Re(x * A) = xI*aI - xQ*aQ and Im(x * A) = xI*aQ + xQ*aI
       always_comb begin

@@ -113,34 +113,27 @@ module weq_trellis_residual #(
   // Predecessor and point
   // --------------------------------------------------------------------------
 
-  // The point, o, the sums of o and the operands of cycle 2 each have their
-  // own copy of the winner, so that no copy drives more than about fifty
-  // selects
+  // The selects of cycle 1 and of cycle 2 each have their own copy of the
+  // winner, so that each copy drives about half the state's operands
   logic [3:0] steer;
-  logic [3:0] sum_steer;
-  logic [3:0] point_steer;
   logic [3:0] late_steer;
   logic [5:0] chosen;
   logic [5:0] into;
 
   (* keep *) always_ff @(posedge clk) begin
     if (state_clear || (state_3 && state_restart)) begin
-      steer       <= 4'(1 << STATE);
-      sum_steer   <= 4'(1 << STATE);
-      point_steer <= 4'(1 << STATE);
-      late_steer  <= 4'(1 << STATE);
+      steer      <= 4'(1 << STATE);
+      late_steer <= 4'(1 << STATE);
     end else if (state_3) begin
-      steer       <= winner;
-      sum_steer   <= winner;
-      point_steer <= winner;
-      late_steer  <= winner;
+      steer      <= winner;
+      late_steer <= winner;
     end
   end
 
   always_comb begin
     chosen = '0;
     for (int s = 0; s < 4; s++) begin
-      if (point_steer[s]) begin
+      if (steer[s]) begin
         chosen = chosen | point[s];
       end
     end
@@ -167,9 +160,7 @@ module weq_trellis_residual #(
       own_sum[p] = '0;
       for (int s = 0; s < 4; s++) begin
         if (steer[s]) begin
-          own[p] = own[p] | difference[s][p];
-        end
-        if (sum_steer[s]) begin
+          own[p]     = own[p] | difference[s][p];
           own_sum[p] = own_sum[p] | difference_sum[s][p];
         end
       end
