@@ -1040,11 +1040,12 @@ and every SRAM clock pin has a buffer of its own. The tree builder then
 builds the leaf trees below these nets. On the placement of run r03 this
 took the latest sink from 5.326 ns with the stock tree (repeaters 150 µm
 apart and the gated trees stacked below the ungated one) to 2.614 ns (run
-r06). On the placement of run r16 the same tree reaches 2.863 ns, over the
-limit, at the engine's registers. Short branches get a chain of buffers at
-the root so that they arrive with the long ones. The chains are counted
-from a trial tree and must be counted again after a new placement; those in
-the hook are still the counts of run r06.
+r06). On the placement of run r16 the same tree reaches 2.863 ns, and on
+the larger placement of run r17f 3.50 ns, over the limit, at the engine's
+registers. After the tree is built, each branch that the root splits into
+gets a chain of buffers (about 0.1 ns each) ahead of it, counted on that
+tree, so that its mean arrival moves towards the latest branch's without
+passing the latest arrival of the whole tree (``flow/branch_delays.tcl``).
 
 One clock gate serves each hypothesis engine, the trellis, the traceback,
 the output stage and the training-table registers. The intake, scheduler,

@@ -1,15 +1,11 @@
 # ==============================================================================
-# clock_tree.tcl  Clock roots, gate placement, trunks and branch delays
+# clock_tree.tcl  Clock roots, gate placement and trunks
 # ==============================================================================
 
 set ::clock_block  [ord::get_db_block]
 set ::clock_dbu    [$::clock_block getDbUnitsPerMicron]
 set ::clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set ::clock_step   $::env(CTS_BUF_DISTANCE)
-
-# Buffers ahead of each short branch, so that it arrives with the trellis tree.
-# About 0.1 ns each at the slow corner, counted on the trial tree of run r03.
-set branch_delay [dict create tables 12 west 3 middle 14 east 4]
 
 # ------------------------------------------------------------------------------
 # Helpers
@@ -124,7 +120,6 @@ foreach iterm [clock_loads $root_net] {
 
     set unit [lindex [split [$gate getName] .] 0]
     set name [string map {. _ \\ {} [ {} ] {}} [$gate getName]]
-    set stages [expr {[dict exists $branch_delay $unit] ? [dict get $branch_delay $unit] : 0}]
     set xs {}
     foreach load $gated_loads {
         lappend xs [lindex [$load getAvgXY] 1]
@@ -135,7 +130,6 @@ foreach iterm [clock_loads $root_net] {
         $gate setLocation [expr {round($gate_x * $::clock_dbu)}] [expr {round($gate_y * $::clock_dbu)}]
         $gate setPlacementStatus PLACED
         set net [clock_split $gated_net $gated_loads ${name}_drive [expr {$gate_x + 6.0}] $gate_y]
-        set net [clock_delay $net $name $stages [expr {$gate_x + 6.0}] [expr {$gate_y - 8.0}]]
         lappend leaf_nets [[clock_trunk $net $name [expr {$gate_x + 6.0}] $gate_y] getName]
         set gate_x [expr {$gate_x + 20.0}]
     } else {
@@ -143,7 +137,6 @@ foreach iterm [clock_loads $root_net] {
         $gate setLocation [expr {round($centre_x * $::clock_dbu)}] [expr {round($centre_y * $::clock_dbu)}]
         $gate setPlacementStatus PLACED
         set feed [clock_split $root_net [list $iterm] ${name}_feed [expr {$gate_x + 6.0}] $gate_y]
-        set feed [clock_delay $feed $name $stages [expr {$gate_x + 6.0}] [expr {$gate_y - 8.0}]]
         clock_trunk $feed $name [expr {$gate_x + 6.0}] $gate_y
         set net [clock_split $gated_net $gated_loads ${name}_drive [expr {$centre_x + 6.0}] $centre_y]
         lappend leaf_nets [$net getName]
@@ -156,8 +149,6 @@ foreach iterm [clock_loads $root_net] {
 # ------------------------------------------------------------------------------
 
 set table_net [clock_split $root_net $table_gates clock_tables [expr {$root_x - 60.0}] [expr {$root_y - 24.0}]]
-set table_net [clock_delay $table_net clock_tables [dict get $branch_delay tables] \
-    [expr {$root_x - 66.0}] [expr {$root_y - 24.0}]]
 lappend leaf_nets [$table_net getName]
 foreach iterm $table_gates {
     lappend leaf_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
@@ -205,7 +196,6 @@ set start_x [expr {$root_x + 20.0}]
 set start_y [expr {$root_y - 16.0}]
 foreach region $regions {
     set net [clock_split $root_net $region_loads($region) clock_$region $start_x $start_y]
-    set net [clock_delay $net clock_$region [dict get $branch_delay $region] $start_x [expr {$start_y - 8.0}]]
     lappend leaf_nets [[clock_trunk $net clock_$region $start_x $start_y] getName]
     set start_x [expr {$start_x + 20.0}]
 }

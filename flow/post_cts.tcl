@@ -9,6 +9,12 @@ source $::env(WEQ_SDC)
 
 estimate_parasitics -placement
 
+# Delay chains ahead of the early branches, counted on this tree; the
+# constraints are read again for the mean arrival that the chains move
+source $::env(WEQ_FLOW_DIR)/branch_delays.tcl
+source $::env(WEQ_SDC)
+estimate_parasitics -placement
+
 # Setup repair is left out while the trellis loop is open: on run r07 it
 # took the worst slack from -3.867 to -2.679 ns in its first 540 iterations
 # and then held there for over 300 more, past its iteration limit. Hold is

@@ -30,6 +30,7 @@ r13  ECO on the r10 database       sign-off        -3.020           -4,604    -0
 r14  133.3 MHz round on r13        global route    -2.706 (7.5 ns)  -4,545    +0.080     -         -    -
 r15  narrow trellis arithmetic     placement       -3.497           -4,483    -0.547     -         -    143,767 (cells)
 r16  loop fanout, placed repair    trial tree      -2.060           -2,175    -0.446     0         -    137,500 (cells)
+r17  loop on expanded energies     clock tree      -0.699           -345      -0.497     -         -    204,555 (cells)
 ===  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -72,6 +73,12 @@ stage. Its overflow is that of global routing on the placement of its first
 step (r16), after the flow's clock tree; the trial tree of r16d misses the
 insertion delay limit (2.863 ns against 2.7 ns).
 
+Run r17's figures are those of its step r17f (RTL of commit ``8c75545``),
+taken as for run r16, with setup repair in the placement stage; its hold
+figure comes before any hold repair. The clock stage ran on that placement
+with the branch chains counted on its own tree (insertion delay 3.50 ns
+against 2.7 ns). Its other steps are in the record.
+
 Run r12's slack is that of the setup repair trial on the run r10 placement,
 with placement parasitics and ideal clocks, in the flow's mode.
 
@@ -89,3 +96,93 @@ that of the ECO's detailed routing.
 Run r14's figures are the round's own, at 7.5 ns, on the sign-off
 extraction of the run r13 database with the placement estimate on the nets
 that the round changed, before detailed routing, which had not finished.
+
+Figures of the earlier RTL
+==========================
+
+The RTL of commit ``19d1947`` was taken to a routed database in run r10, a
+scripted ECO in run r13 and one 133.3 MHz round in run r14, and the sign-off
+command ran on the result of run r13. That RTL has been superseded by the
+narrow trellis (run r15) and the reorganised loop (run r17), and none of
+these figures holds for the current RTL. They are kept here with their
+runs, as the project's README gave them.
+
+- core_clk insertion delay, routed and extracted (own check) (limit 2.7 ns):
+  2.636 ns, skew 1.010 ns (4.154 ns and 2.453 ns before the ECO, run r10).
+  Run: r13. State then: met.
+- Detailed routing (limit no violation): 0 violations after the ECO's reroute
+  of 2,792 nets; 13.09 m of wire, 1.73 million vias. Run: r13. State then:
+  met.
+- Antenna rule (limit no violation): 36 nets over (worst ratio 446 against
+  200) after the ECO's reroute; 2 in run r10. Run: sign-off antenna, r13.
+  State then: open.
+- Floorplan and scan targets (own check) (limit all items): 0 failed; chain 7
+  feeds its lockup latch from u_bridge.u_flag_sync.second_stage. Run: r13.
+  State then: met.
+- Scan shift simulation, final netlist (own check) (limit every chain): 8 of 8
+  chains. Run: r13. State then: met.
+- Equivalence, final against synthesized netlist (limit proved): passes. Run:
+  sign-off equiv, r13. State then: met.
+- Final netlist against the RTL (limit proved): passes. Run: sign-off rtl,
+  r13. State then: met.
+- Structure of the final netlist (limit clean): passes (one listed latch,
+  eight listed unread inputs). Run: sign-off structure, r13. State then: met.
+- Clock-domain crossings (limit every crossing listed and built as listed): 8
+  of 8 crossing items pass; the check failed in the whole run only on its
+  pending row, which the pass made stale; with the row removed, a run of the
+  check alone passes. Run: sign-off crossings, r13. State then: met.
+- Placement, macros, supply grid (limit clean): pass. Run: sign-off placement,
+  macros, grid, r13. State then: met.
+- Routing rules and opens (limit clean): every item passes: no marker besides
+  the tiles' edge markers that the check leaves out (run r10's 183 were such
+  markers), no open, short or wire outside; the check failed in the run only
+  on its pending row, now removed. Run: sign-off routing, r13. State then:
+  met.
+- Power on the workload (limit reported): 193.6 mW (clock tree 74.5 mW),
+  typical corner. Run: sign-off power, r13. State then: met.
+- Static IR drop per rail (limit 3%): 0.21% on VDD (2.5 mV), 0.11% on VSS, fed
+  ideally at every supply pin shape on TopMetal2; the flow's own analysis in
+  the final report gives 11.9% with its default supply points; the real pad or
+  bump positions are not known to the project. Run: sign-off ir, r13. State
+  then: met by the check; weakness listed.
+- DRC, the kit's deck without its extra rules (limit no marker): passes;
+  density rules not run, SRAMs checked as black boxes. Run: sign-off drc, r13.
+  State then: met.
+- LVS (limit clean): passes. Run: sign-off lvs, r13. State then: met.
+- Parasitics on every loaded net (limit every net): one net (net124590)
+  partial at all corners. Run: sign-off parasitics, r13. State then: open.
+- Setup and hold, both modes, three corners (limit 0 ns): setup -3.020 ns
+  (slow, 3,456 endpoints, TNS -4,604 ns); at the typical and fast corners only
+  the scan lockup path misses (setup -0.233 and -0.069 ns, hold -0.209 and
+  -0.213 ns), and at the slow corner it misses hold by 0.163 ns; shift mode
+  misses hold by 0.007 ns at one fast endpoint. Run: sign-off slack, r13.
+  State then: open.
+- Slew, capacitance, fanout (limit Liberty limits): 131 slew and 47
+  capacitance misses at the slow corner (258 and 119 in run r10); 14 SRAM data
+  inputs over the slew limit at the fast corner; no fanout miss (16 clock
+  buffers in run r10). Run: sign-off electrical, r13. State then: open.
+- SDC, constraints, exceptions (limit clean): pass. Run: sign-off sdc,
+  constrained, exceptions, r13. State then: met.
+- Propagated clocks (limit sharp edges, built tree): every item passes (run
+  r10 had one clock pin at 190 ps against 150 ps); the check failed in the run
+  only on its pending row, now removed. Run: sign-off clocks, r13. State then:
+  met.
+- Throughput goal in a run with the bench (limit 800): 494. Run: sign-off
+  goals, r13. State then: met.
+- Whole sign-off run (limit SIGNOFF PASS): SIGNOFF FAIL: 21 checks pass;
+  crossings, routing, clocks and record fail only on pending rows that the run
+  made stale (now removed); size, antenna, parasitics, slack and electrical
+  are open. Run: ``signoff run`` with ``--record``, r13. State then: open.
+- Hand-off views, 128 MHz (limit GDS, LEF, Liberty per corner, netlist, SPEF,
+  SDC): written, each corner's Liberty in a session of its own; SPEF from the
+  flow's one extraction. Run: ``make views-eco``, r13 database. State then:
+  met; estimates listed in the integration notes.
+- 133.3 MHz ECO round, flow timing (limit 7.5 ns): setup -2.706 ns, hold
+  +0.080 ns, no slew or capacitance miss, before detailed routing. Run: r14.
+  State then: open.
+- 133.3 MHz ECO round, cells changed and moved (limit 3% and 2%): 500 of
+  280,858 changed (0.18%), none moved but the resized. Run: r14. State then:
+  met in the round's own count.
+- 133.3 MHz revision, sign-off (limit SIGNOFF PASS): lock, design, bench,
+  coverage and mutants pass; the layout is not routed. Run: ``signoff run
+  --only``, r14. State then: open.
