@@ -40,7 +40,7 @@ placement of run r17f (commit `8c75545`) unless the row names another run.
 | Testbench | BENCH PASS | 14 of 14 items pass (also on `0d73ac1`) | sign-off bench, `9089f10` | met |
 | Coverage, lines and branches | 90% | 99.7% of lines, 99.4% of branches | sign-off coverage, `9089f10` | met |
 | Mutants, all / control | 85% / 70% | 28 of 30 / 16 of 20; the six survivors are argued in `tb/README.rst`, and mutant 100 still wants a test | sign-off mutants, `9089f10` | met |
-| Planned size, synthesized cells | 180,000 (1.5 x 120,000) | 204,555, buffers and ties aside (186,030 in r17c, 189,720 in r17a, 137,500 in r16) | sign-off size, r17f | open |
+| Planned size, synthesized cells | 180,000 (1.5 x 120,000; the plan corrected from the 137,500 cells of run r16 at `ENGINES` = 1, against the requirements' estimate of about 31,000) | 204,555, buffers and ties aside (186,030 in r17c, 189,720 in r17a, 137,500 in r16) | sign-off size, r17f | open |
 | Placed setup slack, 7.8125 ns, scan and 5% derate | -0.39 ns | -0.699 ns (TNS -345 ns); -0.982 ns in r17a, -1.161 ns in r17c, -2.060 ns in r16 | r17f | open |
 | Placed setup slack of the same placement at 7.5 ns | reported | -1.012 ns (TNS -946 ns) | r17f | reported |
 | Core at 53% and 1.5:1 | 53% | die 2,972 x 1,992 µm, core 2,941 x 1,962 µm; 54.8% at start, 60.7% with buffers (own check) | r17f | met; area over plan |
