@@ -177,10 +177,8 @@ module weq_trellis_lanes (
           domain_steer[d] <= winner[t];
         end
       end
-    end
 
-    always_comb begin
-      for (int d = 0; d < 4; d++) begin
+      always_comb begin
         domain_previous[d] = '0;
         domain_chosen[d]   = '0;
         for (int s = 0; s < 4; s++) begin
