@@ -194,7 +194,7 @@ check-model:
 
 # Lock, design, testbench and mutants by the sign-off command
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-function
 
 xprop:
 	scripts/xprop.sh

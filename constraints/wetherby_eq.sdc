@@ -236,13 +236,6 @@ set_false_path -hold -from $core_held -to [get_clocks hclk]
 # Chain 7 passes from hclk to core_clk registers through a lockup latch that
 # scan stitching adds. With scan_en held low the path carries no data, so only
 # the flow, which leaves scan_en free, needs a bound on it.
-if {$SIGNOFF_MODE eq "func" && !$scan_controls_free && [llength [get_cells -quiet scan_lockup_latch]]} {
-    # Lockup path: the latch drives only the scan input of the first core_clk
-    # register of chain 7, which the functional mode's low scan_en deselects.
-    # The library's scan-input checks carry no scan-enable condition, so the
-    # path is cut here, from the latch's output only.
-    set_false_path -from [get_clocks hclk] -through [get_pins scan_lockup_latch/Q] -to [get_clocks core_clk]
-}
 if {$scan_controls_free && [llength [get_cells -quiet scan_lockup_latch]]} {
     # Lockup path: scan only, bounded like a crossing while both clocks run apart
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -through [get_pins scan_lockup_latch/Q] -to [get_clocks core_clk]

@@ -30,7 +30,7 @@ r13  ECO on the r10 database       sign-off        -3.020           -4,604    -0
 r14  133.3 MHz round on r13        global route    -2.706 (7.5 ns)  -4,545    +0.080     -         -    -
 r15  narrow trellis arithmetic     placement       -3.497           -4,483    -0.547     -         -    143,767 (cells)
 r16  loop fanout, placed repair    trial tree      -2.060           -2,175    -0.446     0         -    137,500 (cells)
-r17  loop on expanded energies     clock tree      -0.699           -345      -0.497     -         -    204,555 (cells)
+r17  loop on expanded energies     placement       -0.362           -54       -0.429     -         -    201,636 (cells)
 ===  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -73,11 +73,12 @@ stage. Its overflow is that of global routing on the placement of its first
 step (r16), after the flow's clock tree; the trial tree of r16d misses the
 insertion delay limit (2.863 ns against 2.7 ns).
 
-Run r17's figures are those of its step r17f (RTL of commit ``8c75545``),
+Run r17's figures are those of its step r17h (RTL of commit ``0d73ac1``),
 taken as for run r16, with setup repair in the placement stage; its hold
-figure comes before any hold repair. The clock stage ran on that placement
-with the branch chains counted on its own tree (insertion delay 3.50 ns
-against 2.7 ns). Its other steps are in the record.
+figure comes before any hold repair and its area is counted as the size
+check counts. The clock stage ran on the placement of its step r17f, with
+the branch chains counted on its own tree (insertion delay 3.50 ns against
+2.7 ns). Its other steps are in the record.
 
 Run r12's slack is that of the setup repair trial on the run r10 placement,
 with placement parasitics and ideal clocks, in the flow's mode.

@@ -104,7 +104,7 @@ r17c   b7d0abb     F[2], F[4] unsaturated; per-lane winner copies;     -1.161   
                    decoded modulation copies; size cuts
 r17f   8c75545     per-domain winner copies; wide F[4] in cycle 1;     -0.699      -345
                    two-stage rotation; copies kept as packed vectors
-r17h   0d73ac1     each lane's own point select; residual copies as    see 6       see 6
+r17h   0d73ac1     each lane's own point select; residual copies as    -0.362      -54
                    in r17f
 =====  ==========  ==================================================  ==========  ==========
 
@@ -135,7 +135,18 @@ within 0.16 ns of each other::
     u_trellis.g_state[*].u_slice.term  -0.543   cycle 2, branch terms
     u_trellis.u_front                  -0.376   front
 
-The same placement at 7.5 ns gives -1.012 ns (TNS -946 ns). Its hold
+Run r17h meets the bar: its worst path is a branch term of the second
+cycle at -0.362 ns (TNS -54 ns, hold -0.429 ns before repair), and the
+same placement at 7.5 ns gives -0.674 ns (TNS -344 ns)::
+
+    worst slack max -0.362
+    tns max -53.762
+    worst slack min -0.429
+
+The RTL is frozen at commit ``d641da1``, which forms the lanes' per-domain
+selects in a block of their own for Icarus (the CI's four-state check
+stopped at compile on the earlier form); the logic is unchanged, but that
+was not proved. The r17f placement at 7.5 ns gives -1.012 ns (TNS -946 ns). Its hold
 slack before repair is -0.497 ns. The own floorplan and scan check passes
 all 97 items on it (starting utilization 54.8%, 60.7% with buffers, core
 2,941 x 1,962 µm at 1.50), and the constraint check passes in both modes,
@@ -186,9 +197,37 @@ drive buffer, and a leaf tree five buffers deep 1.3 ns. The die of r17f is
 2,972 x 1,992 µm against 2,575 x 1,727 µm in run r16, where the same tree
 reached 2.863 ns.
 
-7. Not done
+7. Scan lockup exception
+========================
+
+The scan lockup latch of chain 7 drives only the scan input of one
+``core_clk`` register. An exception for its path in the functional sign-off
+mode was written, first as a false path and then as a crossing bound with
+no hold check, and ``scripts/check_constraints.tcl`` showed on the r16d and
+r17h placements that it covered that one endpoint and nothing else; given
+constraints in which the exception was widened to every ``hclk`` to
+``core_clk`` path, the check failed as it must::
+
+    FAIL  func: the lockup exception removes 0 endpoints (), one scan input expected
+
+The sign-off command's early run on the CI's placed database disagreed.
+It reported the false path as leaving the crossing unbounded, and both
+forms as matching no path in any mode::
+
+    fail crossings/func: hclk to core_clk: no bound on the paths to u_trellis.g_state[0].u_residual.residual_energy[12]$_SDFFCE_PP0P_/SCD
+    fail paths: 2 of 20 exceptions match no path in any mode: set_max_delay at constraints/wetherby_eq.sdc:244, set_false_path at constraints/wetherby_eq.sdc:246
+
+The exception and its check were taken back, and the early run then
+passed on the same database. Why the command finds no path through the
+latch while the flow's timer does was not found; the item stays open.
+
+8. Not done
 ===========
 
-The RTL was not frozen, because no placement reached -0.39 ns. Global
-routing of the r17f tree and everything after it were not part of a full
-pass of a frozen RTL.
+The frozen RTL has not been taken through the clock tree or routing. The
+clock stage ran on the r17f placement only, up to its setup repair, which
+was stopped; its hold repair, global routing and everything after were
+not run. The CI command took 28.5 minutes in a clean clone of commit
+``d641da1`` while run r17h was placing, and failed at its early sign-off
+on the lockup exception above; it was not run again after the exception
+was taken back.

@@ -9,7 +9,7 @@ feedback, and sent to the channel decoder as 32-bit soft words in symbol order. 
 AHB-Lite slave on the fabric clock holds the training tables, thresholds, counters and
 status. The target is sign-off at 128 MHz, then 133.3 MHz by timing ECO.
 
-![Placed layout of run r17f](runs/r17_placed.png)
+![Placed layout of run r17h](runs/r17_placed.png)
 
 **The block is not signed off.** The state-metric loop of its trellis was reorganised
 (run r17, Block Specification section 6, Design Review F8 and R20 to R25): each new
@@ -17,35 +17,36 @@ state's residual energy is expanded about its predecessor's own residual, so the
 run a step ahead of the compare that uses them, and the branch metric is no longer summed
 on its own. The reference model, the specification and the RTL changed together; the
 changed sections were reviewed first, and the model's hard errors on every generated case
-were compared before and after. Placed at 7.8125 ns, the new loop reached -0.699 ns (run
-r17f, commit `8c75545`) against -2.060 ns for the earlier loop (run r16) and a bar of
--0.39 ns; a further placement (run r17h, commit `0d73ac1`) was made for the paths that
-r17f showed. The RTL is therefore not frozen. The block is 204,555 cells by the sign-off
-size check against 180,000, up from 137,500, and its trial clock tree reaches 3.50 ns of
-insertion delay against 2.7 ns. Nothing of the new RTL has been routed yet; the picture
-above is the placement of run r17f. Figures of the earlier RTL's routed database (runs r10
-to r14, commit `19d1947`) are kept in the run table, `runs/README.rst`, and hold for no
-current RTL.
+were compared before and after. Placed at 7.8125 ns, the new loop reaches -0.362 ns (run
+r17h) against a bar of -0.39 ns and -2.060 ns for the earlier loop (run r16), so the RTL is
+frozen at commit `d641da1` (the placement of run r17h is of commit `0d73ac1`, whose RTL
+differs from it only in the form of one block of the feedback lanes). The block is 201,636
+cells by the size check's count against 180,000, up from 137,500, and a trial clock tree on
+the r17f placement reaches 3.50 ns of insertion delay against 2.7 ns. Nothing of the new
+RTL has been routed yet; the full pass of the frozen RTL (clock tree, routing, sign-off)
+and the 133.3 MHz round are the next work. The picture above is the placement of run
+r17h. Figures of the earlier RTL's routed database (runs r10 to r14, commit `19d1947`) are
+kept in the run table, `runs/README.rst`, and hold for no current RTL.
 
 ## Targets and results
 
 The following table gives each target with its measured figure and the run behind it, on
 the RTL of the reorganised loop (run r17). The function figures come from the sign-off
-command on commit `9089f10` and the bench alone on `0d73ac1`; the layout figures from the
-placement of run r17f (commit `8c75545`) unless the row names another run.
+command on commit `9089f10` and the bench alone on `d641da1`; the layout figures from the
+placement of run r17h (commit `0d73ac1`) unless the row names another run.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Throughput, cycles a burst | 800 | 494 (bench `workload`); the trellis takes 489 cycles a burst | sign-off bench, `9089f10` | met |
-| Testbench | BENCH PASS | 14 of 14 items pass (also on `0d73ac1`) | sign-off bench, `9089f10` | met |
+| Testbench | BENCH PASS | 14 of 14 items pass (also on `d641da1`) | sign-off bench, `9089f10` | met |
 | Coverage, lines and branches | 90% | 99.7% of lines, 99.4% of branches | sign-off coverage, `9089f10` | met |
 | Mutants, all / control | 85% / 70% | 28 of 30 / 16 of 20; the six survivors are argued in `tb/README.rst`, and mutant 100 still wants a test | sign-off mutants, `9089f10` | met |
-| Planned size, synthesized cells | 180,000 (1.5 x 120,000; the plan corrected from the 137,500 cells of run r16 at `ENGINES` = 1, against the requirements' estimate of about 31,000) | 204,555, buffers and ties aside (186,030 in r17c, 189,720 in r17a, 137,500 in r16) | sign-off size, r17f | open |
-| Placed setup slack, 7.8125 ns, scan and 5% derate | -0.39 ns | -0.699 ns (TNS -345 ns); -0.982 ns in r17a, -1.161 ns in r17c, -2.060 ns in r16 | r17f | open |
-| Placed setup slack of the same placement at 7.5 ns | reported | -1.012 ns (TNS -946 ns) | r17f | reported |
-| Core at 53% and 1.5:1 | 53% | die 2,972 x 1,992 µm, core 2,941 x 1,962 µm; 54.8% at start, 60.7% with buffers (own check) | r17f | met; area over plan |
-| Floorplan and scan targets (own check) | all items | 97 items pass, 0 failed | r17f | met |
-| Constraints (own check), both modes | clean | 0 failed; the lockup latch's functional exception removes exactly its one endpoint | r17f | met |
+| Planned size, synthesized cells | 180,000 (1.5 x 120,000; the plan corrected from the 137,500 cells of run r16 at `ENGINES` = 1, against the requirements' estimate of about 31,000) | 201,636, buffers and ties aside, by the check's count (204,555 in r17f, 186,030 in r17c, 189,720 in r17a, 137,500 in r16) | sign-off size on r17f; r17h counted alike | open |
+| Placed setup slack, 7.8125 ns, scan and 5% derate | -0.39 ns | -0.362 ns (TNS -54 ns); -0.699 ns in r17f, -0.982 ns in r17a, -2.060 ns in r16 | r17h | met |
+| Placed setup slack of the same placement at 7.5 ns | reported | -0.674 ns (TNS -344 ns) | r17h | reported |
+| Core at 53% and 1.5:1 | 53% | die 2,963.52 x 1,988.28 µm, core 2,932.80 x 1,958.04 µm (5.74 mm²); 54.7% at start, 60.5% with buffers (own check) | r17h | met; area over plan |
+| Floorplan and scan targets (own check) | all items | 0 failed | r17h | met |
+| Constraints (own check), both modes | clean | 0 failed | r17f | met |
 | core_clk insertion delay, trial tree (own branch count) | 2.7 ns | 3.50 ns at the first engine's registers (mean 3.10 ns), trellis 2.74 ns, placement parasitics | r17f | open |
 | Four-state reset check (own check) | no unknown control output | XPROP PASS | `0d73ac1` | met |
 | Routing, sign-off, 133.3 MHz round, hand-off views | as locked | not run on this RTL | - | open |
@@ -54,17 +55,24 @@ placement of run r17f (commit `8c75545`) unless the row names another run.
 
 Closed: the specification (bit-exact arithmetic, interface, floorplan, clocking), the
 review table (R1 to R25 and F1 to F8), the reference model and its generated cases, the
-RTL of every unit with the reorganised loop, the self-checking testbench with coverage
-and mutants, constraints for both modes with the scan lockup latch's functional exception
-checked to cover its one endpoint, and the flow through placement with its own floorplan,
-constraint and scan checks. The clock stage now derives its branch delay chains from the
-tree it builds (`flow/branch_delays.tcl`), instead of run r06's counts.
+RTL of every unit with the reorganised loop, frozen at commit `d641da1`, the self-checking
+testbench with coverage and mutants (coverage joins CI from the freeze), constraints for
+both modes, the flow through placement with its own floorplan, constraint and scan checks,
+and placed setup at 7.8125 ns (run r17h). The clock stage derives its branch delay chains
+from the tree it builds (`flow/branch_delays.tcl`), instead of run r06's counts.
 
-Open, each with its figure in `signoff/pending`: placed timing (-0.699 ns against
--0.39 ns), so the RTL is not frozen; the block's size (204,555 cells against 180,000);
-the insertion delay of the trial tree (3.50 ns against 2.7 ns); and everything from the
-clock tree on for this RTL: hold repair, global and detailed routing, antennas, fill, GDS,
-the whole sign-off run, the 133.3 MHz round and the hand-off views.
+Open, each with its figure in `signoff/pending`: the block's size (201,636 cells against
+180,000); the insertion delay of the trial tree (3.50 ns against 2.7 ns, on r17f); and
+everything from the clock tree on for the frozen RTL: hold repair, global and detailed
+routing, antennas, fill, GDS, the whole sign-off run, the 133.3 MHz round and the hand-off
+views. An exception for the scan lockup latch's path in the functional mode, checked by
+the project's constraint script to cover exactly that path, was tried and taken back: the
+sign-off command's early run reported it as matching no path in either mode, and its
+false-path form as leaving the crossing unbounded (record of run r17). The CI command took
+28.5 minutes in a clean clone of commit `d641da1`, beside a placement run, against an aim
+of 20; it failed there at its last step, the early sign-off, on that exception, and the
+early run passed on the same placed database once the exception was taken back. CI has not
+been run again since.
 
 Weaknesses found and not mended: the six surviving mutants (1, 3, 92, 94, 100 and 102)
 are argued from the RTL, none is proved, and mutant 100 has no test that reaches it; the
@@ -72,14 +80,18 @@ record codes follow `G`, so equal reliabilities give soft magnitudes that differ
 a factor of two between bursts (Design Review, section 1); the two-stage rotation and the
 decoded copies cost more cells in the flat synthesis (about 8,700 and 6,000) than their
 unit estimates; the 13-bit residual gives the same output as 14 bits on every case, which
-also means no case reaches its limit apart from the 14-bit saturation.
+also means no case reaches its limit apart from the 14-bit saturation; the frozen commit's
+feedback lanes differ in the form of one block from the placed commit's, and that block's
+equivalence was not proved (an attempt with Yosys's equivalence passes did not finish in 25
+minutes).
 
 ## RTL changes
 
-The RTL was frozen once at commit `19d1947`, the RTL of run r10, and changed after that
+The RTL was first frozen at commit `19d1947`, the RTL of run r10, and changed after that
 freeze for reasons from reports and reviews: the trellis's size (run r11, Design Review
-F6), its placed timing (run r16, F7) and the loop's organisation (run r17, F8). The RTL of
-commit `0d73ac1` is under work and not frozen, because it misses placed timing.
+F6), its placed timing (run r16, F7) and the loop's organisation (run r17, F8). It is
+frozen again at commit `d641da1`, the RTL of run r17h's placement. Later changes need a
+reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -115,7 +127,8 @@ through global placement with the floorplan and constraint checks, and then the 
 sign-off on the placed database. The flow's part runs in a build folder of its own
 (`build/ci`) with the placer's timing and routability modes off, because its checks read
 the floorplan, pins, chains and constraints, not the placement's quality. A clean clone
-of commit `484378f` took 19.9 minutes on the earlier loop.
+of commit `d641da1` took 28.5 minutes, beside a placement run (19.9 minutes on the earlier
+loop, commit `484378f`).
 
 | Command | What it builds or runs |
 |---|---|
