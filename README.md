@@ -68,11 +68,10 @@ routing, antennas, fill, GDS, the whole sign-off run, the 133.3 MHz round and th
 views. An exception for the scan lockup latch's path in the functional mode, checked by
 the project's constraint script to cover exactly that path, was tried and taken back: the
 sign-off command's early run reported it as matching no path in either mode, and its
-false-path form as leaving the crossing unbounded (record of run r17). The CI command took
-28.5 minutes in a clean clone of commit `d641da1`, beside a placement run, against an aim
-of 20; it failed there at its last step, the early sign-off, on that exception, and the
-early run passed on the same placed database once the exception was taken back. CI has not
-been run again since.
+false-path form as leaving the crossing unbounded (record of run r17). The CI command
+passed in a clean clone of commit `fa6c673` under an empty HOME in 27.6 minutes, against an
+aim of 20 (the larger netlist's synthesis and global placement and the mutant run take most
+of it).
 
 Weaknesses found and not mended: the six surviving mutants (1, 3, 92, 94, 100 and 102)
 are argued from the RTL, none is proved, and mutant 100 has no test that reaches it; the
@@ -127,8 +126,8 @@ through global placement with the floorplan and constraint checks, and then the 
 sign-off on the placed database. The flow's part runs in a build folder of its own
 (`build/ci`) with the placer's timing and routability modes off, because its checks read
 the floorplan, pins, chains and constraints, not the placement's quality. A clean clone
-of commit `d641da1` took 28.5 minutes, beside a placement run (19.9 minutes on the earlier
-loop, commit `484378f`).
+of commit `fa6c673` took 27.6 minutes (19.9 minutes on the earlier loop, commit
+`484378f`).
 
 | Command | What it builds or runs |
 |---|---|
