@@ -12,7 +12,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CON
        WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(abspath $(RTL_FILES))")
 
 .PHONY: synth floorplan place cts route final ci-flow ci-flow-stages check-floorplan check-constraints check-insertion clean-flow \
-        ci ci-layout check-function check-model xprop early signoff signoff-128 signoff-133 cases eco eco-133 eco-133-route placed-timing unit-slack trial-cts picture views views-eco views-eco133 repair-trial \
+        ci ci-layout check-function check-model xprop early signoff signoff-128 signoff-133 cases eco eco-stages eco-133 eco-133-route placed-timing unit-slack trial-cts picture views views-eco views-eco133 repair-trial \
         scan-shift trellis-probe trellis-size routed-picture density-map
 
 # ------------------------------------------------------------------------------
@@ -39,23 +39,50 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# Scripted ECO on the routed base database (flow/eco.tcl), antenna rounds on
-# its new wires (flow/eco_antenna.tcl), then the flow's own final report and
-# GDS stages on the result, as the variant eco
-ECO_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/eco
+# Scripted ECO on the routed base database (flow/eco.tcl) with the sign-off
+# command's extraction of that database, detailed routing of what it changed
+# (flow/eco_route.tcl, run again with the nets of pins that the router finds
+# without an access point, DRT-1231), antenna rounds on its new wires
+# (flow/eco_antenna.tcl), then the flow's own final report and GDS stages on
+# the result, as the variant eco
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(ECO_VARIANT)
+ECO_SPEF    ?= $(CURDIR)/build/signoff-base-start/parasitics
 ECO_CLOCK_SLEW ?= 0.15
-ECO_SETUP_ITERATIONS ?= 300
-ECO_ANTENNA_ROUNDS ?= 2
+ECO_MAX_TRANSITION ?= 1.0
+ECO_SETUP_ITERATIONS ?= 1000
+ECO_ANTENNA_ROUNDS ?= 4
+ECO_SKEW_PASSES ?= 0
+ECO_ROUTE_LOG := $(BUILD_DIR)/logs/ihp-sg13g2/wetherby_eq/$(ECO_VARIANT)/5_5_eco_route.log
 
-eco: final
+$(ECO_SPEF)/slow_1p08V_125C.spef:
+	signoff run $(SIGNOFF_CONFIG) -D variant=base --only parasitics -j $(SIGNOFF_CORES) --out $(patsubst %/parasitics,%,$(ECO_SPEF))
+
+eco: final $(ECO_SPEF)/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory eco-stages
+
+eco-stages:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco FLOW_VARIANT=eco \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco FLOW_VARIANT=$(ECO_VARIANT) \
 	        WEQ_ECO_SOURCE=$(RESULTS) WEQ_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-	        WEQ_ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_5_eco_antenna FLOW_VARIANT=eco \
+	        WEQ_ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef WEQ_ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef \
+	        WEQ_ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION) WEQ_ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) \
+	        WEQ_ECO_SKEW_PASSES=$(ECO_SKEW_PASSES)
+	: > $(ECO_RESULTS)/open_pins.txt
+	for try in 1 2 3 4 5 6 7 8; do \
+	    if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route FLOW_VARIANT=$(ECO_VARIANT) \
+	           WEQ_ECO_OPEN_PINS=$(ECO_RESULTS)/open_pins.txt; then break; fi; \
+	    count=$$(wc -l < $(ECO_RESULTS)/open_pins.txt); \
+	    sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_ROUTE_LOG) \
+	        | cat $(ECO_RESULTS)/open_pins.txt - | sort -u > $(ECO_RESULTS)/open_pins.new; \
+	    mv $(ECO_RESULTS)/open_pins.new $(ECO_RESULTS)/open_pins.txt; \
+	    if [ $$try -eq 8 ] || [ $$(wc -l < $(ECO_RESULTS)/open_pins.txt) -eq $$count ]; then exit 1; fi; \
+	    echo "eco: routing try $$try stopped on a pin without access; pins now $$(wc -l < $(ECO_RESULTS)/open_pins.txt)"; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_6_eco_antenna FLOW_VARIANT=$(ECO_VARIANT) \
 	        WEQ_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 
 $(ECO_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory eco
@@ -228,18 +255,20 @@ ci: check-function check-model xprop trellis-probe ci-layout
 # Full sign-off of both revisions: the project's own checks, then the command
 signoff: signoff-128 signoff-133
 
-signoff-128: views-eco
+signoff-128: $(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-insertion CHECK_ODB=$(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory xprop
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/wetherby_eq
+	$(MAKE) --no-print-directory views-eco
 
-signoff-133: views-eco133
+signoff-133: eco-133
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO133_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-insertion CHECK_ODB=$(ECO133_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO133_RESULTS)/6_final.v SCAN_CHAINS=$(ECO133_RESULTS)/scan_chains.txt
 	signoff run signoff/wetherby_eq-eco.toml -j $(SIGNOFF_CORES) --out build/signoff/wetherby_eq-eco
+	$(MAKE) --no-print-directory views-eco133
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -254,17 +283,34 @@ VIEWS := $(CURDIR)/build/views
 # One folder per revision: eco (128 MHz) and eco133 (133.3 MHz)
 views: views-eco views-eco133
 
+# Each view in a session of its own (flow/write_view.tcl): the Liberty view of
+# each corner from the sign-off command's extraction at that corner, without
+# the ports' driving cell; the SDC of each mode; the abstract LEF; GDS, the
+# netlist and the extraction of each corner as they stand.
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# $(1) variant, $(2) sign-off folder of its extraction, $(3) core period
 define write_views
-	$(ORFS) FLOW_VARIANT=$(1) do-generate_abstract CORNERS=slow
-	$(ORFS) FLOW_VARIANT=$(1) do-generate_abstract CORNERS=fast
 	mkdir -p $(VIEWS)/$(1)
-	cd $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(1) && \
-	cp 6_final.gds 6_final.v 6_final.spef 6_final.sdc wetherby_eq.lef wetherby_eq_slow.lib wetherby_eq_fast.lib $(VIEWS)/$(1)/
-	cp constraints/wetherby_eq.sdc $(VIEWS)/$(1)/
+	for mode in func shift; do \
+	    VIEW_TASK=sdc VIEW_MODE=$$mode VIEW_CORNER=slow_1p08V_125C VIEW_PERIOD=$(3) VIEW_OUT=$(VIEWS)/$(1) \
+	    VIEW_ODB=$(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(1)/6_final.odb \
+	    VIEW_SPEF=$(2)/parasitics/slow_1p08V_125C.spef WEQ_REPO=$(CURDIR) \
+	    openroad -no_splash -exit $(CURDIR)/flow/write_view.tcl || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_TASK=liberty VIEW_CORNER=$$corner VIEW_PERIOD=$(3) VIEW_OUT=$(VIEWS)/$(1) \
+	    VIEW_ODB=$(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(1)/6_final.odb \
+	    VIEW_SPEF=$(2)/parasitics/$$corner.spef WEQ_REPO=$(CURDIR) \
+	    openroad -no_splash -exit $(CURDIR)/flow/write_view.tcl || exit 1; \
+	    gzip -c $(2)/parasitics/$$corner.spef > $(VIEWS)/$(1)/wetherby_eq_$$corner.spef.gz || exit 1; \
+	done
+	cd $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(1) && cp 6_final.gds $(VIEWS)/$(1)/wetherby_eq.gds && cp 6_final.v $(VIEWS)/$(1)/wetherby_eq.v
 endef
 
-views-eco: $(ECO_RESULTS)/6_final.odb
-	$(call write_views,eco)
+# The views read the sign-off run's extraction of each revision
+views-eco:
+	$(call write_views,eco,$(CURDIR)/build/signoff/wetherby_eq,7.8125)
 
-views-eco133: eco-133
-	$(call write_views,eco133)
+views-eco133:
+	$(call write_views,eco133,$(CURDIR)/build/signoff/wetherby_eq-eco,7.5)

@@ -74,7 +74,11 @@ if {$SIGNOFF_MODE eq "shift" && !$scan_controls_free} {
 set port_driver sg13g2_buf_4
 set port_load   0.010
 
-set_driving_cell -lib_cell $port_driver -pin X [all_inputs]
+# The block's Liberty views are written without the driving cell, so that
+# their arcs are the block's own (flow/write_view.tcl sets VIEW_NO_DRIVER)
+if {![info exists VIEW_NO_DRIVER] || !$VIEW_NO_DRIVER} {
+    set_driving_cell -lib_cell $port_driver -pin X [all_inputs]
+}
 set_load $port_load [all_outputs]
 
 set_timing_derate -early -cell_delay 0.95

@@ -438,19 +438,21 @@ GDS        one                               the full layout, SRAM macros includ
 LEF        one                               outline, signal pins, TopMetal2 supply straps and
                                              obstructions
 Netlist    one                               gate-level Verilog with the scan chains stitched
-SPEF       one per corner, slow and fast     parasitics of the routed block from the sign-off
-                                             extraction, each corner with its own RC
+SPEF       one per corner, slow, typical     parasitics of the routed block from the sign-off
+           and fast                          extraction, each corner with its own RC
 SDC        one per mode, functional and      the block's constraints at the revision's period
            shift
-Liberty    one per corner, slow and fast     timing model of the ports, with the clock insertion
-                                             delays
+Liberty    one per corner, slow, typical     timing model of the ports in the functional mode,
+           and fast                          with the clock insertion delays
 =========  ================================  =====================================================
 
 Each corner's Liberty view is written in a session that loads only that
 corner, because with both corners loaded the fast view takes the slow corner's
 clock-to-output times. The views are written from constraints without the
 ports' driving cell, because that cell's delay would otherwise be added to
-every input arc, on top of the chip's own driver.
+every input arc, on top of the chip's own driver. ``make views`` writes them
+with ``flow/write_view.tcl``, one session for each corner's Liberty view and
+one for each mode's SDC, from the sign-off run's extraction of the revision.
 
 11. Sign-off status
 ===================

@@ -1,13 +1,16 @@
 # ==============================================================================
 # eco.tcl  Timing, clock, scan and antenna ECO on the routed base database
 # ==============================================================================
-# Run by 'make eco' (FLOW_VARIANT eco). Reads 6_final.odb and 6_final.spef of
-# the base variant, makes the edits below, repairs, routes the touched nets
-# again, fills, and writes 5_4_eco.odb of the eco variant. flow/eco_antenna.tcl
-# then repairs the antenna rule on the new wires and writes 6_1_fill.odb, from
-# which the flow's own final report and GDS stages continue.
+# Run by 'make eco' (FLOW_VARIANT eco). Reads 6_final.odb of the base variant
+# with the sign-off command's own extraction of that database at each corner
+# (WEQ_ECO_SPEF_SLOW, WEQ_ECO_SPEF_FAST), makes the edits below, repairs,
+# legalizes the changed cells with every other cell held, and ends the
+# incremental global route with the touched nets' old wires removed. Writes
+# 5_4_eco_grt.odb of the eco variant; flow/eco_route.tcl routes it in detail
+# and flow/eco_antenna.tcl repairs the antenna rule on the new wires.
 #
-# Edits, each from a sign-off report of run r10:
+# Edits; 1 to 4 came from sign-off reports of run r10 and act only where
+# their condition holds on the database read:
 #   1. clock gate drive buffers that placement left far from their gate are
 #      moved beside it: u_traceback's gate drove 377 fF through a 355 um wire
 #      (1.69 ns), which made its registers 2.4 ns late and failed hold
@@ -19,6 +22,10 @@
 #   5. nets over the antenna rule get diodes
 #   6. repair_design for slew, capacitance and fanout, a bounded setup
 #      repair, then hold repair
+#   8. optional useful skew after the setup repair (flow/eco_skew.tcl)
+#   7. hold endpoints that the hold repair leaves (RSZ-0064: run r18 left a
+#      scan input 0.343 ns short at global route) get delay cells ahead of
+#      the endpoint pin alone, up to three a pin
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_results $::env(RESULTS_DIR)
@@ -52,15 +59,45 @@ proc eco_report {title} {
     puts "electrical violators: $count"
 }
 
+# Parasitics again: every net of a cell that is new, resized or moved since
+# the start, and every net edited by hand, takes the placement estimate; the
+# rest keep the sign-off extraction
+proc eco_reload_parasitics {} {
+    foreach inst [$::eco_block getInsts] {
+        set name [$inst getName]
+        set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+        if {![dict exists $::eco_before $name] || [dict get $::eco_before $name] ne $now} {
+            foreach iterm [$inst getITerms] {
+                eco_touch [$iterm getNet]
+            }
+        }
+    }
+    set names [open $::env(RESULTS_DIR)/eco_edited_nets.txt w]
+    puts $names [join [dict keys $::eco_touched] \n]
+    close $names
+    estimate_parasitics -placement
+    dict for {corner spef} $::eco_spef {
+        exec python3 $::env(WEQ_FLOW_DIR)/spef_drop_nets.py $spef \
+            $::env(RESULTS_DIR)/eco_edited_nets.txt $::env(RESULTS_DIR)/eco_kept_$corner.spef >@ stdout
+        read_spef -corner $corner $::env(RESULTS_DIR)/eco_kept_$corner.spef
+        file delete $::env(RESULTS_DIR)/eco_kept_$corner.spef
+    }
+}
+
 # ------------------------------------------------------------------------------
-# Parasitics: the base run's extraction at both corners. The slow corner's
-# capacitance in sign-off is 12% above this extraction, which the repair
-# margins below allow for. Nets that the edits change get the placement
+# Parasitics: the sign-off command's extraction of the base database at each
+# corner (the flow's own single extraction read 12% less capacitance at the
+# slow corner in run r13). Nets that the edits change get the placement
 # estimate instead (below), since the extraction no longer fits their pins.
 # ------------------------------------------------------------------------------
 
-read_spef -corner slow $::env(WEQ_ECO_SOURCE)/6_final.spef
-read_spef -corner fast $::env(WEQ_ECO_SOURCE)/6_final.spef
+set ::eco_spef [dict create slow $::env(WEQ_ECO_SPEF_SLOW) fast $::env(WEQ_ECO_SPEF_FAST)]
+dict for {corner spef} $::eco_spef {
+    if {![file exists $spef]} {
+        error "ECO: no sign-off extraction $spef for corner $corner"
+    }
+    read_spef -corner $corner $spef
+}
 eco_report "before"
 
 # Locations and masters before the edits, to find what moved
@@ -167,7 +204,10 @@ foreach inst [$::eco_block getInsts] {
     if {[llength $loads] <= 8} {
         continue
     }
-    # Half the loads, the half furthest along the wider side of their box
+    # The loads in groups of at most eight along the wider side of their box;
+    # the driver keeps the first group, and each other group gets a sibling
+    # buffer on the driver's input (run r18: the first buffer of six region
+    # trunks' trees drove 32 loads)
     set keyed {}
     set xs {}
     set ys {}
@@ -181,11 +221,14 @@ foreach inst [$::eco_block getInsts] {
         lappend keyed [list [expr {$along_x ? $x : $y}] $iterm]
     }
     set keyed [lsort -integer -index 0 $keyed]
-    set half [expr {[llength $loads] / 2}]
-    set moved [lmap entry [lrange $keyed $half end] { lindex $entry 1 }]
-    eco_split $inst $moved eco_clock_split_$split_count
-    puts "ECO clock: [$inst getName] had [llength $loads] loads; [llength $moved] moved to eco_clock_split_$split_count"
-    incr split_count
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+        set moved [lmap entry [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] { lindex $entry 1 }]
+        eco_split $inst $moved eco_clock_split_$split_count
+        puts "ECO clock: [$inst getName] had [llength $loads] loads; [llength $moved] moved to eco_clock_split_$split_count"
+        incr split_count
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -312,14 +355,25 @@ if {$feeder ne "" && [string match *first_stage* [$feeder getName]]} {
 set names [open $::env(RESULTS_DIR)/eco_edited_nets.txt w]
 puts $names [join [dict keys $::eco_touched] \n]
 close $names
-exec python3 $::env(WEQ_FLOW_DIR)/spef_drop_nets.py $::env(WEQ_ECO_SOURCE)/6_final.spef \
-    $::env(RESULTS_DIR)/eco_edited_nets.txt $::env(RESULTS_DIR)/eco_kept.spef >@ stdout
 estimate_parasitics -placement
-read_spef -corner slow $::env(RESULTS_DIR)/eco_kept.spef
-read_spef -corner fast $::env(RESULTS_DIR)/eco_kept.spef
-file delete $::env(RESULTS_DIR)/eco_kept.spef
+dict for {corner spef} $::eco_spef {
+    exec python3 $::env(WEQ_FLOW_DIR)/spef_drop_nets.py $spef \
+        $::env(RESULTS_DIR)/eco_edited_nets.txt $::env(RESULTS_DIR)/eco_kept_$corner.spef >@ stdout
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_kept_$corner.spef
+    file delete $::env(RESULTS_DIR)/eco_kept_$corner.spef
+}
 eco_report "after clock and scan edits"
 
+# The kit's fanout limit of 8, which the sign-off command applies to every
+# net (run r18: 33 nets over it, among them placement's buffers with up to
+# 21 loads)
+set_max_fanout 8 [current_design]
+# A transition target for this repair alone, below the kit's Liberty limit:
+# on the sign-off extraction of run r18 the worst setup path lost 4 ns in
+# four cells on long wires (a register's Q at 2.11 ns slew into 335 fF, a
+# buf_1 at 1.29 ns into 250 fF, a nor2_1 at 0.94 ns), which the placement
+# and global route estimates had shown short
+set_max_transition $::env(WEQ_ECO_MAX_TRANSITION) [current_design]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 eco_report "after repair_design"
 
@@ -327,8 +381,62 @@ eco_report "after repair_design"
 # recover (run r12), and the aim here is the paths that the edits moved
 repair_timing -setup -setup_margin 0 -max_iterations $::env(WEQ_ECO_SETUP_ITERATIONS) -repair_tns 10 -verbose
 eco_report "after setup repair"
+
+# ------------------------------------------------------------------------------
+# 8. Useful skew (flow/eco_skew.tcl) at registers that still miss setup at D
+#    and have slack after Q, WEQ_ECO_SKEW_PASSES delay cells a clock pin at
+#    most; none when 0
+# ------------------------------------------------------------------------------
+
+if {$::env(WEQ_ECO_SKEW_PASSES) > 0} {
+    source $::env(WEQ_FLOW_DIR)/eco_skew.tcl
+    eco_useful_skew $::env(WEQ_ECO_SKEW_PASSES) 0.35
+    eco_report "after useful skew"
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_report "after hold repair"
+
+# ------------------------------------------------------------------------------
+# 7. Hold endpoints left by the repair get delay cells of their own, placed at
+#    the endpoint pin; the driver's other loads keep their timing
+# ------------------------------------------------------------------------------
+
+set ::eco_delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delay_count 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set ends [find_timing_paths -path_delay min -slack_max [expr {-0.001}] \
+                  -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+        break
+    }
+    foreach end $ends {
+        set pin [get_property $end endpoint]
+        set slack [get_property $end slack]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            puts "ECO hold: [get_full_name $pin] ($slack ns) is a port, left"
+            continue
+        }
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        set name eco_hold_dly_$delay_count
+        set cell [odb::dbInst_create $::eco_block $::eco_delay_cell $name]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set output [odb::dbNet_create $::eco_block ${name}_net]
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $output
+        $iterm disconnect
+        $iterm connect $output
+        eco_touch $net
+        eco_touch $output
+        puts [format "ECO hold: pass %d, %s at %.3f ns gets %s" $pass [get_full_name $pin] $slack $name]
+        incr delay_count
+    }
+    eco_reload_parasitics
+}
+puts "ECO hold: $delay_count delay cells at endpoints"
+eco_report "after endpoint delay cells"
 
 # New, moved and resized cells are legalized with every other cell held
 foreach inst [$::eco_block getInsts] {
@@ -346,7 +454,7 @@ foreach inst [$::eco_block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Detailed routing of what changed
+# Wires of what changed
 # ------------------------------------------------------------------------------
 
 check_placement -verbose
@@ -382,16 +490,6 @@ foreach name [dict keys $::eco_touched] {
     }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_final.rpt
-write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
-
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # Chain list of the edited database, traced from each scan input
@@ -415,4 +513,4 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 close $chain_file
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

@@ -1,7 +1,7 @@
 # ==============================================================================
 # eco_antenna.tcl  Antenna rounds after the ECO's detailed routing
 # ==============================================================================
-# Run by 'make eco' after flow/eco.tcl. The ECO reroutes a few thousand nets,
+# Run by 'make eco' after flow/eco_route.tcl. The ECO reroutes a few thousand nets,
 # and rerouted long nets can break the antenna rule again (run r13's first
 # ECO route left 36 nets over it). Each round inserts diodes by the routed
 # wires and routes the changed nets again; the rounds stop when no net is
@@ -23,7 +23,11 @@ while {[check_antennas] && $round < $::env(WEQ_ECO_ANTENNA_ROUNDS)} {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_antenna_route_drc.rpt \
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
+    puts "ECO antenna: nets still over the rule after $round rounds, see eco_antennas.log"
+} else {
+    puts "ECO antenna: no net over the rule after $round rounds"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

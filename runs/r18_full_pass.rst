@@ -210,3 +210,42 @@ figure of theirs is claimed. The scripted 128 MHz ECO (``make eco``) was
 written for the earlier database and has not run on this one, so the
 global route's setup and hold misses and the four antenna nets stand as
 listed.
+
+7. Sign-off, second part
+========================
+
+The layout and timing checks were run again on the routed base database in
+two runs with folders of their own, ``--only timing,routing,antenna`` on
+seven jobs and ``--only macros,drc,lvs,power,ir`` on six. The second run
+was stopped by the machine's memory limit (out-of-memory kill of the
+command's own process, while two ECO sessions and the first run's timing
+ran beside it) after its power, macro and drop checks had passed and
+before DRC and LVS had reported, so no DRC or LVS figure of this database
+is claimed.
+
+============  =========  ==================================================================
+Check         Verdict    Figure
+============  =========  ==================================================================
+antenna       open       4 nets, as section 4 (``_176781_`` 279.66 against 200 on Metal3)
+power         pass       4 of 4 (activity from a run without cell delays: glitch power left out)
+macros        pass       11 of 11
+ir            pass       2 of 2, static, supplies on the 26 TopMetal2 pin shapes of each net
+corners       pass       12 of 12
+parasitics    fail       3 of 4: every net carries parasitics, so the pending row must go
+slack         open       31 of 36; setup at the slow corner -1.708 ns, 2,006 of 30,123 endpoints, 777.2 ns in all; hold -0.018 ns (slow, ``u_reorder_ram_1`` address) and -0.020 ns (fast, the scan input ``u_out.skid_entry[1][27]``) in both modes
+electrical    open       0 of 19; at the slow corner 42 pins over the slew limit (worst 3.445 ns against 2.507), 28 over capacitance (492.7 fF against 300), 10 over the fanout of 8 (six first buffers of region trees with 32 loads); an SRAM data input at 0.796 ns against 0.476 at the typical corner
+clocks        fail       14 of 16; clock-pin slew at the typical corner 313.91 ps against 150 at 20 pins, all in ``u_out``
+constrained   pass       19 of 19
+sdc           pass       21 of 21
+exceptions    fail       1 of 3: two exceptions read as without reason and 12 of 32 as matching no path; the constraints file was edited (four lines added for the views) while this run's timing sessions were starting, so the sessions read two versions whose line numbers differ, and this result is not taken as the constraints' own
+============  =========  ==================================================================
+
+The worst setup path shows the cause of most of the miss: the register
+``u_trellis.g_state[1].u_slice.term[44]`` drives 335.6 fF with a slew of
+2.112 ns (1.700 ns of delay), an inverter drives a ``sg13g2_buf_1`` that
+drives 250.3 fF at 1.286 ns (1.119 ns), and a ``nor2_1`` follows at
+0.937 ns (1.164 ns): four cells lose about 4 ns on long wires whose
+placement and global route estimates were short, all inside the Liberty
+slew limit of 2.507 ns, so no repair stage had acted on them. The ECO of
+run r19 sets a transition target of 1.0 ns for its design repair for this
+reason.
