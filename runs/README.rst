@@ -32,6 +32,8 @@ r15  narrow trellis arithmetic     placement       -3.497           -4,483    -0
 r16  loop fanout, placed repair    trial tree      -2.060           -2,175    -0.446     0         -    137,500 (cells)
 r17  loop on expanded energies     placement       -0.362           -54       -0.429     -         -    201,636 (cells)
 r18  full pass of the frozen RTL   GDS             -1.396           -928      -0.343     0         0    201,760 (cells)
+r19  ECO on the r18 database      GDS             -0.583           -312      +0.050     -         0    201,760 (cells)
+r19s useful skew trial (r18)      global route    -0.584           -49       -0.000     -         -    -
 ===  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -195,3 +197,14 @@ runs, as the project's README gave them.
 - 133.3 MHz revision, sign-off (limit SIGNOFF PASS): lock, design, bench,
   coverage and mutants pass; the layout is not routed. Run: ``signoff run
   --only``, r14. State then: open.
+
+Run r18's base database was then judged by the sign-off command (record,
+section 7): setup -1.708 ns (TNS -777.2 ns) and hold -0.020 ns on its own
+extraction.
+
+Run r19's slack and hold figures are those of its ECO session before
+routing, on the sign-off extraction of run r18 for the nets that no step
+touched and placement estimates for the rest; its DRC count is the
+detailed router's after the ECO's routing and each antenna round. Run r19s
+ran the same session with the useful skew of ``flow/eco_skew.tcl`` and was
+not routed; its figures are the session's after its endpoint delay cells.

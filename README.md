@@ -9,35 +9,37 @@ feedback, and sent to the channel decoder as 32-bit soft words in symbol order. 
 AHB-Lite slave on the fabric clock holds the training tables, thresholds, counters and
 status. The target is sign-off at 128 MHz, then 133.3 MHz by timing ECO.
 
-![Routed layout of run r18](runs/r18_routed.png)
+![Routed layout of run r19](runs/r19_routed.png)
 
 **The block is not signed off.** The state-metric loop of its trellis was reorganised (run
-r17, Block Specification section 6, Design Review F8 and R20 to R25): each new state's
-residual energy is expanded about its predecessor's own residual, so the squares run a
-step ahead of the compare that uses them, and the branch metric is no longer summed on its
-own. Placed at 7.8125 ns, the new loop reached -0.362 ns (run r17h) against a bar of -0.39
-ns, and the RTL is frozen at commit `d641da1`. Run r18 took the frozen RTL itself from an
-empty build folder through placement (-0.773 ns placed, the spread of timing-driven
-placement on this loop), the clock tree, global routing without overflow and detailed
-routing to no violation, then fill and GDS. The clock tree was rebuilt for it: every unit
-gate now stands at the root and the registers of a narrow unit are split into regions with
-trunks of their own, which took the latest `core_clk` register from 3.415 to 2.652 ns on a
-trial of the r17h placement; on run r18's routed and extracted database the project's
-check reads 2.639 ns against 2.7 ns. A first sign-off run on the routed database was
-stopped unfinished: its function, equivalence, gate-level, grid, placement and crossing
-checks pass, size and antennas (four nets) are open, and its layout and timing checks did
-not finish. The scripted ECO has not run on the routed database, and the block is 201,760
-cells by the size check's count against 180,000. The picture above is run r18's routed
-block. Figures of the earlier RTL's routed database (runs r10 to r14, commit `19d1947`)
-are kept in the run table, `runs/README.rst`, and hold for no current RTL.
+r17, Block Specification section 6, Design Review F8 and R20 to R25), placed at 7.8125 ns
+to -0.362 ns (run r17h) against a bar of -0.39 ns, and the RTL is frozen at commit
+`d641da1`. Run r18 took the frozen RTL itself through placement, the clock tree, global
+and detailed routing, antennas, fill and GDS. The sign-off command's layout and timing
+checks on that base database (run r18, record section 7) pass routing, corners, power,
+drop, macros, constrained and sdc, and find setup at -1.708 ns, most of it lost on long
+wires whose drivers sat inside the kit's 2.5 ns slew limit, hold 0.020 ns short, clock-pin
+slew, slew, capacitance and fanout misses, and four antenna nets. Run r19 is the scripted
+ECO (`make eco`) on that database with the sign-off extraction: a 1.0 ns transition target,
+the kit's fanout limit of 8 on data and clock nets, bounded setup repair and hold repair
+took its own session's setup to -0.583 ns (TNS -312 ns) and hold to +0.050 ns; it routed
+with no violation and no pin without access, and two antenna rounds left no net over the
+rule. Its whole sign-off run was started at 08:17 and had not ended when this page was
+written, so its figures below are the ECO session's and the checks that had ended by then.
+The remaining setup miss lies in the trellis recursion, whose registers miss on both sides;
+a useful-skew trial (r19s) took the total miss from -312 to -49 ns but not the worst path.
+The project's insertion-delay check fails on the ECO database (2.924 ns against 2.7 ns;
+the base read 2.639 ns). The picture above is run r19's routed block. Figures of the
+earlier RTL's routed database (runs r10 to r14, commit `19d1947`) are kept in the run
+table, `runs/README.rst`, and hold for no current RTL.
 
 ## Targets and results
 
 The following table gives each target with its measured figure and the run behind it, on
 the RTL of the reorganised loop. The function figures come from the sign-off command on
 commit `9089f10` and the bench alone on `d641da1`; the layout figures from run r18 (the
-frozen commit `d641da1`, flow of commits `0cd199b` to `4478689`) unless the row names
-another run.
+frozen commit `d641da1`, flow of commits `0cd199b` to `4478689`) and its ECO run r19
+(scripts of commit `3d178ad`) as each row names.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -52,13 +54,20 @@ another run.
 | Floorplan and scan targets (own check) | all items | 0 failed | r18 | met |
 | Constraints (own check), both modes, lockup exception scope included | clean | 0 failed | r17h placement | met |
 | Early sign-off of the constraints (sdc, constrained, exceptions) | pass | 3 of 3 checks pass, the lockup exception included | r17h placement | met |
-| core_clk insertion delay (own check) | 2.7 ns | 2.639 ns on the routed database with the flow's extraction, latest at `u_trellis.tr_rd_slot[1]`; SRAM clock pins at most 1.970 ns; 2.750 ns after the tree stage on placement parasitics; 3.415 ns for the earlier tree on a trial of r17h | r18 | met |
+| core_clk insertion delay (own check) | 2.7 ns | 2.924 ns on the ECO database (r19), latest at `u_reorder_ram_1.rdata[5]`; 2.639 ns on the base database (r18, flow extraction), SRAM clock pins at most 1.970 ns | r19, r18 | missed in r19 |
 | Global routing | no overflow | 0 overflow; setup -1.396 ns and one hold endpoint at -0.343 ns on global route parasitics | r18 | met |
-| Detailed routing | no violation | 0 after eight iterations (56,078, 16,280, 15,520, 472, 42, 1, 1, 0), 77 minutes on 14 threads, and 0 again after the antenna round | r18 | met |
-| Antennas (router's check) | none | 63 nets after routing; 83 diodes in the flow's one repair round left 4 nets, worst cumulative ratio 280.46 against 200 on Metal4 (`_176781_`) | r18 | open |
+| Detailed routing | no violation | 0 after eight iterations, 77 minutes on 14 threads (r18); the ECO's routing of 8,120 nets 0 in 50 minutes on 8 threads, no pin without access (r19) | r18, r19 | met |
+| Routing rules (sign-off) | pass | 6 of 6 on the base database | sign-off, r18 | met on r18 |
+| Antennas | none | sign-off: 4 nets on the base database (worst 279.66 against 200); router's check after the ECO's two antenna rounds (212 and 1 diodes): 0 | sign-off r18, r19 | open until the sign-off command reads r19 |
+| Setup slack, 7.8125 ns, slow corner | 0 | sign-off: -1.708 ns (TNS -777.2 ns, 2,006 endpoints) on the base database; ECO session -0.583 ns (TNS -312.3 ns) before routing; useful-skew trial -0.584 ns (TNS -48.6 ns) | sign-off r18, r19, r19s | open |
+| Hold slack, both modes | 0 | sign-off: -0.020 ns (fast) on the base database; ECO session +0.050 ns | sign-off r18, r19 | open until the sign-off command reads r19 |
+| Slew, capacitance, fanout | none | sign-off on the base database: 42, 28 and 10 pins at the slow corner; the ECO repaired 2,177 slew, 49 fanout and 19 capacitance violations (13 left in its session) | sign-off r18, r19 | open |
+| Clock-pin slew, typical corner | 150 ps | sign-off: 313.91 ps at 20 pins in `u_out` on the base database; the ECO gave 25 sinks a buffer of their own | sign-off r18, r19 | open |
+| Static drop (sign-off) | within limit | pass, supplies on the 26 TopMetal2 pin shapes of each net | sign-off, r18 | met on r18 |
+| Power, macros, corners, constrained, sdc (sign-off) | pass | pass on the base database | sign-off, r18 | met on r18 |
 | Four-state reset check (own check) | no unknown control output | XPROP PASS | `0d73ac1` | met |
-| Sign-off run of the routed database, 128 MHz | SIGNOFF PASS | stopped unfinished: lock, design, bench, coverage, structure, equivalence (routed netlist against the frozen RTL), mutants, grid, gate-level simulation, placement and crossings pass; size and antenna open; macros, routing, power, drop, DRC, LVS, corners, parasitics, slack, clocks, electrical and constraints not finished | sign-off, r18 | open |
-| 128 MHz ECO, 133.3 MHz round, hand-off views | as locked | not run on this RTL | - | open |
+| Sign-off run of the ECO database, 128 MHz | SIGNOFF PASS | started on run r19's database at 08:17; lock, design, bench, coverage, structure, mutants, equivalence and crossings had passed and size was open when this page was written; the rest had not ended | sign-off, r19 | open |
+| 133.3 MHz round, hand-off views | as locked | not run on this RTL | - | open |
 
 ## What is closed and what is open
 
@@ -67,21 +76,26 @@ review table (R1 to R25 and F1 to F8), the reference model and its generated cas
 RTL of every unit with the reorganised loop, frozen at commit `d641da1`, the self-checking
 testbench with coverage and mutants (coverage joins CI from the freeze), constraints for
 both modes, the flow through detailed routing with its own floorplan, constraint and scan
-checks, placed setup at 7.8125 ns (run r17h), and the `core_clk` insertion delay (2.639 ns
-on run r18's routed database by the project's check). The scan lockup latch's path has its
-functional-mode exception (bounded like a crossing, without hold, starting at the latch),
-which the sign-off command's early run accepts and the project's constraint check shows
-to cover that one path (it fails on a copy that applies it in shift mode too).
+checks, placed setup at 7.8125 ns (run r17h), and the scripted ECO on the routed database
+(run r19: routed clean, no pin without access, antennas to zero by the router's check).
+The scan lockup latch's path has its functional-mode exception (bounded like a crossing,
+without hold, starting at the latch). On run r18's base database the sign-off command
+passes routing, corners, parasitics (every net annotated, so that pending row is gone),
+power, drop, macros, constrained and sdc.
 
 Open, each with its figure in `signoff/pending`: the block's size (201,760 cells against
-180,000); and,
-on run r18's routed database, the sign-off run in both modes, the scripted 128 MHz ECO
-(`make eco`, written for the earlier database and not yet run on this one), the
-133.3 MHz round and the hand-off views. Run r18's placement missed the placed setup bar
-that run r17h met (-0.773 against -0.39 ns), and its global route read -1.396 ns before
-extraction. The CI command passed in a clean clone of commit `fa6c673` under an empty
-HOME in 27.6 minutes, against an aim of 20 (the larger netlist's synthesis and global
-placement and the mutant run take most of it); it has not been timed since.
+180,000); setup in the trellis recursion (-0.583 ns in the ECO session, -1.708 ns by the
+sign-off command on the base database), whose registers miss on both sides, so that
+neither sizing nor the useful-skew trial reaches the worst path; its cure is shorter logic
+in the recursion, an RTL change after the freeze with these reports as its reason; the
+insertion delay on the ECO database (2.924 ns); the sign-off command's verdict on run r19's
+database (hold, electrical, clock slew, antennas, DRC, LVS and the rest had not ended);
+the 133.3 MHz round and the hand-off views. The exceptions check of run r18's timing run
+read two versions of the constraints file, which was edited while its sessions started,
+and is not taken as the constraints' verdict; DRC and LVS of the base database did not
+report, since that run was stopped by the machine's memory limit. The CI command passed in
+a clean clone of commit `fa6c673` under an empty HOME in 27.6 minutes, against an aim of
+20; it has not been timed since.
 
 Weaknesses found and not mended: the six surviving mutants (1, 3, 92, 94, 100 and 102)
 are argued from the RTL, none is proved, and mutant 100 has no test that reaches it; the
@@ -92,14 +106,16 @@ unit estimates; the 13-bit residual gives the same output as 14 bits on every ca
 also means no case reaches its limit apart from the 14-bit saturation; the frozen commit's
 feedback lanes differ in the form of one block from run r17h's commit, and that block's
 equivalence was not proved (an attempt with Yosys's equivalence passes did not finish in 25
-minutes); run r18 placed the frozen commit itself. The hand-off view target of the Makefile
-(`make views`) still copies the flow's single-corner SPEF and SDC and writes Liberty from
-constraints that keep the ports' driving cell, against the integration notes' list of
-views. The flow's own static drop analysis on run r18's routed database reads worst drops of
-84.6 mV on `VDD` and 127.4 mV on `VSS` (1.7 and 1.8 mV on average) against a budget of
-32.4 mV, in small spots, most near the north edge where the clock root, the unit gates and
-the clock branch delay chains stand together (`runs/r18_ir_drop.png`); the sign-off
-command's drop check has not read it.
+minutes); run r18 placed the frozen commit itself. The hand-off view target (`make views`, `flow/write_view.tcl`) now writes each corner's
+Liberty view in a session of its own from the sign-off extraction without the ports'
+driving cell, and each mode's SDC; it was tried on run r18's base database only (fast
+Liberty view, shift SDC). The flow's own static drop analysis on run r18's routed database
+reads worst drops of 84.6 mV on `VDD` and 127.4 mV on `VSS` in small spots near the north
+edge (`runs/r18_ir_drop.png`); the sign-off command's drop check, with the supplies on the
+TopMetal2 pin shapes, passes the same database. The ECO's clock slew edit measured the
+sinks' slew after its fanout splits, on nets whose parasitics were by then stale, and it
+made the registers it fed earlier, which cost 0.6 ns of hold at `u_reorder_ram_1` until the
+hold repair; the insertion-delay miss on the ECO database may come from these edits.
 
 ## RTL changes
 
@@ -149,9 +165,9 @@ of commit `fa6c673` took 27.6 minutes (19.9 minutes on the earlier loop, commit
 | Command | What it builds or runs |
 |---|---|
 | `make place`, `make route`, `make final` | the base flow through placement, routing, or fill and GDS |
-| `make eco` | the scripted 128 MHz ECO on the routed base database (`flow/eco.tcl`, `flow/eco_antenna.tcl`), then the final report and GDS, as the variant `eco` |
+| `make eco` | the scripted 128 MHz ECO on the routed base database with the sign-off extraction of it (`flow/eco.tcl`, `flow/eco_route.tcl` retried on pins without access, `flow/eco_antenna.tcl` to zero antenna violations), then the final report and GDS, as the variant `eco`; `ECO_SKEW_PASSES=3 ECO_VARIANT=eco_skew` adds the useful skew of `flow/eco_skew.tcl` |
 | `make eco-133` | the 133.3 MHz ECO round (`eco/round_133.tcl`) on the 128 MHz database, with the sign-off extraction of that database, as the variant `eco133` |
-| `make views` | GDS, netlist, SPEF, SDC, LEF and a Liberty view per corner of each revision, in `build/views/eco` and `build/views/eco133` |
+| `make views` | GDS, netlist, LEF, SPEF per corner from the sign-off extraction, SDC per mode and a Liberty view per corner (one session each, `flow/write_view.tcl`) of each revision, in `build/views/eco` and `build/views/eco133` |
 | `make signoff` | both revisions from a clean checkout: the project's own checks, then `signoff run` on `signoff/wetherby_eq.toml` (128 MHz) and `signoff/wetherby_eq-eco.toml` (133.3 MHz) |
 | `make trellis-size`, `make repair-trial`, `make routed-picture` | the trellis's cells by submodule, a setup repair trial on the placement, the small routed picture |
 | `make density-map`, `make check-insertion` | placement density by 100 µm bin with each unit's centre, and the core_clk insertion delay of a tree |
