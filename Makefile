@@ -2,6 +2,11 @@
 # Makefile  Wetherby-EQ implementation flow
 # ==============================================================================
 
+# Tracked sources take the dates of the commits that last changed them, so
+# that results kept from an earlier checkout are redone only where the content
+# of their inputs has changed (scripts/stamp_sources.sh)
+STAMPED := $(shell $(CURDIR)/scripts/stamp_sources.sh)
+
 BUILD_DIR   := $(CURDIR)/build/flow
 NUM_CORES   ?= 4
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
