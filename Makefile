@@ -114,15 +114,15 @@ eco-133: $(ECO_RESULTS)/6_final.odb $(ECO133_SPEF)/slow_1p08V_125C.spef
 	        WEQ_ECO_CHANGE_PCT=3 WEQ_ECO_MOVE_PCT=2 WEQ_ECO_SETUP_ITERATIONS=$(ECO133_SETUP_ITERATIONS)
 	$(MAKE) --no-print-directory eco-133-route
 
-# Pins without an access point in the round's detailed routing (run r14).
-# A try that stops on a pin found anew (DRT-1231) adds it from the stage's
-# log, and routing starts again, eight tries at most.
-ECO133_OPEN_PINS ?= $(CURDIR)/eco/round_133_open_pins.txt
+# Pins without an access point in the round's detailed routing: the list
+# starts empty; a try that stops on a pin found anew (DRT-1231) adds it from
+# the stage's log, and routing starts again, eight tries at most. Antenna
+# rounds follow the detailed routing (flow/eco_antenna.tcl), as in 'make eco'.
 ECO133_ROUTE_LOG := $(BUILD_DIR)/logs/ihp-sg13g2/wetherby_eq/eco133/5_5_round_133_route.log
 
 eco-133-route:
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO133_RESULTS)/5_4_round_start.sdc
-	cp $(ECO133_OPEN_PINS) $(ECO133_RESULTS)/open_pins.txt
+	: > $(ECO133_RESULTS)/open_pins.txt
 	WEQ_ECO_START=$(ECO_RESULTS)/6_final.odb WEQ_ECO_START_CELLS=$(ECO133_RESULTS)/start_cells.txt \
 	    openroad -no_splash -exit $(CURDIR)/eco/start_cells.tcl
 	for try in 1 2 3 4 5 6 7 8; do \
@@ -136,6 +136,9 @@ eco-133-route:
 	    if [ $$try -eq 8 ] || [ $$(wc -l < $(ECO133_RESULTS)/open_pins.txt) -eq $$count ]; then exit 1; fi; \
 	    echo "eco-133-route: try $$try stopped on a pin without access; pins now $$(wc -l < $(ECO133_RESULTS)/open_pins.txt)"; \
 	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_6_round_133_antenna FLOW_VARIANT=eco133 \
+	        CORE_PERIOD=7.5 WEQ_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	        WEQ_ECO_ANTENNA_IN=5_4_round.odb WEQ_ECO_ANTENNA_SDC=5_4_round.sdc
 	$(ORFS) FLOW_VARIANT=eco133 CORE_PERIOD=7.5 do-6_final.sdc do-6_report do-gds
 
 # ------------------------------------------------------------------------------

@@ -4,8 +4,8 @@
 # Run by 'make eco-133' (FLOW_VARIANT eco133) on the routed 128 MHz database
 # of the eco variant, with CORE_PERIOD = 7.5 in the environment. The
 # floorplan, macros, pins, clock tree and scan chains stay as they are: the
-# round only resizes and adds buffers and antenna diodes, adds or removes no
-# register and leaves every clock net alone. Writes 6_1_fill.odb and
+# round only resizes and adds buffers (and, after routing, antenna diodes),
+# adds or removes no register and leaves every clock net alone. Writes
 # 5_4_round_grt.odb of the eco133 variant, which eco/round_133_route.tcl
 # routes in detail.
 
@@ -302,7 +302,12 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/round_133_congestion.rpt
 
-# Diodes on the new guides before detailed routing, with margin: each round
-# of antenna repair after it costs another pass of pin access
-repair_antennas -ratio_margin 30
+# No antenna repair here. Run r14 repaired antennas after the incremental
+# global route had ended, so that its diodes were placed and legalized among
+# wires already routed, and every try of its detailed routing stopped on pins
+# without an access point (DRT-1231) on nets that it had not touched. The
+# 128 MHz ECO of run r19 repaired antennas only inside its incremental route
+# and after detailed routing, in rounds, and its detailed routing met no such
+# pin. That difference is taken as the likely cause, and the round follows
+# run r19: flow/eco_antenna.tcl repairs its antennas after detailed routing.
 write_db $::env(RESULTS_DIR)/5_4_round_grt.odb

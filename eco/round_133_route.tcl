@@ -2,7 +2,9 @@
 # round_133_route.tcl  Detailed routing of the 133.3 MHz ECO round
 # ==============================================================================
 # Run by 'make eco-133' after eco/round_133.tcl, on its 5_4_round_grt.odb.
-# Writes 6_1_fill.odb and 6_1_fill.sdc of the eco133 variant.
+# Writes 5_4_round.odb and 5_4_round.sdc of the eco133 variant, whose
+# antennas flow/eco_antenna.tcl then repairs in rounds after detailed routing,
+# as the 128 MHz ECO does.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_round_grt.odb 5_4_round_start.sdc
@@ -49,13 +51,17 @@ foreach inst [$block getInsts] {
 }
 puts "ECO route: $changed cells new, resized or moved; [dict size $cleared] nets lose their wires"
 
-# Pins that the router found without an access point (DRT-1231) lie on
-# nets that the round did not touch: their old wires go, and the router
-# connects them again
+# Pins that the router finds without an access point (DRT-1231) on nets
+# that the round did not touch: their old wires go, and the router connects
+# them again. The list starts empty and 'make eco-133' adds each such pin
+# from the stage's log before it runs the stage again.
 set file [open $::env(WEQ_ECO_OPEN_PINS)]
 set names [split [string trim [read $file]] \n]
 close $file
 foreach name $names {
+    if {$name eq ""} {
+        continue
+    }
     set cut [string last / $name]
     # The database keeps brackets in instance names escaped, as the router's
     # messages print them
@@ -76,9 +82,5 @@ detailed_route -output_drc $::env(REPORTS_DIR)/round_133_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/round_133_antennas.log
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_round.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_round.sdc

@@ -6,10 +6,18 @@
 # ECO route left 36 nets over it). Each round inserts diodes by the routed
 # wires and routes the changed nets again; the rounds stop when no net is
 # over the rule or after WEQ_ECO_ANTENNA_ROUNDS. Writes 6_1_fill.odb and
-# 6_1_fill.sdc of the eco variant.
+# 6_1_fill.sdc of its variant. It reads 5_4_eco.odb with 5_route.sdc, or the
+# database and constraints named by WEQ_ECO_ANTENNA_IN and WEQ_ECO_ANTENNA_SDC
+# ('make eco-133' gives the 133.3 MHz round's 5_4_round.odb and 5_4_round.sdc).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_route.sdc
+set antenna_in  5_4_eco.odb
+set antenna_sdc 5_route.sdc
+if {[info exists ::env(WEQ_ECO_ANTENNA_IN)]} {
+    set antenna_in  $::env(WEQ_ECO_ANTENNA_IN)
+    set antenna_sdc $::env(WEQ_ECO_ANTENNA_SDC)
+}
+load_design $antenna_in $antenna_sdc
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 set_thread_count $::env(NUM_CORES)
@@ -34,4 +42,4 @@ global_connect
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/$antenna_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
