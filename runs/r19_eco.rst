@@ -95,7 +95,16 @@ cells changed the tree; which of them made ``u_reorder_ram_1.rdata[5]``
 5. Sign-off
 ===========
 
-SIGNOFF_RESULT
+The whole sign-off run (``signoff run signoff/wetherby_eq.toml -j 14
+--record``) was started on run r19's database at 08:17 of its session. By
+08:53 its log showed lock, design, bench, coverage, structure, mutants,
+equivalence, crossings and gate simulation passed, size open, and rebuilt and
+frozen not applicable; no layout or timing check had ended. The session then
+ended, the machine was replaced, and the build folder with run r19's
+database, the run's log and its partial report were lost. The run wrote no
+record, so the sign-off command has not judged run r19's database, and none
+of its layout figures is the command's. Run r20 rebuilds the databases from
+the committed files.
 
 6. Useful skew trial (r19s)
 ===========================
