@@ -24,8 +24,11 @@ ECO (`make eco`) on that database with the sign-off extraction: a 1.0 ns transit
 the kit's fanout limit of 8 on data and clock nets, bounded setup repair and hold repair
 took its own session's setup to -0.583 ns (TNS -312 ns) and hold to +0.050 ns; it routed
 with no violation and no pin without access, and two antenna rounds left no net over the
-rule. Its whole sign-off run was started at 08:17 and had not ended when this page was
-written, so its figures below are the ECO session's and the checks that had ended by then.
+rule. Its whole sign-off run was lost unfinished with the machine and build folder that
+held it, so its figures below are the ECO session's, and the sign-off command has not
+judged run r19's database. Run r20 rebuilt the databases from the committed files: it
+repeated run r18 in every figure compared through GDS and run r19's ECO up to its design
+repair, and was stopped in the ECO's setup repair when the session's time for runs ended.
 The remaining setup miss lies in the trellis recursion, whose registers miss on both sides;
 a useful-skew trial (r19s) took the total miss from -312 to -49 ns but not the worst path.
 The project's insertion-delay check fails on the ECO database (2.924 ns against 2.7 ns;
@@ -39,7 +42,8 @@ The following table gives each target with its measured figure and the run behin
 the RTL of the reorganised loop. The function figures come from the sign-off command on
 commit `9089f10` and the bench alone on `d641da1`; the layout figures from run r18 (the
 frozen commit `d641da1`, flow of commits `0cd199b` to `4478689`) and its ECO run r19
-(scripts of commit `3d178ad`) as each row names.
+(scripts of commit `3d178ad`) as each row names; run r20 (commit `189a9cc`) repeated run
+r18's figures and run r19's up to the ECO's design repair.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -66,7 +70,7 @@ frozen commit `d641da1`, flow of commits `0cd199b` to `4478689`) and its ECO run
 | Static drop (sign-off) | within limit | pass, supplies on the 26 TopMetal2 pin shapes of each net | sign-off, r18 | met on r18 |
 | Power, macros, corners, constrained, sdc (sign-off) | pass | pass on the base database | sign-off, r18 | met on r18 |
 | Four-state reset check (own check) | no unknown control output | XPROP PASS | `0d73ac1` | met |
-| Sign-off run of the ECO database, 128 MHz | SIGNOFF PASS | started on run r19's database at 08:17; lock, design, bench, coverage, structure, mutants, equivalence and crossings had passed and size was open when this page was written; the rest had not ended | sign-off, r19 | open |
+| Sign-off run of the ECO database, 128 MHz | SIGNOFF PASS | not judged: the run on run r19's database had passed lock, design, bench, coverage, structure, mutants, equivalence, crossings and gate simulation, with size open, when it was lost unfinished with its machine; run r20's rebuild was stopped in the ECO before a database existed | r19, r20 | open |
 | 133.3 MHz round, hand-off views | as locked | not run on this RTL | - | open |
 
 ## What is closed and what is open
@@ -88,9 +92,12 @@ Open, each with its figure in `signoff/pending`: the block's size (201,760 cells
 sign-off command on the base database), whose registers miss on both sides, so that
 neither sizing nor the useful-skew trial reaches the worst path; its cure is shorter logic
 in the recursion, an RTL change after the freeze with these reports as its reason; the
-insertion delay on the ECO database (2.924 ns); the sign-off command's verdict on run r19's
-database (hold, electrical, clock slew, antennas, DRC, LVS and the rest had not ended);
-the 133.3 MHz round and the hand-off views. The exceptions check of run r18's timing run
+insertion delay on the ECO database (2.924 ns); the sign-off command's verdict on an ECO
+database (run r19's run was lost unfinished, and run r20's rebuild stopped in the ECO);
+the 133.3 MHz round and the hand-off views. The round's scripts now follow the 128 MHz
+ECO's routing (no antenna repair after the incremental global route, which run r14 did and
+which is taken as the likely cause of its pins without access, and antenna rounds after
+detailed routing); they have not run on the current RTL. The exceptions check of run r18's timing run
 read two versions of the constraints file, which was edited while its sessions started,
 and is not taken as the constraints' verdict; DRC and LVS of the base database did not
 report, since that run was stopped by the machine's memory limit. The CI command passed in
@@ -138,7 +145,7 @@ reason from a report, a review or a failing test.
 | `tb/` | self-checking top-level testbench and its run table |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | flow settings and hook scripts on OpenROAD-flow-scripts, and the 128 MHz ECO |
-| `eco/` | the 133.3 MHz ECO round: repair and global routing, detailed routing, the pins cleared before routing |
+| `eco/` | the 133.3 MHz ECO round: repair and global routing, detailed routing of what it changed |
 | `scripts/` | the project's own checks (floorplan, constraints, insertion delay, timing, scan shift, picture) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | run table and records |
@@ -151,6 +158,10 @@ Icarus Verilog, KLayout's Python module, Python 3 with NumPy, and the IHP SG13G2
 `$PDK_ROOT`.
 
 ## Commands
+
+`make` first dates each tracked file without uncommitted changes at the commit that last
+changed it (`scripts/stamp_sources.sh`), so that a build folder kept from an earlier
+checkout is redone only where the content of a stage's inputs has changed.
 
 The test command is `make -j 3 ci NUM_CORES=8 SIGNOFF_CORES=6`, which `.ci/run` calls.
 It runs the sign-off command's lock, design, testbench and mutant checks, the model's
@@ -166,7 +177,7 @@ of commit `fa6c673` took 27.6 minutes (19.9 minutes on the earlier loop, commit
 |---|---|
 | `make place`, `make route`, `make final` | the base flow through placement, routing, or fill and GDS |
 | `make eco` | the scripted 128 MHz ECO on the routed base database with the sign-off extraction of it (`flow/eco.tcl`, `flow/eco_route.tcl` retried on pins without access, `flow/eco_antenna.tcl` to zero antenna violations), then the final report and GDS, as the variant `eco`; `ECO_SKEW_PASSES=3 ECO_VARIANT=eco_skew` adds the useful skew of `flow/eco_skew.tcl` |
-| `make eco-133` | the 133.3 MHz ECO round (`eco/round_133.tcl`) on the 128 MHz database, with the sign-off extraction of that database, as the variant `eco133` |
+| `make eco-133` | the 133.3 MHz ECO round (`eco/round_133.tcl`) on the 128 MHz database, with the sign-off extraction of that database, then its detailed routing retried on pins without access (`eco/round_133_route.tcl`) and the antenna rounds of `flow/eco_antenna.tcl`, as the variant `eco133` |
 | `make views` | GDS, netlist, LEF, SPEF per corner from the sign-off extraction, SDC per mode and a Liberty view per corner (one session each, `flow/write_view.tcl`) of each revision, in `build/views/eco` and `build/views/eco133` |
 | `make signoff` | both revisions from a clean checkout: the project's own checks, then `signoff run` on `signoff/wetherby_eq.toml` (128 MHz) and `signoff/wetherby_eq-eco.toml` (133.3 MHz) |
 | `make trellis-size`, `make repair-trial`, `make routed-picture` | the trellis's cells by submodule, a setup repair trial on the placement, the small routed picture |
