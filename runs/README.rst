@@ -34,7 +34,7 @@ r17  loop on expanded energies     placement       -0.362           -54       -0
 r18  full pass of the frozen RTL   GDS             -1.396           -928      -0.343     0         0    201,760 (cells)
 r19  ECO on the r18 database      GDS             -0.583           -312      +0.050     -         0    201,760 (cells)
 r19s useful skew trial (r18)      global route    -0.584           -49       -0.000     -         -    -
-r20  rebuild of r18 and r19       ECO setup       -1.396           -928      -0.343     0         0    201,760 (cells)
+r20  rebuild of r18 and r19       ECO routing     -1.396           -928      -0.343     0         0    201,760 (cells)
 ===  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -212,6 +212,6 @@ not routed; its figures are the session's after its endpoint delay cells.
 
 Run r20 rebuilt runs r18 and r19 from the committed files after their build
 folder was lost. Its figures are those of its global routing, which equal
-run r18's, as did every figure of its detailed routing compared; its ECO was
-stopped in its setup repair, after it had repeated run r19's figures up to
-its design repair.
+run r18's, as did every figure of its detailed routing compared; its ECO repeated
+run r19's session figures to the end of the session and was stopped in its
+detailed routing.

@@ -45,11 +45,16 @@ database (``-D variant=base --only parasitics``) passed 3 of 3 items in
 ======
 
 The ECO session (``flow/eco.tcl``) read the same start as run r19 (setup
--1.708 ns, TNS -776.1 ns, hold -0.020 ns), made the same 22 clock fanout
-splits, reached the same figures after its clock edits (hold -0.629 ns) and
-after design repair (-1.126 ns, TNS -572.8 ns), and was in its setup repair
-when the session's time for runs ended at 17:10; the run was stopped there.
-No ECO database, and so no sign-off run of one, came from run r20.
+-1.708 ns, TNS -776.1 ns, hold -0.020 ns) and repeated run r19 in every
+figure: the same 22 clock fanout splits, hold -0.629 ns after the clock
+edits, -1.126 ns (TNS -572.8 ns) after design repair, -0.583 ns (TNS
+-312.3 ns) after setup repair (``RSZ-0062``), +0.050 ns after hold repair
+(248 endpoints, 137 buffers), no endpoint delay cell, 3,532 cells new,
+resized or moved and 8,120 nets to route again, and eight scan chains of
+1,859 or 1,860 cells. It wrote ``5_4_eco_grt.odb`` at 17:01. Its detailed
+routing had started when the session's time for runs ended, and the run was
+stopped there, so no ECO database, and no sign-off run of one, came from
+run r20.
 
 4. Build folder across checkouts
 ================================

@@ -27,8 +27,8 @@ with no violation and no pin without access, and two antenna rounds left no net 
 rule. Its whole sign-off run was lost unfinished with the machine and build folder that
 held it, so its figures below are the ECO session's, and the sign-off command has not
 judged run r19's database. Run r20 rebuilt the databases from the committed files: it
-repeated run r18 in every figure compared through GDS and run r19's ECO up to its design
-repair, and was stopped in the ECO's setup repair when the session's time for runs ended.
+repeated run r18 in every figure compared through GDS and run r19's ECO session in every
+figure, and was stopped in the ECO's detailed routing when the session's time for runs ended.
 The remaining setup miss lies in the trellis recursion, whose registers miss on both sides;
 a useful-skew trial (r19s) took the total miss from -312 to -49 ns but not the worst path.
 The project's insertion-delay check fails on the ECO database (2.924 ns against 2.7 ns;
@@ -43,7 +43,7 @@ the RTL of the reorganised loop. The function figures come from the sign-off com
 commit `9089f10` and the bench alone on `d641da1`; the layout figures from run r18 (the
 frozen commit `d641da1`, flow of commits `0cd199b` to `4478689`) and its ECO run r19
 (scripts of commit `3d178ad`) as each row names; run r20 (commit `189a9cc`) repeated run
-r18's figures and run r19's up to the ECO's design repair.
+r18's figures and run r19's ECO session figures.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -70,7 +70,7 @@ r18's figures and run r19's up to the ECO's design repair.
 | Static drop (sign-off) | within limit | pass, supplies on the 26 TopMetal2 pin shapes of each net | sign-off, r18 | met on r18 |
 | Power, macros, corners, constrained, sdc (sign-off) | pass | pass on the base database | sign-off, r18 | met on r18 |
 | Four-state reset check (own check) | no unknown control output | XPROP PASS | `0d73ac1` | met |
-| Sign-off run of the ECO database, 128 MHz | SIGNOFF PASS | not judged: the run on run r19's database had passed lock, design, bench, coverage, structure, mutants, equivalence, crossings and gate simulation, with size open, when it was lost unfinished with its machine; run r20's rebuild was stopped in the ECO before a database existed | r19, r20 | open |
+| Sign-off run of the ECO database, 128 MHz | SIGNOFF PASS | not judged: the run on run r19's database had passed lock, design, bench, coverage, structure, mutants, equivalence, crossings and gate simulation, with size open, when it was lost unfinished with its machine; run r20's rebuild was stopped in the ECO's detailed routing | r19, r20 | open |
 | 133.3 MHz round, hand-off views | as locked | not run on this RTL | - | open |
 
 ## What is closed and what is open
