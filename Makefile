@@ -53,11 +53,16 @@ final: route
 ECO_VARIANT ?= eco
 ECO_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(ECO_VARIANT)
 ECO_SPEF    ?= $(CURDIR)/build/signoff-base-start/parasitics
-ECO_CLOCK_SLEW ?= 0.15
+# Clock sinks over this slew get a buffer of their own (flow/eco.tcl, section
+# 3); 0 turns the edit off, as since run r21
+ECO_CLOCK_SLEW ?= 0
 ECO_MAX_TRANSITION ?= 1.0
 ECO_SETUP_ITERATIONS ?= 1000
 ECO_ANTENNA_ROUNDS ?= 4
 ECO_SKEW_PASSES ?= 0
+# Repair rounds on the incremental global route's estimate of the edited nets
+# (flow/eco.tcl, section 9)
+ECO_GRT_ROUNDS ?= 1
 ECO_ROUTE_LOG := $(BUILD_DIR)/logs/ihp-sg13g2/wetherby_eq/$(ECO_VARIANT)/5_5_eco_route.log
 
 $(ECO_SPEF)/slow_1p08V_125C.spef:
@@ -73,7 +78,7 @@ eco-stages:
 	        WEQ_ECO_SOURCE=$(RESULTS) WEQ_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	        WEQ_ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef WEQ_ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef \
 	        WEQ_ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION) WEQ_ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) \
-	        WEQ_ECO_SKEW_PASSES=$(ECO_SKEW_PASSES)
+	        WEQ_ECO_SKEW_PASSES=$(ECO_SKEW_PASSES) WEQ_ECO_GRT_ROUNDS=$(ECO_GRT_ROUNDS)
 	: > $(ECO_RESULTS)/open_pins.txt
 	for try in 1 2 3 4 5 6 7 8; do \
 	    if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route FLOW_VARIANT=$(ECO_VARIANT) \

@@ -16,7 +16,8 @@
 #      (1.69 ns), which made its registers 2.4 ns late and failed hold
 #   2. clock buffers with more than eight loads get a sibling buffer that
 #      takes half of them (the kit's fanout limit of 8)
-#   3. clock sinks whose clock slew is high get a buffer of their own
+#   3. clock sinks whose clock slew is high get a buffer of their own (off
+#      by default since run r21, section 3)
 #   4. chain 7 of the scan chains no longer feeds its lockup latch from a
 #      synchronizer's first stage
 #   5. nets over the antenna rule get diodes
@@ -26,6 +27,8 @@
 #   7. hold endpoints that the hold repair leaves (RSZ-0064: run r18 left a
 #      scan input 0.343 ns short at global route) get delay cells ahead of
 #      the endpoint pin alone, up to three a pin
+#   9. optional repair rounds on the incremental global route's estimate of
+#      the edited nets (WEQ_ECO_GRT_ROUNDS)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_results $::env(RESULTS_DIR)
@@ -233,12 +236,23 @@ foreach inst [$::eco_block getInsts] {
 
 # ------------------------------------------------------------------------------
 # 3. Clock sinks with a slow clock edge get a buffer of their own, fed from
-#    their leaf buffer's input
+#    their leaf buffer's input; none when WEQ_ECO_CLOCK_SLEW is 0. Off by
+#    default since run r21: its sink buffers hang one level up the tree, so
+#    21 of them loaded u_out's level-0 and split nets (20, 13 and 12 loads
+#    over the fanout limit of 8, clock-pin slew 591.64 ps at the typical
+#    corner by the sign-off command), three more the net of
+#    clkbuf_2_2_0_clock_east_trunk_3_net_regs (0.135 to 0.459 pF), whose
+#    rerouted subtree made the insertion delay 2.924 ns and the hold misses
+#    of up to -0.351 ns at u_trellis.sv_wdata
 # ------------------------------------------------------------------------------
 
 set slew_limit $::env(WEQ_ECO_CLOCK_SLEW)
 set slew_count 0
-foreach pin [all_registers -clock_pins] {
+set slew_pins [expr {$slew_limit > 0 ? [all_registers -clock_pins] : {}}]
+if {$slew_limit <= 0} {
+    puts "ECO clock: no sink buffers (WEQ_ECO_CLOCK_SLEW 0)"
+}
+foreach pin $slew_pins {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $slew_limit} {
         continue
@@ -438,58 +452,105 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 puts "ECO hold: $delay_count delay cells at endpoints"
 eco_report "after endpoint delay cells"
 
-# New, moved and resized cells are legalized with every other cell held
-foreach inst [$::eco_block getInsts] {
-    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $::eco_before [$inst getName]] && [dict get $::eco_before [$inst getName]] eq $now
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$::eco_block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
 # ------------------------------------------------------------------------------
-# Wires of what changed
+# Legalization and wires of what changed
 # ------------------------------------------------------------------------------
 
-check_placement -verbose
-
-# Nets of every cell that is new, resized or moved, and every net edited above
-set changed {}
-foreach inst [$::eco_block getInsts] {
-    set name [$inst getName]
-    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {![dict exists $::eco_before $name] || [dict get $::eco_before $name] ne $now} {
-        lappend changed $inst
-        foreach iterm [$inst getITerms] {
-            eco_touch [$iterm getNet]
+# New, moved and resized cells are legalized with every other cell held; the
+# nets of every cell that is new, resized or moved since the start, and every
+# net edited by hand, lose their old wires and are connected again inside the
+# incremental global route, so that each gets fresh guides whichever step
+# edited it. Ends the incremental global route that the caller started.
+proc eco_legalize_and_route {report} {
+    foreach inst [$::eco_block getInsts] {
+        set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+        if {[dict exists $::eco_before [$inst getName]] && [dict get $::eco_before [$inst getName]] eq $now
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
         }
     }
-}
-puts "ECO: [llength $changed] cells new, resized or moved; [dict size $::eco_touched] nets to route again"
+    detailed_placement
+    foreach inst [$::eco_block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
 
-# Each touched net is connected again inside the incremental global route, so
-# that it gets fresh guides whichever step edited it, and loses its old wires
-foreach name [dict keys $::eco_touched] {
-    set net [$::eco_block findNet $name]
-    if {$net eq "NULL"} {
-        continue
+    set changed {}
+    foreach inst [$::eco_block getInsts] {
+        set name [$inst getName]
+        set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+        if {![dict exists $::eco_before $name] || [dict get $::eco_before $name] ne $now} {
+            lappend changed $inst
+            foreach iterm [$inst getITerms] {
+                eco_touch [$iterm getNet]
+            }
+        }
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
+    puts "ECO: [llength $changed] cells new, resized or moved; [dict size $::eco_touched] nets to route again"
+
+    foreach name [dict keys $::eco_touched] {
+        set net [$::eco_block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
+}
+
+# Parasitics after an incremental global route: the nets that lost their wires
+# take the global route's estimate, every other net the sign-off extraction.
+# estimate_parasitics replaces all parasitics, so the extraction is read after
+# it, without the edited nets.
+proc eco_global_route_parasitics {} {
+    set names [open $::env(RESULTS_DIR)/eco_edited_nets.txt w]
+    puts $names [join [dict keys $::eco_touched] \n]
+    close $names
+    estimate_parasitics -global_routing
+    dict for {corner spef} $::eco_spef {
+        exec python3 $::env(WEQ_FLOW_DIR)/spef_drop_nets.py $spef \
+            $::env(RESULTS_DIR)/eco_edited_nets.txt $::env(RESULTS_DIR)/eco_kept_$corner.spef >@ stdout
+        read_spef -corner $corner $::env(RESULTS_DIR)/eco_kept_$corner.spef
+        file delete $::env(RESULTS_DIR)/eco_kept_$corner.spef
     }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_final.rpt
+
+eco_legalize_and_route eco_congestion_final.rpt
+eco_global_route_parasitics
+eco_report "after incremental global route"
+
+# ------------------------------------------------------------------------------
+# 9. Repair rounds on the incremental global route (WEQ_ECO_GRT_ROUNDS, none
+#    when 0). The repairs above see each edited net by its placement estimate,
+#    but the incremental global route of the routed die detours such nets: in
+#    run r21 the net from _440433_ to its repair buffer, 336 um apart, took
+#    guides over 630 um in x and 328 fF, a 4.19 ns slew and the worst setup
+#    path (-2.15 ns) by the sign-off command. Each round repairs on the
+#    global route's estimate of the edited nets and routes what it changed.
+# ------------------------------------------------------------------------------
+
+# As in the flow's own global route stage, the repairs run on the global
+# route's parasitics outside an incremental route, and the incremental route
+# is opened for the legalization and the touched nets alone.
+for {set round 1} {$round <= $::env(WEQ_ECO_GRT_ROUNDS)} {incr round} {
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    repair_timing -setup -setup_margin 0 -max_iterations $::env(WEQ_ECO_SETUP_ITERATIONS) -repair_tns 10 -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    eco_report "global route round $round repaired"
+    global_route -start_incremental
+    eco_legalize_and_route eco_congestion_round_$round.rpt
+    eco_global_route_parasitics
+    eco_report "after global route round $round"
+}
 
 # ------------------------------------------------------------------------------
 # Chain list of the edited database, traced from each scan input
