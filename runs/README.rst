@@ -11,31 +11,33 @@ the stage each run reached and its main figures; a dash marks a figure that
 the run did not produce. Slack is at the slow corner in the functional mode
 at 7.8125 ns unless the notes below say otherwise.
 
-===  ============================  ==============  ===============  ========  =========  ========  ===  ===================
-Run  Purpose                       Stage           WNS (ns)         TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
-===  ============================  ==============  ===============  ========  =========  ========  ===  ===================
-r01  engine count                  unit synthesis  -                -         -          -         -    -
-r02  first synthesis of the block  synthesis       -                -         -          -         -    5,008,096 (cells)
-r03  placement of the full block   placement       -5.372           -7,508.6  -0.411     -         -    3,495,684 (cells)
-r04  own checks seen to fail       -               -                -         -          -         -    -
-r05  trellis loop timing and area  unit synthesis  -1.23 (trellis)  -         -          -         -    1,610,417 (trellis)
-r06  core_clk tree (r03 database)  clock tree      -                -         -          -         -    -
-r07  first full pass to GDS        detailed route  -3.865           -6,067    -0.228     0         0        204,330 (cells)
-r08  trellis loop, partial sums    unit synthesis  -0.48 (trellis)  -         -          -         -    128,801 (cells)
-r09  placement of the r08 trellis  placement       -4.414           -3,843    -0.403     -         -    204,479 (cells)
-r10  full pass of the frozen RTL   sign-off        -5.551           -5,810    -1.803     0         0    204,480 (cells)
-r11  trellis cells by submodule    unit synthesis  -                -         -          -         -    172,080 (trellis)
-r12  setup repair trial (r10)      placement       -2.372           -2,561    -          -         -    -
-r13  ECO on the r10 database       sign-off        -3.020           -4,604    -0.163     -         0    204,480 (cells)
-r14  133.3 MHz round on r13        global route    -2.706 (7.5 ns)  -4,545    +0.080     -         -    -
-r15  narrow trellis arithmetic     placement       -3.497           -4,483    -0.547     -         -    143,767 (cells)
-r16  loop fanout, placed repair    trial tree      -2.060           -2,175    -0.446     0         -    137,500 (cells)
-r17  loop on expanded energies     placement       -0.362           -54       -0.429     -         -    201,636 (cells)
-r18  full pass of the frozen RTL   GDS             -1.396           -928      -0.343     0         0    201,760 (cells)
-r19  ECO on the r18 database      GDS             -0.583           -312      +0.050     -         0    201,760 (cells)
-r19s useful skew trial (r18)      global route    -0.584           -49       -0.000     -         -    -
-r20  rebuild of r18 and r19       ECO routing     -1.396           -928      -0.343     0         0    201,760 (cells)
-===  ============================  ==============  ===============  ========  =========  ========  ===  ===================
+====  ============================  ==============  ===============  ========  =========  ========  ===  ===================
+Run   Purpose                       Stage           WNS (ns)         TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
+====  ============================  ==============  ===============  ========  =========  ========  ===  ===================
+r01   engine count                  unit synthesis  -                -         -          -         -    -
+r02   first synthesis of the block  synthesis       -                -         -          -         -    5,008,096 (cells)
+r03   placement of the full block   placement       -5.372           -7,508.6  -0.411     -         -    3,495,684 (cells)
+r04   own checks seen to fail       -               -                -         -          -         -    -
+r05   trellis loop timing and area  unit synthesis  -1.23 (trellis)  -         -          -         -    1,610,417 (trellis)
+r06   core_clk tree (r03 database)  clock tree      -                -         -          -         -    -
+r07   first full pass to GDS        detailed route  -3.865           -6,067    -0.228     0         0    204,330 (cells)
+r08   trellis loop, partial sums    unit synthesis  -0.48 (trellis)  -         -          -         -    128,801 (cells)
+r09   placement of the r08 trellis  placement       -4.414           -3,843    -0.403     -         -    204,479 (cells)
+r10   full pass of the frozen RTL   sign-off        -5.551           -5,810    -1.803     0         0    204,480 (cells)
+r11   trellis cells by submodule    unit synthesis  -                -         -          -         -    172,080 (trellis)
+r12   setup repair trial (r10)      placement       -2.372           -2,561    -          -         -    -
+r13   ECO on the r10 database       sign-off        -3.020           -4,604    -0.163     -         0    204,480 (cells)
+r14   133.3 MHz round on r13        global route    -2.706 (7.5 ns)  -4,545    +0.080     -         -    -
+r15   narrow trellis arithmetic     placement       -3.497           -4,483    -0.547     -         -    143,767 (cells)
+r16   loop fanout, placed repair    trial tree      -2.060           -2,175    -0.446     0         -    137,500 (cells)
+r17   loop on expanded energies     placement       -0.362           -54       -0.429     -         -    201,636 (cells)
+r18   full pass of the frozen RTL   GDS             -1.396           -928      -0.343     0         0    201,760 (cells)
+r19   ECO on the r18 database       GDS             -0.583           -312      +0.050     -         0    201,760 (cells)
+r19s  useful skew trial (r18)       global route    -0.584           -49       -0.000     -         -    -
+r20   rebuild of r18 and r19        ECO routing     -1.396           -928      -0.343     0         0    201,760 (cells)
+r21   rebuild, ECO, sign-off        sign-off        -2.151           -517      -0.353     0         0    201,759 (cells)
+r21g  ECO with cures (r21 base)     global route    -0.553           -180      -0.353     -         -    -
+====  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
 placement with estimated parasitics and ideal clocks, worst over the slow and
@@ -215,3 +217,15 @@ folder was lost. Its figures are those of its global routing, which equal
 run r18's, as did every figure of its detailed routing compared; its ECO repeated
 run r19's session figures to the end of the session and was stopped in its
 detailed routing.
+
+Run r21 rebuilt the base database and the ECO from an empty build folder
+(``make eco``, commit ``2d401e4``) and ran the whole sign-off command on the
+ECO database with ``--record`` (commit ``8fedfe2``): SIGNOFF FAIL, 24 checks
+passed, DRC and LVS among them. Its figures are the sign-off command's:
+setup at the slow corner, hold at the typical corner (the worst of the
+three), the base's global route overflow and the router's violations.
+
+Run r21g ran the ECO session with the clock sink buffers off and one repair
+round on the incremental global route (``flow/eco.tcl``, sections 3 and 9)
+on run r21's base database, and was not routed; its figures are the
+session's after the round's global route (run r21, section 7).
