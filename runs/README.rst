@@ -36,7 +36,7 @@ r19   ECO on the r18 database       GDS             -0.583           -312      +
 r19s  useful skew trial (r18)       global route    -0.584           -49       -0.000     -         -    -
 r20   rebuild of r18 and r19        ECO routing     -1.396           -928      -0.343     0         0    201,760 (cells)
 r21   rebuild, ECO, sign-off        sign-off        -2.151           -517      -0.353     0         0    201,759 (cells)
-r21g  ECO with cures (r21 base)     global route    -0.553           -180      -0.353     -         -    -
+r21g  ECO with cures (r21 base)     detailed route  -1.147           -104      -0.693     -         0    -
 ====  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -227,5 +227,8 @@ three), the base's global route overflow and the router's violations.
 
 Run r21g ran the ECO session with the clock sink buffers off and one repair
 round on the incremental global route (``flow/eco.tcl``, sections 3 and 9)
-on run r21's base database, and was not routed; its figures are the
-session's after the round's global route (run r21, section 7).
+on run r21's base database and was routed in detail, without antenna
+rounds, fill or a sign-off run; its figures are those of the flow's own
+extraction of the routed database (``make routed-timing``), worst over the
+slow and fast corners (run r21, section 7). Its session's figures after the
+round's global route were -0.553 ns, TNS -179.9 ns and hold -0.353 ns.

@@ -260,5 +260,33 @@ electrical violators at 2, and hold 0.028 ns worse, at an SRAM data input,
 for 3,950 cells changed and 8,793 nets to route (3,507 and 8,088 before the
 round). The repair round changes 13% more cells than the session without it;
 a hold repair after the round's own global route is the next step the
-figures call for, and none of this has been routed or judged by the
-sign-off command.
+figures call for. The sign-off command has not judged this ECO.
+
+The trial's database was then routed in detail (``flow/eco_route.tcl``,
+22:38 to 22:55): no pin without an access point, violations 37,487, 4,808,
+4,305 ... 19, 1, 1, 0. It was not given antenna rounds, fill, GDS or a
+sign-off run. ``make routed-timing`` (``scripts/routed_timing.tcl``, new: the
+flow's own extraction, OpenRCX with the platform's rules, one extraction for
+both corners; it fails on a database without wires, as it did on the base
+``3_place.odb``) read the two routed databases, before their antenna rounds,
+alike:
+
+=====================================  ==================================  ==================================
+Figure (flow's extraction)             Run r21 ECO, ``5_4_eco.odb``        Trial r21g, ``5_4_eco.odb``
+=====================================  ==================================  ==================================
+Setup WNS, worst corner                -2.224 ns, ``u_detect`` lane        -1.147 ns, ``u_trellis.u_lanes``
+                                       product (the detoured net)          ``.third`` (the recursion)
+Setup TNS                              -162.3 ns                           -104.0 ns
+Hold, worst corner                     -0.398 ns                           -0.693 ns
+Worst hold endpoints, slow corner      ``u_trellis.sv_wdata[17]`` SCD      ``u_out.ro0_wdata[20]`` SCD
+                                       -0.286 ns                           -0.541 ns
+=====================================  ==================================  ==================================
+
+On the same extraction the round took the detoured net out of the worst
+paths, so setup is the trellis recursion's again, 1.08 ns better, with a
+third less TNS. Hold moved from the east-trunk subtree to scan inputs in
+``u_out``, and is 0.30 ns worse. Its cause has not been read; u_out's clock
+nets are the ones that the fanout splits edit. The flow's extraction reads
+less capacitance than the sign-off command's (which scales it by 1.12 at the
+slow corner), so these figures compare the two databases and are not the
+sign-off command's.

@@ -31,8 +31,11 @@ cells 336 µm apart, guides over 634 µm, 328 fF); and its clock sink buffers, h
 up the tree, undid its fanout splits under u_out and loaded a subtree of the east trunk,
 which made the insertion delay (2.924 ns), hold, fanout and clock-pin slew misses. The
 ECO now leaves the sink buffers out and adds a repair round on the incremental global
-route's estimate of the edited nets (`flow/eco.tcl`, sections 3 and 9); that version has
-been run to its global route only (run r21g) and not routed. The trellis recursion's own
+route's estimate of the edited nets (`flow/eco.tcl`, sections 3 and 9). Run r21g routed
+that version in detail, without antenna rounds, fill or sign-off: on the flow's own
+extraction its setup is -1.147 ns in the trellis recursion (TNS -104 ns) against run r21's
+-2.224 ns (TNS -162 ns) on the same extraction, and its hold -0.693 ns at u_out's scan
+inputs against -0.398 ns, a hold cause not yet read. The trellis recursion's own
 cycles still miss on both sides of their registers (-0.583 ns in the ECO session); their
 cure is shorter logic in the recursion, an RTL change after the freeze with these reports
 as its reason. Figures of the earlier RTL's routed database (runs r10 to r14, commit
@@ -100,7 +103,9 @@ path (a net detoured by its incremental global route) and, through its clock sin
 buffers, hold, fanout, clock-pin slew and insertion delay (run r21, sections 4 and 6).
 The ECO script now leaves the sink buffers out by default and repairs once more on the
 incremental global route's estimate of the edited nets before detailed routing; that
-version has not been routed or judged by the sign-off command. Below those, the trellis
+version, routed in run r21g, moved the worst setup path back to the recursion (-1.147 ns
+on the flow's extraction) and made hold at u_out's scan inputs worse (-0.693 ns), and the
+sign-off command has not judged it. Below those, the trellis
 recursion's own cycles miss on both sides of their registers, so that neither sizing nor
 the useful-skew trial reaches them; their cure is shorter logic in the recursion, an RTL
 change after the freeze with these reports as its reason. The 133.3 MHz round and the
@@ -185,4 +190,5 @@ of commit `fa6c673` took 27.6 minutes (19.9 minutes on the earlier loop, commit
 | `make views` | GDS, netlist, LEF, SPEF per corner from the sign-off extraction, SDC per mode and a Liberty view per corner (one session each, `flow/write_view.tcl`) of each revision, in `build/views/eco` and `build/views/eco133` |
 | `make signoff` | both revisions from a clean checkout: the project's own checks, then `signoff run` on `signoff/wetherby_eq.toml` (128 MHz) and `signoff/wetherby_eq-eco.toml` (133.3 MHz) |
 | `make trellis-size`, `make repair-trial`, `make routed-picture` | the trellis's cells by submodule, a setup repair trial on the placement, the small routed picture (`runs/r21_routed.png` was made by it from the ECO database's routing image: `make routed-picture REPORTS=$PWD/build/flow/reports/ihp-sg13g2/wetherby_eq/eco PICTURE_PNG=runs/r21_routed.png`) |
+| `make routed-timing` | setup, hold and electrical violators of a routed database (`ROUTED_ODB`, `ROUTED_SDC`) on the flow's own extraction, before fill, GDS and sign-off |
 | `make density-map`, `make check-insertion`, `make clock-path` | placement density by 100 µm bin with each unit's centre, the core_clk insertion delay of a tree, and the clock path to named sinks buffer by buffer (`CHECK_ODB`, `CLOCK_PATH_SINKS`) |
