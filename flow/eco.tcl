@@ -37,16 +37,97 @@ load_design 6_final.odb 6_final.sdc
 set ::env(RESULTS_DIR) $eco_results
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
+# The incremental global route of the routed die finds the capacity that the
+# flow's adjustments leave, less every unchanged net's guides, and detours
+# the nets it routes again: run r21g's detour report listed 175 nets, among
+# them u_trellis.u_lanes.current nets of the recursion at 250 to 330 um over
+# their pins' box. The ECO's few thousand nets take less held back, on the
+# lower layers above all; detailed routing sees the real wires.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 set ::eco_block  [ord::get_db_block]
 set ::eco_dbu    [$::eco_block getDbUnitsPerMicron]
 set ::eco_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+# Nets to route again in the next incremental global route (emptied at the
+# start of each repair round, section 9), and every net edited since the
+# start, whose sign-off extraction no longer holds
 set ::eco_touched [dict create]
+set ::eco_edited [dict create]
 
 proc eco_touch {net} {
     if {$net ne "NULL" && ![$net isSpecial]} {
         dict set ::eco_touched [$net getName] 1
+        dict set ::eco_edited [$net getName] 1
     }
+}
+
+# Locations and masters of every cell, to find what moves from here on
+proc eco_snapshot {} {
+    set ::eco_before [dict create]
+    foreach inst [$::eco_block getInsts] {
+        dict set ::eco_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+}
+
+# Routed nets whose global-route guides reach far beyond their pins: the
+# box of the guides against the box of the pins, for each net routed again.
+# Run r21g's second incremental global route took eco_clock_split_12_net
+# (pins within x 2712 to 2868 um) over guides from x 1735 um: 0.787 pF and
+# 0.718 ns of wire delay at the fast corner, and hold -0.693 ns at u_out
+# after detailed routing, which the global route's estimate did not show.
+proc eco_detour_report {report} {
+    set file [open $::env(REPORTS_DIR)/$report w]
+    set count 0
+    set clock_count 0
+    foreach name [dict keys $::eco_touched] {
+        set net [$::eco_block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set px {}
+        set py {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend px $x
+                lappend py $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] found x y
+            if {$found} {
+                lappend px $x
+                lappend py $y
+            }
+        }
+        set gx {}
+        set gy {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend gx [$box xMin] [$box xMax]
+            lappend gy [$box yMin] [$box yMax]
+        }
+        if {[llength $px] < 2 || [llength $gx] == 0} {
+            continue
+        }
+        set pins [expr {([tcl::mathfunc::max {*}$px] - [tcl::mathfunc::min {*}$px]
+                         + [tcl::mathfunc::max {*}$py] - [tcl::mathfunc::min {*}$py]) / double($::eco_dbu)}]
+        set guides [expr {([tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx]
+                           + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy]) / double($::eco_dbu)}]
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        # Guides are whole global-route tiles, so a few tiles over the pins'
+        # box are normal; a clock net is listed at less
+        if {$guides > $pins + ($clock ? 60.0 : 200.0)} {
+            puts $file [format "%s %s pins %.1f um guides %.1f um" [expr {$clock ? "clock" : "signal"}] $name $pins $guides]
+            incr count
+            incr clock_count $clock
+        }
+    }
+    close $file
+    puts "ECO detours: $count routed nets over their pins' box ($clock_count clock nets), listed in $report"
 }
 
 proc eco_report {title} {
@@ -76,7 +157,7 @@ proc eco_reload_parasitics {} {
         }
     }
     set names [open $::env(RESULTS_DIR)/eco_edited_nets.txt w]
-    puts $names [join [dict keys $::eco_touched] \n]
+    puts $names [join [dict keys $::eco_edited] \n]
     close $names
     estimate_parasitics -placement
     dict for {corner spef} $::eco_spef {
@@ -104,10 +185,7 @@ dict for {corner spef} $::eco_spef {
 eco_report "before"
 
 # Locations and masters before the edits, to find what moved
-set ::eco_before [dict create]
-foreach inst [$::eco_block getInsts] {
-    dict set ::eco_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
+eco_snapshot
 
 # Every edit from here on is seen by the incremental global route
 remove_fillers
@@ -367,7 +445,7 @@ if {$feeder ne "" && [string match *first_stage* [$feeder getName]]} {
 # again. estimate_parasitics replaces all parasitics, so the extraction is
 # read after it, without the edited nets.
 set names [open $::env(RESULTS_DIR)/eco_edited_nets.txt w]
-puts $names [join [dict keys $::eco_touched] \n]
+puts $names [join [dict keys $::eco_edited] \n]
 close $names
 estimate_parasitics -placement
 dict for {corner spef} $::eco_spef {
@@ -505,6 +583,7 @@ proc eco_legalize_and_route {report} {
         }
     }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
+    eco_detour_report [string map {congestion detours} $report]
 }
 
 # Parasitics after an incremental global route: the nets that lost their wires
@@ -513,7 +592,7 @@ proc eco_legalize_and_route {report} {
 # it, without the edited nets.
 proc eco_global_route_parasitics {} {
     set names [open $::env(RESULTS_DIR)/eco_edited_nets.txt w]
-    puts $names [join [dict keys $::eco_touched] \n]
+    puts $names [join [dict keys $::eco_edited] \n]
     close $names
     estimate_parasitics -global_routing
     dict for {corner spef} $::eco_spef {
@@ -541,7 +620,13 @@ eco_report "after incremental global route"
 # As in the flow's own global route stage, the repairs run on the global
 # route's parasitics outside an incremental route, and the incremental route
 # is opened for the legalization and the touched nets alone.
+# Each round routes again only the nets that it changes, and holds every cell
+# that it does not change: run r21g's round routed all 8,793 nets edited
+# since the start a second time, and detoured a clock net of u_out over
+# 1.1 mm (eco_detour_report).
 for {set round 1} {$round <= $::env(WEQ_ECO_GRT_ROUNDS)} {incr round} {
+    set ::eco_touched [dict create]
+    eco_snapshot
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     repair_timing -setup -setup_margin 0 -max_iterations $::env(WEQ_ECO_SETUP_ITERATIONS) -repair_tns 10 -verbose
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
