@@ -168,6 +168,84 @@ proc eco_reload_parasitics {} {
     }
 }
 
+# Chains of three or more rebuffer cells in series, one load each, as the
+# setup repair leaves them on side paths: the base database of run r21 held
+# 15 (128 cells, up to 18 long) and run r21g's ECO 26 (148 cells); six buf_1
+# of one such chain gave 0.58 ns of the worst routed setup path of run r21g
+# (u_lanes.third[3][106], -1.147 ns). They are removed, the nets on both
+# sides routed again, and the repairs that follow judge the paths anew.
+proc eco_is_buffer {inst} {
+    return [string match "sg13g2_buf_*" [[$inst getMaster] getName]]
+}
+proc eco_remove_rebuffer_chains {} {
+    set names {}
+    set pins {}
+    foreach inst [$::eco_block getInsts] {
+        if {![string match rebuffer* [$inst getName]] || ![eco_is_buffer $inst]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set driver ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        # Only the first cell of a chain starts one
+        if {$driver ne "" && [string match rebuffer* [[$driver getInst] getName]]
+            && [eco_is_buffer [$driver getInst]] && [llength [$input getITerms]] == 2} {
+            continue
+        }
+        set chain [list $inst]
+        set current $inst
+        while {1} {
+            set loads {}
+            foreach iterm [[[$current findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            set next [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+            if {$next eq "" || ![string match rebuffer* [$next getName]] || ![eco_is_buffer $next]} {
+                break
+            }
+            lappend chain $next
+            set current $next
+        }
+        if {[llength $chain] < 3} {
+            continue
+        }
+        foreach cell $chain {
+            lappend names [$cell getName]
+        }
+        if {$driver ne ""} {
+            lappend pins [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+        }
+        foreach iterm $loads {
+            lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    puts "ECO chains: [llength $names] rebuffer cells in chains of three or more"
+    # remove_buffers with no argument would strip every buffer, the clock
+    # tree too
+    if {[llength $names] == 0} {
+        return
+    }
+    remove_buffers {*}$names
+    foreach name $names {
+        if {[$::eco_block findInst $name] ne "NULL"} {
+            error "ECO chains: $name is still in the design after remove_buffers"
+        }
+    }
+    foreach pin $pins {
+        lassign $pin inst_name mterm
+        set inst [$::eco_block findInst $inst_name]
+        if {$inst ne "NULL"} {
+            eco_touch [[$inst findITerm $mterm] getNet]
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Parasitics: the sign-off command's extraction of the base database at each
 # corner (the flow's own single extraction read 12% less capacitance at the
@@ -466,6 +544,9 @@ set_max_fanout 8 [current_design]
 # buf_1 at 1.29 ns into 250 fF, a nor2_1 at 0.94 ns), which the placement
 # and global route estimates had shown short
 set_max_transition $::env(WEQ_ECO_MAX_TRANSITION) [current_design]
+eco_remove_rebuffer_chains
+eco_reload_parasitics
+eco_report "after rebuffer chains removed"
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 eco_report "after repair_design"
 
@@ -627,6 +708,7 @@ eco_report "after incremental global route"
 for {set round 1} {$round <= $::env(WEQ_ECO_GRT_ROUNDS)} {incr round} {
     set ::eco_touched [dict create]
     eco_snapshot
+    eco_remove_rebuffer_chains
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     repair_timing -setup -setup_margin 0 -max_iterations $::env(WEQ_ECO_SETUP_ITERATIONS) -repair_tns 10 -verbose
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
