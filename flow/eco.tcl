@@ -174,6 +174,9 @@ proc eco_reload_parasitics {} {
 # of one such chain gave 0.58 ns of the worst routed setup path of run r21g
 # (u_lanes.third[3][106], -1.147 ns). They are removed, the nets on both
 # sides routed again, and the repairs that follow judge the paths anew.
+# Only ahead of the first repairs, inside the incremental global route: in a
+# repair round, outside it, remove_buffers stopped the global router with
+# GRT-0013 (a net not present in its structures) in run r22's first try.
 proc eco_is_buffer {inst} {
     return [string match "sg13g2_buf_*" [[$inst getMaster] getName]]
 }
@@ -708,7 +711,6 @@ eco_report "after incremental global route"
 for {set round 1} {$round <= $::env(WEQ_ECO_GRT_ROUNDS)} {incr round} {
     set ::eco_touched [dict create]
     eco_snapshot
-    eco_remove_rebuffer_chains
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     repair_timing -setup -setup_margin 0 -max_iterations $::env(WEQ_ECO_SETUP_ITERATIONS) -repair_tns 10 -verbose
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
