@@ -701,23 +701,30 @@ eco_report "after incremental global route"
 #    global route's estimate of the edited nets and routes what it changed.
 # ------------------------------------------------------------------------------
 
-# As in the flow's own global route stage, the repairs run on the global
-# route's parasitics outside an incremental route, and the incremental route
-# is opened for the legalization and the touched nets alone.
 # Each round routes again only the nets that it changes, and holds every cell
 # that it does not change: run r21g's round routed all 8,793 nets edited
 # since the start a second time, and detoured a clock net of u_out over
-# 1.1 mm (eco_detour_report).
+# 1.1 mm (eco_detour_report). As in the flow's own global route stage, the
+# electrical repair's buffers are routed and estimated before the timing
+# repair reads them: run r22's first round, with both repairs on one
+# estimate, stopped the tool (signal 11) in the setup repair just after a
+# missing route to a new buffer's pin (EST-0026).
+proc eco_round_step {round step} {
+    global_route -start_incremental
+    eco_legalize_and_route eco_congestion_round_${round}_${step}.rpt
+    eco_global_route_parasitics
+    set ::eco_touched [dict create]
+    eco_snapshot
+}
 for {set round 1} {$round <= $::env(WEQ_ECO_GRT_ROUNDS)} {incr round} {
     set ::eco_touched [dict create]
     eco_snapshot
     repair_design -slew_margin 20 -cap_margin 20 -verbose
+    eco_round_step $round design
     repair_timing -setup -setup_margin 0 -max_iterations $::env(WEQ_ECO_SETUP_ITERATIONS) -repair_tns 10 -verbose
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     eco_report "global route round $round repaired"
-    global_route -start_incremental
-    eco_legalize_and_route eco_congestion_round_$round.rpt
-    eco_global_route_parasitics
+    eco_round_step $round timing
     eco_report "after global route round $round"
 }
 
