@@ -61,8 +61,8 @@ ECO_SETUP_ITERATIONS ?= 1000
 ECO_ANTENNA_ROUNDS ?= 4
 ECO_SKEW_PASSES ?= 0
 # Repair rounds on the incremental global route's estimate of the edited nets
-# (flow/eco.tcl, section 9)
-ECO_GRT_ROUNDS ?= 1
+# (flow/eco.tcl, section 9); off since run r22, whose rounds stopped the tool
+ECO_GRT_ROUNDS ?= 0
 ECO_ROUTE_LOG := $(BUILD_DIR)/logs/ihp-sg13g2/wetherby_eq/$(ECO_VARIANT)/5_5_eco_route.log
 
 $(ECO_SPEF)/slow_1p08V_125C.spef:

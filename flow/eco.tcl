@@ -708,7 +708,11 @@ eco_report "after incremental global route"
 # electrical repair's buffers are routed and estimated before the timing
 # repair reads them: run r22's first round, with both repairs on one
 # estimate, stopped the tool (signal 11) in the setup repair just after a
-# missing route to a new buffer's pin (EST-0026).
+# missing route to a new buffer's pin (EST-0026). With the round's nets
+# alone routed again, its setup repair then stopped on a buffer removal
+# (GRT-0013: a net not present in the global router's structures, which hold
+# only the nets of the incremental routes), so the rounds are off by default
+# (WEQ_ECO_GRT_ROUNDS 0) since run r22.
 proc eco_round_step {round step} {
     global_route -start_incremental
     eco_legalize_and_route eco_congestion_round_${round}_${step}.rpt
