@@ -712,7 +712,8 @@ eco_report "after incremental global route"
 # alone routed again, its setup repair then stopped on a buffer removal
 # (GRT-0013: a net not present in the global router's structures, which hold
 # only the nets of the incremental routes), so the rounds are off by default
-# (WEQ_ECO_GRT_ROUNDS 0) since run r22.
+# (WEQ_ECO_GRT_ROUNDS 0) since run r22, and their setup repair removes no
+# buffer (-skip_buffer_removal).
 proc eco_round_step {round step} {
     global_route -start_incremental
     eco_legalize_and_route eco_congestion_round_${round}_${step}.rpt
@@ -725,7 +726,8 @@ for {set round 1} {$round <= $::env(WEQ_ECO_GRT_ROUNDS)} {incr round} {
     eco_snapshot
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     eco_round_step $round design
-    repair_timing -setup -setup_margin 0 -max_iterations $::env(WEQ_ECO_SETUP_ITERATIONS) -repair_tns 10 -verbose
+    repair_timing -setup -setup_margin 0 -max_iterations $::env(WEQ_ECO_SETUP_ITERATIONS) -repair_tns 10 \
+        -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     eco_report "global route round $round repaired"
     eco_round_step $round timing
