@@ -17,7 +17,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CON
        WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(abspath $(RTL_FILES))")
 
 .PHONY: synth floorplan place cts route final ci-flow ci-flow-stages check-floorplan check-constraints check-insertion clean-flow \
-        ci ci-layout check-function check-model xprop early signoff signoff-128 signoff-133 cases eco eco-stages clock-path routed-timing eco-133 eco-133-route placed-timing unit-slack trial-cts picture views views-eco views-eco133 repair-trial \
+        ci ci-layout check-function check-model xprop early signoff signoff-128 signoff-133 cases eco eco-stages clock-path routed-timing check-routed-nets eco-133 eco-133-route placed-timing unit-slack trial-cts picture views views-eco views-eco133 repair-trial \
         scan-shift trellis-probe trellis-size routed-picture density-map
 
 # ------------------------------------------------------------------------------
@@ -220,6 +220,10 @@ check-insertion:
 routed-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/routed_timing.tcl RUN_LOG_NAME_STEM=routed_timing \
 	        ROUTED_ODB=$(ROUTED_ODB) ROUTED_SDC=$(or $(ROUTED_SDC),5_route.sdc)
+
+# Every net with pins to join has wires (scripts/check_routed_nets.tcl)
+check-routed-nets:
+	CHECK_ODB=$(or $(CHECK_ODB),$(ECO_RESULTS)/6_final.odb) openroad -no_splash -exit $(CURDIR)/scripts/check_routed_nets.tcl
 
 # Launch clock path, buffer by buffer, to the clock pins in CLOCK_PATH_SINKS
 clock-path:

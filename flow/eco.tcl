@@ -37,6 +37,7 @@ load_design 6_final.odb 6_final.sdc
 set ::env(RESULTS_DIR) $eco_results
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
+source $::env(WEQ_FLOW_DIR)/routed_nets.tcl
 # The incremental global route of the routed die finds the capacity that the
 # flow's adjustments leave, less every unchanged net's guides, and detours
 # the nets it routes again: run r21g's detour report listed 175 nets, among
@@ -667,6 +668,24 @@ proc eco_legalize_and_route {report} {
         }
     }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
+    # Every net routed again must have guides, or detailed routing leaves it
+    # open (run r22: net114619); those without get one more incremental route
+    set unrouted [weq_unrouted_nets $::eco_block guides [dict keys $::eco_touched]]
+    if {[llength $unrouted]} {
+        puts "ECO: [llength $unrouted] nets without guides after the incremental global route: [join $unrouted { }]"
+        global_route -start_incremental
+        foreach name $unrouted {
+            set net [$::eco_block findNet $name]
+            set iterm [lindex [$net getITerms] 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        global_route -end_incremental
+        set unrouted [weq_unrouted_nets $::eco_block guides $unrouted]
+        if {[llength $unrouted]} {
+            error "ECO: nets still without guides: [join $unrouted { }]"
+        }
+    }
     eco_detour_report [string map {congestion detours} $report]
 }
 

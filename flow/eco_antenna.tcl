@@ -37,6 +37,12 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
     puts "ECO antenna: no net over the rule after $round rounds"
 }
 
+source $::env(WEQ_FLOW_DIR)/routed_nets.tcl
+set unrouted [weq_unrouted_nets [ord::get_db_block] wire]
+if {[llength $unrouted]} {
+    error "ECO antenna: nets with pins to join and no wire: [join $unrouted { }]"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -48,5 +48,11 @@ set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
+# The router reports no violation for a net that it did not route (run r22)
+source $::env(WEQ_FLOW_DIR)/routed_nets.tcl
+set unrouted [weq_unrouted_nets $block wire]
+if {[llength $unrouted]} {
+    error "ECO route: nets with pins to join and no wire: [join $unrouted { }]"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
