@@ -120,13 +120,15 @@ registers, at the slow and the fast corner. On the routed database of run r18
 (128 MHz, before its ECO), with the flow's extraction at the slow corner, the
 latest ``core_clk`` register is reached at 2.639 ns, the earliest sink (an
 SRAM clock pin) at 1.726 ns, and every SRAM clock pin by 1.970 ns. On the
-128 MHz ECO database of run r21 the sign-off command reports a ``core_clk``
+128 MHz ECO database of run r22 the sign-off command reports a ``core_clk``
 arrival (its figures ``clock_arrival_core_clk`` and ``clock_latency_ns``) of
-2.191 ns at the slow, 1.429 ns at the typical and 0.995 ns at the fast
-corner, a register skew of 1.107 ns and a port-register skew of 0.442 ns; the
-project's own check reads the latest register at 2.924 ns there, over the
-2.7 ns bar, because of the ECO's clock sink buffers (run r21, section 4), so
-these are not yet figures to build to. The arrival at the port registers is
+2.178 ns at the slow, 1.419 ns at the typical and 0.987 ns at the fast
+corner, a register skew of 0.811 ns and a port-register skew of 0.442 ns
+(latest port register ``u_intake.wr_en[2]`` at 2.619 ns, slow corner); the
+project's own check reads the latest register at 2.641 ns there, within the
+2.7 ns bar (run r22, section 5). That database is not signed off (one net
+without wires, setup), so these are not yet figures to build to. The arrival
+at the port registers is
 to be taken from the sign-off run of the released database. The ``hclk`` tree has no insertion target, and its
 measured mean arrival is also to be taken from the routed database, since the
 AHB-Lite budgets count from it.

@@ -37,6 +37,7 @@ r19s  useful skew trial (r18)       global route    -0.584           -49       -
 r20   rebuild of r18 and r19        ECO routing     -1.396           -928      -0.343     0         0    201,760 (cells)
 r21   rebuild, ECO, sign-off        sign-off        -2.151           -517      -0.353     0         0    201,759 (cells)
 r21g  ECO with cures (r21 base)     detailed route  -1.147           -104      -0.693     -         0    -
+r22   ECO with cures, sign-off      sign-off        -2.630           -374      +0.008     -         0    201,760 (cells)
 ====  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -232,3 +233,12 @@ rounds, fill or a sign-off run; its figures are those of the flow's own
 extraction of the routed database (``make routed-timing``), worst over the
 slow and fast corners (run r21, section 7). Its session's figures after the
 round's global route were -0.553 ns, TNS -179.9 ns and hold -0.353 ns.
+
+Run r22 reran the ECO stages on run r21's base database with the rebuffer
+chains removed, lower capacity adjustments in the incremental global route,
+a detour report and no repair round (commit ``83fa4f3``; three earlier tries
+stopped in the round), and ran the whole sign-off command on the result with
+``--record``: SIGNOFF FAIL, 22 checks passed, hold met at every corner,
+routing, LVS and parasitics failed on one net left without wires
+(``net114619``). Its figures are the sign-off command's; the router's
+violations were 0 (its record).

@@ -4,7 +4,7 @@
 # Run by 'make check-routed-nets CHECK_ODB=...' on a routed database. Fails
 # on each signal or clock net with two pins or more and no wire, and on a
 # database without any wire. Seen to fail on run r22's ECO database
-# (net114619, runs/r22_eco_signoff.rst, section 7).
+# (net114619, run r22's record, section 7).
 
 source [file join [file dirname [info script]] .. flow routed_nets.tcl]
 if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {

@@ -9,33 +9,33 @@ feedback, and sent to the channel decoder as 32-bit soft words in symbol order. 
 AHB-Lite slave on the fabric clock holds the training tables, thresholds, counters and
 status. The target is sign-off at 128 MHz, then 133.3 MHz by timing ECO.
 
-![Routed layout of run r21](runs/r21_routed.png)
+![Routed layout of run r22](runs/r22_routed.png)
 
 **The block is not signed off.** The state-metric loop of its trellis was reorganised (run
 r17, Block Specification section 6, Design Review F8 and R20 to R25), placed at 7.8125 ns
 to -0.362 ns (run r17h) against a bar of -0.39 ns, and the RTL is frozen at commit
-`d641da1`. Run r21 built the frozen RTL from an empty build folder (`make eco`, commit
-`2d401e4`) through placement, the clock tree, routing, antennas, fill and GDS, then the
-scripted 128 MHz ECO on that routed database with the sign-off extraction, its routing,
-antenna rounds and GDS, in 3 hours 35 minutes, repeating runs r18 and r19 in every figure
-compared. The whole sign-off run on that ECO database (`signoff run
-signoff/wetherby_eq.toml --record`, commit `8fedfe2`) ended **SIGNOFF FAIL**: 24 checks
-passed, DRC, LVS, routing, drop, power, equivalence and gate simulation among them; the
-antenna check found no net over the rule and failed only because its pending row had
-nothing left under it (the row is removed); size, slack, clocks and electrical are open.
-Setup is -2.151 ns (1,642 endpoints, TNS 516.5 ns, against -1.708 ns and TNS 777.2 ns on
-the base database) and hold -0.353 ns. The reports give two causes in the ECO itself (run
-r21, section 6): its repairs timed each edited net by its placement estimate, while the
-incremental global route of the routed die detoured some of them (the worst path's net:
-cells 336 µm apart, guides over 634 µm, 328 fF); and its clock sink buffers, hung one level
-up the tree, undid its fanout splits under u_out and loaded a subtree of the east trunk,
-which made the insertion delay (2.924 ns), hold, fanout and clock-pin slew misses. The
-ECO now leaves the sink buffers out and adds a repair round on the incremental global
-route's estimate of the edited nets (`flow/eco.tcl`, sections 3 and 9). Run r21g routed
-that version in detail, without antenna rounds, fill or sign-off: on the flow's own
-extraction its setup is -1.147 ns in the trellis recursion (TNS -104 ns) against run r21's
--2.224 ns (TNS -162 ns) on the same extraction, and its hold -0.693 ns at u_out's scan
-inputs against -0.398 ns, a hold cause not yet read. The trellis recursion's own
+`d641da1`. Run r21 built the frozen RTL from an empty build folder (`make eco`, commit `2d401e4`)
+through placement, the clock tree, routing, antennas, fill and GDS, then the scripted
+128 MHz ECO on that routed database with the sign-off extraction, its routing, antenna
+rounds and GDS, in 3 hours 35 minutes. Run r22 reran the ECO stages on that base database
+(commit `83fa4f3`, 63.6 minutes) with the cures read from run r21's and r21g's reports: no
+clock sink buffers, the setup repair's rebuffer chains removed before the repairs, less
+capacity held back in the incremental global route, and a report of the nets that route
+detours. The whole sign-off run on run r22's ECO database (`signoff run
+signoff/wetherby_eq.toml --record`, 60 minutes) ended **SIGNOFF FAIL**: 22 checks passed,
+DRC, antenna, equivalence, gate simulation, power and drop among them; hold is met in
+both modes at every corner (+0.008 ns, against -0.353 ns in run r21), no pin is over the
+fanout limit and the insertion delay passes the project's check (2.641 ns). Routing, LVS
+and parasitics fail on one net, `net114619`, that the ECO's incremental global route left
+without guides, so that detailed routing left it without wires and reported nothing (run
+r22, section 7); the ECO now routes such nets again and stops if one stays without, and
+`make check-routed-nets` finds the open, but that version has not been routed to a
+sign-off run. Setup is -2.630 ns (1,506 endpoints, TNS 374.3 ns against 516.5 ns in run
+r21), on a u_detect net that the incremental global route detoured after the repairs had
+timed it by its placement estimate (guides over 1,080 µm for a 357 µm pin box, 381.5 fF);
+run r21g's repair round on the global route's estimate had mended that path, but in run
+r22 every form of that round stopped the tool (GRT-0013, signal 11), so it is off by
+default. The trellis recursion's own
 cycles still miss on both sides of their registers (-0.583 ns in the ECO session); their
 cure is shorter logic in the recursion, an RTL change after the freeze with these reports
 as its reason. Figures of the earlier RTL's routed database (runs r10 to r14, commit
@@ -45,10 +45,11 @@ as its reason. Figures of the earlier RTL's routed database (runs r10 to r14, co
 
 The following table gives each target with its measured figure and the run behind it, on
 the RTL of the reorganised loop. The function figures come from the sign-off command on
-commit `9089f10` and the bench alone on `d641da1`; the layout figures from run r21 (the
-frozen commit `d641da1` built by `make eco` on commit `2d401e4`, and the whole sign-off run
-on commit `8fedfe2`), and from runs r18 (base database) and r19 (ECO session) where a row
-names them; runs r20 and r21 repeated those runs' figures.
+commit `9089f10` and the bench alone on `d641da1`; the layout figures from run r22 (the ECO
+stages on commit `83fa4f3` from run r21's base database, and the whole sign-off run on that
+ECO database), from run r21 (the frozen commit `d641da1` built by `make eco` on commit
+`2d401e4`) and from runs r18 (base database) and r19 (ECO session) where a row names them;
+runs r20 and r21 repeated those runs' figures.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -60,23 +61,24 @@ names them; runs r20 and r21 repeated those runs' figures.
 | Placed setup slack, 7.8125 ns, scan and 5% derate | -0.39 ns | -0.773 ns (TNS -220 ns) in r18; -0.362 ns (TNS -54 ns) in r17h on the logically identical `0d73ac1` | r18, r17h | met in r17h, missed in r18 |
 | Placed setup slack of r17h at 7.5 ns | reported | -0.674 ns (TNS -344 ns) | r17h | reported |
 | Core at 53% and 1.5:1 | 53% | die 2,963.04 x 1,988.28 µm, core 2,932.32 x 1,958.04 µm (5.74 mm²); 54.7% at start, 60.5% with buffers (own check) | r18 | met; area over plan |
-| Floorplan and scan targets (own check) | all items | 0 failed on the ECO database: 14,875 scan registers on eight chains of 1,859 to 1,860; scan shift of the routed netlist intact | r21 | met |
+| Floorplan and scan targets (own check) | all items | 0 failed on run r22's ECO database: 14,875 scan registers on eight chains of 1,859 to 1,860; scan shift of the routed netlist intact | r22 | met |
 | Constraints (own check), both modes, lockup exception scope included | clean | 0 failed | r17h placement | met |
 | Early sign-off of the constraints (sdc, constrained, exceptions) | pass | 3 of 3 checks pass, the lockup exception included | r17h placement | met |
-| core_clk insertion delay (own check) | 2.7 ns | 2.924 ns on the ECO database, latest at `u_reorder_ram_1.rdata[5]`, caused by the ECO's sink buffers (run r21, section 4); 2.639 ns on the base database (flow extraction) | r21 | missed |
+| core_clk insertion delay (own check) | 2.7 ns | 2.641 ns on run r22's ECO database, latest at `u_trellis.tr_rd_slot[1]`; 2.924 ns on run r21's, caused by its sink buffers (run r21, section 4); 2.639 ns on the base database | r22 | met |
 | Global routing | no overflow | 0 overflow; setup -1.396 ns and one hold endpoint at -0.343 ns on global route parasitics | r18 | met |
-| Detailed routing | no violation | base 0 after eight iterations, 47 minutes on 14 threads; the ECO's routing of 8,120 nets 0 in 17 minutes, no pin without access | r21 | met |
-| Routing rules (sign-off) | pass | 6 of 6 on the ECO database, 0 router violations | sign-off, r21 | met |
-| Antennas | none | sign-off: no net over the rule on the ECO database (two rounds, 212 and 1 diodes); the check fails only on its pending row, now removed | sign-off, r21 | met |
-| Setup slack, 7.8125 ns, slow corner | 0 | sign-off: -2.151 ns (TNS -516.5 ns, 1,642 endpoints) on the ECO database, worst on a net that the ECO's incremental global route detoured; -1.708 ns (TNS -777.2 ns) on the base database (r18); ECO session -0.583 ns before routing; useful-skew trial -0.584 ns (TNS -48.6 ns) | sign-off r21, r18, r19s | open |
-| Hold slack, both modes | 0 | sign-off: -0.353 ns (typical), -0.351 ns (fast), 18 to 42 endpoints, under the subtree that the ECO's sink buffers loaded; -0.020 ns on the base database (r18) | sign-off r21, r18 | open |
-| Slew, capacitance, fanout | none | sign-off on the ECO database: 19, 9 and 3 pins at the slow corner (worst slew 4.207 ns on the detoured net; fanout 20 at u_out's clock, loaded by sink buffers); 42, 28 and 10 on the base database (r18) | sign-off r21, r18 | open |
-| Clock-pin slew, typical corner | 150 ps | sign-off: 591.64 ps at 4 pins under u_out's clock on the ECO database; 313.91 ps at 20 pins on the base database (r18) | sign-off r21, r18 | open |
-| Static drop (sign-off) | within limit | pass, 2.06 mV (0.17%), supplies on the 26 TopMetal2 pin shapes of each net | sign-off, r21 | met |
-| Power, macros, corners, parasitics, constrained, sdc, exceptions (sign-off) | pass | pass on the ECO database; power 207.3 mW | sign-off, r21 | met |
-| DRC and LVS (sign-off) | pass | pass on the ECO database and on the base database (the kit's extra rules and density left out by the command for a design of this size; SRAMs as black boxes) | sign-off, r21 | met |
+| Detailed routing | no violation | base 0 after eight iterations, 47 minutes on 14 threads (r21); the ECO's routing of 8,045 nets 0, no pin without access, but one net left without guides was not routed (`net114619`) | r21, r22 | open |
+| Routing rules (sign-off) | pass | 5 of 6 on run r22's ECO database: `net114619` open; 0 router violations | sign-off, r22 | failed |
+| Routed nets (own check, `make check-routed-nets`) | every net with pins to join has wires | FAIL on run r22's ECO database (`net114619`, 1 of 260,325); pass on run r21g's | r22, r21g | open |
+| Antennas | none | sign-off: no net over the rule on run r22's ECO database (two rounds, 243 and 7 diodes) | sign-off, r22 | met |
+| Setup slack, 7.8125 ns, slow corner | 0 | sign-off: -2.630 ns (TNS -374.3 ns, 1,506 endpoints) on run r22's ECO database, worst on a net that the ECO's incremental global route detoured; -2.151 ns (TNS -516.5 ns) on run r21's; -1.708 ns (TNS -777.2 ns) on the base database (r18); ECO session -0.528 ns before routing (r22); useful-skew trial -0.584 ns (TNS -48.6 ns) | sign-off r22, r21, r18, r19s | open |
+| Hold slack, both modes | 0 | sign-off: +0.008 ns, met at every corner in both modes on run r22's ECO database; -0.353 ns on run r21's; -0.020 ns on the base database (r18) | sign-off r22, r21, r18 | met on r22's database |
+| Slew, capacitance, fanout | none | sign-off on run r22's ECO database: 9 slew and 2 capacitance pins at the slow corner (worst slew 4.891 ns on the detoured net), no fanout miss; 19, 9 and 3 on run r21's; 42, 28 and 10 on the base database (r18) | sign-off r22, r21, r18 | open |
+| Clock-pin slew, typical corner | 150 ps | sign-off: 302.55 ps at 20 pins, all under u_out, on run r22's ECO database; 313.91 ps at 20 pins on the base database (r18) | sign-off r22, r18 | open |
+| Static drop (sign-off) | within limit | pass on run r22's ECO database; 2.06 mV (0.17%) on run r21's, supplies on the 26 TopMetal2 pin shapes of each net | sign-off r22, r21 | met |
+| Power, macros, corners, constrained, sdc, exceptions (sign-off) | pass | pass on run r22's ECO database; power 206.4 mW | sign-off, r22 | met |
+| DRC, LVS and parasitics (sign-off) | pass | DRC passes on run r22's ECO database; LVS (one open, `net114619` in 2 pieces) and parasitics (that net has none) fail there; all three passed on run r21's ECO database and DRC and LVS on the base database (the kit's extra rules and density left out by the command for a design of this size; SRAMs as black boxes) | sign-off, r22, r21 | DRC met; LVS, parasitics failed |
 | Four-state reset check (own check) | no unknown control output | XPROP PASS | r21 (`8fedfe2`) | met |
-| Sign-off run of the ECO database, 128 MHz | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; antenna failed on its pending row alone; size, slack, clocks and electrical open | sign-off, r21, `8fedfe2` | open |
+| Sign-off run of the ECO database, 128 MHz | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; routing, LVS and parasitics failed on one unrouted net; size, slack, clocks and electrical open | sign-off, r22, `83fa4f3` | open |
 | 133.3 MHz round, hand-off views | as locked | not run on this RTL | - | open |
 
 ## What is closed and what is open
@@ -86,32 +88,33 @@ review table (R1 to R25 and F1 to F8), the reference model and its generated cas
 RTL of every unit with the reorganised loop, frozen at commit `d641da1`, the self-checking
 testbench with coverage and mutants (coverage joins CI from the freeze), constraints for
 both modes, the flow from RTL to the ECO database's GDS (`make eco`, 3 hours 35 minutes
-from an empty build folder on 14 threads, run r21), with its own floorplan, constraint,
-scan and scan-shift checks, placed setup at 7.8125 ns (run r17h), and the scripted ECO on
-the routed database. On run r21's ECO database the sign-off command passes lock, design,
+from an empty build folder on 14 threads in run r21; the ECO stages alone 63.6 minutes in
+run r22), with its own floorplan, constraint, scan, scan-shift, insertion-delay and
+routed-net checks, placed setup at 7.8125 ns (run r17h), and the scripted ECO on the
+routed database. On run r22's ECO database the sign-off command passes lock, design,
 bench, coverage, mutants, structure, equivalence, RTL comparison, gate simulation,
-crossings, placement, grid, routing, DRC, LVS, macros, power, drop, corners, parasitics,
-constrained, sdc, exceptions and goals, and finds no net over the antenna rule. The scan
-lockup latch's path has its functional-mode exception (bounded like a crossing, without
-hold, starting at the latch).
+crossings, placement, grid, DRC, antenna, macros, power, drop, corners, constrained, sdc,
+exceptions and goals, and hold in both modes at every corner. The scan lockup latch's
+path has its functional-mode exception (bounded like a crossing, without hold, starting
+at the latch).
 
-Open, each with its figure in `signoff/pending`: the block's size (201,759 cells against
-180,000); setup (-2.151 ns, TNS 516.5 ns on the ECO database), hold (-0.353 ns), 19 slew,
-9 capacitance and 3 fanout pins, clock-pin slew (591.64 ps at 4 pins) and the insertion
-delay (2.924 ns by the project's check). Of these, the ECO itself caused the worst setup
-path (a net detoured by its incremental global route) and, through its clock sink
-buffers, hold, fanout, clock-pin slew and insertion delay (run r21, sections 4 and 6).
-The ECO script now leaves the sink buffers out by default and repairs once more on the
-incremental global route's estimate of the edited nets before detailed routing; that
-version, routed in run r21g, moved the worst setup path back to the recursion (-1.147 ns
-on the flow's extraction) and made hold at u_out's scan inputs worse (-0.693 ns), and the
-sign-off command has not judged it. Below those, the trellis
-recursion's own cycles miss on both sides of their registers, so that neither sizing nor
-the useful-skew trial reaches them; their cure is shorter logic in the recursion, an RTL
-change after the freeze with these reports as its reason. The 133.3 MHz round and the
-hand-off views have not run on the current RTL. The CI command passed in a clean clone of
-commit `fa6c673` under an empty HOME in 27.6 minutes, against an aim of 20; it has not
-been timed since.
+Open, each with its figure in `signoff/pending` or the table above: the block's size
+(201,760 cells against 180,000); setup (-2.630 ns, TNS 374.3 ns on run r22's ECO
+database), 9 slew and 2 capacitance pins, all on or beside one net that the ECO's
+incremental global route detoured (run r22, section 7); clock-pin slew under u_out
+(302.55 ps at 20 pins, as on the base database); and routing, LVS and parasitics, which
+fail on one net that the ECO left without wires. The ECO script now gives such a net one
+more incremental route and stops if one stays without (`flow/eco.tcl`,
+`flow/routed_nets.tcl`); run r23 (variant `eco_r23`) was started with it and is reported
+in the run table as far as it got. The repair round on the global route's estimate, which
+mended the detoured path in run r21g, stopped the tool in each of run r22's tries and is
+off by default; the round's setup repair now removes no buffer, which has not been tried.
+Below those, the trellis recursion's own cycles miss on both sides of their registers, so
+that neither sizing nor the useful-skew trial reaches them; their cure is shorter logic in
+the recursion, an RTL change after the freeze with these reports as its reason. The
+133.3 MHz round and the hand-off views have not run on the current RTL. The CI command
+passed on commit `b014cef` in the CI run of the last stop in 860 seconds (14.3 minutes);
+it has not been timed here since.
 
 Weaknesses found and not mended: the six surviving mutants (1, 3, 92, 94, 100 and 102)
 are argued from the RTL, none is proved, and mutant 100 has no test that reaches it; the
@@ -131,7 +134,11 @@ edge (`runs/r18_ir_drop.png`); the sign-off command's drop check, with the suppl
 TopMetal2 pin shapes, passes the same database. The ECO's clock sink buffers, fed one level up the
 tree, loaded u_out's level-0 and split clock nets past the fanout limit and a subtree of
 the east trunk, which made the insertion-delay, hold, fanout and clock-slew misses of run
-r21; the edit is off by default since.
+r21; the edit is off by default since. The detailed router reports no violation for a net
+that has no global-route guides and leaves it unrouted (run r22); only the project's
+routed-net check and the sign-off command find it. The flow's own electrical report counts
+antenna diodes as fanout loads (17 pins over the limit on run r22's database), the
+sign-off command does not (none).
 
 ## RTL changes
 
@@ -180,15 +187,16 @@ sign-off on the placed database. The flow's part runs in a build folder of its o
 (`build/ci`) with the placer's timing and routability modes off, because its checks read
 the floorplan, pins, chains and constraints, not the placement's quality. A clean clone
 of commit `fa6c673` took 27.6 minutes (19.9 minutes on the earlier loop, commit
-`484378f`).
+`484378f`); the CI run of the last stop passed on commit `b014cef` in 860 seconds.
 
 | Command | What it builds or runs |
 |---|---|
 | `make place`, `make route`, `make final` | the base flow through placement, routing, or fill and GDS |
-| `make eco` | the scripted 128 MHz ECO on the routed base database with the sign-off extraction of it (`flow/eco.tcl`, `flow/eco_route.tcl` retried on pins without access, `flow/eco_antenna.tcl` to zero antenna violations), then the final report and GDS, as the variant `eco`; `ECO_SKEW_PASSES=3 ECO_VARIANT=eco_skew` adds the useful skew of `flow/eco_skew.tcl`, `ECO_GRT_ROUNDS` sets the repair rounds on the incremental global route (1), `ECO_CLOCK_SLEW` turns the clock sink buffers on above that slew (0, off) |
+| `make eco` | the scripted 128 MHz ECO on the routed base database with the sign-off extraction of it (`flow/eco.tcl`, `flow/eco_route.tcl` retried on pins without access, `flow/eco_antenna.tcl` to zero antenna violations), then the final report and GDS, as the variant `eco`; `ECO_SKEW_PASSES=3 ECO_VARIANT=eco_skew` adds the useful skew of `flow/eco_skew.tcl`, `ECO_GRT_ROUNDS` sets the repair rounds on the incremental global route (0, off since run r22), `ECO_CLOCK_SLEW` turns the clock sink buffers on above that slew (0, off) |
 | `make eco-133` | the 133.3 MHz ECO round (`eco/round_133.tcl`) on the 128 MHz database, with the sign-off extraction of that database, then its detailed routing retried on pins without access (`eco/round_133_route.tcl`) and the antenna rounds of `flow/eco_antenna.tcl`, as the variant `eco133` |
 | `make views` | GDS, netlist, LEF, SPEF per corner from the sign-off extraction, SDC per mode and a Liberty view per corner (one session each, `flow/write_view.tcl`) of each revision, in `build/views/eco` and `build/views/eco133` |
 | `make signoff` | both revisions from a clean checkout: the project's own checks, then `signoff run` on `signoff/wetherby_eq.toml` (128 MHz) and `signoff/wetherby_eq-eco.toml` (133.3 MHz) |
-| `make trellis-size`, `make repair-trial`, `make routed-picture` | the trellis's cells by submodule, a setup repair trial on the placement, the small routed picture (`runs/r21_routed.png` was made by it from the ECO database's routing image: `make routed-picture REPORTS=$PWD/build/flow/reports/ihp-sg13g2/wetherby_eq/eco PICTURE_PNG=runs/r21_routed.png`) |
+| `make trellis-size`, `make repair-trial`, `make routed-picture` | the trellis's cells by submodule, a setup repair trial on the placement, the small routed picture (`runs/r22_routed.png` was made by it from the ECO database's routing image: `make routed-picture REPORTS=$PWD/build/flow/reports/ihp-sg13g2/wetherby_eq/eco PICTURE_PNG=runs/r22_routed.png`) |
+| `make check-routed-nets` | fails on each net with pins to join and no wire in a routed database (`CHECK_ODB`, the ECO database by default) |
 | `make routed-timing` | setup, hold and electrical violators of a routed database (`ROUTED_ODB`, `ROUTED_SDC`) on the flow's own extraction, before fill, GDS and sign-off |
 | `make density-map`, `make check-insertion`, `make clock-path` | placement density by 100 µm bin with each unit's centre, the core_clk insertion delay of a tree, and the clock path to named sinks buffer by buffer (`CHECK_ODB`, `CLOCK_PATH_SINKS`) |
