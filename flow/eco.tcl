@@ -669,19 +669,35 @@ proc eco_legalize_and_route {report} {
     }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
     # Every net routed again must have guides, or detailed routing leaves it
-    # open (run r22: net114619); those without get one more incremental route
+    # open (run r22: net114619). The pins of each net without are moved to a
+    # new net, which one more incremental route then routes: in run r23 the
+    # global router routed net114619 neither in the ECO's route nor after its
+    # pins were connected again, and routed a new net with the same pins
+    # (6 guides), as a scratch session on run r22's database showed.
     set unrouted [weq_unrouted_nets $::eco_block guides [dict keys $::eco_touched]]
     if {[llength $unrouted]} {
         puts "ECO: [llength $unrouted] nets without guides after the incremental global route: [join $unrouted { }]"
         global_route -start_incremental
+        set renamed {}
         foreach name $unrouted {
-            set net [$::eco_block findNet $name]
-            set iterm [lindex [$net getITerms] 0]
-            $iterm disconnect
-            $iterm connect $net
+            set old [$::eco_block findNet $name]
+            if {[llength [$old getBTerms]]} {
+                error "ECO: $name, a port's net, has no guides"
+            }
+            set new [odb::dbNet_create $::eco_block ${name}_eco]
+            $new setSigType [$old getSigType]
+            foreach iterm [$old getITerms] {
+                $iterm disconnect
+                $iterm connect $new
+            }
+            odb::dbNet_destroy $old
+            dict unset ::eco_touched $name
+            eco_touch $new
+            lappend renamed ${name}_eco
+            puts "ECO: the pins of $name move to ${name}_eco"
         }
         global_route -end_incremental
-        set unrouted [weq_unrouted_nets $::eco_block guides $unrouted]
+        set unrouted [weq_unrouted_nets $::eco_block guides $renamed]
         if {[llength $unrouted]} {
             error "ECO: nets still without guides: [join $unrouted { }]"
         }
