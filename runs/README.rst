@@ -38,6 +38,7 @@ r20   rebuild of r18 and r19        ECO routing     -1.396           -928      -
 r21   rebuild, ECO, sign-off        sign-off        -2.151           -517      -0.353     0         0    201,759 (cells)
 r21g  ECO with cures (r21 base)     detailed route  -1.147           -104      -0.693     -         0    -
 r22   ECO with cures, sign-off      sign-off        -2.630           -374      +0.008     -         0    201,760 (cells)
+r23   ECO, open net routed (r21)  detailed route  -0.635 (ECO)     -183      -0.325     -         0    -
 ====  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -242,3 +243,13 @@ stopped in the round), and ran the whole sign-off command on the result with
 routing, LVS and parasitics failed on one net left without wires
 (``net114619``). Its figures are the sign-off command's; the router's
 violations were 0 (its record).
+
+Run r23 reran the ECO stages of run r22 with the cure for the net left without
+guides (commit ``39a6df3``): the session found ``net114619`` without guides
+again, moved its pins to ``net114619_eco``, which the extra incremental route
+gave guides, and repeated run r22's session figures, which are its figures
+here (after the incremental global route, placement estimates for the
+edited nets). Its detailed routing ended with no violation, and ``make
+check-routed-nets`` on it finds 260,325 nets with wires and none without. It
+was stopped in its antenna rounds to land the session: no fill, GDS or
+sign-off run.

@@ -230,9 +230,15 @@ run r22's ECO database::
     check_routed_nets: 260324 nets with wires, 1 nets with pins to join and no wire
 
 and passes on run r21g's (260,692 nets with wires, none without). The ECO
-now gives each net left without guides one more incremental route and stops
-if any is still without, and its routing and antenna stages stop on a net
-with pins to join and no wire.
+now checks every net that it routed again for guides and stops if one stays
+without, and its routing and antenna stages stop on a net with pins to join
+and no wire. In run r23's first try (commit ``581383e``) the check found
+``net114619`` again and one more incremental route after connecting its pins
+again did not route it, so the session stopped. A scratch session on run
+r22's session database then showed that the global router routes a new net
+with the same pins (6 guides) but not the old one after a reconnect (no
+guides); the ECO now moves the pins of such a net to a new net
+(``net114619_eco``) before its extra incremental route (commit ``39a6df3``).
 
 The worst setup path. ``_410376_`` (``xnor2_1``) in lane 0 of
 ``u_detect.g_engine[0]`` drives its repair buffer ``wire113686`` over net
@@ -248,7 +254,11 @@ capacity adjustments did not prevent it.
 ===========
 
 - No repair round with ``-skip_buffer_removal`` has run.
-- Run r23 (the ECO with the unrouted-net cure, variant ``eco_r23``) was
-  started at 03:49 of the session and is reported in the run table only as
-  far as it got.
+- Run r23 (the ECO with the unrouted-net cure, variant ``eco_r23``, commit
+  ``39a6df3``, 04:15 of the session) moved the pins of ``net114619`` to
+  ``net114619_eco``, which the extra incremental route gave guides; its
+  detailed routing ended with no violation (34,488, 4,798, 4,059, 55, 1, 1,
+  0) and ``make check-routed-nets`` on it passes (260,325 nets with wires,
+  none without). It was stopped in its antenna rounds to land the session,
+  without fill, GDS or sign-off.
 - No 133.3 MHz round, no hand-off view.

@@ -68,7 +68,7 @@ runs r20 and r21 repeated those runs' figures.
 | Global routing | no overflow | 0 overflow; setup -1.396 ns and one hold endpoint at -0.343 ns on global route parasitics | r18 | met |
 | Detailed routing | no violation | base 0 after eight iterations, 47 minutes on 14 threads (r21); the ECO's routing of 8,045 nets 0, no pin without access, but one net left without guides was not routed (`net114619`) | r21, r22 | open |
 | Routing rules (sign-off) | pass | 5 of 6 on run r22's ECO database: `net114619` open; 0 router violations | sign-off, r22 | failed |
-| Routed nets (own check, `make check-routed-nets`) | every net with pins to join has wires | FAIL on run r22's ECO database (`net114619`, 1 of 260,325); pass on run r21g's | r22, r21g | open |
+| Routed nets (own check, `make check-routed-nets`) | every net with pins to join has wires | FAIL on run r22's ECO database (`net114619`, 1 of 260,325); pass on run r23's detailed routing (260,325 with wires) and on run r21g's | r22, r23, r21g | met on r23's routing, not signed off |
 | Antennas | none | sign-off: no net over the rule on run r22's ECO database (two rounds, 243 and 7 diodes) | sign-off, r22 | met |
 | Setup slack, 7.8125 ns, slow corner | 0 | sign-off: -2.630 ns (TNS -374.3 ns, 1,506 endpoints) on run r22's ECO database, worst on a net that the ECO's incremental global route detoured; -2.151 ns (TNS -516.5 ns) on run r21's; -1.708 ns (TNS -777.2 ns) on the base database (r18); ECO session -0.528 ns before routing (r22); useful-skew trial -0.584 ns (TNS -48.6 ns) | sign-off r22, r21, r18, r19s | open |
 | Hold slack, both modes | 0 | sign-off: +0.008 ns, met at every corner in both modes on run r22's ECO database; -0.353 ns on run r21's; -0.020 ns on the base database (r18) | sign-off r22, r21, r18 | met on r22's database |
@@ -105,8 +105,10 @@ incremental global route detoured (run r22, section 7); clock-pin slew under u_o
 (302.55 ps at 20 pins, as on the base database); and routing, LVS and parasitics, which
 fail on one net that the ECO left without wires. The ECO script now gives such a net one
 more incremental route and stops if one stays without (`flow/eco.tcl`,
-`flow/routed_nets.tcl`); run r23 (variant `eco_r23`) was started with it and is reported
-in the run table as far as it got. The repair round on the global route's estimate, which
+`flow/routed_nets.tcl`, moving the net's pins to a new net, which the global router
+routes); run r23 (variant `eco_r23`, commit `39a6df3`) did so for `net114619` and routed in
+detail with no violation and no net without wires (`make check-routed-nets`), and was
+stopped in its antenna rounds without fill, GDS or a sign-off run. The repair round on the global route's estimate, which
 mended the detoured path in run r21g, stopped the tool in each of run r22's tries and is
 off by default; the round's setup repair now removes no buffer, which has not been tried.
 Below those, the trellis recursion's own cycles miss on both sides of their registers, so
