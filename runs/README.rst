@@ -38,7 +38,7 @@ r20   rebuild of r18 and r19        ECO routing     -1.396           -928      -
 r21   rebuild, ECO, sign-off        sign-off        -2.151           -517      -0.353     0         0    201,759 (cells)
 r21g  ECO with cures (r21 base)     detailed route  -1.147           -104      -0.693     -         0    -
 r22   ECO with cures, sign-off      sign-off        -2.630           -374      +0.008     -         0    201,760 (cells)
-r23   ECO, open net routed (r21)  detailed route  -0.635 (ECO)     -183      -0.325     -         0    -
+r23   ECO, open net routed (r21)    detailed route  -0.635 (ECO)     -183      -0.325     -         0    -
 ====  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
