@@ -17,7 +17,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CON
        WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(abspath $(RTL_FILES))")
 
 .PHONY: synth floorplan place cts route final ci-flow ci-flow-stages check-floorplan check-constraints check-insertion clean-flow \
-        ci ci-layout check-function check-model xprop early signoff signoff-128 signoff-133 cases eco eco-stages clock-path routed-timing check-routed-nets eco-133 eco-133-route placed-timing unit-slack trial-cts picture views views-eco views-eco133 repair-trial \
+        ci ci-layout check-function check-model xprop early signoff signoff-128 signoff-133 cases eco eco-stages clock-path routed-timing check-routed-nets eco-128 eco-133 placed-timing unit-slack trial-cts picture views views-128 views-133 repair-trial \
         scan-shift trellis-probe trellis-size routed-picture density-map
 
 # ------------------------------------------------------------------------------
@@ -97,54 +97,71 @@ eco-stages:
 $(ECO_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory eco
 
-# 133.3 MHz revision: one timing ECO round (eco/round_133.tcl) on the routed
-# 128 MHz database of the variant eco, with the sign-off extraction of that
-# database, as the variant eco133. The round may change 3% of the cells and
-# move 2%.
+# Timing ECO rounds (eco/round.tcl, eco/round_route.tcl) on a routed
+# database, each with the sign-off command's extraction of its start
+# database, as a variant of its own:
+#   eco-128  the 128 MHz round on the ECO's database (variant eco), as the
+#            variant eco128, which is the 128 MHz revision of record
+#   eco-133  the 133.3 MHz round on the 128 MHz revision, as the variant
+#            eco133
+# A round may change 3% of the cells and move 2%. Pins without an access
+# point in the round's detailed routing: the list starts empty; a try that
+# stops on a pin found anew (DRT-1231) adds it from the stage's log, and
+# routing starts again, eight tries at most. Antenna rounds follow the
+# detailed routing (flow/eco_antenna.tcl), as in 'make eco'.
+REV128_VARIANT ?= eco128
+REV128_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(REV128_VARIANT)
 ECO133_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/eco133
-ECO133_SPEF    := $(CURDIR)/build/signoff-eco-start/parasitics
-# Setup repair stops with GRT-0703 between its 110th and 120th iteration on
-# this database (run r14), so the round takes 100
+# Setup repair stopped with GRT-0703 between its 110th and 120th iteration
+# on run r14's database, so the 133.3 MHz round takes 100
+ECO128_SETUP_ITERATIONS ?= 300
 ECO133_SETUP_ITERATIONS ?= 100
 
-$(ECO133_SPEF)/slow_1p08V_125C.spef: $(ECO_RESULTS)/6_final.odb
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out build/signoff-eco-start
+# The sign-off command's extraction of a variant's routed database
+build/signoff-%-start/parasitics/slow_1p08V_125C.spef: $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/%/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) -D variant=$* --only parasitics -j $(SIGNOFF_CORES) --out build/signoff-$*-start
 
-eco-133: $(ECO_RESULTS)/6_final.odb $(ECO133_SPEF)/slow_1p08V_125C.spef
-	mkdir -p $(ECO133_RESULTS)
-	cp $(ECO_RESULTS)/clock_period.txt $(ECO_RESULTS)/scan_chains.txt $(ECO133_RESULTS)/
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/round_133.tcl RUN_LOG_NAME_STEM=5_4_round_133 FLOW_VARIANT=eco133 \
-	        CORE_PERIOD=7.5 WEQ_ECO_SOURCE=$(ECO_RESULTS) \
-	        WEQ_ECO_SPEF_SLOW=$(ECO133_SPEF)/slow_1p08V_125C.spef WEQ_ECO_SPEF_FAST=$(ECO133_SPEF)/fast_1p32V_m40C.spef \
-	        WEQ_ECO_CHANGE_PCT=3 WEQ_ECO_MOVE_PCT=2 WEQ_ECO_SETUP_ITERATIONS=$(ECO133_SETUP_ITERATIONS)
-	$(MAKE) --no-print-directory eco-133-route
-
-# Pins without an access point in the round's detailed routing: the list
-# starts empty; a try that stops on a pin found anew (DRT-1231) adds it from
-# the stage's log, and routing starts again, eight tries at most. Antenna
-# rounds follow the detailed routing (flow/eco_antenna.tcl), as in 'make eco'.
-ECO133_ROUTE_LOG := $(BUILD_DIR)/logs/ihp-sg13g2/wetherby_eq/eco133/5_5_round_133_route.log
-
-eco-133-route:
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO133_RESULTS)/5_4_round_start.sdc
-	: > $(ECO133_RESULTS)/open_pins.txt
-	WEQ_ECO_START=$(ECO_RESULTS)/6_final.odb WEQ_ECO_START_CELLS=$(ECO133_RESULTS)/start_cells.txt \
+# $(1) tag, $(2) start variant, $(3) variant, $(4) core period, $(5) setup
+# iterations
+define eco_round
+	mkdir -p $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(3)
+	cd $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq && cp $(2)/clock_period.txt $(2)/scan_chains.txt $(3)/
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_4_round FLOW_VARIANT=$(3) \
+	        CORE_PERIOD=$(4) WEQ_ROUND_TAG=$(1) WEQ_ECO_SOURCE=$(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(2) \
+	        WEQ_ECO_SPEF_SLOW=$(CURDIR)/build/signoff-$(2)-start/parasitics/slow_1p08V_125C.spef \
+	        WEQ_ECO_SPEF_FAST=$(CURDIR)/build/signoff-$(2)-start/parasitics/fast_1p32V_m40C.spef \
+	        WEQ_ECO_CHANGE_PCT=3 WEQ_ECO_MOVE_PCT=2 WEQ_ECO_SETUP_ITERATIONS=$(5)
+	cp $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(2)/6_final.sdc $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(3)/5_4_round_start.sdc
+	: > $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(3)/open_pins.txt
+	WEQ_ECO_START=$(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(2)/6_final.odb \
+	WEQ_ECO_START_CELLS=$(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(3)/start_cells.txt \
 	    openroad -no_splash -exit $(CURDIR)/eco/start_cells.tcl
-	for try in 1 2 3 4 5 6 7 8; do \
-	    if $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/round_133_route.tcl RUN_LOG_NAME_STEM=5_5_round_133_route \
-	           FLOW_VARIANT=eco133 CORE_PERIOD=7.5 WEQ_ECO_OPEN_PINS=$(ECO133_RESULTS)/open_pins.txt \
-	           WEQ_ECO_START_CELLS=$(ECO133_RESULTS)/start_cells.txt; then break; fi; \
-	    count=$$(wc -l < $(ECO133_RESULTS)/open_pins.txt); \
-	    sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO133_ROUTE_LOG) \
-	        | cat $(ECO133_RESULTS)/open_pins.txt - | sort -u > $(ECO133_RESULTS)/open_pins.new; \
-	    mv $(ECO133_RESULTS)/open_pins.new $(ECO133_RESULTS)/open_pins.txt; \
-	    if [ $$try -eq 8 ] || [ $$(wc -l < $(ECO133_RESULTS)/open_pins.txt) -eq $$count ]; then exit 1; fi; \
-	    echo "eco-133-route: try $$try stopped on a pin without access; pins now $$(wc -l < $(ECO133_RESULTS)/open_pins.txt)"; \
+	cd $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(3) && for try in 1 2 3 4 5 6 7 8; do \
+	    if $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/round_route.tcl RUN_LOG_NAME_STEM=5_5_round_route \
+	           FLOW_VARIANT=$(3) CORE_PERIOD=$(4) WEQ_ROUND_TAG=$(1) WEQ_ECO_OPEN_PINS=$$PWD/open_pins.txt \
+	           WEQ_ECO_START_CELLS=$$PWD/start_cells.txt; then break; fi; \
+	    count=$$(wc -l < open_pins.txt); \
+	    sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
+	        $(BUILD_DIR)/logs/ihp-sg13g2/wetherby_eq/$(3)/5_5_round_route.log \
+	        | cat open_pins.txt - | sort -u > open_pins.new; \
+	    mv open_pins.new open_pins.txt; \
+	    if [ $$try -eq 8 ] || [ $$(wc -l < open_pins.txt) -eq $$count ]; then exit 1; fi; \
+	    echo "eco-$(1): routing try $$try stopped on a pin without access; pins now $$(wc -l < open_pins.txt)"; \
 	done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_6_round_133_antenna FLOW_VARIANT=eco133 \
-	        CORE_PERIOD=7.5 WEQ_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_6_round_antenna FLOW_VARIANT=$(3) \
+	        CORE_PERIOD=$(4) WEQ_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	        WEQ_ECO_ANTENNA_IN=5_4_round.odb WEQ_ECO_ANTENNA_SDC=5_4_round.sdc
-	$(ORFS) FLOW_VARIANT=eco133 CORE_PERIOD=7.5 do-6_final.sdc do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(3) CORE_PERIOD=$(4) do-6_final.sdc do-6_report do-gds
+endef
+
+eco-128: $(ECO_RESULTS)/6_final.odb build/signoff-eco-start/parasitics/slow_1p08V_125C.spef
+	$(call eco_round,128,eco,eco128,7.8125,$(ECO128_SETUP_ITERATIONS))
+
+eco-133: $(REV128_RESULTS)/6_final.odb build/signoff-$(REV128_VARIANT)-start/parasitics/slow_1p08V_125C.spef
+	$(call eco_round,133,$(REV128_VARIANT),eco133,7.5,$(ECO133_SETUP_ITERATIONS))
+
+$(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/eco128/6_final.odb:
+	$(MAKE) --no-print-directory eco-128
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -283,20 +300,22 @@ ci: check-function check-model xprop trellis-probe ci-layout
 # Full sign-off of both revisions: the project's own checks, then the command
 signoff: signoff-128 signoff-133
 
-signoff-128: $(ECO_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory check-insertion CHECK_ODB=$(ECO_RESULTS)/6_final.odb
+signoff-128: $(REV128_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(REV128_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-insertion CHECK_ODB=$(REV128_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-routed-nets CHECK_ODB=$(REV128_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory xprop
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/wetherby_eq
-	$(MAKE) --no-print-directory views-eco
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REV128_RESULTS)/6_final.v SCAN_CHAINS=$(REV128_RESULTS)/scan_chains.txt
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(REV128_VARIANT) -j $(SIGNOFF_CORES) --out build/signoff/wetherby_eq
+	$(MAKE) --no-print-directory views-128
 
 signoff-133: eco-133
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO133_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-insertion CHECK_ODB=$(ECO133_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-routed-nets CHECK_ODB=$(ECO133_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO133_RESULTS)/6_final.v SCAN_CHAINS=$(ECO133_RESULTS)/scan_chains.txt
-	signoff run signoff/wetherby_eq-eco.toml -j $(SIGNOFF_CORES) --out build/signoff/wetherby_eq-eco
-	$(MAKE) --no-print-directory views-eco133
+	signoff run signoff/wetherby_eq-eco.toml -D start=$(REV128_VARIANT) -j $(SIGNOFF_CORES) --out build/signoff/wetherby_eq-eco
+	$(MAKE) --no-print-directory views-133
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -308,8 +327,9 @@ signoff-133: eco-133
 # clock-to-output times.
 VIEWS := $(CURDIR)/build/views
 
-# One folder per revision: eco (128 MHz) and eco133 (133.3 MHz)
-views: views-eco views-eco133
+# One folder per revision, named by its variant: eco128 (128 MHz) and eco133
+# (133.3 MHz)
+views: views-128 views-133
 
 # Each view in a session of its own (flow/write_view.tcl): the Liberty view of
 # each corner from the sign-off command's extraction at that corner, without
@@ -337,8 +357,8 @@ define write_views
 endef
 
 # The views read the sign-off run's extraction of each revision
-views-eco:
-	$(call write_views,eco,$(CURDIR)/build/signoff/wetherby_eq,7.8125)
+views-128:
+	$(call write_views,$(REV128_VARIANT),$(CURDIR)/build/signoff/wetherby_eq,7.8125)
 
-views-eco133:
+views-133:
 	$(call write_views,eco133,$(CURDIR)/build/signoff/wetherby_eq-eco,7.5)

@@ -73,62 +73,9 @@ proc eco_snapshot {} {
     }
 }
 
-# Routed nets whose global-route guides reach far beyond their pins: the
-# box of the guides against the box of the pins, for each net routed again.
-# Run r21g's second incremental global route took eco_clock_split_12_net
-# (pins within x 2712 to 2868 um) over guides from x 1735 um: 0.787 pF and
-# 0.718 ns of wire delay at the fast corner, and hold -0.693 ns at u_out
-# after detailed routing, which the global route's estimate did not show.
+# Routed nets whose guides reach far beyond their pins (flow/routed_nets.tcl)
 proc eco_detour_report {report} {
-    set file [open $::env(REPORTS_DIR)/$report w]
-    set count 0
-    set clock_count 0
-    foreach name [dict keys $::eco_touched] {
-        set net [$::eco_block findNet $name]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set px {}
-        set py {}
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            if {$found} {
-                lappend px $x
-                lappend py $y
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            lassign [$bterm getFirstPinLocation] found x y
-            if {$found} {
-                lappend px $x
-                lappend py $y
-            }
-        }
-        set gx {}
-        set gy {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend gx [$box xMin] [$box xMax]
-            lappend gy [$box yMin] [$box yMax]
-        }
-        if {[llength $px] < 2 || [llength $gx] == 0} {
-            continue
-        }
-        set pins [expr {([tcl::mathfunc::max {*}$px] - [tcl::mathfunc::min {*}$px]
-                         + [tcl::mathfunc::max {*}$py] - [tcl::mathfunc::min {*}$py]) / double($::eco_dbu)}]
-        set guides [expr {([tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx]
-                           + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy]) / double($::eco_dbu)}]
-        set clock [expr {[$net getSigType] eq "CLOCK"}]
-        # Guides are whole global-route tiles, so a few tiles over the pins'
-        # box are normal; a clock net is listed at less
-        if {$guides > $pins + ($clock ? 60.0 : 200.0)} {
-            puts $file [format "%s %s pins %.1f um guides %.1f um" [expr {$clock ? "clock" : "signal"}] $name $pins $guides]
-            incr count
-            incr clock_count $clock
-        }
-    }
-    close $file
-    puts "ECO detours: $count routed nets over their pins' box ($clock_count clock nets), listed in $report"
+    weq_detour_report $::eco_block [dict keys $::eco_touched] $::env(REPORTS_DIR)/$report
 }
 
 proc eco_report {title} {
@@ -668,39 +615,10 @@ proc eco_legalize_and_route {report} {
         }
     }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
-    # Every net routed again must have guides, or detailed routing leaves it
-    # open (run r22: net114619). The pins of each net without are moved to a
-    # new net, which one more incremental route then routes: in run r23 the
-    # global router routed net114619 neither in the ECO's route nor after its
-    # pins were connected again, and routed a new net with the same pins
-    # (6 guides), as a scratch session on run r22's database showed.
-    set unrouted [weq_unrouted_nets $::eco_block guides [dict keys $::eco_touched]]
-    if {[llength $unrouted]} {
-        puts "ECO: [llength $unrouted] nets without guides after the incremental global route: [join $unrouted { }]"
-        global_route -start_incremental
-        set renamed {}
-        foreach name $unrouted {
-            set old [$::eco_block findNet $name]
-            if {[llength [$old getBTerms]]} {
-                error "ECO: $name, a port's net, has no guides"
-            }
-            set new [odb::dbNet_create $::eco_block ${name}_eco]
-            $new setSigType [$old getSigType]
-            foreach iterm [$old getITerms] {
-                $iterm disconnect
-                $iterm connect $new
-            }
-            odb::dbNet_destroy $old
-            dict unset ::eco_touched $name
-            eco_touch $new
-            lappend renamed ${name}_eco
-            puts "ECO: the pins of $name move to ${name}_eco"
-        }
-        global_route -end_incremental
-        set unrouted [weq_unrouted_nets $::eco_block guides $renamed]
-        if {[llength $unrouted]} {
-            error "ECO: nets still without guides: [join $unrouted { }]"
-        }
+    # Every net routed again must have guides (flow/routed_nets.tcl)
+    dict for {old new} [weq_route_unguided $::eco_block [dict keys $::eco_touched]] {
+        dict unset ::eco_touched $old
+        eco_touch [$::eco_block findNet $new]
     }
     eco_detour_report [string map {congestion detours} $report]
 }

@@ -5,7 +5,8 @@
 include = ["signoff/wetherby_eq.limits.toml", "signoff/wetherby_eq.common.toml"]
 
 [vars]
-variant = "eco133"             # the 128 MHz routed database after the ECO round (eco/round_133.tcl)
+variant = "eco133"             # the 128 MHz revision after the 133.3 MHz ECO round (eco/round.tcl)
+start   = "eco128"             # the 128 MHz revision of record, where the round starts
 
 # ----------------------------------------------------------------------------
 # Built views
@@ -36,7 +37,7 @@ figure = "period_core_clk_ns"
 max = 7.5
 
 [frozen]
-start  = "build/flow/results/ihp-sg13g2/wetherby_eq/eco/6_final.odb"
+start  = "build/flow/results/ihp-sg13g2/wetherby_eq/$start/6_final.odb"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the late change keeps the floorplan, macros, pins, clock tree and scan chains of the 128 MHz database, and changes no function"
 

@@ -5,7 +5,7 @@
 include = ["signoff/wetherby_eq.limits.toml", "signoff/wetherby_eq.common.toml"]
 
 [vars]
-variant = "eco"                # the routed database after the scripted ECO (flow/eco.tcl)
+variant = "eco128"             # the routed database after the scripted ECO (flow/eco.tcl) and its 128 MHz round (eco/round.tcl)
 
 # ----------------------------------------------------------------------------
 # Built views

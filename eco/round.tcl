@@ -1,13 +1,15 @@
 # ==============================================================================
-# round_133.tcl  133.3 MHz timing ECO round on the routed database
+# round.tcl  Timing ECO round on a routed database
 # ==============================================================================
-# Run by 'make eco-133' (FLOW_VARIANT eco133) on the routed 128 MHz database
-# of the eco variant, with CORE_PERIOD = 7.5 in the environment. The
-# floorplan, macros, pins, clock tree and scan chains stay as they are: the
-# round only resizes and adds buffers (and, after routing, antenna diodes),
-# adds or removes no register and leaves every clock net alone. Writes
-# 5_4_round_grt.odb of the eco133 variant, which eco/round_133_route.tcl
-# routes in detail.
+# Run by 'make eco-128' (FLOW_VARIANT eco128, on the routed database of the
+# eco variant, CORE_PERIOD 7.8125) and 'make eco-133' (FLOW_VARIANT eco133,
+# on the routed 128 MHz database, CORE_PERIOD 7.5), each with the sign-off
+# command's extraction of its start database. WEQ_ROUND_TAG (128 or 133)
+# names the round's cells and reports. The floorplan, macros, pins, clock
+# tree and scan chains stay as they are: the round only resizes and adds
+# buffers (and, after routing, antenna diodes), adds or removes no register
+# and leaves every clock net alone. Writes 5_4_round_grt.odb of its variant,
+# which eco/round_route.tcl routes in detail.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set round_results $::env(RESULTS_DIR)
@@ -15,8 +17,16 @@ set ::env(RESULTS_DIR) $::env(WEQ_ECO_SOURCE)
 load_design 6_final.odb 6_final.sdc
 set ::env(RESULTS_DIR) $round_results
 source $::env(FASTROUTE_TCL)
+source $::env(WEQ_FLOW_DIR)/routed_nets.tcl
+# Less capacity held back in the incremental global route than in the
+# flow's, as in flow/eco.tcl (which says why)
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+set ::round_tag $::env(WEQ_ROUND_TAG)
 
-# Constraints at 7.5 ns with the built tree
+# Constraints at the round's period (CORE_PERIOD) with the built tree
 set ::clock_tree_built 1
 source $::env(WEQ_SDC)
 set_propagated_clock [all_clocks]
@@ -31,8 +41,8 @@ proc round_report {title} {
     report_worst_slack -min -digits 3
     report_tns -digits 1
     set name [string map {{ } _} $title]
-    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::env(REPORTS_DIR)/round_133_${name}_electrical.rpt
-    set file [open $::env(REPORTS_DIR)/round_133_${name}_electrical.rpt]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::env(REPORTS_DIR)/round_${::round_tag}_${name}_electrical.rpt
+    set file [open $::env(REPORTS_DIR)/round_${::round_tag}_${name}_electrical.rpt]
     set count [regexp -all {VIOLATED} [read $file]]
     close $file
     puts "electrical violators: $count"
@@ -104,7 +114,7 @@ proc round_touch {net} {
 }
 
 set drivers [dict create]
-set report [open $::env(REPORTS_DIR)/round_133_before_electrical.rpt]
+set report [open $::env(REPORTS_DIR)/round_${::round_tag}_before_electrical.rpt]
 foreach line [split [read $report] \n] {
     if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
         continue
@@ -139,10 +149,10 @@ set slew_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set slew_count 0
 dict for {name driver} $drivers {
     set net [$driver getNet]
-    set buffer [odb::dbInst_create $::round_block $slew_buffer eco133_drive_$slew_count]
+    set buffer [odb::dbInst_create $::round_block $slew_buffer eco${::round_tag}_drive_$slew_count]
     $buffer setLocation {*}[[$driver getInst] getLocation]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $::round_block eco133_drive_${slew_count}_net]
+    set output [odb::dbNet_create $::round_block eco${::round_tag}_drive_${slew_count}_net]
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -157,15 +167,20 @@ dict for {name driver} $drivers {
     [$buffer findITerm X] connect $output
     round_touch $net
     round_touch $output
-    puts "ECO round: [[$driver getInst] getName]/[[$driver getMTerm] getName] drives [llength $loads] loads through eco133_drive_$slew_count"
+    puts "ECO round: [[$driver getInst] getName]/[[$driver getMTerm] getName] drives [llength $loads] loads through eco${::round_tag}_drive_$slew_count"
     incr slew_count
 }
 puts "ECO round: $slew_count drive buffers"
 
 # The drive buffers' nets get new global routes before any repair: with
 # their old routes still open in the incremental global route, setup repair
-# stopped with GRT-0703 (this round's second trial)
+# stopped with GRT-0703 (this round's second trial). Each net routed again
+# must have guides (flow/routed_nets.tcl).
 global_route -end_incremental
+dict for {old new} [weq_route_unguided $::round_block [dict keys $::round_touched]] {
+    dict unset ::round_touched $old
+    round_touch [$::round_block findNet $new]
+}
 global_route -start_incremental
 
 # Nets that the round changes fall back to the placement estimate. The
@@ -187,15 +202,18 @@ foreach corner {slow fast} {
 round_report "after drive buffers"
 
 # ------------------------------------------------------------------------------
-# Repairs: slew and capacitance on the extracted wires, then setup at 7.5 ns
+# Repairs: slew and capacitance on the extracted wires, then setup at the period
 # within the round's share of new buffers, then hold
 # ------------------------------------------------------------------------------
 
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 round_report "after repair_design"
 
+# No buffer removal: in a second incremental global route, as here after the
+# drive buffers', a removal stopped the global router with GRT-0013 (a net
+# not present in its structures) in run r22's third try of flow/eco.tcl
 repair_timing -setup -setup_margin 0 -max_iterations $::env(WEQ_ECO_SETUP_ITERATIONS) \
-    -repair_tns 10 -max_buffer_percent 1.5 -verbose
+    -repair_tns 10 -max_buffer_percent 1.5 -skip_buffer_removal -verbose
 round_report "after setup repair"
 
 # Hold margin above the flow's 0.05 ns: shift mode at the fast corner read
@@ -300,7 +318,13 @@ foreach name [dict keys $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/round_133_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/round_${::round_tag}_congestion.rpt
+set renamed [weq_route_unguided $::round_block [dict keys $touched]]
+set routed {}
+foreach name [dict keys $touched] {
+    lappend routed [expr {[dict exists $renamed $name] ? [dict get $renamed $name] : $name}]
+}
+weq_detour_report $::round_block $routed $::env(REPORTS_DIR)/round_${::round_tag}_detours.rpt
 
 # No antenna repair here. Run r14 repaired antennas after the incremental
 # global route had ended, so that its diodes were placed and legalized among

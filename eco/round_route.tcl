@@ -1,16 +1,16 @@
 # ==============================================================================
-# round_133_route.tcl  Detailed routing of the 133.3 MHz ECO round
+# round_route.tcl  Detailed routing of a timing ECO round
 # ==============================================================================
-# Run by 'make eco-133' after eco/round_133.tcl, on its 5_4_round_grt.odb.
-# Writes 5_4_round.odb and 5_4_round.sdc of the eco133 variant, whose
-# antennas flow/eco_antenna.tcl then repairs in rounds after detailed routing,
-# as the 128 MHz ECO does.
+# Run by 'make eco-128' and 'make eco-133' after eco/round.tcl, on its
+# 5_4_round_grt.odb. Writes 5_4_round.odb and 5_4_round.sdc of the round's
+# variant, whose antennas flow/eco_antenna.tcl then repairs in rounds after
+# detailed routing, as the 128 MHz ECO does.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_round_grt.odb 5_4_round_start.sdc
 source $::env(FASTROUTE_TCL)
 
-# Constraints at 7.5 ns with the built tree
+# Constraints at the round's period (CORE_PERIOD) with the built tree
 set ::clock_tree_built 1
 source $::env(WEQ_SDC)
 set_propagated_clock [all_clocks]
@@ -53,8 +53,8 @@ puts "ECO route: $changed cells new, resized or moved; [dict size $cleared] nets
 
 # Pins that the router finds without an access point (DRT-1231) on nets
 # that the round did not touch: their old wires go, and the router connects
-# them again. The list starts empty and 'make eco-133' adds each such pin
-# from the stage's log before it runs the stage again.
+# them again. The list starts empty and 'make eco-128' or 'make eco-133'
+# adds each such pin from the stage's log before it runs the stage again.
 set file [open $::env(WEQ_ECO_OPEN_PINS)]
 set names [split [string trim [read $file]] \n]
 close $file
@@ -78,9 +78,16 @@ foreach name $names {
 }
 
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/round_133_route_drc.rpt \
+detailed_route -output_drc $::env(REPORTS_DIR)/round_$::env(WEQ_ROUND_TAG)_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/round_133_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/round_$::env(WEQ_ROUND_TAG)_antennas.log
+
+# The router reports no violation for a net that it did not route (run r22)
+source $::env(WEQ_FLOW_DIR)/routed_nets.tcl
+set unrouted [weq_unrouted_nets $block wire]
+if {[llength $unrouted]} {
+    error "ECO route: nets with pins to join and no wire: [join $unrouted { }]"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_round.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_round.sdc
