@@ -121,8 +121,13 @@ ECO133_SETUP_ITERATIONS ?= 100
 build/signoff-%-start/parasitics/slow_1p08V_125C.spef: $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/%/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) -D variant=$* --only parasitics -j $(SIGNOFF_CORES) --out build/signoff-$*-start
 
+# Clock leaf nets whose registers see more than this slew at the slow corner
+# (ns) are split over two buffers in the 128 MHz round (eco/round.tcl); the
+# 133.3 MHz round keeps the clock tree
+ECO128_CLOCK_SLEW ?= 0.16
+
 # $(1) tag, $(2) start variant, $(3) variant, $(4) core period, $(5) setup
-# iterations
+# iterations, $(6) clock slew over which a clock leaf net is split (0: none)
 define eco_round
 	mkdir -p $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(3)
 	cd $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq && cp $(2)/clock_period.txt $(2)/scan_chains.txt $(3)/
@@ -130,7 +135,7 @@ define eco_round
 	        CORE_PERIOD=$(4) WEQ_ROUND_TAG=$(1) WEQ_ECO_SOURCE=$(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(2) \
 	        WEQ_ECO_SPEF_SLOW=$(CURDIR)/build/signoff-$(2)-start/parasitics/slow_1p08V_125C.spef \
 	        WEQ_ECO_SPEF_FAST=$(CURDIR)/build/signoff-$(2)-start/parasitics/fast_1p32V_m40C.spef \
-	        WEQ_ECO_CHANGE_PCT=3 WEQ_ECO_MOVE_PCT=2 WEQ_ECO_SETUP_ITERATIONS=$(5)
+	        WEQ_ECO_CHANGE_PCT=3 WEQ_ECO_MOVE_PCT=2 WEQ_ECO_SETUP_ITERATIONS=$(5) WEQ_ROUND_CLOCK_SLEW=$(6)
 	cp $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(2)/6_final.sdc $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(3)/5_4_round_start.sdc
 	: > $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(3)/open_pins.txt
 	WEQ_ECO_START=$(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(2)/6_final.odb \
@@ -155,10 +160,10 @@ define eco_round
 endef
 
 eco-128: $(ECO_RESULTS)/6_final.odb build/signoff-eco-start/parasitics/slow_1p08V_125C.spef
-	$(call eco_round,128,eco,eco128,7.8125,$(ECO128_SETUP_ITERATIONS))
+	$(call eco_round,128,eco,eco128,7.8125,$(ECO128_SETUP_ITERATIONS),$(ECO128_CLOCK_SLEW))
 
 eco-133: $(REV128_RESULTS)/6_final.odb build/signoff-$(REV128_VARIANT)-start/parasitics/slow_1p08V_125C.spef
-	$(call eco_round,133,$(REV128_VARIANT),eco133,7.5,$(ECO133_SETUP_ITERATIONS))
+	$(call eco_round,133,$(REV128_VARIANT),eco133,7.5,$(ECO133_SETUP_ITERATIONS),0)
 
 $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/eco128/6_final.odb:
 	$(MAKE) --no-print-directory eco-128

@@ -414,10 +414,11 @@ both. The revisions are given in the following table.
 =========  =============  ===================================  ========================
 Revision   ``core_clk``   Built by                             Sign-off configuration
 =========  =============  ===================================  ========================
-128 MHz    7.8125 ns      the flow on the frozen netlist and   ``wetherby_eq``
-                          its ECO script
-133.3 MHz  7.5 ns         an ECO round on the routed 128 MHz   ``wetherby_eq-eco``
-                          database
+128 MHz    7.8125 ns      the flow on the frozen netlist, its  ``wetherby_eq``
+                          ECO script and one ECO round at
+                          7.8125 ns on the routed database
+133.3 MHz  7.5 ns         an ECO round at 7.5 ns on the        ``wetherby_eq-eco``
+                          routed 128 MHz revision
 =========  =============  ===================================  ========================
 
 An ECO round may resize, buffer or add cells on at most 3% of the instances

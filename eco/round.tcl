@@ -7,8 +7,10 @@
 # command's extraction of its start database. WEQ_ROUND_TAG (128 or 133)
 # names the round's cells and reports. The floorplan, macros, pins, clock
 # tree and scan chains stay as they are: the round only resizes and adds
-# buffers (and, after routing, antenna diodes), adds or removes no register
-# and leaves every clock net alone. Writes 5_4_round_grt.odb of its variant,
+# buffers (and, after routing, antenna diodes) and adds or removes no
+# register. The 133.3 MHz round leaves every clock net alone; the 128 MHz
+# round may split clock leaf nets whose registers see a slow clock slew
+# (WEQ_ROUND_CLOCK_SLEW). Writes 5_4_round_grt.odb of its variant,
 # which eco/round_route.tcl routes in detail.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -56,6 +58,103 @@ read_spef -corner slow $::env(WEQ_ECO_SPEF_SLOW)
 read_spef -corner fast $::env(WEQ_ECO_SPEF_FAST)
 round_report "before"
 
+remove_fillers
+global_route -start_incremental
+
+# Locations and masters before the round, fill cells aside
+set ::round_before [dict create]
+foreach inst [$::round_block getInsts] {
+    dict set ::round_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+set start_cells [dict size $::round_before]
+
+set ::round_touched [dict create]
+proc round_touch {net} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set ::round_touched [$net getName] 1
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clock leaf nets with a slow clock slew at their registers (the 128 MHz round
+# alone: WEQ_ROUND_CLOCK_SLEW in ns at the slow corner, 0 for none; the
+# 133.3 MHz round keeps the clock tree). On the ECO database of run r24 the
+# clock pins over the sign-off limit (150 ps at the typical corner) were the
+# registers of five leaf nets of u_out's gated clock, each a sg13g2_buf_16
+# with six loads spread over 222 x 321 um to 306 x 171 um along the reorder
+# SRAMs (0.18 to 0.33 ns at the slow corner by the flow's extraction): the
+# wire, not the driver, makes the slew. Each such net's sinks are split in
+# two halves along the longer side of their box, and each half gets a
+# sg13g2_buf_8 at its centre, fed by the leaf net: every sink of the net
+# gets the same extra buffer, and each buffer drives a short net.
+# ------------------------------------------------------------------------------
+
+set clock_split 0
+if {$::env(WEQ_ROUND_CLOCK_SLEW) > 0} {
+    set leaf_nets [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin slew_max] > $::env(WEQ_ROUND_CLOCK_SLEW)} {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                dict set leaf_nets [[$iterm getNet] getName] [get_property $pin slew_max]
+            }
+        }
+    }
+    set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+    dict for {name slew} $leaf_nets {
+        set net [$::round_block findNet $name]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        if {[llength $sinks] < 2} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach sink $sinks {
+            lappend xs [lindex $sink 1]
+            lappend ys [lindex $sink 2]
+        }
+        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                        >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+        set sinks [lsort -integer -index $axis $sinks]
+        set half [expr {[llength $sinks] / 2}]
+        round_touch $net
+        foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+            set cx 0
+            set cy 0
+            foreach sink $group {
+                incr cx [lindex $sink 1]
+                incr cy [lindex $sink 2]
+            }
+            set cx [expr {$cx / [llength $group]}]
+            set cy [expr {$cy / [llength $group]}]
+            set buffer_name eco${::round_tag}_clock_$clock_split
+            set buffer [odb::dbInst_create $::round_block $clock_buffer $buffer_name]
+            $buffer setLocation $cx $cy
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $::round_block ${buffer_name}_net]
+            $output setSigType CLOCK
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            round_touch $output
+            incr clock_split
+        }
+        puts [format "ECO round: clock net %s (%.3f ns at a register) split over two buffers, %d sinks" \
+            $name $slew [llength $sinks]]
+    }
+}
+puts "ECO round: $clock_split clock buffers"
+
 # ------------------------------------------------------------------------------
 # Frozen clock tree: every clock net, and each cell whose inputs are all on
 # clock nets. Clock gates stay free because their enable pin is a data load
@@ -89,15 +188,6 @@ foreach inst [dict values $clock_cells] {
 }
 puts "ECO round: $clock_nets clock nets held"
 
-remove_fillers
-global_route -start_incremental
-
-# Locations and masters before the round, fill cells aside
-set ::round_before [dict create]
-foreach inst [$::round_block getInsts] {
-    dict set ::round_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
-set start_cells [dict size $::round_before]
 
 # ------------------------------------------------------------------------------
 # Slew and capacitance misses on the extracted wires: a strong buffer beside
@@ -105,13 +195,6 @@ set start_cells [dict size $::round_before]
 # Steiner estimate, which it finds short for these nets, and so leaves them
 # (run r13 and this round's first trial).
 # ------------------------------------------------------------------------------
-
-set ::round_touched [dict create]
-proc round_touch {net} {
-    if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set ::round_touched [$net getName] 1
-    }
-}
 
 set drivers [dict create]
 set report [open $::env(REPORTS_DIR)/round_${::round_tag}_before_electrical.rpt]

@@ -163,7 +163,7 @@ reason from a report, a review or a failing test.
 | `tb/` | self-checking top-level testbench and its run table |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | flow settings and hook scripts on OpenROAD-flow-scripts, and the 128 MHz ECO |
-| `eco/` | the 133.3 MHz ECO round: repair and global routing, detailed routing of what it changed |
+| `eco/` | the timing ECO rounds on a routed database (128 MHz and 133.3 MHz): repair and global routing, detailed routing of what they changed |
 | `scripts/` | the project's own checks (floorplan, constraints, insertion delay, timing, scan shift, picture) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | run table and records |
@@ -195,8 +195,9 @@ of commit `fa6c673` took 27.6 minutes (19.9 minutes on the earlier loop, commit
 |---|---|
 | `make place`, `make route`, `make final` | the base flow through placement, routing, or fill and GDS |
 | `make eco` | the scripted 128 MHz ECO on the routed base database with the sign-off extraction of it (`flow/eco.tcl`, `flow/eco_route.tcl` retried on pins without access, `flow/eco_antenna.tcl` to zero antenna violations), then the final report and GDS, as the variant `eco`; `ECO_SKEW_PASSES=3 ECO_VARIANT=eco_skew` adds the useful skew of `flow/eco_skew.tcl`, `ECO_GRT_ROUNDS` sets the repair rounds on the incremental global route (0, off since run r22), `ECO_CLOCK_SLEW` turns the clock sink buffers on above that slew (0, off) |
-| `make eco-133` | the 133.3 MHz ECO round (`eco/round_133.tcl`) on the 128 MHz database, with the sign-off extraction of that database, then its detailed routing retried on pins without access (`eco/round_133_route.tcl`) and the antenna rounds of `flow/eco_antenna.tcl`, as the variant `eco133` |
-| `make views` | GDS, netlist, LEF, SPEF per corner from the sign-off extraction, SDC per mode and a Liberty view per corner (one session each, `flow/write_view.tcl`) of each revision, in `build/views/eco` and `build/views/eco133` |
+| `make eco-128` | the 128 MHz timing ECO round (`eco/round.tcl`) on the ECO's routed database with the sign-off extraction of that database: a drive buffer beside each driver over the slew or capacitance limit on the extracted wires, electrical, setup and hold repair within 3% of the cells changed and 2% moved, then the detailed routing of what it changed retried on pins without access (`eco/round_route.tcl`), the antenna rounds of `flow/eco_antenna.tcl`, the final report and GDS, as the variant `eco128`, the 128 MHz revision of record |
+| `make eco-133` | the same round at 7.5 ns on the 128 MHz revision (`REV128_VARIANT`, `eco128` by default), as the variant `eco133` |
+| `make views` | GDS, netlist, LEF, SPEF per corner from the sign-off extraction, SDC per mode and a Liberty view per corner (one session each, `flow/write_view.tcl`) of each revision, in `build/views/eco128` and `build/views/eco133` |
 | `make signoff` | both revisions from a clean checkout: the project's own checks, then `signoff run` on `signoff/wetherby_eq.toml` (128 MHz) and `signoff/wetherby_eq-eco.toml` (133.3 MHz) |
 | `make trellis-size`, `make repair-trial`, `make routed-picture` | the trellis's cells by submodule, a setup repair trial on the placement, the small routed picture (`runs/r22_routed.png` was made by it from the ECO database's routing image: `make routed-picture REPORTS=$PWD/build/flow/reports/ihp-sg13g2/wetherby_eq/eco PICTURE_PNG=runs/r22_routed.png`) |
 | `make check-routed-nets` | fails on each net with pins to join and no wire in a routed database (`CHECK_ODB`, the ECO database by default) |
