@@ -156,6 +156,7 @@ define eco_round
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_6_round_antenna FLOW_VARIANT=$(3) \
 	        CORE_PERIOD=$(4) WEQ_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	        WEQ_ECO_ANTENNA_IN=5_4_round.odb WEQ_ECO_ANTENNA_SDC=5_4_round.sdc
+	cp $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(3)/5_4_round.sdc $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(3)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=$(3) CORE_PERIOD=$(4) do-6_final.sdc do-6_report do-gds
 endef
 
