@@ -255,6 +255,43 @@ dict for {name driver} $drivers {
 }
 puts "ECO round: $slew_count drive buffers"
 
+# Output ports whose driver is no buffer (or tie cell) get a buffer of their
+# own beside the port: the sign-off command's electrical check (port_buffers)
+# found scan_out[2], scan_out[3] and scan_out[4] of run r25's database on the
+# Q nets of their chains' last registers, which feed logic as well.
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set port_count 0
+foreach bterm [$::round_block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    if {[string match sg13g2_buf_* $driver] || [string match sg13g2_tie* $driver]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set name eco${::round_tag}_port_$port_count
+    set buffer [odb::dbInst_create $::round_block $port_buffer_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $::round_block ${name}_net]
+    $bterm disconnect
+    $bterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    round_touch $net
+    round_touch $output
+    puts "ECO round: output port [$bterm getName] gets $name"
+    incr port_count
+}
+puts "ECO round: $port_count port buffers"
+
 # The drive buffers' nets get new global routes before any repair: with
 # their old routes still open in the incremental global route, setup repair
 # stopped with GRT-0703 (this round's second trial). Each net routed again
