@@ -125,6 +125,9 @@ build/signoff-%-start/parasitics/slow_1p08V_125C.spef: $(BUILD_DIR)/results/ihp-
 # (ns) are split over two buffers in the 128 MHz round (eco/round.tcl); the
 # 133.3 MHz round keeps the clock tree
 ECO128_CLOCK_SLEW ?= 0.16
+# 1: a round removes rebuffer chains of three or more before its repairs and
+# its setup repair adds no buffer (eco/round.tcl); 0 in runs r25 and r26
+ROUND_CHAINS ?= 0
 
 # $(1) tag, $(2) start variant, $(3) variant, $(4) core period, $(5) setup
 # iterations, $(6) clock slew over which a clock leaf net is split (0: none)
@@ -135,7 +138,8 @@ define eco_round
 	        CORE_PERIOD=$(4) WEQ_ROUND_TAG=$(1) WEQ_ECO_SOURCE=$(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(2) \
 	        WEQ_ECO_SPEF_SLOW=$(CURDIR)/build/signoff-$(2)-start/parasitics/slow_1p08V_125C.spef \
 	        WEQ_ECO_SPEF_FAST=$(CURDIR)/build/signoff-$(2)-start/parasitics/fast_1p32V_m40C.spef \
-	        WEQ_ECO_CHANGE_PCT=3 WEQ_ECO_MOVE_PCT=2 WEQ_ECO_SETUP_ITERATIONS=$(5) WEQ_ROUND_CLOCK_SLEW=$(6)
+	        WEQ_ECO_CHANGE_PCT=3 WEQ_ECO_MOVE_PCT=2 WEQ_ECO_SETUP_ITERATIONS=$(5) WEQ_ROUND_CLOCK_SLEW=$(6) \
+	        WEQ_ROUND_CHAINS=$(ROUND_CHAINS)
 	cp $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(2)/6_final.sdc $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(3)/5_4_round_start.sdc
 	: > $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(3)/open_pins.txt
 	WEQ_ECO_START=$(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(2)/6_final.odb \

@@ -76,6 +76,101 @@ proc round_touch {net} {
 }
 
 # ------------------------------------------------------------------------------
+# Rebuffer chains (WEQ_ROUND_CHAINS 1; 0 keeps them, as in runs r25 and r26):
+# chains of three or more rebuffer buffers in series, one load each, are
+# removed inside this first incremental global route, where a removal does
+# not stop the global router (flow/eco.tcl, run r22), and the round's setup
+# repair then adds no buffer of its own (-skip_buffering), so that it makes
+# no new chain. Run r25's worst sign-off path (-0.860 ns, into
+# u_trellis.u_lanes.third[3][117]) carried a chain of ten sg13g2_buf_1 and
+# one buf_2 that the ECO's setup repair had made (rebuffer114625 to
+# rebuffer114635, 1.24 ns).
+# ------------------------------------------------------------------------------
+
+proc round_is_buffer {inst} {
+    return [string match "sg13g2_buf_*" [[$inst getMaster] getName]]
+}
+proc round_remove_rebuffer_chains {} {
+    set names {}
+    set pins {}
+    foreach inst [$::round_block getInsts] {
+        if {![string match rebuffer* [$inst getName]] || ![round_is_buffer $inst]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set driver ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        # Only the first cell of a chain starts one
+        if {$driver ne "" && [string match rebuffer* [[$driver getInst] getName]]
+            && [round_is_buffer [$driver getInst]] && [llength [$input getITerms]] == 2} {
+            continue
+        }
+        set chain [list $inst]
+        set current $inst
+        while {1} {
+            set loads {}
+            foreach iterm [[[$current findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            set next [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+            if {$next eq "" || ![string match rebuffer* [$next getName]] || ![round_is_buffer $next]} {
+                break
+            }
+            lappend chain $next
+            set current $next
+        }
+        if {[llength $chain] < 3} {
+            continue
+        }
+        foreach cell $chain {
+            lappend names [$cell getName]
+        }
+        if {$driver ne ""} {
+            lappend pins [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+        }
+        foreach iterm $loads {
+            lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    puts "ECO round: [llength $names] rebuffer cells in chains of three or more"
+    # remove_buffers with no argument would strip every buffer, the clock
+    # tree too
+    if {[llength $names] == 0} {
+        return
+    }
+    remove_buffers {*}$names
+    foreach name $names {
+        if {[$::round_block findInst $name] ne "NULL"} {
+            error "ECO round: $name is still in the design after remove_buffers"
+        }
+    }
+    foreach pin $pins {
+        lassign $pin inst_name mterm
+        set inst [$::round_block findInst $inst_name]
+        if {$inst ne "NULL"} {
+            round_touch [[$inst findITerm $mterm] getNet]
+        }
+    }
+}
+# The removal needs the placement estimate first, as in flow/eco.tcl: on
+# the extraction alone, remove_buffers stopped the global router with
+# GRT-0703 (no segment at a pin) in run r27's first try. The estimate
+# replaces every net's parasitics, so the extraction is read again over it.
+set round_chains [expr {[info exists ::env(WEQ_ROUND_CHAINS)] && $::env(WEQ_ROUND_CHAINS)}]
+if {$round_chains} {
+    estimate_parasitics -placement
+    read_spef -corner slow $::env(WEQ_ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(WEQ_ECO_SPEF_FAST)
+    round_remove_rebuffer_chains
+}
+
+# ------------------------------------------------------------------------------
 # Clock leaf nets with a slow clock slew at their registers (the 128 MHz round
 # alone: WEQ_ROUND_CLOCK_SLEW in ns at the slow corner, 0 for none; the
 # 133.3 MHz round keeps the clock tree). On the ECO database of run r24 the
@@ -333,7 +428,8 @@ round_report "after repair_design"
 # drive buffers', a removal stopped the global router with GRT-0013 (a net
 # not present in its structures) in run r22's third try of flow/eco.tcl
 repair_timing -setup -setup_margin 0 -max_iterations $::env(WEQ_ECO_SETUP_ITERATIONS) \
-    -repair_tns 10 -max_buffer_percent 1.5 -skip_buffer_removal -verbose
+    -repair_tns 10 -max_buffer_percent 1.5 -skip_buffer_removal \
+    {*}[expr {$round_chains ? "-skip_buffering" : ""}] -verbose
 round_report "after setup repair"
 
 # Hold margin above the flow's 0.05 ns: shift mode at the fast corner read
