@@ -126,7 +126,8 @@ build/signoff-%-start/parasitics/slow_1p08V_125C.spef: $(BUILD_DIR)/results/ihp-
 # 133.3 MHz round keeps the clock tree
 ECO128_CLOCK_SLEW ?= 0.16
 # 1: a round removes rebuffer chains of three or more before its repairs and
-# its setup repair adds no buffer (eco/round.tcl); 0 in runs r25 and r26
+# its setup repair adds no buffer (eco/round.tcl); 0 in runs r25 and r26, and
+# 1 stopped the global router (GRT-0703) in both tries of run r27
 ROUND_CHAINS ?= 0
 
 # $(1) tag, $(2) start variant, $(3) variant, $(4) core period, $(5) setup

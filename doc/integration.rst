@@ -120,18 +120,18 @@ registers, at the slow and the fast corner. On the routed database of run r18
 (128 MHz, before its ECO), with the flow's extraction at the slow corner, the
 latest ``core_clk`` register is reached at 2.639 ns, the earliest sink (an
 SRAM clock pin) at 1.726 ns, and every SRAM clock pin by 1.970 ns. On the
-128 MHz ECO database of run r22 the sign-off command reports a ``core_clk``
+128 MHz revision of run r25 the sign-off command reports a ``core_clk``
 arrival (its figures ``clock_arrival_core_clk`` and ``clock_latency_ns``) of
-2.178 ns at the slow, 1.419 ns at the typical and 0.987 ns at the fast
-corner, a register skew of 0.811 ns and a port-register skew of 0.442 ns
-(latest port register ``u_intake.wr_en[2]`` at 2.619 ns, slow corner); the
-project's own check reads the latest register at 2.641 ns there, within the
-2.7 ns bar (run r22, section 5). That database is not signed off (one net
-without wires, setup), so these are not yet figures to build to. The arrival
-at the port registers is
-to be taken from the sign-off run of the released database. The ``hclk`` tree has no insertion target, and its
-measured mean arrival is also to be taken from the routed database, since the
-AHB-Lite budgets count from it.
+2.172 ns at the slow, 1.415 ns at the typical and 0.984 ns at the fast
+corner, a register skew of 0.798 ns and a port-register skew of 0.448 ns
+(latest port register ``u_intake.wr_en[2]`` at 2.621 ns, slow corner); the
+project's own check reads the latest register at 2.643 ns there, within the
+2.7 ns bar. That revision is not signed off (setup, size and three smaller
+misses are open, section 11), so these are the figures of the best
+database, not yet of a released one. The ``hclk`` arrival there is
+0.561 ns at the slow, 0.350 ns at the typical and 0.229 ns at the fast
+corner. The ``hclk`` tree has no insertion target; the AHB-Lite budgets count
+from its measured mean arrival.
 
 4. Port timing
 ==============
@@ -467,5 +467,24 @@ one for each mode's SDC, from the sign-off run's extraction of the revision.
 ===================
 
 For each revision, this section gives the targets that are signed off and
-every target that is listed as a miss, with its figure. The figures come from
-the release run.
+every target that is listed as a miss, with its figure. There is no release
+run yet; the figures below come from the best database of each revision,
+and neither revision is signed off.
+
+==========  ===================================  ====================================
+Revision    Passed (sign-off command)            Misses
+==========  ===================================  ====================================
+128 MHz     25 checks of run r25 (SIGNOFF        setup -0.860 ns (1,425 endpoints);
+            OPEN): routing, LVS, DRC, antenna,   one clock pin at 180.03 ps against
+            parasitics, equivalence, gate        150; one SRAM output at 64.95 fF
+            simulation, hold (+0.075 ns),        against 64; ``scan_out[2]`` to
+            power (206.5 mW), drop and the rest  ``[4]`` without a port buffer;
+                                                 size 201,760 cells against 180,000
+133.3 MHz   24 checks of run r26 (SIGNOFF        setup -1.197 ns at 7.5 ns (2,452
+            FAIL): frozen, routing, LVS, DRC,    endpoints); the same clock pin,
+            antenna, parasitics, equivalence,    SRAM output and size; power and
+            hold (+0.080 ns); power (215.1 mW)   drop failed in the whole run on the
+            and drop pass in a run of their own  workload's period, since fixed in
+            with the configuration's fix         the configuration
+==========  ===================================  ====================================
+

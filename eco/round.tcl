@@ -158,10 +158,12 @@ proc round_remove_rebuffer_chains {} {
         }
     }
 }
-# The removal needs the placement estimate first, as in flow/eco.tcl: on
-# the extraction alone, remove_buffers stopped the global router with
-# GRT-0703 (no segment at a pin) in run r27's first try. The estimate
-# replaces every net's parasitics, so the extraction is read again over it.
+# Not usable yet: in both of run r27's tries remove_buffers stopped the
+# global router here with GRT-0703 (no segment found that connects to a pin
+# position) on the 37 chained cells of run r24's database, once on the
+# extraction alone and once after the placement estimate, which
+# flow/eco.tcl has before its own removal (the estimate replaces every
+# net's parasitics, so the extraction is read again over it).
 set round_chains [expr {[info exists ::env(WEQ_ROUND_CHAINS)] && $::env(WEQ_ROUND_CHAINS)}]
 if {$round_chains} {
     estimate_parasitics -placement

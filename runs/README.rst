@@ -39,6 +39,10 @@ r21   rebuild, ECO, sign-off        sign-off        -2.151           -517      -
 r21g  ECO with cures (r21 base)     detailed route  -1.147           -104      -0.693     -         0    -
 r22   ECO with cures, sign-off      sign-off        -2.630           -374      +0.008     -         0    201,760 (cells)
 r23   ECO, open net routed (r21)    detailed route  -0.635 (ECO)     -183      -0.325     -         0    -
+r24   ECO stages with net cure      GDS             -2.636 (SPEF)    -376      -0.019     -         0    -
+r25   128 MHz round on r24          sign-off        -0.860           -305      +0.075     -         0    201,760 (cells)
+r26   133.3 MHz round on r25        sign-off        -1.197 (7.5 ns)  -838      +0.080     -         0    201,760 (cells)
+r27   round with chain removal      round session   -                -         -          -         -    -
 ====  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -253,3 +257,27 @@ edited nets). Its detailed routing ended with no violation, and ``make
 check-routed-nets`` on it finds 260,325 nets with wires and none without. It
 was stopped in its antenna rounds to land the session: no fill, GDS or
 sign-off run.
+
+Run r24 reran the ECO stages of run r22 with the open-net cure (commit
+``711334c``) from run r21's base database, to its final report and GDS: the
+session repeated run r22's figures, moved ``net114619``'s pins to a new net
+that the extra incremental route gave guides, routed in detail with no
+violation, and the sign-off command's extraction of it passed (3 of 3). Its
+figures here are those of that extraction read into the round's session
+(slow and fast corners).
+
+Run r25 is the 128 MHz round (``make eco-128``, commit ``f795a88``) on run
+r24's database with the sign-off extraction of it, and the whole sign-off
+run on the result with ``--record``: SIGNOFF OPEN, 25 checks passed, routing,
+LVS and parasitics among them. Its figures are the sign-off command's
+(``runs/r25_round_128.rst``).
+
+Run r26 is the 133.3 MHz round (``make eco-133``, commit ``daba310``) on run
+r25's database with the sign-off extraction of it, and the whole sign-off run
+of the 133.3 MHz configuration on the result with ``--record``: SIGNOFF FAIL,
+24 checks passed, frozen among them; its slack is at 7.5 ns
+(``runs/r26_round_133.rst``).
+
+Run r27 tried the 128 MHz round with the rebuffer chains removed first, twice
+on run r24's database; both tries stopped in the removal (GRT-0703) and
+produced no figure (``runs/r25_round_128.rst``, section 9).

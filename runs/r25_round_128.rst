@@ -155,7 +155,110 @@ it copies ``5_route.sdc``, which a round's variant did not have. The
 round's constraints now stand as that file (commit ``3125546``), and the
 final report and GDS were run by hand on the same database.
 
-6. Not done
+6. Own checks
+=============
+
+On run r25's database (``eco128``):
+
+============================  =======  ==============================================
+Check                         Result   Figure
+============================  =======  ==============================================
+``make check-routed-nets``    pass     260,480 nets with wires, none without
+``make check-insertion``      pass     2.643 ns against 2.7 ns; skew 0.900 ns
+``make check-floorplan``      pass     0 failed
+``make scan-shift``           pass     8 chains shift intact
+============================  =======  ==============================================
+
+7. Sign-off
 ===========
 
-NOTDONE_PLACEHOLDER
+The whole sign-off run on run r25's database (``signoff run
+signoff/wetherby_eq.toml -j 14 --record``, commit ``3125546`` for the
+configuration, 08:01 to 09:05 of the session, 63.8 minutes) ended::
+
+    SIGNOFF OPEN wetherby_eq (not signed off): 25 passed; open: size,
+    slack, clocks, electrical; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+Every check that failed is on the pending list. It wrote its figures to
+``runs/signoff.csv``. Against run r22's run:
+
+============  =========  =======================================================  ========================
+Check         Verdict    Figure (run r25)                                         Run r22
+============  =========  =======================================================  ========================
+routing       pass       6 of 6; 0 of 260,488 signal nets open, 0 violations      fail (``net114619``)
+lvs           pass       11 of 11                                                 fail (``net114619``)
+parasitics    pass       3 of 3                                                   fail (``net114619``)
+drc           pass       3 of 3                                                   pass
+antenna       pass       1 of 1                                                   pass
+slack         open       35 of 36: setup -0.860 ns at the slow corner in the      setup -2.630 ns (1,506
+                         functional mode (1,425 of 30,123 endpoints, 304.8 ns     endpoints, 374.3 ns);
+                         in all); shift mode met; hold met in both modes at       hold +0.008 ns
+                         every corner (worst +0.075 ns, fast)
+electrical    open       16 of 19: capacitance 1 pin at the slow corner           9 slew, 2 capacitance
+                         (``u_surv_ram_1.u_macro/A_DOUT[3]`` 64.95 fF against
+                         64), no slew or fanout miss; port buffers:
+                         ``scan_out[2]`` to ``[4]`` meet logic with no buffer
+clocks        open       14 of 16: clock-pin slew at the typical corner           302.55 ps at 20 pins
+                         180.03 ps at 1 pin (``u_trellis.cycle_1``)
+size          open       201,760 cells against 180,000                            open
+ir            pass       2.04 mV on VSS, 1.76 mV on VDD                           pass
+power         pass       206.5 mW                                                 206.4 mW
+============  =========  =======================================================  ========================
+
+The port skew of core_clk at the port registers is 0.448 ns at the slow
+corner (at most 0.5), with the latest at ``u_intake.wr_en[2]`` (2.621 ns)
+and a mean of 2.172 ns; 1.415 ns and 0.984 ns are the means at the typical
+and fast corners.
+
+8. Causes read from the reports
+===============================
+
+Setup. The worst path (-0.860 ns) runs from
+``u_trellis.u_lanes.g_state[3].domain_steer[2]`` to
+``u_trellis.u_lanes.third[3][117]``: 7.97 ns of data path, of which a chain
+of ten ``sg13g2_buf_1`` and one ``sg13g2_buf_2`` in series
+(``rebuffer114635`` down to ``rebuffer114625``, one load each) takes
+1.24 ns. The chain is the ECO's (run r24's setup repair made it: the ECO
+removes the base flow's chains before its repairs, not its own after
+them). ``rebuffer114625`` is the cell whose net was left without guides in
+runs r22 to r24. A trial of the round that removes such chains is in the
+record of run r27.
+
+Port buffers. ``scan_out[2]``, ``scan_out[3]`` and ``scan_out[4]`` sit on
+the Q nets of their chains' last registers, which feed logic too
+(``scan_out[3]``: four gates), with no buffer to the port. The base
+database has the same nets. The round now gives such a port a buffer of its
+own (commit ``daba310``), which the 133.3 MHz round of run r26 applied; the
+128 MHz revision of record keeps the miss.
+
+Clock slew. The split took u_out's 20 pins under the limit. The one pin
+left, ``u_trellis.cycle_1``, is a sink of ``clknet_3_7`` of the east
+trunk's register tree (eight sinks over 848 x 291 µm), which the split
+halved; each half still spans about 420 µm.
+
+Capacitance. ``u_surv_ram_1.u_macro/A_DOUT[3]`` drives 64.95 fF at the
+slow corner against the SRAM's own limit of 64 fF; the round's session,
+with the same extraction, did not list it.
+
+9. Run r27: removing the chains in the round
+============================================
+
+Two scratch tries of the 128 MHz round on run r24's database (variant
+``eco128_chain``, ``WEQ_ROUND_CHAINS=1``, four threads, beside run r26's
+sign-off run) removed the rebuffer chains of three or more cells inside the
+round's first incremental global route, before its drive buffers: 37 cells
+on run r24's database. Both stopped in ``remove_buffers`` with GRT-0703 (no
+segment found in the routing that connects to the pin position): the first
+on the sign-off extraction alone, the second after the placement estimate
+that ``flow/eco.tcl`` has before its own removal, which runs in the ECO's
+session without this stop. The option stays in ``eco/round.tcl`` and the
+Makefile (``ROUND_CHAINS``, 0 by default) and is not usable yet. The cause
+of the difference between the ECO's session and the round's was not found.
+
+10. Not done
+============
+
+- No sign-off of the trial databases (section 4).
+- The port buffers have not run on the 128 MHz revision of record, and no
+  chain removal has run after the ECO's setup repair.

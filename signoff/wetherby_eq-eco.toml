@@ -51,3 +51,11 @@ max    = 3.0
 figure = "eco_moved_pct"
 value  = "100.0 * cells_moved / placed_cells"
 max    = 2.0
+
+# ----------------------------------------------------------------------------
+# Power: the workload's run with the core clock at this revision's period
+# (the bench reads the first +period_ns; run r26's sign-off run, without it,
+# ran the workload at 7.8125 ns and failed power and ir on the period)
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload +period_ns=7.5"
