@@ -63,7 +63,23 @@ ECO_SKEW_PASSES ?= 0
 # Repair rounds on the incremental global route's estimate of the edited nets
 # (flow/eco.tcl, section 9); off since run r22, whose rounds stopped the tool
 ECO_GRT_ROUNDS ?= 0
-ECO_ROUTE_LOG := $(BUILD_DIR)/logs/ihp-sg13g2/wetherby_eq/$(ECO_VARIANT)/5_5_eco_route.log
+ECO_LOG_DIR   := $(BUILD_DIR)/logs/ihp-sg13g2/wetherby_eq/$(ECO_VARIANT)
+ECO_ROUTE_LOG := $(ECO_LOG_DIR)/5_5_eco_route.log
+# 1: the ECO session removes the rebuffer chains that its own setup repair
+# made and repairs setup again without buffering (flow/eco.tcl, section 6);
+# where that session stops, or loses more than ECO_LATE_CHAINS_LOSS ns of
+# worst setup slack in the step, the session runs again without it. 0 in
+# runs r21 to r24.
+ECO_LATE_CHAINS ?= 1
+ECO_LATE_CHAINS_LOSS ?= 0.02
+
+# $(1): WEQ_ECO_LATE_CHAINS of the ECO session
+eco_session = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco FLOW_VARIANT=$(ECO_VARIANT) \
+	        WEQ_ECO_SOURCE=$(RESULTS) WEQ_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	        WEQ_ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef WEQ_ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef \
+	        WEQ_ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION) WEQ_ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) \
+	        WEQ_ECO_SKEW_PASSES=$(ECO_SKEW_PASSES) WEQ_ECO_GRT_ROUNDS=$(ECO_GRT_ROUNDS) \
+	        WEQ_ECO_LATE_CHAINS=$(1) WEQ_ECO_LATE_CHAINS_LOSS=$(ECO_LATE_CHAINS_LOSS)
 
 $(ECO_SPEF)/slow_1p08V_125C.spef:
 	signoff run $(SIGNOFF_CONFIG) -D variant=base --only parasitics -j $(SIGNOFF_CORES) --out $(patsubst %/parasitics,%,$(ECO_SPEF))
@@ -74,11 +90,12 @@ eco: final $(ECO_SPEF)/slow_1p08V_125C.spef
 eco-stages:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco FLOW_VARIANT=$(ECO_VARIANT) \
-	        WEQ_ECO_SOURCE=$(RESULTS) WEQ_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-	        WEQ_ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef WEQ_ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef \
-	        WEQ_ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION) WEQ_ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) \
-	        WEQ_ECO_SKEW_PASSES=$(ECO_SKEW_PASSES) WEQ_ECO_GRT_ROUNDS=$(ECO_GRT_ROUNDS)
+	if ! $(call eco_session,$(ECO_LATE_CHAINS)); then \
+	    [ "$(ECO_LATE_CHAINS)" = 1 ] || exit 1; \
+	    mv $(ECO_LOG_DIR)/5_4_eco.log $(ECO_LOG_DIR)/5_4_eco_late_chains.log; \
+	    echo "eco: the session with the late chain removal stopped (5_4_eco_late_chains.log); again without it"; \
+	    $(call eco_session,0); \
+	fi
 	: > $(ECO_RESULTS)/open_pins.txt
 	for try in 1 2 3 4 5 6 7 8; do \
 	    if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route FLOW_VARIANT=$(ECO_VARIANT) \
@@ -125,6 +142,9 @@ build/signoff-%-start/parasitics/slow_1p08V_125C.spef: $(BUILD_DIR)/results/ihp-
 # (ns) are split over two buffers in the 128 MHz round (eco/round.tcl); the
 # 133.3 MHz round keeps the clock tree
 ECO128_CLOCK_SLEW ?= 0.16
+# ... over parts of about this span (um) along the longer side of their
+# sinks' box, two at least (two halves in run r25)
+ROUND_CLOCK_SPAN ?= 250
 # 1: a round removes rebuffer chains of three or more before its repairs and
 # its setup repair adds no buffer (eco/round.tcl); 0 in runs r25 and r26, and
 # 1 stopped the global router (GRT-0703) in both tries of run r27
@@ -139,7 +159,7 @@ define eco_round
 	        CORE_PERIOD=$(4) WEQ_ROUND_TAG=$(1) WEQ_ECO_SOURCE=$(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(2) \
 	        WEQ_ECO_SPEF_SLOW=$(CURDIR)/build/signoff-$(2)-start/parasitics/slow_1p08V_125C.spef \
 	        WEQ_ECO_SPEF_FAST=$(CURDIR)/build/signoff-$(2)-start/parasitics/fast_1p32V_m40C.spef \
-	        WEQ_ECO_CHANGE_PCT=3 WEQ_ECO_MOVE_PCT=2 WEQ_ECO_SETUP_ITERATIONS=$(5) WEQ_ROUND_CLOCK_SLEW=$(6) \
+	        WEQ_ECO_CHANGE_PCT=3 WEQ_ECO_MOVE_PCT=2 WEQ_ECO_SETUP_ITERATIONS=$(5) WEQ_ROUND_CLOCK_SLEW=$(6) WEQ_ROUND_CLOCK_SPAN=$(ROUND_CLOCK_SPAN) \
 	        WEQ_ROUND_CHAINS=$(ROUND_CHAINS)
 	cp $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(2)/6_final.sdc $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(3)/5_4_round_start.sdc
 	: > $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(3)/open_pins.txt

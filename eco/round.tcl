@@ -34,6 +34,7 @@ source $::env(WEQ_SDC)
 set_propagated_clock [all_clocks]
 
 set ::round_block [ord::get_db_block]
+set ::round_dbu [$::round_block getDbUnitsPerMicron]
 set round_limit_changed [expr {$::env(WEQ_ECO_CHANGE_PCT) / 100.0}]
 set round_limit_moved   [expr {$::env(WEQ_ECO_MOVE_PCT) / 100.0}]
 
@@ -56,6 +57,18 @@ proc round_report {title} {
 
 read_spef -corner slow $::env(WEQ_ECO_SPEF_SLOW)
 read_spef -corner fast $::env(WEQ_ECO_SPEF_FAST)
+
+# The SRAMs' read data outputs are held 10% under their Liberty limit of
+# 64 fF (0.064 pF, the one max_capacitance of both SRAMs' views), so that the
+# drive buffers below take any near it: run r25's sign-off run found
+# u_surv_ram_1.u_macro/A_DOUT[3] at 64.95 fF at the slow corner, which this
+# session, on the same extraction, did not list at the full limit
+set sram_outputs [get_pins -hierarchical */A_DOUT*]
+if {[llength $sram_outputs] == 0} {
+    error "ECO round: no SRAM read data output found"
+}
+set_max_capacitance [expr {0.9 * 0.064}] $sram_outputs
+puts "ECO round: [llength $sram_outputs] SRAM outputs held to [expr {0.9 * 64}] fF"
 round_report "before"
 
 remove_fillers
@@ -180,10 +193,14 @@ if {$round_chains} {
 # registers of five leaf nets of u_out's gated clock, each a sg13g2_buf_16
 # with six loads spread over 222 x 321 um to 306 x 171 um along the reorder
 # SRAMs (0.18 to 0.33 ns at the slow corner by the flow's extraction): the
-# wire, not the driver, makes the slew. Each such net's sinks are split in
-# two halves along the longer side of their box, and each half gets a
-# sg13g2_buf_8 at its centre, fed by the leaf net: every sink of the net
-# gets the same extra buffer, and each buffer drives a short net.
+# wire, not the driver, makes the slew. Each such net's sinks are split
+# along the longer side of their box into parts of about
+# WEQ_ROUND_CLOCK_SPAN um (two at least), and each part gets a sg13g2_buf_8
+# at its centre, fed by the leaf net: every sink of the net gets the same
+# extra buffer, and each buffer drives a short net. Run r25 split each net
+# in two halves: u_trellis.cycle_1, on a half of about 420 um of the east
+# trunk's clknet_3_7 (848 um), still read 180.03 ps at the typical corner
+# in sign-off.
 # ------------------------------------------------------------------------------
 
 set clock_split 0
@@ -219,9 +236,17 @@ if {$::env(WEQ_ROUND_CLOCK_SLEW) > 0} {
         set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
                         >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
         set sinks [lsort -integer -index $axis $sinks]
-        set half [expr {[llength $sinks] / 2}]
+        set coords [lmap sink $sinks {lindex $sink $axis}]
+        set span [expr {double([lindex $coords end] - [lindex $coords 0]) / $::round_dbu}]
+        set parts [expr {max(2, min([llength $sinks], int(ceil($span / $::env(WEQ_ROUND_CLOCK_SPAN)))))}]
+        set groups {}
+        for {set part 0} {$part < $parts} {incr part} {
+            set first [expr {($part * [llength $sinks]) / $parts}]
+            set last [expr {(($part + 1) * [llength $sinks]) / $parts - 1}]
+            lappend groups [lrange $sinks $first $last]
+        }
         round_touch $net
-        foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+        foreach group $groups {
             set cx 0
             set cy 0
             foreach sink $group {
@@ -246,8 +271,8 @@ if {$::env(WEQ_ROUND_CLOCK_SLEW) > 0} {
             round_touch $output
             incr clock_split
         }
-        puts [format "ECO round: clock net %s (%.3f ns at a register) split over two buffers, %d sinks" \
-            $name $slew [llength $sinks]]
+        puts [format "ECO round: clock net %s (%.3f ns at a register, %.0f um) split over %d buffers, %d sinks" \
+            $name $slew $span $parts [llength $sinks]]
     }
 }
 puts "ECO round: $clock_split clock buffers"
@@ -330,7 +355,14 @@ set slew_count 0
 dict for {name driver} $drivers {
     set net [$driver getNet]
     set buffer [odb::dbInst_create $::round_block $slew_buffer eco${::round_tag}_drive_$slew_count]
-    $buffer setLocation {*}[[$driver getInst] getLocation]
+    # Beside the driver's cell, or for an SRAM at its pin: the macro's origin
+    # lies hundreds of um from its data pins
+    if {[[[$driver getInst] getMaster] isBlock]} {
+        lassign [$driver getAvgXY] found x y
+        $buffer setLocation $x $y
+    } else {
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+    }
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $::round_block eco${::round_tag}_drive_${slew_count}_net]
     set loads {}

@@ -22,7 +22,8 @@
 #      synchronizer's first stage
 #   5. nets over the antenna rule get diodes
 #   6. repair_design for slew, capacitance and fanout, a bounded setup
-#      repair, then hold repair
+#      repair, optionally the removal of the chains that it made and a
+#      second setup repair without buffering, then hold repair
 #   8. optional useful skew after the setup repair (flow/eco_skew.tcl)
 #   7. hold endpoints that the hold repair leaves (RSZ-0064: run r18 left a
 #      scan input 0.343 ns short at global route) get delay cells ahead of
@@ -505,6 +506,32 @@ eco_report "after repair_design"
 # recover (run r12), and the aim here is the paths that the edits moved
 repair_timing -setup -setup_margin 0 -max_iterations $::env(WEQ_ECO_SETUP_ITERATIONS) -repair_tns 10 -verbose
 eco_report "after setup repair"
+
+# The setup repair strings its own rebuffer chains: run r25's worst sign-off
+# path (-0.860 ns) held eleven one-load buffers (1.24 ns) that run r24's
+# setup repair had made here, after the removal above. With
+# WEQ_ECO_LATE_CHAINS=1 they are removed in this session too, where the
+# removal above works, slew and capacitance are repaired again, and a second
+# setup repair sizes, swaps and clones but adds no buffer. The step stops
+# the session when it leaves the worst setup slack more than
+# WEQ_ECO_LATE_CHAINS_LOSS ns worse than before it, so that 'make
+# eco-stages' runs the session again without it.
+if {$::env(WEQ_ECO_LATE_CHAINS)} {
+    set late_before [sta::worst_slack -max]
+    eco_remove_rebuffer_chains
+    eco_reload_parasitics
+    eco_report "after late rebuffer chains removed"
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    repair_timing -setup -setup_margin 0 -max_iterations $::env(WEQ_ECO_SETUP_ITERATIONS) -repair_tns 10 \
+        -skip_buffering -verbose
+    eco_report "after late setup repair"
+    set late_after [sta::worst_slack -max]
+    puts [format "ECO late chains: worst setup slack %.3f ns before, %.3f ns after" $late_before $late_after]
+    if {$late_after < $late_before - $::env(WEQ_ECO_LATE_CHAINS_LOSS)} {
+        error [format "ECO late chains: worst setup slack %.3f ns after the step against %.3f ns before" \
+            $late_after $late_before]
+    }
+}
 
 # ------------------------------------------------------------------------------
 # 8. Useful skew (flow/eco_skew.tcl) at registers that still miss setup at D
