@@ -58,17 +58,34 @@ proc round_report {title} {
 read_spef -corner slow $::env(WEQ_ECO_SPEF_SLOW)
 read_spef -corner fast $::env(WEQ_ECO_SPEF_FAST)
 
-# The SRAMs' read data outputs are held 10% under their Liberty limit of
-# 64 fF (0.064 pF, the one max_capacitance of both SRAMs' views), so that the
-# drive buffers below take any near it: run r25's sign-off run found
-# u_surv_ram_1.u_macro/A_DOUT[3] at 64.95 fF at the slow corner, which this
-# session, on the same extraction, did not list at the full limit
+# The SRAMs' read data outputs whose nets load them with more than 90% of
+# their Liberty limit of 64 fF (0.064 pF, the one max_capacitance of both
+# SRAMs' views) at either corner get a drive buffer below, as the pins over
+# a limit do: run r25's sign-off run found u_surv_ram_1.u_macro/A_DOUT[3] at
+# 64.95 fF at the slow corner, which this session, on the same extraction,
+# did not list at the full limit. (set_max_capacitance on the pins does not
+# tighten the Liberty limit in this OpenSTA.)
 set sram_outputs [get_pins -hierarchical */A_DOUT*]
 if {[llength $sram_outputs] == 0} {
     error "ECO round: no SRAM read data output found"
 }
-set_max_capacitance [expr {0.9 * 0.064}] $sram_outputs
-puts "ECO round: [llength $sram_outputs] SRAM outputs held to [expr {0.9 * 64}] fF"
+set sram_near {}
+foreach pin $sram_outputs {
+    sta::redirect_string_begin
+    report_net -digits 4 [get_full_name [get_nets -of_objects $pin]]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        error "ECO round: no capacitance read for [get_full_name $pin]"
+    }
+    if {$high eq ""} {
+        set high $low
+    }
+    if {$high > 0.9 * 0.064} {
+        lappend sram_near [sta::sta_to_db_pin $pin]
+        puts [format "ECO round: %s loaded with %.2f fF" [get_full_name $pin] [expr {$high * 1000}]]
+    }
+}
+puts "ECO round: [llength $sram_near] of [llength $sram_outputs] SRAM outputs over 57.6 fF"
 round_report "before"
 
 remove_fillers
@@ -349,6 +366,9 @@ foreach line [split [read $report] \n] {
     }
 }
 close $report
+foreach iterm $sram_near {
+    dict set drivers [[$iterm getNet] getName] $iterm
+}
 
 set slew_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set slew_count 0
