@@ -517,6 +517,13 @@ eco_report "after setup repair"
 # WEQ_ECO_LATE_CHAINS_LOSS ns worse than before it, so that 'make
 # eco-stages' runs the session again without it.
 if {$::env(WEQ_ECO_LATE_CHAINS)} {
+    # The figure before the step is taken on the same parasitics as the one
+    # after it: the cells that the repairs changed take the placement
+    # estimate first. Run r28 (commit 93d1ed2) took it before this reload
+    # (-0.528 ns) and the later figures after one (-0.635 ns after the
+    # removal, -0.685 ns and TNS -142.1 ns after the second repair, against
+    # TNS -243.8 ns before), so its comparison was not like for like.
+    eco_reload_parasitics
     set late_before [sta::worst_slack -max]
     eco_remove_rebuffer_chains
     eco_reload_parasitics
