@@ -488,3 +488,14 @@ Revision    Passed (sign-off command)            Misses
             with the configuration's fix         the configuration
 ==========  ===================================  ====================================
 
+The database of run r25 was lost with its machine. Run r28 rebuilt the
+128 MHz revision with three further cures in its round:
+
+- clock leaves split into parts of about 250 µm;
+- a drive buffer at each of eight SRAM outputs loaded near the limit;
+- port buffers on ``scan_out[2]`` to ``[4]``.
+
+Its clock insertion by the project's own check is 2.643 ns, with a skew of
+0.900 ns. No whole sign-off run has judged it, so the figures of this
+section and of section 3.1 remain run r25's.
+

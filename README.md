@@ -9,9 +9,18 @@ feedback, and sent to the channel decoder as 32-bit soft words in symbol order. 
 AHB-Lite slave on the fabric clock holds the training tables, thresholds, counters and
 status. The target is sign-off at 128 MHz, then 133.3 MHz by timing ECO.
 
-![Routed layout of run r25](runs/r25_routed.png)
+![Routed layout of run r28](runs/r28_routed.png)
 
-**The block is not signed off.** The state-metric loop of its trellis was reorganised (run
+**The block is not signed off.** The last sign-off figures are those of run r25. Its database was lost with the
+machine that made it. Run r28 (commits `388318e` for the base flow and `93d1ed2` from the ECO on) rebuilt it from an empty build folder:
+
+- The base database and the ECO database repeated runs r21 and r24 in every figure compared.
+- The 128 MHz round added three cures: long clock leaves split into parts of about 250 µm, a drive buffer on each SRAM output loaded over 90% of its 64 fF limit, and a port buffer on each output that no buffer drives.
+- The round routed 968 nets with no violation, and the project's own routed-net, floorplan, insertion-delay and scan checks ran on it.
+
+The sign-off command has not yet run on run r28's database. The text below gives run r25's figures wherever it cites a sign-off run.
+
+ The state-metric loop of its trellis was reorganised (run
 r17, Block Specification section 6, Design Review F8 and R20 to R25), placed at 7.8125 ns
 to -0.362 ns (run r17h) against a bar of -0.39 ns, and the RTL is frozen at commit
 `d641da1`. The 128 MHz revision of record is run r25: run r21's base database (`make eco`
@@ -43,7 +52,9 @@ commit `9089f10` and the bench alone on `d641da1`; the layout figures of the 128
 revision from run r25 (the 128 MHz round, commit `f795a88`, on run r24's ECO database,
 commit `711334c`, and the whole sign-off run on it, configuration of commit `3125546`),
 and from runs r18 (base database) and r17h (placement) where a row names them; those of
-the 133.3 MHz revision from run r26 (commit `daba310`).
+the 133.3 MHz revision from run r26 (commit `daba310`). Rows that name run r28 give the
+rebuild of the 128 MHz revision with the round's new cures (commits `388318e` and
+`93d1ed2`). No sign-off run has judged that rebuild.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -55,19 +66,19 @@ the 133.3 MHz revision from run r26 (commit `daba310`).
 | Placed setup slack, 7.8125 ns, scan and 5% derate | -0.39 ns | -0.773 ns (TNS -220 ns) in r18; -0.362 ns (TNS -54 ns) in r17h on the logically identical `0d73ac1` | r18, r17h | met in r17h, missed in r18 |
 | Placed setup slack of r17h at 7.5 ns | reported | -0.674 ns (TNS -344 ns) | r17h | reported |
 | Core at 53% and 1.5:1 | 53% | die 2,963.04 x 1,988.28 µm, core 2,932.32 x 1,958.04 µm (5.74 mm²); 54.7% at start, 60.5% with buffers (own check) | r18 | met; area over plan |
-| Floorplan and scan targets (own check) | all items | 0 failed on run r25's database: 14,875 scan registers on eight chains of 1,859 to 1,860; scan shift of the routed netlist intact | r25 | met |
+| Floorplan and scan targets (own check) | all items | 0 failed on run r28's database and on run r25's: 14,875 scan registers on eight chains of 1,859 to 1,860; scan shift of the routed netlist intact | r28, r25 | met |
 | Constraints (own check), both modes, lockup exception scope included | clean | 0 failed | r17h placement | met |
 | Early sign-off of the constraints (sdc, constrained, exceptions) | pass | 3 of 3 checks pass, the lockup exception included | r17h placement | met |
 | core_clk insertion delay (own check) | 2.7 ns | 2.643 ns on run r25's database (2.642 ns on run r24's ECO database, 2.639 ns on the base database); port skew 0.448 ns at the slow corner by the sign-off command (at most 0.5) | r25 | met |
 | Global routing | no overflow | 0 overflow; setup -1.396 ns and one hold endpoint at -0.343 ns on global route parasitics | r18 | met |
-| Detailed routing | no violation | base 0 after eight iterations, 47 minutes on 14 threads (r21); the ECO's 8,045 nets 0 (r24); the round's 880 nets 0, no pin without access | r21, r24, r25 | met |
+| Detailed routing | no violation | base 0 after eight iterations, 47 minutes on 14 threads (r21, again in r28); the ECO's 8,045 nets 0 (r24, again in r28); the round's 880 nets 0 (r25) and, with the new cures, its 968 nets 0 (r28), no pin without access | r21, r24, r25, r28 | met |
 | Routing rules (sign-off) | pass | 6 of 6 on run r25's database: 0 of 260,488 signal nets open, 0 violations, 0 shorts | sign-off, r25 | met |
-| Routed nets (own check, `make check-routed-nets`) | every net with pins to join has wires | pass on run r25's database (260,480 nets with wires) and on run r24's (260,325); seen to fail on run r22's (`net114619`) | r25, r24, r22 | met |
-| Antennas | none | sign-off: no net over the rule on run r25's database (ECO: 239 and 4 diodes; round: 15) | sign-off, r25 | met |
+| Routed nets (own check, `make check-routed-nets`) | every net with pins to join has wires | pass on run r28's database (260,492 nets with wires), on run r25's database (260,480 nets with wires) and on run r24's (260,325); seen to fail on run r22's (`net114619`) | r28, r25, r24, r22 | met |
+| Antennas | none | sign-off: no net over the rule on run r25's database (ECO: 239 and 4 diodes; round: 15); run r28's round put 10 diodes, after which the router found no net over the rule | sign-off, r25; r28 | met |
 | Setup slack, 7.8125 ns, slow corner | 0 | sign-off: -0.860 ns (TNS -304.8 ns, 1,425 endpoints) on run r25's database, in the trellis recursion, 1.24 ns of it in a chain of eleven one-load buffers from the ECO's setup repair; -2.630 ns on run r22's; -1.708 ns (TNS -777.2 ns) on the base database (r18); the shift mode meets setup | sign-off r25, r22, r18 | open |
 | Hold slack, both modes | 0 | sign-off: +0.075 ns, met at every corner in both modes on run r25's database; +0.008 ns on run r22's; -0.020 ns on the base database (r18) | sign-off r25, r22, r18 | met |
-| Slew, capacitance, fanout | none | sign-off on run r25's database: no slew or fanout miss, 1 capacitance pin (`u_surv_ram_1.u_macro/A_DOUT[3]`, 64.95 fF against 64); port buffers: `scan_out[2]` to `scan_out[4]` meet logic with no buffer between; run r22's: 9 slew and 2 capacitance pins | sign-off r25, r22 | open |
-| Clock-pin slew, typical corner | 150 ps | sign-off: 180.03 ps at 1 pin (`u_trellis.cycle_1`) on run r25's database, after the round's split of u_out's long leaf nets; 302.55 ps at 20 pins under u_out on run r22's | sign-off r25, r22 | open |
+| Slew, capacitance, fanout | none | sign-off on run r25's database: no slew or fanout miss, 1 capacitance pin (`u_surv_ram_1.u_macro/A_DOUT[3]`, 64.95 fF against 64); port buffers: `scan_out[2]` to `scan_out[4]` meet logic with no buffer between; run r22's: 9 slew and 2 capacitance pins. Run r28's round put a drive buffer on each of the eight SRAM outputs that its own reading put over 57.6 fF (61.4 to 67.5 fF, `A_DOUT[3]` of `u_surv_ram_1` among them) and a port buffer on each of the three scan outputs; no sign-off run has judged that database | sign-off r25, r22; r28 | open |
+| Clock-pin slew, typical corner | 150 ps | sign-off: 180.03 ps at 1 pin (`u_trellis.cycle_1`) on run r25's database, after the round's split of u_out's long leaf nets; 302.55 ps at 20 pins under u_out on run r22's. Run r28's round split that pin's leaf net (`clknet_3_7`, 848 µm) over four buffers and `clknet_3_5` (540 µm) over three, in place of two halves; no sign-off run has judged that database | sign-off r25, r22; r28 | open |
 | Static drop (sign-off) | within limit | 2.04 mV (0.17%) on VSS and 1.76 mV on VDD on run r25's database, supplies on the 26 TopMetal2 pin shapes of each net | sign-off r25 | met |
 | Power, macros, corners, constrained, sdc, exceptions (sign-off) | pass | pass on run r25's database; power 206.5 mW | sign-off, r25 | met |
 | DRC, LVS and parasitics (sign-off) | pass | all three pass on run r25's database (the kit's extra rules and density left out by the command for a design of this size; SRAMs as black boxes); run r22's failed LVS and parasitics on one open net | sign-off, r25 | met |
@@ -82,10 +93,10 @@ Closed: the specification (bit-exact arithmetic, interface, floorplan, clocking)
 review table (R1 to R25 and F1 to F8), the reference model and its generated cases, the
 RTL of every unit with the reorganised loop, frozen at commit `d641da1`, the self-checking
 testbench with coverage and mutants (coverage joins CI from the freeze), constraints for
-both modes, the flow from RTL to the 128 MHz revision's GDS (`make eco-128`: the base flow,
-3 hours 35 minutes from an empty build folder on 14 threads in run r21; the ECO stages,
-75 minutes in run r24; the round with its sign-off extraction, about 65 minutes in run
-r25), with its own floorplan, constraint, scan, scan-shift, insertion-delay and routed-net
+both modes, the flow from RTL to the 128 MHz revision's GDS (`make eco-128`: in run r28,
+from an empty build folder on 14 threads, the base flow took 2 hours 5 minutes, the base
+extraction 23 minutes, the ECO stages 1 hour 44 minutes with one fallback session, and the
+round with its extraction 55 minutes), with its own floorplan, constraint, scan, scan-shift, insertion-delay and routed-net
 checks, placed setup at 7.8125 ns (run r17h), the scripted ECO and the timing ECO rounds
 on a routed database. On run r25's database the sign-off command passes lock, design,
 bench, coverage, mutants, structure, equivalence, RTL comparison, gate simulation,
@@ -103,10 +114,11 @@ chain stands; below that, the recursion's own cycles miss on both sides of
 their registers, so that neither sizing nor the useful-skew trial reaches them, and their
 cure is shorter logic in the recursion, an RTL change after the freeze with these reports
 as its reason; one clock pin over the slew limit (`u_trellis.cycle_1`, 180.03 ps); one SRAM
-output over its capacitance limit by 0.95 fF; three scan outputs without a port buffer,
-which the round now buffers (run on the 133.3 MHz revision only); the 133.3 MHz revision
-(run r26: setup -1.197 ns at 7.5 ns and the 128 MHz revision's other misses); and the hand-off views and release. The CI command passed on commit `c81bea8`
-in the CI run of the last stop in 820 seconds; it has not been timed here since.
+output over its capacitance limit by 0.95 fF; three scan outputs without a port buffer. Run r28's round now
+buffers those scan outputs and eight SRAM outputs, and splits the long clock leaves into
+parts of about 250 µm; no whole sign-off run has judged that database yet; the 133.3 MHz revision
+(run r26: setup -1.197 ns at 7.5 ns and the 128 MHz revision's other misses); and the hand-off views and release. The CI command passed on commit `388318e`
+in the CI run of the last stop in 761 seconds; it has not been timed here since.
 
 Weaknesses found and not mended: the six surviving mutants (1, 3, 92, 94, 100 and 102)
 are argued from the RTL, none is proved, and mutant 100 has no test that reaches it; the
@@ -136,7 +148,14 @@ they also buffer nets that only their diodes take over the limit. OpenROAD reads
 script as it runs it: a script edited while a stage runs breaks that stage (run r24's
 first start), so the runs of record ran from a separate checkout of their commit. The
 setup repair of the ECO and of the round can leave chains of one-load buffers that it
-never removes (run r25's worst path).
+never removes (run r25's worst path). Removing them after the ECO's setup repair works
+inside its session (run r28, `ECO_LATE_CHAINS`). The second setup repair without buffering
+then gained 41 ns of TNS but lost 0.05 ns of worst slack on the session's estimate. The
+step's rule compared figures across a parasitics reload, so it is not known whether the step
+helps. Commit `b66d54d` makes that comparison like for like, but it has not run. The
+round's own reading of the SRAM outputs' load (eight over 57.6 fF, up to 67.5 fF) differs
+from its Liberty check in the same session (none over 64 fF) and from run r25's sign-off
+run (one at 64.95 fF), for a reason not found.
 
 ## RTL changes
 
@@ -185,13 +204,13 @@ sign-off on the placed database. The flow's part runs in a build folder of its o
 (`build/ci`) with the placer's timing and routability modes off, because its checks read
 the floorplan, pins, chains and constraints, not the placement's quality. A clean clone
 of commit `fa6c673` took 27.6 minutes (19.9 minutes on the earlier loop, commit
-`484378f`); the CI run of the last stop passed on commit `c81bea8` in 820 seconds.
+`484378f`); the CI run of the last stop passed on commit `388318e` in 761 seconds.
 
 | Command | What it builds or runs |
 |---|---|
 | `make place`, `make route`, `make final` | the base flow through placement, routing, or fill and GDS |
-| `make eco` | the scripted 128 MHz ECO on the routed base database with the sign-off extraction of it (`flow/eco.tcl`, `flow/eco_route.tcl` retried on pins without access, `flow/eco_antenna.tcl` to zero antenna violations), then the final report and GDS, as the variant `eco`; `ECO_SKEW_PASSES=3 ECO_VARIANT=eco_skew` adds the useful skew of `flow/eco_skew.tcl`, `ECO_GRT_ROUNDS` sets the repair rounds on the incremental global route (0, off since run r22), `ECO_CLOCK_SLEW` turns the clock sink buffers on above that slew (0, off) |
-| `make eco-128` | the 128 MHz timing ECO round (`eco/round.tcl`) on the ECO's routed database with the sign-off extraction of that database: a drive buffer beside each driver over the slew or capacitance limit on the extracted wires, electrical, setup and hold repair within 3% of the cells changed and 2% moved, then the detailed routing of what it changed retried on pins without access (`eco/round_route.tcl`), the antenna rounds of `flow/eco_antenna.tcl`, the final report and GDS, as the variant `eco128`, the 128 MHz revision of record; it splits clock leaf nets whose registers see over `ECO128_CLOCK_SLEW` (0.16 ns at the slow corner) and buffers output ports whose driver is no buffer; `ROUND_CHAINS=1` removes rebuffer chains first and keeps the setup repair from buffering (it stopped the global router with GRT-0703 in both tries of run r27) |
+| `make eco` | the scripted 128 MHz ECO on the routed base database with the sign-off extraction of it (`flow/eco.tcl`, `flow/eco_route.tcl` retried on pins without access, `flow/eco_antenna.tcl` to zero antenna violations), then the final report and GDS, as the variant `eco`; `ECO_SKEW_PASSES=3 ECO_VARIANT=eco_skew` adds the useful skew of `flow/eco_skew.tcl`, `ECO_GRT_ROUNDS` sets the repair rounds on the incremental global route (0, off since run r22), `ECO_CLOCK_SLEW` turns the clock sink buffers on above that slew (0, off), `ECO_LATE_CHAINS` (1) removes the rebuffer chains of its own setup repair and repairs again without buffering, and runs the session again without that step where it stops or loses over `ECO_LATE_CHAINS_LOSS` (0.02 ns) of worst slack |
+| `make eco-128` | the 128 MHz timing ECO round (`eco/round.tcl`) on the ECO's routed database with the sign-off extraction of that database: a drive buffer beside each driver over the slew or capacitance limit on the extracted wires, electrical, setup and hold repair within 3% of the cells changed and 2% moved, then the detailed routing of what it changed retried on pins without access (`eco/round_route.tcl`), the antenna rounds of `flow/eco_antenna.tcl`, the final report and GDS, as the variant `eco128`, the 128 MHz revision of record; it splits clock leaf nets whose registers see over `ECO128_CLOCK_SLEW` (0.16 ns at the slow corner) into parts of about `ROUND_CLOCK_SPAN` (250 µm), puts a drive buffer at each SRAM output loaded over 57.6 fF, and buffers output ports whose driver is no buffer; `ROUND_CHAINS=1` removes rebuffer chains first and keeps the setup repair from buffering (it stopped the global router with GRT-0703 in both tries of run r27) |
 | `make eco-133` | the same round at 7.5 ns on the 128 MHz revision (`REV128_VARIANT`, `eco128` by default), with the clock tree held and no clock split, as the variant `eco133` |
 | `make views` | GDS, netlist, LEF, SPEF per corner from the sign-off extraction, SDC per mode and a Liberty view per corner (one session each, `flow/write_view.tcl`) of each revision, in `build/views/eco128` and `build/views/eco133` |
 | `make signoff` | both revisions from a clean checkout: the project's own checks, then `signoff run` on `signoff/wetherby_eq.toml` (128 MHz) and `signoff/wetherby_eq-eco.toml` (133.3 MHz) |
