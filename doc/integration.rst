@@ -496,6 +496,11 @@ The database of run r25 was lost with its machine. Run r28 rebuilt the
 - port buffers on ``scan_out[2]`` to ``[4]``.
 
 Its clock insertion by the project's own check is 2.643 ns, with a skew of
-0.900 ns. No whole sign-off run has judged it, so the figures of this
-section and of section 3.1 remain run r25's.
+0.900 ns.
+
+A sign-off run of the slack, clocks and electrical checks alone passed
+clocks and electrical in every item. It left setup at -0.867 ns (1,415
+endpoints), with hold at +0.075 ns. No whole sign-off run has judged the
+rebuilt revision, so the other figures of this section and of section 3.1
+remain run r25's.
 

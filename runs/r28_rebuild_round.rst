@@ -201,7 +201,25 @@ Its result is in section 8 if it ended before the session's close.
 8. Result of the partial sign-off run
 =====================================
 
-Not ended when this record was written.
+The run ended at 01:20 (clocks 1,809 s, slack and electrical 1,252 s
+each)::
+
+    SIGNOFF FAIL wetherby_eq (not signed off): 0 passed; failed: clocks,
+    electrical; open: slack
+
+- ``electrical`` passed 19 of its 20 items. The one miss is the pending
+  row ``wetherby_eq:electrical``, which nothing fails under any more: no
+  SRAM output is over its capacitance limit, and every port has its
+  buffer.
+- ``clocks`` passed 16 of 17 items, the same way: no clock pin is over the
+  slew limit. Both rows are now removed.
+- ``slack``: setup -0.867 ns at the slow corner in the functional mode
+  (1,415 of 30,123 endpoints, 304.8 ns in all), on run r25's path
+  (``domain_steer[2]`` to ``u_lanes.third[3][117]``). Hold is +0.075 ns.
+  Setup is 7 ps worse than in run r25, and 10 fewer endpoints miss.
+
+The round's cures therefore close the clock-slew and electrical items on
+this database, as far as this partial run judged them. Setup stays open.
 
 9. Not done
 ===========

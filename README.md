@@ -18,7 +18,7 @@ machine that made it. Run r28 (commits `388318e` for the base flow and `93d1ed2`
 - The 128 MHz round added three cures: long clock leaves split into parts of about 250 µm, a drive buffer on each SRAM output loaded over 90% of its 64 fF limit, and a port buffer on each output that no buffer drives.
 - The round routed 968 nets with no violation, and the project's own routed-net, floorplan, insertion-delay and scan checks ran on it.
 
-The sign-off command has not yet run on run r28's database. The text below gives run r25's figures wherever it cites a sign-off run.
+A sign-off run of the slack, clocks and electrical checks alone on run r28's database passed clocks and electrical in every item (no clock pin over the slew limit, no SRAM output over its capacitance limit, every port buffered). It left setup at -0.867 ns (1,415 endpoints, TNS 304.8 ns), with hold at +0.075 ns. Their pending rows are removed. No whole sign-off run has judged run r28's database, and the text below gives run r25's figures wherever it cites a whole run.
 
  The state-metric loop of its trellis was reorganised (run
 r17, Block Specification section 6, Design Review F8 and R20 to R25), placed at 7.8125 ns
@@ -54,7 +54,7 @@ commit `711334c`, and the whole sign-off run on it, configuration of commit `312
 and from runs r18 (base database) and r17h (placement) where a row names them; those of
 the 133.3 MHz revision from run r26 (commit `daba310`). Rows that name run r28 give the
 rebuild of the 128 MHz revision with the round's new cures (commits `388318e` and
-`93d1ed2`). No sign-off run has judged that rebuild.
+`93d1ed2`). A sign-off run of its slack, clocks and electrical checks alone has judged that rebuild, and no whole run has.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -77,8 +77,8 @@ rebuild of the 128 MHz revision with the round's new cures (commits `388318e` an
 | Antennas | none | sign-off: no net over the rule on run r25's database (ECO: 239 and 4 diodes; round: 15); run r28's round put 10 diodes, after which the router found no net over the rule | sign-off, r25; r28 | met |
 | Setup slack, 7.8125 ns, slow corner | 0 | sign-off: -0.860 ns (TNS -304.8 ns, 1,425 endpoints) on run r25's database, in the trellis recursion, 1.24 ns of it in a chain of eleven one-load buffers from the ECO's setup repair; -2.630 ns on run r22's; -1.708 ns (TNS -777.2 ns) on the base database (r18); the shift mode meets setup | sign-off r25, r22, r18 | open |
 | Hold slack, both modes | 0 | sign-off: +0.075 ns, met at every corner in both modes on run r25's database; +0.008 ns on run r22's; -0.020 ns on the base database (r18) | sign-off r25, r22, r18 | met |
-| Slew, capacitance, fanout | none | sign-off on run r25's database: no slew or fanout miss, 1 capacitance pin (`u_surv_ram_1.u_macro/A_DOUT[3]`, 64.95 fF against 64); port buffers: `scan_out[2]` to `scan_out[4]` meet logic with no buffer between; run r22's: 9 slew and 2 capacitance pins. Run r28's round put a drive buffer on each of the eight SRAM outputs that its own reading put over 57.6 fF (61.4 to 67.5 fF, `A_DOUT[3]` of `u_surv_ram_1` among them) and a port buffer on each of the three scan outputs; no sign-off run has judged that database | sign-off r25, r22; r28 | open |
-| Clock-pin slew, typical corner | 150 ps | sign-off: 180.03 ps at 1 pin (`u_trellis.cycle_1`) on run r25's database, after the round's split of u_out's long leaf nets; 302.55 ps at 20 pins under u_out on run r22's. Run r28's round split that pin's leaf net (`clknet_3_7`, 848 µm) over four buffers and `clknet_3_5` (540 µm) over three, in place of two halves; no sign-off run has judged that database | sign-off r25, r22; r28 | open |
+| Slew, capacitance, fanout | none | sign-off on run r25's database: no slew or fanout miss, 1 capacitance pin (`u_surv_ram_1.u_macro/A_DOUT[3]`, 64.95 fF against 64); port buffers: `scan_out[2]` to `scan_out[4]` meet logic with no buffer between; run r22's: 9 slew and 2 capacitance pins. Run r28's round put a drive buffer on each of the eight SRAM outputs that its own reading put over 57.6 fF (61.4 to 67.5 fF, `A_DOUT[3]` of `u_surv_ram_1` among them) and a port buffer on each of the three scan outputs; the sign-off electrical check on run r28's database passes every item (a run of slack, clocks and electrical alone) | sign-off r25, r22; r28 | met on r28 |
+| Clock-pin slew, typical corner | 150 ps | sign-off: 180.03 ps at 1 pin (`u_trellis.cycle_1`) on run r25's database, after the round's split of u_out's long leaf nets; 302.55 ps at 20 pins under u_out on run r22's. Run r28's round split that pin's leaf net (`clknet_3_7`, 848 µm) over four buffers and `clknet_3_5` (540 µm) over three, in place of two halves; the sign-off clocks check on run r28's database passes every item (partial run) | sign-off r25, r22; r28 | met on r28 |
 | Static drop (sign-off) | within limit | 2.04 mV (0.17%) on VSS and 1.76 mV on VDD on run r25's database, supplies on the 26 TopMetal2 pin shapes of each net | sign-off r25 | met |
 | Power, macros, corners, constrained, sdc, exceptions (sign-off) | pass | pass on run r25's database; power 206.5 mW | sign-off, r25 | met |
 | DRC, LVS and parasitics (sign-off) | pass | all three pass on run r25's database (the kit's extra rules and density left out by the command for a design of this size; SRAMs as black boxes); run r22's failed LVS and parasitics on one open net | sign-off, r25 | met |
@@ -116,7 +116,7 @@ cure is shorter logic in the recursion, an RTL change after the freeze with thes
 as its reason; one clock pin over the slew limit (`u_trellis.cycle_1`, 180.03 ps); one SRAM
 output over its capacitance limit by 0.95 fF; three scan outputs without a port buffer. Run r28's round now
 buffers those scan outputs and eight SRAM outputs, and splits the long clock leaves into
-parts of about 250 µm; no whole sign-off run has judged that database yet; the 133.3 MHz revision
+parts of about 250 µm; a partial sign-off run on that database passes the clocks and electrical checks and leaves setup at -0.867 ns; the 133.3 MHz revision
 (run r26: setup -1.197 ns at 7.5 ns and the 128 MHz revision's other misses); and the hand-off views and release. The CI command passed on commit `388318e`
 in the CI run of the last stop in 761 seconds; it has not been timed here since.
 
