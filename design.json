@@ -71,6 +71,7 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=idle",
+      "+test=status_busy",
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=tables",

@@ -119,18 +119,29 @@ module weq_cdc_bridge (
   // ==========================================================================
 
   logic hclk_ready;
+  logic hclk_ready_sync;
   logic core_half_rst_n;
 
-  // hresetn also resets this half, through its own synchronizer. The
-  // assertion clears a request still inside u_req_sync, which the hclk half
-  // could not see through the echo, so after hresetn the echo reads low
-  // only once this half has sampled the new, low request.
-  weq_rst_sync u_hclk_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (hresetn),
-    .test_mode (test_mode),
-    .rst_n_out (hclk_ready)
+  // hresetn also resets this half, through a two-register synchronizer on
+  // core_clk that the core reset clears, so that hresetn reaches this half
+  // only at core_clk edges, both when it is asserted and when it is released.
+  // A register write whose strobe reg_req has been raised thus always
+  // completes in u_regs, and the reset of this half is timed as a core_clk
+  // path. The assertion clears a request still inside u_req_sync, which the
+  // hclk half could not see through the echo, so after hresetn the echo reads
+  // low only once this half has sampled the new, low request.
+  weq_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_hclk_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (hresetn),
+    .q     (hclk_ready_sync)
   );
+
+  // Scan controls the reset directly
+  assign hclk_ready = test_mode ? hresetn : hclk_ready_sync;
 
   assign core_half_rst_n = rst_n & hclk_ready;
 

@@ -495,8 +495,10 @@ module wetherby_eq #(
   // Registers and AHB-Lite port
   // ==========================================================================
 
-  // A burst is in the block while it holds a slot or a buffer
-  assign busy = ~&slot_free | ~&surv_free | ~&ro_free;
+  // A burst is in the block while it holds a slot or a buffer, or while the
+  // trellis equalizes it (the trellis frees its slot before the traceback
+  // takes its survivor buffer)
+  assign busy = ~&slot_free | ~&surv_free | ~&ro_free | ~res_ready;
 
   weq_regs u_regs (
     .clk            (core_clk),

@@ -426,6 +426,7 @@ module wetherby_eq_tb;
   int          burst_word_errors;
   int          bursts_out;
   longint      eob_cycle        [$];
+  realtime     eob_time;
   bit          latency_check;
   bit          expectation_deferred;
 
@@ -530,6 +531,7 @@ module wetherby_eq_tb;
       output_word = 0;
       bursts_out++;
       eob_cycle.push_back(core_cycle);
+      eob_time = $realtime;
       if (output_limit > 0 && core_cycle - output_beat > longint'(output_limit)) begin
         fail($sformatf("%s: last word %0d cycles after its last beat, limit %0d",
                        burst_name(output_id), core_cycle - output_beat, output_limit));
@@ -1226,6 +1228,74 @@ module wetherby_eq_tb;
     if (bursts_out != case_bursts[CASE_SHORT4] + 5) begin
       fail($sformatf("idle: %0d bursts out, expected %0d", bursts_out, case_bursts[CASE_SHORT4] + 5));
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: STATUS.BUSY over one burst
+  // --------------------------------------------------------------------------
+
+  // A read that ends before the last soft word is accepted was executed in
+  // core_clk before it, so it must read BUSY 1. A read that starts after that
+  // word reaches core_clk only through the bridge's synchronizer, more than
+  // the two cycles by which STATUS may lag the word, so it must read BUSY 0.
+  // A read that spans the word may give either.
+  task automatic run_status_busy();
+    realtime beat_time;
+    longint  last_beat;
+    int      busy_reads;
+    int      spanning_reads;
+    int      idle_reads;
+    ready_mode = READY_HIGH;
+    latency_check = 1'b1;
+    reg_check(REG_STATUS, 32'h0, "status_busy: STATUS before the burst");
+
+    send_bursts(CASE_WORKLOAD, 0, 1);
+    wait (expected_id.size() > 0);
+    beat_time = $realtime - CORE_DRIVE;
+    last_beat = core_cycle;
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+
+    // Pipelined reads, XFER_MAX at a time, until one has started after the last word
+    for (int i = 0; i < XFER_MAX; i++) begin
+      xfer_set(i, TRANS_NONSEQ, 1'b0, REG_STATUS, SIZE_WORD, 32'h0);
+    end
+    busy_reads = 0;
+    spanning_reads = 0;
+    idle_reads = 0;
+    while (idle_reads == 0) begin
+      ahb_run(XFER_MAX);
+      for (int i = 0; i < XFER_MAX; i++) begin
+        string span;
+        span = $sformatf("STATUS read from %0d to %0d core cycles after the last beat",
+                         longint'((xfer_start[i] - beat_time) / core_period),
+                         longint'((xfer_end[i] - beat_time) / core_period));
+        if (xfer_error[i]) begin
+          fail($sformatf("status_busy: %s got ERROR", span));
+        end else if (bursts_out == 0 || xfer_end[i] <= eob_time) begin
+          busy_reads++;
+          if (xfer_rdata[i] !== 32'h1) begin
+            fail($sformatf("status_busy: %s gave %08h with the burst in the block, expected BUSY 1",
+                           span, xfer_rdata[i]));
+          end
+        end else if (xfer_start[i] >= eob_time) begin
+          idle_reads++;
+          if (xfer_rdata[i] !== 32'h0) begin
+            fail($sformatf("status_busy: %s, started %0.1f ns after the last soft word, gave %08h, expected BUSY 0",
+                           span, xfer_start[i] - eob_time, xfer_rdata[i]));
+          end
+        end else begin
+          spanning_reads++;
+        end
+      end
+      if (bursts_out == 0 && core_cycle - last_beat > longint'(IDLE_LATENCY + 400)) begin
+        fail($sformatf("status_busy: no last soft word %0d cycles after the last beat", core_cycle - last_beat));
+        break;
+      end
+    end
+    note($sformatf("status_busy: %0d reads with the burst in the block, %0d spanning its last word, %0d after it",
+                   busy_reads, spanning_reads, idle_reads));
+    latency_check = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -2221,16 +2291,17 @@ module wetherby_eq_tb;
 
     note($sformatf("run %s, seed %0d, core_clk %0.4f ns", test_name, seed, core_period));
     case (test_name)
-      "workload":   run_workload();
-      "stalls":     run_stalls();
-      "idle":       run_idle();
-      "core_reset": run_core_reset();
-      "ahb_reset":  run_ahb_reset();
-      "tables":     run_tables();
-      "framing":    run_framing();
-      "cases":      run_cases();
-      "registers":  run_registers();
-      default:      fail($sformatf("unknown run %s", test_name));
+      "workload":    run_workload();
+      "stalls":      run_stalls();
+      "idle":        run_idle();
+      "status_busy": run_status_busy();
+      "core_reset":  run_core_reset();
+      "ahb_reset":   run_ahb_reset();
+      "tables":      run_tables();
+      "framing":     run_framing();
+      "cases":       run_cases();
+      "registers":   run_registers();
+      default:       fail($sformatf("unknown run %s", test_name));
     endcase
 
     // Nothing left over
