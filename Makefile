@@ -17,16 +17,30 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CON
        WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(abspath $(RTL_FILES))")
 
 .PHONY: synth floorplan place cts route final ci-flow ci-flow-stages check-floorplan check-constraints check-insertion clean-flow \
-        ci ci-layout check-function check-model xprop early signoff signoff-128 signoff-133 cases eco eco-stages clock-path routed-timing check-routed-nets eco-128 eco-133 placed-timing unit-slack trial-cts picture views views-128 views-133 repair-trial \
-        scan-shift trellis-probe trellis-size routed-picture density-map
+        ci ci-layout check-function check-model xprop early signoff signoff-128 signoff-133 cases eco eco-stages clock-path routed-timing check-routed-nets eco-128 eco-133 eco-mend placed-timing unit-slack trial-cts picture views views-128 views-133 repair-trial \
+        scan-shift trellis-probe trellis-size routed-picture density-map check-reset-domains
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
 
+# The base flow lays out the RTL frozen at FROZEN_COMMIT, taken from git,
+# and 'make eco-mend' carries the present RTL's mends onto its routed
+# database. CI's flow (SYNTH_FROZEN empty) synthesizes the present RTL.
+FROZEN_COMMIT  ?= d641da1
+FROZEN_RTL_DIR := $(CURDIR)/build/frozen-rtl
+SYNTH_FROZEN   ?= 1
+FROZEN_FILES    = $(addprefix $(FROZEN_RTL_DIR)/,$(shell git show $(FROZEN_COMMIT):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'))
+
 # The core is sized from the synthesized area before the floorplan is made
 synth:
+ifneq ($(SYNTH_FROZEN),)
+	rm -rf $(FROZEN_RTL_DIR) && mkdir -p $(FROZEN_RTL_DIR)
+	git archive $(FROZEN_COMMIT) rtl design.json | tar -x -C $(FROZEN_RTL_DIR)
+	$(ORFS) synth RTL_FILES="$(FROZEN_FILES)"
+else
 	$(ORFS) synth
+endif
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/floorplan_size.tcl RUN_LOG_NAME_STEM=floorplan_size
 
 floorplan: synth
@@ -126,7 +140,7 @@ $(ECO_RESULTS)/6_final.odb:
 # stops on a pin found anew (DRT-1231) adds it from the stage's log, and
 # routing starts again, eight tries at most. Antenna rounds follow the
 # detailed routing (flow/eco_antenna.tcl), as in 'make eco'.
-REV128_VARIANT ?= eco128
+REV128_VARIANT ?= mend128
 REV128_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(REV128_VARIANT)
 ECO133_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/eco133
 # Setup repair stopped with GRT-0703 between its 110th and 120th iteration
@@ -161,6 +175,13 @@ define eco_round
 	        WEQ_ECO_SPEF_FAST=$(CURDIR)/build/signoff-$(2)-start/parasitics/fast_1p32V_m40C.spef \
 	        WEQ_ECO_CHANGE_PCT=3 WEQ_ECO_MOVE_PCT=2 WEQ_ECO_SETUP_ITERATIONS=$(5) WEQ_ROUND_CLOCK_SLEW=$(6) WEQ_ROUND_CLOCK_SPAN=$(ROUND_CLOCK_SPAN) \
 	        WEQ_ROUND_CHAINS=$(ROUND_CHAINS)
+	$(call eco_round_finish,$(1),$(2),$(3),$(4))
+endef
+
+# Detailed routing, antenna rounds, final report and GDS of a round's
+# 5_4_round_grt.odb: $(1) tag, $(2) start variant, $(3) variant, $(4) core
+# period
+define eco_round_finish
 	cp $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(2)/6_final.sdc $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(3)/5_4_round_start.sdc
 	: > $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(3)/open_pins.txt
 	WEQ_ECO_START=$(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(2)/6_final.odb \
@@ -194,6 +215,37 @@ eco-133: $(REV128_RESULTS)/6_final.odb build/signoff-$(REV128_VARIANT)-start/par
 $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/eco128/6_final.odb:
 	$(MAKE) --no-print-directory eco-128
 
+# Functional ECO: the RTL mends made after the freeze, on the routed 128 MHz
+# database (MEND_START). The present RTL is synthesized as the variant mend;
+# eco/mend_patch.py takes from it the fan-in cones of the changed register
+# pins (MEND_PINS), and eco/mend_netlist.tcl and eco/mend.tcl copy them into
+# the frozen synthesis and the routed database. The result is the variant
+# mend128, the 128 MHz revision of record, whose synthesized netlist is
+# mend_synth.v; the 133.3 MHz round starts from it.
+MEND_START   ?= eco128
+MEND_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/mend128
+MEND_LIBERTY  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MEND_RESET    = u_bridge.flag_wait$$_DFFE_PN1P_/RESET_B
+MEND_PINS     = 'u_regs.reg_rdata[0]$$_DFFE_PN0P_/D' \
+                'u_bridge.u_hclk_reset_sync.first_stage$$_DFF_PN0_/D' \
+                'u_bridge.u_hclk_reset_sync.first_stage$$_DFF_PN0_/RESET_B@$(MEND_RESET)' \
+                'u_bridge.u_hclk_reset_sync.q$$_DFF_PN0_/RESET_B@$(MEND_RESET)'
+
+eco-mend: $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(MEND_START)/6_final.odb
+	$(ORFS) synth FLOW_VARIANT=mend
+	mkdir -p $(MEND_RESULTS)
+	python3 eco/mend_patch.py $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/mend/1_2_yosys.v $(RESULTS)/1_2_yosys.v \
+	    $(MEND_LIBERTY) $(MEND_RESULTS)/mend_patch.tcl $(MEND_PINS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/mend_netlist.tcl RUN_LOG_NAME_STEM=5_3_mend_netlist FLOW_VARIANT=mend128 \
+	        WEQ_ECO_SOURCE=$(RESULTS) WEQ_MEND_PATCH=$(MEND_RESULTS)/mend_patch.tcl
+	cd $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq && cp $(MEND_START)/clock_period.txt $(MEND_START)/scan_chains.txt mend128/
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/mend.tcl RUN_LOG_NAME_STEM=5_4_mend FLOW_VARIANT=mend128 \
+	        WEQ_ECO_SOURCE=$(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(MEND_START) WEQ_MEND_PATCH=$(MEND_RESULTS)/mend_patch.tcl
+	$(call eco_round_finish,mend,$(MEND_START),mend128,7.8125)
+
+$(MEND_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory eco-mend
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -208,7 +260,7 @@ CI_BUILD_DIR := $(CURDIR)/build/ci
 CI_RESULTS   := $(CI_BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/base
 
 ci-flow:
-	$(MAKE) --no-print-directory ci-flow-stages BUILD_DIR=$(CI_BUILD_DIR) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+	$(MAKE) --no-print-directory ci-flow-stages BUILD_DIR=$(CI_BUILD_DIR) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SYNTH_FROZEN=
 
 ci-flow-stages: synth
 	$(ORFS) floorplan
@@ -302,6 +354,11 @@ check-function:
 xprop:
 	scripts/xprop.sh
 
+# Registers cleared by hresetn that reach core_clk registers it does not
+# clear, on the RTL of RTL_ROOT (this checkout unless set)
+check-reset-domains:
+	python3 scripts/check_reset_domains.py $(if $(RTL_ROOT),--rtl-root $(RTL_ROOT))
+
 # GMSK survivor records of the trellis, RTL only
 trellis-probe:
 	scripts/trellis_probe.sh
@@ -322,11 +379,12 @@ early:
 ci-layout: ci-flow
 	$(MAKE) --no-print-directory early EARLY_ODB=$(CI_RESULTS)/3_3_place_gp.odb
 
-# Continuous integration: function, model, four-state reset check, trellis
-# probe, and the flow through global placement with its own checks and the
-# early sign-off. The function checks and the flow are independent, so 'make
-# -j 3 ci' runs them side by side; the flow's own stages stay in order.
-ci: check-function check-model xprop trellis-probe ci-layout
+# Continuous integration: function, model, four-state reset check, reset
+# domain check, trellis probe, and the flow through global placement with its
+# own checks and the early sign-off. The function checks and the flow are
+# independent, so 'make -j 3 ci' runs them side by side; the flow's own stages
+# stay in order.
+ci: check-function check-model xprop check-reset-domains trellis-probe ci-layout
 
 # Full sign-off of both revisions: the project's own checks, then the command
 signoff: signoff-128 signoff-133

@@ -1,0 +1,189 @@
+# ==============================================================================
+# mend.tcl  Functional ECO of the RTL mends on a routed database
+# ==============================================================================
+# Run by 'make eco-mend' on the routed 128 MHz database (WEQ_ECO_SOURCE),
+# with the cones that eco/mend_patch.py wrote from the synthesized netlist of
+# the present RTL (WEQ_MEND_PATCH). Writes 5_4_round_grt.odb of its variant,
+# which eco/round_route.tcl routes in detail as it does a timing round's.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set mend_results $::env(RESULTS_DIR)
+set ::env(RESULTS_DIR) $::env(WEQ_ECO_SOURCE)
+load_design 6_final.odb 6_final.sdc
+set ::env(RESULTS_DIR) $mend_results
+source $::env(FASTROUTE_TCL)
+source $::env(WEQ_FLOW_DIR)/routed_nets.tcl
+# Less capacity held back in the incremental global route, as in eco/round.tcl
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+set ::clock_tree_built 1
+source $::env(WEQ_SDC)
+set_propagated_clock [all_clocks]
+
+remove_fillers
+global_route -start_incremental
+
+source $::env(WEQ_FLOW_DIR)/../eco/mend_edit.tcl
+
+# Scan chains under the registers' new names
+set file [open $::env(RESULTS_DIR)/scan_chains.txt]
+set chains [read $file]
+close $file
+foreach {old new} $::mend_renamed {
+    set escaped [list [string map {[ \\[ ] \\]} $old] [string map {[ \\[ ] \\]} $new]]
+    if {[string first [lindex $escaped 0] $chains] < 0} {
+        error "ECO mend: $old is in no scan chain"
+    }
+    set chains [string map $escaped $chains]
+}
+set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts -nonewline $file $chains
+close $file
+
+# ------------------------------------------------------------------------------
+# Placement: each new cell at the mean of the pins it joins, then legalized
+# with every other cell held
+# ------------------------------------------------------------------------------
+
+set new_names [dict create]
+foreach inst $::mend_new {
+    dict set new_names [$inst getName] 1
+}
+set anchors {}
+foreach inst $::mend_new {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {![dict exists $new_names [$peer getName]]} {
+                lappend anchors [$peer getLocation]
+            }
+        }
+    }
+}
+if {[llength $::mend_new] && ![llength $anchors]} {
+    error "ECO mend: new cells join no placed cell"
+}
+set position [dict create]
+if {[llength $anchors]} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $anchors {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set centre [list [expr {$sum_x / [llength $anchors]}] [expr {$sum_y / [llength $anchors]}]]
+    foreach inst $::mend_new {
+        dict set position [$inst getName] $centre
+    }
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+    foreach inst $::mend_new {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set peer [$other getInst]
+                if {$peer eq $inst} {
+                    continue
+                }
+                set point [expr {[dict exists $position [$peer getName]]
+                    ? [dict get $position [$peer getName]] : [$peer getLocation]}]
+                set sum_x [expr {$sum_x + [lindex $point 0]}]
+                set sum_y [expr {$sum_y + [lindex $point 1]}]
+                incr count
+            }
+        }
+        if {$count} {
+            dict set position [$inst getName] [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+        }
+    }
+}
+foreach inst $::mend_new {
+    $inst setLocation {*}[dict get $position [$inst getName]]
+    $inst setPlacementStatus PLACED
+}
+
+foreach inst [$::mend_block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$::mend_block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Routing of what changed
+# ------------------------------------------------------------------------------
+
+foreach inst $::mend_new {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set ::mend_touched [$net getName] 1
+        }
+    }
+}
+set touched {}
+foreach name [dict keys $::mend_touched] {
+    set net [$::mend_block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    lappend touched $name
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO mend: [llength $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/mend_congestion.rpt
+set renamed [weq_route_unguided $::mend_block $touched]
+set routed {}
+foreach name $touched {
+    lappend routed [expr {[dict exists $renamed $name] ? [dict get $renamed $name] : $name}]
+}
+weq_detour_report $::mend_block $routed $::env(REPORTS_DIR)/mend_detours.rpt
+foreach name $routed {
+    set net [$::mend_block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Timing of the changed pins on the placement's estimate
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+foreach target $::mend_targets {
+    lassign $target name pin
+    set sta_pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/$pin"]
+    if {[llength $sta_pin]} {
+        report_checks -path_delay min_max -to $sta_pin -format full_clock_expanded -digits 3
+    }
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+write_db $::env(RESULTS_DIR)/5_4_round_grt.odb
