@@ -102,7 +102,8 @@ Clock         Pin           Functional period             Shift       Setup     
 ============  ============  ============================  ==========  ===========  ===========
 
 ``core_clk`` also clocks the front end and the channel decoder. ``hclk`` is
-the AHB-Lite fabric clock. Every mode applies a derate of 0.95 to early and
+the AHB-Lite fabric clock. ``hclk`` may stop between transfers; the sample and
+soft streams do not use it. Every mode applies a derate of 0.95 to early and
 1.05 to late cell and net delays.
 
 3.1 Insertion delay
@@ -213,15 +214,14 @@ Reset            Assertion           Release                           Resets
                  any time            by two ``core_clk`` edges in      and sets the core-reset flag
                                      ``u_core_rst_sync``               of the ``hclk`` half
 ``hresetn``      asynchronous, as    synchronous to ``hclk``, from     the ``hclk`` half of the AHB-Lite
-                 AHB-Lite defines    the system                        slave and, through its own
-                 it                                                    synchronizer, the bridge's
-                                                                       ``core_clk`` half
+                 AHB-Lite defines    the system                        slave and, through a two-register
+                 it                                                    synchronizer on ``core_clk``, the
+                                                                       bridge's ``core_clk`` half
 ===============  ==================  ================================  ===============================
 
 The core-reset flag's synchronizers have no reset. ``hclk`` must therefore
 run for at least two cycles while ``hresetn`` is low, and both clocks must run
-for the block to leave a core reset. At power-up, with both
-resets asserted together, ``STATUS`` reads 0.
+for the block to leave a core reset.
 
 5.1 First access after each reset
 ---------------------------------

@@ -74,11 +74,12 @@ burst is handled as a single transfer. In functional mode ``scan_en`` and
 A beat is transferred in a cycle where ``smp_valid`` and ``smp_ready`` are
 both high. A burst is 156 beats, the first marked by ``smp_sob``, which also
 carries the header on ``smp_timeslot``, ``smp_tsc`` and ``smp_carrier``. The
-front end may insert gaps (``smp_valid`` low) anywhere.
+front end may lower ``smp_valid`` in any cycle, also while a beat waits for
+``smp_ready``.
 
 ``smp_ready`` is high when the intake is filling a burst, or when it is idle,
-``CTRL.ENABLE`` is set and a burst slot is free. It is low while the core is
-in reset and in the first cycle after the reset is released. Clearing
+``CTRL.ENABLE`` is set and a burst slot is free. It is low during a core
+reset and after it until the edge given in section 6.3. Clearing
 ``CTRL.ENABLE`` stops the intake only between bursts, so a burst in progress
 always completes. A short burst that arrives while
 ``CTRL.ENABLE`` is clear still restarts in its slot, since the intake is
@@ -100,6 +101,8 @@ headerless beats                beats without ``smp_sob`` after reset, before th
                                 ``smp_sob``, are accepted and discarded; ``HEADERLESS_COUNT``
                                 increments once for the run
 ==============================  =============================================================
+
+A run ends only at the next accepted ``smp_sob`` or at a core reset.
 
 4. Soft output
 ==============
@@ -128,8 +131,13 @@ Offset   Name                   Type  Reset         Contents
 =======  =====================  ====  ============  ================================================
 0x000    ``ID``                 RO    0x5745_5131   block identifier
 0x004    ``CTRL``               RW    0x0000_0001   [0] ENABLE: intake accepts new bursts
-0x008    ``STATUS``             RO    0x0000_0000   [0] BUSY: a burst is in the block;
-                                                    [31] CORE_RESET, see section 6.3 (W1C)
+0x008    ``STATUS``             W1C   0x0000_0000   [0] BUSY: a burst is in the block, from its
+                                                    first beat until its last soft word is
+                                                    accepted; beats of long and headerless runs
+                                                    do not set it. [31] CORE_RESET, see section
+                                                    6.3. A write is answered OKAY; 1 in bit 31
+                                                    clears CORE_RESET, and the other bits ignore
+                                                    writes
 0x00C    ``IRQ_STATUS``         W1C   0x0000_0000   [0] BURST_SENT, [1] FRAMING_ERROR
 0x010    ``IRQ_ENABLE``         RW    0x0000_0000   enables of ``IRQ_STATUS`` bits
 0x014    ``LOWQ_THRESH``        RW    0xFFFF_FFFF   energy threshold of the low-quality flag
@@ -152,14 +160,17 @@ sequence of code ``tsc``, for every ``m``. The map reset value places p0 at
 read as zero and ignore writes.
 
 ``IRQ_STATUS.BURST_SENT`` is set when a burst's last soft word is accepted,
-and ``FRAMING_ERROR`` on any short, long or headerless event. ``ahb_irq`` is
-high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, delayed by a
+and ``FRAMING_ERROR`` on any short, long or headerless event. A register
+shows a port event at most two ``core_clk`` cycles after the edge that accepts
+the beat or word. ``ahb_irq`` is high while any bit of
+``IRQ_STATUS & IRQ_ENABLE`` is set, delayed by one ``core_clk`` register and a
 two-flop synchronizer into ``hclk``.
 
 A table or threshold write applies from the first burst whose detection starts
-after the write completes, and never changes a burst in flight: detection
+after the write completes, and never changes a burst in flight. Detection
 copies the training sequences of the burst's code, all maps and both
-thresholds when it starts.
+thresholds when it starts. Into an idle detector, detection starts at the
+third ``core_clk`` edge after the edge that accepts the burst's last beat.
 
 6. AHB-Lite access
 ==================
@@ -171,7 +182,8 @@ The slave accepts NONSEQ and SEQ transfers of size word (``ahb_hsize`` = 2)
 to a word-aligned address. Every accepted transfer is carried to the
 ``core_clk`` domain over a four-phase request and acknowledge handshake, and
 ``ahb_hreadyout`` is held low for its data phase until the handshake returns.
-IDLE and BUSY transfers get a zero-wait OKAY response.
+Outside a core reset a transfer holds at most 9 wait states at the rated
+clocks. IDLE and BUSY transfers get a zero-wait OKAY response.
 
 The slave answers with the two-cycle ERROR response in these cases.
 
@@ -198,15 +210,16 @@ The two resets act independently.
 
 ``hresetn`` resets the ``hclk`` half of the slave. It is released
 synchronously to ``hclk``, and a transfer in the first cycle after its release
-is accepted. A transfer in flight when ``hresetn`` is asserted is abandoned;
-a write that had reached the ``core_clk`` domain has completed there or
-completes there, and one that had not is lost. After release, the slave waits
-until the core half has finished any access in progress before it starts the
-next one, so no access is executed twice. ``hresetn`` also resets the
-``core_clk`` half of the bridge, through a reset synchronizer of its own, so
-that a request still inside the core half's synchronizer is dropped rather
-than executed after the ``hclk`` half has abandoned it. At power-up, with both
-resets overlapping, ``STATUS`` reads 0.
+is accepted. ``hresetn`` also resets the ``core_clk`` half of the bridge
+through a two-register synchronizer on ``core_clk``, so that half enters reset
+at the second or third ``core_clk`` edge after ``hresetn`` falls, and leaves it
+at the second or third edge after ``hresetn`` rises. A transfer in flight when
+``hresetn`` is asserted is abandoned. A register write whose strobe the core
+half raised before the edge that resets it completes whole, and any other is
+lost. A request still inside the core half's synchronizer when that half
+enters reset is dropped rather than executed after the release. After
+release, the slave starts no access until the core half has left reset and
+seen the request low, so no access is executed twice.
 
 ``core_rst_n`` resets the whole ``core_clk`` domain: registers return to their
 reset values, bursts in flight are lost, ``smp_ready`` and ``soft_valid`` go
@@ -222,13 +235,13 @@ A transfer that starts while ``core_rst_n`` is low but before the flag is
 set waits until the flag ends it with ERROR. After a core reset the core half
 executes nothing until the flag has been set and cleared again, so a transfer
 answered ERROR leaves nothing written after the reset. The rising edge of the
-flag sets ``STATUS.CORE_RESET``. The flag's synchronizers have no reset, so
-``hclk`` must run for at least two cycles while ``hresetn`` is low, and both
-clocks must run for the core half to leave a core reset. The
-``STATUS.CORE_RESET`` bit stays set until software writes 1 to it. A read of ``STATUS`` returns it in bit 31. The core
-half starts no access until the ``hclk`` half's request reads low, so a
-request that was pending during the reset is never executed.
+flag sets ``STATUS.CORE_RESET``. A core reset whose flag is set at any time
+while ``hresetn`` is low leaves ``STATUS.CORE_RESET`` at 0. The flag's
+synchronizers have no reset, so ``hclk`` must run for at least two cycles
+while ``hresetn`` is low, and both clocks must run for the core half to leave
+a core reset. The core half starts no access until the ``hclk`` half's request
+reads low, so a request that was pending during the reset is never executed.
 
-``smp_ready`` is low in the first cycle after ``core_rst_n`` is released, and
-the intake accepts beats from the second cycle on. ``soft_valid`` stays low
-until a burst has been processed.
+``smp_ready`` is low until the third ``core_clk`` edge after ``core_rst_n``
+rises, and can rise after that edge. ``soft_valid`` stays low until a burst
+has been processed.

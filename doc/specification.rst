@@ -516,7 +516,9 @@ step ``i`` has the index
 ---------------
 
 Data symbols (k = 3 to 60 and 87 to 144) give soft words. Bit ``b`` of the
-symbol is ``nb = (n >> b) & 1``. Its soft value is a 6-bit signed number,
+symbol is ``nb = (n >> b) & 1``. The soft values are those of the bits of
+``n``, not of the modulation's bit labels; the channel decoder maps ``n`` to
+its labels. The soft value of ``nb`` is a 6-bit signed number,
 ``+mag`` for ``nb = 0`` and ``-mag`` for 1. With ``cc`` from ``R_c`` and
 ``sc`` from ``R_i``, ``mag`` is given in the following table. The subset bits
 are bits 0 and 1 (bit 0 alone for GMSK), and the bits inside the subset are
@@ -648,7 +650,8 @@ in trellis      the trellis accepts the result                        the trelli
 
 The intake fills any free slot, and which one it takes is not visible at the
 ports. Detection starts on the oldest full slot as soon as the detector is
-idle and holds no result. The trellis accepts the detected slot as soon as it
+idle and holds no result (the cycle is given in the Interface Specification,
+section 5). The trellis accepts the detected slot as soon as it
 is idle and a survivor buffer is free. Each slot advances on its own,
 so bursts keep their arrival order and a front end that goes idle never
 holds a complete burst back. At most one of intake, detector and trellis uses
@@ -699,18 +702,28 @@ address waits for the predecessor that the previous read returns. Its
 budget covers the 244 reads and the read latency, and the reorder writes
 overlap the reads.
 
-At ``ENGINES = 2`` detection is the slowest stage, and the block takes one
-burst every 640 cycles in steady state, 20% inside the required interval. At
-``ENGINES = 3`` the trellis sets the interval at 500 cycles. The workload run
-of the testbench measures the mean interval.
+A detection round takes 60 cycles (section 9.4), so the trellis sets the
+interval at ``ENGINES = 2`` and 3. At ``ENGINES = 1`` detection sets it,
+four cycles above the trellis, because the detector starts the next burst
+only two cycles after the trellis has taken its result. A burst that reaches
+an idle block passes the stages one after another. The interval in steady
+state, and the cycles from the last beat of a burst into an idle block to its
+last soft word, are given in the following table. The workload run of the
+testbench measures the mean interval at ``ENGINES = 1``.
 
-A burst that reaches an idle block passes the stages one after another. Its
-last soft word leaves about 640 + 500 + 300 + 116 = 1,556 cycles after its
-last beat at ``ENGINES = 2``, plus the hand-offs between stages, inside the
-latency bound of the Interface Specification, section 4. A slot is held from
-its first beat until the trellis has read its last sample, about
-156 + 640 + 500 = 1,296 cycles without waiting, so three slots can carry a
-burst every 432 cycles, more than detection can take.
+===========  ==================  =================
+``ENGINES``  Interval (cycles)   Latency (cycles)
+===========  ==================  =================
+1                           494              1,351
+2                           490              1,111
+3                           490              1,052
+===========  ==================  =================
+
+The latency lies inside the bound of the Interface Specification, section 4.
+A slot is held from its first beat until the trellis has read its last
+sample, about 156 + 492 + 489 = 1,137 cycles at ``ENGINES = 1`` without
+waiting, so three slots can carry a burst every 379 cycles and never limit
+the interval.
 
 9.4 Number of engines
 ---------------------
@@ -719,8 +732,7 @@ burst every 432 cycles, more than detection can take.
 choice. It is planned at 2 and may be 1, 2 or 3. One engine runs eight
 rounds, which fit the 800-cycle interval with the 40 cycles of the decision
 only when a round takes at most 95 cycles. One engine is therefore
-acceptable only with such a round. Three engines need three rounds, and the
-trellis then limits the interval.
+acceptable only with such a round. Three engines need three rounds.
 
 After the first synthesis, ``ENGINES`` is set to the value, among those that
 meet the interval, whose cell count comes nearest 31,000 cells. The design is
@@ -730,8 +742,7 @@ planned size in this document is corrected instead.
 The engine as built has five complex multiply-accumulate lanes and takes 60
 cycles a round, so one engine runs the eight rounds in 492 cycles a burst,
 inside the interval. ``ENGINES`` is therefore 1, the value nearest the
-planned size (run r01). With one engine the trellis, at up to 500 cycles,
-sets the interval; the workload run measures 494 cycles a burst.
+planned size (run r01).
 
 10. Memories
 ============
@@ -827,7 +838,9 @@ Mode       ``scan_en``  ``test_mode``  Clock gates          Core reset synchroni
 synchronizer ``u_core_rst_sync``, which drives the reset of every
 ``core_clk`` unit. ``hresetn`` is released synchronously to ``hclk`` by the
 system, as AHB-Lite defines it, so it resets the ``hclk`` half directly and
-is timed as an input. The two resets act independently. What each does at
+is timed as an input. It resets the bridge's ``core_clk`` half through a
+two-register synchronizer on ``core_clk`` (``u_hclk_reset_sync``), which the
+core reset clears. The two resets act independently. What each does at
 the ports is specified in the Interface Specification, section 6.3.
 
 The bridge keeps its held address and data registers out of reset. Each half
