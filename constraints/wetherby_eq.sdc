@@ -180,11 +180,11 @@ set_max_delay $reset_bound -ignore_clock_latency -from [get_ports core_rst_n]
 # Asynchronous assertion: no hold or removal relation to either clock
 set_false_path -hold -from [get_ports core_rst_n]
 
-# hresetn also resets the bridge's core half through a core_clk reset
+# hresetn also resets the bridge's core half through a two-register core_clk
 # synchronizer, so into core_clk it is asynchronous. Its arrival counts from
 # the hclk edge, so the bound adds the AHB input budget to the reset bound.
 set_max_delay [expr {9.0 + $reset_bound}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
-# hresetn into core_clk: asserted asynchronously, released through a synchronizer
+# hresetn into core_clk: a synchronizer's data input, with no hold relation
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
 
 # ------------------------------------------------------------------------------

@@ -6,13 +6,13 @@ include = ["signoff/wetherby_eq.limits.toml", "signoff/wetherby_eq.common.toml"]
 
 [vars]
 variant = "eco133"             # the 128 MHz revision after the 133.3 MHz ECO round (eco/round.tcl)
-start   = "eco128"             # the 128 MHz revision of record, where the round starts
+start   = "mend128"            # the 128 MHz revision of record, where the round starts
 
 # ----------------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/flow/results/ihp-sg13g2/wetherby_eq/base/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/wetherby_eq/mend128/mend_synth.v"   # the frozen synthesis with the functional ECO (eco/mend_netlist.tcl)
 odb   = "build/flow/results/ihp-sg13g2/wetherby_eq/$variant/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/wetherby_eq/$variant/6_final.gds"
 

@@ -96,10 +96,10 @@ from   = ["u_bridge.ack", "u_bridge.req", "u_bridge.u_req_sync.q", "u_regs.irq"]
 reason = "bridge handshake levels and the interrupt, each one bit into a two-register synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["hresetn"]
-to     = ["u_bridge.u_hclk_reset_sync.first_stage", "u_bridge.u_hclk_reset_sync.second_stage"]
-reason = "hresetn resets the bridge's core_clk half through its own reset synchronizer"
+to     = ["u_bridge.u_hclk_reset_sync.first_stage"]
+reason = "hresetn resets the bridge's core_clk half through a two-register core_clk synchronizer that the core reset clears, so that the half is reset only at core_clk edges"
 
 [[crossing]]
 scheme = "reset"

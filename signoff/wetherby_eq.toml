@@ -5,13 +5,13 @@
 include = ["signoff/wetherby_eq.limits.toml", "signoff/wetherby_eq.common.toml"]
 
 [vars]
-variant = "eco128"             # the routed database after the scripted ECO (flow/eco.tcl) and its 128 MHz round (eco/round.tcl)
+variant = "mend128"            # the routed database after the scripted ECO (flow/eco.tcl), its 128 MHz round (eco/round.tcl) and the functional ECO (eco/mend.tcl)
 
 # ----------------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/flow/results/ihp-sg13g2/wetherby_eq/base/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/wetherby_eq/mend128/mend_synth.v"   # the frozen synthesis with the functional ECO (eco/mend_netlist.tcl)
 odb   = "build/flow/results/ihp-sg13g2/wetherby_eq/$variant/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/wetherby_eq/$variant/6_final.gds"
 
