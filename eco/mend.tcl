@@ -98,8 +98,11 @@ for {set pass 0} {$pass < 20} {incr pass} {
                 if {$peer eq $inst} {
                     continue
                 }
-                set point [expr {[dict exists $position [$peer getName]]
-                    ? [dict get $position [$peer getName]] : [$peer getLocation]}]
+                if {[dict exists $position [$peer getName]]} {
+                    set point [dict get $position [$peer getName]]
+                } else {
+                    set point [$peer getLocation]
+                }
                 set sum_x [expr {$sum_x + [lindex $point 0]}]
                 set sum_y [expr {$sum_y + [lindex $point 1]}]
                 incr count

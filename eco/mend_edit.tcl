@@ -62,7 +62,7 @@ proc mend_net {spec} {
             }
             set net [$bterm getNet]
             foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$iterm getInst] getMaster] getName]]} {
+                if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
                     set net [[[$iterm getInst] findITerm X] getNet]
                     break
                 }
@@ -126,7 +126,7 @@ foreach target $::mend_targets {
             continue
         }
         $iterm disconnect
-        lappend old_nets $old
+        lappend old_nets [$old getName]
         dict set ::mend_touched [$old getName] 1
     }
     $iterm connect $net
@@ -141,12 +141,14 @@ proc mend_sequential {master} {
     return [expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl|s?lgcp|sighold)} [$master getName]]}]
 }
 
+# By name, since a net met twice may have gone in between
 set removed 0
 set work $old_nets
 while {[llength $work]} {
-    set net [lindex $work end]
+    set name [lindex $work end]
     set work [lrange $work 0 end-1]
-    if {[catch {$net getName} name] || [$::mend_block findNet $name] eq "NULL"} {
+    set net [$::mend_block findNet $name]
+    if {$net eq "NULL"} {
         continue
     }
     if {[llength [$net getBTerms]]} {
@@ -171,7 +173,7 @@ while {[llength $work]} {
     foreach iterm [$driver getITerms] {
         set input [$iterm getNet]
         if {$input ne "NULL" && [$iterm isInputSignal] && ![$input isSpecial]} {
-            lappend work $input
+            lappend work [$input getName]
             dict set ::mend_touched [$input getName] 1
         }
     }
