@@ -219,7 +219,8 @@ $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/eco128/6_final.odb:
 # database (MEND_START). The present RTL is synthesized as the variant mend;
 # eco/mend_patch.py takes from it the fan-in cones of the changed register
 # pins (MEND_PINS), and eco/mend_netlist.tcl and eco/mend.tcl copy them into
-# the frozen synthesis and the routed database. The result is the variant
+# the frozen synthesis and the routed database, where repair_design then
+# buffers and sizes them on the sign-off extraction of MEND_START. The result is the variant
 # mend128, the 128 MHz revision of record, whose synthesized netlist is
 # mend_synth.v; the 133.3 MHz round starts from it.
 MEND_START   ?= eco128
@@ -231,7 +232,7 @@ MEND_PINS     = 'u_regs.reg_rdata[0]$$_DFFE_PN0P_/D' \
                 'u_bridge.u_hclk_reset_sync.first_stage$$_DFF_PN0_/RESET_B@$(MEND_RESET)' \
                 'u_bridge.u_hclk_reset_sync.q$$_DFF_PN0_/RESET_B@$(MEND_RESET)'
 
-eco-mend: $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(MEND_START)/6_final.odb
+eco-mend: $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(MEND_START)/6_final.odb build/signoff-$(MEND_START)-start/parasitics/slow_1p08V_125C.spef
 	$(ORFS) synth FLOW_VARIANT=mend
 	mkdir -p $(MEND_RESULTS)
 	python3 eco/mend_patch.py $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/mend/1_2_yosys.v $(RESULTS)/1_2_yosys.v \
@@ -240,7 +241,9 @@ eco-mend: $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(MEND_START)/6_final.odb
 	        WEQ_ECO_SOURCE=$(RESULTS) WEQ_MEND_PATCH=$(MEND_RESULTS)/mend_patch.tcl
 	cd $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq && cp $(MEND_START)/clock_period.txt $(MEND_START)/scan_chains.txt mend128/
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/mend.tcl RUN_LOG_NAME_STEM=5_4_mend FLOW_VARIANT=mend128 \
-	        WEQ_ECO_SOURCE=$(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(MEND_START) WEQ_MEND_PATCH=$(MEND_RESULTS)/mend_patch.tcl
+	        WEQ_ECO_SOURCE=$(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(MEND_START) WEQ_MEND_PATCH=$(MEND_RESULTS)/mend_patch.tcl \
+	        WEQ_ECO_SPEF_SLOW=$(CURDIR)/build/signoff-$(MEND_START)-start/parasitics/slow_1p08V_125C.spef \
+	        WEQ_ECO_SPEF_FAST=$(CURDIR)/build/signoff-$(MEND_START)-start/parasitics/fast_1p32V_m40C.spef
 	$(call eco_round_finish,mend,$(MEND_START),mend128,7.8125)
 
 $(MEND_RESULTS)/6_final.odb:

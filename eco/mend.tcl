@@ -23,8 +23,18 @@ set ::clock_tree_built 1
 source $::env(WEQ_SDC)
 set_propagated_clock [all_clocks]
 
+# The sign-off extraction of the start database at both corners
+read_spef -corner slow $::env(WEQ_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(WEQ_ECO_SPEF_FAST)
+
 remove_fillers
 global_route -start_incremental
+
+# Locations and masters before the edit, fill cells aside
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
 
 source $::env(WEQ_FLOW_DIR)/../eco/mend_edit.tcl
 
@@ -132,10 +142,118 @@ foreach inst [$::mend_block getInsts] {
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
+# Repair of the new cones on the extraction
+# ------------------------------------------------------------------------------
+
+# The new cells are placed where the pins they join lie, which can be far
+# apart: copied at the synthesized drive strengths, the cone of
+# u_regs.reg_rdata[0] first read -7.3 ns of setup slack. Its nets get
+# global routes, then the placement estimate with the start database's
+# extraction read again over every other net, as in eco/round.tcl, and
+# repair_design buffers and sizes them.
+proc mend_touch_new {} {
+    foreach inst $::mend_new {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set ::mend_touched [$net getName] 1
+            }
+        }
+    }
+}
+
+proc mend_reroute {names} {
+    set touched {}
+    foreach name $names {
+        set net [$::mend_block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lappend touched $name
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return $touched
+}
+
+proc mend_report {title} {
+    puts "== $title"
+    foreach target $::mend_targets {
+        lassign $target name pin
+        set sta_pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/$pin"]
+        if {[llength $sta_pin]} {
+            report_checks -path_delay max -to $sta_pin -format full -digits 3
+        }
+    }
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 1
+}
+
+mend_touch_new
+set touched [mend_reroute [dict keys $::mend_touched]]
+global_route -end_incremental
+foreach {old new} [weq_route_unguided $::mend_block $touched] {
+    dict unset ::mend_touched $old
+    dict set ::mend_touched $new 1
+}
+global_route -start_incremental
+
+set names [open $::env(RESULTS_DIR)/mend_edited_nets.txt w]
+puts $names [join [dict keys $::mend_touched] \n]
+close $names
+foreach corner {slow fast} spef [list $::env(WEQ_ECO_SPEF_SLOW) $::env(WEQ_ECO_SPEF_FAST)] {
+    exec python3 $::env(WEQ_FLOW_DIR)/spef_drop_nets.py $spef $::env(RESULTS_DIR)/mend_edited_nets.txt \
+        $::env(RESULTS_DIR)/mend_kept_$corner.spef >@ stdout
+}
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/mend_kept_$corner.spef
+    file delete $::env(RESULTS_DIR)/mend_kept_$corner.spef
+}
+mend_report "after the edit"
+
+repair_design -slew_margin 15 -cap_margin 15 -verbose
+mend_report "after repair_design"
+
+# New and resized cells are legalized with every other cell held
+foreach inst [$::mend_block getInsts] {
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$::mend_block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
 # Routing of what changed
 # ------------------------------------------------------------------------------
 
-foreach inst $::mend_new {
+set added 0
+set changed 0
+foreach inst [$::mend_block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] ne $now} {
+        incr changed
+    } else {
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -143,22 +261,9 @@ foreach inst $::mend_new {
         }
     }
 }
-set touched {}
-foreach name [dict keys $::mend_touched] {
-    set net [$::mend_block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    lappend touched $name
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+puts "ECO mend: $added cells added, $changed resized or moved, [llength [dict keys $before]] at the start"
+
+set touched [mend_reroute [dict keys $::mend_touched]]
 puts "ECO mend: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/mend_congestion.rpt
 set renamed [weq_route_unguided $::mend_block $touched]
@@ -173,20 +278,5 @@ foreach name $routed {
         odb::dbWire_destroy [$net getWire]
     }
 }
-
-# ------------------------------------------------------------------------------
-# Timing of the changed pins on the placement's estimate
-# ------------------------------------------------------------------------------
-
-estimate_parasitics -placement
-foreach target $::mend_targets {
-    lassign $target name pin
-    set sta_pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/$pin"]
-    if {[llength $sta_pin]} {
-        report_checks -path_delay min_max -to $sta_pin -format full_clock_expanded -digits 3
-    }
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 write_db $::env(RESULTS_DIR)/5_4_round_grt.odb
