@@ -54,76 +54,46 @@ puts -nonewline $file $chains
 close $file
 
 # ------------------------------------------------------------------------------
-# Placement: each new cell at the mean of the pins it joins, then legalized
-# with every other cell held
+# Placement: each new cell beside the register pin whose cone holds it, then
+# legalized with every other cell held
 # ------------------------------------------------------------------------------
 
+# Placed at the mean of the pins that it joins, the cone of
+# u_regs.reg_rdata[0] stretched from the trellis to u_regs, and its chain of
+# small gates drove one long wire after another (-2.3 ns of setup slack after
+# repair_design). Beside the register, each far leaf takes one long wire,
+# which repair_design buffers.
 set new_names [dict create]
 foreach inst $::mend_new {
     dict set new_names [$inst getName] 1
 }
-set anchors {}
-foreach inst $::mend_new {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        foreach other [$net getITerms] {
-            set peer [$other getInst]
-            if {![dict exists $new_names [$peer getName]]} {
-                lappend anchors [$peer getLocation]
-            }
-        }
-    }
-}
-if {[llength $::mend_new] && ![llength $anchors]} {
-    error "ECO mend: new cells join no placed cell"
-}
 set position [dict create]
-if {[llength $anchors]} {
-    set sum_x 0
-    set sum_y 0
-    foreach point $anchors {
-        set sum_x [expr {$sum_x + [lindex $point 0]}]
-        set sum_y [expr {$sum_y + [lindex $point 1]}]
-    }
-    set centre [list [expr {$sum_x / [llength $anchors]}] [expr {$sum_y / [llength $anchors]}]]
-    foreach inst $::mend_new {
-        dict set position [$inst getName] $centre
-    }
-}
-for {set pass 0} {$pass < 20} {incr pass} {
-    foreach inst $::mend_new {
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} {
+foreach target $::mend_targets {
+    lassign $target name pin
+    set inst [mend_inst $name]
+    set work [list [[$inst findITerm $pin] getNet]]
+    while {[llength $work]} {
+        set net [lindex $work end]
+        set work [lrange $work 0 end-1]
+        foreach iterm [$net getITerms] {
+            set driver [$iterm getInst]
+            if {![$iterm isOutputSignal] || ![dict exists $new_names [$driver getName]]
+                || [dict exists $position [$driver getName]]} {
                 continue
             }
-            foreach other [$net getITerms] {
-                set peer [$other getInst]
-                if {$peer eq $inst} {
-                    continue
+            dict set position [$driver getName] [$inst getLocation]
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend work [$input getNet]
                 }
-                if {[dict exists $position [$peer getName]]} {
-                    set point [dict get $position [$peer getName]]
-                } else {
-                    set point [$peer getLocation]
-                }
-                set sum_x [expr {$sum_x + [lindex $point 0]}]
-                set sum_y [expr {$sum_y + [lindex $point 1]}]
-                incr count
             }
-        }
-        if {$count} {
-            dict set position [$inst getName] [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
         }
     }
 }
 foreach inst $::mend_new {
+    if {![dict exists $position [$inst getName]]} {
+        error "ECO mend: [$inst getName] feeds no changed pin"
+    }
     $inst setLocation {*}[dict get $position [$inst getName]]
     $inst setPlacementStatus PLACED
 }
@@ -221,6 +191,22 @@ mend_report "after the edit"
 
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 mend_report "after repair_design"
+
+# Setup repair only if a changed pin still misses; its worst endpoint comes
+# first, so a few iterations reach it before the trellis recursion's
+set missed 0
+foreach target $::mend_targets {
+    lassign $target name pin
+    set sta_pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/$pin"]
+    if {[llength $sta_pin] && ([catch {get_property $sta_pin slack_max} slack] || $slack < 0)} {
+        incr missed
+    }
+}
+if {$missed} {
+    repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 30 -skip_buffer_removal \
+        -max_buffer_percent 0.1 -verbose
+    mend_report "after setup repair"
+}
 
 # New and resized cells are legalized with every other cell held
 foreach inst [$::mend_block getInsts] {
