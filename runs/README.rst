@@ -44,6 +44,8 @@ r25   128 MHz round on r24          sign-off        -0.860           -305      +
 r26   133.3 MHz round on r25        sign-off        -1.197 (7.5 ns)  -838      +0.080     -         0    201,760 (cells)
 r27   round with chain removal      round session   -                -         -          -         -    -
 r28   rebuild, round with cures     GDS, checks     -0.807 (round)   -278      +0.081     0         0    -
+r29   functional ECO, RTL mends     sign-off        -1.816           -325      +0.075     -         0    201,812 (cells)
+r30   133.3 MHz round on r29        GDS, checks     -1.144 (7.5 ns)  -804      +0.080     -         0    -
 ====  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -294,3 +296,14 @@ before detailed routing. They equal run r25's. Overflow is that of the
 base flow's global route. The DRC count is that of the round's detailed
 routing. The ECO session's late chain step was tried and stopped by its own
 rule (``runs/r28_rebuild_round.rst``, section 3).
+
+Run r29 took the RTL mends of commit ``af339aa`` onto run r28's database by a
+functional ECO (``make eco-mend``, commit ``64f50e8``). Its slack, TNS and
+hold are the sign-off command's, from a run of the checks that the first
+whole run, killed for want of memory, had not reached. The worst endpoint is
+the read-data register whose cone the ECO rebuilt (``runs/r29_mend.rst``).
+Its cell count is that of the edited synthesis.
+
+Run r30 is the 133.3 MHz round on run r29's database. Its slack, TNS and
+hold are the round's own at 7.5 ns before detailed routing, and its DRC count
+is that of its detailed routing. No sign-off run has judged it.
