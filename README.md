@@ -17,7 +17,7 @@ of commit `93d1ed2`, all on the RTL frozen at commit `d641da1`) with the functio
 the two RTL mends of commit `af339aa` (`make eco-mend`, commits `9b894bd` to `64f50e8`,
 run r29). The mends make `STATUS.BUSY` cover a burst while the trellis equalizes it, and keep
 `hresetn` from tearing a register write in the `core_clk` domain. The ECO added 112 cells
-and removed 54, and its detailed routing and antenna rounds ended with no violation. On
+and removed 53, and its detailed routing and antenna rounds ended with no violation. On
 that database the project's routed-net, insertion-delay (2.643 ns), floorplan and scan
 checks pass.
 
@@ -232,7 +232,8 @@ checkout is redone only where the content of a stage's inputs has changed.
 
 The test command is `make -j 3 ci NUM_CORES=8 SIGNOFF_CORES=6`, which `.ci/run` calls.
 It runs the sign-off command's lock, design, testbench and mutant checks, the model's
-self-test, the four-state reset check and the GMSK survivor record check beside the flow
+self-test, the four-state reset check, the reset-domain check and the GMSK survivor record
+check beside the flow
 through global placement with the floorplan and constraint checks, and then the early
 sign-off on the placed database. The flow's part runs in a build folder of its own
 (`build/ci`) with the placer's timing and routability modes off, because its checks read
@@ -248,7 +249,7 @@ of commit `fa6c673` took 27.6 minutes (19.9 minutes on the earlier loop, commit
 | `make eco-mend` | the functional ECO of the RTL mends made after the freeze on the 128 MHz round's database (`MEND_START`, `eco128`) with the sign-off extraction of it: the present RTL synthesized as the variant `mend`, the fan-in cones of the changed register pins (`MEND_PINS`) taken from it by `eco/mend_patch.py`, the same edit to the frozen synthesis (`eco/mend_netlist.tcl`, written as `mend128/mend_synth.v`, the synthesized netlist of both revisions) and to the routed database (`eco/mend.tcl`: new cells beside their register, `repair_design`, a short setup repair where a changed pin misses), then the routing, antenna rounds, final report and GDS of a round, as the variant `mend128`, the 128 MHz revision of record |
 | `make eco-133` | the same round at 7.5 ns on the 128 MHz revision (`REV128_VARIANT`, `mend128` by default), with the clock tree held and no clock split, as the variant `eco133` |
 | `make check-reset-domains` | fails on each register cleared by `hresetn` (directly or through registers it clears) whose output reaches through logic alone a `core_clk` register it does not clear, outside two named synchronizer first stages (`scripts/check_reset_domains.py`, Yosys `read_slang`, `test_mode` at 0, `RTL_ROOT` for another tree); part of `make ci` |
-| `make views` | GDS, netlist, LEF, SPEF per corner from the sign-off extraction, SDC per mode and a Liberty view per corner (one session each, `flow/write_view.tcl`) of each revision, in `build/views/eco128` and `build/views/eco133` |
+| `make views` | GDS, netlist, LEF, SPEF per corner from the sign-off extraction, SDC per mode and a Liberty view per corner (one session each, `flow/write_view.tcl`) of each revision, in `build/views/mend128` and `build/views/eco133` |
 | `make signoff` | both revisions from a clean checkout: the project's own checks, then `signoff run` on `signoff/wetherby_eq.toml` (128 MHz) and `signoff/wetherby_eq-eco.toml` (133.3 MHz) |
 | `make trellis-size`, `make repair-trial`, `make routed-picture` | the trellis's cells by submodule, a setup repair trial on the placement, the small routed picture (`runs/r22_routed.png` was made by it from the ECO database's routing image: `make routed-picture REPORTS=$PWD/build/flow/reports/ihp-sg13g2/wetherby_eq/eco PICTURE_PNG=runs/r22_routed.png`) |
 | `make check-routed-nets` | fails on each net with pins to join and no wire in a routed database (`CHECK_ODB`, the ECO database by default) |
