@@ -17,7 +17,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CON
        WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(if $(RTL_FILES),RTL_FILES="$(abspath $(RTL_FILES))")
 
 .PHONY: synth floorplan place cts route final ci-flow ci-flow-stages check-floorplan check-constraints check-insertion clean-flow \
-        ci ci-layout check-function check-model xprop early signoff signoff-128 signoff-133 cases eco eco-stages clock-path routed-timing check-routed-nets eco-128 eco-133 eco-mend placed-timing unit-slack trial-cts picture views views-128 views-133 repair-trial \
+        ci ci-layout check-function check-model xprop early signoff signoff-128 signoff-133 cases eco eco-stages clock-path routed-timing check-routed-nets eco-128 eco-133 eco-128m eco-mend placed-timing unit-slack trial-cts picture views views-128 views-133 repair-trial \
         scan-shift trellis-probe trellis-size routed-picture density-map check-reset-domains
 
 # ------------------------------------------------------------------------------
@@ -133,20 +133,26 @@ $(ECO_RESULTS)/6_final.odb:
 # database, as a variant of its own:
 #   eco-128  the 128 MHz round on the ECO's database (variant eco), as the
 #            variant eco128, which is the 128 MHz revision of record
-#   eco-133  the 133.3 MHz round on the 128 MHz revision, as the variant
-#            eco133
+#   eco-133  the 133.3 MHz round on the functional ECO's database (variant
+#            mend128, ECO133_START), as the variant eco133
+#   eco-128m the 128 MHz round on the functional ECO's database (variant
+#            mend128), as the variant mend128t, the 128 MHz revision of
+#            record; its setup repair mends the read-data cone that the
+#            functional ECO rebuilt
 # A round may change 3% of the cells and move 2%. Pins without an access
 # point in the round's detailed routing: the list starts empty; a try that
 # stops on a pin found anew (DRT-1231) adds it from the stage's log, and
 # routing starts again, eight tries at most. Antenna rounds follow the
 # detailed routing (flow/eco_antenna.tcl), as in 'make eco'.
-REV128_VARIANT ?= mend128
+REV128_VARIANT ?= mend128t
+ECO133_START   ?= mend128
 REV128_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(REV128_VARIANT)
 ECO133_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/eco133
 # Setup repair stopped with GRT-0703 between its 110th and 120th iteration
 # on run r14's database, so the 133.3 MHz round takes 100
 ECO128_SETUP_ITERATIONS ?= 300
 ECO133_SETUP_ITERATIONS ?= 100
+ECO128M_SETUP_ITERATIONS ?= 100
 
 # The sign-off command's extraction of a variant's routed database
 build/signoff-%-start/parasitics/slow_1p08V_125C.spef: $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/%/6_final.odb
@@ -209,8 +215,14 @@ endef
 eco-128: $(ECO_RESULTS)/6_final.odb build/signoff-eco-start/parasitics/slow_1p08V_125C.spef
 	$(call eco_round,128,eco,eco128,7.8125,$(ECO128_SETUP_ITERATIONS),$(ECO128_CLOCK_SLEW))
 
-eco-133: $(REV128_RESULTS)/6_final.odb build/signoff-$(REV128_VARIANT)-start/parasitics/slow_1p08V_125C.spef
-	$(call eco_round,133,$(REV128_VARIANT),eco133,7.5,$(ECO133_SETUP_ITERATIONS),0)
+eco-133: $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(ECO133_START)/6_final.odb build/signoff-$(ECO133_START)-start/parasitics/slow_1p08V_125C.spef
+	$(call eco_round,133,$(ECO133_START),eco133,7.5,$(ECO133_SETUP_ITERATIONS),0)
+
+eco-128m: $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/mend128/6_final.odb build/signoff-mend128-start/parasitics/slow_1p08V_125C.spef
+	$(call eco_round,128m,mend128,mend128t,7.8125,$(ECO128M_SETUP_ITERATIONS),0)
+
+$(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/mend128t/6_final.odb:
+	$(MAKE) --no-print-directory eco-128m
 
 $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/eco128/6_final.odb:
 	$(MAKE) --no-print-directory eco-128
@@ -406,7 +418,7 @@ signoff-133: eco-133
 	$(MAKE) --no-print-directory check-insertion CHECK_ODB=$(ECO133_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-routed-nets CHECK_ODB=$(ECO133_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO133_RESULTS)/6_final.v SCAN_CHAINS=$(ECO133_RESULTS)/scan_chains.txt
-	signoff run signoff/wetherby_eq-eco.toml -D start=$(REV128_VARIANT) -j $(SIGNOFF_CORES) --out build/signoff/wetherby_eq-eco
+	signoff run signoff/wetherby_eq-eco.toml -D start=$(ECO133_START) -j $(SIGNOFF_CORES) --out build/signoff/wetherby_eq-eco
 	$(MAKE) --no-print-directory views-133
 
 # ------------------------------------------------------------------------------
