@@ -233,8 +233,9 @@ $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/eco128/6_final.odb:
 # pins (MEND_PINS), and eco/mend_netlist.tcl and eco/mend.tcl copy them into
 # the frozen synthesis and the routed database, where repair_design then
 # buffers and sizes them on the sign-off extraction of MEND_START. The result is the variant
-# mend128, the 128 MHz revision of record, whose synthesized netlist is
-# mend_synth.v; the 133.3 MHz round starts from it.
+# mend128, whose synthesized netlist mend_synth.v is that of both revisions;
+# the second 128 MHz round (eco-128m, the 128 MHz revision of record) and the
+# 133.3 MHz round (eco-133) start from it.
 MEND_START   ?= eco128
 MEND_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/mend128
 MEND_LIBERTY  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -353,7 +354,10 @@ clean-flow:
 # ------------------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/wetherby_eq.toml
-SIGNOFF_CORES  ?= 8
+# Whole sign-off runs take 4 cores: at 14 (run r29's database) and at 8 (run
+# r30's) the kernel killed the command for want of memory on a 47 GB machine,
+# its own process at 21 GB beside its DRC and LVS tools
+SIGNOFF_CORES  ?= 4
 
 # Test inputs, written again from the reference model
 cases:

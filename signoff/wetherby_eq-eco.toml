@@ -5,8 +5,8 @@
 include = ["signoff/wetherby_eq.limits.toml", "signoff/wetherby_eq.common.toml"]
 
 [vars]
-variant = "eco133"             # the 128 MHz revision after the 133.3 MHz ECO round (eco/round.tcl)
-start   = "mend128"            # the 128 MHz revision of record, where the round starts
+variant = "eco133"             # the functional ECO's database after the 133.3 MHz ECO round (eco/round.tcl)
+start   = "mend128"            # the functional ECO's database (eco/mend.tcl), where the round starts; the 128 MHz revision of record is its second 128 MHz round
 
 # ----------------------------------------------------------------------------
 # Built views

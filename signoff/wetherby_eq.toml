@@ -5,7 +5,7 @@
 include = ["signoff/wetherby_eq.limits.toml", "signoff/wetherby_eq.common.toml"]
 
 [vars]
-variant = "mend128"            # the routed database after the scripted ECO (flow/eco.tcl), its 128 MHz round (eco/round.tcl) and the functional ECO (eco/mend.tcl)
+variant = "mend128t"           # the routed database after the scripted ECO (flow/eco.tcl), its 128 MHz round (eco/round.tcl), the functional ECO (eco/mend.tcl) and a second 128 MHz round (make eco-128m)
 
 # ----------------------------------------------------------------------------
 # Built views
