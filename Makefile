@@ -435,8 +435,8 @@ signoff-133: eco-133
 # clock-to-output times.
 VIEWS := $(CURDIR)/build/views
 
-# One folder per revision, named by its variant: eco128 (128 MHz) and eco133
-# (133.3 MHz)
+# One folder per revision, named by its variant: REV128_VARIANT (mend128t,
+# 128 MHz) and eco133 (133.3 MHz)
 views: views-128 views-133
 
 # Each view in a session of its own (flow/write_view.tcl): the Liberty view of

@@ -2,10 +2,11 @@
 # round.tcl  Timing ECO round on a routed database
 # ==============================================================================
 # Run by 'make eco-128' (FLOW_VARIANT eco128, on the routed database of the
-# eco variant, CORE_PERIOD 7.8125) and 'make eco-133' (FLOW_VARIANT eco133,
-# on the routed 128 MHz database, CORE_PERIOD 7.5), each with the sign-off
-# command's extraction of its start database. WEQ_ROUND_TAG (128 or 133)
-# names the round's cells and reports. The floorplan, macros, pins, clock
+# eco variant, CORE_PERIOD 7.8125), 'make eco-128m' (FLOW_VARIANT mend128t,
+# on the functional ECO's database mend128, CORE_PERIOD 7.8125) and 'make
+# eco-133' (FLOW_VARIANT eco133, on mend128, CORE_PERIOD 7.5), each with the
+# sign-off command's extraction of its start database. WEQ_ROUND_TAG (128,
+# 128m or 133) names the round's cells and reports. The floorplan, macros, pins, clock
 # tree and scan chains stay as they are: the round only resizes and adds
 # buffers (and, after routing, antenna diodes) and adds or removes no
 # register. The 133.3 MHz round leaves every clock net alone; the 128 MHz

@@ -175,13 +175,13 @@ the new cone's loads made them slow:
 
 The session's placement estimate had read -0.474 ns at this pin, and its
 setup repair of 30 iterations went to the trellis once the pin was no longer
-the worst endpoint. The 133.3 MHz round (section 6), whose setup repair
+the worst endpoint. The 133.3 MHz round (section 5), whose setup repair
 starts from the sign-off extraction, took the same endpoint from -2.128 ns
 at 7.5 ns to better than -1.199 ns in its first ten iterations by resizing.
 A setup repair on the routed 128 MHz database, from its extraction, is
 therefore the cure, and has not run.
 
-6. The 133.3 MHz round on it (run r30)
+5. The 133.3 MHz round on it (run r30)
 =======================================
 
 ``make eco-133`` ran on run r29's database with the extraction of the first
@@ -201,10 +201,22 @@ after the hold repair (hold +0.080)     -1.144        -803.9
 It added 51 cells and resized 93 of 262,509, moved none, and put one drive
 buffer. Detailed routing of its 352 nets went from 1,702 violations through
 329 and 290 to 0, the antenna rounds found no net over the rule, and ``make
-check-routed-nets`` passes on it (260,601 nets with wires). No sign-off run
-has judged it.
+check-routed-nets`` passes on it (260,601 nets with wires).
 
-5. Not run or not checked
+The sign-off command's whole run of it (``make signoff-133``'s command,
+``signoff/wetherby_eq-eco.toml -D start=mend128``) did not finish in two
+tries. The first, with ``-j 8``, was killed by the kernel for want of
+memory after 26 minutes, its own Python process at 21.4 GB beside KLayout,
+Magic and OpenROAD. By then it had passed lock, design, bench (15 of 15),
+structure, placement, equivalence (6 of 6), coverage, mutants, crossings
+(8 of 8), gate simulation (22 of 22), frozen (6 of 6) and power (4 of 4),
+and left size open (201,812 cells). The second, alone with ``-j 4``, had
+passed design, bench, structure, placement, grid, coverage, frozen and
+crossings, and left size open, when the machine and the build folder were
+lost. Setup, hold and the physical checks of the 133.3 MHz revision are
+therefore unjudged.
+
+6. Not run or not checked
 =========================
 
 A gate-level simulation of the edited synthesis in Verilator with the kit's
