@@ -126,10 +126,10 @@ arrival (its figures ``clock_arrival_core_clk`` and ``clock_latency_ns``) of
 2.172 ns at the slow, 1.415 ns at the typical and 0.984 ns at the fast
 corner, a register skew of 0.798 ns and a port-register skew of 0.448 ns
 (latest port register ``u_intake.wr_en[2]`` at 2.621 ns, slow corner); the
-project's own check reads the latest register at 2.643 ns there, within the
-2.7 ns bar. That revision is not signed off (setup, size and three smaller
-misses are open, section 11), so these are the figures of the best
-database, not yet of a released one. The ``hclk`` arrival there is
+project's own check reads the latest register at 2.643 ns there and on the
+databases of runs r29 and r31, within the 2.7 ns bar. No revision is signed
+off (section 11), so these are the figures of the last database that the
+command reported them for, not of a released one. The ``hclk`` arrival there is
 0.561 ns at the slow, 0.350 ns at the typical and 0.229 ns at the fast
 corner. The ``hclk`` tree has no insertion target; the AHB-Lite budgets count
 from its measured mean arrival.
@@ -406,19 +406,23 @@ slow corner (Block Specification, section 10).
 9. Revisions
 ============
 
-Two revisions are delivered from the same RTL. The second is made from the
-first by timing ECO rounds, each a script on the routed database. The
-floorplan, macros, pins, clock tree and scan chains are therefore the same in
-both. The revisions are given in the following table.
+Two revisions are delivered from the same RTL. The base flow lays out the RTL
+frozen at commit ``d641da1``, and scripts on the routed database make the rest:
+a scripted ECO, a timing ECO round at 7.8125 ns, and a functional ECO that
+carries the two RTL mends of commit ``af339aa`` onto it. Each revision is a
+timing round on that functional ECO's database. The floorplan, macros, pins,
+clock tree and scan chains are therefore the same in both. The revisions are
+given in the following table.
 
 =========  =============  ===================================  ========================
 Revision   ``core_clk``   Built by                             Sign-off configuration
 =========  =============  ===================================  ========================
-128 MHz    7.8125 ns      the flow on the frozen netlist, its  ``wetherby_eq``
-                          ECO script and one ECO round at
-                          7.8125 ns on the routed database
-133.3 MHz  7.5 ns         an ECO round at 7.5 ns on the        ``wetherby_eq-eco``
-                          routed 128 MHz revision
+128 MHz    7.8125 ns      a second round at 7.8125 ns          ``wetherby_eq``
+                          (``make eco-128m``, variant
+                          ``mend128t``)
+133.3 MHz  7.5 ns         a round at 7.5 ns                    ``wetherby_eq-eco``
+                          (``make eco-133``, variant
+                          ``eco133``)
 =========  =============  ===================================  ========================
 
 An ECO round may resize, buffer or add cells on at most 3% of the instances
@@ -466,41 +470,25 @@ one for each mode's SDC, from the sign-off run's extraction of the revision.
 11. Sign-off status
 ===================
 
-For each revision, this section gives the targets that are signed off and
-every target that is listed as a miss, with its figure. There is no release
-run yet; the figures below come from the best database of each revision,
-and neither revision is signed off.
+Neither revision is signed off, and there is no release run. The databases
+of both present revisions were lost with their machine before a whole
+sign-off run finished on either, and run r32 rebuilds them from an empty build
+folder. The following table gives the last figures of each.
 
-==========  ===================================  ====================================
-Revision    Passed (sign-off command)            Misses
-==========  ===================================  ====================================
-128 MHz     25 checks of run r25 (SIGNOFF        setup -0.860 ns (1,425 endpoints);
-            OPEN): routing, LVS, DRC, antenna,   one clock pin at 180.03 ps against
-            parasitics, equivalence, gate        150; one SRAM output at 64.95 fF
-            simulation, hold (+0.075 ns),        against 64; ``scan_out[2]`` to
-            power (206.5 mW), drop and the rest  ``[4]`` without a port buffer;
-                                                 size 201,760 cells against 180,000
-133.3 MHz   24 checks of run r26 (SIGNOFF        setup -1.197 ns at 7.5 ns (2,452
-            FAIL): frozen, routing, LVS, DRC,    endpoints); the same clock pin,
-            antenna, parasitics, equivalence,    SRAM output and size; power and
-            hold (+0.080 ns); power (215.1 mW)   drop failed in the whole run on the
-            and drop pass in a run of their own  workload's period, since fixed in
-            with the configuration's fix         the configuration
-==========  ===================================  ====================================
+==========  =======================================  ====================================
+Revision    Sign-off command                         Misses and unjudged items
+==========  =======================================  ====================================
+128 MHz     run r29's database (the functional       size 201,812 cells against 180,000;
+            ECO before the second round), in two     setup -1.816 ns there, which the
+            runs: every check passed but size and    second round (run r31) took to
+            setup; hold +0.072 ns, power 206.6 mW    -0.832 ns on its own estimate, not
+                                                     yet judged by the command; goals
+                                                     unjudged
+133.3 MHz   run r30's database: 12 checks passed     size as above; setup -1.144 ns at
+            before the run was killed for memory     7.5 ns on the round's estimate;
+            (equivalence, gate simulation, power     hold, electrical, clocks and the
+            and crossings among them)                physical checks unjudged
+==========  =======================================  ====================================
 
-The database of run r25 was lost with its machine. Run r28 rebuilt the
-128 MHz revision with three further cures in its round:
-
-- clock leaves split into parts of about 250 µm;
-- a drive buffer at each of eight SRAM outputs loaded near the limit;
-- port buffers on ``scan_out[2]`` to ``[4]``.
-
-Its clock insertion by the project's own check is 2.643 ns, with a skew of
-0.900 ns.
-
-A sign-off run of the slack, clocks and electrical checks alone passed
-clocks and electrical in every item. It left setup at -0.867 ns (1,415
-endpoints), with hold at +0.075 ns. No whole sign-off run has judged the
-rebuilt revision, so the other figures of this section and of section 3.1
-remain run r25's.
-
+The size limit is the specification's, 180,000 cells; the block's synthesis
+holds 201,812.

@@ -46,6 +46,7 @@ r27   round with chain removal      round session   -                -         -
 r28   rebuild, round with cures     GDS, checks     -0.807 (round)   -278      +0.081     0         0    -
 r29   functional ECO, RTL mends     sign-off        -1.816           -325      +0.075     -         0    201,812 (cells)
 r30   133.3 MHz round on r29        GDS, checks     -1.144 (7.5 ns)  -804      +0.080     -         0    -
+r31   second 128 MHz round (r29)   GDS, checks     -0.832 (round)   -252      +0.080     -         0    -
 ====  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -306,4 +307,14 @@ Its cell count is that of the edited synthesis.
 
 Run r30 is the 133.3 MHz round on run r29's database. Its slack, TNS and
 hold are the round's own at 7.5 ns before detailed routing, and its DRC count
-is that of its detailed routing. No sign-off run has judged it.
+is that of its detailed routing. Two whole sign-off runs of it did not
+finish: the first was killed for want of memory with 12 checks passed and
+size open, the second was lost with its machine (``runs/r29_mend.rst``,
+section 5).
+
+Run r31 is the second 128 MHz round (``make eco-128m``, commit ``23d3efd``)
+on run r29's database with the sign-off extraction of it, the 128 MHz
+revision. Its slack, TNS and hold are the round's own before detailed
+routing, and its DRC count is that of its detailed routing. Its database was
+lost with its machine before the scan shift simulation or a sign-off run
+(``runs/r31_round_128m.rst``).

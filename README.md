@@ -11,94 +11,81 @@ status. The target is sign-off at 128 MHz, then 133.3 MHz by timing ECO.
 
 ![Routed layout of run r29](runs/r29_routed.png)
 
-**The block is not signed off.** The 128 MHz revision of record is run r29, the variant
-`mend128`: run r28's database (base flow of commit `388318e`, ECO stages and 128 MHz round
-of commit `93d1ed2`, all on the RTL frozen at commit `d641da1`) with the functional ECO of
-the two RTL mends of commit `af339aa` (`make eco-mend`, commits `9b894bd` to `64f50e8`,
-run r29). The mends make `STATUS.BUSY` cover a burst while the trellis equalizes it, and keep
-`hresetn` from tearing a register write in the `core_clk` domain. The ECO added 112 cells
-and removed 53, and its detailed routing and antenna rounds ended with no violation. On
-that database the project's routed-net, insertion-delay (2.643 ns), floorplan and scan
-checks pass.
+The picture is run r29's database, the functional ECO on which both revisions' rounds
+start; the rounds of runs r30 and r31 change under 0.1% of its cells.
 
-The sign-off command judged run r29's database in two runs, because the first whole run
-(`-j 14`) was killed by the kernel for want of memory after 34 minutes. That run passed
-lock, design, bench (15 of 15, `status_busy` among them), structure, placement, coverage,
-equivalence (6 of 6, the final netlist against the edited synthesis), mutants, antenna,
-crossings (8 of 8, `hresetn` into `core_clk` now a synchronizer), grid, gate simulation
-(22 of 22) and RTL comparison (7 of 7), and left size open (201,812 cells against 180,000,
-on the list). A second run of the remaining checks alone (`-j 8`) passed power, LVS, DRC,
-macros, electrical, parasitics, corners, drop, constrained, clocks, exceptions, sdc and
-routing (6 of 6), with hold met in both modes at every corner (+0.072 ns). Its
-goals check could not judge the throughput goal, whose figure (494 cycles a burst) only the
-bench check measures, and the bench ran in the first run, so that goal is unjudged on
-this database. It left setup open at -1.816 ns
-(1,471 of 30,124 endpoints, TNS 324.9 ns) at `u_regs.reg_rdata[0]`, the read-data
-register whose cone the ECO rebuilt: its path runs through address-decode gates of the
-frozen synthesis that the new cone loads further. The ECO session's estimate had read
--0.474 ns there. The 133.3 MHz round on the same database (run r30), whose setup repair
-starts from the sign-off extraction, took that endpoint from -2.128 ns to better than
--1.199 ns at 7.5 ns, so a setup repair on the routed 128 MHz database is the next step.
-Until then the 128 MHz revision misses setup by more than run r28's -0.867 ns.
+## State
 
-The 133.3 MHz revision was laid out on the mended database as run r30 (`make eco-133` on
-`mend128`, commit `64f50e8`): 51 cells added and 93 resized, routed with no violation, no
-net without wires, setup -1.144 ns at 7.5 ns on the round's own estimate. No sign-off run
-has judged it yet. Its last sign-off run, of run r26's database of the frozen RTL (commit
-`daba310`, lost with its machine), ended SIGNOFF FAIL with setup at -1.197 ns.
+**The block is not signed off, and neither revision has a database at present.** Both
+revisions are built on the RTL frozen at commit `d641da1` and laid out by the base flow
+(commit `388318e`), the scripted ECO and the first 128 MHz round (commit `93d1ed2`, run
+r28), and the functional ECO that carries the two RTL mends of commit `af339aa` onto the
+routed database (`make eco-mend`, commit `64f50e8`, run r29, variant `mend128`). The mends
+make `STATUS.BUSY` cover a burst while the trellis equalizes it, and keep `hresetn` from
+tearing a register write in the `core_clk` domain.
 
-The state-metric loop of the trellis was reorganised in run r17 (Block Specification,
-section 6, Design Review F8 and R20 to R25) and placed at 7.8125 ns to -0.362 ns (run r17h)
-against a bar of -0.39 ns. Setup at 128 MHz stays open in the trellis recursion, where the
-ECO's own setup repair left a chain of eleven one-load buffers (1.24 ns) on the worst path;
-removing such chains in the round stopped the global router in both tries (run r27,
-GRT-0703). Figures of the earlier RTL's routed database (runs r10 to r14, commit `19d1947`)
-are kept in the run table, `runs/README.rst`, and hold for no current RTL.
+- The 128 MHz revision is a second 128 MHz round on `mend128` (`make eco-128m`, commit
+  `23d3efd`, run r31, variant `mend128t`). Its setup repair on run r29's sign-off
+  extraction took the worst setup from -1.816 ns, at `u_regs.reg_rdata[0]` whose cone the
+  functional ECO rebuilt, to -0.832 ns in the trellis recursion, on the round's own
+  estimate. It added 40 cells and resized 37, routed with no violation, and passes the
+  project's routed-net, floorplan and insertion-delay checks. No sign-off run has judged it.
+- The 133.3 MHz revision is a round at 7.5 ns on `mend128` (`make eco-133`, commit
+  `64f50e8`, run r30, variant `eco133`): setup -1.144 ns on the round's estimate, routed
+  with no violation. Its first whole sign-off run was killed for want of memory with 12
+  checks passed (equivalence, gate simulation, crossings and power among them) and size
+  open, and its second was lost with its machine.
+- The last whole judgement of the block is the sign-off command's on run r29's database
+  (`mend128`, at 7.8125 ns), in two runs: every check passed but size (201,812 cells
+  against 180,000) and setup (-1.816 ns), and the goals check was unjudged, since its
+  throughput figure comes from the bench check, which ran in the other run.
+
+The build folder of runs r28 to r31 was lost with its machine. Run r32 rebuilds the
+chain from an empty build folder on commit `27a0d0c` with `NUM_CORES=14`; the run table
+(`runs/README.rst`) gives how far it has come. Whole sign-off runs take `-j 4`, because
+at `-j 14` and `-j 8` the kernel killed them for want of memory on a 47 GB machine.
 
 ## Targets and results
 
-The following table gives each target with its measured figure and the run behind it, on
-the RTL of the reorganised loop. The function figures come from the sign-off command on
-commit `4e7b5b8` and in run r29 (the mended RTL of commit `af339aa`); the layout figures of
-the 128 MHz revision from run r29 where a row names it, and otherwise from run r25 (the 128 MHz round, commit `f795a88`, on run r24's ECO database,
-commit `711334c`, and the whole sign-off run on it, configuration of commit `3125546`),
-and from runs r18 (base database) and r17h (placement) where a row names them; those of
-the 133.3 MHz revision from run r26 (commit `daba310`). Rows that name run r28 give the
-rebuild of the 128 MHz revision with the round's new cures (commits `388318e` and
-`93d1ed2`). A sign-off run of its slack, clocks and electrical checks alone has judged that rebuild, and no whole run has.
+Each row names the run and commit behind its figure. Function figures come from the
+sign-off command on the mended RTL (commit `af339aa`, in run r29's sign-off runs and in
+`make check-function`); layout figures from run r31 (the 128 MHz revision, the round's
+own figures and the project's checks), run r29 (its start database, the last judged by
+the sign-off command), run r30 (the 133.3 MHz revision) and earlier runs where a row
+names them. No figure in this table comes from run r32.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, cycles a burst | 800 | 494 (bench `workload`); the trellis takes 489 cycles a burst | sign-off bench, `9089f10` | met |
+| Throughput, cycles a burst | 800 | 494 (bench `workload`); the trellis takes 489 cycles a burst | sign-off bench, r29 (`64f50e8`) | met |
 | Testbench | BENCH PASS | 15 of 15 items pass (11 runs, `status_busy` among them) on the RTL, and 22 of 22 on the edited synthesis and run r29's final netlist (gate simulation) | sign-off bench and gatesim, r29 (`64f50e8`) | met |
-| Coverage, lines and branches | 90% | 99.72% of lines (2,156 of 2,162), 99.24% of branches (918 of 925) | sign-off coverage, `4e7b5b8` (`make check-function`) and r29 | met |
+| Coverage, lines and branches | 90% | 99.72% of lines (2,156 of 2,162), 99.24% of branches (918 of 925) | sign-off coverage, `4e7b5b8` and r29 | met |
 | Mutants, all / control | 85% / 70% | 28 of 30 / 16 of 20, one more of each proved equivalent; the six survivors (1, 3, 92, 94, 100, 102) are argued in `tb/README.rst`, and mutant 100 still wants a test | sign-off mutants, `4e7b5b8` and r29 | met |
-| Planned size, synthesized cells | 180,000 (1.5 x 120,000; the plan corrected from the 137,500 cells of run r16 at `ENGINES` = 1, against the requirements' estimate of about 31,000) | 201,812 on the edited synthesis of run r29 (the frozen synthesis with the mends' 92 cells added and 40 removed), buffers and ties aside; 201,760 on the frozen synthesis (201,636 in r17h, 186,030 in r17c, 137,500 in r16) | sign-off size, r29 and r18 | open |
-| Placed setup slack, 7.8125 ns, scan and 5% derate | -0.39 ns | -0.773 ns (TNS -220 ns) in r18; -0.362 ns (TNS -54 ns) in r17h on the logically identical `0d73ac1` | r18, r17h | met in r17h, missed in r18 |
-| Placed setup slack of r17h at 7.5 ns | reported | -0.674 ns (TNS -344 ns) | r17h | reported |
-| Core at 53% and 1.5:1 | 53% | die 2,963.04 x 1,988.28 µm, core 2,932.32 x 1,958.04 µm (5.74 mm²); 54.7% at start, 60.5% with buffers (own check) | r18 | met; area over plan |
-| Floorplan and scan targets (own check) | all items | 0 failed on run r29's database and on runs r28's and r25's: 14,875 scan registers on eight chains of 1,859 to 1,860; scan shift of the routed netlist intact | r29, r28, r25 | met |
-| Constraints (own check), both modes, lockup exception scope included | clean | 0 failed | r17h placement | met |
-| Early sign-off of the constraints (sdc, constrained, exceptions) | pass | 3 of 3 checks pass, the lockup exception included | r17h placement | met |
-| core_clk insertion delay (own check) | 2.7 ns | 2.643 ns on run r29's database and on run r25's (2.642 ns on run r24's ECO database, 2.639 ns on the base database); port skew 0.448 ns at the slow corner by the sign-off command (at most 0.5) | r25 | met |
-| Global routing | no overflow | 0 overflow; setup -1.396 ns and one hold endpoint at -0.343 ns on global route parasitics | r18 | met |
-| Detailed routing | no violation | base 0 after eight iterations, 47 minutes on 14 threads (r21, again in r28); the ECO's 8,045 nets 0 (r24, again in r28); the round's 880 nets 0 (r25) and, with the new cures, its 968 nets 0 (r28), the functional ECO's 216 nets 0 (r29), no pin without access | r21, r24, r25, r28, r29 | met |
-| Routing rules (sign-off) | pass | 6 of 6 on run r25's database: 0 of 260,488 signal nets open, 0 violations, 0 shorts | sign-off, r25 | met |
-| Routed nets (own check, `make check-routed-nets`) | every net with pins to join has wires | pass on run r29's database (260,550 nets with wires), on run r28's (260,492), on run r25's database (260,480 nets with wires) and on run r24's (260,325); seen to fail on run r22's (`net114619`) | r29, r28, r25, r24, r22 | met |
-| Antennas | none | sign-off: no net over the rule on run r25's database (ECO: 239 and 4 diodes; round: 15); run r28's round put 10 diodes, after which the router found no net over the rule | sign-off, r25; r28 | met |
-| Setup slack, 7.8125 ns, slow corner | 0 | sign-off: -1.816 ns (TNS -324.9 ns, 1,471 endpoints) on run r29's database, at `u_regs.reg_rdata[0]`, whose cone the functional ECO rebuilt; -0.867 ns on run r28's (partial run); -0.860 ns (TNS -304.8 ns, 1,425 endpoints) on run r25's database, in the trellis recursion, 1.24 ns of it in a chain of eleven one-load buffers from the ECO's setup repair; -2.630 ns on run r22's; -1.708 ns (TNS -777.2 ns) on the base database (r18); the shift mode meets setup | sign-off r29, r28, r25, r22, r18 | open |
-| Hold slack, both modes | 0 | sign-off: +0.072 ns, met at every corner in both modes on run r29's database; +0.075 ns on run r25's; +0.008 ns on run r22's; -0.020 ns on the base database (r18) | sign-off r29, r25, r22, r18 | met |
-| Slew, capacitance, fanout | none | sign-off on run r25's database: no slew or fanout miss, 1 capacitance pin (`u_surv_ram_1.u_macro/A_DOUT[3]`, 64.95 fF against 64); port buffers: `scan_out[2]` to `scan_out[4]` meet logic with no buffer between; run r22's: 9 slew and 2 capacitance pins. Run r28's round put a drive buffer on each of the eight SRAM outputs that its own reading put over 57.6 fF (61.4 to 67.5 fF, `A_DOUT[3]` of `u_surv_ram_1` among them) and a port buffer on each of the three scan outputs; the sign-off electrical check on run r28's database passes every item (a run of slack, clocks and electrical alone), and on run r29's database, 19 of 19 items | sign-off r25, r22; r28 | met on r29 |
-| Clock-pin slew, typical corner | 150 ps | sign-off: 180.03 ps at 1 pin (`u_trellis.cycle_1`) on run r25's database, after the round's split of u_out's long leaf nets; 302.55 ps at 20 pins under u_out on run r22's. Run r28's round split that pin's leaf net (`clknet_3_7`, 848 µm) over four buffers and `clknet_3_5` (540 µm) over three, in place of two halves; the sign-off clocks check on run r28's database passes every item (partial run), and on run r29's, 16 of 16 | sign-off r25, r22; r28 | met on r29 |
-| Static drop (sign-off) | within limit | 1.75 mV (0.15%) on VDD and 2.05 mV on VSS on run r29's database, supplies on the 26 TopMetal2 pin shapes of each net; 2.04 mV on VSS and 1.76 mV on VDD on run r25's | sign-off r29, r25 | met |
-| Power, macros, corners, constrained, sdc, exceptions (sign-off) | pass | pass on run r29's database; power 207 mW (206.5 mW on run r25's) | sign-off, r29 | met |
-| DRC, LVS and parasitics (sign-off) | pass | all three pass on run r29's database (DRC 3 of 3, LVS 11 of 11) and on run r25's (the kit's extra rules and density left out by the command for a design of this size; SRAMs as black boxes); run r22's failed LVS and parasitics on one open net | sign-off, r29, r25 | met |
-| Four-state reset check (own check) | no unknown control output | XPROP PASS | r21 (`8fedfe2`) | met |
 | STATUS.BUSY over the life of one burst (bench `status_busy`) | BUSY 1 on every read until the last soft word | pass on the mended RTL and on both netlists of run r29; fails on the frozen RTL (reads 0 from 972 to 990 cycles after the last beat) | sign-off bench and gatesim, r29 | met |
 | Reset domains (own check, `make check-reset-domains`) | no `hresetn`-cleared register reaching a `core_clk` register that it does not clear | pass on the mended RTL (13 registers cleared by `hresetn`, none on `core_clk`); fails on the frozen RTL with 54 crossings | `af339aa` | met |
-| Sign-off run of the 128 MHz revision | SIGNOFF PASS | run r29's database in two runs (a whole run killed for want of memory after 14 checks, then the remaining checks alone): every check passed but size and slack, both on the pending list, and goals unjudged (the split left its bench figure in the first run); run r25's whole run ended SIGNOFF OPEN with 25 checks passed | sign-off, r29, r25 | open |
-| 133.3 MHz revision (round at 7.5 ns) | SIGNOFF PASS | run r30 on run r29's database: setup -1.144 ns (TNS -803.9 ns) and hold +0.080 ns on the round's estimate, 51 cells added, 93 resized, routed with no violation, no sign-off run yet; run r26 on the frozen RTL's database ended SIGNOFF FAIL (setup -1.197 ns) | r30, `64f50e8`; r26 | open |
-| Hand-off views | as locked | written for both revisions (`make views`: GDS, LEF, netlist, SPEF per corner, SDC per mode, Liberty per corner, one session each), not read back; no release, since neither revision is signed off | r25, r26 | open |
+| Crossings (sign-off) | pass | 8 of 8 on run r29's database, `hresetn` into `core_clk` through a synchronizer | sign-off, r29 | met |
+| Planned size, synthesized cells | 180,000 (1.5 x 120,000; the specification's figure, corrected from the 137,500 cells of run r16 at `ENGINES` = 1, against the requirements' estimate of about 31,000) | 201,812 on the edited synthesis of both revisions (the frozen synthesis with the mends' 92 cells added and 40 removed), buffers and ties aside; 201,760 on the frozen synthesis | sign-off size, r29 and r18 | open |
+| Placed setup slack, 7.8125 ns, scan and 5% derate | -0.39 ns | -0.773 ns (TNS -220 ns) in r18; -0.362 ns (TNS -54 ns) in r17h on the logically identical `0d73ac1` | r18, r17h | met in r17h, missed in r18 |
+| Core at 53% and 1.5:1 | 53% | die 2,963.04 x 1,988.28 µm, core 2,932.32 x 1,958.04 µm (5.74 mm²); 54.7% at start, 60.5% with buffers (own check) | r18 | met; area over plan |
+| Floorplan and scan targets (own check) | all items | 0 failed on the databases of runs r31, r29 and r28: 14,875 scan registers on eight chains of 1,859 to 1,860; scan shift of the routed netlist intact on run r29's (not run on run r31's) | r31, r29, r28 | met |
+| Constraints (own check), both modes, lockup exception scope included | clean | 0 failed | r17h placement | met |
+| Early sign-off of the constraints (sdc, constrained, exceptions) | pass | 3 of 3 checks pass, the lockup exception included, in CI | CI, `27a0d0c` | met |
+| core_clk insertion delay (own check) | 2.7 ns | 2.643 ns on the databases of runs r31, r29 and r28 (skew 0.900 ns); port skew 0.448 ns at the slow corner by the sign-off command on run r25's (at most 0.5) | r31, r29, r25 | met |
+| Global routing | no overflow | 0 overflow in the base flow | r18, r28 | met |
+| Detailed routing | no violation | base 0 (r28); the ECO's 8,045 nets 0 (r28); the first round's 968 nets 0 (r28); the functional ECO's 216 nets 0 (r29); the second 128 MHz round's 183 nets 0 (r31); the 133.3 MHz round's 352 nets 0 (r30); no pin without access | r28 to r31 | met |
+| Routing rules, antennas (sign-off) | pass | routing 6 of 6 and antenna on run r29's database | sign-off, r29 | met |
+| Routed nets (own check, `make check-routed-nets`) | every net with pins to join has wires | pass on the databases of runs r31 (260,590 nets with wires), r30 (260,601) and r29 (260,550); seen to fail on run r22's (`net114619`) | r31, r30, r29, r22 | met |
+| Setup slack, 7.8125 ns, slow corner | 0 | -0.832 ns (TNS -252.1 ns) on run r31's round estimate, in the trellis recursion (`u_trellis.u_lanes.third[3][117]`), not judged by the sign-off command; sign-off: -1.816 ns (TNS -324.9 ns, 1,471 endpoints) on run r29's database at `u_regs.reg_rdata[0]`; -0.860 ns on run r25's database of the frozen RTL, 1.24 ns of it in a chain of eleven one-load buffers from the ECO's setup repair; the shift mode meets setup | r31; sign-off r29, r25 | open |
+| Hold slack, both modes | 0 | sign-off: +0.072 ns, met at every corner in both modes on run r29's database; +0.080 ns on run r31's round estimate | sign-off r29; r31 | met on r29 |
+| Slew, capacitance, fanout (sign-off electrical) | none | 19 of 19 items on run r29's database | sign-off, r29 | met on r29 |
+| Clock-pin slew, typical corner (sign-off clocks) | 150 ps | 16 of 16 items on run r29's database | sign-off, r29 | met on r29 |
+| Static drop (sign-off) | within limit | 1.75 mV (0.15%) on VDD and 2.05 mV on VSS on run r29's database, supplies on the 26 TopMetal2 pin shapes of each net | sign-off, r29 | met on r29 |
+| Power, macros, corners, constrained, sdc, exceptions, grid, structure, placement (sign-off) | pass | pass on run r29's database; power 206.6 mW | sign-off, r29 | met on r29 |
+| DRC, LVS and parasitics (sign-off) | pass | all three pass on run r29's database (DRC 3 of 3, LVS 11 of 11; the kit's extra rules and density left out by the command for a design of this size; SRAMs as black boxes) | sign-off, r29 | met on r29 |
+| Equivalence, RTL comparison, gate simulation (sign-off) | pass | equivalence 6 of 6 (final netlist against the edited synthesis), RTL comparison 7 of 7, gate simulation 22 of 22 on run r29's database; equivalence 6 of 6 and gate simulation 22 of 22 on run r30's | sign-off, r29, r30 | met on r29 and r30 |
+| Four-state reset check (own check) | no unknown control output | XPROP PASS in CI | CI, `27a0d0c` | met |
+| Sign-off run of the 128 MHz revision | SIGNOFF PASS | not run on run r31's database; run r29's database in two runs: every check passed but size and setup, goals unjudged | sign-off, r29 | open |
+| Sign-off run of the 133.3 MHz revision | SIGNOFF PASS | not finished on run r30's database (section above); setup -1.144 ns (TNS -803.9 ns) and hold +0.080 ns at 7.5 ns on the round's estimate | r30, `64f50e8` | open |
+| Hand-off views | as locked | none written for runs r30 and r31; no release, since neither revision is signed off | - | open |
 
 ## What is closed and what is open
 
@@ -106,34 +93,24 @@ Closed: the specification (bit-exact arithmetic, interface, floorplan, clocking)
 review table (R1 to R25 and F1 to F8), the reference model and its generated cases, the
 RTL of every unit with the reorganised loop (frozen at commit `d641da1`, with the two
 mends of commit `af339aa`), the self-checking testbench with coverage and mutants,
-constraints for both modes, the flow from RTL to the 128 MHz revision's GDS (`make
-eco-mend` on `make eco-128`: in run r28, from an empty build folder on 14 threads, the base
-flow took 2 hours 5 minutes, the base extraction 23 minutes, the ECO stages 1 hour 44
-minutes with one fallback session, and the round with its extraction 55 minutes; the
-functional ECO took 78 minutes in run r29), with its own floorplan, constraint, scan,
-scan-shift, insertion-delay and routed-net checks, placed setup at 7.8125 ns (run r17h),
-the scripted ECO, the timing ECO rounds and the functional ECO on a routed database. On
-run r29's database the sign-off command passes lock, design, bench, coverage, mutants,
-structure, equivalence, RTL comparison, gate simulation, crossings, placement, grid,
-antenna, power, LVS, DRC, macros, electrical, parasitics, corners, drop, constrained,
-clocks, exceptions, sdc and routing, and hold in both modes at every corner; its goals
-check was not judged in either run (section above).
-The scan lockup latch's path has its functional-mode exception (bounded like a crossing,
-without hold, starting at the latch).
+constraints for both modes, and the flow from RTL to both revisions' GDS with its own
+floorplan, constraint, scan, scan-shift, insertion-delay and routed-net checks. In run
+r28, from an empty build folder on 14 threads, the base flow took 2 hours 5 minutes, the
+base extraction 23 minutes, the ECO stages 1 hour 44 minutes with one fallback session,
+and the round with its extraction 55 minutes; the functional ECO took 78 minutes in run
+r29, and the routing, antenna rounds, final report and GDS of the second 128 MHz round
+23 minutes in run r31. The scan lockup latch's
+path has its functional-mode exception (bounded like a crossing, without hold, starting
+at the latch).
 
 Open, each with its figure in `signoff/pending` or the table above: the block's size
-(201,812 cells against 180,000); setup at 128 MHz, -1.816 ns on run r29's database at
-the read-data register whose cone the functional ECO rebuilt, which a setup repair on the
-routed database should take back to the trellis recursion's -0.87 ns (the 133.3 MHz
-round's repair did so at 7.5 ns); the trellis recursion itself, where the ECO's own setup
-repair left a chain of eleven one-load buffers (1.24 ns), whose removal stopped the global
-router in both tries of run r27 (GRT-0703), and whose own cycles miss on both sides of
-their registers, so that their cure is shorter logic in the recursion, an RTL change with
-these reports as its reason; the 133.3 MHz revision, laid out on run r29's database (run
-r30: -1.144 ns at 7.5 ns on the round's estimate, routed with no violation) and not yet
-judged by the sign-off command; and the hand-off views and release. The CI command passed
-on commit `fb7e64a` in the CI run of the last stop in 965 seconds; `make check-function`
-passed on commit `4e7b5b8` in 9 minutes 19 seconds.
+(201,812 cells against 180,000); setup at 128 MHz, in the trellis recursion, where the
+ECO's own setup repair left a chain of one-load buffers (1.24 ns on run r25's database)
+whose removal stopped the global router in both tries of run r27 (GRT-0703), and whose
+own cycles miss on both sides of their registers, so that their cure is shorter logic in
+the recursion, an RTL change with these reports as its reason; setup at 133.3 MHz; a whole
+sign-off run of each revision, which needs the databases that run r32 rebuilds; and the
+hand-off views and release.
 
 Weaknesses found and not mended, from the RTL mends: one `STATUS` read takes about 18
 `core_clk` cycles, so `status_busy` can miss a spell of `BUSY` 0 shorter than that (the
@@ -145,9 +122,10 @@ registers, and in the `hclk` domain the held request registers of `u_ahb` (no re
 under a transfer whose enable comes from registers that `hresetn` clears, so a master that
 presents a transfer at the instant `hresetn` is asserted could change them while the core
 half, which now enters reset two or three `core_clk` edges later, still captures them
-(AMBA AHB-Lite has masters drive IDLE during reset, and no test covers it); the path into
-`u_regs.reg_rdata[0]` that the functional ECO rebuilt read -0.474 ns on its session's
-estimate. Earlier weaknesses: the six surviving mutants (1, 3, 92, 94, 100 and 102)
+(AMBA AHB-Lite has masters drive IDLE during reset, and no test covers it); the
+functional ECO's session read the path into `u_regs.reg_rdata[0]` at -0.474 ns on its
+placement estimate where the sign-off command read -1.816 ns, so its estimate of a rebuilt
+cone is not to be trusted. Earlier weaknesses: the six surviving mutants (1, 3, 92, 94, 100 and 102)
 are argued from the RTL, none is proved, and mutant 100 has no test that reaches it; the
 record codes follow `G`, so equal reliabilities give soft magnitudes that differ by up to
 a factor of two between bursts (Design Review, section 1); the two-stage rotation and the
@@ -156,10 +134,10 @@ unit estimates; the 13-bit residual gives the same output as 14 bits on every ca
 also means no case reaches its limit apart from the 14-bit saturation; the frozen commit's
 feedback lanes differ in the form of one block from run r17h's commit, and that block's
 equivalence was not proved (an attempt with Yosys's equivalence passes did not finish in 25
-minutes); run r18 placed the frozen commit itself. The hand-off view target (`make views`, `flow/write_view.tcl`) now writes each corner's
-Liberty view in a session of its own from the sign-off extraction without the ports'
-driving cell, and each mode's SDC; it wrote both revisions' views (runs r25 and r26), and no
-view was read back or checked. The flow's own static drop analysis on run r18's routed database
+minutes); run r18 placed the frozen commit itself. The hand-off view target (`make
+views`, `flow/write_view.tcl`) writes each corner's Liberty view in a session of its own
+from the sign-off extraction without the ports' driving cell, and each mode's SDC; no view
+it wrote was read back or checked. The flow's own static drop analysis on run r18's routed database
 reads worst drops of 84.6 mV on `VDD` and 127.4 mV on `VSS` in small spots near the north
 edge (`runs/r18_ir_drop.png`); the sign-off command's drop check, with the supplies on the
 TopMetal2 pin shapes, passes the same database. The ECO's clock sink buffers, fed one level up the
@@ -173,13 +151,17 @@ antenna diodes as fanout loads (17 pins over the limit on run r22's database), t
 sign-off command does not (none); the round's drive buffers follow the flow's count, so
 they also buffer nets that only their diodes take over the limit. OpenROAD reads a
 script as it runs it: a script edited while a stage runs breaks that stage (run r24's
-first start), so the runs of record ran from a separate checkout of their commit. The
+first start), so runs r24 to r29 ran from a separate checkout of their commit; run r32
+runs in the main checkout, where a script that it reads is changed only by replacing the
+file whole. The
 setup repair of the ECO and of the round can leave chains of one-load buffers that it
 never removes (run r25's worst path). Removing them after the ECO's setup repair works
 inside its session (run r28, `ECO_LATE_CHAINS`). The second setup repair without buffering
 then gained 41 ns of TNS but lost 0.05 ns of worst slack on the session's estimate. The
 step's rule compared figures across a parasitics reload, so it is not known whether the step
-helps. Commit `b66d54d` makes that comparison like for like, but it has not run. The
+helps. Commit `b66d54d` makes that comparison like for like, but it has not run; run r32
+passes `ECO_LATE_CHAINS=0`, since run r28's ECO database came from the session without
+the step. The
 round's own reading of the SRAM outputs' load (eight over 57.6 fF, up to 67.5 fF) differs
 from its Liberty check in the same session (none over 64 fF) and from run r25's sign-off
 run (one at 64.95 fF), for a reason not found.
@@ -241,16 +223,26 @@ the floorplan, pins, chains and constraints, not the placement's quality. A clea
 of commit `fa6c673` took 27.6 minutes (19.9 minutes on the earlier loop, commit
 `484378f`); the CI run of the last stop passed on commit `388318e` in 761 seconds.
 
+The scripts on the routed database run at these commits, outside CI: the scripted ECO
+(`flow/eco.tcl`, `flow/eco_route.tcl`, `flow/eco_antenna.tcl`) and the first 128 MHz round
+(`eco/round.tcl`, `eco/round_route.tcl`, `eco/start_cells.tcl`) at `93d1ed2` (run r28),
+the functional ECO (`eco/mend_patch.py`, `eco/mend_edit.tcl`, `eco/mend_netlist.tcl`, `eco/mend.tcl`) and the
+133.3 MHz round at `64f50e8` (runs r29 and r30), and the second 128 MHz round at `23d3efd`
+(run r31). Run r32 runs them all at `27a0d0c`; later commits change only comments in the
+scripts that it reads. Scripts that no present database needs, such as the useful skew
+(`flow/eco_skew.tcl`), stay in the tree with the commit of their last run in its record.
+
 | Command | What it builds or runs |
 |---|---|
 | `make place`, `make route`, `make final` | the base flow through placement, routing, or fill and GDS |
 | `make eco` | the scripted 128 MHz ECO on the routed base database with the sign-off extraction of it (`flow/eco.tcl`, `flow/eco_route.tcl` retried on pins without access, `flow/eco_antenna.tcl` to zero antenna violations), then the final report and GDS, as the variant `eco`; `ECO_SKEW_PASSES=3 ECO_VARIANT=eco_skew` adds the useful skew of `flow/eco_skew.tcl`, `ECO_GRT_ROUNDS` sets the repair rounds on the incremental global route (0, off since run r22), `ECO_CLOCK_SLEW` turns the clock sink buffers on above that slew (0, off), `ECO_LATE_CHAINS` (1) removes the rebuffer chains of its own setup repair and repairs again without buffering, and runs the session again without that step where it stops or loses over `ECO_LATE_CHAINS_LOSS` (0.02 ns) of worst slack |
-| `make eco-128` | the 128 MHz timing ECO round (`eco/round.tcl`) on the ECO's routed database with the sign-off extraction of that database: a drive buffer beside each driver over the slew or capacitance limit on the extracted wires, electrical, setup and hold repair within 3% of the cells changed and 2% moved, then the detailed routing of what it changed retried on pins without access (`eco/round_route.tcl`), the antenna rounds of `flow/eco_antenna.tcl`, the final report and GDS, as the variant `eco128`, the 128 MHz revision of record; it splits clock leaf nets whose registers see over `ECO128_CLOCK_SLEW` (0.16 ns at the slow corner) into parts of about `ROUND_CLOCK_SPAN` (250 µm), puts a drive buffer at each SRAM output loaded over 57.6 fF, and buffers output ports whose driver is no buffer; `ROUND_CHAINS=1` removes rebuffer chains first and keeps the setup repair from buffering (it stopped the global router with GRT-0703 in both tries of run r27) |
-| `make eco-mend` | the functional ECO of the RTL mends made after the freeze on the 128 MHz round's database (`MEND_START`, `eco128`) with the sign-off extraction of it: the present RTL synthesized as the variant `mend`, the fan-in cones of the changed register pins (`MEND_PINS`) taken from it by `eco/mend_patch.py`, the same edit to the frozen synthesis (`eco/mend_netlist.tcl`, written as `mend128/mend_synth.v`, the synthesized netlist of both revisions) and to the routed database (`eco/mend.tcl`: new cells beside their register, `repair_design`, a short setup repair where a changed pin misses), then the routing, antenna rounds, final report and GDS of a round, as the variant `mend128`, the 128 MHz revision of record |
-| `make eco-133` | the same round at 7.5 ns on the 128 MHz revision (`REV128_VARIANT`, `mend128` by default), with the clock tree held and no clock split, as the variant `eco133` |
+| `make eco-128` | the 128 MHz timing ECO round (`eco/round.tcl`) on the ECO's routed database with the sign-off extraction of that database: a drive buffer beside each driver over the slew or capacitance limit on the extracted wires, electrical, setup and hold repair within 3% of the cells changed and 2% moved, then the detailed routing of what it changed retried on pins without access (`eco/round_route.tcl`), the antenna rounds of `flow/eco_antenna.tcl`, the final report and GDS, as the variant `eco128`, on which the functional ECO starts; it splits clock leaf nets whose registers see over `ECO128_CLOCK_SLEW` (0.16 ns at the slow corner) into parts of about `ROUND_CLOCK_SPAN` (250 µm), puts a drive buffer at each SRAM output loaded over 57.6 fF, and buffers output ports whose driver is no buffer; `ROUND_CHAINS=1` removes rebuffer chains first and keeps the setup repair from buffering (it stopped the global router with GRT-0703 in both tries of run r27) |
+| `make eco-mend` | the functional ECO of the RTL mends made after the freeze on the 128 MHz round's database (`MEND_START`, `eco128`) with the sign-off extraction of it: the present RTL synthesized as the variant `mend`, the fan-in cones of the changed register pins (`MEND_PINS`) taken from it by `eco/mend_patch.py`, the same edit to the frozen synthesis (`eco/mend_netlist.tcl`, written as `mend128/mend_synth.v`, the synthesized netlist of both revisions) and to the routed database (`eco/mend.tcl`: new cells beside their register, `repair_design`, a short setup repair where a changed pin misses), then the routing, antenna rounds, final report and GDS of a round, as the variant `mend128`, on which both revisions' rounds start |
+| `make eco-128m` | the same round at 7.8125 ns on the functional ECO's database (`mend128`) with its sign-off extraction, 100 setup repair iterations (`ECO128M_SETUP_ITERATIONS`) and no clock split, as the variant `mend128t`, the 128 MHz revision (`REV128_VARIANT`) |
+| `make eco-133` | the same round at 7.5 ns on the functional ECO's database (`ECO133_START`, `mend128`), with the clock tree held and no clock split, as the variant `eco133`, the 133.3 MHz revision |
 | `make check-reset-domains` | fails on each register cleared by `hresetn` (directly or through registers it clears) whose output reaches through logic alone a `core_clk` register it does not clear, outside two named synchronizer first stages (`scripts/check_reset_domains.py`, Yosys `read_slang`, `test_mode` at 0, `RTL_ROOT` for another tree); part of `make ci` |
-| `make views` | GDS, netlist, LEF, SPEF per corner from the sign-off extraction, SDC per mode and a Liberty view per corner (one session each, `flow/write_view.tcl`) of each revision, in `build/views/mend128` and `build/views/eco133` |
-| `make signoff` | both revisions from a clean checkout: the project's own checks, then `signoff run` on `signoff/wetherby_eq.toml` (128 MHz) and `signoff/wetherby_eq-eco.toml` (133.3 MHz) |
+| `make views` | GDS, netlist, LEF, SPEF per corner from the sign-off extraction, SDC per mode and a Liberty view per corner (one session each, `flow/write_view.tcl`) of each revision, in `build/views/mend128t` and `build/views/eco133` |
+| `make signoff` | both revisions from a clean checkout: the project's own checks, then `signoff run` on `signoff/wetherby_eq.toml` (128 MHz) and `signoff/wetherby_eq-eco.toml` (133.3 MHz), each whole run with `SIGNOFF_CORES` (4) cores and alone on the machine, since one takes over 21 GB |
 | `make trellis-size`, `make repair-trial`, `make routed-picture` | the trellis's cells by submodule, a setup repair trial on the placement, the small routed picture (`runs/r22_routed.png` was made by it from the ECO database's routing image: `make routed-picture REPORTS=$PWD/build/flow/reports/ihp-sg13g2/wetherby_eq/eco PICTURE_PNG=runs/r22_routed.png`) |
 | `make check-routed-nets` | fails on each net with pins to join and no wire in a routed database (`CHECK_ODB`, the ECO database by default) |
 | `make routed-timing` | setup, hold and electrical violators of a routed database (`ROUTED_ODB`, `ROUTED_SDC`) on the flow's own extraction, before fill, GDS and sign-off |
