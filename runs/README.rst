@@ -47,6 +47,7 @@ r28   rebuild, round with cures     GDS, checks     -0.807 (round)   -278      +
 r29   functional ECO, RTL mends     sign-off        -1.816           -325      +0.075     -         0    201,812 (cells)
 r30   133.3 MHz round on r29        GDS, checks     -1.144 (7.5 ns)  -804      +0.080     -         0    -
 r31   second 128 MHz round (r29)   GDS, checks     -0.832 (round)   -252      +0.080     -         0    -
+r32   rebuild of the chain         128 MHz round   -0.807 (round)   -278      +0.081     0         0    -
 ====  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -318,3 +319,10 @@ revision. Its slack, TNS and hold are the round's own before detailed
 routing, and its DRC count is that of its detailed routing. Its database was
 lost with its machine before the scan shift simulation or a sign-off run
 (``runs/r31_round_128m.rst``).
+
+Run r32 rebuilds the chain of runs r28 and r29 from an empty build folder
+(commit ``27a0d0c``, 14 threads), toward runs r30 and r31 and the sign-off
+runs of both revisions. Its figures are those of its 128 MHz round, taken
+as for run r28, and repeat run r28's. It finished the round and its
+extraction and was in the functional ECO's detailed routing when its session
+ended (``runs/r32_rebuild.rst``).

@@ -41,8 +41,12 @@ tearing a register write in the `core_clk` domain.
   throughput figure comes from the bench check, which ran in the other run.
 
 The build folder of runs r28 to r31 was lost with its machine. Run r32 rebuilds the
-chain from an empty build folder on commit `27a0d0c` with `NUM_CORES=14`; the run table
-(`runs/README.rst`) gives how far it has come. Whole sign-off runs take `-j 4`, because
+chain from an empty build folder on commit `27a0d0c` with `NUM_CORES=14`
+(`runs/r32_rebuild.rst`). It repeated run r28's base database, ECO database and first
+128 MHz round figure for figure, with their sign-off extractions, and run r29's
+functional ECO session, and it was in that ECO's detailed routing when its session
+ended. The rest of the functional ECO, both rounds on it and both sign-off runs are
+still to run: `make signoff` builds and judges both revisions from there. Whole sign-off runs take `-j 4`, because
 at `-j 14` and `-j 8` the kernel killed them for want of memory on a 47 GB machine.
 
 ## Targets and results
