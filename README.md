@@ -233,8 +233,8 @@ The scripts on the routed database run at these commits, outside CI: the scripte
 (`eco/round.tcl`, `eco/round_route.tcl`, `eco/start_cells.tcl`) at `93d1ed2` (run r28),
 the functional ECO (`eco/mend_patch.py`, `eco/mend_edit.tcl`, `eco/mend_netlist.tcl`, `eco/mend.tcl`) and the
 133.3 MHz round at `64f50e8` (runs r29 and r30), and the second 128 MHz round at `23d3efd`
-(run r31). Run r32 runs them all at `27a0d0c`; later commits change only comments in the
-scripts that it reads. Scripts that no present database needs, such as the useful skew
+(run r31). Run r32 ran the scripted ECO, the first round and the functional ECO's session at
+`27a0d0c`; later commits change only comments in the scripts that it reads. Scripts that no present database needs, such as the useful skew
 (`flow/eco_skew.tcl`), stay in the tree with the commit of their last run in its record.
 
 | Command | What it builds or runs |
