@@ -46,8 +46,8 @@ r27   round with chain removal      round session   -                -         -
 r28   rebuild, round with cures     GDS, checks     -0.807 (round)   -278      +0.081     0         0    -
 r29   functional ECO, RTL mends     sign-off        -1.816           -325      +0.075     -         0    201,812 (cells)
 r30   133.3 MHz round on r29        GDS, checks     -1.144 (7.5 ns)  -804      +0.080     -         0    -
-r31   second 128 MHz round (r29)   GDS, checks     -0.832 (round)   -252      +0.080     -         0    -
-r32   rebuild of the chain         128 MHz round   -0.807 (round)   -278      +0.081     0         0    -
+r31   second 128 MHz round (r29)    GDS, checks     -0.832 (round)   -252      +0.080     -         0    -
+r32   rebuild of the chain          128 MHz round   -0.807 (round)   -278      +0.081     0         0    -
 ====  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
