@@ -216,7 +216,9 @@ at the second or third ``core_clk`` edge after ``hresetn`` falls, and leaves it
 at the second or third edge after ``hresetn`` rises. A transfer in flight when
 ``hresetn`` is asserted is abandoned. A register write whose strobe the core
 half raised before the edge that resets it completes whole, and any other is
-lost. A request still inside the core half's synchronizer when that half
+lost. No transfer is accepted while ``hresetn`` is low, and a transfer whose
+address phase the master still holds on the pins after ``hresetn`` falls is
+not accepted and changes no register. A request still inside the core half's synchronizer when that half
 enters reset is dropped rather than executed after the release. After
 release, the slave starts no access until the core half has left reset and
 seen the request low, so no access is executed twice.

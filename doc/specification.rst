@@ -843,7 +843,11 @@ two-register synchronizer on ``core_clk`` (``u_hclk_reset_sync``), which the
 core reset clears. The two resets act independently. What each does at
 the ports is specified in the Interface Specification, section 6.3.
 
-The bridge keeps its held address and data registers out of reset. Each half
+The bridge keeps its held address and data registers out of reset. The
+held address loads only at an ``hclk`` edge where the slave is ready in a
+copy of ``ahb_hreadyout`` that ``hresetn`` does not set (``ready_held``), so
+an address phase still on the pins after ``hresetn`` falls cannot change a
+request that the ``core_clk`` half may still capture before its own reset. Each half
 leaves reset in a wait state and starts no new phase until the other half's
 handshake signal reads low through its synchronizer. ``core_rst_n`` also
 resets a reset synchronizer on ``hclk``, whose output passes a second,

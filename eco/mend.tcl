@@ -36,6 +36,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# New registers take their scan equivalents, as in flow/scan_replace.tcl
+set ::mend_scan_masters {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
 source $::env(WEQ_FLOW_DIR)/../eco/mend_edit.tcl
 
 # Scan chains under the registers' new names
@@ -48,6 +55,49 @@ foreach {old new} $::mend_renamed {
         error "ECO mend: $old is in no scan chain"
     }
     set chains [string map $escaped $chains]
+}
+
+# Each new register joins its peer's chain just ahead of the peer: it takes
+# the peer's scan input and enable, and its output becomes the peer's scan
+# input. The peer shares its clock net, so the pair needs no lockup latch.
+foreach register $::mend_registers {
+    lassign $register name master peer
+    set inst [mend_inst $name]
+    set peer_inst [mend_inst $peer]
+    set peer_scd [$peer_inst findITerm SCD]
+    set peer_sce [$peer_inst findITerm SCE]
+    if {$peer_scd eq "NULL" || [$peer_scd getNet] eq "NULL" || [$peer_sce getNet] eq "NULL"} {
+        error "ECO mend: peer $peer of $name is on no scan chain"
+    }
+    if {[[$inst findITerm CLK] getNet] ne [[$peer_inst findITerm CLK] getNet]} {
+        error "ECO mend: $name and its peer $peer have different clock nets"
+    }
+    set scan_input [$peer_scd getNet]
+    set output [[$inst findITerm Q] getNet]
+    $peer_scd disconnect
+    [$inst findITerm SCD] connect $scan_input
+    [$inst findITerm SCE] connect [$peer_sce getNet]
+    $peer_scd connect $output
+    foreach net [list $scan_input [$peer_sce getNet] $output] {
+        dict set ::mend_touched [$net getName] 1
+    }
+    # Lines are "CHAIN NAME", with the brackets in NAME escaped
+    set lines [split [string trimright $chains \n] \n]
+    set escaped [string map {[ \\[ ] \\]} $peer]
+    set index -1
+    for {set line 0} {$line < [llength $lines]} {incr line} {
+        set text [lindex $lines $line]
+        if {[string range $text [expr {[string first " " $text] + 1}] end] eq $escaped} {
+            set index $line
+        }
+    }
+    if {$index < 0} {
+        error "ECO mend: $peer is in no scan chain"
+    }
+    set chain [lindex [lindex $lines $index] 0]
+    set lines [linsert $lines $index "$chain [string map {[ \\[ ] \\]} $name]"]
+    set chains "[join $lines \n]\n"
+    puts "ECO mend: $name on scan chain $chain ahead of $peer"
 }
 set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts -nonewline $file $chains

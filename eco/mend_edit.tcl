@@ -7,7 +7,10 @@
 set ::mend_block [ord::get_db_block]
 set ::mend_db [ord::get_db]
 source $::env(WEQ_MEND_PATCH)
-puts "ECO mend: [llength $::mend_renames] registers renamed, [llength $::mend_cells] new cells, [llength $::mend_targets] pins to connect anew"
+if {![info exists ::mend_registers]} {
+    error "ECO mend: $::env(WEQ_MEND_PATCH) lists no new registers (::mend_registers)"
+}
+puts "ECO mend: [llength $::mend_renames] registers renamed, [llength $::mend_registers] new registers, [llength $::mend_cells] new cells, [llength $::mend_targets] pins to connect anew"
 
 # ------------------------------------------------------------------------------
 # Net lookup
@@ -102,6 +105,37 @@ foreach rename $::mend_renames {
 # ------------------------------------------------------------------------------
 
 set ::mend_new {}
+
+# New registers come first, with a net of their own on each output, so that
+# the new cells can read them; their inputs are joined once the cells exist.
+# The routed database takes each one's scan equivalent (::mend_scan_masters,
+# set by eco/mend.tcl), which eco/mend.tcl puts on a chain.
+foreach register $::mend_registers {
+    lassign $register name master peer pins
+    if {[info exists ::mend_scan_masters]} {
+        if {![dict exists $::mend_scan_masters $master]} {
+            error "ECO mend: $master of $name has no scan equivalent"
+        }
+        set master [dict get $::mend_scan_masters $master]
+    }
+    set inst [odb::dbInst_create $::mend_block [$::mend_db findMaster $master] $name]
+    if {$inst eq "NULL"} {
+        error "ECO mend: $name of $master not created"
+    }
+    lappend ::mend_new $inst
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
+            set net_name "[regsub {\$.*$} $name {}]_[$mterm getName]"
+            if {[$::mend_block findNet $net_name] ne "NULL"} {
+                error "ECO mend: net $net_name exists already"
+            }
+            [$inst findITerm [$mterm getName]] connect [odb::dbNet_create $::mend_block $net_name]
+            dict set ::mend_touched $net_name 1
+        }
+    }
+    puts "ECO mend: $name ($master) added"
+}
+
 foreach cell $::mend_cells {
     lassign $cell name master pins
     set inst [odb::dbInst_create $::mend_block [$::mend_db findMaster $master] $name]
@@ -109,6 +143,14 @@ foreach cell $::mend_cells {
         error "ECO mend: $name of $master not created"
     }
     lappend ::mend_new $inst
+    foreach {pin spec} $pins {
+        [$inst findITerm $pin] connect [mend_net $spec]
+    }
+}
+
+foreach register $::mend_registers {
+    lassign $register name master peer pins
+    set inst [mend_inst $name]
     foreach {pin spec} $pins {
         [$inst findITerm $pin] connect [mend_net $spec]
     }

@@ -5,11 +5,16 @@
 """Write the fan-in cones of the named register pins of a synthesized netlist
 as Tcl data for eco/mend.tcl.
 
-Usage: mend_patch.py NETLIST START_NETLIST LIBERTY OUT.tcl INST/PIN[@PEER/PIN] ...
+Usage: mend_patch.py NETLIST START_NETLIST LIBERTY OUT.tcl INST/PIN[@PEER/PIN] ... [+NEW@PEER ...]
 
 A register that only one of the netlists has is taken as renamed where the
 other has exactly one such register of the same master under the same
 parent, and fails the script otherwise. INST names a register of NETLIST.
+
++NEW@PEER names a register of NETLIST that START_NETLIST lacks, to be added:
+its clock and reset pins take the nets of the same pins of the register PEER,
+which must have the same sources in NETLIST, and its other inputs get their
+cones as a changed pin does. eco/mend.tcl puts it on PEER's scan chain.
 
 Each cone runs back from the pin to register and macro outputs, ports and
 constants, which are its leaves. Register and macro names are the same in
@@ -269,8 +274,15 @@ def main():
 
     new_storage = storage(cells)
     old_storage = storage(start[0])
+    targets = [target for target in sys.argv[5:] if not target.startswith('+')]
+    added = [target[1:].partition('@') for target in sys.argv[5:] if target.startswith('+')]
+    for name, _, peer in added:
+        if name not in new_storage or name in old_storage:
+            raise SystemExit(f'mend_patch: {name} is no register of {netlist} alone')
+        if peer not in new_storage or peer not in old_storage:
+            raise SystemExit(f'mend_patch: peer {peer} is no register of both netlists')
     renames = {}
-    only_new = sorted(set(new_storage) - set(old_storage))
+    only_new = sorted(set(new_storage) - set(old_storage) - {name for name, _, peer in added})
     only_old = sorted(set(old_storage) - set(new_storage))
     for name in only_new:
         parent = name.rsplit('.', 1)[0]
@@ -294,8 +306,7 @@ def main():
     identity, pin_key = signatures(cells, drivers, aliases, ports, library, table, {})
     reused = set()
 
-    targets = sys.argv[5:]
-    if not targets:
+    if not targets and not added:
         raise SystemExit(__doc__)
 
     gates = {}
@@ -372,6 +383,30 @@ def main():
             origin = ('net', origin[1])
         wanted.append((instance, pin, origin))
 
+    # New registers: clock and reset from the peer, every other input's cone
+    registers = []
+    for name, _, peer in added:
+        master, pins = cells[name]
+        outputs = library[master][0]
+        connections = []
+        for pin, bits in sorted(pins.items()):
+            if len(bits) != 1:
+                raise SystemExit(f'mend_patch: bus pin {pin} on register {name}')
+            if pin in outputs:
+                continue
+            if pin in ('CLK', 'RESET_B', 'SET_B'):
+                peer_instance, peer_pin, peer_bit = pin_bit(f'{peer}/{pin}')
+                if pin_key(peer_bit) != pin_key(bits[0]):
+                    raise SystemExit(f'mend_patch: {name}/{pin} and {peer}/{pin} have different sources')
+                connections.append((pin, ('pin', peer, pin)))
+                continue
+            origin = source(bits[0])
+            if origin[0] == 'gate':
+                visit(origin[1])
+                origin = ('net', origin[1])
+            connections.append((pin, origin))
+        registers.append((name, master, peer, connections))
+
     for number, instance in enumerate(order):
         nets[instance] = f'mend_net_{number}'
 
@@ -398,13 +433,20 @@ def main():
             pins = ' '.join(f'{pin} {spec(origin)}' for pin, origin in connections)
             file.write(f'    {{mend_cell_{number} {master} {{{pins}}}}}\n')
         file.write('}\n')
+        file.write('set ::mend_registers {\n')
+        for name, master, peer, connections in registers:
+            pins = ' '.join(f'{pin} {spec(origin)}' for pin, origin in connections)
+            file.write(f'    {{{tcl(name)} {master} {tcl(peer)} {{{pins}}}}}\n')
+        file.write('}\n')
         file.write('set ::mend_targets {\n')
         for instance, pin, origin in wanted:
             file.write(f'    {{{tcl(instance)} {pin} {spec(origin)}}}\n')
         file.write('}\n')
     for name, old in sorted(renames.items()):
         print(f'mend_patch: {old} is named {name}')
-    print(f'mend_patch: {len(order)} new gates and {len(reused)} nets of the start netlist in the cones of {len(wanted)} pins')
+    for name, master, peer, connections in registers:
+        print(f'mend_patch: {name} ({master}) is new, clocked as {peer}')
+    print(f'mend_patch: {len(order)} new gates and {len(reused)} nets of the start netlist in the cones of {len(wanted)} pins and {len(registers)} new registers')
 
 
 if __name__ == '__main__':

@@ -39,7 +39,12 @@ module weq_ahb (
   } ahb_state_t;
 
   ahb_state_t state;
+  ahb_state_t state_next;
+  logic       hreadyout_next;
+  logic       hresp_next;
+  logic       ready_held;
   logic       transfer;
+  logic       accept;
   logic       status_core_reset;
   logic       status_access;
   logic       status_clear;
@@ -52,48 +57,57 @@ module weq_ahb (
   // Transfer state and response
   // ==========================================================================
 
+  always_comb begin
+    state_next     = state;
+    hreadyout_next = hreadyout;
+    hresp_next     = hresp;
+    case (state)
+      AHB_FIRST,
+      AHB_WAIT: begin
+        if (core_reset_flag || (response_done && response_error)) begin
+          state_next     = AHB_ERROR;
+          hreadyout_next = 1'b0;
+          hresp_next     = 1'b1;
+        end else if (response_done) begin
+          state_next     = AHB_IDLE;
+          hreadyout_next = 1'b1;
+          hresp_next     = 1'b0;
+        end else begin
+          state_next     = AHB_WAIT;
+        end
+      end
+      AHB_ERROR: begin
+        state_next     = AHB_ERROR_END;
+        hreadyout_next = 1'b1;
+        hresp_next     = 1'b1;
+      end
+      default: begin
+        if (transfer && core_reset_flag) begin
+          state_next     = AHB_ERROR;
+          hreadyout_next = 1'b0;
+          hresp_next     = 1'b1;
+        end else if (transfer) begin
+          state_next     = AHB_FIRST;
+          hreadyout_next = 1'b0;
+          hresp_next     = 1'b0;
+        end else begin
+          state_next     = AHB_IDLE;
+          hreadyout_next = 1'b1;
+          hresp_next     = 1'b0;
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       state     <= AHB_IDLE;
       hreadyout <= 1'b1;
       hresp     <= 1'b0;
     end else begin
-      case (state)
-        AHB_FIRST,
-        AHB_WAIT: begin
-          if (core_reset_flag || (response_done && response_error)) begin
-            state     <= AHB_ERROR;
-            hreadyout <= 1'b0;
-            hresp     <= 1'b1;
-          end else if (response_done) begin
-            state     <= AHB_IDLE;
-            hreadyout <= 1'b1;
-            hresp     <= 1'b0;
-          end else begin
-            state     <= AHB_WAIT;
-          end
-        end
-        AHB_ERROR: begin
-          state     <= AHB_ERROR_END;
-          hreadyout <= 1'b1;
-          hresp     <= 1'b1;
-        end
-        default: begin
-          if (transfer && core_reset_flag) begin
-            state     <= AHB_ERROR;
-            hreadyout <= 1'b0;
-            hresp     <= 1'b1;
-          end else if (transfer) begin
-            state     <= AHB_FIRST;
-            hreadyout <= 1'b0;
-            hresp     <= 1'b0;
-          end else begin
-            state     <= AHB_IDLE;
-            hreadyout <= 1'b1;
-            hresp     <= 1'b0;
-          end
-        end
-      endcase
+      state     <= state_next;
+      hreadyout <= hreadyout_next;
+      hresp     <= hresp_next;
     end
   end
 
@@ -103,9 +117,24 @@ module weq_ahb (
   // Held address and data
   // ==========================================================================
 
+  // hreadyout as of the last hclk edge, which hresetn does not set. The
+  // assertion of hresetn raises hreadyout at once, and at the next hclk edge
+  // the pins can still carry the address phase that the master held through
+  // the wait states. The held registers load only under this copy, so that
+  // such an address phase, which the slave never accepted, cannot change the
+  // fields of a request that the core_clk half may still capture before its
+  // own reset. While hresetn is low the copy takes the value that the reset
+  // state gives, high once the master drives IDLE as AHB-Lite requires in
+  // reset, so it is high for a transfer in the first cycle after the release.
+  always_ff @(posedge hclk) begin
+    ready_held <= hreadyout_next;
+  end
+
+  assign accept = hsel & hready & htrans[1] & ready_held;
+
   // They cross to core_clk under the request and take no reset
   always_ff @(posedge hclk) begin
-    if (transfer) begin
+    if (accept) begin
       request_addr  <= haddr;
       request_write <= hwrite;
       request_size  <= hsize;
