@@ -44,14 +44,15 @@ module weq_ahb (
   logic       hresp_next;
   logic       ready_held;
   logic       transfer;
-  logic       accept;
   logic       status_core_reset;
   logic       status_access;
   logic       status_clear;
   logic       core_reset_flag_q;
 
-  // NONSEQ or SEQ while the slave is ready
-  assign transfer = hsel & hready & htrans[1] & hreadyout;
+  // NONSEQ or SEQ while the slave is ready. The slave accepts a transfer
+  // and loads its held address under this one term, which reads ready_held
+  // (below) rather than hreadyout.
+  assign transfer = hsel & hready & htrans[1] & ready_held;
 
   // ==========================================================================
   // Transfer state and response
@@ -120,21 +121,21 @@ module weq_ahb (
   // hreadyout as of the last hclk edge, which hresetn does not set. The
   // assertion of hresetn raises hreadyout at once, and at the next hclk edge
   // the pins can still carry the address phase that the master held through
-  // the wait states. The held registers load only under this copy, so that
-  // such an address phase, which the slave never accepted, cannot change the
-  // fields of a request that the core_clk half may still capture before its
-  // own reset. While hresetn is low the copy takes the value that the reset
-  // state gives, high once the master drives IDLE as AHB-Lite requires in
-  // reset, so it is high for a transfer in the first cycle after the release.
+  // the wait states. Under this copy, which is still low at that edge, such
+  // an address phase is not accepted and cannot change the fields of a
+  // request that the core_clk half may still capture before its own reset.
+  // Outside reset the copy equals hreadyout. At an edge while hresetn is low
+  // it takes the value that the reset state gives: high unless the pins
+  // showed a transfer while it was high. It is therefore high after the
+  // first edge of the reset, and stays high while the master drives IDLE, as
+  // AHB-Lite has masters do in reset.
   always_ff @(posedge hclk) begin
     ready_held <= hreadyout_next;
   end
 
-  assign accept = hsel & hready & htrans[1] & ready_held;
-
   // They cross to core_clk under the request and take no reset
   always_ff @(posedge hclk) begin
-    if (accept) begin
+    if (transfer) begin
       request_addr  <= haddr;
       request_write <= hwrite;
       request_size  <= hsize;
