@@ -240,14 +240,16 @@ MEND_START   ?= eco128
 MEND_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/mend128
 MEND_LIBERTY  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MEND_RESET    = u_bridge.flag_wait$$_DFFE_PN1P_/RESET_B
-MEND_HELD     = $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11,'u_ahb.request_addr[$(bit)]$$_DFFE_PP_/D') \
+MEND_AHB      = $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11,'u_ahb.request_addr[$(bit)]$$_DFFE_PP_/D') \
                 'u_ahb.request_write$$_DFFE_PP_/D' \
-                $(foreach bit,0 1 2,'u_ahb.request_size[$(bit)]$$_DFFE_PP_/D')
+                $(foreach bit,0 1 2,'u_ahb.request_size[$(bit)]$$_DFFE_PP_/D') \
+                $(foreach bit,0 1 2 3 4,'u_ahb.state[$(bit)]$$_DFF_PN$(if $(filter 0,$(bit)),1,0)_/D') \
+                'u_ahb.hreadyout$$_DFF_PN1_/D' 'u_ahb.hresp$$_DFFE_PN0P_/D'
 MEND_PINS     = 'u_regs.reg_rdata[0]$$_DFFE_PN0P_/D' \
                 'u_bridge.u_hclk_reset_sync.first_stage$$_DFF_PN0_/D' \
                 'u_bridge.u_hclk_reset_sync.first_stage$$_DFF_PN0_/RESET_B@$(MEND_RESET)' \
                 'u_bridge.u_hclk_reset_sync.q$$_DFF_PN0_/RESET_B@$(MEND_RESET)' \
-                $(MEND_HELD) \
+                $(MEND_AHB) \
                 '+u_ahb.ready_held$$_DFF_P_@u_ahb.request_size[1]$$_DFFE_PP_'
 
 eco-mend: $(BUILD_DIR)/results/ihp-sg13g2/wetherby_eq/$(MEND_START)/6_final.odb build/signoff-$(MEND_START)-start/parasitics/slow_1p08V_125C.spef
