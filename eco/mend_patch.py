@@ -332,7 +332,9 @@ def main():
                     reused.add(known)
                     return ('dbnet', known)
                 return ('gate', instance)
-            return ('pin', renames.get(instance, instance), pin)
+            # eco/mend_edit.tcl renames registers before it joins any pin,
+            # so a register is found under its name in NETLIST
+            return ('pin', instance, pin)
         if net in ports:
             return ('port', net)
         raise SystemExit(f'mend_patch: net {net} has no driver')
