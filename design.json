@@ -74,6 +74,7 @@
       "+test=status_busy",
       "+test=core_reset",
       "+test=ahb_reset",
+      "+test=ahb_reset_next",
       "+test=tables",
       "+test=framing",
       "+test=cases",

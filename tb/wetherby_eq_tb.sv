@@ -245,14 +245,27 @@ module wetherby_eq_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
+  // core_shift, when set, lengthens the next low phase of core_clk once, so a
+  // run can place the core edges against hclk. A longer cycle is always safe.
+  realtime     core_shift;
+  realtime     core_rise;
+
   initial begin
     core_clk = 1'b0;
+    core_shift = 0.0;
+    core_rise = 0.0;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 7.8125;
     end
     forever begin
       #(core_period / 2.0);
       core_clk = ~core_clk;
+      if (core_clk) begin
+        core_rise = $realtime;
+      end else if (core_shift > 0.0) begin
+        #(core_shift);
+        core_shift = 0.0;
+      end
     end
   end
 
@@ -1689,6 +1702,277 @@ module wetherby_eq_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: hresetn under a held address phase (Interface Specification, section 6.3)
+  // --------------------------------------------------------------------------
+
+  // A write to LOWQ_THRESH is accepted at h0 and waits, and the master holds a
+  // write to MARGIN_THRESH in its address phase behind it. hresetn falls just
+  // before h2, the second edge after h0. The master's own reset reaches the
+  // pins only after h2, so at h2 the slave, whose HREADYOUT is high in reset,
+  // sees that address phase with HREADY high. The first write completes whole
+  // or is lost, depending on where the core half raises its strobe against its
+  // own reset, so the core_clk phase is swept. The second write was never
+  // accepted, so MARGIN_THRESH keeps its value.
+  //
+  // When hresetn is low over h2 alone, no edge with the bus idle comes between
+  // B's address phase and the release. The transfer of the first cycle after
+  // the release is then a read of either register or a write to IRQ_ENABLE,
+  // and each must be executed with its own address, direction and data.
+  localparam realtime NEXT_PHASE_FIRST = 0.125;
+  localparam realtime NEXT_PHASE_STEP  = 0.25;
+  localparam realtime NEXT_LEAD_FIRST  = 1.0;
+  localparam realtime NEXT_LEAD_STEP   = 0.5;
+  localparam int      NEXT_LEADS       = 5;
+  localparam int      NEXT_SETTLED     = 8;
+
+  // Transfer in the first cycle after the release
+  localparam int      NEXT_READ_LOWQ   = 0;
+  localparam int      NEXT_READ_MARGIN = 1;
+  localparam int      NEXT_WRITE_IRQ   = 2;
+  localparam int      NEXT_KINDS       = 3;
+
+  // Counts by reset length (0: one cycle, 1: two to five) and transfer after it
+  int          next_cases     [2][NEXT_KINDS];
+  int          next_failed    [2][NEXT_KINDS];
+  int          next_lowq_old  [2];
+  int          next_lowq_new  [2];
+  int          next_margin_changed;
+  logic [31:0] next_margin;
+  logic [31:0] next_irq;
+
+  function automatic string next_value_name(input logic [31:0] value, input logic [31:0] own_before,
+                                            input logic [31:0] other_before, input logic [31:0] first_data,
+                                            input logic [31:0] second_data, input logic [31:0] bus_data);
+    if (value === own_before) return "its old value";
+    if (value === first_data) return "A, the first write's data";
+    if (value === second_data) return "B, the second write's data";
+    if (value === other_before) return "the other register's old value";
+    if (value === bus_data) return "HWDATA of the transfer after the release";
+    return "no value written";
+  endfunction
+
+  function automatic string next_kind_name(input int kind);
+    if (kind == NEXT_READ_LOWQ) return "a read of LOWQ_THRESH";
+    if (kind == NEXT_READ_MARGIN) return "a read of MARGIN_THRESH";
+    return "a write to IRQ_ENABLE";
+  endfunction
+
+  // phase: first core_clk rising edge after h1; lead: hresetn fall before h2;
+  // width: hclk edges in reset; gap: idle hclk cycles before h0;
+  // kind: transfer in the first cycle after the release
+  task automatic ahb_reset_next_case(input realtime phase, input realtime lead, input int width, input int gap,
+                                     input int kind);
+    logic [31:0] value;
+    logic [31:0] lowq_before;
+    logic [31:0] margin_before;
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    logic [31:0] bus_data;
+    logic [31:0] irq_data;
+    logic [31:0] first_rdata;
+    logic        first_error;
+    realtime     first_start;
+    logic [31:0] lowq_after;
+    logic [31:0] margin_after;
+    logic [31:0] irq_after;
+    realtime     h1;
+    realtime     last_edge;
+    realtime     shift;
+    realtime     core_edge;
+    bit          pins_held;
+    string       what;
+    int          errors_before;
+    int          length;
+
+    // Four distinct values, MARGIN_THRESH kept from the case before
+    value = 32'(random_main());
+    lowq_before = value;
+    margin_before = next_margin;
+    first_data = value ^ 32'hA36E_9C35;
+    second_data = value ^ 32'h0F1B_D7E8;
+    reg_write(REG_LOWQ, lowq_before);
+    if (gap > 0) begin
+      hclk_cycles(gap);
+    end
+
+    // Core edge phase against h1, two hclk edges ahead
+    h1 = $realtime - HCLK_DRIVE + 4.0 * HCLK_HALF;
+    shift = h1 + phase - core_rise;
+    shift = shift - core_period * $floor(shift / core_period);
+    core_shift = shift;
+
+    // Write A held in wait states, write B held in its address phase
+    xfer_set(0, TRANS_NONSEQ, 1'b1, REG_LOWQ, SIZE_WORD, first_data);
+    xfer_set(1, TRANS_NONSEQ, 1'b1, REG_MARGIN, SIZE_WORD, second_data);
+    xfer_sampled = 0;
+    pins_held = 1'b0;
+    core_edge = 0.0;
+    last_edge = 0.0;
+    fork
+      ahb_run(2);
+      begin
+        wait (xfer_sampled > 0);
+        @(posedge hclk);
+        h1 = $realtime;
+        @(posedge core_clk);
+        core_edge = $realtime - h1;
+        #(h1 + 2.0 * HCLK_HALF - lead - $realtime);
+        hresetn = 1'b0;
+        @(posedge hclk);
+        pins_held = ahb_hsel === 1'b1 && ahb_htrans === TRANS_NONSEQ && ahb_haddr === REG_MARGIN
+                    && ahb_hwrite === 1'b1 && ahb_hready === 1'b1;
+        repeat (width - 1) @(posedge hclk);
+        last_edge = $realtime;
+        #(HCLK_DRIVE);
+        hresetn = 1'b1;
+      end
+    join
+
+    errors_before = error_count;
+    length = width == 1 ? 0 : 1;
+    what = $sformatf("ahb_reset_next: core_clk %0.3f ns after h1, hresetn %0.1f ns before h2 for %0d cycles, %0d idle cycles before h0, then %s",
+                     core_edge, lead, width, gap, next_kind_name(kind));
+    if (core_edge < phase - 0.01 || core_edge > phase + 0.01) begin
+      fail($sformatf("%s: bench placed the core edge at %0.3f ns, not %0.3f ns", what, core_edge, phase));
+    end
+    if (!ahb_abandoned || xfer_sampled != 1 || xfer_waits[0] != 1 || !pins_held) begin
+      fail($sformatf("%s: bench did not reach the case (abandoned %0d, address phases %0d, wait states %0d, B on the pins at h2 %0d)",
+                     what, ahb_abandoned, xfer_sampled, xfer_waits[0], pins_held));
+    end
+
+    // Transfer in the first cycle after the release
+    bus_data = 32'(random_main());
+    irq_data = next_irq ^ 32'(1 + random_main() % 3);
+    if (kind == NEXT_READ_LOWQ) begin
+      xfer_set(0, TRANS_NONSEQ, 1'b0, REG_LOWQ, SIZE_WORD, bus_data);
+    end else if (kind == NEXT_READ_MARGIN) begin
+      xfer_set(0, TRANS_NONSEQ, 1'b0, REG_MARGIN, SIZE_WORD, bus_data);
+    end else begin
+      bus_data = irq_data;
+      xfer_set(0, TRANS_NONSEQ, 1'b1, REG_IRQ_ENABLE, SIZE_WORD, irq_data);
+    end
+    ahb_run(1);
+    first_rdata = xfer_rdata[0];
+    first_error = xfer_error[0];
+    first_start = xfer_start[0];
+    if (first_start < last_edge + 2.0 * HCLK_HALF - 0.01 || first_start > last_edge + 2.0 * HCLK_HALF + 0.01) begin
+      fail($sformatf("%s: bench placed its address phase %0.1f ns after the last edge in reset", what,
+                     first_start - last_edge));
+    end
+    if (first_error) begin
+      fail($sformatf("%s: ERROR response, expected OKAY", what));
+    end else if (kind == NEXT_READ_LOWQ && first_rdata !== lowq_before && first_rdata !== first_data) begin
+      fail($sformatf("%s: read %08h (%s), expected old %08h or A %08h",
+                     what, first_rdata, next_value_name(first_rdata, lowq_before, margin_before, first_data, second_data, bus_data),
+                     lowq_before, first_data));
+    end else if (kind == NEXT_READ_MARGIN && first_rdata !== margin_before) begin
+      fail($sformatf("%s: read %08h (%s), expected old %08h",
+                     what, first_rdata, next_value_name(first_rdata, margin_before, lowq_before, first_data, second_data, bus_data),
+                     margin_before));
+    end
+    if (kind == NEXT_WRITE_IRQ) begin
+      next_irq = irq_data;
+    end
+
+    // Registers after it
+    reg_read(REG_LOWQ, lowq_after);
+    reg_read(REG_MARGIN, margin_after);
+    if (kind == NEXT_WRITE_IRQ) begin
+      reg_read(REG_IRQ_ENABLE, irq_after);
+    end else begin
+      irq_after = next_irq;
+    end
+    if (lowq_after === first_data) begin
+      next_lowq_new[length]++;
+    end else if (lowq_after === lowq_before) begin
+      next_lowq_old[length]++;
+    end else begin
+      fail($sformatf("%s: LOWQ_THRESH %08h (%s), expected old %08h or A %08h",
+                     what, lowq_after, next_value_name(lowq_after, lowq_before, margin_before, first_data, second_data, bus_data),
+                     lowq_before, first_data));
+    end
+    if (kind == NEXT_READ_LOWQ && !first_error && first_rdata !== lowq_after
+        && (first_rdata === lowq_before || first_rdata === first_data)) begin
+      fail($sformatf("%s: read %08h, then LOWQ_THRESH %08h (written after the read)", what, first_rdata, lowq_after));
+    end
+    if (margin_after !== margin_before) begin
+      next_margin_changed++;
+      fail($sformatf("%s: MARGIN_THRESH %08h (%s), expected old %08h; A %08h, B %08h",
+                     what, margin_after, next_value_name(margin_after, margin_before, lowq_before, first_data, second_data, bus_data),
+                     margin_before, first_data, second_data));
+      reg_write(REG_MARGIN, next_margin);
+    end
+    if (irq_after !== next_irq) begin
+      fail($sformatf("%s: IRQ_ENABLE %08h, expected %08h", what, irq_after, next_irq));
+      next_irq = irq_after;
+    end
+    next_cases[length][kind]++;
+    if (error_count != errors_before) begin
+      next_failed[length][kind]++;
+    end
+  endtask
+
+  task automatic run_ahb_reset_next();
+    int phases;
+    phases = int'($floor((core_period - NEXT_PHASE_FIRST) / NEXT_PHASE_STEP)) + 1;
+    for (int length = 0; length < 2; length++) begin
+      next_lowq_old[length] = 0;
+      next_lowq_new[length] = 0;
+      for (int kind = 0; kind < NEXT_KINDS; kind++) begin
+        next_cases[length][kind] = 0;
+        next_failed[length][kind] = 0;
+      end
+    end
+    next_margin_changed = 0;
+    next_margin = 32'(random_main());
+    next_irq = 32'h1;
+    reg_write(REG_MARGIN, next_margin);
+    reg_write(REG_IRQ_ENABLE, next_irq);
+
+    // hresetn low over h2 alone, every transfer after it
+    for (int kind = 0; kind < NEXT_KINDS; kind++) begin
+      for (int lead = 0; lead < NEXT_LEADS; lead++) begin
+        for (int phase = 0; phase < phases; phase++) begin
+          ahb_reset_next_case(NEXT_PHASE_FIRST + phase * NEXT_PHASE_STEP, NEXT_LEAD_FIRST + lead * NEXT_LEAD_STEP,
+                              1, NEXT_SETTLED, kind);
+        end
+      end
+    end
+
+    // Two to five cycles, eight idle cycles before h0
+    for (int width = 2; width <= 5; width++) begin
+      for (int lead = 0; lead < NEXT_LEADS; lead++) begin
+        for (int phase = 0; phase < phases; phase++) begin
+          ahb_reset_next_case(NEXT_PHASE_FIRST + phase * NEXT_PHASE_STEP, NEXT_LEAD_FIRST + lead * NEXT_LEAD_STEP,
+                              width, NEXT_SETTLED, (lead + phase) % NEXT_KINDS);
+        end
+      end
+    end
+
+    // The first write 0 to 7 idle cycles after the one before it, one and two cycles
+    for (int gap = 0; gap < NEXT_SETTLED; gap++) begin
+      for (int phase = 0; phase < phases; phase++) begin
+        ahb_reset_next_case(NEXT_PHASE_FIRST + phase * NEXT_PHASE_STEP, 2.0, 1 + phase % 2, gap,
+                            (gap + phase / 2) % NEXT_KINDS);
+      end
+    end
+
+    note($sformatf("ahb_reset_next: %0d phases, MARGIN_THRESH changed in %0d cases", phases, next_margin_changed));
+    for (int length = 0; length < 2; length++) begin
+      int    cases;
+      string group;
+      group = length == 0 ? "one-cycle resets" : "resets of 2 to 5 cycles";
+      cases = next_cases[length][NEXT_READ_LOWQ] + next_cases[length][NEXT_READ_MARGIN] + next_cases[length][NEXT_WRITE_IRQ];
+      note($sformatf("ahb_reset_next, %s: %0d cases, LOWQ_THRESH old in %0d, A in %0d, other in %0d; failing cases %0d of %0d after a read of LOWQ_THRESH, %0d of %0d after a read of MARGIN_THRESH, %0d of %0d after a write to IRQ_ENABLE",
+                     group, cases,
+                     next_lowq_old[length], next_lowq_new[length], cases - next_lowq_old[length] - next_lowq_new[length],
+                     next_failed[length][NEXT_READ_LOWQ], next_cases[length][NEXT_READ_LOWQ],
+                     next_failed[length][NEXT_READ_MARGIN], next_cases[length][NEXT_READ_MARGIN],
+                     next_failed[length][NEXT_WRITE_IRQ], next_cases[length][NEXT_WRITE_IRQ]));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: table and threshold writes in each stage of a burst (design review R4)
   // --------------------------------------------------------------------------
 
@@ -2291,17 +2575,18 @@ module wetherby_eq_tb;
 
     note($sformatf("run %s, seed %0d, core_clk %0.4f ns", test_name, seed, core_period));
     case (test_name)
-      "workload":    run_workload();
-      "stalls":      run_stalls();
-      "idle":        run_idle();
-      "status_busy": run_status_busy();
-      "core_reset":  run_core_reset();
-      "ahb_reset":   run_ahb_reset();
-      "tables":      run_tables();
-      "framing":     run_framing();
-      "cases":       run_cases();
-      "registers":   run_registers();
-      default:       fail($sformatf("unknown run %s", test_name));
+      "workload":       run_workload();
+      "stalls":         run_stalls();
+      "idle":           run_idle();
+      "status_busy":    run_status_busy();
+      "core_reset":     run_core_reset();
+      "ahb_reset":      run_ahb_reset();
+      "ahb_reset_next": run_ahb_reset_next();
+      "tables":         run_tables();
+      "framing":        run_framing();
+      "cases":          run_cases();
+      "registers":      run_registers();
+      default:          fail($sformatf("unknown run %s", test_name));
     endcase
 
     // Nothing left over

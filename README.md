@@ -122,11 +122,15 @@ frozen RTL's 14-cycle gap was caught at 27 of 41 read start times in a sweep of 
 and at the bench's own timing); `make check-reset-domains` reads the RTL in functional mode
 only, sees nothing that synthesis or scan insertion change, checks no timing, and takes
 every output of an arithmetic cell as depending on every input; it judges only `core_clk`
-registers, and in the `hclk` domain the held request registers of `u_ahb` (no reset) load
-under a transfer whose enable comes from registers that `hresetn` clears, so a master that
-presents a transfer at the instant `hresetn` is asserted could change them while the core
-half, which now enters reset two or three `core_clk` edges later, still captures them
-(AMBA AHB-Lite has masters drive IDLE during reset, and no test covers it); the
+registers, so it did not see the fault of the held request registers of `u_ahb` (the bench
+run `ahb_reset_next` fails on the RTL before its mend). The slave now accepts a transfer and loads those
+registers under `ready_held`, a copy of `ahb_hreadyout` that `hresetn` does not set, which
+while `hresetn` is low is high after an `hclk` edge unless the pins showed a transfer
+while it was high. A master that, against AMBA AHB-Lite, still drives a transfer at the
+second `hclk` edge after the fall can therefore change them at that edge, which can come
+before the core half's reset at the second or third `core_clk` edge after the fall; and
+one that drives transfers at the last edges before the release can have its first
+transfer after the release answered without being accepted. The
 functional ECO's session read the path into `u_regs.reg_rdata[0]` at -0.474 ns on its
 placement estimate where the sign-off command read -1.816 ns, so its estimate of a rebuilt
 cone is not to be trusted. Earlier weaknesses: the six surviving mutants (1, 3, 92, 94, 100 and 102)
