@@ -23,6 +23,29 @@ source $::env(FASTROUTE_TCL)
 set_thread_count $::env(NUM_CORES)
 
 remove_fillers
+
+# repair_antennas names its diodes ANTENNA_<n> upward from the first unused
+# n and does not look again, so a gap where an ECO removed a diode makes it
+# take a name in use and stop (a crash in the functional ECO's first antenna
+# round of run r33). The diodes are renamed first, in order, to close the gaps.
+set diodes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> index]} {
+        lappend diodes [list $index $inst]
+    }
+}
+set next 1
+set renamed 0
+foreach pair [lsort -integer -index 0 $diodes] {
+    lassign $pair index inst
+    if {$index != $next} {
+        $inst rename ANTENNA_$next
+        incr renamed
+    }
+    incr next
+}
+puts "ECO antenna: [llength $diodes] diodes, $renamed renamed to close gaps in their numbers"
+
 set round 0
 while {[check_antennas] && $round < $::env(WEQ_ECO_ANTENNA_ROUNDS)} {
     incr round
