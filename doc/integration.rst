@@ -409,7 +409,8 @@ slow corner (Block Specification, section 10).
 Two revisions are delivered from the same RTL. The base flow lays out the RTL
 frozen at commit ``d641da1``, and scripts on the routed database make the rest:
 a scripted ECO, a timing ECO round at 7.8125 ns, and a functional ECO that
-carries the two RTL mends of commit ``af339aa`` onto it. Each revision is a
+carries the RTL mends made after the freeze (commits ``af339aa`` and
+``d569c10``) onto it. Each revision is a
 timing round on that functional ECO's database. The floorplan, macros, pins,
 clock tree and scan chains are therefore the same in both. The revisions are
 given in the following table.

@@ -16,38 +16,29 @@ start; the rounds of runs r30 and r31 change under 0.1% of its cells.
 
 ## State
 
-**The block is not signed off, and neither revision has a database at present.** Both
-revisions are built on the RTL frozen at commit `d641da1` and laid out by the base flow
-(commit `388318e`), the scripted ECO and the first 128 MHz round (commit `93d1ed2`, run
-r28), and the functional ECO that carries the two RTL mends of commit `af339aa` onto the
-routed database (`make eco-mend`, commit `64f50e8`, run r29, variant `mend128`). The mends
-make `STATUS.BUSY` cover a burst while the trellis equalizes it, and keep `hresetn` from
-tearing a register write in the `core_clk` domain.
+**The block is not signed off.** Both revisions are built on the RTL frozen at commit
+`d641da1` and laid out by the base flow (commit `388318e`), the scripted ECO and the first
+128 MHz round (commit `93d1ed2`, figures of run r28, repeated by run r32), and the
+functional ECO that carries the RTL mends made after the freeze onto the routed database
+(`make eco-mend`, run r33, variant `mend128`). The mends make `STATUS.BUSY` cover a burst
+while the trellis equalizes it, keep `hresetn` from tearing a register write in the
+`core_clk` domain (commit `af339aa`), and keep an address phase that the master still
+holds on the pins after `hresetn` falls from changing a request that the `core_clk` half
+may still capture (commit `d569c10`). Run r33 ran at commit `f3f70e1`
+(`runs/r33_mend_next.rst`).
 
-- The 128 MHz revision is a second 128 MHz round on `mend128` (`make eco-128m`, commit
-  `23d3efd`, run r31, variant `mend128t`). Its setup repair on run r29's sign-off
-  extraction took the worst setup from -1.816 ns, at `u_regs.reg_rdata[0]` whose cone the
-  functional ECO rebuilt, to -0.832 ns in the trellis recursion, on the round's own
-  estimate. It added 40 cells and resized 37, routed with no violation, and passes the
-  project's routed-net, floorplan and insertion-delay checks. No sign-off run has judged it.
-- The 133.3 MHz revision is a round at 7.5 ns on `mend128` (`make eco-133`, commit
-  `64f50e8`, run r30, variant `eco133`): setup -1.144 ns on the round's estimate, routed
-  with no violation. Its first whole sign-off run was killed for want of memory with 12
-  checks passed (equivalence, gate simulation, crossings and power among them) and size
-  open, and its second was lost with its machine.
-- The last whole judgement of the block is the sign-off command's on run r29's database
-  (`mend128`, at 7.8125 ns), in two runs: every check passed but size (201,812 cells
-  against 180,000) and setup (-1.816 ns), and the goals check was unjudged, since its
-  throughput figure comes from the bench check, which ran in the other run.
+- The 128 MHz revision is a second 128 MHz round on `mend128` (`make eco-128m`, run r33,
+  variant `mend128t`): setup -1.525 ns on the sign-off extraction of `mend128` to
+  -0.824 ns (TNS -271.9 ns) on the round's own estimate, hold +0.080 ns, 36 cells added and
+  26 resized.
+- The 133.3 MHz revision is a round at 7.5 ns on `mend128` (`make eco-133`, run r33,
+  variant `eco133`): setup -1.838 ns to -1.137 ns (TNS -824.6 ns) on the round's estimate,
+  hold +0.080 ns, 54 cells added and 77 resized.
+- SIGNOFF_STATE_PLACEHOLDER
 
-The build folder of runs r28 to r31 was lost with its machine. Run r32 rebuilds the
-chain from an empty build folder on commit `27a0d0c` with `NUM_CORES=14`
-(`runs/r32_rebuild.rst`). It repeated run r28's base database, ECO database and first
-128 MHz round figure for figure, with their sign-off extractions, and run r29's
-functional ECO session, and it was in that ECO's detailed routing when its session
-ended. The rest of the functional ECO, both rounds on it and both sign-off runs are
-still to run: `make signoff` builds and judges both revisions from there. Whole sign-off runs take `-j 4`, because
-at `-j 14` and `-j 8` the kernel killed them for want of memory on a 47 GB machine.
+Whole sign-off runs take `-j 4` and the machine nearly to themselves, because at `-j 14`
+and `-j 8` the kernel killed them for want of memory on a 47 GB machine; each takes about
+two hours.
 
 ## Targets and results
 
