@@ -126,8 +126,9 @@ arrival (its figures ``clock_arrival_core_clk`` and ``clock_latency_ns``) of
 2.172 ns at the slow, 1.415 ns at the typical and 0.984 ns at the fast
 corner, a register skew of 0.798 ns and a port-register skew of 0.448 ns
 (latest port register ``u_intake.wr_en[2]`` at 2.621 ns, slow corner); the
-project's own check reads the latest register at 2.643 ns there and on the
-databases of runs r29 and r31, within the 2.7 ns bar. No revision is signed
+project's own check reads the latest register at 2.645 ns on the 128 MHz
+revision of run r33 and 2.644 ns on its 133.3 MHz revision, within the 2.7 ns
+bar. No revision is signed
 off (section 11), so these are the figures of the last database that the
 command reported them for, not of a released one. The ``hclk`` arrival there is
 0.561 ns at the slow, 0.350 ns at the typical and 0.229 ns at the fast
@@ -471,24 +472,19 @@ one for each mode's SDC, from the sign-off run's extraction of the revision.
 11. Sign-off status
 ===================
 
-Neither revision is signed off, and there is no release run. The databases
-of both present revisions were lost with their machine before a whole
-sign-off run finished on either, and run r32 rebuilds them from an empty build
-folder. The following table gives the last figures of each.
+Neither revision is signed off, and there is no release run. The following
+table gives the sign-off state of each revision of run r33.
 
 ==========  =======================================  ====================================
 Revision    Sign-off command                         Misses and unjudged items
 ==========  =======================================  ====================================
-128 MHz     run r29's database (the functional       size 201,812 cells against 180,000;
-            ECO before the second round), in two     setup -1.816 ns there, which the
-            runs: every check passed but size and    second round (run r31) took to
-            setup; hold +0.072 ns, power 206.6 mW    -0.832 ns on its own estimate, not
-                                                     yet judged by the command; goals
+128 MHz     one whole run on run r33's database:     size 201,812 cells against 180,000;
+            SIGNOFF OPEN, 27 checks passed; hold     setup -0.881 ns at the slow corner
+            +0.080 ns, power 206.6 mW, drop 2.05     in the trellis recursion
+            mV
+133.3 MHz   not run on run r33's database            setup -1.137 ns at 7.5 ns on the
+                                                     round's estimate; every check
                                                      unjudged
-133.3 MHz   run r30's database: 12 checks passed     size as above; setup -1.144 ns at
-            before the run was killed for memory     7.5 ns on the round's estimate;
-            (equivalence, gate simulation, power     hold, electrical, clocks and the
-            and crossings among them)                physical checks unjudged
 ==========  =======================================  ====================================
 
 The size limit is the specification's, 180,000 cells; the block's synthesis

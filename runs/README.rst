@@ -48,6 +48,7 @@ r29   functional ECO, RTL mends     sign-off        -1.816           -325      +
 r30   133.3 MHz round on r29        GDS, checks     -1.144 (7.5 ns)  -804      +0.080     -         0    -
 r31   second 128 MHz round (r29)    GDS, checks     -0.832 (round)   -252      +0.080     -         0    -
 r32   rebuild of the chain          128 MHz round   -0.807 (round)   -278      +0.081     0         0    -
+r33   mends, rounds, sign-off       sign-off        -0.881           -294      +0.080     -         0    201,812 (cells)
 ====  ============================  ==============  ===============  ========  =========  ========  ===  ===================
 
 Run r03's slack is from ``scripts/placed_timing.tcl`` on the detailed
@@ -326,3 +327,9 @@ runs of both revisions. Its figures are those of its 128 MHz round, taken
 as for run r28, and repeat run r28's. It finished the round and its
 extraction and was in the functional ECO's detailed routing when its session
 ended (``runs/r32_rebuild.rst``).
+
+Run r33 lays out the three RTL mends made after the freeze by the functional
+ECO on run r32's first-round database, and both rounds on it (commit
+``f3f70e1``). Its slack, TNS and hold are the sign-off command's on the
+128 MHz revision; its cell count is that of the edited synthesis
+(``runs/r33_mend_next.rst``).

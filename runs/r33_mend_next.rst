@@ -137,3 +137,64 @@ Figures are worst setup slack and, in brackets, TNS in ns, on the round's
 own estimate. Both are better than the figures before the mends that this
 layout is held to: -0.867 ns at 7.8125 ns (run r28) and -1.197 ns at 7.5 ns
 (run r26), and the sign-off command judges them in section 6.
+
+5. The project's checks
+=======================
+
+===========================  ===========================  ===========================
+Check                        ``mend128t`` (128 MHz)       ``eco133`` (133.3 MHz)
+===========================  ===========================  ===========================
+``check-floorplan``          0 failed, 14,876 of 14,876   0 failed, 14,876 of 14,876
+                             scan registers on a chain    scan registers on a chain
+``check-insertion``          2.645 ns within 2.7 ns,      2.644 ns within 2.7 ns,
+                             skew 0.900 ns                skew 0.900 ns
+``check-routed-nets``        260,585 nets with wires,     260,603 nets with wires,
+                             none without                 none without
+``scan-shift``               SCAN SHIFT PASS, 8 chains    SCAN SHIFT PASS, 8 chains
+===========================  ===========================  ===========================
+
+``make xprop`` and ``make check-reset-domains`` pass on the RTL of
+``d569c10``.
+
+6. Sign-off of the 128 MHz revision
+===================================
+
+``signoff run signoff/wetherby_eq.toml -D variant=mend128t -j 4 --record
+--out build/signoff/wetherby_eq`` ran from the main checkout at commit
+``992829d`` (RTL ``d569c10``), from 18:54 to 20:36, at first beside the end
+of the 133.3 MHz round and the project's checks, then alone:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 99 s
+   OPEN  slack        35 of 36 items passed, 3970 s
+           fail setup/func/slow_1p08V_125C: -0.88105 ns (at least 0),
+           u_trellis.u_lanes.g_state[3].domain_steer[2]$_SDFFE_PP0P_/Q to
+           u_trellis.u_lanes.third[3][117]$_DFFE_PP_/D; 1433 of 30126
+           endpoints miss, by 293.5 ns in all
+   SIGNOFF OPEN wetherby_eq (not signed off): 27 passed; open: size, slack;
+           not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: lock, design, bench (16 of 16), structure,
+equivalence (6 of 6), coverage (99.72% of lines, 99.24% of branches), LVS
+(11 of 11), gate simulation (24 of 24), DRC (3 of 3), power (206.6 mW),
+crossings (8 of 8), mutants (28 of 30, 16 of 20 in control), placement,
+electrical (19 of 19), parasitics, RTL comparison (7 of 7), corners,
+antenna, constrained, exceptions, clocks (16 of 16), sdc, grid, drop (2.05
+mV, 0.17%), routing (6 of 6), macros and goals. Hold is met at every corner
+in both modes (+0.080 ns at the fast corner), and the shift mode meets
+setup. Size reads 201,812 cells, buffers and ties aside. Its figures are in
+``runs/signoff.csv``.
+
+The setup miss is in the trellis recursion, as on run r25's database of the
+frozen RTL, and 0.014 ns worse than the -0.867 ns before the mends (run r28),
+which this layout is held to. The round's own estimate had read -0.824 ns on
+the same path. A further setup round on this database from this run's
+extraction is the next step; it has not run.
+
+7. Not run
+==========
+
+No sign-off run of the 133.3 MHz revision: a whole run takes about two hours
+with ``-j 4`` and the machine to itself, and the session's time went to the
+128 MHz revision's. ``make views`` has not run on either revision.
