@@ -231,9 +231,9 @@ through global placement with the floorplan and constraint checks, and then the 
 sign-off on the placed database. The flow's part runs in a build folder of its own
 (`build/ci`) with the placer's timing and routability modes off, because its checks read
 the floorplan, pins, chains and constraints, not the placement's quality. A clean clone
-of commit `27a0d0c` passed it with an empty `HOME` (`.ci/run`) in 17 minutes, from 09:31 to
-09:48, at a lower priority beside run r32's synthesis and floorplan; the lock check reads
-N/A in a clone outside the project's own folder.
+of commit `f2470e9` passed it with an empty `HOME` (`.ci/run`) in 19 minutes, from 20:42 to
+21:01, at a lower priority, with the machine otherwise idle; the lock check reads N/A in a
+clone outside the project's own folder.
 
 The scripts on the routed database run at these commits, outside CI: the scripted ECO
 (`flow/eco.tcl`, `flow/eco_route.tcl`, `flow/eco_antenna.tcl`) and the first 128 MHz round
